@@ -1,0 +1,243 @@
+"""Block behaviour: one update on the workload, pairing of beats, the bench's case files."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+MODEL = Path(__file__).resolve().parents[1] / "model"
+sys.path.insert(0, str(MODEL))
+
+import make_cases  # noqa: E402
+from thornback_model import accumulate, canceller, signals, solver, workload  # noqa: E402
+from thornback_model import floatfmt as ff  # noqa: E402
+from thornback_model.block import CancellerBeats, capture_window, run_update  # noqa: E402
+
+ALIGN = 5
+
+
+@pytest.fixture(scope="module")
+def trained():
+    case = workload.make(600, 1, align=ALIGN)
+    tx, rx = capture_window(case.tx, case.rx, 17, ALIGN)
+    return case, run_update(tx, rx, case.thr, case.s3, case.s5, case.lam, case.floor)
+
+
+def expected_estimates(tx_beats, words, case):
+    parts = canceller.beats_to_arrays(tx_beats)
+    est = []
+    for p in range(2):
+        est.append(canceller.estimate_stream(parts[:, 2 * p], parts[:, 2 * p + 1],
+                                             words[8 * p:8 * p + 8], case.thr, case.s3, case.s5))
+    return [canceller.join_beat((int(est[0][0][n]), int(est[0][1][n])),
+                                (int(est[1][0][n]), int(est[1][1][n])))
+            for n in range(len(tx_beats))]
+
+
+def subtract(rx, est):
+    a = canceller.split_beat(rx)
+    b = canceller.split_beat(est)
+    return canceller.join_beat(canceller.clean(a[0], b[0]), canceller.clean(a[1], b[1]))
+
+
+def run(model, schedule, align=ALIGN):
+    """schedule: (cycle, enable, tx beat or None, rx beat or None) in cycle order."""
+    return [model.cycle(cycle, enable, align, tx, rx) for cycle, enable, tx, rx in schedule]
+
+
+def trained_model(case, result):
+    model = CancellerBeats()
+    model.swap(result.words, case.thr, case.s3, case.s5)
+    return model
+
+
+def test_estimate_and_clean_arithmetic():
+    phi = [(1000, -2000), (0, 0), (0, 0), (3, 5), (0, 0), (0, 0)]
+    coef = [(1 << 18, 0), (0, 0), (0, 0), (0, 1 << 18), (0, 0), (0, 0)]
+    # (1000 - 2000j) + 1j * (3 + 5j) = 995 - 1997j
+    assert canceller.estimate(phi, coef) == (995, -1997)
+    big = [((1 << 17) - 1, -(1 << 17))] * 6
+    assert canceller.estimate(big, [((1 << 19) - 1, 0)] * 6) == (32767, -32768)
+    assert canceller.estimate([(1, 0)] * 6, [(1 << 17, 0)] + [(0, 0)] * 5) == (1, 0)
+    assert canceller.estimate([(-1, 0)] * 6, [(1 << 17, 0)] + [(0, 0)] * 5) == (0, 0)
+    assert canceller.clean((-32768, 32767), (100, -100)) == (-32768, 32767)
+    assert canceller.clean((5, -5), (-7, 7)) == (12, -12)
+    beat = canceller.join_beat((-1, 2), (-32768, 32767))
+    assert beat == 0x7FFF80000002FFFF
+    assert canceller.split_beat(beat) == ((-1, 2), (-32768, 32767))
+
+
+def test_carrier_at_20_mhz_needs_the_conjugate_gram():
+    thr, s3, s5, lam, floor = workload.settings()
+    n = np.arange(256)
+    for seed in range(3):
+        rng = np.random.default_rng(seed)
+        level = np.where(rng.random(256) < 0.5, rng.uniform(-9.5, -6.5, 256),
+                         rng.uniform(-3.5, -0.5, 256))
+        phase = 2 * np.pi * 20e6 / signals.SAMPLE_RATE * n + np.cumsum(rng.normal(0, 0.1, 256))
+        xi, xq = signals.quantize(10 ** (level / 20) * np.exp(1j * phase))
+        yi, yq = signals.quantize(signals.pim(xi, xq, workload.PIM_COEFFICIENTS[0], thr))
+        sums = accumulate.accumulate_path(xi, xq, yi, yq, thr, s3, s5)
+
+        depths = []
+        for gram_sign in (1, -1):
+            # -1 turns G = sum conj(phi) phi^T into sum phi phi^H
+            trial = sums.copy()
+            trial[:, :21, 1] *= gram_sign
+            words = solver.solve_sums(trial, thr, s3, s5, lam, floor)[0]
+            est_i, est_q = canceller.estimate_stream(xi, xq, words, thr, s3, s5)
+            residual = (yi - est_i + 1j * (yq - est_q))[2:]
+            depths.append(signals.power_db((yi + 1j * yq)[2:]) - signals.power_db(residual))
+        assert depths[0] > 40
+        assert depths[1] < 0
+
+
+def test_update_depth_on_the_workload(capsys):
+    depths = []
+    for seed in range(1, 9):
+        case = workload.make(800, seed, align=ALIGN)
+        tx, rx = capture_window(case.tx, case.rx, 17, ALIGN)
+        result = run_update(tx, rx, case.thr, case.s3, case.s5, case.lam, case.floor)
+        depths += workload.depth_db(case, result.words, ALIGN, 300)
+    with capsys.disabled():
+        print("\nworkload depth over 8 seeds x 2 paths: min %.1f dB, median %.1f dB, max %.1f dB"
+              % (min(depths), float(np.median(depths)), max(depths)))
+    assert min(depths) > 25
+
+
+def test_aligned_streams_pair_every_beat(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    beats = range(60)
+    clean = run(model, [(4 * i, True, case.tx[i], case.rx[i]) for i in beats])
+    est = expected_estimates(case.tx[:60], result.words, case)
+    assert clean[:ALIGN] == case.rx[:ALIGN]
+    assert clean[ALIGN:] == [subtract(case.rx[r], est[r - ALIGN]) for r in range(ALIGN, 60)]
+    assert (model.unmatched, model.overrun) == (ALIGN, 0)
+    assert any(c != r for c, r in zip(clean, case.rx))
+
+
+def test_overrun_keeps_later_pairs(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    tx_cycles = [4 * i for i in range(40)]
+    tx_cycles[10] = tx_cycles[9] + 2
+    schedule = []
+    for i in range(40):
+        schedule.append((tx_cycles[i], True, case.tx[i], None))
+        schedule.append((4 * i + 1, True, None, case.rx[i]))
+    schedule.sort(key=lambda item: item[0])
+    clean = [c for c in run(model, schedule) if c is not None]
+
+    processed = [i for i in range(40) if i != 10]
+    est = dict(zip(processed, expected_estimates([case.tx[i] for i in processed],
+                                                 result.words, case)))
+    assert model.overrun == 1
+    assert model.unmatched == ALIGN + 1
+    assert clean[10 + ALIGN] == case.rx[10 + ALIGN]
+    for r in range(ALIGN, 40):
+        if r - ALIGN != 10:
+            assert clean[r] == subtract(case.rx[r], est[r - ALIGN])
+
+
+@pytest.mark.parametrize("gap, matched", [(10, False), (11, True)])
+def test_estimate_latency(trained, gap, matched):
+    case, result = trained
+    model = trained_model(case, result)
+    clean = run(model, [(0, True, case.tx[50], None), (gap, True, None, case.rx[50])], align=0)
+    est = expected_estimates([case.tx[50]], result.words, case)[0]
+    assert (clean[1] == subtract(case.rx[50], est)) == matched
+    assert model.unmatched == (0 if matched else 1)
+
+
+def test_disable_passes_beats_and_flushes(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    schedule = [(4 * i, not 10 <= i < 15, case.tx[i], case.rx[i]) for i in range(40)]
+    clean = run(model, schedule)
+    processed = [i for i in range(40) if not 10 <= i < 15]
+    est = dict(zip(processed, expected_estimates([case.tx[i] for i in processed],
+                                                 result.words, case)))
+    assert clean[10:20] == case.rx[10:20]
+    assert model.unmatched == 2 * ALIGN
+    for r in list(range(ALIGN, 10)) + list(range(20, 40)):
+        assert clean[r] == subtract(case.rx[r], est[r - ALIGN])
+
+
+def test_receive_count_starts_with_the_first_transmit_beat(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    schedule = [(i, True, None, case.rx[599 - i]) for i in range(3)]
+    schedule += [(100 + 4 * i, True, case.tx[i], case.rx[i]) for i in range(30)]
+    clean = run(model, schedule)[3:]
+    est = expected_estimates(case.tx[:30], result.words, case)
+    assert model.unmatched == 3 + ALIGN
+    assert clean[ALIGN:] == [subtract(case.rx[r], est[r - ALIGN]) for r in range(ALIGN, 30)]
+
+
+def test_full_fifo_drops_its_oldest_entry(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    schedule = [(4 * i, True, case.tx[i], case.rx[i] if i < 10 else None) for i in range(45)]
+    schedule += [(200 + 4 * i, True, None, case.rx[i]) for i in range(10, 45)]
+    clean = [c for c in run(model, schedule) if c is not None]
+    est = expected_estimates(case.tx[:45], result.words, case)
+
+    # entries 5..44 wait for receive beats, so 5..12 were dropped and 13 is the head
+    assert clean[10:18] == case.rx[10:18]
+    assert clean[18:45] == [subtract(case.rx[r], est[r - ALIGN]) for r in range(18, 45)]
+    assert model.unmatched == ALIGN + 8
+
+
+def test_swap_applies_from_the_next_beat(trained):
+    case, result = trained
+    model = CancellerBeats()
+    clean = []
+    for i in range(40):
+        if i == 20:
+            model.swap(result.words, case.thr, case.s3, case.s5)
+        clean.append(model.cycle(4 * i, True, ALIGN, case.tx[i], case.rx[i]))
+    est = expected_estimates(case.tx[:40], result.words, case)
+    assert clean[:20 + ALIGN] == case.rx[:20 + ALIGN]
+    assert clean[20 + ALIGN:] == [subtract(case.rx[r], est[r - ALIGN])
+                                  for r in range(20 + ALIGN, 40)]
+    assert model.unmatched == ALIGN
+
+
+def read_case(path):
+    lines = path.read_text().split("\n")
+    assert lines[0] == make_cases.HEADER
+    return [int(token, 16) for line in lines if line and not line.startswith("//")
+            for token in line.split()]
+
+
+def test_case_files_agree_with_the_model(tmp_path):
+    make_cases.main(["--out", str(tmp_path)])
+    warm, before_swap, length, k0 = read_case(tmp_path / "workload_plan.hex")
+    tx = read_case(tmp_path / "workload_tx.hex")
+    rx = read_case(tmp_path / "workload_rx.hex")
+    clean = read_case(tmp_path / "workload_clean.hex")
+    writes = read_case(tmp_path / "workload_regs.hex")
+    expect = read_case(tmp_path / "workload_expect.hex")
+    assert len(tx) == len(rx) == len(clean) == length and k0 == warm + 1
+
+    registers = dict(zip(writes[0::2], writes[1::2]))
+    thr = [registers[0x20 + 4 * k] for k in range(7)]
+    align = registers[0x08]
+    burst_tx, burst_rx = capture_window(tx, rx, k0, align)
+    result = run_update(burst_tx, burst_rx, thr, registers[0x14], registers[0x18],
+                        registers[0x0C], registers[0x10])
+    parts = [v & 0xFFFFFFFF for c in result.coefficients for pair in c for v in pair]
+    assert expect[:192] == parts
+    assert expect[192:] == [result.singular, align, 0]
+    assert clean[:align] == rx[:align]
+    assert clean[align:before_swap + align] == rx[align:before_swap + align]
+
+    case = workload.make(length, 1, align=align)
+    assert case.tx == tx
+    from_beats = make_cases.depth_db(case, clean, align)
+    from_stream = workload.depth_db(case, result.words, align, before_swap + align)
+    assert np.allclose(from_beats, from_stream)
+    assert min(from_stream) > 25
+    assert ff.from_bits(registers[0x0C]) == workload.LAMBDA
