@@ -1,0 +1,277 @@
+==============================
+Thornback-PIMC interface
+==============================
+
+The block has three streams on the core clock ``clk`` and an AHB-Lite slave on ``hclk``, which
+carries the configuration, the status counters and the coefficient readback.
+
+Ports
+=====
+
+The top module is ``thornback`` with the parameter ``ACC_LANES`` (1, 2 or 4, default 2). Every
+input is sampled on the rising edge of its clock and every output changes after it.
+
+================== ==== ===== ===== ===== ==================================================
+Port               Dir  Width Clock Edge  Function
+================== ==== ===== ===== ===== ==================================================
+``clk``            in   1           south core clock, 943 ps
+``rst_n``          in   1           south core reset, active low, asynchronous at the pin
+``hclk``           in   1           south AHB clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``        in   1           south AHB reset, active low, asynchronous at the pin
+``tx_tdata``       in   64    clk   west  transmit beat
+``tx_tvalid``      in   1     clk   west  transmit beat valid
+``rx_tdata``       in   64    clk   east  receive beat
+``rx_tvalid``      in   1     clk   east  receive beat valid
+``clean_tdata``    out  64    clk   east  cleaned receive beat
+``clean_tvalid``   out  1     clk   east  cleaned receive beat valid
+``ahb_hsel``       in   1     hclk  south slave select
+``ahb_haddr``      in   16    hclk  south byte address
+``ahb_htrans``     in   2     hclk  south transfer type
+``ahb_hwrite``     in   1     hclk  south write
+``ahb_hsize``      in   3     hclk  south transfer size, only 2 (word) is legal
+``ahb_hwdata``     in   32    hclk  south write data
+``ahb_hready``     in   1     hclk  south bus ready, qualifies the address phase
+``ahb_hreadyout``  out  1     hclk  south slave ready
+``ahb_hresp``      out  1     hclk  south 0 OKAY, 1 ERROR
+``ahb_hrdata``     out  32    hclk  south read data
+``scan_en``        in   1           south scan shift enable, test enable of every clock gate
+``scan_in``        in   8           south chain inputs, chains 0 to 6 on ``clk``, 7 on ``hclk``
+``scan_out``       out  8           south chain outputs, tied low in the RTL
+================== ==== ===== ===== ===== ==================================================
+
+The streams are AXI4-Stream with ``tvalid`` only. There is no ``tready``, so the block takes
+every beat that is offered while its domain is out of reset.
+
+Beat format
+-----------
+
+One 64-bit beat carries one sample of each path, all signed two's complement in Q15 (full
+scale 1.0 = 32768). The same layout is used on all three streams and in the capture buffers.
+
+======== ============
+Bits     Field
+======== ============
+15:0     path 0 I
+31:16    path 0 Q
+47:32    path 1 I
+63:48    path 1 Q
+======== ============
+
+Streams
+=======
+
+Transmit
+--------
+
+Transmit beats must be at least four cycles apart. A beat that arrives less than four cycles
+after the last processed beat is an overrun while the canceller is enabled. It is not
+processed, OVERRUN increments, and its receive partner leaves uncorrected and counts as
+unmatched. It still counts as a beat, so the pairing of later beats is kept, and a capture
+stores it like any other. For example, beats in cycles 0, 2 and 4 give a processed beat, an
+overrun and a processed beat.
+
+Beat numbers count from 0 at the end of a core reset and run whether or not the canceller is
+enabled. The receive count starts with the first receive beat in the same cycle as, or after,
+the first transmit beat. Transmit beat k pairs with receive beat k + ALIGN. ALIGN must be
+calibrated after every core reset, because the phase of the two streams at that time can move
+the start of the receive count by one beat.
+
+Receive and cleaned output
+--------------------------
+
+The receive side takes a beat in any cycle. Each receive beat gives one cleaned beat exactly two
+cycles later: a beat driven in the cycle before edge 0 is sampled at edge 0, and ``clean_tvalid``
+is high in the cycle after edge 1. ``clean_tdata`` has no meaning while ``clean_tvalid`` is low.
+
+================================================= ==================================================
+Receive beat r, canceller enabled                 ``clean_tdata``
+================================================= ==================================================
+entry of transmit beat r - ALIGN present, valid   sat16(rx - estimate), per part
+no such entry (late, overrun, not processed)      rx unchanged, UNMATCHED + 1
+before the receive count has started              rx unchanged, UNMATCHED + 1
+no coefficients yet (STATUS.COEF_VALID = 0)       rx unchanged (the estimate is zero), matched
+================================================= ==================================================
+
+While the canceller is disabled every receive beat leaves unchanged and UNMATCHED holds.
+
+Latencies
+---------
+
+============================================================ ========== =========================
+Latency                                                      Value      Specification's limit
+============================================================ ========== =========================
+``rx_tvalid`` edge to ``clean_tvalid`` edge                  2 cycles   4
+smallest lead of a transmit beat over its receive beat, in   11 cycles  12
+cycles between sampling edges, at which both paths are
+corrected
+AHB register access, wait states                             5
+AHB coefficient readback, wait states                        5 to 7
+============================================================ ========== =========================
+
+A receive beat that leads its transmit partner by less than 11 cycles finds no entry for it. It
+leaves uncorrected in both paths and counts as unmatched, the late entry is discarded by the
+next receive beat, and every later pairing is unaffected.
+
+Registers
+=========
+
+Only word accesses exist. Writes to reserved bits are ignored and reserved bits read 0. A write
+takes effect in the core before the transfer completes, so a later access always sees it.
+
+=============== ================ ====== =========== ========================================
+Address         Name             Access Reset       Fields
+=============== ================ ====== =========== ========================================
+0x0000          CTRL             rw     0           [0] ENABLE, [1] START (write 1 to start an
+                                                    update, reads 0)
+0x0004          STATUS           ro     0           [0] BUSY, [1] COEF_VALID, [2] ACTIVE_BANK,
+                                                    [3] SET (set of the next update),
+                                                    [31:16] UPDATES (completed, wraps)
+0x0008          ALIGN            rw     0           [4:0], ignored while ENABLE = 1
+0x000C          LAMBDA           rw     0           binary32 penalty weight, G-entry units
+0x0010          PIVOT_FLOOR      rw     0x3F800000  binary32 pivot floor (1.0), G-entry units
+0x0014          SHIFT3           rw     0           shift of segment s at [4s+3:4s]
+0x0018          SHIFT5           rw     0           shift of segment s at [4s+3:4s]
+0x0020 + 4k     THR0 to THR6     rw     0x0000FFFF  [15:0] envelope threshold k, k = 0 to 6
+0x0040          UNMATCHED        ro     0           receive beats left uncorrected while
+                                                    enabled, wraps
+0x0044          OVERRUN          ro     0           transmit overruns, wraps
+0x0048          SINGULAR         ro     0           [8p+s] segment s of path p singular or
+                                                    empty in the last update
+0x1000 - 0x17FC COEF             ro     see below   coefficient readback window
+=============== ================ ====== =========== ========================================
+
+CTRL writes ENABLE and START together, so software writes 3 to start an update while the
+canceller stays enabled. BUSY is set from the START to 16 cycles after the swap. SINGULAR is
+loaded when the solve of an update ends.
+
+Coefficient readback
+--------------------
+
+A word of the window reads one 20-bit part of one coefficient, sign-extended to 32 bits:
+
+::
+
+    address = 0x1000 + bank*0x400 + p*0x200 + s*0x40 + k*8 + part*4
+
+with bank 0 or 1 (the physical bank, STATUS.ACTIVE_BANK says which is active), path p, segment
+s, coefficient k = 0 to 5 and part 0 for real or 1 for imaginary. Offsets with k = 6 or 7 read 0.
+A read returns the part as stored at the cycle the bank is read. A bank reads 0 everywhere
+until a swap has made it active after the last core reset, so after a core reset both banks
+read 0 until the first swap and bank 0 until the second.
+
+AHB-Lite behaviour
+==================
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an
+``hclk`` edge (NONSEQ and SEQ alike). IDLE and BUSY transfers get a zero-wait OKAY and do
+nothing. Every taken transfer crosses into the core and back, so ``ahb_hreadyout`` is low for
+five cycles of an isolated register access and five to seven of a readback (the readback waits
+up to three cycles for its bank). An access that follows the previous one at once waits up to
+two more cycles for the handshake to return to idle. While both clocks run and neither domain
+is in reset, every access completes within 10 wait states.
+
+ERROR is the two-cycle response: one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
+then one with both high. ``ahb_hrdata`` is meaningful only in the completing cycle of an OKAY
+read.
+
+=================================================== ============ ===========================
+Transfer                                            Response     Wait states before ERROR
+=================================================== ============ ===========================
+``ahb_hsize`` other than 2 (byte, halfword)         ERROR        none
+``ahb_haddr[1:0]`` not 0                            ERROR        none
+any access while the core is in reset               ERROR        none
+address not in the register table                   ERROR        as a register access
+write to STATUS, UNMATCHED, OVERRUN, SINGULAR, COEF ERROR        as a register access
+write to ALIGN while ENABLE = 1                     OKAY,
+                                                    ignored
+=================================================== ============ ===========================
+
+Resets
+======
+
+Both resets must be held low for at least 16 ``hclk`` cycles (40 ns) with both clocks running,
+alone or together. Each is synchronized by two flops in its own domain.
+
+================= ===============================================================================
+Reset             Behaviour
+================= ===============================================================================
+``rst_n`` alone   Every ``clk`` register returns to its reset value, including ENABLE, the counters,
+                  the beat counters, the FIFO, STATUS and the active-bank pointer (bank 0). An
+                  update in progress is abandoned. Memories keep their contents. Beats are ignored
+                  and ``clean_tvalid`` is low from the third ``clk`` edge after ``rst_n`` falls,
+                  and beats still inside the block are lost. Every AHB access ends with ERROR,
+                  including one that was outstanding when the reset started.
+``hresetn`` alone ``ahb_if`` returns to idle, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
+                  ``ahb_hrdata`` 0, and no transfer is taken. The core, its registers, the streams
+                  and any update carry on. An access cut short either completed in the core or
+                  never reached it, and never partly.
+both              Both of the above.
+================= ===============================================================================
+
+After ``rst_n`` rises, beats sampled at the first two ``clk`` edges are ignored and beats from the
+third edge on are taken. The core reset reaches ``hclk`` through two more flops, so an address
+phase at the first two ``hclk`` edges after ``rst_n`` rises gets ERROR, one at the third gets
+ERROR or is taken, and one from the fourth on is taken. After ``hresetn`` rises, address phases at
+the first two ``hclk`` edges are not taken (zero-wait OKAY, no effect, read data 0), and from the
+third edge on they are.
+
+After a core reset the canceller is disabled and has no coefficients, ALIGN must be written
+and calibrated, and an update must run before it cancels anything.
+
+Where requests meet
+===================
+
+======================================= ==========================================================
+Case                                    Outcome
+======================================= ==========================================================
+swap and the canceller's coefficient    A set-select bit is latched with each beat at its sampling
+reads                                   edge and picks both the bank and the thresholds and
+                                        shifts. Beats sampled at or before the swap edge use the
+                                        old set in both paths, later beats the new one. No beat
+                                        mixes sets.
+solver write and AHB readback on one    The solver write goes first. The readback takes the next
+bank                                    free cycle and returns the word as stored then, which is
+                                        the new word when the addresses match.
+canceller read and AHB readback on the  The canceller read goes first. The readback waits at most
+active bank                             three cycles and returns the stored word.
+accumulator read of an address written  The lane forwards its own in-flight sum, so every sum
+in the same or the previous cycles      equals the sequential sum. Not visible at the ports except
+                                        through the coefficients.
+transmit beats less than 4 cycles apart Overrun: see Transmit.
+estimate later than its receive beat    The receive beat leaves uncorrected and counts as
+                                        unmatched. Later pairings are unaffected.
+more than 32 estimates waiting          The oldest entry is dropped.
+ALIGN write while ENABLE = 1            Ignored with OKAY.
+ALIGN write while disabled              Used from the next enable, and by every capture that
+                                        starts later, enabled or not.
+ENABLE set                              Transmit beats are processed from the next sampling edge.
+                                        Receive beats whose transmit partner came before it leave
+                                        uncorrected and count as unmatched, which is about ALIGN
+                                        beats. The taps resume from the last beats
+                                        processed before the canceller was disabled.
+ENABLE cleared                          From the next edge every receive beat leaves unchanged
+                                        and uncounted, and the FIFO and the estimates in flight
+                                        are discarded.
+START while BUSY                        Ignored with OKAY.
+START while disabled                    The update runs and swaps as usual.
+START while the streams are idle        The capture waits for beats, and BUSY stays set.
+THR, SHIFT3 or SHIFT5 written during an Not used by that update, which took a snapshot at its
+update                                  START. Used from the swap of the next update that starts
+                                        after the write.
+LAMBDA or PIVOT_FLOOR written during an Used by the current update if written before its solve
+update                                  starts, otherwise by the next one.
+core reset during an update             The update is abandoned, BUSY, COEF_VALID and SET clear,
+                                        and the canceller uses zero coefficients until the next
+                                        swap. The next update clears its set first, so no partial
+                                        sums are reused.
+readback during an update               Returns the stored part. The shadow bank changes word by
+                                        word as the solver writes it, so a set read while BUSY is
+                                        set may mix two updates. Read the shadow bank while BUSY
+                                        is clear for one consistent set.
+AHB access during a core reset          ERROR, as under Resets.
+core reset or ``hclk`` reset during an  The access either takes effect completely or not at all.
+AHB write                               After a core reset the registers hold their reset values
+                                        in any case.
+request still high when a core reset    Not executed again. The core acts only on a new rising
+ends                                    edge of the request.
+======================================= ==========================================================

@@ -1,0 +1,743 @@
+=============================
+Thornback-PIMC specification
+=============================
+
+Design
+======
+
+Thornback-PIMC removes passive intermodulation (PIM) from the receive paths of an FDD radio
+unit. Transmit energy that mixes in the antenna, cables and filters falls into the receive band
+as third- and fifth-order products of the transmit signal. We model that leakage per receive
+path as a short memory polynomial whose coefficients depend on the envelope level, estimate it
+from every transmit sample, and subtract the estimate from the aligned receive sample. The
+coefficients are learned in the background from captured bursts of transmit and receive data,
+and a new set replaces the old one in a single clock edge.
+
+One instance serves two antenna paths at 245.76 MS/s. The block is the top module
+``thornback``, built flat on ASAP7 with the core clock ``clk`` at 943 ps at the SS corner
+(0.63 V, 100 C) and an AHB-Lite clock ``hclk`` at 2.5 ns, asynchronous to the core. The ports,
+registers and their timing are given in the interface specification.
+
+Data flow
+---------
+
+Transmit beats enter on the west edge. For every sample the basis generator computes the
+envelope, picks one of eight envelope segments and forms six complex basis terms (the third-
+and fifth-order terms at taps n, n-1 and n-2). The canceller reads the six complex
+coefficients of that segment from the active coefficient bank, forms the estimate, and pushes
+it into a FIFO at the east edge. When the matching receive beat arrives on the east edge, the
+estimate is subtracted and the cleaned beat leaves two cycles later.
+
+An update runs beside this path when software sets CTRL.START. The capture unit stores 256
+transmit beats and the 256 receive beats that pair with them. The accumulator lanes turn the
+burst into one 6x6 Hermitian system per path and segment, the solver solves the sixteen
+systems in order with a continuity penalty between neighbouring segments, and writes the
+result into the shadow coefficient bank. The swap then makes the shadow bank active.
+
+Units
+-----
+
+Every unit is one module. SRAM macros, clock gates and synchronizers sit behind their own
+wrappers (``acc_bank``, ``coef_bank``, ``cap_buf``, ``clk_gate``, ``sync_bit``).
+
+=============== ========= ==================================================================
+Unit            Clock     Job
+=============== ========= ==================================================================
+``basis``       clk       Envelope, segment and the six scaled basis terms. The canceller and
+                          the lanes use the same module, so they bin and scale identically.
+``canceller``   clk       Beat counters, coefficient read, products, rounding, estimate FIFO,
+                          subtract and saturate.
+``capture``     clk gated Two 256-beat capture buffers (transmit and receive).
+``acc_lane``    clk gated Read-modify-write of the accumulator banks with same-address
+                          forwarding. ``ACC_LANES`` instances (1, 2 or 4, default 2).
+``solver``      clk gated Floating-point LDL^H solve of the sixteen systems.
+``update_ctrl`` clk       Sequence of one update, set clearing, swap and guard.
+``coef_store``  clk       Active and shadow coefficient banks, active-bank pointer, access
+                          priorities.
+``regs``        clk       Registers and the core half of the AHB handshake.
+``ahb_if``      hclk      AHB-Lite slave and the hclk half of the handshake.
+=============== ========= ==================================================================
+
+Number formats
+==============
+
+Samples are signed 16-bit I and Q with full scale 1.0 = 32768 (Q15). Two operators recur
+below. ``rs(v, k)`` is an arithmetic right shift by k that rounds half up, that is
+``(v + 2^(k-1)) >>> k``. ``sat(v, n)`` clamps v to the signed n-bit range, and ``usat16``
+clamps to 0..65535.
+
+Basis and binning
+-----------------
+
+For one sample x = xi + j xq of one path the basis generator computes::
+
+    e   = xi*xi + xq*xq                   up to 2^31, unsigned
+    m   = usat16(rs(e, 15))               |x|^2 in Q15, 16 bits unsigned
+    seg = count of k in 0..6 with m >= THR[k]
+    m2  = rs(m*m, 15)                     |x|^4, 17 bits unsigned, at most 131,068
+    t3  = sat(rs(x*m, 15), 18)            x |x|^2, per part
+    t5  = sat(rs(x*m2, 15), 18)           x |x|^4, per part
+
+The segment is the number of thresholds that the envelope reaches, so it is always 0 to 7 and
+the thresholds need not be sorted. The six terms of the basis vector phi are, in this order:
+
+===== ======================== ===========================
+Term  Value                    Scaling
+===== ======================== ===========================
+0     t3(n) << S3[seg(n)]      by segment, saturated to 18
+1     t3(n-1)                  fixed
+2     t3(n-2)                  fixed
+3     t5(n) << S5[seg(n)]      by segment, saturated to 18
+4     t5(n-1)                  fixed
+5     t5(n-2)                  fixed
+===== ======================== ===========================
+
+S3[s] and S5[s] are 4-bit shifts per segment from the SHIFT3 and SHIFT5 registers. The shift is
+applied to each real and imaginary part before the saturation to 18 bits. The history terms are
+the unscaled t3 and t5 of the two previous samples of the same path, and the segment of a
+sample is the segment of tap n alone.
+
+The segment shift exists for precision. In segment 0 the envelope is small, so ``t3 = x |x|^2``
+may use only a few of its 18 bits. For example at ``|x| = 1/16`` it is about 2^-12 of full scale,
+eight LSBs of Q15, and the fixed shifts of the accumulation would round most of it away. A
+shift of 8 restores those bits. Only the tap-n terms take it, because the delayed taps belong
+to earlier samples that may sit in a higher segment. A sample in segment 0 right after a
+full-scale one would otherwise shift a full-scale t3(n-1) by 8 and saturate it. The delayed
+terms therefore keep one fixed scale in every segment, and their coefficients need no
+conversion between segments.
+
+Example: a full-scale real sample (xi = 32767, xq = 0) gives e = 1,073,676,289, m = 32766,
+m2 = 32764, t3 = 32765 and t5 = 32763. The largest envelope, at xi = xq = -32768, saturates m at
+65535 and gives t5 = -131,068 per part, which still fits 18 bits. The THR registers reset to
+0xFFFF, which only a saturated envelope reaches, so after a core reset nearly every sample falls
+in segment 0.
+
+Canceller
+=========
+
+Estimate
+--------
+
+Each path's estimate is the complex dot product of the segment's six coefficients with phi::
+
+    acc   = sum over k of c[k] * phi[k]      exact complex products
+    est   = sat(rs(acc, 18), 16)             per part
+    clean = sat(rx - est, 16)                per part
+
+Coefficients are 20-bit signed real and imaginary parts in Q.18, so a part covers -2 to just
+under 2 in units of its (scaled) term. The 18 fractional bits are chosen so that one
+coefficient LSB times the largest term (2^17) shifts down to half an estimate LSB. The
+quantization of the coefficients then stays below the rounding of the estimate itself. The
+product sum needs 41 bits (twelve products of at most 2^36 each), and only the final
+rounding and saturation narrow it.
+
+The six coefficients of one path and segment form a 256-bit word at coefficient-bank address
+{path, segment}. Coefficient k has its real part at bits 40k+19..40k and its imaginary part at
+40k+39..40k+20, and bits 255..240 are zero. Addresses 16 to 63 of each bank are unused.
+
+Pipeline
+--------
+
+Both paths share one datapath with three complex multipliers, which take two cycles and accept
+three products every cycle. Path 0 issues its six products in two cycles and path 1 follows two
+cycles later, so the canceller takes one sample every two cycles and a beat every four. Edge 0
+is the edge at which the west input flop bank samples the transmit beat.
+
+============= ============= ===============================================================
+Edge, path 0  Edge, path 1  Work
+============= ============= ===============================================================
+0             0             input flop bank at the west edge, set-select latched
+1             3             I and Q squares registered
+2             4             envelope, threshold compare and segment drive the coefficient
+                            bank address pins directly (about 610 ps)
+3             5             coefficient word registered, m2 and t3 formed
+4             6             first three products issued
+5             7             second three products issued
+6             8             first three products out and pre-added
+7             9             second three products out and summed
+8             10            round and saturate to 16 bits, path 0 held until one FIFO entry
+                            with both estimates is written at edge 10 at the east edge
+9             11            first receive sampling edge that finds the entry
+============= ============= ===============================================================
+
+The FIFO looks up the entry for a receive beat in the cycle before the beat's sampling edge, so
+an entry written at edge 10 serves a receive beat sampled at edge 11 or later. The
+specification's limit is twelve cycles from the transmit beat to the estimate, so the pipeline
+keeps one cycle in hand. The edge 2 stage is the tightest of the
+pipeline (square sum, seven compares and the route to the macro address pins), and its placed
+slack is watched in every run.
+
+The receive side is three flop banks at the east edge: the input bank samples the beat at its
+edge 0, the subtract and saturate sit alone between the input and output banks, and the output
+bank drives ``clean_tdata``. The cleaned beat appears two cycles after the receive beat, within
+the four allowed.
+
+Set select
+----------
+
+A set-select bit is latched with every beat at its edge 0 and travels with it down the
+pipeline. It equals the active-bank pointer before that edge, and it selects both the
+coefficient bank and the set of thresholds and shifts for the beat. The canceller keeps one
+set of thresholds and shifts per bank. A swap therefore never splits a beat, or one sample of
+it, between two coefficient sets. A beat sampled at the swap edge still uses the old set.
+
+Beat counters and pairing
+-------------------------
+
+A transmit counter and a receive counter run from the end of a core reset until the next one.
+The transmit counter counts every transmit beat taken, whether the canceller is enabled or not.
+The receive counter starts with the first receive beat in the same cycle as, or after, the
+first counted transmit beat, and then counts every receive beat. The first beat of each stream
+is number 0. The same counters serve the canceller and the capture, so both pair beats in
+exactly the same way.
+
+The estimate of transmit beat k is subtracted from receive beat k + ALIGN (ALIGN = 0 to 31).
+Because the counters ignore CTRL.ENABLE, one ALIGN value gives one alignment for the whole time
+between core resets, however often the canceller is enabled. The phase of the two streams when
+a core reset ends can move the start of the receive count by one beat, so ALIGN is calibrated
+again after each core reset.
+
+The FIFO has 32 entries of {beat number mod 64, valid, estimate of both paths}. A processed
+beat pushes a valid entry, and an overrun beat pushes an invalid one. When receive beat r arrives
+while the canceller is enabled, k = (r - ALIGN) mod 64. Entries older than k (mod-64 distance
+1 to 31) are discarded. If the head then has number k and is valid, its estimate is subtracted
+and the entry is popped. Otherwise the beat leaves uncorrected and the UNMATCHED counter
+increments. One late estimate or one overrun therefore costs one beat and never shifts later
+pairings. A push into a full FIFO drops the oldest entry.
+
+FIFO depth example: with ALIGN = 31 the estimates of transmit beats r-31 to r must wait for
+receive beat r. A receive beat arrives no earlier than its transmit partner and less than one
+beat period (4.31 cycles) after it, so the estimates of beats r-1 and r are still inside the
+11-cycle pipeline. At most 30 entries wait in the FIFO, which leaves two entries for stream
+jitter.
+
+Processing and overruns
+-----------------------
+
+A transmit beat is processed when CTRL.ENABLE is set in the cycle it is sampled and at least
+four cycles have passed since the last processed beat. A beat that comes sooner is an overrun.
+It is not processed, OVERRUN increments, and an invalid entry takes its number in the FIFO, so
+its receive partner passes uncorrected. For example, beats sampled in cycles 0, 2 and 4 give a
+processed beat, an overrun and a processed beat. The taps of the basis advance only with
+processed beats. While the canceller is disabled nothing is processed, no overrun is counted,
+the FIFO is emptied and every receive beat passes uncorrected without counting as unmatched.
+
+Until the first swap after a core reset there are no coefficients (STATUS.COEF_VALID = 0). The
+estimate is then zero, the entries are valid, and enabled receive beats are matched and leave
+unchanged.
+
+Adaptation
+==========
+
+Update sequence
+---------------
+
+A write of 1 to CTRL.START starts an update when none is running, and is ignored otherwise.
+The update runs these steps in order:
+
+1. Snapshot of THR0 to THR6, SHIFT3 and SHIFT5, used by the lanes, the solver and, after the
+   swap, the canceller.
+2. Capture, and in parallel the clearing of the ping-pong set that this update uses.
+3. Accumulation by the lanes.
+4. Solving, with LAMBDA and PIVOT_FLOOR sampled when it starts.
+5. Swap, then a guard of 16 cycles during which STATUS.BUSY stays set.
+
+The set alternates with each update and set 0 is the first after a core reset. Writes to the
+thresholds and shifts during an update only affect a later update, while LAMBDA and PIVOT_FLOOR
+are used by the running update if they are written before its solve starts. CTRL.ENABLE does
+not affect the update.
+
+Capture
+-------
+
+The capture starts with transmit beat k0, the second transmit beat to arrive after the start.
+Transmit beats k0 to k0+255 go to addresses 0 to 255 of the transmit buffer, and receive beats
+k0+ALIGN to k0+ALIGN+255 to the receive buffer, with ALIGN as it was at the start. Every beat
+counts, overruns included, and the capture waits as long as the streams are idle. The two
+buffers hold one beat per address in the beat layout.
+
+Accumulation
+------------
+
+For each path p the burst sample n is transmit beat n of path p (x) and receive beat n of
+path p (y). Samples 0 and 1 only fill the taps, so samples 2 to 255 (254 per path) enter the
+sums, each into segment s = seg(n) with the update's thresholds and shifts. Each segment has 27
+complex entries:
+
+============ ========================================== ========================
+Entry        Product                                    Added
+============ ========================================== ========================
+0 to 20      G(i, j) = conj(phi_i) phi_j for i <= j,    rs(re, 12), rs(im, 12)
+             row by row: (0,0) (0,1) .. (0,5) (1,1)
+             .. (1,5) (2,2) .. (5,5)
+21 to 26     p_i = conj(phi_i) y, i = 0 to 5            rs(re, 10), rs(im, 10)
+============ ========================================== ========================
+
+With a, b the real and imaginary parts of phi_i and c, d those of phi_j (or y), the product is
+(ac + bd) + j(ad - bc). The estimate is phi^T c, so G c = p are the least-squares equations.
+Solving with the plain outer product phi phi^H instead would fit the conjugate model.
+
+Each part of an entry is a 32-bit two's-complement sum, and the word is {im[31:0], re[31:0]}.
+The shifts are sized so that the sums can never wrap. A part of phi is at most 2^17 in
+magnitude, so a real or imaginary part of a G product is at most 2^35 and at most 2^23 after the
+shift by 12. With y at most 2^15, a p product part is at most 2^33, also 2^23 after the shift
+by 10. The worst case, 254 products of 2^23 in one segment (a full-scale tone), sums to
+2^31 - 2^24, inside the 32-bit range with 2^24 to spare. The model asserts on every partial
+sum that none wraps. The shifts also fix the units: G entries are 2^18 times the Gram values of
+the Q15 terms, and p entries 2^20 times.
+
+Per path and set, bank A holds entries 0 to 13 at address {s, e} and bank B entries 14 to 26 at
+{s, e-14}, both 7-bit addresses. Two paths, two sets and two banks give the eight accumulator
+banks. Each update first writes zero to all 128 addresses of the four banks of its set, in
+parallel, which takes 128 cycles under the capture. A set is therefore clean after power-up,
+after scan shift and after a core reset that cut an update short.
+
+A lane makes one pass over the burst per entry and adds that entry's product into address
+{seg(n), e}. The lanes read both capture buffers every cycle and run in lockstep on one sample
+index. Neighbouring samples often share a segment, so the lane reads an address again before
+its previous write has landed, and the macro returns the old word for a read of an address
+written in the same cycle. The lane therefore forwards its own in-flight sums, which makes every
+sum equal to the sequential sum. This read, add and forward loop must close in one cycle: about
+240 ps of bank clock to output (with the 10% derate), a mux, a 32-bit adder and 50 ps of write
+setup.
+
+============= ================================================================ ============
+ACC_LANES     Lane assignment                                                  Passes
+============= ================================================================ ============
+1             one lane does path 0, then path 1                                54
+2 (default)   lane p does path p, bank A entries then bank B                   27
+4             two lanes per path, one per bank                                 14
+============= ================================================================ ============
+
+A value of 3 brings no speed with this bank layout and is not used.
+
+Solver number format
+--------------------
+
+The solver uses the IEEE binary32 layout with round to nearest even. A result whose magnitude
+after rounding, with unbounded exponent, is below 2^-126 becomes +0, so no subnormal exists.
+Overflow saturates to the largest finite value, and neither NaN nor infinity can arise. In the
+steps below f() is that rounding of an exact result. The operations are add, subtract,
+multiply, reciprocal f(1/x), integer to float f(n), and power-of-two scaling, which changes the
+exponent exactly and then applies f for flush and saturation. The complex operations are::
+
+    cmul(a, b)  = ( f(f(ar*br) - f(ai*bi)), f(f(ar*bi) + f(ai*br)) )
+    cmulc(a, b) = a conj(b) = ( f(f(ar*br) + f(ai*bi)), f(f(ai*br) - f(ar*bi)) )
+    csub(a, b)  = ( f(ar - br), f(ai - bi) )
+    rmul(r, a)  = ( f(r*ar), f(r*ai) )
+
+The RTL and the reference model agree bit for bit, so every rounding below happens exactly once
+and in exactly this order.
+
+Solving one segment
+-------------------
+
+Path 0 is solved first, then path 1, each for segments 0 to 7 in order. A path carries the
+previous segment's result ``prev`` and a flag ``have_prev``, clear at the start of the path.
+LAMBDA and PIVOT_FLOOR are binary32 values in G-entry units.
+
+1. **Load.** Convert every part of the 27 entries of segment s from integer to float. A[i][j] is
+   G(i, j) for i <= j, and b[i] is p_i. The diagonal keeps its real part only.
+
+2. **Penalty.** Only when ``have_prev`` is set. First move ``prev`` to the scaling of segment s,
+   giving c'::
+
+       c'[k] = prev[k]                                  k = 1, 2, 4, 5
+       c'[0] = prev[0] * 2^(S3[s-1] - S3[s])            per part
+       c'[3] = prev[3] * 2^(S5[s-1] - S5[s])            per part
+
+   Then add the penalty for the boundary at threshold THR[s-1]::
+
+       T  = f(THR[s-1])
+       w0 = T * 2^(S3[s] - 15)
+       w3 = f(T*T) * 2^(S5[s] - 30)
+       l0 = f(LAMBDA*w0)
+       l3 = f(LAMBDA*w3)
+       A00.re = f(A00.re + f(l0*w0))
+       A03.re = f(A03.re + f(l0*w3))
+       A33.re = f(A33.re + f(l3*w3))
+       Akk.re = f(Akk.re + LAMBDA)                       k = 1, 2, 4, 5
+       jr = f(f(w0*c'0.re) + f(w3*c'3.re))
+       ji = f(f(w0*c'0.im) + f(w3*c'3.im))
+       b0 = ( f(b0.re + f(l0*jr)), f(b0.im + f(l0*ji)) )
+       b3 = ( f(b3.re + f(l3*jr)), f(b3.im + f(l3*ji)) )
+       bk = ( f(bk.re + f(LAMBDA*c'k.re)), f(bk.im + f(LAMBDA*c'k.im)) )   k = 1, 2, 4, 5
+
+   The lower triangle is then filled as the conjugate of the upper one, so A30 = conj(A03)
+   includes the penalty.
+
+3. **Factor.** LDL^H with V = L D, for j = 0 to 5::
+
+       d = A[j][j].re
+       for k = 0 .. j-1:  d = f(d - f(f(V[j][k].re*L[j][k].re) + f(V[j][k].im*L[j][k].im)))
+       if not (d > PIVOT_FLOOR): the segment is singular, stop
+       R[j] = f(1/d)
+       for i = j+1 .. 5:
+           v = A[i][j]
+           for k = 0 .. j-1:  v = csub(v, cmulc(L[i][k], V[j][k]))
+           V[i][j] = v
+           L[i][j] = rmul(R[j], v)
+
+4. **Substitute.** When the factorization completed::
+
+       forward, i = 0 .. 5:
+           z = b[i]
+           for k = 0 .. i-1:  z = csub(z, cmul(L[i][k], Z[k]))
+           Z[i] = z
+       scale, i = 0 .. 5:
+           Y[i] = rmul(R[i], Z[i])
+       backward, i = 5 down to 0:
+           c = Y[i]
+           for k = i+1 .. 5:  c = csub(c, cmulc(C[k], L[k][i]))
+           C[i] = c
+
+   and the result of the segment is C.
+
+5. **Singular and empty segments.** A segment whose factorization stopped sets its bit
+   {p, s} in SINGULAR. An empty segment has a zero pivot, so it is handled the same way. Its
+   result is c' when ``have_prev`` is set, and otherwise it stays open for the back-fill.
+
+6. **First valid segment.** When segment s is the first of the path with a result and s > 0,
+   every earlier segment k takes that result moved to its own scaling (c[0] times
+   2^(S3[s] - S3[k]), c[3] times 2^(S5[s] - S5[k]), the other terms unchanged). Whenever a
+   segment has a result, ``prev`` becomes that result and ``have_prev`` is set. When no segment
+   of the path has a result, all its coefficients are zero.
+
+7. **Output.** Each part becomes q = sat(rne(c * 2^16), 20), with rne rounding half to even,
+   and the word is written to address {p, s} of the shadow bank.
+
+The factor 2^16 follows from the units. G entries carry 2^18 and p entries 2^20, so the float
+result is 4 times the true coefficient, and the Q.18 part is that result times 2^16.
+
+Continuity penalty
+------------------
+
+The penalty keeps the piecewise model continuous where the envelope crosses a threshold. At
+envelope m = T (Q15) the two tap-n terms of segment s are x T 2^(S3[s]-15) and
+x T^2 2^(S5[s]-30), so the jump of the estimate across the boundary is x (w0 dc0 + w3 dc3),
+with dc the difference between the coefficients of the two segments in the scaling of segment s.
+The penalty ``LAMBDA |w0 dc0 + w3 dc3|^2`` is the rank-one term LAMBDA w w^H on the tap-n pair, with
+w = (w0, w3). A model that is exactly continuous at the threshold, for example (a, 0) below and
+(a - bT, b) above, costs nothing however large LAMBDA is. The delayed taps see the same
+coefficients in both segments when the model is continuous, so their penalty is the plain
+identity.
+
+Two details keep the penalty right. The previous segment's coefficients are moved to the
+current segment's scaling first, because a tap-n coefficient stored with shift S3[s-1] means
+2^(S3[s-1]-S3[s]) times as much in segment s. Without that step the penalty would pull toward
+the wrong value and an empty segment would copy a wrongly scaled one. Also, the first valid
+segment has no penalty. Penalizing it against zero would pull every later segment toward zero
+through the chain, so the chain starts with the segment after it and the back-fill gives the
+earlier empty or singular segments the first valid result.
+
+Swap
+----
+
+The swap flips the active-bank pointer at one clock edge. At that edge the canceller loads the
+update's snapshot of thresholds and shifts into the set of the new active bank, STATUS.COEF_VALID
+is set and STATUS.UPDATES increments. STATUS.BUSY stays set for 16 cycles after the swap and a
+START in that time is ignored. Every beat that carries the old set-select leaves the canceller
+within 12 cycles of the swap, so it finishes with its own bank and thresholds before the next
+update can change either, and the solver never writes a bank that was active less than 16
+cycles earlier.
+
+Update cycle budget
+-------------------
+
+The specification's limit for one full two-path update is 13,999 cycles from the START write
+taking effect to the swap edge, assuming two lanes. Beats arrive every 1.0604 GHz / 245.76 MHz = 4.31
+cycles on average.
+
+================================================= ============= =========================
+Step (ACC_LANES = 2)                              Cycles        Basis
+================================================= ============= =========================
+capture, ALIGN = 31                               1,250 or less up to 289 beat periods
+clearing                                          128           hidden under the capture
+accumulation                                      6,950         27 passes of 256 samples
+                                                                plus pipeline fill
+solving                                           5,280 or less 16 systems at 330 cycles
+                                                                or fewer, reads and write
+                                                                included
+swap and handshakes                               100 or less
+total                                             13,580        419 cycles (3%) under the
+                                                                limit
+================================================= ============= =========================
+
+The capture bound counts up to two beat periods until k0, 255 more to the last transmit beat,
+31 more for ALIGN and less than one for the phase of the receive stream. With four lanes the
+accumulation takes about 3,620 cycles and the update about 10,250. With
+one lane it takes about 13,900 and the update about 20,500, so the limit would follow the lane
+count if the cell count forced one lane. The choice of ``ACC_LANES`` is recorded with the first
+synthesis run.
+
+Throughput
+==========
+
+The canceller takes one sample every two cycles, so it processes a beat every four cycles.
+The streams average one beat every 4.31 cycles, which leaves 7% of headroom. The workload run
+of the testbench feeds beats exactly four cycles apart and measures 2.0 cycles per cleaned
+sample. Each lane spends 27 cycles per captured sample of its path, and a full update repeats
+at most once per 13,999 cycles, about 13 us.
+
+Cancellation depth
+==================
+
+The cancellation depth is the PIM power in the receive input over the PIM power left in the
+cleaned output, with the receive noise taken out, after one update on the workload signal with
+PIM injected from known coefficients. The model test ``test_update_depth_on_the_workload``
+measures it over eight seeds and both paths, and its smallest figure sets the requirement.
+
+**Required depth: placeholder, to be replaced by the smallest depth that
+test_update_depth_on_the_workload measures once that test passes.**
+
+The testbench checks the depth in every run that injects PIM.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+========== ======== ================================ ====================================
+Clock      Period   Domain                           Notes
+========== ======== ================================ ====================================
+``clk``    943 ps   everything except ``ahb_if``     SS, 0.63 V, 100 C
+``hclk``   2.5 ns   ``ahb_if``                       asynchronous to ``clk``
+both       10 ns    scan shift mode ``shift``        ``scan_en`` high
+========== ======== ================================ ====================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Every path between the two
+clocks is limited to one core period (943 ps) of delay and carries no other exception.
+
+The port budgets leave the following time inside the block, after 30 ps of uncertainty:
+
+============================ =============== ======================================
+Interface                    External delay  Left inside the block
+============================ =============== ======================================
+transmit in                  425 ps          488 ps to the west flop bank
+receive in                   615 ps          298 ps to the east flop bank
+cleaned receive out          615 ps          298 ps from the east flop bank
+AHB in and out               1.25 ns         1,220 ps
+============================ =============== ======================================
+
+The receive and output budgets are about a third of a cycle, which is why the subtract and
+saturate sit alone between flop banks right at the east edge. The port flop banks on each edge
+are balanced to within 30 ps of their mean clock arrival.
+
+AHB crossing
+------------
+
+Every register lives in the ``clk`` domain except those of ``ahb_if``. An AHB access crosses by
+a four-phase request and acknowledge handshake. ``ahb_if`` holds the address, direction and write
+data and raises ``req``. ``regs`` synchronizes ``req`` with two flops, acts on its rising edge,
+executes the access, holds the read data and response, and raises ``ack``. ``ahb_if``
+synchronizes ``ack`` with two flops, completes the transfer and drops ``req``, and ``regs`` drops
+``ack`` when it sees ``req`` fall.
+
+The held fields on both sides are never reset. They load only while request and acknowledge are
+both low, so a reset on one side never changes a field while the other side may still be using
+it. The history of the request edge detector resets high, so a request that is still high when a
+core reset ends is not taken as a new one.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins. Each passes two flops in its own domain
+and then acts as a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+``ahb_if`` also receives the core reset through two ``hclk`` flops.
+
+A core reset alone returns every ``clk`` register to its reset value, clears the beat counters,
+the FIFO and the canceller's taps, and abandons any update. The memories keep their contents.
+While it lasts, stream beats are ignored, ``clean_tvalid`` is low, and every AHB access ends with
+ERROR. An AHB reset alone returns only ``ahb_if`` to its idle state. The canceller, the registers
+and a running update carry on, and an access cut short either completed in the core or never
+reached it.
+
+Both resets have a minimum length of 16 ``hclk`` cycles (40 ns, 42 ``clk`` cycles) with both
+clocks running. The longest chain that a core reset must clear is its crossing into ``hclk`` (up
+to three ``hclk`` cycles), the two-cycle ERROR of an outstanding access, and the fall of ``req``
+back through the core's synchronizer (up to three ``clk`` cycles, about one ``hclk`` cycle).
+That is about seven ``hclk`` cycles, and 16 leaves more than twice that. The ``clk`` side of 42 cycles
+also covers the 12-cycle canceller pipeline.
+
+Clock gates
+-----------
+
+The capture unit, the lanes and the solver each sit behind a ``clk_gate`` (ICGx1_ASAP7_75t_R).
+The functional enable is the unit's running state OR the core reset, because a unit whose clock
+is off would otherwise never see its synchronous reset at power-up. A unit also keeps its clock
+for the cycle after its done pulse, so that the pulse clears. The test enable of every gate is
+``scan_en``. The SRAM macros run on the free ``clk``.
+
+Memories
+========
+
+=========================== ================== ===== =============== ========= ===========
+Use                         Macro              Count Size (um)       Area      Power, each
+=========================== ================== ===== =============== ========= ===========
+accumulator banks, 1R1W     fakeregfile_128x64 8     8.36 x 33.60    2,247 um2 2.5 mW
+coefficient banks           fakeram7_64x256    2     33.25 x 46.80   3,112 um2 4.0 mW
+capture buffers             fakeram_256x64     2     16.72 x 42.00   1,404 um2 2.5 mW
+total                                          12                    6,764 um2 33 mW
+=========================== ================== ===== =============== ========= ===========
+
+Read data appears after the edge that samples the read and holds until the next read. A read
+and a write of one address in the same cycle return the old data. The behavioural models carry
+the kit's pin names, and the write mask of the accumulator banks is tied to all ones. The macros
+have typical Liberty only, so they are timed with a 10% derate and every figure that rests on
+them (access times, the accumulator loop, macro power and IR drop) is an estimate.
+
+The macros have their pins on one vertical edge on M4 and block M1 to M4. A coefficient bank is
+single ported. Per bank and cycle the canceller read (active bank) wins over the solver write
+(shadow bank), which wins over an AHB readback. The canceller reads at most two of every four
+cycles, so a readback of the active bank waits at most three cycles, and the solver writes
+once per segment system, so a readback of the shadow bank waits at most one.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The outline is a rectangle 1.5 times as tall as wide at 54% utilization, counting standard
+cells, taps and macros over the core area. From the plan's first estimate:
+
+============================================= =========== =========
+Item                                          Count       Area
+============================================= =========== =========
+logic cells at 0.09 um2                       45,000      4,050 um2
+scan flops at 0.36 um2 (SDFHx1)               7,000       2,520 um2
+clock tree and repair, 20% of the above                   1,314 um2
+standard cells                                            7,884 um2
+macros                                        12          6,764 um2
+taps, one per 25 um of row plus end caps                  160 um2
+total                                                     14,808 um2
+core at 54%                                               27,420 um2
+============================================= =========== =========
+
+With width W and height 1.5 W, W = sqrt(27,420 / 1.5) = 135.2 um, so the core is about
+135 x 203 um. The repair share is large because every driven macro input needs about 55 ps of
+hold. The accumulator banks have 80 driven inputs each (the mask is tied),
+the coefficient banks 264 and the capture buffers 74, 1,316 in all, and at five BUFx2 each
+(0.073 um2) that is 6,580 buffers and 480 um2. The outline is fixed at RTL freeze from the
+measured area, by the same arithmetic on the synthesized cell area, and the figures here only
+set the first floorplans.
+
+Regions
+-------
+
+Data flows from west to east through the middle of the die, and the adaptation engine sits
+above it.
+
+============== =============================================================================
+Region         Contents
+============== =============================================================================
+west, middle   transmit flop bank and the canceller's basis generator
+centre         both coefficient banks side by side, pins facing the multipliers in a 27 um
+               channel between them
+east, middle   estimate FIFO, receive flop bank, subtract and saturate, output flop bank
+north band     transmit capture buffer in the north-west corner and receive capture buffer in
+               the north-east corner, pins facing inwards. Between them each path's four
+               accumulator banks form two facing columns (bank A and bank B) around that
+               path's lane, set 0 above set 1, with the two paths back to back in the middle
+south band     ``regs``, ``ahb_if`` and the reset synchronizers, near the south pins
+============== =============================================================================
+
+Macros keep R0 or MY so their
+M4 pins stay on a vertical edge, and they sit on the site grid in x and on the M4 track pitch in
+y. The streams' pins occupy the middle third of the west and east edges, level with the
+datapath.
+
+Halos and channels
+------------------
+
+Every macro has a 1.5 um halo on all four sides, which keeps standard cells clear of the macro
+edge and its pin access on M4. The halos take about 1,950 um2 (1,080 for the accumulator banks,
+500 for the coefficient banks and 370 for the capture buffers). That leaves
+27,420 - 6,764 - 1,950 = 18,700 um2 for 7,884 um2 of cells, a local density of about 42%.
+
+The hold buffers sit just outside the halo on the pin side. A coefficient bank needs about
+96 um2 of them along its 46.8 um pin edge, a band of about 4 um at 50% density, so the 27 um
+channel between the two banks keeps about 16 um for the multipliers after both halos and
+bands. An accumulator bank needs about 29 um2 along 33.6 um, a band of under 2 um.
+
+The north band sets the narrowest core that works. Its width holds two capture buffers, four
+accumulator bank columns and four equal channels, and each channel needs at least 14 um of
+rows (narrower row pieces get no tap and are removed) plus two halos, 17 um. The core must
+therefore be at least 2 x 16.72 + 4 x 8.36 + 4 x 17 = 134.9 um wide, just under the 135.2 um of
+the estimate. A smaller measured area must not shrink the width below that, and the floorplan
+stops with an error if it would. In height, the two rows of accumulator banks take 67.2 um from
+the top, the coefficient banks (46.8 um) are centred in the 135 um below, and about 44 um
+remain under them for the south band.
+
+Pins
+----
+
+Transmit (65 pins) is on the west edge and receive and cleaned output (130 pins) on the east
+edge, on M4. The AHB, clocks, resets and scan (111 pins) are on the south edge on M5. At the
+48 nm pitch of M4 and M5 an edge has thousands of tracks, so pin density constrains nothing,
+and the pins are ordered to match the flop banks behind them.
+
+Power grid and IR drop
+======================
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 rails, straps on M5 and
+M6, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The macros' M4 power
+straps are joined from M5 above.
+
+The static IR drop limit is 3% of the supply on each rail, about 19 mV at 0.63 V. The block is
+built flat, so the whole budget belongs to it, from the M9 pins to the cells, and the chip level
+carries its own share above the pins. The macro powers are the specification's: 2.5 mW per
+accumulator bank and capture buffer and 4 mW per coefficient bank, 33 mW together (about 52 mA
+at 0.63 V). The logic power comes from the activity of the testbench's workload run. The
+densest demand is the centre, where the two coefficient banks draw 8 mW next to the multipliers,
+and the straps over it are not thinned.
+
+Scan
+====
+
+Every flop is mapped to a type with a scan twin (DFFHQx4 is not used), then replaced by an SDFH
+flop and stitched by location into eight chains. Chains 0 to 6 are in the ``clk`` domain
+and chain 7 holds the ``hclk`` flops of ``ahb_if``, about 110 of them. The roughly 6,900 ``clk``
+flops give about 990 per chain, about 10 us of shift at 100 MHz. No chain ends on the first
+stage of a synchronizer. In shift mode both clocks run at 10 ns, ``scan_en`` is the test enable
+of every clock gate, and ``scan_out`` is tied low in the RTL and connected by the flow.
+
+Kit update and ECO readiness
+============================
+
+The late kit update bars every cell with a drive below x1 in every Vt, and the SLVT flops, and
+adds 10% wire capacitance on M1 to M4 and 6% on M5 to M7. The base build uses the kit as it
+stands, sub-x1 cells included, because the stock bar on them only eases congestion and this
+floorplan's cell density is about 42%.
+
+The ECO is a script on the frozen routed database. It derives the exclusion list and the scaled
+RC and extraction rules from the installed kit at build time, resizes or replaces every barred
+instance in place, repairs timing at the new RC, and reroutes incrementally. Macros, pins and
+the grid stay where they are. The replacements grow the cell area and raise utilization from
+54% to about 58%, which the whitespace above absorbs, so the outline is kept and the ECO
+utilization is reported, not bound. The paths that the update hurts most are the east-edge
+stages, with 298 ps of port budget and flops that may lose their SLVT option, and the edge 2
+address stage, so the base build watches their slack.
+
+Measured figures
+================
+
+The testbench prints these lines in its workload run, and the specification's limits apply to
+them.
+
+====================================== ============================================= =======
+Line                                   Meaning                                       Limit
+====================================== ============================================= =======
+``FIGURE update_cycles N``             START taking effect to the swap edge, one     13,999
+                                       full two-path update
+``FIGURE cycles_per_sample X``         cycles per cleaned sample with beats four     2.0
+                                       cycles apart
+``FIGURE estimate_latency_cycles N``   smallest lead of a transmit beat over its     12
+                                       aligned receive beat, in cycles between
+                                       sampling edges, at which both paths are
+                                       corrected
+``FIGURE rx_latency_cycles N``         ``rx_tvalid`` edge to ``clean_tvalid`` edge   4
+====================================== ============================================= =======
+
+The design values are 13,580 or less, 2.0, 11 and 2.
