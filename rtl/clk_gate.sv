@@ -1,0 +1,16 @@
+// Integrated clock gate, enable plus scan test enable
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule

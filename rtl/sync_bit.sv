@@ -1,0 +1,15 @@
+// Two-flop synchronizer for one level signal
+module sync_bit (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q <= first;
+  end
+
+endmodule
