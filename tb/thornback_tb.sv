@@ -1,0 +1,1969 @@
+// Top-level testbench of thornback
+`timescale 1ns / 1ps
+
+module thornback_tb;
+  import thornback_tb_pkg::*;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real hclk_period_ns;
+  int failures;
+  real depth_limit_db;
+
+  // Clocks and resets
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  longint cycle;
+  longint hcycle;
+
+  // Stream ports
+  logic [63:0] tx_tdata;
+  logic tx_tvalid;
+  logic [63:0] rx_tdata;
+  logic rx_tvalid;
+  logic [63:0] clean_tdata;
+  logic clean_tvalid;
+
+  // AHB ports
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // Scan ports
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  thornback dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .tx_tdata(tx_tdata),
+    .tx_tvalid(tx_tvalid),
+    .rx_tdata(rx_tdata),
+    .rx_tvalid(rx_tvalid),
+    .clean_tdata(clean_tdata),
+    .clean_tvalid(clean_tvalid),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Register map
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] ALIGN = 16'h0008;
+  localparam logic [15:0] LAMBDA = 16'h000C;
+  localparam logic [15:0] PIVOT_FLOOR = 16'h0010;
+  localparam logic [15:0] SHIFT3 = 16'h0014;
+  localparam logic [15:0] SHIFT5 = 16'h0018;
+  localparam logic [15:0] THR0 = 16'h0020;
+  localparam logic [15:0] UNMATCHED = 16'h0040;
+  localparam logic [15:0] OVERRUN = 16'h0044;
+  localparam logic [15:0] SINGULAR = 16'h0048;
+  localparam logic [15:0] COEF = 16'h1000;
+
+  // Transmit stimulus
+  localparam int STIM_LOG_UNIFORM = 0;
+  localparam int STIM_MULTITONE = 1;
+  localparam int STIM_TWO_BAND = 2;
+
+  // Failure reporting
+
+  task automatic fail(string text);
+    failures++;
+    $display("BENCH FAIL %s: %s", test_name, text);
+  endtask
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
+  // Clocks
+
+  initial begin
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #(0.001 * real'($urandom_range(2500, 1)));
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // Trace of the stream ports, taken half a cycle ahead of the edge that samples them
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (cycle < TRACE_CYCLES - 8) begin
+      trace_tx_valid[cycle] = tx_tvalid;
+      trace_tx_data[cycle] = tx_tdata;
+      trace_rx_valid[cycle] = rx_tvalid;
+      trace_rx_data[cycle] = rx_tdata;
+      trace_clean_valid[cycle] = (clean_tvalid === 1'b1);
+      trace_clean_data[cycle] = clean_tdata;
+    end
+  end
+
+  initial hcycle = 0;
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Stream generator
+  // ---------------------------------------------------------------------
+
+  typedef struct {
+    longint at;
+    logic [63:0] data;
+    logic [63:0] pim;
+    logic [63:0] noise;
+    bit known;
+  } rx_item_t;
+
+  rx_item_t rx_pending[$];
+
+  // Case files of the model
+  logic [31:0] case_regs[0:63];
+  logic [31:0] case_plan[0:3];
+  logic [63:0] case_tx[0:1023];
+  logic [63:0] case_rx[0:1023];
+  logic [63:0] case_clean[0:1023];
+  logic [31:0] case_expect[0:194];
+  bit case_on;
+  int case_next;
+  int case_stop;
+  longint next_case_edge;
+  Canceller injector;
+  CoefSet inject_set;
+
+  bit gen_on;
+  bit gen_hold;
+  int gen_mode;
+  int gen_lead;
+  longint next_tx_edge;
+  longint last_rx_edge;
+  int gen_fraction;
+  int gen_extra_gap;
+  int gen_overrun_offset;
+  longint overrun_edge;
+  int gen_late_every;
+  int gen_fillers;
+  int gen_beats;
+  int noise_amplitude;
+  real amplitude_min;
+  real amplitude_max;
+  bit tone;
+  int stimulus;
+  int gen_sample;
+  int multitone_part[2][256][2];
+  logic [63:0] tx_log[$];
+  real natural_re[2][8][6];
+  real natural_im[2][8][6];
+  real tone_step;
+  real tone_phase;
+  real tone_amplitude;
+  bit random_idle_data;
+
+  // Beat gap: every four cycles, or four and five averaging 4.3125
+  function automatic int next_gap();
+    int gap;
+    gap = 4;
+    if (gen_mode == 1) begin
+      gen_fraction += 5;
+      if (gen_fraction >= 16) begin
+        gen_fraction -= 16;
+        gap = 5;
+      end
+    end
+    gap += gen_extra_gap;
+    gen_extra_gap = 0;
+    return gap;
+  endfunction
+
+  function automatic int sample_part(real value);
+    int v;
+    v = int'(value);
+    if (v > 32767)
+      v = 32767;
+    if (v < -32768)
+      v = -32768;
+    return v;
+  endfunction
+
+  function automatic logic [63:0] new_tx_beat();
+    int parts[4];
+    real r;
+    real angle;
+    for (int p = 0; p < 2; p++) begin
+      if (tone) begin
+        angle = tone_phase + p * 0.7;
+        parts[2 * p] = sample_part(tone_amplitude * $cos(angle));
+        parts[2 * p + 1] = sample_part(tone_amplitude * $sin(angle));
+      end else if (stimulus == STIM_MULTITONE) begin
+        parts[2 * p] = multitone_part[p][gen_sample % 256][0];
+        parts[2 * p + 1] = multitone_part[p][gen_sample % 256][1];
+      end else if (stimulus == STIM_TWO_BAND) begin
+        if ($urandom_range(1, 0) == 0)
+          r = -9.5 + 3.0 * real'($urandom_range(1000000, 0)) / 1000000.0;
+        else
+          r = -3.5 + 3.0 * real'($urandom_range(1000000, 0)) / 1000000.0;
+        r = 32768.0 * (10.0 ** (r / 20.0));
+        angle = 6.283185307 * real'($urandom_range(1000000, 0)) / 1000000.0;
+        parts[2 * p] = sample_part(r * $cos(angle));
+        parts[2 * p + 1] = sample_part(r * $sin(angle));
+      end else begin
+        r = amplitude_min * $exp($ln(amplitude_max / amplitude_min) * real'($urandom_range(1000000, 0)) / 1000000.0);
+        angle = 6.283185307 * real'($urandom_range(1000000, 0)) / 1000000.0;
+        parts[2 * p] = sample_part(r * 32768.0 * $cos(angle));
+        parts[2 * p + 1] = sample_part(r * 32768.0 * $sin(angle));
+      end
+    end
+    tone_phase += tone_step;
+    gen_sample++;
+    return pack_beat(parts[0], parts[1], parts[2], parts[3]);
+  endfunction
+
+  // Nine tones on the 256-beat grid per path, random bins and phases, envelope peak -4 dBFS
+  function automatic void make_multitone();
+    int bins[9];
+    real phases[9];
+    real zr[256];
+    real zi[256];
+    real peak;
+    real scale;
+    bit used;
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < 9; t++) begin
+        do begin
+          bins[t] = $urandom_range(80, 0) - 40;
+          used = 0;
+          for (int u = 0; u < t; u++)
+            if (bins[u] == bins[t])
+              used = 1;
+        end while (used);
+        phases[t] = 6.283185307 * real'($urandom_range(1000000, 0)) / 1000000.0;
+      end
+      peak = 0.0;
+      for (int n = 0; n < 256; n++) begin
+        zr[n] = 0.0;
+        zi[n] = 0.0;
+        for (int t = 0; t < 9; t++) begin
+          zr[n] += $cos(6.283185307179586 * bins[t] * n / 256.0 + phases[t]);
+          zi[n] += $sin(6.283185307179586 * bins[t] * n / 256.0 + phases[t]);
+        end
+        if (zr[n] * zr[n] + zi[n] * zi[n] > peak)
+          peak = zr[n] * zr[n] + zi[n] * zi[n];
+      end
+      scale = 32768.0 * (10.0 ** (-4.0 / 20.0)) / $sqrt(peak);
+      for (int n = 0; n < 256; n++) begin
+        multitone_part[p][n][0] = sample_part(scale * zr[n]);
+        multitone_part[p][n][1] = sample_part(scale * zi[n]);
+      end
+    end
+  endfunction
+
+  // One natural-unit model per path for every segment
+  function automatic void natural_constant(int path, real re[6], real im[6]);
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 6; k++) begin
+        natural_re[path][s][k] = re[k];
+        natural_im[path][s][k] = im[k];
+      end
+  endfunction
+
+  // The reference workload's PIM, about 33 dB below the multitone
+  function automatic void natural_workload();
+    natural_constant(0, '{0.12, -0.018, 0.006, -0.048, 0.0, 0.0}, '{0.06, 0.012, -0.003, 0.024, 0.003, 0.0});
+    natural_constant(1, '{-0.09, 0.018, 0.0, 0.036, -0.003, 0.0}, '{0.12, 0.012, -0.006, -0.018, 0.0018, 0.0});
+  endfunction
+
+  // Natural coefficients in the canceller's Q.18 format for the segments and shifts of a set
+  function automatic CoefSet natural_in(CoefSet config);
+    CoefSet set;
+    int shift;
+    set = config.copy();
+    set.valid = 1;
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < 6; k++) begin
+          shift = (k == 0) ? config.s3[s] : ((k == 3) ? config.s5[s] : 0);
+          set.cre[p][s][k] = int'(sat(longint'(natural_re[p][s][k] * (2.0 ** (18 - shift))), 20));
+          set.cim[p][s][k] = int'(sat(longint'(natural_im[p][s][k] * (2.0 ** (18 - shift))), 20));
+        end
+    return set;
+  endfunction
+
+  function automatic logic [63:0] new_noise();
+    int parts[4];
+    for (int k = 0; k < 4; k++)
+      parts[k] = $urandom_range(2 * noise_amplitude, 0) - noise_amplitude;
+    return pack_beat(parts[0], parts[1], parts[2], parts[3]);
+  endfunction
+
+  function automatic logic [63:0] add_beats(logic [63:0] a, logic [63:0] b);
+    int parts[4];
+    for (int k = 0; k < 4; k++)
+      parts[k] = int'(sat(longint'(part(a, k)) + part(b, k), 16));
+    return pack_beat(parts[0], parts[1], parts[2], parts[3]);
+  endfunction
+
+  function automatic void schedule_rx(longint at, logic [63:0] pim, logic [63:0] noise, bit known);
+    rx_item_t item;
+    if (at <= last_rx_edge)
+      at = last_rx_edge + 1;
+    item.at = at;
+    item.pim = pim;
+    item.noise = noise;
+    item.data = add_beats(noise, pim);
+    item.known = known;
+    rx_pending.push_back(item);
+    last_rx_edge = at;
+  endfunction
+
+  // Inputs change at the falling edge, so every rising edge sees settled values
+  always @(negedge clk) begin
+    longint at;
+    logic [63:0] beat;
+    logic [63:0] pim;
+    int lead;
+    at = cycle;
+    tx_tvalid = 1'b0;
+    rx_tvalid = 1'b0;
+    if (random_idle_data) begin
+      tx_tdata = {$urandom, $urandom};
+      rx_tdata = {$urandom, $urandom};
+    end
+
+    // transmit
+    if (gen_on && !gen_hold && at >= next_tx_edge) begin
+      beat = new_tx_beat();
+      tx_tvalid = 1'b1;
+      tx_tdata = beat;
+      tx_log.push_back(beat);
+      pim = injector.beat(beat, inject_set);
+      gen_beats++;
+      for (int k = 0; k < gen_fillers; k++)
+        schedule_rx(at + 1 + k, '0, new_noise(), 1'b0);
+      gen_fillers = 0;
+      lead = gen_lead;
+      if (gen_late_every > 0 && gen_beats % gen_late_every == 0)
+        lead = gen_lead - 1;
+      schedule_rx(at + lead, pim, new_noise(), 1'b1);
+      if (gen_overrun_offset > 0) begin
+        overrun_edge = at + gen_overrun_offset;
+        gen_overrun_offset = 0;
+      end
+      next_tx_edge = at + next_gap();
+    end else if (gen_on && at == overrun_edge) begin
+      beat = new_tx_beat();
+      tx_tvalid = 1'b1;
+      tx_tdata = beat;
+      tx_log.push_back(beat);
+      pim = injector.beat(beat, inject_set);
+      schedule_rx(at + gen_lead, pim, new_noise(), 1'b0);
+    end else if (gen_hold && at >= next_tx_edge) begin
+      next_tx_edge = at + 1;
+    end
+
+    // receive
+    if (rx_pending.size() > 0 && rx_pending[0].at <= at) begin
+      rx_item_t item;
+      item = rx_pending.pop_front();
+      rx_tvalid = 1'b1;
+      rx_tdata = item.data;
+      if (at < TRACE_CYCLES - 8) begin
+        trace_pim[at] = item.pim;
+        trace_noise[at] = item.noise;
+        trace_pim_known[at] = item.known;
+      end
+    end
+
+    // case replay: transmit beat i and receive beat i together, four cycles apart
+    if (case_on && at >= next_case_edge && case_next < case_stop) begin
+      tx_tvalid = 1'b1;
+      tx_tdata = case_tx[case_next];
+      rx_tvalid = 1'b1;
+      rx_tdata = case_rx[case_next];
+      tx_log.push_back(case_tx[case_next]);
+      case_next++;
+      next_case_edge = at + 4;
+    end
+  end
+
+  task automatic stream_start(int mode, int lead);
+    gen_mode = mode;
+    gen_lead = lead;
+    gen_fraction = 0;
+    next_tx_edge = cycle + 2;
+    gen_on = 1;
+  endtask
+
+  // Stops transmit beats and waits until every receive beat has gone out
+  task automatic stream_drain();
+    gen_on = 0;
+    while (rx_pending.size() > 0)
+      @(posedge clk);
+    wait_cycles(8);
+  endtask
+
+  // Restarts the pairing after a drain: fillers bring the receive count ALIGN beats ahead
+  task automatic stream_resync(int fillers, int mode, int lead);
+    injector.clear();
+    gen_fillers = fillers;
+    stream_start(mode, lead);
+  endtask
+
+  task automatic stream_beats(int n);
+    int target;
+    target = gen_beats + n;
+    while (gen_beats < target)
+      @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------
+
+  bit ahb_checks_on;
+  int ahb_timeout_hclk;
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'($urandom);
+    ahb_hwdata = $urandom;
+  endtask
+
+  // One transfer; lo and hi bound the clk edge at which the core can act on it.
+  // A single master process runs every transfer, so the bench stays small when built.
+  bit request_pending;
+  bit request_done;
+  bit request_now;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [2:0] request_size;
+  logic [31:0] request_wdata;
+  logic [31:0] result_rdata;
+  bit result_error;
+  longint result_lo;
+  longint result_hi;
+  bit result_aborted;
+
+  task automatic ahb_request(input bit now, input bit write, input logic [15:0] address, input logic [2:0] size,
+                             input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                             output longint lo, output longint hi, output bit aborted);
+    request_now = now;
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_wdata = wdata;
+    request_done = 0;
+    request_pending = 1;
+    wait (request_done);
+    rdata = result_rdata;
+    error = result_error;
+    lo = result_lo;
+    hi = result_hi;
+    aborted = result_aborted;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                              output longint lo, output longint hi, output bit aborted);
+    ahb_request(0, write, address, size, wdata, rdata, error, lo, hi, aborted);
+  endtask
+
+  // Address phase sampled by the next rising edge, for the first cycle after a reset
+  task automatic ahb_transfer_now(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                  output logic [31:0] rdata, output bit error,
+                                  output longint lo, output longint hi, output bit aborted);
+    ahb_request(1, write, address, 3'd2, wdata, rdata, error, lo, hi, aborted);
+  endtask
+
+  initial begin
+    request_pending = 0;
+    request_done = 0;
+    forever begin
+      wait (request_pending);
+      request_pending = 0;
+      if (!request_now)
+        @(negedge hclk);
+      ahb_transfer_body(request_write, request_address, request_size, request_wdata,
+                        result_rdata, result_error, result_lo, result_hi, result_aborted);
+      request_done = 1;
+    end
+  end
+
+  task automatic ahb_transfer_body(input bit write, input logic [15:0] address, input logic [2:0] size,
+                                   input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                                   output longint lo, output longint hi, output bit aborted);
+    int waits;
+    aborted = 0;
+    error = 0;
+    rdata = '0;
+    lo = cycle;
+    hi = cycle;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hwdata = $urandom;
+
+    // address phase
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < ahb_timeout_hclk) begin
+      waits++;
+      @(negedge hclk);
+    end
+    @(posedge hclk);
+    lo = cycle;
+    if (hresetn !== 1'b1) begin
+      aborted = 1;
+      @(negedge hclk);
+      ahb_idle();
+      return;
+    end
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = wdata;
+
+    // data phase
+    waits = 0;
+    forever begin
+      if (hresetn !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      waits++;
+      if (waits > ahb_timeout_hclk) begin
+        fail($sformatf("AHB transfer to %h never completes", address));
+        aborted = 1;
+        break;
+      end
+      @(negedge hclk);
+    end
+    rdata = ahb_hrdata;
+    error = (ahb_hresp === 1'b1);
+    @(posedge hclk);
+    hi = cycle;
+    @(negedge hclk);
+    ahb_hwdata = $urandom;
+  endtask
+
+  task automatic record_write_event(logic [15:0] address, logic [31:0] data, longint lo, longint hi);
+    Event ev;
+    if (address != CTRL && address != ALIGN)
+      return;
+    ev = new();
+    ev.kind = (address == CTRL) ? EV_ENABLE : EV_ALIGN;
+    ev.lo = lo;
+    ev.hi = hi;
+    ev.value = (address == CTRL) ? int'(data[0]) : int'(data[4:0]);
+    ev.name = $sformatf("write of %h to %s at %0t", data, address == CTRL ? "CTRL" : "ALIGN", $time);
+    events.push_back(ev);
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+    ahb_transfer(1, address, 3'd2, data, rdata, error, lo, hi, aborted);
+    if (error || aborted)
+      fail($sformatf("write of %h to %h: %s", data, address, error ? "ERROR response" : "aborted"));
+    else
+      record_write_event(address, data, lo, hi);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+    ahb_transfer(0, address, 3'd2, $urandom, data, error, lo, hi, aborted);
+    if (error || aborted)
+      fail($sformatf("read of %h: %s", address, error ? "ERROR response" : "aborted"));
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, value, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+    ahb_transfer(write, address, size, $urandom, data, error, lo, hi, aborted);
+    if (!error)
+      fail($sformatf("%s: %s of %h size %0d gave OKAY, expected ERROR", what, write ? "write" : "read", address, size));
+  endtask
+
+  // HWDATA at every hclk edge while a cut write is watched
+  bit hwdata_logging;
+  logic [31:0] hwdata_seen[$];
+  always @(posedge hclk)
+    if (hwdata_logging)
+      hwdata_seen.push_back(ahb_hwdata);
+
+  // Response shape per AHB-Lite: OKAY when idle, ERROR for exactly two cycles
+  bit ahb_data_phase;
+  bit ahb_error_first;
+  int hresetn_low_edges;
+  always @(negedge hclk) begin
+    #(hclk_period_ns / 8.0);
+    if (hresetn !== 1'b1) begin
+      hresetn_low_edges++;
+      if (ahb_checks_on && hresetn_low_edges > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("hreadyout %b hresp %b during hclk reset", ahb_hreadyout, ahb_hresp));
+      ahb_data_phase = 0;
+      ahb_error_first = 0;
+    end else begin
+      hresetn_low_edges = 0;
+      if (ahb_checks_on) begin
+        if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+        if (ahb_data_phase) begin
+          if (ahb_error_first && (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1))
+            fail($sformatf("ERROR response not held for its second cycle (hresp %b hreadyout %b)", ahb_hresp, ahb_hreadyout));
+          if (!ahb_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+            fail("ERROR response of one cycle");
+          if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
+            fail("hresp unknown in a data phase");
+        end
+      end
+      ahb_error_first = ahb_data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      if (ahb_hreadyout === 1'b1)
+        ahb_data_phase = (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  task automatic record_reset_event(event_kind_t kind, string name);
+    Event ev;
+    ev = new();
+    ev.kind = kind;
+    ev.lo = cycle + 1;
+    ev.hi = cycle + 5;
+    ev.name = name;
+    events.push_back(ev);
+  endtask
+
+  task automatic core_reset_on();
+    rst_n = 1'b0;
+    tx_log.delete();
+    record_reset_event(EV_RESET_ON, $sformatf("core reset at %0t", $time));
+  endtask
+
+  task automatic core_reset_off();
+    rst_n = 1'b1;
+    record_reset_event(EV_RESET_OFF, $sformatf("core reset release at %0t", $time));
+  endtask
+
+  // Random instant inside the current hclk cycle
+  task automatic random_delay();
+    #(0.001 * real'($urandom_range(2400, 1)));
+  endtask
+
+  // Both resets at their minimum length from whatever state the design starts in
+  task automatic power_up();
+    int order;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_idle();
+    order = $urandom_range(2, 0);
+    wait_hclk(16);
+    random_delay();
+    case (order)
+      0: begin
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+      end
+      1: begin
+        hresetn = 1'b1;
+        wait_hclk($urandom_range(5, 1));
+        random_delay();
+        rst_n = 1'b1;
+      end
+      default: begin
+        rst_n = 1'b1;
+        wait_hclk($urandom_range(5, 1));
+        random_delay();
+        hresetn = 1'b1;
+      end
+    endcase
+    record_reset_event(EV_RESET_OFF, "power-up reset release");
+    wait_hclk(6);
+    ahb_checks_on = 1;
+    wait_cycles(8);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Configuration and coefficient readback
+  // ---------------------------------------------------------------------
+
+  CoefSet config_set;
+  CoefSet empty_set;
+  logic [31:0] lambda_bits;
+  logic [31:0] floor_bits;
+
+  function automatic logic [31:0] packed_shift(int shifts[8]);
+    logic [31:0] value;
+    for (int s = 0; s < 8; s++)
+      value[4 * s +: 4] = shifts[s][3:0];
+    return value;
+  endfunction
+
+  task automatic write_config(CoefSet set);
+    for (int k = 0; k < 7; k++)
+      ahb_write(THR0 + 16'(4 * k), 32'(set.thr[k]));
+    ahb_write(SHIFT3, packed_shift(set.s3));
+    ahb_write(SHIFT5, packed_shift(set.s5));
+    ahb_write(LAMBDA, lambda_bits);
+    ahb_write(PIVOT_FLOOR, floor_bits);
+  endtask
+
+  task automatic read_bank(int bank, CoefSet set);
+    logic [31:0] data;
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < 8; k++)
+          for (int q = 0; q < 2; q++) begin
+            ahb_read(COEF + 16'(bank * 'h400 + p * 'h200 + s * 'h40 + k * 8 + q * 4), data);
+            if (k >= 6) begin
+              if (data !== 32'd0)
+                fail($sformatf("coefficient word %0d of path %0d segment %0d reads %h", k, p, s, data));
+            end else begin
+              if (data[31:20] !== {12{data[19]}})
+                fail($sformatf("coefficient %0d.%0d.%0d part %0d not sign-extended: %h", p, s, k, q, data));
+              if (q == 0)
+                set.cre[p][s][k] = int'($signed(data[19:0]));
+              else
+                set.cim[p][s][k] = int'($signed(data[19:0]));
+            end
+          end
+  endtask
+
+  int updates_seen;
+  longint update_cycles;
+  longint update_cycles_min;
+  int capture_k0;
+  longint start_lo;
+  longint previous_lo;
+  longint start_done;
+
+  // Starts an update with the current configuration as its snapshot
+  task automatic start_update(bit hold_stream);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit enable_bit;
+    longint start_hi;
+    ahb_read(CTRL, rdata);
+    enable_bit = rdata[0];
+    if (hold_stream)
+      gen_hold = 1;
+    ahb_transfer(1, CTRL, 3'd2, {30'd0, 1'b1, enable_bit}, rdata, error, start_lo, start_hi, aborted);
+    capture_k0 = tx_log.size() + 1;
+    gen_hold = 0;
+    if (error || aborted) begin
+      fail("START write refused");
+      return;
+    end
+    record_write_event(CTRL, {30'd0, 1'b1, enable_bit}, start_lo, start_hi);
+    previous_lo = start_lo;
+    start_done = start_hi;
+  endtask
+
+  // Polls STATUS until the swap, then reads the new active bank back
+  task automatic finish_update(CoefSet snapshot, output int set_index);
+    logic [31:0] status;
+    longint poll_hi;
+    bit error;
+    bit aborted;
+    CoefSet read_set;
+    Event ev;
+    int polls;
+    set_index = 0;
+    polls = 0;
+    forever begin
+      longint lo;
+      ahb_transfer(0, STATUS, 3'd2, 0, status, error, lo, poll_hi, aborted);
+      if (error || aborted) begin
+        fail("STATUS poll refused");
+        return;
+      end
+      if (status[31:16] != 16'(updates_seen))
+        break;
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS.BUSY low during an update (%h)", status));
+      previous_lo = lo;
+      polls++;
+      if (polls > 2000) begin
+        fail("update never completes");
+        return;
+      end
+    end
+    updates_seen++;
+    if (status[31:16] != 16'(updates_seen))
+      fail($sformatf("STATUS.UPDATES jumped to %0d", status[31:16]));
+
+    // The START write takes effect no earlier than the edge that ends its address phase
+    // (start_lo) and no later than its completion (start_done). The swap comes after the execution of the
+    // last poll that read the old count (not before its address phase ended, previous_lo) and
+    // no later than the completion of the first poll that reads the new count (poll_hi).
+    // With back-to-back polls the two bounds are about two transfers apart.
+    update_cycles = poll_hi - start_lo;
+    update_cycles_min = previous_lo - start_done;
+
+    ahb_read(STATUS, status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[2] !== 1'(updates_seen) || status[3] !== 1'(updates_seen))
+      fail($sformatf("after update %0d STATUS is %h", updates_seen, status));
+    read_set = snapshot.copy();
+    read_set.valid = 1;
+    read_bank(int'(status[2]), read_set);
+    swap_sets.push_back(read_set);
+    set_index = swap_sets.size() - 1;
+
+    ev = new();
+    ev.kind = EV_SWAP;
+    ev.lo = previous_lo;
+    ev.hi = poll_hi;
+    ev.value = set_index;
+    ev.name = $sformatf("swap %0d", updates_seen);
+    events.push_back(ev);
+  endtask
+
+  task automatic run_update(CoefSet snapshot, bit hold_stream, output int set_index);
+    start_update(hold_stream);
+    finish_update(snapshot, set_index);
+  endtask
+
+  // Counters are read with the streams quiet, so their values are exact
+  task automatic check_counters(string what);
+    logic [31:0] unmatched_count;
+    logic [31:0] overrun_count;
+    Event ev;
+    ahb_read(UNMATCHED, unmatched_count);
+    ahb_read(OVERRUN, overrun_count);
+    ev = new();
+    ev.kind = EV_COUNTERS;
+    ev.lo = cycle;
+    ev.hi = cycle;
+    ev.value = int'(unmatched_count);
+    ev.value2 = int'(overrun_count);
+    ev.name = $sformatf("counters after %s", what);
+    events.push_back(ev);
+    $display("counters after %s: UNMATCHED %0d OVERRUN %0d", what, unmatched_count, overrun_count);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Stimulus sets
+  // ---------------------------------------------------------------------
+
+  // Thresholds spread over the envelope, with shifts that lift the low segments to full range
+  function automatic CoefSet spread_config();
+    CoefSet set;
+    int thresholds[7];
+    logic [31:0] shift3;
+    logic [31:0] shift5;
+    set = new();
+    thresholds = '{3, 10, 33, 104, 654, 2068, 5193};
+    shift3 = 32'h157AEFFF;
+    shift5 = 32'h08BFFFFF;
+    for (int k = 0; k < 7; k++)
+      set.thr[k] = thresholds[k];
+    for (int s = 0; s < 8; s++) begin
+      set.s3[s] = int'(shift3[4 * s +: 4]);
+      set.s5[s] = int'(shift5[4 * s +: 4]);
+    end
+    return set;
+  endfunction
+
+  // The workload's PIM with every term scaled by 0.5 to 1.5 and turned by a random angle
+  function automatic void natural_random();
+    real gain;
+    real angle;
+    real re;
+    real im;
+    natural_workload();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 6; k++) begin
+        gain = 0.5 + real'($urandom_range(1000, 0)) / 1000.0;
+        angle = 6.283185307 * real'($urandom_range(1000, 0)) / 1000.0;
+        re = gain * (natural_re[p][0][k] * $cos(angle) - natural_im[p][0][k] * $sin(angle));
+        im = gain * (natural_re[p][0][k] * $sin(angle) + natural_im[p][0][k] * $cos(angle));
+        for (int s = 0; s < 8; s++) begin
+          natural_re[p][s][k] = re;
+          natural_im[p][s][k] = im;
+        end
+      end
+  endfunction
+
+  // Multitone transmit, the workload's PIM, LAMBDA 4.0 and PIVOT_FLOOR 16.0
+  function automatic void workload_stimulus();
+    stimulus = STIM_MULTITONE;
+    make_multitone();
+    natural_workload();
+    lambda_bits = 32'h40800000;
+    floor_bits = 32'h41800000;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Final check of the cleaned stream
+  // ---------------------------------------------------------------------
+
+  longint check_from;
+  longint depth_lo;
+  longint depth_hi;
+  Replay outcome;
+
+  task automatic check_stream();
+    StreamJudge judge;
+    longint end_edge;
+    end_edge = cycle - 4;
+    judge = new(check_from, end_edge);
+    if (!judge.resolve()) begin
+      fail($sformatf("cleaned stream: %s", judge.failure));
+      outcome = null;
+      return;
+    end
+    outcome = judge.statistics(depth_lo, depth_hi);
+    if (outcome.mismatches != 0)
+      fail($sformatf("cleaned stream, final pass: %s", outcome.first_error));
+    $display("cleaned stream matches the specification: %0d events, beam at most %0d",
+             events.size(), judge.max_beam);
+  endtask
+
+  task automatic check_depth(string what);
+    real depth;
+    if (outcome == null)
+      return;
+    if (outcome.depth_beats < 100 || outcome.residual_power <= 0.0) begin
+      if (outcome.depth_beats < 100)
+        fail($sformatf("%s: only %0d beats for the cancellation depth", what, outcome.depth_beats));
+      else
+        $display("%s: cancellation depth unlimited over %0d beats", what, outcome.depth_beats);
+      return;
+    end
+    depth = 10.0 * $log10(outcome.pim_power / outcome.residual_power);
+    $display("%s: cancellation depth %0.1f dB over %0d beats", what, depth, outcome.depth_beats);
+    if (depth < depth_limit_db)
+      fail($sformatf("%s: cancellation depth %0.1f dB, specification %0.1f dB", what, depth, depth_limit_db));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+
+  // Measures the rx_tvalid to clean_tvalid delay at the first receive beat of the run
+  function automatic longint first_rx_latency(longint from_edge);
+    for (longint at = from_edge; at < cycle; at++)
+      if (trace_rx_valid[at]) begin
+        for (longint out = at; out < at + 16 && out < cycle; out++)
+          if (trace_clean_valid[out])
+            return out - at;
+        return -1;
+      end
+    return -1;
+  endfunction
+
+  function automatic bit same_coefficients(CoefSet set, int p, int s, int t);
+    for (int k = 0; k < 6; k++)
+      if (set.cre[p][s][k] != set.cre[p][t][k] || set.cim[p][s][k] != set.cim[p][t][k])
+        return 0;
+    return 1;
+  endfunction
+
+  // A segment is singular when its G(0,0) sum over the captured burst is not above PIVOT_FLOOR.
+  // LAMBDA >= 0 only adds to the first pivot, so this G(0,0) test decides alone.
+  function automatic logic [15:0] expected_singular(int k0, CoefSet config, real floor);
+    longint g00[2][8];
+    longint pr;
+    longint pq;
+    int seg;
+    logic [15:0] bits;
+    foreach (g00[p, t])
+      g00[p][t] = 0;
+    for (int n = 2; n < 256; n++)
+      for (int p = 0; p < 2; p++) begin
+        tap_third(part(tx_log[k0 + n], 2 * p), part(tx_log[k0 + n], 2 * p + 1), config, pr, pq, seg);
+        g00[p][seg] += rs(pr * pr + pq * pq, 12);
+      end
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 8; t++)
+        bits[8 * p + t] = !(real'(g00[p][t]) > floor);
+    return bits;
+  endfunction
+
+  // Coefficient k of segment t carried to segment s: shift-scaled for the tap-n terms, so a
+  // rounding of up to half the scale step is allowed there
+  function automatic bit carried(CoefSet set, int p, int s, int t, string what);
+    int d;
+    real want;
+    real slack;
+    int got;
+    for (int k = 0; k < 6; k++)
+      for (int q = 0; q < 2; q++) begin
+        got = q ? set.cim[p][s][k] : set.cre[p][s][k];
+        want = q ? set.cim[p][t][k] : set.cre[p][t][k];
+        d = (k == 0) ? set.s3[t] - set.s3[s] : ((k == 3) ? set.s5[t] - set.s5[s] : 0);
+        want = want * (2.0 ** d);
+        if (want > 524287.0)
+          want = 524287.0;
+        if (want < -524288.0)
+          want = -524288.0;
+        slack = (k == 0 || k == 3) ? ((d > 0) ? 2.0 ** (d - 1) + 1.0 : 1.0) : 0.0;
+        if (real'(got) - want > slack || want - real'(got) > slack) begin
+          fail($sformatf("%s: path %0d segment %0d term %0d %s reads %0d, segment %0d carried gives %0.1f",
+                         what, p, s, k, q ? "im" : "re", got, t, want));
+          return 0;
+        end
+      end
+    return 1;
+  endfunction
+
+  // Singular segments take the previous segment's coefficients; those before the first
+  // valid one take its coefficients; a path without a valid segment is all zero
+  task automatic check_singular_fill(CoefSet set, logic [15:0] bits, string what);
+    int first;
+    for (int p = 0; p < 2; p++) begin
+      first = -1;
+      for (int t = 0; t < 8; t++)
+        if (first < 0 && !bits[8 * p + t])
+          first = t;
+      if (first < 0) begin
+        for (int t = 0; t < 8; t++)
+          for (int k = 0; k < 6; k++)
+            if (set.cre[p][t][k] != 0 || set.cim[p][t][k] != 0)
+              fail($sformatf("%s: path %0d has no valid segment, segment %0d term %0d is not zero", what, p, t, k));
+        continue;
+      end
+      for (int t = 0; t < first; t++)
+        void'(carried(set, p, t, first, what));
+      for (int t = first + 1; t < 8; t++)
+        if (bits[8 * p + t])
+          void'(carried(set, p, t, t - 1, what));
+    end
+  endtask
+
+  // Read-back coefficients against the natural-unit model, in natural units
+  function automatic real natural_size(int p, int s, int k);
+    return $sqrt(natural_re[p][s][k] ** 2 + natural_im[p][s][k] ** 2);
+  endfunction
+
+  task automatic check_natural(CoefSet set, int p, int s, int k, real limit, string what);
+    int shift;
+    real got_re;
+    real got_im;
+    real error;
+    shift = (k == 0) ? set.s3[s] : ((k == 3) ? set.s5[s] : 0);
+    got_re = real'(set.cre[p][s][k]) * (2.0 ** (shift - 18));
+    got_im = real'(set.cim[p][s][k]) * (2.0 ** (shift - 18));
+    error = $sqrt((got_re - natural_re[p][s][k]) ** 2 + (got_im - natural_im[p][s][k]) ** 2);
+    if (error > limit)
+      fail($sformatf("%s: path %0d segment %0d term %0d is %0.5f%+0.5fj, model %0.5f%+0.5fj",
+                     what, p, s, k, got_re, got_im, natural_re[p][s][k], natural_im[p][s][k]));
+  endtask
+
+  // Replays one of the model's bench cases and checks it bit for bit
+  task automatic run_case(string name);
+    string stem;
+    int pairs;
+    int warm;
+    int before_swap;
+    int total;
+    int set_index;
+    int got;
+    int mismatches;
+    int beat;
+    int align;
+    longint case_from;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    real rx_power[2];
+    real clean_power[2];
+    real depth;
+    CoefSet read_set;
+
+    stem = {"tests/cases/", name};
+    foreach (case_regs[k])
+      case_regs[k] = 'x;
+    $readmemh({stem, "_regs.hex"}, case_regs);
+    $readmemh({stem, "_plan.hex"}, case_plan);
+    $readmemh({stem, "_tx.hex"}, case_tx);
+    $readmemh({stem, "_rx.hex"}, case_rx);
+    $readmemh({stem, "_clean.hex"}, case_clean);
+    $readmemh({stem, "_expect.hex"}, case_expect);
+    warm = int'(case_plan[0]);
+    before_swap = int'(case_plan[1]);
+    total = int'(case_plan[2]);
+    if ($isunknown(case_plan[2]) || total < before_swap || total > 1024 || $isunknown(case_expect[194])) begin
+      fail($sformatf("case %s: files missing or unreadable", name));
+      return;
+    end
+
+    // registers in file order; the snapshot follows the writes
+    config_set = new();
+    align = 0;
+    pairs = 0;
+    while (pairs < 32 && !$isunknown(case_regs[2 * pairs])) begin
+      address = case_regs[2 * pairs];
+      value = case_regs[2 * pairs + 1];
+      ahb_write(address[15:0], value);
+      if (address[15:0] >= THR0 && address[15:0] < THR0 + 16'd28)
+        config_set.thr[(address[15:0] - THR0) / 4] = int'(value[15:0]);
+      if (address[15:0] == SHIFT3 || address[15:0] == SHIFT5)
+        for (int t = 0; t < 8; t++)
+          if (address[15:0] == SHIFT3)
+            config_set.s3[t] = int'(value[4 * t +: 4]);
+          else
+            config_set.s5[t] = int'(value[4 * t +: 4]);
+      if (address[15:0] == ALIGN)
+        align = int'(value[4:0]);
+      pairs++;
+    end
+
+    // warm beats, START with both streams idle, beats up to the swap wait
+    case_from = cycle;
+    case_next = 0;
+    case_stop = warm;
+    next_case_edge = cycle + 2;
+    case_on = 1;
+    wait (case_next == warm);
+    wait_cycles(8);
+    start_update(0);
+    if (capture_k0 != int'(case_plan[3]))
+      fail($sformatf("case %s: capture would start at transmit beat %0d, the case has k0 %0d",
+                     name, capture_k0, case_plan[3]));
+    case_stop = before_swap;
+    wait (case_next == before_swap);
+    finish_update(config_set, set_index);
+    read_set = swap_sets[set_index];
+
+    // coefficients and SINGULAR
+    mismatches = 0;
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 8; t++)
+        for (int k = 0; k < 6; k++)
+          for (int q = 0; q < 2; q++) begin
+            got = q ? read_set.cim[p][t][k] : read_set.cre[p][t][k];
+            if (got != int'($signed(case_expect[96 * p + 12 * t + 2 * k + q]))) begin
+              if (mismatches < 8)
+                fail($sformatf("case %s: COEF path %0d segment %0d term %0d %s reads %0d, model %0d",
+                               name, p, t, k, q ? "im" : "re", got, int'($signed(case_expect[96 * p + 12 * t + 2 * k + q]))));
+              mismatches++;
+            end
+          end
+    if (mismatches > 0)
+      fail($sformatf("case %s: %0d of 192 coefficient parts differ from the model", name, mismatches));
+    ahb_read(SINGULAR, data);
+    $display("case %s: SINGULAR %h, update %0d to %0d cycles", name, data[15:0], update_cycles_min, update_cycles);
+    if (data !== case_expect[192])
+      fail($sformatf("case %s: SINGULAR reads %h, model %h", name, data, case_expect[192]));
+
+    // beats after the swap, then counters and every cleaned beat
+    case_stop = total;
+    wait (case_next == total);
+    wait_cycles(12);
+    case_on = 0;
+    ahb_read(UNMATCHED, data);
+    if (data !== case_expect[193])
+      fail($sformatf("case %s: UNMATCHED reads %0d, model %0d", name, data, case_expect[193]));
+    ahb_read(OVERRUN, data);
+    if (data !== case_expect[194])
+      fail($sformatf("case %s: OVERRUN reads %0d, model %0d", name, data, case_expect[194]));
+    check_counters({"case ", name});
+
+    beat = 0;
+    mismatches = 0;
+    rx_power = '{0.0, 0.0};
+    clean_power = '{0.0, 0.0};
+    for (longint at = case_from; at < cycle; at++)
+      if (trace_clean_valid[at]) begin
+        if (beat < total && trace_clean_data[at] !== case_clean[beat]) begin
+          if (mismatches < 8)
+            fail($sformatf("case %s: clean beat %0d is %h, model %h", name, beat, trace_clean_data[at], case_clean[beat]));
+          mismatches++;
+        end
+        if (beat >= before_swap + align && beat < total)
+          for (int q = 0; q < 4; q++) begin
+            rx_power[q / 2] += real'(part(case_rx[beat], q)) ** 2;
+            clean_power[q / 2] += real'(part(trace_clean_data[at], q)) ** 2;
+          end
+        beat++;
+      end
+    if (beat != total)
+      fail($sformatf("case %s: %0d cleaned beats for %0d receive beats", name, beat, total));
+    if (mismatches > 0)
+      fail($sformatf("case %s: %0d of %0d cleaned beats differ from the model", name, mismatches, total));
+
+    // The case files carry receive beats only, so the noise counts as residual here and the
+    // figure is a lower bound of the PIM-to-residual depth.
+    for (int p = 0; p < 2; p++) begin
+      if (clean_power[p] <= 0.0 || rx_power[p] <= 0.0)
+        continue;
+      depth = 10.0 * $log10(rx_power[p] / clean_power[p]);
+      $display("case %s: path %0d receive over cleaned power %0.1f dB after the swap", name, p, depth);
+      if (depth_limit_db > 0.0 && depth < depth_limit_db)
+        fail($sformatf("case %s: path %0d cancellation depth %0.1f dB, specification %0.1f dB", name, p, depth, depth_limit_db));
+    end
+  endtask
+
+  // The model's workload case, then rate and latency phases on the learned coefficients
+  task automatic run_workload();
+    longint rate_lo;
+    longint rate_hi;
+    longint sweep_lo;
+    longint sweep_hi;
+    longint latency;
+    Replay stats;
+    StreamJudge judge;
+    int smallest;
+
+    run_case("workload");
+    $display("FIGURE update_cycles %0d", update_cycles);
+
+    latency = first_rx_latency(check_from);
+    $display("FIGURE rx_latency_cycles %0d", latency);
+    if (latency != RX_LATENCY)
+      fail($sformatf("rx_tvalid to clean_tvalid is %0d cycles, specification %0d", latency, RX_LATENCY));
+
+    // the generator continues the pairing: ALIGN filler receive beats first
+    stimulus = STIM_MULTITONE;
+    make_multitone();
+    natural_workload();
+    inject_set = natural_in(config_set);
+    gen_fillers = 5;
+    stream_start(0, 13);
+    stream_beats(4);
+    rate_lo = cycle;
+    stream_beats(400);
+    rate_hi = cycle;
+
+    sweep_lo = cycle;
+    for (int lead = 8; lead <= 14; lead++) begin
+      gen_lead = lead;
+      stream_beats(24);
+    end
+    sweep_hi = cycle;
+    stream_drain();
+    check_counters("workload");
+
+    judge = new(check_from, cycle - 4);
+    if (!judge.resolve()) begin
+      fail($sformatf("cleaned stream: %s", judge.failure));
+      return;
+    end
+
+    stats = judge.statistics(rate_lo, rate_hi);
+    if (stats.matched_beats < 300)
+      fail($sformatf("only %0d corrected beats at one beat every four cycles", stats.matched_beats));
+    $display("FIGURE cycles_per_sample %0.2f",
+             real'(stats.last_clean - stats.first_clean + 4) / (2.0 * stats.matched_beats));
+
+    stats = judge.statistics(sweep_lo, sweep_hi);
+    smallest = -1;
+    for (int lead = 14; lead >= 8; lead--) begin
+      $display("lead %0d: %0d corrected, %0d uncorrected", lead, stats.lead_corrected[lead], stats.lead_uncorrected[lead]);
+      if (stats.lead_uncorrected[lead] == 0 && stats.lead_corrected[lead] > 0 && (smallest < 0 || smallest == lead + 1))
+        smallest = lead;
+    end
+    $display("FIGURE estimate_latency_cycles %0d", smallest);
+    if (smallest != ESTIMATE_LATENCY)
+      fail($sformatf("estimate latency %0d cycles, specification %0d", smallest, ESTIMATE_LATENCY));
+  endtask
+
+  // Constant envelope near full scale, every sample in segment 7
+  task automatic run_fullscale();
+    depth_limit_db = 0.0;
+    run_case("fullscale");
+    check_stream();
+  endtask
+
+  // Enable phases, overruns, late estimates, ALIGN while enabled, hclk reset in traffic
+  task automatic run_stream();
+    int set_index;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+
+    config_set = spread_config();
+    workload_stimulus();
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    ahb_write(ALIGN, 32'd2);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(2, 1, 12);
+    stream_beats(300);
+    run_update(config_set, 0, set_index);
+    depth_lo = cycle;
+    stream_beats(200);
+    depth_hi = cycle;
+
+    // enable at each phase of a beat
+    gen_mode = 0;
+    for (int i = 0; i < 12; i++) begin
+      ahb_write(CTRL, 32'd0);
+      stream_beats(5);
+      wait_cycles(i % 8);
+      ahb_write(CTRL, 32'd1);
+      stream_beats(10);
+    end
+
+    // transmit overruns
+    for (int i = 0; i < 12; i++) begin
+      gen_overrun_offset = 1 + i % 3;
+      stream_beats(3);
+    end
+    stream_beats(8);
+    stream_drain();
+    check_counters("overruns");
+
+    // one-cycle-late estimates
+    stream_start(1, 11);
+    gen_late_every = 5;
+    stream_beats(60);
+    gen_late_every = 0;
+    stream_beats(20);
+    stream_drain();
+    check_counters("late estimates");
+
+    // ALIGN is ignored while enabled, then moved while disabled
+    stream_start(1, 12);
+    stream_beats(20);
+    ahb_write(ALIGN, 32'd7);
+    expect_read(ALIGN, 32'h1F, 32'd2, "ALIGN written while enabled");
+    stream_beats(20);
+    stream_drain();
+    ahb_write(CTRL, 32'd0);
+    ahb_write(ALIGN, 32'd5);
+    expect_read(ALIGN, 32'h1F, 32'd5, "ALIGN written while disabled");
+    ahb_write(CTRL, 32'd1);
+    gen_fillers = 3;
+    stream_start(1, 12);
+    stream_beats(60);
+
+    // hclk reset alone in traffic, then a write in the first cycle after it ends. The reset
+    // ends at the second rising edge of hclk after hresetn rises (its synchronizer), and the
+    // master presents nothing before then.
+    ahb_write(LAMBDA, 32'h11111111);
+    random_delay();
+    hresetn = 1'b0;
+    wait_hclk(16 + $urandom_range(8, 0));
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    wait_hclk(2);
+    #0.1;
+    ahb_transfer_now(1, LAMBDA, 32'h2222CCCC, rdata, error, lo, hi, aborted);
+    if (error || aborted)
+      fail($sformatf("write in the first cycle after an hclk reset: %s", error ? "ERROR response" : "aborted"));
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'h2222CCCC, "write in the first cycle after an hclk reset");
+    expect_read(CTRL, 32'h3, 32'd1, "CTRL across an hclk reset");
+    expect_read(ALIGN, 32'h1F, 32'd5, "ALIGN across an hclk reset");
+    expect_read(THR0, 32'hFFFF, 32'(config_set.thr[0]), "THR0 across an hclk reset");
+    stream_beats(40);
+
+    // and a read in the first cycle after another one
+    random_delay();
+    hresetn = 1'b0;
+    wait_hclk(16);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    wait_hclk(2);
+    #0.1;
+    ahb_transfer_now(0, ALIGN, 32'd0, rdata, error, lo, hi, aborted);
+    if (error || aborted || rdata[4:0] !== 5'd5)
+      fail($sformatf("read in the first cycle after an hclk reset: %s, data %h, ALIGN holds 5",
+                     error ? "ERROR" : (aborted ? "aborted" : "OKAY"), rdata));
+    stream_beats(40);
+    stream_drain();
+    check_counters("stream");
+
+    check_stream();
+    check_depth("stream");
+  endtask
+
+  // Four updates, with the beat grid moved one cycle further against the swap each time
+  task automatic run_swap();
+    int set_index;
+    CoefSet snapshot;
+
+    config_set = spread_config();
+    ahb_write(ALIGN, 32'd1);
+    ahb_write(CTRL, 32'd1);
+    workload_stimulus();
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    stream_resync(1, 0, 12);
+    stream_beats(300);
+    for (int u = 0; u < 4; u++) begin
+      snapshot = config_set.copy();
+      natural_random();
+      inject_set = natural_in(snapshot);
+      start_update(0);
+
+      // the update must keep the thresholds and shifts of its start
+      config_set = spread_config();
+      for (int k = 0; k < 7; k++)
+        config_set.thr[k] = snapshot.thr[k] + (snapshot.thr[k] / 8) * ((u + k) % 3);
+      for (int s = 0; s < 8; s++)
+        config_set.s3[s] = (snapshot.s3[s] + u) % 3;
+      lambda_bits = (u % 2) ? 32'h447A0000 : 32'd0;
+      write_config(config_set);
+
+      wait_cycles(2600);
+      gen_extra_gap = u;
+      finish_update(snapshot, set_index);
+      $display("update %0d: %0d cycles, beat grid moved %0d cycles before the swap", u + 1, update_cycles, u);
+      stream_beats(60);
+    end
+    depth_lo = cycle;
+    stream_beats(400);
+    depth_hi = cycle;
+    stream_drain();
+    check_counters("swaps");
+    check_stream();
+    check_depth("swap");
+  endtask
+
+  // Core reset in the middle of an update, then a full update on the set it left
+  task automatic run_core_reset();
+    int set_index;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+
+    config_set = spread_config();
+    workload_stimulus();
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(0, 1, 12);
+    stream_beats(200);
+    start_update(0);
+    wait_cycles(3500);
+
+    random_delay();
+    core_reset_on();
+    wait_hclk(8);
+    expect_error(0, STATUS, 3'd2, "read during a core reset");
+    expect_error(1, ALIGN, 3'd2, "write during a core reset");
+    stream_drain();
+    wait_hclk(10);
+    @(posedge hclk);
+    #0.1;
+    core_reset_off();
+    ahb_transfer_now(1, ALIGN, 32'd9, rdata, error, lo, hi, aborted);
+    if (!error)
+      record_write_event(ALIGN, 32'd9, lo, hi);
+    expect_read(ALIGN, 32'h1F, error ? 32'd0 : 32'd9,
+                $sformatf("write in the first cycle after a core reset (%s)", error ? "ERROR" : "OKAY"));
+    updates_seen = 0;
+    expect_read(STATUS, 32'hFFFF000F, 32'd0, "STATUS after a core reset");
+    expect_read(CTRL, 32'h3, 32'd0, "CTRL after a core reset");
+    expect_read(THR0, 32'hFFFF, 32'hFFFF, "THR0 after a core reset");
+    expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, 32'h3F800000, "PIVOT_FLOOR after a core reset");
+    expect_read(UNMATCHED, 32'hFFFFFFFF, 32'd0, "UNMATCHED after a core reset");
+
+    ahb_write(ALIGN, 32'd0);
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(0, 1, 12);
+    stream_beats(300);
+    run_update(config_set, 0, set_index);
+    $display("update after the core reset: %0d cycles", update_cycles);
+    depth_lo = cycle;
+    stream_beats(500);
+    depth_hi = cycle;
+    stream_drain();
+    check_counters("core reset");
+    check_stream();
+    check_depth("update after a core reset");
+  endtask
+
+  // Resets of minimum length in each cycle of an AHB write and read
+  task automatic run_reset_ahb();
+    logic [31:0] old_lambda;
+    logic [31:0] new_lambda;
+    logic [31:0] pivot;
+    logic [31:0] shift;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit done;
+    longint lo;
+    longint hi;
+    string what;
+
+    stream_resync(0, 1, 12);
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 9; offset++)
+        for (int write = 1; write >= 0; write--) begin
+          what = $sformatf("%s reset %0d hclk cycles into a %s",
+                           kind == 0 ? "core" : (kind == 1 ? "hclk" : "both"), offset, write ? "write" : "read");
+          old_lambda = $urandom;
+          new_lambda = ~old_lambda;
+          pivot = $urandom;
+          shift = $urandom;
+          ahb_write(LAMBDA, old_lambda);
+          ahb_write(PIVOT_FLOOR, pivot);
+          ahb_write(SHIFT3, shift);
+          done = 0;
+          error = 0;
+          aborted = 0;
+          hwdata_seen.delete();
+          hwdata_logging = write;
+          fork
+            begin
+              if (write)
+                ahb_transfer(1, LAMBDA, 3'd2, new_lambda, rdata, error, lo, hi, aborted);
+              else
+                ahb_transfer(0, PIVOT_FLOOR, 3'd2, 0, rdata, error, lo, hi, aborted);
+              done = !aborted;
+            end
+            begin
+              wait_hclk(1 + offset);
+              random_delay();
+              if (kind != 1)
+                core_reset_on();
+              if (kind != 0)
+                hresetn = 1'b0;
+              wait_hclk(16);
+              random_delay();
+              if (kind != 1)
+                core_reset_off();
+              if (kind != 0)
+                hresetn = 1'b1;
+            end
+          join
+          wait_hclk(4);
+          hwdata_logging = 0;
+
+          if (!write && done && !error && rdata !== pivot)
+            fail($sformatf("%s: read returned %h with OKAY, register holds %h", what, rdata, pivot));
+          if (kind == 1) begin
+            // A write whose data phase the reset cuts may take effect or not. If it does, it
+            // stores the HWDATA of the end of its data phase, which is one of the values the
+            // bus held at an hclk edge in that window, never bits of two of them.
+            if (write && done && !error)
+              expect_read(LAMBDA, 32'hFFFFFFFF, new_lambda, what);
+            else begin
+              bit known;
+              ahb_read(LAMBDA, rdata);
+              known = (rdata === old_lambda);
+              foreach (hwdata_seen[k])
+                if (rdata === hwdata_seen[k])
+                  known = 1;
+              if (!known)
+                fail($sformatf("%s: LAMBDA reads %h, neither old %h nor a whole HWDATA of the cut data phase",
+                               what, rdata, old_lambda));
+            end
+            expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, pivot, what);
+            expect_read(SHIFT3, 32'hFFFFFFFF, shift, what);
+          end else begin
+            if (write && done && error == 0 && kind == 0)
+              $display("%s: write completed before the reset", what);
+            expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, what);
+            expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, 32'h3F800000, what);
+            expect_read(SHIFT3, 32'hFFFFFFFF, 32'd0, what);
+            expect_read(STATUS, 32'hFFFF000F, 32'd0, what);
+          end
+          ahb_write(SHIFT3, ~shift);
+          expect_read(SHIFT3, 32'hFFFFFFFF, ~shift, {what, ", next write"});
+          expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, (kind == 1) ? pivot : 32'h3F800000, {what, ", next read"});
+        end
+    stream_drain();
+    check_stream();
+  endtask
+
+  // Full-scale constant-envelope tone, all in segment 7
+  task automatic run_tone();
+    int set_index;
+    logic [31:0] singular_bits;
+    CoefSet set;
+
+    config_set = new();
+    for (int k = 0; k < 7; k++)
+      config_set.thr[k] = 2000 * (k + 1);
+    inject_set = config_set.copy();
+    random_pim(inject_set, 3000);
+    tone = 1;
+    tone_amplitude = 32767.0;
+    noise_amplitude = 200;
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(0, 1, 12);
+    stream_beats(300);
+    run_update(config_set, 0, set_index);
+    set = swap_sets[set_index];
+    ahb_read(SINGULAR, singular_bits);
+    $display("tone: SINGULAR %h", singular_bits);
+    for (int p = 0; p < 2; p++) begin
+      if (singular_bits[8 * p +: 7] !== 7'h7F)
+        fail($sformatf("tone: path %0d segments 0 to 6 are empty, SINGULAR reads %h", p, singular_bits));
+      for (int s = 0; s < 7; s++)
+        if (!same_coefficients(set, p, s, 7))
+          fail($sformatf("tone: path %0d segment %0d does not carry the coefficients of segment 7", p, s));
+    end
+    stream_beats(300);
+    stream_drain();
+    check_counters("tone");
+    check_stream();
+  endtask
+
+  // Empty segments at the bottom, in the middle and at the top
+  task automatic run_singular();
+    int set_index;
+    logic [31:0] singular_bits;
+    CoefSet set;
+
+    config_set = spread_config();
+    config_set.thr[2] = config_set.thr[1];
+    config_set.thr[6] = 16'hFFFF;
+    config_set.s3[7] = config_set.s3[6];
+    config_set.s5[7] = config_set.s5[6];
+    amplitude_min = 0.012;
+    inject_set = config_set.copy();
+    random_pim(inject_set, 3000);
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(0, 1, 12);
+    stream_beats(300);
+    run_update(config_set, 0, set_index);
+    set = swap_sets[set_index];
+    ahb_read(SINGULAR, singular_bits);
+    if (singular_bits !== 32'h8585)
+      fail($sformatf("SINGULAR reads %h, expected 8585 (segments 0, 2 and 7 empty)", singular_bits));
+    for (int p = 0; p < 2; p++) begin
+      if (!same_coefficients(set, p, 0, 1))
+        fail($sformatf("path %0d: empty segment 0 does not take segment 1's coefficients", p));
+      if (!same_coefficients(set, p, 7, 6))
+        fail($sformatf("path %0d: empty segment 7 does not take segment 6's coefficients", p));
+      if (!same_coefficients(set, p, 2, 1))
+        fail($sformatf("path %0d: empty segment 2 does not take segment 1's coefficients", p));
+      if (!same_coefficients(set, p, 7, 6))
+        fail($sformatf("path %0d: empty segment 7 does not take segment 6's coefficients", p));
+      if (same_coefficients(set, p, 3, 1))
+        fail($sformatf("path %0d: segment 3 equals segment 1", p));
+    end
+    depth_lo = cycle;
+    stream_beats(500);
+    depth_hi = cycle;
+    stream_drain();
+    check_counters("singular");
+    check_stream();
+    check_depth("singular");
+  endtask
+
+  // Register reset values, masks, error responses and accesses around a core reset
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL reset value");
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS reset value");
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'd0, "ALIGN reset value");
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA reset value");
+    expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, 32'h3F800000, "PIVOT_FLOOR reset value");
+    expect_read(SHIFT3, 32'hFFFFFFFF, 32'd0, "SHIFT3 reset value");
+    expect_read(SHIFT5, 32'hFFFFFFFF, 32'd0, "SHIFT5 reset value");
+    for (int k = 0; k < 7; k++)
+      expect_read(THR0 + 16'(4 * k), 32'hFFFFFFFF, 32'h0000FFFF, "THR reset value");
+    expect_read(UNMATCHED, 32'hFFFFFFFF, 32'd0, "UNMATCHED reset value");
+    expect_read(OVERRUN, 32'hFFFFFFFF, 32'd0, "OVERRUN reset value");
+    expect_read(SINGULAR, 32'hFFFFFFFF, 32'd0, "SINGULAR reset value");
+
+    // widths of the writable fields
+    ahb_write(ALIGN, 32'hFFFFFFFF);
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'h1F, "ALIGN field");
+    ahb_write(ALIGN, 32'hFFFFFFEA);
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'h0A, "ALIGN field");
+    for (int k = 0; k < 7; k++) begin
+      ahb_write(THR0 + 16'(4 * k), 32'hABCD0000 | 32'(4660 * (k + 1)));
+      expect_read(THR0 + 16'(4 * k), 32'hFFFFFFFF, 32'(16'(4660 * (k + 1))), "THR field");
+    end
+    ahb_write(LAMBDA, 32'h5A5AA5A5);
+    ahb_write(PIVOT_FLOOR, 32'hC3A5A53C);
+    ahb_write(SHIFT3, 32'h76543210);
+    ahb_write(SHIFT5, 32'hFEDCBA98);
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'h5A5AA5A5, "LAMBDA");
+    expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, 32'hC3A5A53C, "PIVOT_FLOOR");
+    expect_read(SHIFT3, 32'hFFFFFFFF, 32'h76543210, "SHIFT3");
+    expect_read(SHIFT5, 32'hFFFFFFFF, 32'hFEDCBA98, "SHIFT5");
+
+    // ALIGN holds while enabled
+    ahb_write(CTRL, 32'd1);
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd1, "CTRL.ENABLE");
+    ahb_write(ALIGN, 32'd3);
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'h0A, "ALIGN written while enabled");
+    ahb_write(CTRL, 32'd0);
+    ahb_write(ALIGN, 32'd3);
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'd3, "ALIGN written while disabled");
+
+    // errors, and no side effect from any of them
+    expect_error(1, CTRL, 3'd0, "byte write");
+    expect_error(1, CTRL, 3'd1, "halfword write");
+    expect_error(0, ALIGN, 3'd0, "byte read");
+    expect_error(0, ALIGN, 3'd1, "halfword read");
+    expect_error(1, ALIGN, 3'd0, "byte write");
+    expect_error(0, 16'h0002, 3'd2, "unaligned read");
+    expect_error(1, 16'h0009, 3'd2, "unaligned write");
+    expect_error(0, 16'h001C, 3'd2, "unmapped read");
+    expect_error(1, 16'h003C, 3'd2, "unmapped write");
+    expect_error(0, 16'h004C, 3'd2, "unmapped read");
+    expect_error(0, 16'h0800, 3'd2, "unmapped read");
+    expect_error(0, 16'h1800, 3'd2, "unmapped read");
+    expect_error(1, 16'hFFFC, 3'd2, "unmapped write");
+    expect_error(1, STATUS, 3'd2, "write to STATUS");
+    expect_error(1, UNMATCHED, 3'd2, "write to UNMATCHED");
+    expect_error(1, OVERRUN, 3'd2, "write to OVERRUN");
+    expect_error(1, SINGULAR, 3'd2, "write to SINGULAR");
+    expect_error(1, COEF, 3'd2, "write to the coefficient window");
+    expect_error(1, COEF + 16'h7FC, 3'd2, "write to the coefficient window");
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL after refused writes");
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'd3, "ALIGN after refused writes");
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after refused writes");
+
+    // coefficient window, words 6 and 7 read zero
+    for (int bank = 0; bank < 2; bank++) begin
+      expect_read(COEF + 16'(bank * 'h400 + 'h030), 32'hFFFFFFFF, 32'd0, "coefficient word 6");
+      expect_read(COEF + 16'(bank * 'h400 + 'h3FC), 32'hFFFFFFFF, 32'd0, "coefficient word 7");
+    end
+    ahb_read(COEF + 16'h0200, data);
+    if (data[31:20] !== {12{data[19]}})
+      fail($sformatf("coefficient readback not sign-extended: %h", data));
+
+    // START with idle streams: the capture waits, a second START is ignored
+    ahb_write(CTRL, 32'd2);
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL.START reads 0");
+    expect_read(STATUS, 32'hFFFF000F, 32'h00000001, "STATUS while an update waits for beats");
+    ahb_write(CTRL, 32'd2);
+    expect_read(STATUS, 32'hFFFF000F, 32'h00000001, "STATUS after a second START");
+
+    // accesses during a core reset, and in the first cycle after it
+    random_delay();
+    core_reset_on();
+    wait_hclk(6);
+    expect_error(0, CTRL, 3'd2, "read during a core reset");
+    expect_error(1, LAMBDA, 3'd2, "write during a core reset");
+    wait_hclk(4);
+    @(posedge hclk);
+    #0.1;
+    core_reset_off();
+    ahb_transfer_now(0, PIVOT_FLOOR, 32'd0, rdata, error, lo, hi, aborted);
+    if (!error && rdata !== 32'h3F800000)
+      fail($sformatf("read in the first cycle after a core reset returned %h with OKAY", rdata));
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset");
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA after a core reset");
+    expect_read(ALIGN, 32'hFFFFFFFF, 32'd0, "ALIGN after a core reset");
+
+    // disabled stream passes unchanged
+    stream_resync(0, 1, 12);
+    stream_beats(100);
+    stream_drain();
+    check_counters("registers");
+    check_stream();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(190000.0);
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    hclk_period_ns = 2.5;
+    depth_limit_db = 20.0;
+    void'($urandom(seed));
+    failures = 0;
+
+    trace_tx_valid = new[TRACE_CYCLES];
+    trace_tx_data = new[TRACE_CYCLES];
+    trace_rx_valid = new[TRACE_CYCLES];
+    trace_rx_data = new[TRACE_CYCLES];
+    trace_clean_valid = new[TRACE_CYCLES];
+    trace_clean_data = new[TRACE_CYCLES];
+    trace_pim = new[TRACE_CYCLES];
+    trace_noise = new[TRACE_CYCLES];
+    trace_pim_known = new[TRACE_CYCLES];
+    empty_set = new();
+    swap_sets.push_back(empty_set);
+
+    injector = new();
+    inject_set = new();
+    config_set = new();
+    lambda_bits = 32'd0;
+    floor_bits = 32'h3F800000;
+    gen_on = 0;
+    gen_hold = 0;
+    gen_extra_gap = 0;
+    gen_overrun_offset = 0;
+    overrun_edge = -1;
+    gen_late_every = 0;
+    gen_fillers = 0;
+    gen_beats = 0;
+    last_rx_edge = 0;
+    noise_amplitude = 16;
+    amplitude_min = 0.004;
+    amplitude_max = 0.55;
+    tone = 0;
+    tone_phase = 0.0;
+    tone_step = 0.3;
+    tone_amplitude = 32767.0;
+    random_idle_data = 1;
+    ahb_checks_on = 0;
+    ahb_timeout_hclk = 200;
+    updates_seen = 0;
+    check_from = 12;
+    depth_lo = 0;
+    depth_hi = 0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    tx_tvalid = 1'b0;
+    rx_tvalid = 1'b0;
+    tx_tdata = '0;
+    rx_tdata = '0;
+    hresetn_low_edges = 0;
+    ahb_data_phase = 0;
+    ahb_error_first = 0;
+
+    $display("run %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    selected = 0;
+    case (test_name)
+      "workload": selected = 1;
+      "stream": selected = 2;
+      "swap": selected = 3;
+      "core_reset": selected = 4;
+      "reset_ahb": selected = 5;
+      "tone": selected = 6;
+      "singular": selected = 7;
+      "registers": selected = 8;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    wait (run_done);
+    finish_run();
+  end
+
+  // Each run in its own process keeps the built bench small
+  int selected;
+  bit run_done;
+  initial begin
+    wait (selected == 1);
+    run_workload();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 2);
+    run_stream();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 3);
+    run_swap();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 4);
+    run_core_reset();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 5);
+    run_reset_ahb();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 6);
+    run_tone();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 7);
+    run_singular();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 8);
+    run_registers();
+    run_done = 1;
+  end
+
+endmodule
