@@ -62,11 +62,33 @@
       "tb/thornback_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload_regs.hex",
+      "tests/cases/workload_plan.hex",
+      "tests/cases/workload_tx.hex",
+      "tests/cases/workload_rx.hex",
+      "tests/cases/workload_clean.hex",
+      "tests/cases/workload_expect.hex",
+      "tests/cases/fullscale_regs.hex",
+      "tests/cases/fullscale_plan.hex",
+      "tests/cases/fullscale_tx.hex",
+      "tests/cases/fullscale_rx.hex",
+      "tests/cases/fullscale_clean.hex",
+      "tests/cases/fullscale_expect.hex"
+    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=fullscale",
+      "+test=stream",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=reset_ahb",
+      "+test=tone",
+      "+test=singular",
+      "+test=continuity",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -266,7 +266,7 @@ module thornback_tb;
 
   // Nine tones on the 256-beat grid per path, random bins and phases, envelope peak -4 dBFS
   function automatic void make_multitone();
-    int bins[9];
+    int tone_bin[9];
     real phases[9];
     real zr[256];
     real zi[256];
@@ -276,10 +276,10 @@ module thornback_tb;
     for (int p = 0; p < 2; p++) begin
       for (int t = 0; t < 9; t++) begin
         do begin
-          bins[t] = $urandom_range(80, 0) - 40;
+          tone_bin[t] = $urandom_range(80, 0) - 40;
           used = 0;
           for (int u = 0; u < t; u++)
-            if (bins[u] == bins[t])
+            if (tone_bin[u] == tone_bin[t])
               used = 1;
         end while (used);
         phases[t] = 6.283185307 * real'($urandom_range(1000000, 0)) / 1000000.0;
@@ -289,8 +289,8 @@ module thornback_tb;
         zr[n] = 0.0;
         zi[n] = 0.0;
         for (int t = 0; t < 9; t++) begin
-          zr[n] += $cos(6.283185307179586 * bins[t] * n / 256.0 + phases[t]);
-          zi[n] += $sin(6.283185307179586 * bins[t] * n / 256.0 + phases[t]);
+          zr[n] += $cos(6.283185307179586 * tone_bin[t] * n / 256.0 + phases[t]);
+          zi[n] += $sin(6.283185307179586 * tone_bin[t] * n / 256.0 + phases[t]);
         end
         if (zr[n] * zr[n] + zi[n] * zi[n] > peak)
           peak = zr[n] * zr[n] + zi[n] * zi[n];
@@ -319,15 +319,15 @@ module thornback_tb;
   endfunction
 
   // Natural coefficients in the canceller's Q.18 format for the segments and shifts of a set
-  function automatic CoefSet natural_in(CoefSet config);
+  function automatic CoefSet natural_in(CoefSet settings);
     CoefSet set;
     int shift;
-    set = config.copy();
+    set = settings.copy();
     set.valid = 1;
     for (int p = 0; p < 2; p++)
       for (int s = 0; s < 8; s++)
         for (int k = 0; k < 6; k++) begin
-          shift = (k == 0) ? config.s3[s] : ((k == 3) ? config.s5[s] : 0);
+          shift = (k == 0) ? settings.s3[s] : ((k == 3) ? settings.s5[s] : 0);
           set.cre[p][s][k] = int'(sat(longint'(natural_re[p][s][k] * (2.0 ** (18 - shift))), 20));
           set.cim[p][s][k] = int'(sat(longint'(natural_im[p][s][k] * (2.0 ** (18 - shift))), 20));
         end
@@ -1031,7 +1031,7 @@ module thornback_tb;
 
   // A segment is singular when its G(0,0) sum over the captured burst is not above PIVOT_FLOOR.
   // LAMBDA >= 0 only adds to the first pivot, so this G(0,0) test decides alone.
-  function automatic logic [15:0] expected_singular(int k0, CoefSet config, real floor);
+  function automatic logic [15:0] expected_singular(int k0, CoefSet settings, real floor);
     longint g00[2][8];
     longint pr;
     longint pq;
@@ -1041,7 +1041,7 @@ module thornback_tb;
       g00[p][t] = 0;
     for (int n = 2; n < 256; n++)
       for (int p = 0; p < 2; p++) begin
-        tap_third(part(tx_log[k0 + n], 2 * p), part(tx_log[k0 + n], 2 * p + 1), config, pr, pq, seg);
+        tap_third(part(tx_log[k0 + n], 2 * p), part(tx_log[k0 + n], 2 * p + 1), settings, pr, pq, seg);
         g00[p][seg] += rs(pr * pr + pq * pq, 12);
       end
     for (int p = 0; p < 2; p++)
@@ -1052,7 +1052,7 @@ module thornback_tb;
 
   // Coefficient k of segment t carried to segment s: shift-scaled for the tap-n terms, so a
   // rounding of up to half the scale step is allowed there
-  function automatic bit carried(CoefSet set, int p, int s, int t, string what);
+  task automatic carried(CoefSet set, int p, int s, int t, string what);
     int d;
     real want;
     real slack;
@@ -1071,11 +1071,10 @@ module thornback_tb;
         if (real'(got) - want > slack || want - real'(got) > slack) begin
           fail($sformatf("%s: path %0d segment %0d term %0d %s reads %0d, segment %0d carried gives %0.1f",
                          what, p, s, k, q ? "im" : "re", got, t, want));
-          return 0;
+          return;
         end
       end
-    return 1;
-  endfunction
+  endtask
 
   // Singular segments take the previous segment's coefficients; those before the first
   // valid one take its coefficients; a path without a valid segment is all zero
@@ -1094,10 +1093,10 @@ module thornback_tb;
         continue;
       end
       for (int t = 0; t < first; t++)
-        void'(carried(set, p, t, first, what));
+        carried(set, p, t, first, what);
       for (int t = first + 1; t < 8; t++)
         if (bits[8 * p + t])
-          void'(carried(set, p, t, t - 1, what));
+          carried(set, p, t, t - 1, what);
     end
   endtask
 
@@ -1116,7 +1115,7 @@ module thornback_tb;
     got_im = real'(set.cim[p][s][k]) * (2.0 ** (shift - 18));
     error = $sqrt((got_re - natural_re[p][s][k]) ** 2 + (got_im - natural_im[p][s][k]) ** 2);
     if (error > limit)
-      fail($sformatf("%s: path %0d segment %0d term %0d is %0.5f%+0.5fj, model %0.5f%+0.5fj",
+      fail($sformatf("%s: path %0d segment %0d term %0d is %0.5f, %0.5fj, model %0.5f, %0.5fj",
                      what, p, s, k, got_re, got_im, natural_re[p][s][k], natural_im[p][s][k]));
   endtask
 
@@ -1142,8 +1141,13 @@ module thornback_tb;
     CoefSet read_set;
 
     stem = {"tests/cases/", name};
+    // Unread words keep an all-ones marker, because a two-state simulator has no X
     foreach (case_regs[k])
-      case_regs[k] = 'x;
+      case_regs[k] = '1;
+    foreach (case_plan[k])
+      case_plan[k] = '1;
+    foreach (case_expect[k])
+      case_expect[k] = '1;
     $readmemh({stem, "_regs.hex"}, case_regs);
     $readmemh({stem, "_plan.hex"}, case_plan);
     $readmemh({stem, "_tx.hex"}, case_tx);
@@ -1153,7 +1157,7 @@ module thornback_tb;
     warm = int'(case_plan[0]);
     before_swap = int'(case_plan[1]);
     total = int'(case_plan[2]);
-    if ($isunknown(case_plan[2]) || total < before_swap || total > 1024 || $isunknown(case_expect[194])) begin
+    if (case_plan[3] == '1 || total < before_swap || total > 1024 || case_expect[194] == '1) begin
       fail($sformatf("case %s: files missing or unreadable", name));
       return;
     end
@@ -1162,7 +1166,7 @@ module thornback_tb;
     config_set = new();
     align = 0;
     pairs = 0;
-    while (pairs < 32 && !$isunknown(case_regs[2 * pairs])) begin
+    while (pairs < 32 && case_regs[2 * pairs] != '1) begin
       address = case_regs[2 * pairs];
       value = case_regs[2 * pairs + 1];
       ahb_write(address[15:0], value);
@@ -1643,13 +1647,14 @@ module thornback_tb;
   task automatic run_tone();
     int set_index;
     logic [31:0] singular_bits;
+    logic [15:0] predicted;
     CoefSet set;
 
     config_set = new();
     for (int k = 0; k < 7; k++)
       config_set.thr[k] = 2000 * (k + 1);
-    inject_set = config_set.copy();
-    random_pim(inject_set, 3000);
+    natural_workload();
+    inject_set = natural_in(config_set);
     tone = 1;
     tone_amplitude = 32767.0;
     noise_amplitude = 200;
@@ -1657,17 +1662,16 @@ module thornback_tb;
     ahb_write(CTRL, 32'd1);
     stream_resync(0, 1, 12);
     stream_beats(300);
-    run_update(config_set, 0, set_index);
+    run_update(config_set, 1, set_index);
     set = swap_sets[set_index];
+    predicted = expected_singular(capture_k0, config_set, 1.0);
     ahb_read(SINGULAR, singular_bits);
-    $display("tone: SINGULAR %h", singular_bits);
-    for (int p = 0; p < 2; p++) begin
-      if (singular_bits[8 * p +: 7] !== 7'h7F)
-        fail($sformatf("tone: path %0d segments 0 to 6 are empty, SINGULAR reads %h", p, singular_bits));
-      for (int s = 0; s < 7; s++)
-        if (!same_coefficients(set, p, s, 7))
-          fail($sformatf("tone: path %0d segment %0d does not carry the coefficients of segment 7", p, s));
-    end
+    $display("tone: SINGULAR %h, expected %h", singular_bits, predicted);
+    if (predicted !== 16'h7F7F)
+      fail($sformatf("tone: stimulus leaves SINGULAR %h, the run needs 7f7f", predicted));
+    if (singular_bits !== {16'd0, predicted})
+      fail($sformatf("tone: SINGULAR reads %h, expected %h (segments 0 to 6 empty, segment 7 full)", singular_bits, predicted));
+    check_singular_fill(set, predicted, "tone");
     stream_beats(300);
     stream_drain();
     check_counters("tone");
@@ -1678,6 +1682,7 @@ module thornback_tb;
   task automatic run_singular();
     int set_index;
     logic [31:0] singular_bits;
+    logic [15:0] predicted;
     CoefSet set;
 
     config_set = spread_config();
@@ -1686,29 +1691,27 @@ module thornback_tb;
     config_set.s3[7] = config_set.s3[6];
     config_set.s5[7] = config_set.s5[6];
     amplitude_min = 0.012;
-    inject_set = config_set.copy();
-    random_pim(inject_set, 3000);
+    natural_workload();
+    lambda_bits = 32'h40800000;
+    floor_bits = 32'h41800000;
+    inject_set = natural_in(config_set);
     write_config(config_set);
     ahb_write(CTRL, 32'd1);
     stream_resync(0, 1, 12);
     stream_beats(300);
-    run_update(config_set, 0, set_index);
+    run_update(config_set, 1, set_index);
     set = swap_sets[set_index];
+    predicted = expected_singular(capture_k0, config_set, 16.0);
     ahb_read(SINGULAR, singular_bits);
-    if (singular_bits !== 32'h8585)
-      fail($sformatf("SINGULAR reads %h, expected 8585 (segments 0, 2 and 7 empty)", singular_bits));
-    for (int p = 0; p < 2; p++) begin
-      if (!same_coefficients(set, p, 0, 1))
-        fail($sformatf("path %0d: empty segment 0 does not take segment 1's coefficients", p));
-      if (!same_coefficients(set, p, 7, 6))
-        fail($sformatf("path %0d: empty segment 7 does not take segment 6's coefficients", p));
-      if (!same_coefficients(set, p, 2, 1))
-        fail($sformatf("path %0d: empty segment 2 does not take segment 1's coefficients", p));
-      if (!same_coefficients(set, p, 7, 6))
-        fail($sformatf("path %0d: empty segment 7 does not take segment 6's coefficients", p));
-      if (same_coefficients(set, p, 3, 1))
-        fail($sformatf("path %0d: segment 3 equals segment 1", p));
-    end
+    $display("singular: SINGULAR %h, expected %h", singular_bits, predicted);
+    if ((predicted & 16'h8585) !== 16'h8585 || (predicted & 16'h7070) !== 16'h0000)
+      fail($sformatf("singular: stimulus gives %h, the run needs segments 0, 2, 7 empty and 4 to 6 full", predicted));
+    if (singular_bits !== {16'd0, predicted})
+      fail($sformatf("SINGULAR reads %h, expected %h", singular_bits, predicted));
+    check_singular_fill(set, predicted, "singular");
+    for (int p = 0; p < 2; p++)
+      if (same_coefficients(set, p, 4, 5))
+        fail($sformatf("path %0d: segment 4 equals segment 5", p));
     depth_lo = cycle;
     stream_beats(500);
     depth_hi = cycle;
@@ -1716,6 +1719,104 @@ module thornback_tb;
     check_counters("singular");
     check_stream();
     check_depth("singular");
+  endtask
+
+  // Continuity at large LAMBDA: a constant model with segment 0 empty, then a model that is
+  // continuous at the one threshold between two full segments
+  task automatic run_continuity();
+    int set_index;
+    logic [31:0] singular_bits;
+    CoefSet set;
+    real a_re;
+    real a_im;
+    real b_re;
+    real b_im;
+    real boundary;
+    real limit;
+
+    stimulus = STIM_TWO_BAND;
+    noise_amplitude = 0;
+    lambda_bits = 32'h4E6E6B28;
+    floor_bits = 32'h40800000;
+    natural_constant(0, '{0.12, -0.02, 0.006, -0.05, 0.0, -0.002}, '{0.06, 0.01, -0.003, 0.02, 0.004, 0.001});
+    natural_constant(1, '{-0.09, 0.018, 0.0, 0.036, -0.003, 0.0}, '{0.12, 0.012, -0.006, -0.018, 0.0018, 0.001});
+
+    // segment 0 empty (THR0 = 0), segments 1 and 2 hold the two bands, 3 to 7 empty
+    config_set = new();
+    config_set.thr = '{0, 8231, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+    config_set.s3 = '{15, 4, 1, 1, 1, 1, 1, 1};
+    config_set.s5 = '{15, 6, 0, 0, 0, 0, 0, 0};
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    ahb_write(ALIGN, 32'd2);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(2, 1, 12);
+    stream_beats(300);
+    run_update(config_set, 1, set_index);
+    set = swap_sets[set_index];
+    ahb_read(SINGULAR, singular_bits);
+    $display("continuity, empty segment 0: SINGULAR %h", singular_bits);
+    if (singular_bits !== 32'hF9F9)
+      fail($sformatf("empty segment 0: SINGULAR reads %h, expected f9f9", singular_bits));
+    check_singular_fill(set, 16'hF9F9, "empty segment 0");
+    for (int p = 0; p < 2; p++)
+      for (int s = 1; s <= 2; s++)
+        foreach (natural_re[0][0][k])
+          if (k == 1 || k == 2 || k == 4)
+            check_natural(set, p, s, k, 0.03 * ((natural_size(p, s, k) > 0.001) ? natural_size(p, s, k) : 0.001),
+                        "empty segment 0, first valid segment free of the penalty");
+    depth_lo = cycle;
+    stream_beats(200);
+    depth_hi = cycle;
+    stream_drain();
+    check_counters("empty segment 0");
+    check_stream();
+    check_depth("empty segment 0");
+
+    // (a, 0) below the threshold and (a - bT, b) above it, so continuous at T
+    config_set = new();
+    config_set.thr = '{0, 0, 0, 0, 0, 0, 10362};
+    config_set.s3 = '{15, 15, 15, 15, 15, 15, 4, 1};
+    config_set.s5 = '{15, 15, 15, 15, 15, 15, 6, 0};
+    boundary = 10362.0 / 32768.0;
+    for (int p = 0; p < 2; p++) begin
+      a_re = natural_re[p][0][0];
+      a_im = natural_im[p][0][0];
+      b_re = natural_re[p][0][3];
+      b_im = natural_im[p][0][3];
+      for (int s = 0; s < 7; s++) begin
+        natural_re[p][s][3] = 0.0;
+        natural_im[p][s][3] = 0.0;
+      end
+      natural_re[p][7][0] = a_re - b_re * boundary;
+      natural_im[p][7][0] = a_im - b_im * boundary;
+    end
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    stream_start(1, 12);
+    stream_beats(300);
+    run_update(config_set, 1, set_index);
+    set = swap_sets[set_index];
+    ahb_read(SINGULAR, singular_bits);
+    $display("continuity, continuous model: SINGULAR %h", singular_bits);
+    if (singular_bits !== 32'h3F3F)
+      fail($sformatf("continuous model: SINGULAR reads %h, expected 3f3f", singular_bits));
+    check_singular_fill(set, 16'h3F3F, "continuous model");
+    for (int p = 0; p < 2; p++)
+      for (int s = 6; s <= 7; s++) begin
+        for (int k = 0; k < 3; k++)
+          check_natural(set, p, s, k, 0.01 * ((natural_size(p, s, k) > 0.001) ? natural_size(p, s, k) : 0.001),
+                        "continuous model at large LAMBDA");
+        limit = 0.03 * natural_size(p, 7, 3);
+        check_natural(set, p, s, 3, limit, "continuous model at large LAMBDA");
+      end
+    depth_lo = cycle;
+    stream_beats(300);
+    depth_hi = cycle;
+    stream_drain();
+    check_counters("continuous model");
+    check_stream();
+    check_depth("continuous model");
   endtask
 
   // Register reset values, masks, error responses and accesses around a core reset
@@ -1847,7 +1948,7 @@ module thornback_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     hclk_period_ns = 2.5;
-    depth_limit_db = 20.0;
+    depth_limit_db = 25.0;
     void'($urandom(seed));
     failures = 0;
 
@@ -1877,10 +1978,18 @@ module thornback_tb;
     gen_fillers = 0;
     gen_beats = 0;
     last_rx_edge = 0;
-    noise_amplitude = 16;
+    noise_amplitude = 3;
     amplitude_min = 0.004;
     amplitude_max = 0.55;
     tone = 0;
+    stimulus = STIM_LOG_UNIFORM;
+    gen_sample = 0;
+    case_on = 0;
+    case_next = 0;
+    case_stop = 0;
+    next_case_edge = 0;
+    hwdata_logging = 0;
+    capture_k0 = 0;
     tone_phase = 0.0;
     tone_step = 0.3;
     tone_amplitude = 32767.0;
@@ -1913,6 +2022,8 @@ module thornback_tb;
       "tone": selected = 6;
       "singular": selected = 7;
       "registers": selected = 8;
+      "fullscale": selected = 9;
+      "continuity": selected = 10;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1963,6 +2074,16 @@ module thornback_tb;
   initial begin
     wait (selected == 8);
     run_registers();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 9);
+    run_fullscale();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 10);
+    run_continuity();
     run_done = 1;
   end
 
