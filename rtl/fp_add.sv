@@ -1,4 +1,4 @@
-// Binary32 adder with round to nearest even and flush to zero, three stages
+// Binary32 adder with round to nearest even and flush to zero, three stages (align, add, normalize and round)
 module fp_add (
   input  logic        clk,
   input  logic [31:0] a,
@@ -6,7 +6,7 @@ module fp_add (
   output logic [31:0] y
 );
 
-  // stage 1: order by magnitude and align the smallerer operand
+  // stage 1: order by magnitude and align the smaller operand
   logic        a_larger;
   logic [31:0] larger;
   logic [31:0] smaller;
@@ -48,22 +48,13 @@ module fp_add (
     sticky_q <= sticky;
   end
 
-  // stage 2: add and normalize
+  // stage 2: add and count leading zeros
   logic [27:0] op_larger;
   logic [27:0] op_smaller;
   logic [28:0] sum;
   logic [27:0] difference;
+  logic [28:0] raw;
   logic [4:0]  zeros;
-  logic [27:0] normalized;
-  logic [23:0] mant;
-  logic        guard;
-  logic        rest;
-  logic        round_up;
-  logic [24:0] rounded;
-  logic signed [9:0] exp_norm;
-  logic signed [9:0] exp_final;
-  logic        exact_zero;
-  logic [31:0] result;
 
   assign op_larger = {mant_larger_q, 4'd0};
   assign op_smaller = {aligned_q, sticky_q};
@@ -84,89 +75,64 @@ module fp_add (
     .carry_out()
   );
 
+  // The leading one is moved to bit 28, so a carry out of the sum needs no shift.
   always_comb begin
-
+    raw = subtract_q ? {1'b0, difference} : sum;
     zeros = 5'd0;
     for (int i = 0; i < 28; i++) begin
       if (difference[i]) begin
-        zeros = 5'(27 - i);
+        zeros = 5'(28 - i);
       end
     end
-    normalized = difference << zeros;
-
     if (!subtract_q) begin
-      exact_zero = mant_larger_q == 24'd0;
-      if (sum[28]) begin
-        mant = sum[28:5];
-        guard = sum[4];
-        rest = sum[3:0] != 4'd0;
-        exp_norm = 10'(exp_q) + 10'sd1;
-      end else begin
-        mant = sum[27:4];
-        guard = sum[3];
-        rest = sum[2:0] != 3'd0;
-        exp_norm = 10'(exp_q);
-      end
-    end else begin
-      exact_zero = difference == 28'd0;
-      if (difference[27]) begin
-        mant = difference[27:4];
-        guard = difference[3];
-        rest = difference[2:0] != 3'd0;
-        exp_norm = 10'(exp_q);
-      end else if (difference[26]) begin
-        mant = difference[26:3];
-        guard = difference[2];
-        rest = difference[1:0] != 2'd0;
-        exp_norm = 10'(exp_q) - 10'sd1;
-      end else begin
-        // Cancellation leaves at most 25 significant bits, so this path is exact.
-        mant = normalized[27:4];
-        guard = 1'b0;
-        rest = 1'b0;
-        exp_norm = 10'(exp_q) - 10'(zeros);
-      end
+      zeros = sum[28] ? 5'd0 : 5'd1;
     end
-
   end
 
-  logic        sign_r;
-  logic        zero_r;
-  logic [23:0] mant_r;
-  logic        guard_r;
-  logic        rest_r;
-  logic signed [9:0] exp_r;
-  logic [24:0] mant_increment;
+  logic        sign_n;
+  logic [28:0] raw_n;
+  logic [4:0]  zeros_n;
+  logic [7:0]  exp_n;
 
   always_ff @(posedge clk) begin
-    sign_r <= sign_q;
-    zero_r <= exact_zero;
-    mant_r <= mant;
-    guard_r <= guard;
-    rest_r <= rest;
-    exp_r <= exp_norm;
+    sign_n <= sign_q;
+    raw_n <= raw;
+    zeros_n <= zeros;
+    exp_n <= exp_q;
   end
 
-  // stage 3: round and pack
-  assign round_up = guard_r & (rest_r | mant_r[0]);
+  // stage 3: normalize, round and pack
+  // Cancellation of more than one place leaves at most 25 significant bits, so the guard
+  // and rest bits below the shifted mantissa are zero then.
+  logic [28:0] normalized;
+  logic [23:0] mant;
+  logic        round_up;
+  logic [24:0] rounded;
+  logic signed [9:0] exp_final;
+  logic [31:0] result;
+
+  always_comb begin
+    normalized = raw_n << zeros_n;
+    mant = normalized[28:5];
+    round_up = normalized[4] & ((normalized[3:0] != 4'd0) | normalized[5]);
+  end
 
   prefix_adder #(.WIDTH(24)) round_adder (
-    .a(mant_r),
+    .a(mant),
     .b(24'd0),
     .carry_in(round_up),
-    .sum(mant_increment[23:0]),
-    .carry_out(mant_increment[24])
+    .sum(rounded[23:0]),
+    .carry_out(rounded[24])
   );
 
   always_comb begin
-    rounded = mant_increment;
-    exp_final = exp_r + 10'(rounded[24]);
-    if (zero_r || exp_final < 10'sd1) begin
+    exp_final = 10'(exp_n) + 10'sd1 - 10'(zeros_n) + 10'(rounded[24]);
+    if (raw_n == 29'd0 || exp_final < 10'sd1) begin
       result = 32'd0;
     end else if (exp_final > 10'sd254) begin
-      result = {sign_r, 31'h7F7FFFFF};
+      result = {sign_n, 31'h7F7FFFFF};
     end else begin
-      result = {sign_r, exp_final[7:0], rounded[24] ? 23'd0 : rounded[22:0]};
+      result = {sign_n, exp_final[7:0], rounded[24] ? 23'd0 : rounded[22:0]};
     end
   end
 

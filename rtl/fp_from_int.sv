@@ -1,4 +1,4 @@
-// Signed 32-bit integer to binary32, round to nearest even, two stages
+// Signed 32-bit integer to binary32, round to nearest even, three stages
 module fp_from_int (
   input  logic        clk,
   input  logic [31:0] x,
@@ -31,24 +31,41 @@ module fp_from_int (
     zeros_q <= zeros;
   end
 
-  // stage 2: normalize and round
+  // stage 2: normalize
   logic [31:0] normalized;
+
+  always_comb begin
+    normalized = magnitude_q << zeros_q;
+  end
+
+  logic        sign_n;
+  logic        zero_n;
+  logic [31:0] normalized_n;
+  logic [4:0]  zeros_n;
+
+  always_ff @(posedge clk) begin
+    sign_n <= sign_q;
+    zero_n <= zero_q;
+    normalized_n <= normalized;
+    zeros_n <= zeros_q;
+  end
+
+  // stage 3: round and pack
   logic        round_up;
   logic [24:0] rounded;
   logic [7:0]  exponent;
 
   always_comb begin
-    normalized = magnitude_q << zeros_q;
-    round_up = normalized[7] & ((normalized[6:0] != 7'd0) | normalized[8]);
-    rounded = 25'(normalized[31:8]) + 25'(round_up);
-    exponent = 8'd158 - 8'(zeros_q) + 8'(rounded[24]);
+    round_up = normalized_n[7] & ((normalized_n[6:0] != 7'd0) | normalized_n[8]);
+    rounded = 25'(normalized_n[31:8]) + 25'(round_up);
+    exponent = 8'd158 - 8'(zeros_n) + 8'(rounded[24]);
   end
 
   always_ff @(posedge clk) begin
-    if (zero_q) begin
+    if (zero_n) begin
       y <= 32'd0;
     end else begin
-      y <= {sign_q, exponent, rounded[24] ? 23'd0 : rounded[22:0]};
+      y <= {sign_n, exponent, rounded[24] ? 23'd0 : rounded[22:0]};
     end
   end
 

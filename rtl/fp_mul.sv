@@ -1,4 +1,4 @@
-// Binary32 multiplier with round to nearest even and flush to zero, three stages
+// Binary32 multiplier with round to nearest even and flush to zero, three stages (tree, add and rounding decision, round)
 module fp_mul (
   input  logic        clk,
   input  logic [31:0] a,
@@ -57,50 +57,21 @@ module fp_mul (
     exp_q <= 10'(a[30:23]) + 10'(b[30:23]) - 10'sd127;
   end
 
-  // stage 2: carry-propagate add
-  logic [47:0] product_sum;
+  // stage 2: carry-propagate add and rounding decision
   logic [47:0] product;
-  logic        sign_r;
-  logic        zero_r;
-  logic signed [9:0] exp_r;
+  logic        product_carry;
   logic [23:0] mant;
   logic        guard;
   logic        sticky;
   logic        round_up;
-  logic [24:0] rounded;
-  logic signed [9:0] exp_final;
-  logic [31:0] result;
-
-  logic        product_carry;
-  logic [24:0] mant_increment;
-  logic        increment_carry;
 
   prefix_adder #(.WIDTH(48)) final_adder (
     .a(sum_q),
     .b(carry_q),
     .carry_in(1'b0),
-    .sum(product_sum),
+    .sum(product),
     .carry_out(product_carry)
   );
-
-  always_ff @(posedge clk) begin
-    product <= product_sum;
-    sign_r <= sign_q;
-    zero_r <= zero_q;
-    exp_r <= exp_q;
-  end
-
-  // stage 3: normalize and round
-
-  prefix_adder #(.WIDTH(24)) round_adder (
-    .a(mant),
-    .b(24'd0),
-    .carry_in(round_up),
-    .sum(mant_increment[23:0]),
-    .carry_out(increment_carry)
-  );
-
-  assign mant_increment[24] = increment_carry;
 
   always_comb begin
     if (product[47]) begin
@@ -115,9 +86,35 @@ module fp_mul (
     round_up = guard & (sticky | mant[0]);
   end
 
+  logic        sign_r;
+  logic        zero_r;
+  logic signed [9:0] exp_r;
+  logic [23:0] mant_r;
+  logic        round_r;
+
+  always_ff @(posedge clk) begin
+    sign_r <= sign_q;
+    zero_r <= zero_q;
+    exp_r <= exp_q + 10'(product[47]);
+    mant_r <= mant;
+    round_r <= round_up;
+  end
+
+  // stage 3: round and pack
+  logic [24:0] rounded;
+  logic signed [9:0] exp_final;
+  logic [31:0] result;
+
+  prefix_adder #(.WIDTH(24)) round_adder (
+    .a(mant_r),
+    .b(24'd0),
+    .carry_in(round_r),
+    .sum(rounded[23:0]),
+    .carry_out(rounded[24])
+  );
+
   always_comb begin
-    rounded = mant_increment;
-    exp_final = exp_r + 10'(product[47]) + 10'(rounded[24]);
+    exp_final = exp_r + 10'(rounded[24]);
     if (zero_r || exp_final < 10'sd1) begin
       result = 32'd0;
     end else if (exp_final > 10'sd254) begin

@@ -1,4 +1,4 @@
-// Binary32 reciprocal by radix-8 restoring division, correctly rounded with flush to zero
+// Binary32 reciprocal by radix-4 restoring division, correctly rounded with flush to zero
 module fp_recip (
   input  logic        clk,
   input  logic        rst,
@@ -11,45 +11,55 @@ module fp_recip (
 
   logic        sign;
   logic [7:0]  exponent;
-  logic [26:0] multiple [1:7];
+  logic [23:0] divisor;
+  logic [25:0] triple;
   logic [23:0] remainder;
-  logic [26:0] quotient;
+  logic [25:0] quotient;
   logic [3:0]  count;
   logic        rounding;
 
-  // one radix-8 step, the digit is the largest k with 8R >= kM
-  logic [26:0] shifted;
-  logic [27:0] difference [1:7];
-  logic [2:0]  digit;
+  // one radix-4 step, the digit is the largest k with 4R >= kM
+  logic [25:0] shifted;
+  logic [26:0] difference1;
+  logic [26:0] difference2;
+  logic [26:0] difference3;
+  logic [1:0]  digit;
   logic [23:0] next_remainder;
 
   always_comb begin
-    shifted = {remainder, 3'b000};
-    digit = 3'd0;
-    next_remainder = shifted[23:0];
-    for (int k = 1; k <= 7; k++) begin
-      difference[k] = {1'b0, shifted} - {1'b0, multiple[k]};
-      if (!difference[k][27]) begin
-        digit = 3'(k);
-        next_remainder = difference[k][23:0];
-      end
+    shifted = {remainder, 2'b00};
+    difference1 = {1'b0, shifted} - {3'b000, divisor};
+    difference2 = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+    difference3 = {1'b0, shifted} - {1'b0, triple};
+    if (!difference3[26]) begin
+      digit = 2'd3;
+      next_remainder = difference3[23:0];
+    end else if (!difference2[26]) begin
+      digit = 2'd2;
+      next_remainder = difference2[23:0];
+    end else if (!difference1[26]) begin
+      digit = 2'd1;
+      next_remainder = difference1[23:0];
+    end else begin
+      digit = 2'd0;
+      next_remainder = shifted[23:0];
     end
   end
 
-  // rounding of the 27 quotient bits
+  // rounding of the 26 quotient bits
   logic        round_up;
   logic [24:0] rounded;
   logic signed [9:0] exp_final;
   logic [31:0] result;
 
   always_comb begin
-    round_up = quotient[2] & ((quotient[1:0] != 2'd0) | (remainder != 24'd0) | quotient[3]);
-    rounded = 25'(quotient[26:3]) + 25'(round_up);
+    round_up = quotient[1] & (quotient[0] | (remainder != 24'd0) | quotient[2]);
+    rounded = 25'(quotient[25:2]) + 25'(round_up);
     exp_final = 10'sd253 - 10'(exponent) + 10'(rounded[24]);
     if (exponent == 8'd0) begin
       result = {sign, 31'h7F7FFFFF};
-    end else if (multiple[1][22:0] == 23'd0) begin
-      // Exact power of two, the quotient loop is skipped.
+    end else if (divisor[22:0] == 23'd0) begin
+      // Exact power of two, the quotient is not used.
       exp_final = 10'sd254 - 10'(exponent);
       result = exp_final < 10'sd1 ? 32'd0 : {sign, exp_final[7:0], 23'd0};
     end else if (exp_final < 10'sd1) begin
@@ -70,17 +80,16 @@ module fp_recip (
       busy <= 1'b1;
       sign <= d[31];
       exponent <= d[30:23];
-      for (int k = 1; k <= 7; k++) begin
-        multiple[k] <= 27'({1'b1, d[22:0]}) * 27'(k);
-      end
+      divisor <= {1'b1, d[22:0]};
+      triple <= 26'({1'b1, d[22:0]}) + 26'({1'b1, d[22:0], 1'b0});
       remainder <= 24'h800000;
-      quotient <= 27'd0;
+      quotient <= 26'd0;
       count <= 4'd0;
     end else if (busy && !rounding) begin
       remainder <= next_remainder;
       quotient <= {quotient[23:0], digit};
       count <= count + 4'd1;
-      rounding <= count == 4'd8;
+      rounding <= count == 4'd12;
     end else if (rounding) begin
       rounding <= 1'b0;
       busy <= 1'b0;

@@ -1,4 +1,4 @@
-// Binary32 times 2^(16 + offset) to a saturated 20-bit integer, round half to even, two stages
+// Binary32 times 2^(16 + offset) to a saturated 20-bit integer, round half to even, three stages
 module fp_to_fixed (
   input  logic              clk,
   input  logic [31:0]       x,
@@ -33,20 +33,33 @@ module fp_to_fixed (
     sticky_q <= wide[24:0] != 25'd0;
   end
 
-  // stage 2: round and saturate
+  // stage 2: round
   logic [20:0] rounded;
 
   always_comb begin
     rounded = 21'(whole_q) + 21'(guard_q && (sticky_q || whole_q[0]));
   end
 
+  logic        sign_r;
+  logic        zero_r;
+  logic        saturate_r;
+  logic [20:0] rounded_r;
+
   always_ff @(posedge clk) begin
-    if (zero_q) begin
+    sign_r <= sign_q;
+    zero_r <= zero_q;
+    saturate_r <= saturate_q;
+    rounded_r <= rounded;
+  end
+
+  // stage 3: saturate and sign
+  always_ff @(posedge clk) begin
+    if (zero_r) begin
       q <= 20'd0;
-    end else if (saturate_q || rounded >= 21'h80000) begin
-      q <= sign_q ? 20'h80000 : 20'h7FFFF;
+    end else if (saturate_r || rounded_r >= 21'h80000) begin
+      q <= sign_r ? 20'h80000 : 20'h7FFFF;
     end else begin
-      q <= sign_q ? 20'(-rounded) : rounded[19:0];
+      q <= sign_r ? 20'(-rounded_r) : rounded_r[19:0];
     end
   end
 

@@ -1,8 +1,8 @@
-// Per path and segment, the solver reads the accumulated Gram matrix and correlation vector,
-// adds the continuity penalty toward the previous segment, factors the system by LDL^H and
-// substitutes forward and backward in binary32. A sequencer issues complex multiply-add
-// operations in order to two float lanes, stalling on a scoreboard, while a radix-4 divider
-// forms each pivot reciprocal. Results are converted to 20-bit coefficients and written out.
+// Per path and segment, the solver adds the continuity penalty, factors the system by LDL^H and
+// substitutes forward and backward in binary32. A fixed program issues one complex operation every
+// two cycles to two float lanes (re, im), each a multiplier and one adder that takes the product
+// sum on odd cycles and the accumulate on even cycles. Working values live in the four banks of
+// the idle accumulator set, which all hold the same copy and give four read ports.
 module solver (
   input  logic         clk,
   input  logic         rst,
@@ -20,81 +20,1104 @@ module solver (
   input  logic [63:0]  acc_rd_data,
   output logic         coef_wr_en,
   output logic [3:0]   coef_wr_addr,
-  output logic [255:0] coef_wr_data
+  output logic [255:0] coef_wr_data,
+  output logic [3:0]   scratch_ren,
+  output logic [27:0]  scratch_raddr,
+  input  logic [255:0] scratch_rdata,
+  output logic         scratch_wen,
+  output logic [6:0]   scratch_waddr,
+  output logic [63:0]  scratch_wdata
 );
 
-  // Entry addresses: V 0..14, L 16..30, B 32..37, P 40..45, D 48..53 (pivot, reciprocal),
-  // scalars 56..59, constants 60..63. Each entry holds a real part and an imaginary part.
-  localparam logic [5:0] BASE_L = 6'd16;
-  localparam logic [5:0] BASE_B = 6'd32;
-  localparam logic [5:0] BASE_P = 6'd40;
-  localparam logic [5:0] BASE_D = 6'd48;
-  localparam logic [5:0] S_PEN0 = 6'd56;
-  localparam logic [5:0] S_PEN1 = 6'd57;
-  localparam logic [5:0] S_PEN2 = 6'd58;
-  localparam logic [5:0] S_JUMP = 6'd59;
-  localparam logic [5:0] C_T = 6'd60;
-  localparam logic [5:0] C_W = 6'd61;
-  localparam logic [5:0] C_L = 6'd62;
-  localparam logic [5:0] C_P = 6'd63;
-  localparam int DEPTH = 11;
+  // Scratch entries: V 0..14, L 16..30, b 32..37 and previous 40..45 (these two swap with role),
+  // pivots 48..53, reciprocals 56..61, penalty scalars 38, 54, 55, 62, 63. Operand addresses
+  // 64..67 select the segment constants instead of a scratch entry.
+  //
+  // Relative to the issue cycle t of an operation: operands are read at t and t+1, products
+  // leave the multipliers at t+4 and t+5 (a product-only result is written at t+4), the sum
+  // leaves the adder at t+8, the accumulate result is written at t+11. A pivot read at r gives
+  // its reciprocal at r+16. The program table below was placed by a list scheduler that checks
+  // every read against these offsets, so there is no scoreboard and any change to a latency
+  // needs a new table. The table is generated: tools/solver_program/assemble.py writes this file
+  // from solver.sv.in, so edit those and not this file.
+  localparam int PROGRAM_SLOTS = 149;
+  localparam logic [5:0] ENTRY_W3 = 6'd55;
+  localparam logic [5:0] ENTRY_P3 = 6'd43;
+
+  localparam logic [3:0] K_CONJ = 4'd0;
+  localparam logic [3:0] K_PLAIN = 4'd1;
+  localparam logic [3:0] K_DOT = 4'd2;
+  localparam logic [3:0] K_RMUL = 4'd3;
+  localparam logic [3:0] K_RMULH = 4'd4;
+  localparam logic [3:0] K_SC00 = 4'd5;
+  localparam logic [3:0] K_SC01 = 4'd6;
+  localparam logic [3:0] K_PA00 = 4'd7;
+  localparam logic [3:0] K_PA01 = 4'd8;
+  localparam logic [3:0] K_JUMP = 4'd9;
+  localparam logic [3:0] K_BPEN = 4'd10;
+  localparam logic [3:0] K_COPY = 4'd11;
+
+  localparam logic [1:0] ACC_SCRATCH = 2'd1;
+  localparam logic [1:0] ACC_BANK = 2'd2;
+  localparam logic [1:0] ACC_FORWARD = 2'd3;
 
   typedef struct packed {
     logic       valid;
-    logic       recip;
-    logic       two;
-    logic       short_write;
-    logic [5:0] x1;
-    logic [5:0] y1;
-    logic [5:0] x2;
-    logic [5:0] y2;
-    logic [7:0] parts;
-    logic       sub0;
-    logic       sub1;
-    logic       acc;
-    logic       acc_sub;
-    logic [5:0] acc_entry;
+    logic [3:0] kind;
+    logic [6:0] x;
+    logic [6:0] y;
     logic [5:0] dest;
-    logic       we0;
-    logic       we1;
-  } operation_t;
+    logic [1:0] acc;
+    logic       penalty;
+    logic       bypass;
+    logic       recip;
+    logic [2:0] pivot;
+    logic       pivot_forward;
+  } word_t;
 
-  function automatic logic [5:0] v_entry(input int i, input int j);
-    return 6'(i * (i - 1) / 2 + j);
+  // part selects are {lane 1, lane 0}, 1 = high (imaginary) half
+  typedef struct packed {
+    logic [1:0] x1;
+    logic [1:0] y1;
+    logic [1:0] x2;
+    logic [1:0] y2;
+    logic       two;
+    logic [1:0] sub;
+    logic       acc_sub;
+    logic [1:0] lanes;
+    logic       product_only;
+  } config_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] kind;
+    logic [5:0] dest;
+    logic [1:0] acc;
+    logic [1:0] lanes;
+  } stage_t;
+
+  // program table, one slot per two cycles
+  function automatic word_t program_word(input logic [7:0] slot);
+    word_t word;
+    word = '0;
+    case (slot)
+      8'd0: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd66;
+        word.y = 7'd40;
+        word.dest = 6'd40;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd1: begin
+        word.valid = 1'b1;
+        word.kind = K_RMULH;
+        word.x = 7'd66;
+        word.y = 7'd43;
+        word.dest = 6'd43;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd2: begin
+        word.valid = 1'b1;
+        word.kind = K_SC01;
+        word.x = 7'd65;
+        word.y = 7'd64;
+        word.dest = 6'd62;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd3: begin
+        word.valid = 1'b1;
+        word.kind = K_COPY;
+        word.x = 7'd0;
+        word.y = 7'd0;
+        word.dest = 6'd0;
+        word.acc = 2'd2;
+      end
+      8'd4: begin
+        word.valid = 1'b1;
+        word.kind = K_PA01;
+        word.x = 7'd65;
+        word.y = 7'd65;
+        word.dest = 6'd49;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd5: begin
+        word.valid = 1'b1;
+        word.kind = K_PA01;
+        word.x = 7'd62;
+        word.y = 7'd64;
+        word.dest = 6'd48;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd6: begin
+        word.valid = 1'b1;
+        word.kind = K_COPY;
+        word.x = 7'd0;
+        word.y = 7'd0;
+        word.dest = 6'd1;
+        word.acc = 2'd2;
+      end
+      8'd7: begin
+        word.valid = 1'b1;
+        word.kind = K_SC00;
+        word.x = 7'd64;
+        word.y = 7'd64;
+        word.dest = 6'd54;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd8: begin
+        word.valid = 1'b1;
+        word.kind = K_PA01;
+        word.x = 7'd65;
+        word.y = 7'd65;
+        word.dest = 6'd50;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd9: begin
+        word.valid = 1'b1;
+        word.kind = K_COPY;
+        word.x = 7'd0;
+        word.y = 7'd0;
+        word.dest = 6'd6;
+        word.acc = 2'd2;
+      end
+      8'd10: begin
+        word.valid = 1'b1;
+        word.kind = K_SC00;
+        word.x = 7'd54;
+        word.y = 7'd67;
+        word.dest = 6'd55;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+        word.recip = 1'b1;
+        word.pivot = 3'd0;
+        word.pivot_forward = 1'b1;
+      end
+      8'd11: begin
+        word.valid = 1'b1;
+        word.kind = K_PA01;
+        word.x = 7'd65;
+        word.y = 7'd65;
+        word.dest = 6'd52;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd12: begin
+        word.valid = 1'b1;
+        word.kind = K_COPY;
+        word.x = 7'd0;
+        word.y = 7'd0;
+        word.dest = 6'd10;
+        word.acc = 2'd2;
+      end
+      8'd13: begin
+        word.valid = 1'b1;
+        word.kind = K_PA00;
+        word.x = 7'd62;
+        word.y = 7'd55;
+        word.dest = 6'd3;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd14: begin
+        word.valid = 1'b1;
+        word.kind = K_SC00;
+        word.x = 7'd65;
+        word.y = 7'd55;
+        word.dest = 6'd63;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd15: begin
+        word.valid = 1'b1;
+        word.kind = K_PA01;
+        word.x = 7'd65;
+        word.y = 7'd65;
+        word.dest = 6'd53;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd16: begin
+        word.valid = 1'b1;
+        word.kind = K_JUMP;
+        word.x = 7'd64;
+        word.y = 7'd40;
+        word.dest = 6'd38;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
+      8'd17: begin
+        word.valid = 1'b1;
+        word.kind = K_PA00;
+        word.x = 7'd63;
+        word.y = 7'd55;
+        word.dest = 6'd51;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd18: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd0;
+        word.dest = 6'd16;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd19: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd1;
+        word.dest = 6'd17;
+        word.acc = 2'd0;
+      end
+      8'd20: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd3;
+        word.dest = 6'd19;
+        word.acc = 2'd0;
+      end
+      8'd21: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd0;
+        word.y = 7'd16;
+        word.dest = 6'd49;
+        word.acc = 2'd1;
+      end
+      8'd22: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd17;
+        word.y = 7'd0;
+        word.dest = 6'd2;
+        word.acc = 2'd2;
+      end
+      8'd23: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd1;
+        word.y = 7'd17;
+        word.dest = 6'd50;
+        word.acc = 2'd1;
+      end
+      8'd24: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd19;
+        word.y = 7'd0;
+        word.dest = 6'd4;
+        word.acc = 2'd2;
+      end
+      8'd25: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd19;
+        word.y = 7'd1;
+        word.dest = 6'd5;
+        word.acc = 2'd2;
+      end
+      8'd26: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd3;
+        word.y = 7'd19;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+        word.recip = 1'b1;
+        word.pivot = 3'd1;
+        word.pivot_forward = 1'b1;
+      end
+      8'd27: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd6;
+        word.dest = 6'd22;
+        word.acc = 2'd0;
+      end
+      8'd28: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd10;
+        word.dest = 6'd26;
+        word.acc = 2'd0;
+      end
+      8'd29: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd62;
+        word.y = 7'd38;
+        word.dest = 6'd32;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd30: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd0;
+        word.dest = 6'd7;
+        word.acc = 2'd2;
+      end
+      8'd31: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd1;
+        word.dest = 6'd8;
+        word.acc = 2'd2;
+      end
+      8'd32: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd3;
+        word.dest = 6'd9;
+        word.acc = 2'd2;
+      end
+      8'd33: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd6;
+        word.y = 7'd22;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd34: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd2;
+        word.dest = 6'd18;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd35: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd4;
+        word.dest = 6'd20;
+        word.acc = 2'd0;
+      end
+      8'd36: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd7;
+        word.dest = 6'd23;
+        word.acc = 2'd0;
+      end
+      8'd37: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd2;
+        word.y = 7'd18;
+        word.dest = 6'd50;
+        word.acc = 2'd1;
+      end
+      8'd38: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd20;
+        word.y = 7'd2;
+        word.dest = 6'd5;
+        word.acc = 2'd1;
+      end
+      8'd39: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd4;
+        word.y = 7'd20;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+      end
+      8'd40: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd23;
+        word.y = 7'd2;
+        word.dest = 6'd8;
+        word.acc = 2'd1;
+      end
+      8'd41: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd0;
+        word.dest = 6'd11;
+        word.acc = 2'd2;
+      end
+      8'd42: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd23;
+        word.y = 7'd4;
+        word.dest = 6'd9;
+        word.acc = 2'd1;
+        word.recip = 1'b1;
+        word.pivot = 3'd2;
+        word.pivot_forward = 1'b1;
+      end
+      8'd43: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd1;
+        word.dest = 6'd12;
+        word.acc = 2'd2;
+      end
+      8'd44: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd7;
+        word.y = 7'd23;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd45: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd3;
+        word.dest = 6'd13;
+        word.acc = 2'd2;
+      end
+      8'd46: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd6;
+        word.dest = 6'd14;
+        word.acc = 2'd2;
+      end
+      8'd47: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd11;
+        word.dest = 6'd27;
+        word.acc = 2'd0;
+      end
+      8'd48: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd10;
+        word.y = 7'd26;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd49: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd63;
+        word.y = 7'd38;
+        word.dest = 6'd35;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd50: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd5;
+        word.dest = 6'd21;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd51: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd8;
+        word.dest = 6'd24;
+        word.acc = 2'd0;
+      end
+      8'd52: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd27;
+        word.y = 7'd2;
+        word.dest = 6'd12;
+        word.acc = 2'd1;
+      end
+      8'd53: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd5;
+        word.y = 7'd21;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+      end
+      8'd54: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd24;
+        word.y = 7'd5;
+        word.dest = 6'd9;
+        word.acc = 2'd1;
+      end
+      8'd55: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd8;
+        word.y = 7'd24;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd56: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd27;
+        word.y = 7'd4;
+        word.dest = 6'd13;
+        word.acc = 2'd1;
+      end
+      8'd57: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd65;
+        word.y = 7'd41;
+        word.dest = 6'd33;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd58: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd65;
+        word.y = 7'd42;
+        word.dest = 6'd34;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+        word.recip = 1'b1;
+        word.pivot = 3'd3;
+        word.pivot_forward = 1'b1;
+      end
+      8'd59: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd65;
+        word.y = 7'd44;
+        word.dest = 6'd36;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd60: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd65;
+        word.y = 7'd45;
+        word.dest = 6'd37;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd61: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd27;
+        word.y = 7'd7;
+        word.dest = 6'd14;
+        word.acc = 2'd1;
+      end
+      8'd62: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd12;
+        word.dest = 6'd28;
+        word.acc = 2'd0;
+      end
+      8'd63: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd11;
+        word.y = 7'd27;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd64: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd16;
+        word.y = 7'd32;
+        word.dest = 6'd33;
+        word.acc = 2'd1;
+      end
+      8'd65: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd28;
+        word.y = 7'd5;
+        word.dest = 6'd13;
+        word.acc = 2'd1;
+      end
+      8'd66: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd59;
+        word.y = 7'd9;
+        word.dest = 6'd25;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd67: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd17;
+        word.y = 7'd32;
+        word.dest = 6'd34;
+        word.acc = 2'd1;
+      end
+      8'd68: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd19;
+        word.y = 7'd32;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd69: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd9;
+        word.y = 7'd25;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd70: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd22;
+        word.y = 7'd32;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd71: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd26;
+        word.y = 7'd32;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd72: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd28;
+        word.y = 7'd8;
+        word.dest = 6'd14;
+        word.acc = 2'd1;
+      end
+      8'd73: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd12;
+        word.y = 7'd28;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd74: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd59;
+        word.y = 7'd13;
+        word.dest = 6'd29;
+        word.acc = 2'd0;
+        word.recip = 1'b1;
+        word.pivot = 3'd4;
+        word.pivot_forward = 1'b1;
+      end
+      8'd75: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd18;
+        word.y = 7'd33;
+        word.dest = 6'd34;
+        word.acc = 2'd1;
+      end
+      8'd76: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd20;
+        word.y = 7'd33;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd77: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd23;
+        word.y = 7'd33;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd78: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd27;
+        word.y = 7'd33;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd79: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd29;
+        word.y = 7'd9;
+        word.dest = 6'd14;
+        word.acc = 2'd1;
+      end
+      8'd80: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd13;
+        word.y = 7'd29;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd81: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd21;
+        word.y = 7'd34;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd82: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd24;
+        word.y = 7'd34;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd83: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd28;
+        word.y = 7'd34;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd84: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd34;
+        word.dest = 6'd34;
+        word.acc = 2'd0;
+      end
+      8'd85: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd60;
+        word.y = 7'd14;
+        word.dest = 6'd30;
+        word.acc = 2'd0;
+      end
+      8'd86: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd33;
+        word.dest = 6'd33;
+        word.acc = 2'd0;
+      end
+      8'd87: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd25;
+        word.y = 7'd35;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd88: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd14;
+        word.y = 7'd30;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd89: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd29;
+        word.y = 7'd35;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd90: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd59;
+        word.y = 7'd35;
+        word.dest = 6'd35;
+        word.acc = 2'd0;
+      end
+      8'd91: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd32;
+        word.dest = 6'd32;
+        word.acc = 2'd0;
+      end
+      8'd93: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd30;
+        word.y = 7'd36;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+        word.recip = 1'b1;
+        word.pivot = 3'd5;
+        word.pivot_forward = 1'b1;
+      end
+      8'd94: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd60;
+        word.y = 7'd36;
+        word.dest = 6'd36;
+        word.acc = 2'd0;
+      end
+      8'd101: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd61;
+        word.y = 7'd37;
+        word.dest = 6'd37;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd104: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd37;
+        word.y = 7'd30;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd110: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd36;
+        word.y = 7'd25;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd112: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd37;
+        word.y = 7'd29;
+        word.dest = 6'd35;
+        word.acc = 2'd3;
+      end
+      8'd118: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd35;
+        word.y = 7'd21;
+        word.dest = 6'd34;
+        word.acc = 2'd1;
+      end
+      8'd120: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd36;
+        word.y = 7'd24;
+        word.dest = 6'd34;
+        word.acc = 2'd3;
+      end
+      8'd122: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd37;
+        word.y = 7'd28;
+        word.dest = 6'd34;
+        word.acc = 2'd3;
+      end
+      8'd128: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd34;
+        word.y = 7'd18;
+        word.dest = 6'd33;
+        word.acc = 2'd1;
+      end
+      8'd130: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd35;
+        word.y = 7'd20;
+        word.dest = 6'd33;
+        word.acc = 2'd3;
+      end
+      8'd132: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd36;
+        word.y = 7'd23;
+        word.dest = 6'd33;
+        word.acc = 2'd3;
+      end
+      8'd134: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd37;
+        word.y = 7'd27;
+        word.dest = 6'd33;
+        word.acc = 2'd3;
+      end
+      8'd140: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd33;
+        word.y = 7'd16;
+        word.dest = 6'd32;
+        word.acc = 2'd1;
+      end
+      8'd142: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd34;
+        word.y = 7'd17;
+        word.dest = 6'd32;
+        word.acc = 2'd3;
+      end
+      8'd144: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd35;
+        word.y = 7'd19;
+        word.dest = 6'd32;
+        word.acc = 2'd3;
+      end
+      8'd146: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd36;
+        word.y = 7'd22;
+        word.dest = 6'd32;
+        word.acc = 2'd3;
+      end
+      8'd148: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd37;
+        word.y = 7'd26;
+        word.dest = 6'd32;
+        word.acc = 2'd3;
+      end
+      default: ;
+    endcase
+    return word;
   endfunction
 
-  function automatic operation_t make_op(input logic two, input logic [5:0] x1, input logic [5:0] y1,
-                                         input logic [5:0] x2, input logic [5:0] y2,
-                                         input logic [7:0] parts, input logic sub0, input logic sub1,
-                                         input logic acc, input logic acc_sub, input logic [5:0] acc_entry,
-                                         input logic [5:0] dest, input logic we0, input logic we1);
-    operation_t op;
-    op.valid = 1'b1;
-    op.recip = 1'b0;
-    op.two = two;
-    op.short_write = 1'b0;
-    op.x1 = x1;
-    op.y1 = y1;
-    op.x2 = x2;
-    op.y2 = y2;
-    op.parts = parts;
-    op.sub0 = sub0;
-    op.sub1 = sub1;
-    op.acc = acc;
-    op.acc_sub = acc_sub;
-    op.acc_entry = acc_entry;
-    op.dest = dest;
-    op.we0 = we0;
-    op.we1 = we1;
-    return op;
+  function automatic config_t decode(input logic [3:0] kind);
+    config_t c;
+    c = '0;
+    c.lanes = 2'b11;
+    case (kind)
+      K_CONJ: begin
+        c.x1 = 2'b10;
+        c.x2 = 2'b01;
+        c.y2 = 2'b11;
+        c.two = 1'b1;
+        c.sub = 2'b10;
+        c.acc_sub = 1'b1;
+      end
+      K_PLAIN: begin
+        c.y1 = 2'b10;
+        c.x2 = 2'b11;
+        c.y2 = 2'b01;
+        c.two = 1'b1;
+        c.sub = 2'b01;
+        c.acc_sub = 1'b1;
+      end
+      K_DOT: begin
+        c.x2 = 2'b11;
+        c.y2 = 2'b11;
+        c.two = 1'b1;
+        c.acc_sub = 1'b1;
+        c.lanes = 2'b01;
+      end
+      K_RMUL: begin
+        c.y1 = 2'b10;
+        c.product_only = 1'b1;
+      end
+      K_RMULH: begin
+        c.x1 = 2'b11;
+        c.y1 = 2'b10;
+        c.product_only = 1'b1;
+      end
+      K_SC00: c.product_only = 1'b1;
+      K_SC01: begin
+        c.y1 = 2'b11;
+        c.product_only = 1'b1;
+      end
+      K_PA00: c.lanes = 2'b01;
+      K_PA01: begin
+        c.y1 = 2'b11;
+        c.lanes = 2'b01;
+      end
+      K_JUMP: begin
+        c.x1 = 2'b11;
+        c.y1 = 2'b10;
+        c.y2 = 2'b10;
+        c.two = 1'b1;
+      end
+      K_BPEN: c.y1 = 2'b10;
+      default: c.lanes = 2'b00;
+    endcase
+    return c;
   endfunction
 
-  // parts bits: {lane1 p2 y, lane1 p2 x, lane1 p1 y, lane1 p1 x, lane0 p2 y, lane0 p2 x, lane0 p1 y, lane0 p1 x}, 1 = imaginary
-  localparam logic [7:0] PARTS_CONJ = 8'b1001_1100;
-  localparam logic [7:0] PARTS_PLAIN = 8'b0110_1100;
+  // accumulator entry of the first value of a scratch entry, and whether it is conjugated
+  function automatic logic [5:0] bank_entry(input logic [5:0] dest);
+    logic [5:0] e;
+    e = 6'd0;
+    for (int i = 0; i < 6; i++) begin
+      for (int j = 0; j < 6; j++) begin
+        if (j < i && dest == 6'(i * (i - 1) / 2 + j)) begin
+          e = 6'(j * 6 - j * (j - 1) / 2 + (i - j));
+        end
+      end
+      if (dest == 6'(48 + i)) begin
+        e = 6'(i * 6 - i * (i - 1) / 2);
+      end
+      if (dest == 6'(32 + i)) begin
+        e = 6'(21 + i);
+      end
+    end
+    return e;
+  endfunction
 
-  // top-level state
-  typedef enum logic [2:0] {IDLE, SETUP, RUN, SETTLE, OUTPUT, NEXT} state_t;
+  function automatic logic [31:0] part(input logic [63:0] word, input logic high);
+    return high ? word[63:32] : word[31:0];
+  endfunction
+
+  function automatic logic [31:0] negate(input logic [31:0] value);
+    return {value[31] ^ (value[30:0] != 31'd0), value[30:0]};
+  endfunction
+
+  // segment sequence
+  typedef enum logic [2:0] {IDLE, PREPARE, DRAIN, FINISH, CLOSE} state_t;
   state_t state;
 
   logic        path;
@@ -103,705 +1126,34 @@ module solver (
   logic        role;
   logic [31:0] lambda_q;
   logic [31:0] floor_q;
+  logic [2:0]  prepare_count;
+  logic        first_good;
+  logic        prepare_good;
   logic        abort;
-  logic        wait_output;
+  logic [7:0]  pc;
+  logic [7:0]  limit;
+  logic        phase;
+  logic        issuing;
 
-  // register file
-  logic [63:0] v_reg [0:14];
-  logic [63:0] l_reg [0:14];
-  logic [63:0] q_reg [0:11];
-  logic [63:0] d_reg [0:5];
-  logic [63:0] s_reg [0:3];
-  logic [63:0] const_t;
-  logic [63:0] const_w;
-  logic [63:0] const_l;
-  logic [63:0] const_p;
-  logic [14:0] v_ready;
-  logic [5:0]  b_ready;
-  logic [5:0]  d_ready;
-
-  function automatic logic [3:0] q_index(input logic [5:0] entry, input logic role_bit);
-    logic bank;
-    bank = entry[3] ? !role_bit : role_bit;
-    return bank ? 4'(6 + entry[2:0]) : 4'(entry[2:0]);
+  function automatic logic [6:0] physical(input logic [5:0] entry, input logic role_bit);
+    return {1'b0, entry[5:4], entry[3] ^ (entry[5:4] == 2'd2 && role_bit), entry[2:0]};
   endfunction
-
-  function automatic logic [63:0] read_entry(input logic [5:0] entry);
-    logic [63:0] value;
-    value = 64'd0;
-    case (entry[5:4])
-      2'd0: value = v_reg[entry[3:0]];
-      2'd1: value = l_reg[entry[3:0]];
-      2'd2: value = q_reg[q_index(entry, role)];
-      default: begin
-        if (!entry[3]) begin
-          value = d_reg[entry[2:0]];
-        end else begin
-          case (entry[2:0])
-            3'd0: value = s_reg[0];
-            3'd1: value = s_reg[1];
-            3'd2: value = s_reg[2];
-            3'd3: value = s_reg[3];
-            3'd4: value = const_t;
-            3'd5: value = const_w;
-            3'd6: value = const_l;
-            default: value = const_p;
-          endcase
-        end
-      end
-    endcase
-    return value;
-  endfunction
-
-  function automatic logic entry_loaded(input logic [5:0] entry);
-    logic loaded;
-    loaded = 1'b1;
-    if (entry[5:4] == 2'd0) begin
-      loaded = v_ready[entry[3:0]];
-    end else if (entry[5:3] == 3'b100) begin
-      loaded = b_ready[entry[2:0]];
-    end else if (entry[5:3] == 3'b110) begin
-      loaded = d_ready[entry[2:0]];
-    end
-    return loaded;
-  endfunction
-
-  // sequencer
-  typedef enum logic [3:0] {
-    Q_PENALTY, Q_FIRST_RECIP, Q_RMUL, Q_DTERM, Q_RECIP, Q_FORWARD, Q_SCALE,
-    Q_NEXT_COLUMN, Q_NEXT_PIVOT, Q_LATER_PIVOTS, Q_LATER_COLUMNS, Q_TAIL, Q_BACKWARD, Q_FINISH
-  } phase_t;
-
-  phase_t     phase;
-  logic [3:0] step;
-  logic [2:0] round;
-  logic [2:0] row;
-  logic [2:0] col;
-  operation_t candidate;
-  logic       skip;
-  logic       issue;
-
-  function automatic operation_t op_rmul(input int i, input int j);
-    operation_t op;
-    op = make_op(1'b0, BASE_D + 6'(j), v_entry(i, j), 6'd0, 6'd0, 8'b0011_0001, 1'b0, 1'b0,
-                 1'b0, 1'b0, 6'd0, BASE_L + v_entry(i, j), 1'b1, 1'b1);
-    op.short_write = 1'b1;
-    return op;
-  endfunction
-
-  function automatic operation_t op_dterm(input int m, input int k);
-    return make_op(1'b1, BASE_L + v_entry(m, k), v_entry(m, k), BASE_L + v_entry(m, k), v_entry(m, k),
-                   8'b0000_1100, 1'b0, 1'b0, 1'b1, 1'b1, BASE_D + 6'(m), BASE_D + 6'(m), 1'b1, 1'b0);
-  endfunction
-
-  function automatic operation_t op_cmac(input int i, input int m, input int k);
-    return make_op(1'b1, BASE_L + v_entry(i, k), v_entry(m, k), BASE_L + v_entry(i, k), v_entry(m, k),
-                   PARTS_CONJ, 1'b0, 1'b1, 1'b1, 1'b1, v_entry(i, m), v_entry(i, m), 1'b1, 1'b1);
-  endfunction
-
-  function automatic operation_t op_forward(input int i, input int k);
-    return make_op(1'b1, BASE_L + v_entry(i, k), BASE_B + 6'(k), BASE_L + v_entry(i, k), BASE_B + 6'(k),
-                   PARTS_PLAIN, 1'b1, 1'b0, 1'b1, 1'b1, BASE_B + 6'(i), BASE_B + 6'(i), 1'b1, 1'b1);
-  endfunction
-
-  function automatic operation_t op_backward(input int i, input int k);
-    return make_op(1'b1, BASE_L + v_entry(k, i), BASE_B + 6'(k), BASE_L + v_entry(k, i), BASE_B + 6'(k),
-                   PARTS_PLAIN, 1'b0, 1'b1, 1'b1, 1'b1, BASE_B + 6'(i), BASE_B + 6'(i), 1'b1, 1'b1);
-  endfunction
-
-  function automatic operation_t op_scale(input int i);
-    return make_op(1'b0, BASE_D + 6'(i), BASE_B + 6'(i), 6'd0, 6'd0, 8'b0011_0001, 1'b0, 1'b0,
-                   1'b0, 1'b0, 6'd0, BASE_B + 6'(i), 1'b1, 1'b1);
-  endfunction
-
-  function automatic operation_t op_recip(input int j);
-    operation_t op;
-    op = '0;
-    op.valid = 1'b1;
-    op.recip = 1'b1;
-    op.dest = BASE_D + 6'(j);
-    return op;
-  endfunction
-
-  function automatic operation_t op_penalty(input logic [3:0] index);
-    operation_t op;
-    case (index)
-      4'd0: op = make_op(1'b0, C_T, C_W, 6'd0, 6'd0, 8'b0011_0000, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, S_PEN0, 1'b1, 1'b1);
-      4'd1: op = make_op(1'b0, C_P, BASE_P, 6'd0, 6'd0, 8'b0010_0000, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, BASE_P, 1'b1, 1'b1);
-      4'd2: op = make_op(1'b0, C_P, BASE_P + 6'd3, 6'd0, 6'd0, 8'b0011_0001, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, BASE_P + 6'd3, 1'b1, 1'b1);
-      4'd3: op = make_op(1'b0, S_PEN0, C_W, 6'd0, 6'd0, 8'b0000_0011, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D, BASE_D, 1'b1, 1'b0);
-      4'd4: op = make_op(1'b0, S_PEN0, C_L, 6'd0, 6'd0, 8'b0000_0000, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, S_PEN1, 1'b1, 1'b0);
-      4'd5: op = make_op(1'b0, C_T, C_L, 6'd0, 6'd0, 8'b0000_0011, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D + 6'd1, BASE_D + 6'd1, 1'b1, 1'b0);
-      4'd6: op = make_op(1'b0, C_T, C_L, 6'd0, 6'd0, 8'b0000_0011, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D + 6'd2, BASE_D + 6'd2, 1'b1, 1'b0);
-      4'd7: op = make_op(1'b0, C_T, C_L, 6'd0, 6'd0, 8'b0000_0011, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D + 6'd4, BASE_D + 6'd4, 1'b1, 1'b0);
-      4'd8: op = make_op(1'b0, C_T, C_L, 6'd0, 6'd0, 8'b0000_0011, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D + 6'd5, BASE_D + 6'd5, 1'b1, 1'b0);
-      4'd9: op = make_op(1'b0, S_PEN1, C_T, 6'd0, 6'd0, 8'b0000_0010, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, S_PEN2, 1'b1, 1'b0);
-      4'd10: op = make_op(1'b0, S_PEN0, S_PEN1, 6'd0, 6'd0, 8'b0000_0001, 1'b0, 1'b0, 1'b1, 1'b0, v_entry(3, 0), v_entry(3, 0), 1'b1, 1'b0);
-      4'd11: op = make_op(1'b0, S_PEN2, S_PEN1, 6'd0, 6'd0, 8'b0000_0000, 1'b0, 1'b0, 1'b1, 1'b0, BASE_D + 6'd3, BASE_D + 6'd3, 1'b1, 1'b0);
-      default: op = make_op(1'b1, C_W, BASE_P, S_PEN1, BASE_P + 6'd3, 8'b1000_0001 | 8'b0011_0000, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, S_JUMP, 1'b1, 1'b1);
-    endcase
-    return op;
-  endfunction
-
-  function automatic operation_t op_penalty_b(input logic [3:0] index);
-    operation_t op;
-    case (index)
-      4'd0: op = make_op(1'b0, S_PEN0, S_JUMP, 6'd0, 6'd0, 8'b0011_0001, 1'b0, 1'b0, 1'b1, 1'b0, BASE_B, BASE_B, 1'b1, 1'b1);
-      4'd1: op = make_op(1'b0, S_PEN2, S_JUMP, 6'd0, 6'd0, 8'b0010_0000, 1'b0, 1'b0, 1'b1, 1'b0, BASE_B + 6'd3, BASE_B + 6'd3, 1'b1, 1'b1);
-      default: begin
-        logic [5:0] k;
-        k = index == 4'd2 ? 6'd1 : index == 4'd3 ? 6'd2 : index == 4'd4 ? 6'd4 : 6'd5;
-        op = make_op(1'b0, C_T, BASE_P + k, 6'd0, 6'd0, 8'b0011_0001, 1'b0, 1'b0, 1'b1, 1'b0, BASE_B + k, BASE_B + k, 1'b1, 1'b1);
-      end
-    endcase
-    return op;
-  endfunction
-
-  // candidate operation of the current phase
-  always_comb begin
-    candidate = '0;
-    skip = 1'b0;
-    case (phase)
-      Q_PENALTY: candidate = op_penalty(step);
-      Q_FIRST_RECIP: candidate = op_recip(0);
-      Q_RMUL: candidate = op_rmul(int'(row), int'(round));
-      Q_DTERM: candidate = op_dterm(int'(round) + 1, int'(round));
-      Q_RECIP: candidate = op_recip(int'(round) + 1);
-      Q_FORWARD: begin
-        if (round == 3'd0) begin
-          if (have_prev) begin
-            candidate = op_penalty_b(step);
-          end else begin
-            skip = 1'b1;
-          end
-        end else begin
-          candidate = op_forward(int'(row), int'(round) - 1);
-        end
-      end
-      Q_SCALE: begin
-        if (round == 3'd0) begin
-          skip = 1'b1;
-        end else begin
-          candidate = op_scale(int'(round) - 1);
-        end
-      end
-      Q_NEXT_COLUMN: begin
-        if (row > 3'd5) begin
-          skip = 1'b1;
-        end else begin
-          candidate = op_cmac(int'(row), int'(round) + 1, int'(round));
-        end
-      end
-      Q_NEXT_PIVOT: begin
-        if (round > 3'd3) begin
-          skip = 1'b1;
-        end else begin
-          candidate = op_dterm(int'(round) + 2, int'(round));
-        end
-      end
-      Q_LATER_PIVOTS: begin
-        if (col > 3'd5) begin
-          skip = 1'b1;
-        end else begin
-          candidate = op_dterm(int'(col), int'(round));
-        end
-      end
-      Q_LATER_COLUMNS: begin
-        if (col > 3'd4) begin
-          skip = 1'b1;
-        end else begin
-          candidate = op_cmac(int'(row), int'(col), int'(round));
-        end
-      end
-      Q_TAIL: begin
-        case (step)
-          4'd0: candidate = op_forward(5, 4);
-          4'd1: candidate = op_scale(4);
-          default: candidate = op_scale(5);
-        endcase
-      end
-      Q_BACKWARD: candidate = op_backward(int'(row), int'(col));
-      default: candidate = '0;
-    endcase
-  end
-
-  // phase advance after an issue or a skip
-  always_ff @(posedge clk) begin
-    if (rst || state != RUN) begin
-      phase <= have_prev ? Q_PENALTY : Q_FIRST_RECIP;
-      step <= 4'd0;
-      round <= 3'd0;
-      row <= 3'd1;
-      col <= 3'd0;
-    end else if (abort) begin
-      phase <= Q_FINISH;
-    end else if (issue || skip) begin
-      case (phase)
-        Q_PENALTY: begin
-          step <= step + 4'd1;
-          if (step == 4'd12) begin
-            phase <= Q_FIRST_RECIP;
-          end
-        end
-        Q_FIRST_RECIP: begin
-          phase <= Q_RMUL;
-          row <= 3'd1;
-        end
-        Q_RMUL: begin
-          row <= row + 3'd1;
-          if (row == 3'd5) begin
-            phase <= Q_DTERM;
-          end
-        end
-        Q_DTERM: phase <= Q_RECIP;
-        Q_RECIP: begin
-          phase <= Q_FORWARD;
-          step <= 4'd0;
-          row <= round;
-        end
-        Q_FORWARD: begin
-          step <= step + 4'd1;
-          row <= row + 3'd1;
-          if (skip || (round == 3'd0 && step == 4'd5) || (round != 3'd0 && row == 3'd5)) begin
-            phase <= Q_SCALE;
-          end
-        end
-        Q_SCALE: begin
-          phase <= Q_NEXT_COLUMN;
-          row <= round + 3'd2;
-        end
-        Q_NEXT_COLUMN: begin
-          row <= row + 3'd1;
-          if (skip || row == 3'd5) begin
-            phase <= Q_NEXT_PIVOT;
-          end
-        end
-        Q_NEXT_PIVOT: begin
-          phase <= Q_LATER_PIVOTS;
-          col <= round + 3'd3;
-        end
-        Q_LATER_PIVOTS: begin
-          col <= col + 3'd1;
-          if (skip || col == 3'd5) begin
-            phase <= Q_LATER_COLUMNS;
-            col <= round + 3'd2;
-            row <= round + 3'd3;
-          end
-        end
-        Q_LATER_COLUMNS: begin
-          if (skip) begin
-            if (round == 3'd4) begin
-              phase <= Q_TAIL;
-              step <= 4'd0;
-            end else begin
-              phase <= Q_RMUL;
-              round <= round + 3'd1;
-              row <= round + 3'd2;
-            end
-          end else if (row == 3'd5) begin
-            col <= col + 3'd1;
-            row <= col + 3'd2;
-          end else begin
-            row <= row + 3'd1;
-          end
-        end
-        Q_TAIL: begin
-          step <= step + 4'd1;
-          if (step == 4'd2) begin
-            phase <= Q_BACKWARD;
-            row <= 3'd4;
-            col <= 3'd5;
-          end
-        end
-        Q_BACKWARD: begin
-          if (col == 3'd5) begin
-            if (row == 3'd0) begin
-              phase <= Q_FINISH;
-            end else begin
-              row <= row - 3'd1;
-              col <= row;
-            end
-          end else begin
-            col <= col + 3'd1;
-          end
-        end
-        default: phase <= Q_FINISH;
-      endcase
-    end
-  end
-
-  // pipeline stages, stage k holds the operation issued k cycles ago
-  operation_t stage [1:DEPTH];
-
-  // reciprocal unit and its queue
-  logic        recip_queued;
-  logic [2:0]  recip_index;
-  logic        recip_start;
-  logic        recip_busy;
-  logic        recip_done;
-  logic [31:0] recip_result;
-  logic [31:0] pivot;
-  logic        pivot_pending;
-  logic        pivot_good;
-
-  // scoreboard
-  function automatic logic source_blocked(input logic [5:0] entry);
-    logic blocked;
-    blocked = !entry_loaded(entry);
-    for (int k = 1; k <= DEPTH; k++) begin
-      if (stage[k].valid && !stage[k].recip && (stage[k].we0 || stage[k].we1) && stage[k].dest == entry
-          && (!stage[k].short_write || k < 5)) begin
-        blocked = 1'b1;
-      end
-    end
-    if ((recip_queued || recip_busy || recip_done) && entry == BASE_D + 6'(recip_index)) begin
-      blocked = 1'b1;
-    end
-    return blocked;
-  endfunction
-
-  logic hazard;
-
-  always_comb begin
-    hazard = 1'b0;
-    if (candidate.recip) begin
-      hazard = recip_queued || recip_busy || recip_done;
-    end else begin
-      if (source_blocked(candidate.x1) || source_blocked(candidate.y1)) begin
-        hazard = 1'b1;
-      end
-      if (candidate.two && (source_blocked(candidate.x2) || source_blocked(candidate.y2))) begin
-        hazard = 1'b1;
-      end
-      if (candidate.acc) begin
-        if (!entry_loaded(candidate.acc_entry)) begin
-          hazard = 1'b1;
-        end
-        for (int k = 1; k <= 2; k++) begin
-          if (stage[k].valid && !stage[k].recip && stage[k].dest == candidate.acc_entry) begin
-            hazard = 1'b1;
-          end
-        end
-      end
-    end
-    if (stage[1].valid && stage[1].two) begin
-      hazard = 1'b1;
-    end
-  end
-
-  assign issue = state == RUN && !abort && candidate.valid && !skip && !hazard;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 1; k <= DEPTH; k++) begin
-        stage[k] <= '0;
-      end
-    end else begin
-      stage[1] <= issue ? candidate : '0;
-      for (int k = 2; k <= DEPTH; k++) begin
-        stage[k] <= stage[k - 1];
-      end
-    end
-  end
-
-  // pivot check and reciprocal start
-  always_comb begin
-    pivot = d_reg[recip_index][31:0];
-    pivot_pending = !d_ready[recip_index];
-    for (int k = 1; k <= DEPTH; k++) begin
-      if (stage[k].valid && !stage[k].recip && stage[k].we0 && stage[k].dest == BASE_D + 6'(recip_index)) begin
-        pivot_pending = 1'b1;
-      end
-    end
-  end
-
-  float_greater pivot_compare (
-    .a(pivot),
-    .b(floor_q),
-    .greater(pivot_good)
-  );
-
-  assign recip_start = recip_queued && !pivot_pending && pivot_good;
-
-  always_ff @(posedge clk) begin
-    if (rst || state != RUN) begin
-      recip_queued <= 1'b0;
-      recip_index <= 3'd0;
-      abort <= 1'b0;
-    end else begin
-      if (issue && candidate.recip) begin
-        recip_queued <= 1'b1;
-        recip_index <= candidate.dest[2:0];
-      end else if (recip_queued && !pivot_pending) begin
-        recip_queued <= 1'b0;
-        if (!pivot_good) begin
-          abort <= 1'b1;
-        end
-      end
-    end
-  end
-
-  fp_recip reciprocal (
-    .clk(clk),
-    .rst(rst),
-    .start(recip_start),
-    .d(pivot),
-    .busy(recip_busy),
-    .done(recip_done),
-    .y(recip_result)
-  );
-
-  // operand fetch, product 1 at stage 0, product 2 at stage 1
-  logic [63:0] x_word;
-  logic [63:0] y_word;
-  logic [5:0]  x_entry;
-  logic [5:0]  y_entry;
-  logic [3:0]  select;
-  logic [31:0] mul_a0;
-  logic [31:0] mul_b0;
-  logic [31:0] mul_a1;
-  logic [31:0] mul_b1;
-  logic [31:0] product0;
-  logic [31:0] product1;
-
-  always_comb begin
-    if (stage[1].valid && stage[1].two) begin
-      x_entry = stage[1].x2;
-      y_entry = stage[1].y2;
-      select = {stage[1].parts[7:6], stage[1].parts[3:2]};
-    end else begin
-      x_entry = candidate.x1;
-      y_entry = candidate.y1;
-      select = {candidate.parts[5:4], candidate.parts[1:0]};
-    end
-    x_word = read_entry(x_entry);
-    y_word = read_entry(y_entry);
-  end
-
-  always_ff @(posedge clk) begin
-    mul_a0 <= select[0] ? x_word[63:32] : x_word[31:0];
-    mul_b0 <= select[1] ? y_word[63:32] : y_word[31:0];
-    mul_a1 <= select[2] ? x_word[63:32] : x_word[31:0];
-    mul_b1 <= select[3] ? y_word[63:32] : y_word[31:0];
-  end
-
-  fp_mul multiplier0 (
-    .clk(clk),
-    .a(mul_a0),
-    .b(mul_b0),
-    .y(product0)
-  );
-
-  fp_mul multiplier1 (
-    .clk(clk),
-    .a(mul_a1),
-    .b(mul_b1),
-    .y(product1)
-  );
-
-  // first sum: p1 in stage 4, p2 in stage 5
-  logic [31:0] first0;
-  logic [31:0] first1;
-  logic [31:0] sum0;
-  logic [31:0] sum1;
-  logic [31:0] second_a0;
-  logic [31:0] second_a1;
-  logic [31:0] second_b0;
-  logic [31:0] second_b1;
-  logic [31:0] result0;
-  logic [31:0] result1;
-
-  always_ff @(posedge clk) begin
-    first0 <= product0;
-    first1 <= product1;
-  end
-
-  fp_add first_adder0 (
-    .clk(clk),
-    .a(first0),
-    .b(stage[5].two ? {product0[31] ^ stage[5].sub0, product0[30:0]} : 32'd0),
-    .y(sum0)
-  );
-
-  fp_add first_adder1 (
-    .clk(clk),
-    .a(first1),
-    .b(stage[5].two ? {product1[31] ^ stage[5].sub1, product1[30:0]} : 32'd0),
-    .y(sum1)
-  );
-
-  // accumulator operand: read in stage 7, used in stage 8
-  logic [63:0] acc_word;
-  logic [31:0] acc0;
-  logic [31:0] acc1;
-
-  always_comb begin
-    acc_word = read_entry(stage[7].acc_entry);
-    if (stage[DEPTH].valid && stage[DEPTH].dest == stage[7].acc_entry && stage[DEPTH].we0) begin
-      acc_word[31:0] = result0;
-    end
-    if (stage[DEPTH].valid && stage[DEPTH].dest == stage[7].acc_entry && stage[DEPTH].we1) begin
-      acc_word[63:32] = result1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    acc0 <= stage[7].acc ? acc_word[31:0] : 32'd0;
-    acc1 <= stage[7].acc ? acc_word[63:32] : 32'd0;
-  end
-
-  always_comb begin
-    second_a0 = {sum0[31] ^ stage[8].acc_sub, sum0[30:0]};
-    second_a1 = {sum1[31] ^ stage[8].acc_sub, sum1[30:0]};
-    second_b0 = acc0;
-    second_b1 = acc1;
-    if (stage[8].acc && stage[DEPTH].valid && stage[DEPTH].dest == stage[8].acc_entry) begin
-      if (stage[DEPTH].we0) begin
-        second_b0 = result0;
-      end
-      if (stage[DEPTH].we1) begin
-        second_b1 = result1;
-      end
-    end
-  end
-
-  fp_add second_adder0 (
-    .clk(clk),
-    .a(second_b0),
-    .b(second_a0),
-    .y(result0)
-  );
-
-  fp_add second_adder1 (
-    .clk(clk),
-    .a(second_b1),
-    .b(second_a1),
-    .y(result1)
-  );
-
-  // loader
-  logic        load_active;
-  logic [4:0]  load_count;
-  logic [4:0]  load_entry [1:4];
-  logic [4:1]  load_valid;
-  logic [63:0] load_data;
-  logic [31:0] load_re;
-  logic [31:0] load_im;
-
-  assign acc_rd_en = load_active;
-  assign acc_rd_bank = {path, load_count >= 5'd14};
-  assign acc_rd_addr = {seg, load_count >= 5'd14 ? 4'(load_count - 5'd14) : load_count[3:0]};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_active <= 1'b0;
-      load_count <= 5'd0;
-      load_valid <= 4'd0;
-    end else begin
-      if (state == SETUP) begin
-        load_active <= 1'b1;
-        load_count <= 5'd0;
-      end else if (load_active) begin
-        load_count <= load_count + 5'd1;
-        load_active <= load_count != 5'd26;
-      end
-      load_valid <= {load_valid[3:1], load_active};
-    end
-    load_entry[1] <= load_count;
-    for (int k = 2; k <= 4; k++) begin
-      load_entry[k] <= load_entry[k - 1];
-    end
-    load_data <= acc_rd_data;
-  end
-
-  fp_from_int convert_re (
-    .clk(clk),
-    .x(load_data[31:0]),
-    .y(load_re)
-  );
-
-  fp_from_int convert_im (
-    .clk(clk),
-    .x(load_data[63:32]),
-    .y(load_im)
-  );
-
-  // entry e of the accumulated system: 0..20 upper triangle row-major, 21..26 correlation
-  logic [2:0] load_row;
-  logic [2:0] load_col;
-  logic       load_vector;
-
-  always_comb begin
-    logic [4:0] e;
-    int remaining;
-    e = load_entry[4];
-    load_row = 3'd0;
-    load_col = 3'd0;
-    load_vector = e >= 5'd21;
-    remaining = int'(e);
-    for (int r = 0; r < 6; r++) begin
-      if (remaining >= 0 && remaining < 6 - r) begin
-        load_row = 3'(r);
-        load_col = 3'(r + remaining);
-      end
-      remaining = remaining - (6 - r);
-    end
-    if (load_vector) begin
-      load_row = 3'(e - 5'd21);
-    end
-  end
-
-  // register file writes
-  always_ff @(posedge clk) begin
-    if (state == SETUP) begin
-      v_ready <= 15'd0;
-      b_ready <= 6'd0;
-      d_ready <= 6'd0;
-    end else if (load_valid[4]) begin
-      if (load_vector) begin
-        q_reg[q_index(BASE_B + 6'(load_row), role)] <= {load_im, load_re};
-        b_ready[load_row] <= 1'b1;
-      end else if (load_row == load_col) begin
-        d_reg[load_row][31:0] <= load_re;
-        d_ready[load_row] <= 1'b1;
-      end else begin
-        v_reg[4'(v_entry(int'(load_col), int'(load_row)))] <= {load_im[31] ^ (load_im[30:0] != 31'd0), load_im[30:0], load_re};
-        v_ready[4'(v_entry(int'(load_col), int'(load_row)))] <= 1'b1;
-      end
-    end
-
-    if (stage[4].valid && stage[4].short_write) begin
-      l_reg[stage[4].dest[3:0]] <= {product1, product0};
-    end
-
-    if (stage[DEPTH].valid && !stage[DEPTH].short_write && !stage[DEPTH].recip) begin
-      case (stage[DEPTH].dest[5:4])
-        2'd0: begin
-          if (stage[DEPTH].we0) v_reg[stage[DEPTH].dest[3:0]][31:0] <= result0;
-          if (stage[DEPTH].we1) v_reg[stage[DEPTH].dest[3:0]][63:32] <= result1;
-        end
-        2'd2: begin
-          if (stage[DEPTH].we0) q_reg[q_index(stage[DEPTH].dest, role)][31:0] <= result0;
-          if (stage[DEPTH].we1) q_reg[q_index(stage[DEPTH].dest, role)][63:32] <= result1;
-        end
-        2'd3: begin
-          if (!stage[DEPTH].dest[3]) begin
-            if (stage[DEPTH].we0) d_reg[stage[DEPTH].dest[2:0]][31:0] <= result0;
-          end else begin
-            if (stage[DEPTH].we0) s_reg[stage[DEPTH].dest[1:0]][31:0] <= result0;
-            if (stage[DEPTH].we1) s_reg[stage[DEPTH].dest[1:0]][63:32] <= result1;
-          end
-        end
-        default: ;
-      endcase
-    end
-
-    if (recip_done) begin
-      d_reg[recip_index][63:32] <= recip_result;
-    end
-  end
 
   // segment constants
+  logic [63:0] const_t;
+  logic [63:0] const_l;
+  logic [63:0] const_k;
+  logic [63:0] const_e;
+
+  function automatic logic [63:0] constant(input logic [1:0] index);
+    case (index)
+      2'd0: return const_t;
+      2'd1: return const_l;
+      2'd2: return const_k;
+      default: return const_e;
+    endcase
+  endfunction
+
   logic [15:0] threshold;
   logic [4:0]  threshold_zeros;
   logic [31:0] threshold_float;
@@ -830,118 +1182,391 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETUP) begin
-      const_t <= {lambda_q, threshold_float};
-      const_w <= {threshold == 16'd0 ? 32'd0 : {1'b0, threshold_float[30:23] + 8'(shift3) - 8'd15, threshold_float[22:0]},
+    if (state == PREPARE && prepare_count == 3'd0) begin
+      const_t <= {threshold == 16'd0 ? 32'd0 : {1'b0, threshold_float[30:23] + 8'(shift3) - 8'd15, threshold_float[22:0]},
                   threshold_float};
-      const_l <= {32'h3F800000, 1'b0, 8'(8'd97 + 8'(shift5)), 23'd0};
-      const_p <= {1'b0, 8'(8'd127 + 8'(shift5_prev) - 8'(shift5)), 23'd0,
+      const_l <= {32'h3F800000, lambda_q};
+      const_k <= {1'b0, 8'(8'd127 + 8'(shift5_prev) - 8'(shift5)), 23'd0,
                   1'b0, 8'(8'd127 + 8'(shift3_prev) - 8'(shift3)), 23'd0};
+      const_e <= {32'd0, 1'b0, 8'(8'd97 + 8'(shift5)), 23'd0};
     end
   end
 
-  // output conversion
-  logic [2:0]  fill_seg;
-  logic        fill_pending;
-  logic [3:0]  convert_count;
-  logic        zero_word;
-  logic [2:0]  word_seg;
-  logic        word_path;
-  logic [2:0]  source_seg;
+  // issue
+  word_t   word;
+  config_t word_config;
+  stage_t  stage [1:5];
+  config_t config2;
+  config_t config4;
+  logic    lanes_off;
+
+  // The word of the next slot is fetched one cycle ahead, so every issue path starts at a flop.
+  word_t word_q;
+  logic  start_program;
+  logic  first_failed;
+  logic  recip_start;
+  logic  pivot_good;
+  logic  out_read;
+
+  assign start_program = state == PREPARE && prepare_count == 3'd5 && !out_read && (prepare_good || have_prev);
+  assign first_failed = recip_start && word.pivot == 3'd0 && !pivot_good;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_q <= '0;
+    end else if (start_program) begin
+      word_q <= program_word(8'd0);
+    end else if (phase) begin
+      word_q <= issuing && pc + 8'd1 != limit && !first_failed ? program_word(pc + 8'd1) : '0;
+    end
+  end
+
+  assign word = word_q;
+  assign word_config = decode(word.kind);
+  assign lanes_off = word.penalty && !have_prev;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 1; k <= 5; k++) begin
+        stage[k] <= '0;
+      end
+    end else if (phase) begin
+      stage[1].valid <= word.valid;
+      stage[1].kind <= word.kind;
+      stage[1].dest <= word.dest;
+      stage[1].acc <= word.acc;
+      stage[1].lanes <= lanes_off ? 2'b00 : word_config.lanes;
+      for (int k = 2; k <= 5; k++) begin
+        stage[k] <= stage[k - 1];
+      end
+    end
+  end
+
+  assign config2 = decode(stage[2].kind);
+  assign config4 = decode(stage[4].kind);
+
+  // scratch reads: port 0 x operand, 1 y operand, 2 accumulator, 3 pivot and output
+  logic [6:0]  x_address;
+  logic [6:0]  y_address;
+  logic [6:0]  x_address_q;
+  logic [6:0]  y_address_q;
+  logic [63:0] x_data;
+  logic [63:0] y_data;
+  logic [5:0]  out_entry;
+  logic        pivot_read;
+
+  always_comb begin
+    x_address = word.x;
+    y_address = word.y;
+    if (phase && word.kind == K_JUMP) begin
+      x_address = {1'b0, ENTRY_W3};
+      y_address = {1'b0, ENTRY_P3};
+    end
+    pivot_read = !phase && word.recip && !word.pivot_forward;
+    scratch_ren[0] = word.valid && !x_address[6];
+    scratch_ren[1] = word.valid && !y_address[6];
+    scratch_ren[2] = stage[3].valid && stage[3].acc == ACC_SCRATCH && !phase;
+    scratch_ren[3] = pivot_read || out_read;
+    scratch_raddr[6:0] = physical(x_address[5:0], role);
+    scratch_raddr[13:7] = physical(y_address[5:0], role);
+    scratch_raddr[20:14] = physical(stage[3].dest, role);
+    scratch_raddr[27:21] = pivot_read ? physical(6'd48 + 6'(word.pivot), role) : physical(out_entry, role);
+  end
+
+  always_ff @(posedge clk) begin
+    x_address_q <= x_address;
+    y_address_q <= y_address;
+  end
+
+  always_comb begin
+    x_data = x_address_q[6] ? constant(x_address_q[1:0]) : scratch_rdata[63:0];
+    y_data = y_address_q[6] ? constant(y_address_q[1:0]) : scratch_rdata[127:64];
+  end
+
+  // reciprocal
+  logic        recip_busy;
+  logic        recip_done;
+  logic [31:0] recip_result;
+  logic [31:0] pivot;
+  logic        good_q;
+  logic [2:0]  pivot_index;
+  logic [31:0] reciprocal;
+  logic [31:0] add_y [2];
+
+  assign pivot = word.pivot_forward ? add_y[0] : scratch_rdata[223:192];
+  assign recip_start = phase && word.recip;
+
+  float_greater pivot_compare (
+    .a(pivot),
+    .b(floor_q),
+    .greater(pivot_good)
+  );
+
+  always_ff @(posedge clk) begin
+    if (recip_start) begin
+      good_q <= pivot_good;
+      pivot_index <= word.pivot;
+    end
+  end
+
+  fp_recip divider (
+    .clk(clk),
+    .rst(rst),
+    .start(recip_start),
+    .d(pivot),
+    .busy(recip_busy),
+    .done(recip_done),
+    .y(recip_result)
+  );
+
+  // A weak pivot after the first drops its term.
+  assign reciprocal = good_q ? recip_result : 32'd0;
+
+  // multipliers: product 1 in the cycle after issue, product 2 one cycle later
+  logic [63:0] x_operand;
+  logic [31:0] mul_a [2];
+  logic [31:0] mul_b [2];
+  logic [31:0] mul_y [2];
+  logic [31:0] product_q [2];
+
+  // Part selects are registered a cycle ahead, to keep the operand mux in front of the
+  // multiplier tree short.
+  logic [1:0] select_x;
+  logic [1:0] select_y;
+  logic       bypass_q;
+
+  always_ff @(posedge clk) begin
+    select_x <= phase ? word_config.x2 : word_config.x1;
+    select_y <= phase ? word_config.y2 : word_config.y1;
+    bypass_q <= !phase && word.bypass;
+  end
+
+  always_comb begin
+    x_operand = bypass_q ? {32'd0, reciprocal} : x_data;
+    for (int l = 0; l < 2; l++) begin
+      mul_a[l] = part(x_operand, select_x[l]);
+      mul_b[l] = part(y_data, select_y[l]);
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    fp_mul multiplier (
+      .clk(clk),
+      .a(mul_a[l]),
+      .b(mul_b[l]),
+      .y(mul_y[l])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      product_q[0] <= mul_y[0];
+      product_q[1] <= mul_y[1];
+    end
+  end
+
+  // accumulated sums, converted in three cycles
+  logic [31:0] convert_in;
+  logic [31:0] converted;
+  logic        conj_q;
+
+  always_comb begin
+    acc_rd_en = 1'b0;
+    acc_rd_bank = {path, 1'b0};
+    acc_rd_addr = {seg, 4'd0};
+    if (state == PREPARE && prepare_count == 3'd0) begin
+      acc_rd_en = 1'b1;
+    end else if (stage[1].valid && stage[1].acc == ACC_BANK && phase) begin
+      acc_rd_en = 1'b1;
+      acc_rd_bank = {path, bank_entry(stage[1].dest) >= 6'd14};
+      acc_rd_addr = {seg, bank_entry(stage[1].dest) >= 6'd14 ? 4'(bank_entry(stage[1].dest) - 6'd14) : bank_entry(stage[1].dest)[3:0]};
+    end
+  end
+
+  assign convert_in = state == DRAIN && phase ? acc_rd_data[63:32] : acc_rd_data[31:0];
+
+  fp_from_int converter (
+    .clk(clk),
+    .x(convert_in),
+    .y(converted)
+  );
+
+  // adders: product sum on odd cycles, accumulate on even cycles
+  logic [31:0] acc_q [2];
+  logic [31:0] add_a [2];
+  logic [31:0] add_b [2];
+
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      conj_q <= stage[3].dest < 6'd16;
+      for (int l = 0; l < 2; l++) begin
+        case (stage[3].acc)
+          ACC_SCRATCH: acc_q[l] <= part(scratch_rdata[191:128], l == 1);
+          ACC_BANK: acc_q[l] <= converted;
+          ACC_FORWARD: acc_q[l] <= add_y[l];
+          default: acc_q[l] <= 32'd0;
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (phase) begin
+        add_a[l] = product_q[l];
+        add_b[l] = config2.two ? {mul_y[l][31] ^ config2.sub[l], mul_y[l][30:0]} : 32'd0;
+      end else begin
+        add_a[l] = acc_q[l];
+        if (l == 1 && stage[4].acc == ACC_BANK) begin
+          add_a[l] = conj_q ? negate(converted) : converted;
+        end
+        add_b[l] = stage[4].lanes[l] ? {add_y[l][31] ^ config4.acc_sub, add_y[l][30:0]} : 32'd0;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_adder
+    fp_add adder (
+      .clk(clk),
+      .a(add_a[l]),
+      .b(add_b[l]),
+      .y(add_y[l])
+    );
+  end
+
+  // scratch write: accumulate results on odd cycles, products on even cycles
+  always_comb begin
+    scratch_wen = 1'b0;
+    scratch_waddr = physical(stage[5].dest, role);
+    scratch_wdata = {add_y[1], add_y[0]};
+    if (phase && stage[5].valid && !decode(stage[5].kind).product_only) begin
+      scratch_wen = 1'b1;
+    end else if (!phase && stage[2].valid && config2.product_only) begin
+      scratch_wen = 1'b1;
+      scratch_waddr = physical(stage[2].dest, role);
+      scratch_wdata = {stage[2].lanes[1] ? mul_y[1] : 32'd0, stage[2].lanes[0] ? mul_y[0] : 32'd0};
+    end else if (recip_done) begin
+      scratch_wen = 1'b1;
+      scratch_waddr = physical(6'd56 + 6'(pivot_index), role);
+      scratch_wdata = {32'd0, reciprocal};
+    end
+  end
+
+  // output words: six reads, conversion, one write per word
   logic        out_busy;
-  logic [63:0] out_word;
+  logic [2:0]  out_term;
+  logic [2:0]  out_dest;
+  logic [2:0]  out_source;
+  logic        out_path;
+  logic        out_zero;
+  logic [4:1]  out_valid;
+  logic [4:1]  out_last;
+  logic [3:0]  out_address [1:4];
   logic signed [4:0] out_offset;
+  logic signed [4:0] offset_q;
+  logic        zero_q;
   logic [19:0] fixed_re;
   logic [19:0] fixed_im;
   logic [239:0] coefficients;
-  logic [3:0]  word_slot;
+  logic        out_request;
+  logic        out_request_zero;
+  logic [2:0]  out_request_first;
+
+  assign out_read = out_busy && !out_zero;
+  assign out_entry = 6'd40 + 6'(out_term);
 
   always_comb begin
-    logic [3:0] term;
-    term = convert_count > 4'd5 ? 4'd5 : convert_count;
-    out_word = q_reg[q_index(BASE_P + 6'(term), role)];
     out_offset = 5'sd0;
-    if (term == 4'd0) begin
-      out_offset = 5'(signed'({1'b0, s3[4 * int'(source_seg) +: 4]})) - 5'(signed'({1'b0, s3[4 * int'(word_seg) +: 4]}));
-    end else if (term == 4'd3) begin
-      out_offset = 5'(signed'({1'b0, s5[4 * int'(source_seg) +: 4]})) - 5'(signed'({1'b0, s5[4 * int'(word_seg) +: 4]}));
+    if (out_term == 3'd0) begin
+      out_offset = 5'(signed'({1'b0, s3[4 * int'(out_source) +: 4]})) - 5'(signed'({1'b0, s3[4 * int'(out_dest) +: 4]}));
+    end else if (out_term == 3'd3) begin
+      out_offset = 5'(signed'({1'b0, s5[4 * int'(out_source) +: 4]})) - 5'(signed'({1'b0, s5[4 * int'(out_dest) +: 4]}));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_q <= out_offset;
+    zero_q <= out_zero;
   end
 
   fp_to_fixed fixed_converter_re (
     .clk(clk),
-    .x(out_word[31:0]),
-    .offset(out_offset),
+    .x(zero_q ? 32'd0 : scratch_rdata[223:192]),
+    .offset(offset_q),
     .q(fixed_re)
   );
 
   fp_to_fixed fixed_converter_im (
     .clk(clk),
-    .x(out_word[63:32]),
-    .offset(out_offset),
+    .x(zero_q ? 32'd0 : scratch_rdata[255:224]),
+    .offset(offset_q),
     .q(fixed_im)
   );
 
-  assign word_slot = convert_count - 4'd2;
   assign coef_wr_data = {16'd0, coefficients};
 
-  logic pipeline_empty;
-
-  always_comb begin
-    pipeline_empty = !recip_busy && !recip_done && !recip_queued && load_valid == 4'd0 && !load_active;
-    for (int k = 1; k <= DEPTH; k++) begin
-      if (stage[k].valid) begin
-        pipeline_empty = 1'b0;
-      end
-    end
-  end
-
-  // output words, written while the next segment loads
   always_ff @(posedge clk) begin
     coef_wr_en <= 1'b0;
     if (rst) begin
       out_busy <= 1'b0;
-      convert_count <= 4'd0;
-      fill_pending <= 1'b0;
-      fill_seg <= 3'd0;
-      zero_word <= 1'b0;
-      word_seg <= 3'd0;
-      word_path <= 1'b0;
-      source_seg <= 3'd0;
-      coef_wr_addr <= 4'd0;
-      coefficients <= 240'd0;
-    end else if (state == SETTLE) begin
-      out_busy <= 1'b1;
-      convert_count <= 4'd0;
-      word_seg <= seg;
-      word_path <= path;
-      source_seg <= seg;
-      zero_word <= abort && !have_prev;
-      fill_pending <= !abort && !have_prev && seg != 3'd0;
-      fill_seg <= 3'd0;
-    end else if (out_busy) begin
-      convert_count <= convert_count + 4'd1;
-      if (convert_count >= 4'd2 && convert_count <= 4'd7) begin
-        coefficients[40 * int'(word_slot) +: 40] <= zero_word ? 40'd0 : {fixed_im, fixed_re};
-      end
-      if (convert_count == 4'd8) begin
-        coef_wr_en <= 1'b1;
-        coef_wr_addr <= {word_path, word_seg};
-        if (fill_pending) begin
-          convert_count <= 4'd0;
-          word_seg <= fill_seg;
-          fill_seg <= fill_seg + 3'd1;
-          fill_pending <= fill_seg + 3'd1 != source_seg;
-        end else begin
-          out_busy <= 1'b0;
+      out_valid <= 4'd0;
+      out_term <= 3'd0;
+    end else begin
+      if (out_request) begin
+        out_busy <= 1'b1;
+        out_term <= 3'd0;
+        out_dest <= out_request_first;
+        out_source <= seg;
+        out_path <= path;
+        out_zero <= out_request_zero;
+      end else if (out_busy) begin
+        out_term <= out_term + 3'd1;
+        if (out_term == 3'd5) begin
+          out_term <= 3'd0;
+          out_dest <= out_dest + 3'd1;
+          out_busy <= out_dest != out_source;
         end
+      end
+      out_valid <= {out_valid[3:1], out_busy};
+      out_last <= {out_last[3:1], out_busy && out_term == 3'd5};
+      out_address[1] <= {out_path, out_dest};
+      for (int k = 2; k <= 4; k++) begin
+        out_address[k] <= out_address[k - 1];
+      end
+      if (out_valid[4]) begin
+        coefficients <= {fixed_im, fixed_re, coefficients[239:40]};
+      end
+      if (out_last[4]) begin
+        coef_wr_en <= 1'b1;
+        coef_wr_addr <= out_address[4];
       end
     end
   end
 
-  // sequence of paths and segments
+  // segment control
+  logic pipeline_busy;
+  logic solved;
+
+  always_comb begin
+    pipeline_busy = recip_busy || recip_done;
+    for (int k = 1; k <= 5; k++) begin
+      if (stage[k].valid) begin
+        pipeline_busy = 1'b1;
+      end
+    end
+  end
+
+  float_greater first_compare (
+    .a(converted),
+    .b(floor_q),
+    .greater(first_good)
+  );
+
+  assign solved = prepare_good && !abort;
+
   always_ff @(posedge clk) begin
     done <= 1'b0;
+    out_request <= 1'b0;
     if (rst) begin
       state <= IDLE;
       path <= 1'b0;
@@ -951,59 +1576,90 @@ module solver (
       singular <= 16'd0;
       lambda_q <= 32'd0;
       floor_q <= 32'd0;
-      wait_output <= 1'b0;
+      issuing <= 1'b0;
+      phase <= 1'b0;
+      pc <= 8'd0;
+      abort <= 1'b0;
+      prepare_count <= 3'd0;
+      prepare_good <= 1'b0;
     end else begin
+      phase <= state == DRAIN ? !phase : 1'b0;
+      if (issuing && phase) begin
+        pc <= pc + 8'd1;
+        if (pc + 8'd1 == limit) begin
+          issuing <= 1'b0;
+        end
+      end
+      // A failing first pivot ends the program, the issued operations drain.
+      if (first_failed) begin
+        abort <= 1'b1;
+        issuing <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (start) begin
-            state <= SETUP;
+            state <= PREPARE;
             path <= 1'b0;
             seg <= 3'd0;
             have_prev <= 1'b0;
             singular <= 16'd0;
             lambda_q <= lambda;
             floor_q <= floor;
+            prepare_count <= 3'd0;
           end
         end
-        SETUP: state <= RUN;
-        RUN: begin
-          if ((phase == Q_FINISH || abort) && pipeline_empty) begin
-            state <= SETTLE;
+        PREPARE: begin
+          // The first entry is converted while the previous segment's words are read out.
+          if (prepare_count != 3'd5) begin
+            prepare_count <= prepare_count + 3'd1;
+          end
+          if (prepare_count == 3'd4) begin
+            prepare_good <= first_good;
+          end
+          if (prepare_count == 3'd5 && !out_read) begin
+            state <= DRAIN;
+            pc <= 8'd0;
+            abort <= 1'b0;
+            phase <= 1'b0;
+            if (prepare_good) begin
+              limit <= 8'(PROGRAM_SLOTS);
+              issuing <= 1'b1;
+            end else if (have_prev) begin
+              limit <= 8'd2;
+              issuing <= 1'b1;
+            end
           end
         end
-        SETTLE: begin
-          wait_output <= !abort && !have_prev && seg != 3'd0;
-          if (abort) begin
-            singular[{path, seg}] <= 1'b1;
-          end else begin
+        DRAIN: begin
+          if (!issuing && !pipeline_busy) begin
+            state <= CLOSE;
+          end
+        end
+        CLOSE: begin
+          out_request <= 1'b1;
+          out_request_zero <= !solved && !have_prev;
+          out_request_first <= solved && !have_prev ? 3'd0 : seg;
+          if (solved) begin
             role <= !role;
             have_prev <= 1'b1;
+          end else begin
+            singular[{path, seg}] <= 1'b1;
           end
-          state <= OUTPUT;
-        end
-        OUTPUT: begin
-          // Back-fill words read the converted previous solution, which the next
-          // penalty rewrites, so the next segment waits for them.
-          if (!wait_output || !out_busy) begin
-            state <= NEXT;
-          end
+          state <= FINISH;
         end
         default: begin
-          if (seg == 3'd7) begin
-            if (path) begin
-              if (!out_busy) begin
-                state <= IDLE;
-                done <= 1'b1;
-              end
-            end else begin
-              path <= 1'b1;
-              seg <= 3'd0;
-              have_prev <= 1'b0;
-              state <= SETUP;
-            end
-          end else begin
+          prepare_count <= 3'd0;
+          if (seg != 3'd7) begin
             seg <= seg + 3'd1;
-            state <= SETUP;
+            state <= PREPARE;
+          end else if (!path) begin
+            path <= 1'b1;
+            seg <= 3'd0;
+            have_prev <= 1'b0;
+            state <= PREPARE;
+          end else if (!out_busy && out_valid == 4'd0 && !coef_wr_en && !out_request) begin
+            state <= IDLE;
+            done <= 1'b1;
           end
         end
       endcase

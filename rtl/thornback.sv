@@ -342,6 +342,12 @@ module thornback #(
   logic         coef_wr_en;
   logic [3:0]   coef_wr_addr;
   logic [255:0] coef_wr_data;
+  logic [3:0]   scratch_ren;
+  logic [27:0]  scratch_raddr;
+  logic [255:0] scratch_rdata;
+  logic         scratch_wen;
+  logic [6:0]   scratch_waddr;
+  logic [63:0]  scratch_wdata;
 
   clk_gate u_gate_solver (
     .clk(clk),
@@ -367,7 +373,13 @@ module thornback #(
     .acc_rd_data(acc_rd_data),
     .coef_wr_en(coef_wr_en),
     .coef_wr_addr(coef_wr_addr),
-    .coef_wr_data(coef_wr_data)
+    .coef_wr_data(coef_wr_data),
+    .scratch_ren(scratch_ren),
+    .scratch_raddr(scratch_raddr),
+    .scratch_rdata(scratch_rdata),
+    .scratch_wen(scratch_wen),
+    .scratch_waddr(scratch_waddr),
+    .scratch_wdata(scratch_wdata)
   );
 
   // Coefficient store
@@ -393,8 +405,11 @@ module thornback #(
   );
 
   // Accumulator bank ports
-  // Bank index is {path, set, b}. Only the banks of the set in use are driven: the clearing
-  // writes zeros during the capture, then the lanes and the solver take turns.
+  // Bank index is {path, set, b}. The banks of the set in use are driven by the clearing during
+  // the capture, then by the lanes and the solver's reads. While the solver runs, the four banks
+  // of the other set are its scratch memory: scratch port {path, b} reads bank {path, !set, b},
+  // and every write goes to all four, so each holds the same copy. The next update clears
+  // that set before its lanes use it.
   logic [7:0]  bank_ren;
   logic [6:0]  bank_raddr [8];
   logic [7:0]  bank_wen;
@@ -404,6 +419,7 @@ module thornback #(
   logic [7:0]  lane_read_hit [ACC_LANES];
   logic [7:0]  lane_write_hit [ACC_LANES];
   logic [7:0]  solver_read_hit;
+  logic [7:0]  scratch_hit;
 
   // Banks a lane can reach
   // Fixing these at elaboration keeps the read data mux in the lane's add loop small.
@@ -424,16 +440,18 @@ module thornback #(
         lane_write_hit[l][i] = lane_reaches(l, i) && lane_enable[l] && lane_wen[l] && lane_path[l] == i[2] && set == i[1] && lane_b[l] == i[0];
       end
       solver_read_hit[i] = solver_enable && acc_rd_en && acc_rd_bank == {i[2], i[0]} && set == i[1];
+      scratch_hit[i] = solver_enable && set != i[1];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      bank_ren[i] = solver_read_hit[i];
-      bank_raddr[i] = acc_rd_addr & {7{solver_read_hit[i]}};
-      bank_wen[i] = clear_wen && set == i[1];
-      bank_waddr[i] = clear_addr & {7{clear_wen}};
-      bank_wdata[i] = '0;
+      bank_ren[i] = solver_read_hit[i] || (scratch_hit[i] && scratch_ren[{i[2], i[0]}]);
+      bank_raddr[i] = (acc_rd_addr & {7{solver_read_hit[i]}})
+                    | (scratch_raddr[7 * {i[2], i[0]} +: 7] & {7{scratch_hit[i]}});
+      bank_wen[i] = (clear_wen && set == i[1]) || (scratch_hit[i] && scratch_wen);
+      bank_waddr[i] = (clear_addr & {7{clear_wen}}) | (scratch_waddr & {7{scratch_hit[i]}});
+      bank_wdata[i] = scratch_wdata & {64{scratch_hit[i]}};
       for (int l = 0; l < ACC_LANES; l++) begin
         bank_ren[i] = bank_ren[i] || lane_read_hit[l][i];
         bank_raddr[i] = bank_raddr[i] | (lane_raddr[l] & {7{lane_read_hit[l][i]}});
@@ -545,6 +563,9 @@ module thornback #(
     acc_rd_data = '0;
     for (int i = 0; i < 8; i++) begin
       acc_rd_data = acc_rd_data | (bank_rdata[i] & {64{solver_read_bank[i]}});
+    end
+    for (int k = 0; k < 4; k++) begin
+      scratch_rdata[64 * k +: 64] = set ? bank_rdata[{k[1], 1'b0, k[0]}] : bank_rdata[{k[1], 1'b1, k[0]}];
     end
     for (int l = 0; l < ACC_LANES; l++) begin
       lane_rdata[l] = '0;
