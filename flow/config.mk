@@ -1,0 +1,53 @@
+# Design
+DESIGN      ?= thornback
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_PARAMS ?= -G ACC_LANES=2
+MACROS       = fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
+BUILD_DIR   ?= build/$(DESIGN)
+
+# Kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VT_PRIMARY   = L
+VT_BLACKBOX  = R
+VT_LIST      = L R
+THREADS      = 4
+
+# Synthesis
+CLOCK_PERIOD_PS = 943
+SYNTH_DONT_USE  = DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL*
+ABC_DRIVER      = BUFx2_ASAP7_75t_L
+ABC_LOAD_FF     = 5
+
+# Constraints
+SDC_FUNC  = constraints/thornback_func.sdc
+SDC_SHIFT = constraints/thornback_shift.sdc
+
+# Floorplan
+CORE_UTIL      = 54
+CORE_ASPECT    = 1.5
+# share of cell area added later by the clock tree, hold buffers and repair
+CORE_GROWTH    = 1.20
+CORE_WIDTH    ?=
+CORE_MARGIN    = 2.16
+MACRO_HALO     = 1.5
+COEF_CHANNEL   = 27
+ROW_MIN_WIDTH  = 14
+TAP_DISTANCE   = 25
+TAP_CELL       = TAPCELL_ASAP7_75t_R
+PIN_LAYER_HOR  = M4
+PIN_LAYER_VER  = M5
+
+# Scan
+SCAN_CHAINS      = 8
+SCAN_HCLK_CHAIN  = 7
+SCAN_SYNC_FIRST  = u_sync_[a-z0-9_]*[.]first_reg$$
+
+# Placement
+PLACE_DENSITY      = 0.62
+MIN_ROUTING_LAYER  = M2
+MAX_ROUTING_LAYER  = M7
+
+# Floorplan check
+# Placed utilization, before the clock tree and hold buffers bring it up to the target
+CHECK_UTIL_MIN = 44
+CHECK_UTIL_MAX = 58
