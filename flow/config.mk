@@ -1,7 +1,7 @@
 # Design
 DESIGN      ?= thornback
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
-SYNTH_PARAMS ?= -G ACC_LANES=2
+SYNTH_PARAMS ?=
 MACROS       = fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
 BUILD_DIR   ?= build/$(DESIGN)
 

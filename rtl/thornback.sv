@@ -3,7 +3,7 @@
 // only during an update. The eight accumulator banks are shared by the set clearing, the lanes
 // and the solver through the multiplexers below, which pick the banks of the set in use.
 module thornback #(
-  parameter int ACC_LANES = 2
+  parameter int ACC_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
