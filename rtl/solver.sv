@@ -1,7 +1,7 @@
 // Per path and segment, the solver adds the continuity penalty, factors the system by LDL^H and
 // substitutes forward and backward in binary32. A fixed program issues one complex operation every
 // two cycles to two float lanes (re, im), each a multiplier and one adder that takes the product
-// sum on odd cycles and the accumulate on even cycles. Working values live in the four banks of
+// sum on even cycles and the accumulate on odd cycles. Working values live in the four banks of
 // the idle accumulator set, which all hold the same copy and give four read ports.
 module solver (
   input  logic         clk,
@@ -33,14 +33,14 @@ module solver (
   // pivots 48..53, reciprocals 56..61, penalty scalars 38, 54, 55, 62, 63. Operand addresses
   // 64..67 select the segment constants instead of a scratch entry.
   //
-  // Relative to the issue cycle t of an operation: operands are read at t and t+1, products
-  // leave the multipliers at t+4 and t+5 (a product-only result is written at t+4), the sum
-  // leaves the adder at t+8, the accumulate result is written at t+11. A pivot read at r gives
-  // its reciprocal at r+16. The program table below was placed by a list scheduler that checks
+  // Relative to the issue cycle t of an operation: operands are read at t and t+1 and registered
+  // after their multiplexers, products leave the multipliers at t+5 and t+6 (a product-only
+  // result is written at t+5), the sum leaves the adder at t+11, the accumulate result is
+  // written at t+16. A pivot read at r gives its reciprocal at r+16. The program table below was placed by a list scheduler that checks
   // every read against these offsets, so there is no scoreboard and any change to a latency
   // needs a new table. The table is generated: tools/solver_program/assemble.py writes this file
   // from solver.sv.in, so edit those and not this file.
-  localparam int PROGRAM_SLOTS = 149;
+  localparam int PROGRAM_SLOTS = 186;
   localparam logic [5:0] ENTRY_W3 = 6'd55;
   localparam logic [5:0] ENTRY_P3 = 6'd43;
 
@@ -196,11 +196,16 @@ module solver (
         word.dest = 6'd55;
         word.acc = 2'd0;
         word.penalty = 1'b1;
-        word.recip = 1'b1;
-        word.pivot = 3'd0;
-        word.pivot_forward = 1'b1;
       end
       8'd11: begin
+        word.valid = 1'b1;
+        word.kind = K_COPY;
+        word.x = 7'd0;
+        word.y = 7'd0;
+        word.dest = 6'd10;
+        word.acc = 2'd2;
+      end
+      8'd12: begin
         word.valid = 1'b1;
         word.kind = K_PA01;
         word.x = 7'd65;
@@ -209,30 +214,25 @@ module solver (
         word.acc = 2'd2;
         word.penalty = 1'b1;
       end
-      8'd12: begin
-        word.valid = 1'b1;
-        word.kind = K_COPY;
-        word.x = 7'd0;
-        word.y = 7'd0;
-        word.dest = 6'd10;
-        word.acc = 2'd2;
-      end
       8'd13: begin
-        word.valid = 1'b1;
-        word.kind = K_PA00;
-        word.x = 7'd62;
-        word.y = 7'd55;
-        word.dest = 6'd3;
-        word.acc = 2'd2;
-        word.penalty = 1'b1;
-      end
-      8'd14: begin
         word.valid = 1'b1;
         word.kind = K_SC00;
         word.x = 7'd65;
         word.y = 7'd55;
         word.dest = 6'd63;
         word.acc = 2'd0;
+        word.penalty = 1'b1;
+        word.recip = 1'b1;
+        word.pivot = 3'd0;
+        word.pivot_forward = 1'b1;
+      end
+      8'd14: begin
+        word.valid = 1'b1;
+        word.kind = K_PA00;
+        word.x = 7'd62;
+        word.y = 7'd55;
+        word.dest = 6'd3;
+        word.acc = 2'd2;
         word.penalty = 1'b1;
       end
       8'd15: begin
@@ -246,15 +246,6 @@ module solver (
       end
       8'd16: begin
         word.valid = 1'b1;
-        word.kind = K_JUMP;
-        word.x = 7'd64;
-        word.y = 7'd40;
-        word.dest = 6'd38;
-        word.acc = 2'd0;
-        word.penalty = 1'b1;
-      end
-      8'd17: begin
-        word.valid = 1'b1;
         word.kind = K_PA00;
         word.x = 7'd63;
         word.y = 7'd55;
@@ -262,330 +253,16 @@ module solver (
         word.acc = 2'd2;
         word.penalty = 1'b1;
       end
+      8'd17: begin
+        word.valid = 1'b1;
+        word.kind = K_JUMP;
+        word.x = 7'd64;
+        word.y = 7'd40;
+        word.dest = 6'd38;
+        word.acc = 2'd0;
+        word.penalty = 1'b1;
+      end
       8'd18: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd0;
-        word.dest = 6'd16;
-        word.acc = 2'd0;
-        word.bypass = 1'b1;
-      end
-      8'd19: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd1;
-        word.dest = 6'd17;
-        word.acc = 2'd0;
-      end
-      8'd20: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd3;
-        word.dest = 6'd19;
-        word.acc = 2'd0;
-      end
-      8'd21: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd0;
-        word.y = 7'd16;
-        word.dest = 6'd49;
-        word.acc = 2'd1;
-      end
-      8'd22: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd17;
-        word.y = 7'd0;
-        word.dest = 6'd2;
-        word.acc = 2'd2;
-      end
-      8'd23: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd1;
-        word.y = 7'd17;
-        word.dest = 6'd50;
-        word.acc = 2'd1;
-      end
-      8'd24: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd19;
-        word.y = 7'd0;
-        word.dest = 6'd4;
-        word.acc = 2'd2;
-      end
-      8'd25: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd19;
-        word.y = 7'd1;
-        word.dest = 6'd5;
-        word.acc = 2'd2;
-      end
-      8'd26: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd3;
-        word.y = 7'd19;
-        word.dest = 6'd51;
-        word.acc = 2'd1;
-        word.recip = 1'b1;
-        word.pivot = 3'd1;
-        word.pivot_forward = 1'b1;
-      end
-      8'd27: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd6;
-        word.dest = 6'd22;
-        word.acc = 2'd0;
-      end
-      8'd28: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd10;
-        word.dest = 6'd26;
-        word.acc = 2'd0;
-      end
-      8'd29: begin
-        word.valid = 1'b1;
-        word.kind = K_BPEN;
-        word.x = 7'd62;
-        word.y = 7'd38;
-        word.dest = 6'd32;
-        word.acc = 2'd2;
-        word.penalty = 1'b1;
-      end
-      8'd30: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd22;
-        word.y = 7'd0;
-        word.dest = 6'd7;
-        word.acc = 2'd2;
-      end
-      8'd31: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd22;
-        word.y = 7'd1;
-        word.dest = 6'd8;
-        word.acc = 2'd2;
-      end
-      8'd32: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd22;
-        word.y = 7'd3;
-        word.dest = 6'd9;
-        word.acc = 2'd2;
-      end
-      8'd33: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd6;
-        word.y = 7'd22;
-        word.dest = 6'd52;
-        word.acc = 2'd1;
-      end
-      8'd34: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd57;
-        word.y = 7'd2;
-        word.dest = 6'd18;
-        word.acc = 2'd0;
-        word.bypass = 1'b1;
-      end
-      8'd35: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd57;
-        word.y = 7'd4;
-        word.dest = 6'd20;
-        word.acc = 2'd0;
-      end
-      8'd36: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd57;
-        word.y = 7'd7;
-        word.dest = 6'd23;
-        word.acc = 2'd0;
-      end
-      8'd37: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd2;
-        word.y = 7'd18;
-        word.dest = 6'd50;
-        word.acc = 2'd1;
-      end
-      8'd38: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd20;
-        word.y = 7'd2;
-        word.dest = 6'd5;
-        word.acc = 2'd1;
-      end
-      8'd39: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd4;
-        word.y = 7'd20;
-        word.dest = 6'd51;
-        word.acc = 2'd1;
-      end
-      8'd40: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd23;
-        word.y = 7'd2;
-        word.dest = 6'd8;
-        word.acc = 2'd1;
-      end
-      8'd41: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd26;
-        word.y = 7'd0;
-        word.dest = 6'd11;
-        word.acc = 2'd2;
-      end
-      8'd42: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd23;
-        word.y = 7'd4;
-        word.dest = 6'd9;
-        word.acc = 2'd1;
-        word.recip = 1'b1;
-        word.pivot = 3'd2;
-        word.pivot_forward = 1'b1;
-      end
-      8'd43: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd26;
-        word.y = 7'd1;
-        word.dest = 6'd12;
-        word.acc = 2'd2;
-      end
-      8'd44: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd7;
-        word.y = 7'd23;
-        word.dest = 6'd52;
-        word.acc = 2'd1;
-      end
-      8'd45: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd26;
-        word.y = 7'd3;
-        word.dest = 6'd13;
-        word.acc = 2'd2;
-      end
-      8'd46: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd26;
-        word.y = 7'd6;
-        word.dest = 6'd14;
-        word.acc = 2'd2;
-      end
-      8'd47: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd57;
-        word.y = 7'd11;
-        word.dest = 6'd27;
-        word.acc = 2'd0;
-      end
-      8'd48: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd10;
-        word.y = 7'd26;
-        word.dest = 6'd53;
-        word.acc = 2'd1;
-      end
-      8'd49: begin
-        word.valid = 1'b1;
-        word.kind = K_BPEN;
-        word.x = 7'd63;
-        word.y = 7'd38;
-        word.dest = 6'd35;
-        word.acc = 2'd2;
-        word.penalty = 1'b1;
-      end
-      8'd50: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd58;
-        word.y = 7'd5;
-        word.dest = 6'd21;
-        word.acc = 2'd0;
-        word.bypass = 1'b1;
-      end
-      8'd51: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd58;
-        word.y = 7'd8;
-        word.dest = 6'd24;
-        word.acc = 2'd0;
-      end
-      8'd52: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd27;
-        word.y = 7'd2;
-        word.dest = 6'd12;
-        word.acc = 2'd1;
-      end
-      8'd53: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd5;
-        word.y = 7'd21;
-        word.dest = 6'd51;
-        word.acc = 2'd1;
-      end
-      8'd54: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd24;
-        word.y = 7'd5;
-        word.dest = 6'd9;
-        word.acc = 2'd1;
-      end
-      8'd55: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd8;
-        word.y = 7'd24;
-        word.dest = 6'd52;
-        word.acc = 2'd1;
-      end
-      8'd56: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd27;
-        word.y = 7'd4;
-        word.dest = 6'd13;
-        word.acc = 2'd1;
-      end
-      8'd57: begin
         word.valid = 1'b1;
         word.kind = K_BPEN;
         word.x = 7'd65;
@@ -594,7 +271,7 @@ module solver (
         word.acc = 2'd2;
         word.penalty = 1'b1;
       end
-      8'd58: begin
+      8'd19: begin
         word.valid = 1'b1;
         word.kind = K_BPEN;
         word.x = 7'd65;
@@ -602,11 +279,8 @@ module solver (
         word.dest = 6'd34;
         word.acc = 2'd2;
         word.penalty = 1'b1;
-        word.recip = 1'b1;
-        word.pivot = 3'd3;
-        word.pivot_forward = 1'b1;
       end
-      8'd59: begin
+      8'd20: begin
         word.valid = 1'b1;
         word.kind = K_BPEN;
         word.x = 7'd65;
@@ -615,7 +289,269 @@ module solver (
         word.acc = 2'd2;
         word.penalty = 1'b1;
       end
-      8'd60: begin
+      8'd21: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd0;
+        word.dest = 6'd16;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd22: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd1;
+        word.dest = 6'd17;
+        word.acc = 2'd0;
+      end
+      8'd23: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd3;
+        word.dest = 6'd19;
+        word.acc = 2'd0;
+      end
+      8'd24: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd0;
+        word.y = 7'd16;
+        word.dest = 6'd49;
+        word.acc = 2'd1;
+      end
+      8'd25: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd17;
+        word.y = 7'd0;
+        word.dest = 6'd2;
+        word.acc = 2'd2;
+      end
+      8'd26: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd1;
+        word.y = 7'd17;
+        word.dest = 6'd50;
+        word.acc = 2'd1;
+      end
+      8'd27: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd19;
+        word.y = 7'd0;
+        word.dest = 6'd4;
+        word.acc = 2'd2;
+      end
+      8'd28: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd19;
+        word.y = 7'd1;
+        word.dest = 6'd5;
+        word.acc = 2'd2;
+      end
+      8'd29: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd3;
+        word.y = 7'd19;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+      end
+      8'd30: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd6;
+        word.dest = 6'd22;
+        word.acc = 2'd0;
+      end
+      8'd31: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd10;
+        word.dest = 6'd26;
+        word.acc = 2'd0;
+      end
+      8'd32: begin
+        word.recip = 1'b1;
+        word.pivot = 3'd1;
+        word.pivot_forward = 1'b1;
+      end
+      8'd33: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd0;
+        word.dest = 6'd7;
+        word.acc = 2'd2;
+      end
+      8'd34: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd1;
+        word.dest = 6'd8;
+        word.acc = 2'd2;
+      end
+      8'd35: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd22;
+        word.y = 7'd3;
+        word.dest = 6'd9;
+        word.acc = 2'd2;
+      end
+      8'd36: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd6;
+        word.y = 7'd22;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd37: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd0;
+        word.dest = 6'd11;
+        word.acc = 2'd2;
+      end
+      8'd38: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd1;
+        word.dest = 6'd12;
+        word.acc = 2'd2;
+      end
+      8'd39: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd3;
+        word.dest = 6'd13;
+        word.acc = 2'd2;
+      end
+      8'd40: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd2;
+        word.dest = 6'd18;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd41: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd4;
+        word.dest = 6'd20;
+        word.acc = 2'd0;
+      end
+      8'd42: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd7;
+        word.dest = 6'd23;
+        word.acc = 2'd0;
+      end
+      8'd43: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd2;
+        word.y = 7'd18;
+        word.dest = 6'd50;
+        word.acc = 2'd1;
+      end
+      8'd44: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd20;
+        word.y = 7'd2;
+        word.dest = 6'd5;
+        word.acc = 2'd1;
+      end
+      8'd45: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd4;
+        word.y = 7'd20;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+      end
+      8'd46: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd23;
+        word.y = 7'd2;
+        word.dest = 6'd8;
+        word.acc = 2'd1;
+      end
+      8'd47: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd23;
+        word.y = 7'd4;
+        word.dest = 6'd9;
+        word.acc = 2'd1;
+      end
+      8'd48: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd7;
+        word.y = 7'd23;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd49: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd26;
+        word.y = 7'd6;
+        word.dest = 6'd14;
+        word.acc = 2'd2;
+      end
+      8'd50: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd57;
+        word.y = 7'd11;
+        word.dest = 6'd27;
+        word.acc = 2'd0;
+      end
+      8'd51: begin
+        word.recip = 1'b1;
+        word.pivot = 3'd2;
+        word.pivot_forward = 1'b1;
+      end
+      8'd52: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd62;
+        word.y = 7'd38;
+        word.dest = 6'd32;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd53: begin
+        word.valid = 1'b1;
+        word.kind = K_BPEN;
+        word.x = 7'd63;
+        word.y = 7'd38;
+        word.dest = 6'd35;
+        word.acc = 2'd2;
+        word.penalty = 1'b1;
+      end
+      8'd54: begin
         word.valid = 1'b1;
         word.kind = K_BPEN;
         word.x = 7'd65;
@@ -624,7 +560,31 @@ module solver (
         word.acc = 2'd2;
         word.penalty = 1'b1;
       end
-      8'd61: begin
+      8'd55: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd10;
+        word.y = 7'd26;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd56: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd27;
+        word.y = 7'd2;
+        word.dest = 6'd12;
+        word.acc = 2'd1;
+      end
+      8'd57: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd27;
+        word.y = 7'd4;
+        word.dest = 6'd13;
+        word.acc = 2'd1;
+      end
+      8'd58: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd27;
@@ -632,15 +592,24 @@ module solver (
         word.dest = 6'd14;
         word.acc = 2'd1;
       end
-      8'd62: begin
+      8'd59: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd58;
-        word.y = 7'd12;
-        word.dest = 6'd28;
+        word.y = 7'd5;
+        word.dest = 6'd21;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
+      end
+      8'd60: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd8;
+        word.dest = 6'd24;
         word.acc = 2'd0;
       end
-      8'd63: begin
+      8'd61: begin
         word.valid = 1'b1;
         word.kind = K_DOT;
         word.x = 7'd11;
@@ -648,7 +617,31 @@ module solver (
         word.dest = 6'd53;
         word.acc = 2'd1;
       end
+      8'd62: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd5;
+        word.y = 7'd21;
+        word.dest = 6'd51;
+        word.acc = 2'd1;
+      end
+      8'd63: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd24;
+        word.y = 7'd5;
+        word.dest = 6'd9;
+        word.acc = 2'd1;
+      end
       8'd64: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd8;
+        word.y = 7'd24;
+        word.dest = 6'd52;
+        word.acc = 2'd1;
+      end
+      8'd65: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd16;
@@ -656,7 +649,58 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd1;
       end
-      8'd65: begin
+      8'd66: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd17;
+        word.y = 7'd32;
+        word.dest = 6'd34;
+        word.acc = 2'd1;
+      end
+      8'd67: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd19;
+        word.y = 7'd32;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd68: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd22;
+        word.y = 7'd32;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd69: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd26;
+        word.y = 7'd32;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd70: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd12;
+        word.dest = 6'd28;
+        word.acc = 2'd0;
+        word.recip = 1'b1;
+        word.pivot = 3'd3;
+        word.pivot_forward = 1'b1;
+      end
+      8'd71: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd56;
+        word.y = 7'd32;
+        word.dest = 6'd32;
+        word.acc = 2'd0;
+      end
+      8'd73: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd28;
@@ -664,7 +708,39 @@ module solver (
         word.dest = 6'd13;
         word.acc = 2'd1;
       end
-      8'd66: begin
+      8'd74: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd28;
+        word.y = 7'd8;
+        word.dest = 6'd14;
+        word.acc = 2'd1;
+      end
+      8'd75: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd12;
+        word.y = 7'd28;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
+      8'd76: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd18;
+        word.y = 7'd33;
+        word.dest = 6'd34;
+        word.acc = 2'd1;
+      end
+      8'd77: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd20;
+        word.y = 7'd33;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd78: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd59;
@@ -673,90 +749,7 @@ module solver (
         word.acc = 2'd0;
         word.bypass = 1'b1;
       end
-      8'd67: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd17;
-        word.y = 7'd32;
-        word.dest = 6'd34;
-        word.acc = 2'd1;
-      end
-      8'd68: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd19;
-        word.y = 7'd32;
-        word.dest = 6'd35;
-        word.acc = 2'd1;
-      end
-      8'd69: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd9;
-        word.y = 7'd25;
-        word.dest = 6'd52;
-        word.acc = 2'd1;
-      end
-      8'd70: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd22;
-        word.y = 7'd32;
-        word.dest = 6'd36;
-        word.acc = 2'd1;
-      end
-      8'd71: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd26;
-        word.y = 7'd32;
-        word.dest = 6'd37;
-        word.acc = 2'd1;
-      end
-      8'd72: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd28;
-        word.y = 7'd8;
-        word.dest = 6'd14;
-        word.acc = 2'd1;
-      end
-      8'd73: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd12;
-        word.y = 7'd28;
-        word.dest = 6'd53;
-        word.acc = 2'd1;
-      end
-      8'd74: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd59;
-        word.y = 7'd13;
-        word.dest = 6'd29;
-        word.acc = 2'd0;
-        word.recip = 1'b1;
-        word.pivot = 3'd4;
-        word.pivot_forward = 1'b1;
-      end
-      8'd75: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd18;
-        word.y = 7'd33;
-        word.dest = 6'd34;
-        word.acc = 2'd1;
-      end
-      8'd76: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd20;
-        word.y = 7'd33;
-        word.dest = 6'd35;
-        word.acc = 2'd1;
-      end
-      8'd77: begin
+      8'd79: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd23;
@@ -764,7 +757,7 @@ module solver (
         word.dest = 6'd36;
         word.acc = 2'd1;
       end
-      8'd78: begin
+      8'd80: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd27;
@@ -772,63 +765,23 @@ module solver (
         word.dest = 6'd37;
         word.acc = 2'd1;
       end
-      8'd79: begin
-        word.valid = 1'b1;
-        word.kind = K_CONJ;
-        word.x = 7'd29;
-        word.y = 7'd9;
-        word.dest = 6'd14;
-        word.acc = 2'd1;
-      end
-      8'd80: begin
-        word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd13;
-        word.y = 7'd29;
-        word.dest = 6'd53;
-        word.acc = 2'd1;
-      end
       8'd81: begin
         word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd21;
-        word.y = 7'd34;
-        word.dest = 6'd35;
+        word.kind = K_DOT;
+        word.x = 7'd9;
+        word.y = 7'd25;
+        word.dest = 6'd52;
         word.acc = 2'd1;
       end
       8'd82: begin
         word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd24;
-        word.y = 7'd34;
-        word.dest = 6'd36;
-        word.acc = 2'd1;
+        word.kind = K_RMUL;
+        word.x = 7'd59;
+        word.y = 7'd13;
+        word.dest = 6'd29;
+        word.acc = 2'd0;
       end
       8'd83: begin
-        word.valid = 1'b1;
-        word.kind = K_PLAIN;
-        word.x = 7'd28;
-        word.y = 7'd34;
-        word.dest = 6'd37;
-        word.acc = 2'd1;
-      end
-      8'd84: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd58;
-        word.y = 7'd34;
-        word.dest = 6'd34;
-        word.acc = 2'd0;
-      end
-      8'd85: begin
-        word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd60;
-        word.y = 7'd14;
-        word.dest = 6'd30;
-        word.acc = 2'd0;
-      end
-      8'd86: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd57;
@@ -836,7 +789,60 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd0;
       end
+      8'd85: begin
+        word.valid = 1'b1;
+        word.kind = K_CONJ;
+        word.x = 7'd29;
+        word.y = 7'd9;
+        word.dest = 6'd14;
+        word.acc = 2'd1;
+      end
+      8'd86: begin
+        word.valid = 1'b1;
+        word.kind = K_DOT;
+        word.x = 7'd13;
+        word.y = 7'd29;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
+      end
       8'd87: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd21;
+        word.y = 7'd34;
+        word.dest = 6'd35;
+        word.acc = 2'd1;
+      end
+      8'd88: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd24;
+        word.y = 7'd34;
+        word.dest = 6'd36;
+        word.acc = 2'd1;
+      end
+      8'd89: begin
+        word.recip = 1'b1;
+        word.pivot = 3'd4;
+        word.pivot_forward = 1'b1;
+      end
+      8'd90: begin
+        word.valid = 1'b1;
+        word.kind = K_PLAIN;
+        word.x = 7'd28;
+        word.y = 7'd34;
+        word.dest = 6'd37;
+        word.acc = 2'd1;
+      end
+      8'd91: begin
+        word.valid = 1'b1;
+        word.kind = K_RMUL;
+        word.x = 7'd58;
+        word.y = 7'd34;
+        word.dest = 6'd34;
+        word.acc = 2'd0;
+      end
+      8'd96: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd25;
@@ -844,15 +850,16 @@ module solver (
         word.dest = 6'd36;
         word.acc = 2'd1;
       end
-      8'd88: begin
+      8'd97: begin
         word.valid = 1'b1;
-        word.kind = K_DOT;
-        word.x = 7'd14;
-        word.y = 7'd30;
-        word.dest = 6'd53;
-        word.acc = 2'd1;
+        word.kind = K_RMUL;
+        word.x = 7'd60;
+        word.y = 7'd14;
+        word.dest = 6'd30;
+        word.acc = 2'd0;
+        word.bypass = 1'b1;
       end
-      8'd89: begin
+      8'd98: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd29;
@@ -860,7 +867,7 @@ module solver (
         word.dest = 6'd37;
         word.acc = 2'd1;
       end
-      8'd90: begin
+      8'd99: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd59;
@@ -868,26 +875,23 @@ module solver (
         word.dest = 6'd35;
         word.acc = 2'd0;
       end
-      8'd91: begin
+      8'd100: begin
         word.valid = 1'b1;
-        word.kind = K_RMUL;
-        word.x = 7'd56;
-        word.y = 7'd32;
-        word.dest = 6'd32;
-        word.acc = 2'd0;
+        word.kind = K_DOT;
+        word.x = 7'd14;
+        word.y = 7'd30;
+        word.dest = 6'd53;
+        word.acc = 2'd1;
       end
-      8'd93: begin
+      8'd105: begin
         word.valid = 1'b1;
         word.kind = K_PLAIN;
         word.x = 7'd30;
         word.y = 7'd36;
         word.dest = 6'd37;
         word.acc = 2'd1;
-        word.recip = 1'b1;
-        word.pivot = 3'd5;
-        word.pivot_forward = 1'b1;
       end
-      8'd94: begin
+      8'd106: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd60;
@@ -895,7 +899,12 @@ module solver (
         word.dest = 6'd36;
         word.acc = 2'd0;
       end
-      8'd101: begin
+      8'd108: begin
+        word.recip = 1'b1;
+        word.pivot = 3'd5;
+        word.pivot_forward = 1'b1;
+      end
+      8'd116: begin
         word.valid = 1'b1;
         word.kind = K_RMUL;
         word.x = 7'd61;
@@ -904,7 +913,7 @@ module solver (
         word.acc = 2'd0;
         word.bypass = 1'b1;
       end
-      8'd104: begin
+      8'd119: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd37;
@@ -912,7 +921,7 @@ module solver (
         word.dest = 6'd36;
         word.acc = 2'd1;
       end
-      8'd110: begin
+      8'd128: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd36;
@@ -920,7 +929,7 @@ module solver (
         word.dest = 6'd35;
         word.acc = 2'd1;
       end
-      8'd112: begin
+      8'd131: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd37;
@@ -928,7 +937,7 @@ module solver (
         word.dest = 6'd35;
         word.acc = 2'd3;
       end
-      8'd118: begin
+      8'd140: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd35;
@@ -936,7 +945,7 @@ module solver (
         word.dest = 6'd34;
         word.acc = 2'd1;
       end
-      8'd120: begin
+      8'd143: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd36;
@@ -944,7 +953,7 @@ module solver (
         word.dest = 6'd34;
         word.acc = 2'd3;
       end
-      8'd122: begin
+      8'd146: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd37;
@@ -952,7 +961,7 @@ module solver (
         word.dest = 6'd34;
         word.acc = 2'd3;
       end
-      8'd128: begin
+      8'd155: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd34;
@@ -960,7 +969,7 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd1;
       end
-      8'd130: begin
+      8'd158: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd35;
@@ -968,7 +977,7 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd3;
       end
-      8'd132: begin
+      8'd161: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd36;
@@ -976,7 +985,7 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd3;
       end
-      8'd134: begin
+      8'd164: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd37;
@@ -984,7 +993,7 @@ module solver (
         word.dest = 6'd33;
         word.acc = 2'd3;
       end
-      8'd140: begin
+      8'd173: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd33;
@@ -992,7 +1001,7 @@ module solver (
         word.dest = 6'd32;
         word.acc = 2'd1;
       end
-      8'd142: begin
+      8'd176: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd34;
@@ -1000,7 +1009,7 @@ module solver (
         word.dest = 6'd32;
         word.acc = 2'd3;
       end
-      8'd144: begin
+      8'd179: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd35;
@@ -1008,7 +1017,7 @@ module solver (
         word.dest = 6'd32;
         word.acc = 2'd3;
       end
-      8'd146: begin
+      8'd182: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd36;
@@ -1016,7 +1025,7 @@ module solver (
         word.dest = 6'd32;
         word.acc = 2'd3;
       end
-      8'd148: begin
+      8'd185: begin
         word.valid = 1'b1;
         word.kind = K_CONJ;
         word.x = 7'd37;
@@ -1195,9 +1204,10 @@ module solver (
   // issue
   word_t   word;
   config_t word_config;
-  stage_t  stage [1:5];
+  stage_t  stage [1:8];
   config_t config2;
-  config_t config4;
+  config_t config3;
+  config_t config5;
   logic    lanes_off;
 
   // The word of the next slot is fetched one cycle ahead, so every issue path starts at a flop.
@@ -1208,7 +1218,7 @@ module solver (
   logic  pivot_good;
   logic  out_read;
 
-  assign start_program = state == PREPARE && prepare_count == 3'd5 && !out_read && (prepare_good || have_prev);
+  assign start_program = state == PREPARE && prepare_count == 3'd6 && !out_read && (prepare_good || have_prev);
   assign first_failed = recip_start && word.pivot == 3'd0 && !pivot_good;
 
   always_ff @(posedge clk) begin
@@ -1227,7 +1237,7 @@ module solver (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 1; k <= 5; k++) begin
+      for (int k = 1; k <= 8; k++) begin
         stage[k] <= '0;
       end
     end else if (phase) begin
@@ -1236,14 +1246,15 @@ module solver (
       stage[1].dest <= word.dest;
       stage[1].acc <= word.acc;
       stage[1].lanes <= lanes_off ? 2'b00 : word_config.lanes;
-      for (int k = 2; k <= 5; k++) begin
+      for (int k = 2; k <= 8; k++) begin
         stage[k] <= stage[k - 1];
       end
     end
   end
 
   assign config2 = decode(stage[2].kind);
-  assign config4 = decode(stage[4].kind);
+  assign config3 = decode(stage[3].kind);
+  assign config5 = decode(stage[5].kind);
 
   // scratch reads: port 0 x operand, 1 y operand, 2 accumulator, 3 pivot and output
   logic [6:0]  x_address;
@@ -1265,11 +1276,11 @@ module solver (
     pivot_read = !phase && word.recip && !word.pivot_forward;
     scratch_ren[0] = word.valid && !x_address[6];
     scratch_ren[1] = word.valid && !y_address[6];
-    scratch_ren[2] = stage[3].valid && stage[3].acc == ACC_SCRATCH && !phase;
+    scratch_ren[2] = stage[4].valid && stage[4].acc == ACC_SCRATCH && phase;
     scratch_ren[3] = pivot_read || out_read;
     scratch_raddr[6:0] = physical(x_address[5:0], role);
     scratch_raddr[13:7] = physical(y_address[5:0], role);
-    scratch_raddr[20:14] = physical(stage[3].dest, role);
+    scratch_raddr[20:14] = physical(stage[4].dest, role);
     scratch_raddr[27:21] = pivot_read ? physical(6'd48 + 6'(word.pivot), role) : physical(out_entry, role);
   end
 
@@ -1293,7 +1304,14 @@ module solver (
   logic [31:0] reciprocal;
   logic [31:0] add_y [2];
 
-  assign pivot = word.pivot_forward ? add_y[0] : scratch_rdata[223:192];
+  // The forwarded pivot is the accumulate result of the cycle before the reciprocal starts.
+  logic [31:0] pivot_forward_q;
+
+  always_ff @(posedge clk) begin
+    pivot_forward_q <= add_y[0];
+  end
+
+  assign pivot = word.pivot_forward ? pivot_forward_q : scratch_rdata[223:192];
   assign recip_start = phase && word.recip;
 
   float_greater pivot_compare (
@@ -1322,10 +1340,13 @@ module solver (
   // A weak pivot after the first drops its term.
   assign reciprocal = good_q ? recip_result : 32'd0;
 
-  // multipliers: product 1 in the cycle after issue, product 2 one cycle later
+  // multipliers: operands registered after their multiplexers, product 1 two cycles after issue,
+  // product 2 one cycle later
   logic [63:0] x_operand;
   logic [31:0] mul_a [2];
   logic [31:0] mul_b [2];
+  logic [31:0] mul_a_q [2];
+  logic [31:0] mul_b_q [2];
   logic [31:0] mul_y [2];
   logic [31:0] product_q [2];
 
@@ -1349,23 +1370,28 @@ module solver (
     end
   end
 
+  always_ff @(posedge clk) begin
+    mul_a_q <= mul_a;
+    mul_b_q <= mul_b;
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     fp_mul multiplier (
       .clk(clk),
-      .a(mul_a[l]),
-      .b(mul_b[l]),
+      .a(mul_a_q[l]),
+      .b(mul_b_q[l]),
       .y(mul_y[l])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (!phase) begin
+    if (phase) begin
       product_q[0] <= mul_y[0];
       product_q[1] <= mul_y[1];
     end
   end
 
-  // accumulated sums, converted in three cycles
+  // accumulated sums, one part registered per cycle and converted in three cycles
   logic [31:0] convert_in;
   logic [31:0] converted;
   logic        conj_q;
@@ -1376,14 +1402,16 @@ module solver (
     acc_rd_addr = {seg, 4'd0};
     if (state == PREPARE && prepare_count == 3'd0) begin
       acc_rd_en = 1'b1;
-    end else if (stage[1].valid && stage[1].acc == ACC_BANK && phase) begin
+    end else if (stage[2].valid && stage[2].acc == ACC_BANK && phase) begin
       acc_rd_en = 1'b1;
-      acc_rd_bank = {path, bank_entry(stage[1].dest) >= 6'd14};
-      acc_rd_addr = {seg, bank_entry(stage[1].dest) >= 6'd14 ? 4'(bank_entry(stage[1].dest) - 6'd14) : bank_entry(stage[1].dest)[3:0]};
+      acc_rd_bank = {path, bank_entry(stage[2].dest) >= 6'd14};
+      acc_rd_addr = {seg, bank_entry(stage[2].dest) >= 6'd14 ? 4'(bank_entry(stage[2].dest) - 6'd14) : bank_entry(stage[2].dest)[3:0]};
     end
   end
 
-  assign convert_in = state == DRAIN && phase ? acc_rd_data[63:32] : acc_rd_data[31:0];
+  always_ff @(posedge clk) begin
+    convert_in <= state == DRAIN && phase ? acc_rd_data[63:32] : acc_rd_data[31:0];
+  end
 
   fp_from_int converter (
     .clk(clk),
@@ -1391,16 +1419,43 @@ module solver (
     .y(converted)
   );
 
-  // adders: product sum on odd cycles, accumulate on even cycles
+  // adders: product sum on even cycles, accumulate on odd cycles
   logic [31:0] acc_q [2];
   logic [31:0] add_a [2];
   logic [31:0] add_b [2];
 
+  // The adder input selects are decoded a cycle ahead, so the operand multiplexers in front of
+  // the adders start at dedicated flops.
+  logic       phase_next;
+  logic       sum_select;
+  logic       bank_select;
+  logic [1:0] b_enable;
+  logic [1:0] b_flip;
+
+  assign phase_next = state == DRAIN && !phase;
+
   always_ff @(posedge clk) begin
-    if (phase) begin
-      conj_q <= stage[3].dest < 6'd16;
+    sum_select <= !phase_next;
+    bank_select <= phase_next && stage[5].acc == ACC_BANK;
+    for (int l = 0; l < 2; l++) begin
+      if (phase_next) begin
+        b_enable[l] <= stage[5].lanes[l];
+        b_flip[l] <= config5.acc_sub;
+      end else if (phase) begin
+        b_enable[l] <= config2.two;
+        b_flip[l] <= config2.sub[l];
+      end else begin
+        b_enable[l] <= config3.two;
+        b_flip[l] <= config3.sub[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      conj_q <= stage[5].dest < 6'd16;
       for (int l = 0; l < 2; l++) begin
-        case (stage[3].acc)
+        case (stage[5].acc)
           ACC_SCRATCH: acc_q[l] <= part(scratch_rdata[191:128], l == 1);
           ACC_BANK: acc_q[l] <= converted;
           ACC_FORWARD: acc_q[l] <= add_y[l];
@@ -1412,15 +1467,15 @@ module solver (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (phase) begin
+      if (sum_select) begin
         add_a[l] = product_q[l];
-        add_b[l] = config2.two ? {mul_y[l][31] ^ config2.sub[l], mul_y[l][30:0]} : 32'd0;
+        add_b[l] = b_enable[l] ? {mul_y[l][31] ^ b_flip[l], mul_y[l][30:0]} : 32'd0;
       end else begin
         add_a[l] = acc_q[l];
-        if (l == 1 && stage[4].acc == ACC_BANK) begin
+        if (l == 1 && bank_select) begin
           add_a[l] = conj_q ? negate(converted) : converted;
         end
-        add_b[l] = stage[4].lanes[l] ? {add_y[l][31] ^ config4.acc_sub, add_y[l][30:0]} : 32'd0;
+        add_b[l] = b_enable[l] ? {add_y[l][31] ^ b_flip[l], add_y[l][30:0]} : 32'd0;
       end
     end
   end
@@ -1434,14 +1489,14 @@ module solver (
     );
   end
 
-  // scratch write: accumulate results on odd cycles, products on even cycles
+  // scratch write: accumulate results on even cycles, products on odd cycles
   always_comb begin
     scratch_wen = 1'b0;
-    scratch_waddr = physical(stage[5].dest, role);
+    scratch_waddr = physical(stage[8].dest, role);
     scratch_wdata = {add_y[1], add_y[0]};
-    if (phase && stage[5].valid && !decode(stage[5].kind).product_only) begin
+    if (!phase && stage[8].valid && !decode(stage[8].kind).product_only) begin
       scratch_wen = 1'b1;
-    end else if (!phase && stage[2].valid && config2.product_only) begin
+    end else if (phase && stage[2].valid && config2.product_only) begin
       scratch_wen = 1'b1;
       scratch_waddr = physical(stage[2].dest, role);
       scratch_wdata = {stage[2].lanes[1] ? mul_y[1] : 32'd0, stage[2].lanes[0] ? mul_y[0] : 32'd0};
@@ -1459,12 +1514,14 @@ module solver (
   logic [2:0]  out_source;
   logic        out_path;
   logic        out_zero;
-  logic [4:1]  out_valid;
-  logic [4:1]  out_last;
-  logic [3:0]  out_address [1:4];
+  logic [5:1]  out_valid;
+  logic [5:1]  out_last;
+  logic [3:0]  out_address [1:5];
   logic signed [4:0] out_offset;
   logic signed [4:0] offset_q;
+  logic signed [4:0] offset_d;
   logic        zero_q;
+  logic [63:0] fixed_in;
   logic [19:0] fixed_re;
   logic [19:0] fixed_im;
   logic [239:0] coefficients;
@@ -1487,19 +1544,21 @@ module solver (
   always_ff @(posedge clk) begin
     offset_q <= out_offset;
     zero_q <= out_zero;
+    offset_d <= offset_q;
+    fixed_in <= zero_q ? 64'd0 : scratch_rdata[255:192];
   end
 
   fp_to_fixed fixed_converter_re (
     .clk(clk),
-    .x(zero_q ? 32'd0 : scratch_rdata[223:192]),
-    .offset(offset_q),
+    .x(fixed_in[31:0]),
+    .offset(offset_d),
     .q(fixed_re)
   );
 
   fp_to_fixed fixed_converter_im (
     .clk(clk),
-    .x(zero_q ? 32'd0 : scratch_rdata[255:224]),
-    .offset(offset_q),
+    .x(fixed_in[63:32]),
+    .offset(offset_d),
     .q(fixed_im)
   );
 
@@ -1509,7 +1568,7 @@ module solver (
     coef_wr_en <= 1'b0;
     if (rst) begin
       out_busy <= 1'b0;
-      out_valid <= 4'd0;
+      out_valid <= 5'd0;
       out_term <= 3'd0;
     end else begin
       if (out_request) begin
@@ -1527,18 +1586,18 @@ module solver (
           out_busy <= out_dest != out_source;
         end
       end
-      out_valid <= {out_valid[3:1], out_busy};
-      out_last <= {out_last[3:1], out_busy && out_term == 3'd5};
+      out_valid <= {out_valid[4:1], out_busy};
+      out_last <= {out_last[4:1], out_busy && out_term == 3'd5};
       out_address[1] <= {out_path, out_dest};
-      for (int k = 2; k <= 4; k++) begin
+      for (int k = 2; k <= 5; k++) begin
         out_address[k] <= out_address[k - 1];
       end
-      if (out_valid[4]) begin
+      if (out_valid[5]) begin
         coefficients <= {fixed_im, fixed_re, coefficients[239:40]};
       end
-      if (out_last[4]) begin
+      if (out_last[5]) begin
         coef_wr_en <= 1'b1;
-        coef_wr_addr <= out_address[4];
+        coef_wr_addr <= out_address[5];
       end
     end
   end
@@ -1549,7 +1608,7 @@ module solver (
 
   always_comb begin
     pipeline_busy = recip_busy || recip_done;
-    for (int k = 1; k <= 5; k++) begin
+    for (int k = 1; k <= 8; k++) begin
       if (stage[k].valid) begin
         pipeline_busy = 1'b1;
       end
@@ -1610,13 +1669,13 @@ module solver (
         end
         PREPARE: begin
           // The first entry is converted while the previous segment's words are read out.
-          if (prepare_count != 3'd5) begin
+          if (prepare_count != 3'd6) begin
             prepare_count <= prepare_count + 3'd1;
           end
-          if (prepare_count == 3'd4) begin
+          if (prepare_count == 3'd5) begin
             prepare_good <= first_good;
           end
-          if (prepare_count == 3'd5 && !out_read) begin
+          if (prepare_count == 3'd6 && !out_read) begin
             state <= DRAIN;
             pc <= 8'd0;
             abort <= 1'b0;
@@ -1657,7 +1716,7 @@ module solver (
             seg <= 3'd0;
             have_prev <= 1'b0;
             state <= PREPARE;
-          end else if (!out_busy && out_valid == 4'd0 && !coef_wr_en && !out_request) begin
+          end else if (!out_busy && out_valid == 5'd0 && !coef_wr_en && !out_request) begin
             state <= IDLE;
             done <= 1'b1;
           end

@@ -7,14 +7,14 @@ checks every read against the version it must see. Writes the program as an SV f
 import sys
 
 # pipeline offsets in cycles from the issue cycle t (t even)
-FULL_WRITE = 11      # second add result written at t+11
-SHORT_WRITE = 4      # product written at t+4
-ACC_READ = 6         # scratch accumulator read address at t+6
-FORWARD = 4          # accumulator taken from the adder output of the op issued at t-4
-RECIP_WRITE = 16     # reciprocal written r+12 after its pivot read at r
-RECIP_BUSY = 16     # next reciprocal read at least this later
-RECIP_FORWARD = 10   # pivot taken from the adder output of the op issued at r-10
-R_BYPASS = 16        # reciprocal taken straight into a multiplier issued at r+12
+FULL_WRITE = 16      # second add result written at t+16
+SHORT_WRITE = 5      # product written at t+5
+ACC_READ = 9         # scratch accumulator read address at t+9
+FORWARD = 6          # accumulator taken from the adder output of the op issued at t-6
+RECIP_WRITE = 16     # reciprocal written r+16 after its pivot read at r
+RECIP_BUSY = 16      # next reciprocal read at least this later
+RECIP_FORWARD = 16   # pivot taken from the adder output of the op issued at r-16
+R_BYPASS = 16        # reciprocal taken straight into a multiplier issued at r+16
 
 # scratch entries
 def V(i, j):
