@@ -103,10 +103,10 @@ module acc_lane #(
   logic [31:0] y_sample;
 
   // tags travel with the sample, index e is the sample after edge e
-  logic [6:0]       tag_use;
-  logic [6:0]       tag_last;
-  logic [6:0][4:0]  tag_entry;
-  logic [6:0]       tag_path;
+  logic [8:0]       tag_use;
+  logic [8:0]       tag_last;
+  logic [8:0][4:0]  tag_entry;
+  logic [8:0]       tag_path;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,14 +115,14 @@ module acc_lane #(
       tag_last <= '0;
     end else begin
       x_valid <= read_valid;
-      tag_use <= {tag_use[5:0], read_valid & read_use};
-      tag_last <= {tag_last[5:0], read_valid & read_last};
+      tag_use <= {tag_use[7:0], read_valid & read_use};
+      tag_last <= {tag_last[7:0], read_valid & read_last};
     end
     x_first <= read_first;
     x_sample <= read_path ? cap_rd_tx[63:32] : cap_rd_tx[31:0];
     y_sample <= read_path ? cap_rd_rx[63:32] : cap_rd_rx[31:0];
-    tag_entry <= {tag_entry[5:0], read_entry};
-    tag_path <= {tag_path[5:0], read_path};
+    tag_entry <= {tag_entry[7:0], read_entry};
+    tag_path <= {tag_path[7:0], read_path};
   end
 
   // basis, history restarted with sample 0
@@ -145,6 +145,7 @@ module acc_lane #(
     .seg_valid(),
     .seg_path (),
     .seg      (),
+    .seg_reached(),
     .a_valid  (),
     .a_path   (),
     .a_seg    (),
@@ -156,11 +157,11 @@ module acc_lane #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // receive sample delayed to the basis output (edge 5)
-  logic [4:0][31:0] y_delay;
+  // receive sample delayed to the fifth-order output (edge 6)
+  logic [5:0][31:0] y_delay;
 
   always_ff @(posedge clk) begin
-    y_delay <= {y_delay[3:0], y_sample};
+    y_delay <= {y_delay[4:0], y_sample};
   end
 
   // entry decode at edge 4
@@ -196,45 +197,66 @@ module acc_lane #(
     end
   end
 
-  // operand select, the third-order group is one cycle early so it is held once
+  // operand select, the third-order group is two cycles early so it is held twice
+  logic [2:0]  row_early;
+  logic [2:0]  column_early;
+  logic [35:0] row_first;
+  logic [35:0] column_first;
   logic [2:0]  row;
   logic [2:0]  column;
-  logic [35:0] row_early;
-  logic [35:0] column_early;
+  logic [35:0] row_held;
+  logic [35:0] column_held;
 
   always_ff @(posedge clk) begin
-    row <= row_at_a;
-    column <= column_at_a;
-    row_early <= phi_a[36*(32'(row_at_a) % 3) +: 36];
-    column_early <= phi_a[36*(32'(column_at_a) % 3) +: 36];
+    row_early <= row_at_a;
+    column_early <= column_at_a;
+    row_first <= phi_a[36*(32'(row_at_a) % 3) +: 36];
+    column_first <= phi_a[36*(32'(column_at_a) % 3) +: 36];
+    row <= row_early;
+    column <= column_early;
+    row_held <= row_first;
+    column_held <= column_first;
   end
 
   logic [35:0] row_term;
   logic [35:0] column_term;
   logic [31:0] y_now;
 
-  assign y_now = y_delay[4];
-  assign row_term = (row < 3'd3) ? row_early : phi_b[36*(32'(row) - 3) +: 36];
+  assign y_now = y_delay[5];
+  assign row_term = (row < 3'd3) ? row_held : phi_b[36*(32'(row) - 3) +: 36];
 
   always_comb begin
     if (column == 3'd6) begin
       column_term = {{2{y_now[31]}}, y_now[31:16], {2{y_now[15]}}, y_now[15:0]};
     end else if (column < 3'd3) begin
-      column_term = column_early;
+      column_term = column_held;
     end else begin
       column_term = phi_b[36*(32'(column) - 3) +: 36];
     end
   end
 
-  // conj(phi_row) * column term, carry-save at edge 6
+  // operand registers, so the multiplier starts from flops
+  logic [35:0] row_operand;
+  logic [35:0] column_operand;
+  logic [2:0]  operand_segment;
+  logic        operand_correlation;
+
+  always_ff @(posedge clk) begin
+    row_operand <= row_term;
+    column_operand <= column_term;
+    operand_segment <= b_seg;
+    operand_correlation <= (column == 3'd6);
+  end
+
+  // conj(phi_row) * column term, carry-save at edge 8
   logic [W-1:0] re_sum;
   logic [W-1:0] re_carry;
   logic [W-1:0] im_sum;
   logic [W-1:0] im_carry;
 
   cmul_cs #(.AW(18), .BW(18), .W(W), .CONJ_A(1'b1)) product (
-    .a       (row_term),
-    .b       (column_term),
+    .a       (row_operand),
+    .b       (column_operand),
     .re_sum  (re_sum),
     .re_carry(re_carry),
     .im_sum  (im_sum),
@@ -253,32 +275,52 @@ module acc_lane #(
     re_carry_q <= re_carry;
     im_sum_q <= im_sum;
     im_carry_q <= im_carry;
-    segment_q <= b_seg;
-    correlation_q <= (column == 3'd6);
+    segment_q <= operand_segment;
+    correlation_q <= operand_correlation;
   end
 
-  // add and round at edge 7, p entries by 10 bits, G entries by 12
+  // add and round at edge 9, p entries by 10 bits, G entries by 12; the rounding
+  // constant joins the carry-save pair so that one adder does both
+  logic [W-1:0] round_constant;
+  logic [W-1:0] round_re_sum;
+  logic [W-1:0] round_re_carry;
+  logic [W-1:0] round_im_sum;
+  logic [W-1:0] round_im_carry;
   logic [W-1:0] full_re;
   logic [W-1:0] full_im;
 
-  assign full_re = re_sum_q + re_carry_q;
-  assign full_im = im_sum_q + im_carry_q;
+  assign round_constant = correlation_q ? W'(512) : W'(2048);
+
+  csa_tree #(.N(3), .W(W)) re_round (
+    .operands({re_sum_q, re_carry_q, round_constant}),
+    .sum     (round_re_sum),
+    .carry   (round_re_carry)
+  );
+
+  csa_tree #(.N(3), .W(W)) im_round (
+    .operands({im_sum_q, im_carry_q, round_constant}),
+    .sum     (round_im_sum),
+    .carry   (round_im_carry)
+  );
+
+  assign full_re = round_re_sum + round_re_carry;
+  assign full_im = round_im_sum + round_im_carry;
 
   function automatic logic [31:0] round_shift(logic [W-1:0] value, logic correlation);
     if (correlation) begin
-      return 32'((signed'(value) + W'(512)) >>> 10);
+      return 32'(signed'(value) >>> 10);
     end
-    return 32'((signed'(value) + W'(2048)) >>> 12);
+    return 32'(signed'(value) >>> 12);
   endfunction
 
-  // bank address, read issued at edge 7
-  logic [4:0] entry_at_6;
+  // bank address, read issued at edge 9
+  logic [4:0] entry_at_8;
   logic [3:0] entry_in_bank;
   logic       entry_high;
 
-  assign entry_at_6 = tag_entry[6];
-  assign entry_high = (entry_at_6 >= 5'd14);
-  assign entry_in_bank = 4'(entry_high ? entry_at_6 - 5'd14 : entry_at_6);
+  assign entry_at_8 = tag_entry[8];
+  assign entry_high = (entry_at_8 >= 5'd14);
+  assign entry_in_bank = 4'(entry_high ? entry_at_8 - 5'd14 : entry_at_8);
 
   logic        read_issue;
   logic [6:0]  read_addr;
@@ -293,66 +335,148 @@ module acc_lane #(
       read_issue <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      read_issue <= tag_use[6];
-      read_done <= tag_last[6];
+      read_issue <= tag_use[8];
+      read_done <= tag_last[8];
     end
     read_addr <= {segment_q, entry_in_bank};
     read_b <= entry_high;
-    read_path_q <= tag_path[6];
+    read_path_q <= tag_path[8];
     add_re <= round_shift(full_re, correlation_q);
     add_im <= round_shift(full_im, correlation_q);
   end
 
-  // read-modify-write with forwarding of the sum being written
-  logic        write_issue;
-  logic [6:0]  write_addr;
-  logic        write_b;
-  logic        write_path;
-  logic        forward;
-  logic [31:0] forward_re;
-  logic [31:0] forward_im;
-  logic [31:0] sum_re;
-  logic [31:0] sum_im;
+  // Read-modify-write in two steps per part: the low 16 bits are added in the
+  // cycle the bank word arrives, the high 16 bits with the registered carry one
+  // cycle later, and the word is written then. Only the low adder follows the
+  // bank's read data, so the loop through the bank is half an adder. A read sees
+  // neither of the two sums still in flight, so both are forwarded, the newer
+  // one first.
+  logic        low_issue;
+  logic [6:0]  low_addr;
+  logic        low_b;
+  logic        low_path;
+  logic        low_last;
+  logic        high_issue;
+  logic [6:0]  high_addr;
+  logic        high_b;
+  logic        high_path;
+  logic        high_last;
+  logic        forward_newer;
+  logic        forward_older;
   logic [31:0] add_re_q;
   logic [31:0] add_im_q;
-  logic        forward_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_issue <= 1'b0;
+      low_issue <= 1'b0;
+      high_issue <= 1'b0;
+      low_last <= 1'b0;
+      high_last <= 1'b0;
       done <= 1'b0;
     end else begin
-      write_issue <= read_issue;
-      done <= write_issue & forward_last;
+      low_issue <= read_issue;
+      high_issue <= low_issue;
+      low_last <= read_done;
+      high_last <= low_last;
+      done <= high_issue & high_last;
     end
-    write_addr <= read_addr;
-    write_b <= read_b;
-    write_path <= read_path_q;
-    forward <= write_issue && read_issue && (write_addr == read_addr) && (write_b == read_b)
-               && (write_path == read_path_q);
-    forward_re <= sum_re;
-    forward_im <= sum_im;
+    low_addr <= read_addr;
+    low_b <= read_b;
+    low_path <= read_path_q;
+    high_addr <= low_addr;
+    high_b <= low_b;
+    high_path <= low_path;
+    forward_newer <= low_issue && read_issue && (low_addr == read_addr) && (low_b == read_b)
+                     && (low_path == read_path_q);
+    forward_older <= high_issue && read_issue && (high_addr == read_addr) && (high_b == read_b)
+                     && (high_path == read_path_q);
     add_re_q <= add_re;
     add_im_q <= add_im;
   end
 
+  // low halves, from the bank word or a forwarded sum
+  logic [31:0] written;
+  logic [15:0] written_high_re;
+  logic [15:0] written_high_im;
+  logic [31:0] low_q;
+  logic [15:0] read_low_re;
+  logic [15:0] read_low_im;
+  logic        read_carry_re;
+  logic        read_carry_im;
+  logic [15:0] forward_base_re;
+  logic [15:0] forward_base_im;
+  logic [16:0] forward_low_re;
+  logic [16:0] forward_low_im;
+  logic        use_forward;
+  logic [15:0] low_re;
+  logic [15:0] low_im;
+  logic        carry_re;
+  logic        carry_im;
+
+  prefix_adder #(.WIDTH(16)) read_add_re (
+    .a        (bank_rdata[15:0]),
+    .b        (add_re_q[15:0]),
+    .carry_in (1'b0),
+    .sum      (read_low_re),
+    .carry_out(read_carry_re)
+  );
+
+  prefix_adder #(.WIDTH(16)) read_add_im (
+    .a        (bank_rdata[47:32]),
+    .b        (add_im_q[15:0]),
+    .carry_in (1'b0),
+    .sum      (read_low_im),
+    .carry_out(read_carry_im)
+  );
+
+  assign use_forward = forward_newer | forward_older;
+  assign forward_base_re = forward_newer ? low_q[15:0] : written[15:0];
+  assign forward_base_im = forward_newer ? low_q[31:16] : written[31:16];
+  assign forward_low_re = {1'b0, forward_base_re} + {1'b0, add_re_q[15:0]};
+  assign forward_low_im = {1'b0, forward_base_im} + {1'b0, add_im_q[15:0]};
+  assign {carry_re, low_re} = use_forward ? forward_low_re : {read_carry_re, read_low_re};
+  assign {carry_im, low_im} = use_forward ? forward_low_im : {read_carry_im, read_low_im};
+
+  // The high base is chosen here unless the newest sum is forwarded, whose high
+  // half only exists in the next cycle.
+  logic [15:0] high_base_re;
+  logic [15:0] high_base_im;
+  logic        high_forward;
+  logic        carry_re_q;
+  logic        carry_im_q;
+  logic [15:0] add_high_re;
+  logic [15:0] add_high_im;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      forward_last <= 1'b0;
-    end else begin
-      forward_last <= read_done;
-    end
+    low_q <= {low_im, low_re};
+    carry_re_q <= carry_re;
+    carry_im_q <= carry_im;
+    high_base_re <= forward_older ? written_high_re : bank_rdata[31:16];
+    high_base_im <= forward_older ? written_high_im : bank_rdata[63:48];
+    high_forward <= forward_newer;
+    add_high_re <= add_re_q[31:16];
+    add_high_im <= add_im_q[31:16];
   end
 
-  assign sum_re = (forward ? forward_re : bank_rdata[31:0]) + add_re_q;
-  assign sum_im = (forward ? forward_im : bank_rdata[63:32]) + add_im_q;
+  // high halves and the written word
+  logic [15:0] high_re;
+  logic [15:0] high_im;
+
+  assign high_re = (high_forward ? written_high_re : high_base_re) + add_high_re + 16'(carry_re_q);
+  assign high_im = (high_forward ? written_high_im : high_base_im) + add_high_im + 16'(carry_im_q);
+
+  always_ff @(posedge clk) begin
+    written <= low_q;
+    written_high_re <= high_re;
+    written_high_im <= high_im;
+  end
 
   assign bank_ren = read_issue;
   assign bank_raddr = read_addr;
-  assign bank_wen = write_issue;
-  assign bank_waddr = write_addr;
-  assign bank_wdata = {sum_im, sum_re};
-  assign bank_b = read_issue ? read_b : write_b;
-  assign bank_path = read_issue ? read_path_q : write_path;
+  assign bank_wen = high_issue;
+  assign bank_waddr = high_addr;
+  assign bank_wdata = {high_im, low_q[31:16], high_re, low_q[15:0]};
+  assign bank_b = read_issue ? read_b : high_b;
+  assign bank_path = read_issue ? read_path_q : high_path;
 
 endmodule

@@ -1,7 +1,9 @@
 // Exact complex product a*b (or conj(a)*b) left in carry-save form, one
 // sum/carry pair per part. Operand b is radix-4 Booth recoded and the sign of
 // the subtracted product is taken into its digits, so each part is a single
-// compressor tree with no carry-propagate adder.
+// compressor tree with no carry-propagate adder. Rows keep only their own
+// AW+1 bits with the sign inverted, and one constant in the correction row
+// stands for all sign extensions.
 module cmul_cs #(
   parameter int AW = 20,
   parameter int BW = 18,
@@ -31,17 +33,29 @@ module cmul_cs #(
   // one Booth row, digit k of multiplier m, optionally negated
   function automatic logic [W-1:0] booth_row(logic signed [AW-1:0] multiplicand, logic [BW-1:0] multiplier,
                                              int k, logic negate);
-    logic [2:0] triplet;
-    logic one;
-    logic two;
-    logic negative;
-    logic [W-1:0] magnitude;
+    logic [2:0]  triplet;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [AW:0] magnitude;
+    logic [AW:0] value;
     triplet = {multiplier[2*k+1], multiplier[2*k], (k == 0) ? 1'b0 : multiplier[2*k-1]};
     one = triplet[1] ^ triplet[0];
     two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
     negative = triplet[2] ^ negate;
-    magnitude = one ? W'(multiplicand) : (two ? (W'(multiplicand) << 1) : '0);
-    return (negative ? ~magnitude : magnitude) << (2 * k);
+    magnitude = one ? (AW+1)'(multiplicand) : (two ? {multiplicand, 1'b0} : '0);
+    value = negative ? ~magnitude : magnitude;
+    return W'({~value[AW], value[AW-1:0]}) << (2 * k);
+  endfunction
+
+  // minus the inverted sign weights of both products' rows, bits AW+1 and up
+  function automatic logic [W-1:0] extension_constant();
+    logic [W-1:0] constant;
+    constant = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      constant = constant - (W'(1) << (AW + 2 * k));
+    end
+    return constant << 1;
   endfunction
 
   function automatic logic booth_negative(logic [BW-1:0] multiplier, int k, logic negate);
@@ -73,8 +87,10 @@ module cmul_cs #(
     end
 
     // Both correction vectors only use even bits, so their sum needs no carry chain.
-    re_rows[2*DIGITS] = (re_fix_first ^ re_fix_second) | ((re_fix_first & re_fix_second) << 1);
-    im_rows[2*DIGITS] = (im_fix_first ^ im_fix_second) | ((im_fix_first & im_fix_second) << 1);
+    re_rows[2*DIGITS] = (re_fix_first ^ re_fix_second) | ((re_fix_first & re_fix_second) << 1)
+                        | extension_constant();
+    im_rows[2*DIGITS] = (im_fix_first ^ im_fix_second) | ((im_fix_first & im_fix_second) << 1)
+                        | extension_constant();
   end
 
   csa_tree #(.N(2*DIGITS+1), .W(W)) re_tree (

@@ -2,6 +2,8 @@
 // estimate} in push order, with live bits and a write pointer. The lookup for
 // a receive beat runs in the cycle before that beat is sampled and is kept as a
 // pending discard mask, which is applied one cycle later only if the beat came.
+// Each entry's age and match flags against the look number and the number after
+// it are registered a cycle early, so the lookup starts from flops.
 // An entry pushed at the edge that samples a receive beat is not seen by it,
 // a push into a full FIFO overwrites the oldest entry, and every cycle with the
 // canceller disabled empties the FIFO.
@@ -15,7 +17,8 @@ module est_fifo (
   input  logic [63:0] push_est,
 
   input  logic        beat_taken,
-  input  logic [5:0]  look_num,
+  input  logic [5:0]  look_base_next,
+  input  logic        look_step,
   input  logic        look_enable,
 
   output logic        match_enable,
@@ -38,19 +41,36 @@ module est_fifo (
 
   assign live_now = live & ~((beat_taken | !match_enable) ? pending_clear : '0);
 
-  // per-entry compare against the receive beat's transmit number
+  // Age and match flags for the next cycle, against the look base and base + 1.
+  // The receive count adds look_step to the base at the lookup.
+  logic [DEPTH-1:0] older_base;
+  logic [DEPTH-1:0] older_step;
+  logic [DEPTH-1:0] same_base;
+  logic [DEPTH-1:0] same_step;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [5:0] number;
+      logic       number_valid;
+      logic [5:0] distance_base;
+      logic [5:0] distance_step;
+      number = (push && (write_slot == 5'(i))) ? push_num : entry_num[i];
+      number_valid = (push && (write_slot == 5'(i))) ? push_valid : entry_valid[i];
+      distance_base = look_base_next - number;
+      distance_step = look_base_next + 6'd1 - number;
+      older_base[i] <= (distance_base != 6'd0) & !distance_base[5];
+      older_step[i] <= (distance_step != 6'd0) & !distance_step[5];
+      same_base[i] <= (distance_base == 6'd0) & number_valid;
+      same_step[i] <= (distance_step == 6'd0) & number_valid;
+    end
+  end
+
   logic [DEPTH-1:0] older;
   logic [DEPTH-1:0] keep;
   logic [DEPTH-1:0] same_number;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [5:0] distance;
-      distance = look_num - entry_num[i];
-      older[i] = live_now[i] & (distance != 6'd0) & !distance[5];
-      same_number[i] = (distance == 6'd0) & entry_valid[i];
-    end
-  end
+  assign older = live_now & (look_step ? older_step : older_base);
+  assign same_number = look_step ? same_step : same_base;
 
   assign keep = live_now & ~older;
 
@@ -79,17 +99,21 @@ module est_fifo (
   assign grant = first[DEPTH-1:0] | first[2*DEPTH-1:DEPTH];
   assign discard = (ahead[DEPTH-1:0] | ahead[2*DEPTH-1:DEPTH]) & live_now;
 
-  logic        hit;
-  logic [63:0] grant_est;
+  // The granted entry is read only when it matches, so the estimate mux needs
+  // no hit gate behind it.
+  logic             hit;
+  logic [DEPTH-1:0] read_select;
+  logic [63:0]      match_est_next;
+
+  assign read_select = grant & same_number & {DEPTH{look_enable}};
+  assign hit = |(grant & same_number);
 
   always_comb begin
-    grant_est = '0;
+    match_est_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      grant_est = grant_est | (grant[i] ? entry_est[i] : 64'd0);
+      match_est_next = match_est_next | (read_select[i] ? entry_est[i] : 64'd0);
     end
   end
-
-  assign hit = |(grant & same_number);
 
   // lookup result and pending discards
   logic [DEPTH-1:0] clear_mask;
@@ -112,7 +136,7 @@ module est_fifo (
       pending_clear <= clear_mask & ~push_slot;
       match_enable <= look_enable;
       match_hit <= look_enable & hit;
-      match_est <= (look_enable & hit) ? grant_est : '0;
+      match_est <= match_est_next;
     end
   end
 

@@ -141,7 +141,7 @@ def test_overrun_keeps_later_pairs(trained):
             assert clean[r] == subtract(case.rx[r], est[r - ALIGN])
 
 
-@pytest.mark.parametrize("gap, matched", [(10, False), (11, True)])
+@pytest.mark.parametrize("gap, matched", [(11, False), (12, True)])
 def test_estimate_latency(trained, gap, matched):
     case, result = trained
     model = trained_model(case, result)

@@ -11,7 +11,7 @@ FIFO_DEPTH = 32
 BEAT_NUMBER_MOD = 64
 BEAT_COUNTER_MOD = 1 << 16
 MIN_SPACING = 4
-ESTIMATE_LATENCY = 11
+ESTIMATE_LATENCY = 12
 RX_LATENCY = 2
 
 UpdateResult = namedtuple("UpdateResult", "words coefficients singular sums")
