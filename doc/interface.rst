@@ -8,7 +8,7 @@ carries the configuration, the status counters and the coefficient readback.
 Ports
 =====
 
-The top module is ``thornback`` with the parameter ``ACC_LANES`` (1, 2 or 4, default 2). Every
+The top module is ``thornback`` with the parameter ``ACC_LANES`` (1, 2 or 4, default 1). Every
 input is sampled on the rising edge of its clock and every output changes after it.
 
 ================== ==== ===== ===== ===== ==================================================
@@ -101,16 +101,18 @@ Latencies
 Latency                                                      Value      Specification's limit
 ============================================================ ========== =========================
 ``rx_tvalid`` edge to ``clean_tvalid`` edge                  2 cycles   4
-smallest lead of a transmit beat over its receive beat, in   11 cycles  12
-cycles between sampling edges, at which both paths are
-corrected
+smallest distance from a transmit beat to its receive        12 cycles  12
+beat, in cycles between sampling edges, at which both
+paths are corrected
 AHB register access, wait states                             5
 AHB coefficient readback, wait states                        5 to 7
 ============================================================ ========== =========================
 
-A receive beat that leads its transmit partner by less than 11 cycles finds no entry for it. It
-leaves uncorrected in both paths and counts as unmatched, the late entry is discarded by the
-next receive beat, and every later pairing is unaffected.
+A receive beat is corrected when it is sampled 12 or more cycles after its transmit partner, for
+example a transmit beat sampled at edge 0 and its receive beat at edge 12. A receive beat
+sampled sooner finds no entry for it. It leaves uncorrected in both paths and counts as
+unmatched, the late entry is discarded by the next receive beat, and every later pairing is
+unaffected.
 
 Registers
 =========
@@ -142,7 +144,9 @@ Address         Name             Access Reset       Fields
 
 CTRL writes ENABLE and START together, so software writes 3 to start an update while the
 canceller stays enabled. BUSY is set from the START to 16 cycles after the swap. SINGULAR is
-loaded when the solve of an update ends.
+loaded when the solve of an update ends. Its bit is set when the segment's first pivot fails,
+before or after the penalty (an empty segment included). A weak later pivot drops its term
+without setting the bit.
 
 Coefficient readback
 --------------------
@@ -166,7 +170,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 ``hclk`` edge (NONSEQ and SEQ alike). IDLE and BUSY transfers get a zero-wait OKAY and do
 nothing. Every taken transfer crosses into the core and back, so ``ahb_hreadyout`` is low for
 five cycles of an isolated register access and five to seven of a readback (the readback waits
-up to three cycles for its bank). An access that follows the previous one at once waits up to
+up to two ``clk`` cycles for its bank). An access that follows the previous one at once waits up to
 two more cycles for the handshake to return to idle. While both clocks run and neither domain
 is in reset, every access completes within 10 wait states.
 
@@ -203,17 +207,27 @@ Reset             Behaviour
                   including one that was outstanding when the reset started.
 ``hresetn`` alone ``ahb_if`` returns to idle, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
                   ``ahb_hrdata`` 0, and no transfer is taken. The core, its registers, the streams
-                  and any update carry on. An access cut short either completed in the core or
-                  never reached it, and never partly.
+                  and any update carry on. A transfer cut short is executed in the core whole
+                  or not at all, as below.
 both              Both of the above.
 ================= ===============================================================================
 
 After ``rst_n`` rises, beats sampled at the first two ``clk`` edges are ignored and beats from the
 third edge on are taken. The core reset reaches ``hclk`` through two more flops, so an address
 phase at the first two ``hclk`` edges after ``rst_n`` rises gets ERROR, one at the third gets
-ERROR or is taken, and one from the fourth on is taken. After ``hresetn`` rises, address phases at
-the first two ``hclk`` edges are not taken (zero-wait OKAY, no effect, read data 0), and from the
-third edge on they are.
+ERROR or is taken, and one from the fourth on is taken.
+
+The ``hclk`` reset ends at the second rising edge of ``hclk`` after ``hresetn`` rises (one edge
+later if ``hresetn`` rises within the setup time of an edge). The master must start no transfer
+before then, so the first address phase that the block can take is sampled at the third edge. An
+address phase offered earlier is ignored with ``ahb_hreadyout`` high and OKAY.
+
+A transfer whose data phase is cut by ``hresetn`` may or may not execute in the core, and
+verification must accept both. A write that executes stores the HWDATA of its data phase as one
+whole word, never a mix of two values. The block samples HWDATA at the first ``hclk`` edge of
+the data phase at which the crossing is idle (the end of the first data-phase cycle for an
+isolated transfer), and AHB-Lite holds HWDATA stable through the data phase, so that word is the
+transfer's write data.
 
 After a core reset the canceller is disabled and has no coefficients, ALIGN must be written
 and calibrated, and an update must run before it cancels anything.
@@ -233,7 +247,7 @@ solver write and AHB readback on one    The solver write goes first. The readbac
 bank                                    free cycle and returns the word as stored then, which is
                                         the new word when the addresses match.
 canceller read and AHB readback on the  The canceller read goes first. The readback waits at most
-active bank                             three cycles and returns the stored word.
+active bank                             two cycles and returns the stored word.
 accumulator read of an address written  The lane forwards its own in-flight sum, so every sum
 in the same or the previous cycles      equals the sequential sum. Not visible at the ports except
                                         through the coefficients.
@@ -250,8 +264,9 @@ ENABLE set                              Transmit beats are processed from the ne
                                         beats. The taps resume from the last beats
                                         processed before the canceller was disabled.
 ENABLE cleared                          From the next edge every receive beat leaves unchanged
-                                        and uncounted, and the FIFO and the estimates in flight
-                                        are discarded.
+                                        and uncounted, and every estimate that lands while
+                                        ENABLE is clear is discarded. An estimate still in flight
+                                        when ENABLE is set again lands and is used normally.
 START while BUSY                        Ignored with OKAY.
 START while disabled                    The update runs and swaps as usual.
 START while the streams are idle        The capture waits for beats, and BUSY stays set.

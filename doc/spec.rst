@@ -49,8 +49,9 @@ Unit            Clock     Job
                           subtract and saturate.
 ``capture``     clk gated Two 256-beat capture buffers (transmit and receive).
 ``acc_lane``    clk gated Read-modify-write of the accumulator banks with same-address
-                          forwarding. ``ACC_LANES`` instances (1, 2 or 4, default 2).
-``solver``      clk gated Floating-point LDL^H solve of the sixteen systems.
+                          forwarding. ``ACC_LANES`` instances (1, 2 or 4, built with 1).
+``solver``      clk gated Floating-point LDL^H solve of the sixteen systems, with its
+                          working values in the idle accumulator set.
 ``update_ctrl`` clk       Sequence of one update, set clearing, swap and guard.
 ``coef_store``  clk       Active and shadow coefficient banks, active-bank pointer, access
                           priorities.
@@ -138,34 +139,46 @@ The six coefficients of one path and segment form a 256-bit word at coefficient-
 Pipeline
 --------
 
-Both paths share one datapath with three complex multipliers, which take two cycles and accept
-three products every cycle. Path 0 issues its six products in two cycles and path 1 follows two
-cycles later, so the canceller takes one sample every two cycles and a beat every four. Edge 0
-is the edge at which the west input flop bank samples the transmit beat.
+Both paths share one basis generator and three complex multipliers. Path 1 enters the basis one
+cycle after path 0, and the multipliers take one group of three terms per cycle in the order
+path 0 terms 0 to 2, path 1 terms 0 to 2, path 0 terms 3 to 5, path 1 terms 3 to 5. The
+canceller therefore takes one sample every two cycles and a beat every four. Edge 0 is the edge
+at which the west input flop bank samples the transmit beat, and every later stage starts from
+flops.
 
 ============= ============= ===============================================================
 Edge, path 0  Edge, path 1  Work
 ============= ============= ===============================================================
-0             0             input flop bank at the west edge, set-select latched
-1             3             I and Q squares registered
-2             4             envelope, threshold compare and segment drive the coefficient
-                            bank address pins directly (about 610 ps)
-3             5             coefficient word registered, m2 and t3 formed
-4             6             first three products issued
-5             7             second three products issued
-6             8             first three products out and pre-added
-7             9             second three products out and summed
-8             10            round and saturate to 16 bits, path 0 held until one FIFO entry
-                            with both estimates is written at edge 10 at the east edge
-9             11            first receive sampling edge that finds the entry
+0             0             input flop bank at the west edge, ENABLE, set-select and
+                            COEF_VALID latched with the beat
+1             2             I and Q squares registered in carry-save form
+2             3             seven threshold flags registered (compared on the carry-save
+                            pair, without a full sum), envelope registered
+3             4             flags counted into the segment, which drives the coefficient
+                            bank address, and the bank samples the read. t3 and m2
+                            registered in carry-save form
+4             5             coefficient word registered, terms 0 to 2 registered
+5             6             terms 0 to 2 and their coefficients in the operand registers,
+                            t5 registered in carry-save form
+6             7             three products registered in carry-save form, terms 3 to 5
+                            registered
+7             8             partial sum with the rounding constant 2^17 registered, terms 3
+                            to 5 and their coefficients in the operand registers
+8             9             three products registered in carry-save form
+9             10            full 41-bit sum registered
+10            11            rounded and saturated to 16 bits. Path 0 is held at edge 10,
+                            path 1 goes straight into the FIFO entry, which is written
+                            with both estimates at edge 11
 ============= ============= ===============================================================
 
-The FIFO looks up the entry for a receive beat in the cycle before the beat's sampling edge, so
-an entry written at edge 10 serves a receive beat sampled at edge 11 or later. The
-specification's limit is twelve cycles from the transmit beat to the estimate, so the pipeline
-keeps one cycle in hand. The edge 2 stage is the tightest of the
-pipeline (square sum, seven compares and the route to the macro address pins), and its placed
-slack is watched in every run.
+The FIFO looks up the entry for a receive beat in the cycle before the beat's sampling edge,
+so an entry written at edge 11 serves a receive beat sampled at edge 12 or later. The estimate
+latency is therefore 12 cycles, exactly the specification's limit, with nothing in hand. The
+coefficient reads of one beat fall at edges 3 and 4, in consecutive cycles.
+
+The tightest stages are the threshold compare into its flags and the count of the flags into
+the coefficient bank's address pins, which have a cycle each. Their placed slack is watched in
+every run.
 
 The receive side is three flop banks at the east edge: the input bank samples the beat at its
 edge 0, the subtract and saturate sit alone between the input and output banks, and the output
@@ -197,19 +210,26 @@ between core resets, however often the canceller is enabled. The phase of the tw
 a core reset ends can move the start of the receive count by one beat, so ALIGN is calibrated
 again after each core reset.
 
-The FIFO has 32 entries of {beat number mod 64, valid, estimate of both paths}. A processed
-beat pushes a valid entry, and an overrun beat pushes an invalid one. When receive beat r arrives
-while the canceller is enabled, k = (r - ALIGN) mod 64. Entries older than k (mod-64 distance
-1 to 31) are discarded. If the head then has number k and is valid, its estimate is subtracted
-and the entry is popped. Otherwise the beat leaves uncorrected and the UNMATCHED counter
-increments. One late estimate or one overrun therefore costs one beat and never shifts later
-pairings. A push into a full FIFO drops the oldest entry.
+The FIFO has 32 entries of {beat number mod 64, valid, estimate of both paths}, kept in push
+order. A processed beat pushes a valid entry and an overrun beat pushes an invalid one, both 12
+cycles after the beat is sampled. When receive beat r arrives while the canceller is enabled,
+k = (r - ALIGN) mod 64. Entries are discarded from the head while the head is older than k
+(mod-64 distance k - number of 1 to 31). If the head then has number k and is valid, its
+estimate is subtracted and the entry is popped. Otherwise the beat leaves uncorrected and the
+UNMATCHED counter increments. An invalid head with number k stays in the FIFO, and the next
+receive beat discards it. One late estimate or one overrun therefore costs one beat and never
+shifts later pairings. A receive beat that arrives while enabled before the receive counter
+has started also leaves uncorrected and counts as unmatched.
 
-FIFO depth example: with ALIGN = 31 the estimates of transmit beats r-31 to r must wait for
-receive beat r. A receive beat arrives no earlier than its transmit partner and less than one
-beat period (4.31 cycles) after it, so the estimates of beats r-1 and r are still inside the
-11-cycle pipeline. At most 30 entries wait in the FIFO, which leaves two entries for stream
-jitter.
+Two more rules bound the FIFO. A push into a full FIFO overwrites the oldest entry, and every
+cycle with CTRL.ENABLE clear empties the entries that have landed. An entry still in the
+pipeline when ENABLE is set again lands normally.
+
+FIFO depth example: with ALIGN = 31 receive beat r pairs with transmit beat r-31, and the
+entries of transmit beats r-31 to r can all be waiting. Receive beat r arrives no earlier than
+transmit beat r and less than one beat period (4.31 cycles) after it, so the entries of beats
+r-1 and r are still inside the 12-cycle pipeline. At most 30 entries wait in the FIFO, which
+leaves two entries for stream jitter.
 
 Processing and overruns
 -----------------------
@@ -219,8 +239,8 @@ four cycles have passed since the last processed beat. A beat that comes sooner 
 It is not processed, OVERRUN increments, and an invalid entry takes its number in the FIFO, so
 its receive partner passes uncorrected. For example, beats sampled in cycles 0, 2 and 4 give a
 processed beat, an overrun and a processed beat. The taps of the basis advance only with
-processed beats. While the canceller is disabled nothing is processed, no overrun is counted,
-the FIFO is emptied and every receive beat passes uncorrected without counting as unmatched.
+processed beats. While the canceller is disabled nothing is processed, no overrun is counted
+and every receive beat passes uncorrected without counting as unmatched.
 
 Until the first swap after a core reset there are no coefficients (STATUS.COEF_VALID = 0). The
 estimate is then zero, the entries are valid, and enabled receive beats are matched and leave
@@ -294,22 +314,32 @@ after scan shift and after a core reset that cut an update short.
 
 A lane makes one pass over the burst per entry and adds that entry's product into address
 {seg(n), e}. The lanes read both capture buffers every cycle and run in lockstep on one sample
-index. Neighbouring samples often share a segment, so the lane reads an address again before
-its previous write has landed, and the macro returns the old word for a read of an address
-written in the same cycle. The lane therefore forwards its own in-flight sums, which makes every
-sum equal to the sequential sum. This read, add and forward loop must close in one cycle: about
-240 ps of bank clock to output (with the 10% derate), a mux, a 32-bit adder and 50 ps of write
-setup.
+index. Each lane has its own basis generator, whose history restarts with sample 0 of every
+pass.
+
+The read-modify-write is split in two cycles. In the cycle the bank word arrives, the low 16
+bits of each part are added and registered with their carry. In the next cycle the high 16
+bits are added with that carry and the whole word is written. Only the low adder follows the
+bank's read data, so the loop through the macro is its clock to output, a mux and a 16-bit
+adder into a flop. Neighbouring samples often share a segment, so a read can find two earlier
+sums for its address still in flight: the one in its low half, and the one being written in
+that cycle, for which the macro returns the old word. The lane forwards both, the newer one
+first, which makes every sum equal to the sequential sum.
 
 ============= ================================================================ ============
 ACC_LANES     Lane assignment                                                  Passes
 ============= ================================================================ ============
-1             one lane does path 0, then path 1                                54
-2 (default)   lane p does path p, bank A entries then bank B                   27
+1 (built)     one lane does path 0, then path 1                                54
+2             lane p does path p, bank A entries then bank B                   27
 4             two lanes per path, one per bank                                 14
 ============= ================================================================ ============
 
-A value of 3 brings no speed with this bank layout and is not used.
+A value of 3 brings no speed with this bank layout and is not used. The block is built with one
+lane, because the first synthesis gave 98,226 cells with one lane, 117,389 with two and
+155,877 with four. All three are far above the planned size of about 50,000 cells, so the
+smallest was taken. A pass takes 256 cycles, so one lane needs 54 x 256 = 13,824 cycles for
+the accumulation, twice the time of two lanes, and the update misses its limit (see the update
+cycle budget).
 
 Solver number format
 --------------------
@@ -337,7 +367,9 @@ previous segment's result ``prev`` and a flag ``have_prev``, clear at the start 
 LAMBDA and PIVOT_FLOOR are binary32 values in G-entry units.
 
 1. **Load.** Convert every part of the 27 entries of segment s from integer to float. A[i][j] is
-   G(i, j) for i <= j, and b[i] is p_i. The diagonal keeps its real part only.
+   G(i, j) for i <= j, and b[i] is p_i. The diagonal keeps its real part only. If the
+   unpenalised first entry A00.re is not above PIVOT_FLOOR, the segment is singular and steps
+   2 to 4 are skipped. An empty segment has A00.re = 0, so it is singular here.
 
 2. **Penalty.** Only when ``have_prev`` is set. First move ``prev`` to the scaling of segment s,
    giving c'::
@@ -370,8 +402,11 @@ LAMBDA and PIVOT_FLOOR are binary32 values in G-entry units.
 
        d = A[j][j].re
        for k = 0 .. j-1:  d = f(d - f(f(V[j][k].re*L[j][k].re) + f(V[j][k].im*L[j][k].im)))
-       if not (d > PIVOT_FLOOR): the segment is singular, stop
-       R[j] = f(1/d)
+       if not (d > PIVOT_FLOOR):
+           if j == 0: the segment is singular, stop
+           else:      R[j] = +0
+       else:
+           R[j] = f(1/d)
        for i = j+1 .. 5:
            v = A[i][j]
            for k = 0 .. j-1:  v = csub(v, cmulc(L[i][k], V[j][k]))
@@ -393,9 +428,18 @@ LAMBDA and PIVOT_FLOOR are binary32 values in G-entry units.
 
    and the result of the segment is C.
 
-5. **Singular and empty segments.** A segment whose factorization stopped sets its bit
-   {p, s} in SINGULAR. An empty segment has a zero pivot, so it is handled the same way. Its
-   result is c' when ``have_prev`` is set, and otherwise it stays open for the back-fill.
+   A weak pivot after the first (R[j] = +0) drops term j. Its column of L is zero, so C[j] = 0
+   and the other terms are solved without it. The delayed fifth-order sums of a segment are
+   often little more than rounding noise at normal signal levels, and failing the whole
+   segment on them would throw away a good third-order model. Only the first pivot decides
+   whether a segment is singular.
+
+5. **Singular and empty segments.** A segment that fails the test of step 1, or whose
+   penalised first pivot fails in step 3, sets its bit {p, s} in SINGULAR. Its result is c'
+   when ``have_prev`` is set, and otherwise it stays open for the back-fill. The test of step 1
+   comes before the penalty because the penalty alone would lift the first pivot of an empty
+   segment above the floor, and the segment would then be solved from the penalty and lose its
+   fifth-order tap-n term to a weak pivot.
 
 6. **First valid segment.** When segment s is the first of the path with a result and s > 0,
    every earlier segment k takes that result moved to its own scaling (c[0] times
@@ -430,6 +474,37 @@ segment has no penalty. Penalizing it against zero would pull every later segmen
 through the chain, so the chain starts with the segment after it and the back-fill gives the
 earlier empty or singular segments the first valid result.
 
+Solver program
+--------------
+
+The solver runs the steps above as a fixed program. Every slot of two cycles starts one complex
+operation to two binary32 lanes, one for the real and one for the imaginary part. Each lane has
+a multiplier and one adder, which forms the product sum in even cycles and the accumulation in
+odd cycles, and a shared reciprocal unit serves the pivots. The program has 186 slots (372
+cycles), and its last result is written 386 cycles after the first slot starts. It was placed by
+a list scheduler that checks every read against the pipeline latencies, so the solver has no
+scoreboard, and any change to a latency needs a new program. The scheduler and the script that
+writes the program into ``rtl/solver.sv`` are in ``tools/solver_program``.
+
+The working values (V, L, b, the previous result, the pivots, the reciprocals and the penalty
+scalars) live in the four banks of the idle accumulator set, the set that the update being
+solved did not use. Every write goes to all four banks, so they hold identical copies and give
+four reads per cycle: two operands, the value being accumulated, and a pivot or an output word.
+A read of the word being written in the same cycle returns the old data, and the program allows
+for that. The accumulated sums are read from the set in use at the point where an operation
+first needs them. Nothing else uses the idle set while the solver runs, and the next update
+clears it before its lanes accumulate, because it becomes that update's set. The solver
+therefore never clears or restores it. Its scratch and coefficient accesses are gated with its
+clock enable at the top, because its outputs keep their last values while its clock is stopped.
+
+A segment starts with seven cycles that convert its first entry for the singular test of step 1,
+overlapped with the output of the previous segment's words. A segment that is solved runs the
+whole program, and a failing first pivot ends it early while the operations already started
+drain. A singular segment after a valid one runs only the two slots that convert c'. Each output
+word takes six reads, the conversion to fixed point and one write, and the back-fill writes
+every earlier word of the path in turn. A solved segment takes about 400 cycles, so sixteen
+solved systems take about 6,400.
+
 Swap
 ----
 
@@ -445,30 +520,33 @@ Update cycle budget
 -------------------
 
 The specification's limit for one full two-path update is 13,999 cycles from the START write
-taking effect to the swap edge, assuming two lanes. Beats arrive every 1.0604 GHz / 245.76 MHz = 4.31
-cycles on average.
+taking effect to the swap edge, and that limit assumes two lanes. The block is built with one
+lane, and the limit is not met: the testbench's workload run measures about 19,400 cycles. The
+table gives the bound of each step and what the workload run measured. Beats arrive every
+1.0604 GHz / 245.76 MHz = 4.31 cycles on average.
 
-================================================= ============= =========================
-Step (ACC_LANES = 2)                              Cycles        Basis
-================================================= ============= =========================
-capture, ALIGN = 31                               1,250 or less up to 289 beat periods
-clearing                                          128           hidden under the capture
-accumulation                                      6,950         27 passes of 256 samples
-                                                                plus pipeline fill
-solving                                           5,280 or less 16 systems at 330 cycles
-                                                                or fewer, reads and write
-                                                                included
-swap and handshakes                               100 or less
-total                                             13,580        419 cycles (3%) under the
-                                                                limit
-================================================= ============= =========================
+=================== ======================================== =============== ============
+Step (one lane)     Basis of the bound                       Bound           Workload run
+=================== ======================================== =============== ============
+capture             up to 289 beat periods (ALIGN = 31)      1,250           1,058
+clearing            128 writes, under the capture            hidden          hidden
+accumulation        54 passes of 256 samples, 15 of fill     13,839          13,839
+solving             16 systems of about 400 cycles           about 6,400     4,473
+swap and hand-offs  state changes of the sequencer           a few           1
+total                                                        about 21,500    19,371
+=================== ======================================== =============== ============
 
 The capture bound counts up to two beat periods until k0, 255 more to the last transmit beat,
-31 more for ALIGN and less than one for the phase of the receive stream. With four lanes the
-accumulation takes about 3,620 cycles and the update about 10,250. With
-one lane it takes about 13,900 and the update about 20,500, so the limit would follow the lane
-count if the cell count forced one lane. The choice of ``ACC_LANES`` is recorded with the first
-synthesis run.
+31 more for ALIGN and less than one for the phase of the receive stream. The workload run has
+ALIGN = 5 and beats every four cycles, and 11 of its 16 systems are solved (SINGULAR = 0x0307).
+The step figures were taken from the sequencer's state changes in that run. The testbench
+knows the START write only to within its AHB transfer, and it prints
+``FIGURE update_cycles 19404``, the upper end of 19,351 to 19,404.
+
+With two lanes the accumulation takes 27 x 256 + 15 = 6,927 cycles, and the workload would
+take about 12,500 cycles. The worst case would still be about 14,600, because a solved system
+takes about 400 cycles rather than the 330 first planned. With four lanes the accumulation
+takes 3,599 cycles. The update limit is listed as open.
 
 Throughput
 ==========
@@ -476,21 +554,32 @@ Throughput
 The canceller takes one sample every two cycles, so it processes a beat every four cycles.
 The streams average one beat every 4.31 cycles, which leaves 7% of headroom. The workload run
 of the testbench feeds beats exactly four cycles apart and measures 2.0 cycles per cleaned
-sample. Each lane spends 27 cycles per captured sample of its path, and a full update repeats
-at most once per 13,999 cycles, about 13 us.
+sample. The single lane spends 54 cycles per captured beat, 27 for each path, so updates can
+follow each other about once per 19,400 cycles (18 us).
 
 Cancellation depth
 ==================
 
 The cancellation depth is the PIM power in the receive input over the PIM power left in the
 cleaned output, with the receive noise taken out, after one update on the workload signal with
-PIM injected from known coefficients. The model test ``test_update_depth_on_the_workload``
-measures it over eight seeds and both paths, and its smallest figure sets the requirement.
+PIM injected from known coefficients. The specification requires at least 25 dB on each path
+after one update.
 
-**Required depth: placeholder, to be replaced by the smallest depth that
-test_update_depth_on_the_workload measures once that test passes.**
+=================================================== =================================
+Measurement                                         Depth
+=================================================== =================================
+model test ``test_update_depth_on_the_workload``,   37.3 dB
+smallest of eight seeds and both paths
+model, on the bench case of the ``workload`` run    43.8 dB path 0, 48.4 dB path 1
+testbench ``workload`` run, receive power over      39.4 dB path 0, 41.2 dB path 1
+cleaned power
+=================================================== =================================
 
-The testbench checks the depth in every run that injects PIM.
+The ``workload`` run replays the bench case and checks every cleaned beat against the model
+bit for bit, so it reaches the model's depth. The testbench cannot take the noise out of that
+case, so it checks the receive power over the cleaned power, a lower bound of the depth,
+against 25 dB. The ``stream``, ``swap``, ``core_reset``, ``singular`` and ``continuity`` runs
+check their own depth against 25 dB as well.
 
 Clocks, resets and crossings
 ============================
@@ -549,9 +638,10 @@ and then acts as a synchronous reset, because ASAP7 has no scan flop with an asy
 A core reset alone returns every ``clk`` register to its reset value, clears the beat counters,
 the FIFO and the canceller's taps, and abandons any update. The memories keep their contents.
 While it lasts, stream beats are ignored, ``clean_tvalid`` is low, and every AHB access ends with
-ERROR. An AHB reset alone returns only ``ahb_if`` to its idle state. The canceller, the registers
-and a running update carry on, and an access cut short either completed in the core or never
-reached it.
+ERROR. An AHB reset alone returns only ``ahb_if`` to its idle state, and the canceller, the
+registers and a running update carry on. A write that it cuts short is executed whole or not at
+all. The interface specification gives the cycles at which each reset ends and the outcome of
+a transfer that a reset cuts.
 
 Both resets have a minimum length of 16 ``hclk`` cycles (40 ns, 42 ``clk`` cycles) with both
 clocks running. The longest chain that a core reset must clear is its crossing into ``hclk`` (up
@@ -590,8 +680,9 @@ them (access times, the accumulator loop, macro power and IR drop) is an estimat
 The macros have their pins on one vertical edge on M4 and block M1 to M4. A coefficient bank is
 single ported. Per bank and cycle the canceller read (active bank) wins over the solver write
 (shadow bank), which wins over an AHB readback. The canceller reads at most two of every four
-cycles, so a readback of the active bank waits at most three cycles, and the solver writes
-once per segment system, so a readback of the shadow bank waits at most one.
+cycles, and its two reads of a beat are in consecutive cycles, so a readback of the active
+bank waits at most two cycles. The solver writes at most one word in six cycles, so a readback
+of the shadow bank waits at most one.
 
 Floorplan
 =========
@@ -621,7 +712,9 @@ hold. The accumulator banks have 80 driven inputs each (the mask is tied),
 the coefficient banks 264 and the capture buffers 74, 1,316 in all, and at five BUFx2 each
 (0.073 um2) that is 6,580 buffers and 480 um2. The outline is fixed at RTL freeze from the
 measured area, by the same arithmetic on the synthesized cell area, and the figures here only
-set the first floorplans.
+set the first floorplans. Note that the first synthesis with one lane gave about 10,100 um2 of
+logic, against the 6,570 um2 of logic cells and scan flops estimated here, mostly because the
+multipliers take more cells than planned. The measured area, not this table, sizes the outline.
 
 Regions
 -------
@@ -726,18 +819,20 @@ Measured figures
 The testbench prints these lines in its workload run, and the specification's limits apply to
 them.
 
-====================================== ============================================= =======
-Line                                   Meaning                                       Limit
-====================================== ============================================= =======
-``FIGURE update_cycles N``             START taking effect to the swap edge, one     13,999
-                                       full two-path update
-``FIGURE cycles_per_sample X``         cycles per cleaned sample with beats four     2.0
-                                       cycles apart
-``FIGURE estimate_latency_cycles N``   smallest lead of a transmit beat over its     12
-                                       aligned receive beat, in cycles between
-                                       sampling edges, at which both paths are
-                                       corrected
-``FIGURE rx_latency_cycles N``         ``rx_tvalid`` edge to ``clean_tvalid`` edge   4
-====================================== ============================================= =======
+====================================== ===================================== ======= ========
+Line                                   Meaning                               Limit   Measured
+====================================== ===================================== ======= ========
+``FIGURE update_cycles N``             START taking effect to the swap       13,999  19,404
+                                       edge, one full two-path update
+``FIGURE cycles_per_sample X``         cycles per cleaned sample with beats  2.0     2.00
+                                       four cycles apart
+``FIGURE estimate_latency_cycles N``   smallest distance from a transmit     12      12
+                                       beat to its aligned receive beat, in
+                                       cycles between sampling edges, at
+                                       which both paths are corrected
+``FIGURE rx_latency_cycles N``         ``rx_tvalid`` edge to                 4       2
+                                       ``clean_tvalid`` edge
+====================================== ===================================== ======= ========
 
-The design values are 13,580 or less, 2.0, 11 and 2.
+The measured values are from the RTL with one lane. The update limit is not met, as the update
+cycle budget explains, and it is listed as open.

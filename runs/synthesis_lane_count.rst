@@ -9,7 +9,7 @@ the SS corner, flattened) and only ``ACC_LANES`` changed between the runs.
 =========  ============  ====================  ==========================
 Lanes      Cells         Logic area (um2)      Update time (bench, cycles)
 =========  ============  ====================  ==========================
-1          98,226        10,145                about 20,200 (estimate)
+1          98,226        10,145                20,219 (control unit simulation)
 2          117,389       12,126                11,608 (workload run)
 4          155,877       16,111                about 10,000 (estimate)
 =========  ============  ====================  ==========================
@@ -21,7 +21,8 @@ lanes are from the control unit's own simulation with beats every four cycles
 
 Every choice lies far above 50,000, so one lane is nearest and ``ACC_LANES`` is
 set to 1. The specification's update limit of 13,999 cycles assumes two lanes,
-so with one lane the update takes about 20,000 cycles and the goal
+so with one lane the update takes about 20,000 cycles (19,404 in the bench's
+workload run once the later datapath and solver changes were in) and the goal
 ``bench_update_cycles`` is not met. It stays listed in ``signoff/pending``.
 
 The cell count itself is about twice the plan's 45,000 logic cells. Most of it
