@@ -204,7 +204,12 @@ module regs (
                 default: ;
               endcase
             end else begin
-              thr[16 * word[2:0] +: 16] <= wdata[15:0];
+              // a constant part-select per threshold: Yosys drops variable-index writes here
+              for (int k = 0; k < 7; k++) begin
+                if (word[2:0] == 3'(k)) begin
+                  thr[16 * k +: 16] <= wdata[15:0];
+                end
+              end
             end
           end
         end

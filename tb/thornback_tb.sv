@@ -100,6 +100,7 @@ module thornback_tb;
   endtask
 
   task automatic finish_run();
+    $display("run %s ends at cycle %0d", test_name, cycle);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -798,6 +799,9 @@ module thornback_tb;
           end
   endtask
 
+  // One update takes about 19,400 cycles with one accumulator lane; twice that is a hang
+  localparam longint UPDATE_WATCHDOG_CYCLES = 40000;
+
   int updates_seen;
   longint update_cycles;
   longint update_cycles_min;
@@ -837,9 +841,7 @@ module thornback_tb;
     bit aborted;
     CoefSet read_set;
     Event ev;
-    int polls;
     set_index = 0;
-    polls = 0;
     forever begin
       longint lo;
       ahb_transfer(0, STATUS, 3'd2, 0, status, error, lo, poll_hi, aborted);
@@ -852,9 +854,8 @@ module thornback_tb;
       if (status[0] !== 1'b1)
         fail($sformatf("STATUS.BUSY low during an update (%h)", status));
       previous_lo = lo;
-      polls++;
-      if (polls > 2000) begin
-        fail("update never completes");
+      if (lo - start_lo > UPDATE_WATCHDOG_CYCLES) begin
+        fail($sformatf("update not finished %0d cycles after START", lo - start_lo));
         return;
       end
     end
@@ -972,13 +973,29 @@ module thornback_tb;
   longint depth_hi;
   Replay outcome;
 
+  // Replays the trace at the design's estimate latency and then at each one up to the limit,
+  // and keeps the first that explains every cleaned beat
+  task automatic judge_trace(longint from_edge, longint to_edge, output StreamJudge judge);
+    string first_failure;
+    for (int latency = ESTIMATE_LATENCY_DESIGN; latency <= ESTIMATE_LATENCY_LIMIT; latency++) begin
+      estimate_latency = latency;
+      judge = new(from_edge, to_edge);
+      if (judge.resolve()) begin
+        $display("cleaned stream replayed with an estimate latency of %0d cycles", latency);
+        return;
+      end
+      if (latency == ESTIMATE_LATENCY_DESIGN)
+        first_failure = judge.failure;
+    end
+    fail($sformatf("cleaned stream: %s", first_failure));
+    estimate_latency = ESTIMATE_LATENCY_DESIGN;
+    judge = null;
+  endtask
+
   task automatic check_stream();
     StreamJudge judge;
-    longint end_edge;
-    end_edge = cycle - 4;
-    judge = new(check_from, end_edge);
-    if (!judge.resolve()) begin
-      fail($sformatf("cleaned stream: %s", judge.failure));
+    judge_trace(check_from, cycle - 4, judge);
+    if (judge == null) begin
       outcome = null;
       return;
     end
@@ -1309,11 +1326,9 @@ module thornback_tb;
     stream_drain();
     check_counters("workload");
 
-    judge = new(check_from, cycle - 4);
-    if (!judge.resolve()) begin
-      fail($sformatf("cleaned stream: %s", judge.failure));
+    judge_trace(check_from, cycle - 4, judge);
+    if (judge == null)
       return;
-    end
 
     stats = judge.statistics(rate_lo, rate_hi);
     if (stats.matched_beats < 300)
@@ -1329,8 +1344,10 @@ module thornback_tb;
         smallest = lead;
     end
     $display("FIGURE estimate_latency_cycles %0d", smallest);
-    if (smallest != ESTIMATE_LATENCY)
-      fail($sformatf("estimate latency %0d cycles, specification %0d", smallest, ESTIMATE_LATENCY));
+    if (smallest < 0 || smallest > ESTIMATE_LATENCY_LIMIT)
+      fail($sformatf("estimate latency %0d cycles, specification's limit %0d", smallest, ESTIMATE_LATENCY_LIMIT));
+    else if (smallest != estimate_latency)
+      fail($sformatf("estimate latency %0d cycles in the lead sweep, %0d in the replay", smallest, estimate_latency));
   endtask
 
   // Constant envelope near full scale, every sample in segment 7

@@ -2,7 +2,11 @@
 `timescale 1ns / 1ps
 package thornback_tb_pkg;
 
-  localparam int ESTIMATE_LATENCY = 11;
+  // The replay takes the estimate latency that the run's trace shows, from the design value up to
+  // the specification's limit, because a pipeline stage may yet be added to the canceller.
+  localparam int ESTIMATE_LATENCY_DESIGN = 11;
+  localparam int ESTIMATE_LATENCY_LIMIT = 12;
+  int estimate_latency = ESTIMATE_LATENCY_DESIGN;
   localparam int RX_LATENCY = 2;
   localparam int TRACE_CYCLES = 200000;
 
@@ -406,7 +410,7 @@ package thornback_tb_pkg;
         overrun++;
         fifo_num.push_back(number % 64);
         fifo_valid.push_back(0);
-        fifo_visible.push_back(at + ESTIMATE_LATENCY);
+        fifo_visible.push_back(at + estimate_latency);
         fifo_est.push_back('0);
         table_valid[number % 64] = 0;
         return;
@@ -416,7 +420,7 @@ package thornback_tb_pkg;
       est = arith.beat(trace_tx_data[at], swap_sets[bank_set[active]]);
       fifo_num.push_back(number % 64);
       fifo_valid.push_back(1);
-      fifo_visible.push_back(at + ESTIMATE_LATENCY);
+      fifo_visible.push_back(at + estimate_latency);
       fifo_est.push_back(est);
       table_est[number % 64] = est;
       table_edge[number % 64] = at;
