@@ -88,7 +88,16 @@ module canceller (
   logic        rx_counted;
   logic [5:0]  rx_look_next;
 
-  assign rx_counted = rx_valid & (tx_seen | tx_valid);
+  // The receive count's enable is registered with the beat, from the pins, so the
+  // FIFO lookup that it steers starts from a flop and not from two flops and a gate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_counted <= 1'b0;
+    end else begin
+      rx_counted <= rx_tvalid & (tx_seen | tx_valid | tx_tvalid);
+    end
+  end
+
   assign rx_look_next = rx_count[5:0] + 6'(rx_counted) - {1'b0, align};
 
   always_ff @(posedge clk) begin
