@@ -3,7 +3,8 @@ export
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check clean
+.PHONY: all synth floorplan pdn place check ci-flow ci clean FORCE
+.DELETE_ON_ERROR:
 
 all: place
 
@@ -12,22 +13,72 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/config.mk
+# Stage inputs and settings
+SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl
+SYNTH_VARS       = DESIGN RTL_FILES SYNTH_PARAMS MACROS VT_PRIMARY VT_BLACKBOX CLOCK_PERIOD_PS \
+                   SYNTH_DONT_USE ABC_DRIVER ABC_LOAD_FF
+FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                   flow/scripts/macros.tcl flow/scripts/pins.tcl flow/lib/kit.tcl $(SDC_FUNC)
+FLOORPLAN_VARS   = DESIGN MACROS VT_LIST CORE_UTIL CORE_ASPECT CORE_GROWTH CORE_WIDTH CORE_MARGIN \
+                   MACRO_HALO COEF_CHANNEL ROW_MIN_WIDTH TAP_DISTANCE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER
+PDN_INPUTS       = $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl flow/lib/kit.tcl
+PDN_VARS         = MACROS VT_LIST MACRO_HALO
+PLACE_INPUTS     = $(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+                   flow/lib/kit.tcl $(SDC_FUNC)
+PLACE_VARS       = MACROS VT_LIST SCAN_CHAINS SCAN_HCLK_CHAIN SCAN_SYNC_FIRST PLACE_DENSITY PLACE_PAD \
+                   PLACE_MAX_UTIL PORT_BUFFER SETUP_MARGIN REPAIR_TNS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# Content stamps
+# Each stage depends on a stamp holding the md5 of its input files and settings. The stamp is
+# rewritten only when that sum changes, so a touched but unchanged input reruns nothing.
+define stamp
+$(BUILD_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,1_synth,$(SYNTH_INPUTS),$(SYNTH_VARS)))
+$(eval $(call stamp,2_floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VARS)))
+$(eval $(call stamp,3_pdn,$(PDN_INPUTS),$(PDN_VARS)))
+$(eval $(call stamp,4_place,$(PLACE_INPUTS),$(PLACE_VARS)))
+
+FORCE:
+
+# Stages
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.md5
 	@mkdir -p $(BUILD_DIR)/synth
 	SYNTH_DIR=$(BUILD_DIR)/synth SYNTH_NETLIST=$@ \
 	  yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(wildcard flow/lib/*.tcl) $(SDC_FUNC)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.md5
+	STAGE_IN=$(BUILD_DIR)/1_synth.v STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
 
-$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(wildcard flow/lib/*.tcl)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/3_pdn.log flow/scripts/pdn.tcl
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.md5
+	STAGE_IN=$(BUILD_DIR)/2_floorplan.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/3_pdn.log flow/scripts/pdn.tcl
 
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/lib/*.tcl) $(SDC_FUNC)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/4_place.log flow/scripts/place.tcl
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
+	STAGE_IN=$(BUILD_DIR)/3_pdn.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/4_place.log flow/scripts/place.tcl
 
 check: $(BUILD_DIR)/4_place.odb
 	openroad -no_init -no_splash -exit -python flow/check_floorplan.py $<
+
+# Flow check for every landing
+# OpenSTA only warns when an SDC name matches nothing, so the stage logs are searched for it.
+SDC_UNMATCHED = WARNING STA-[0-9]+\] .* not found
+
+ci-flow: $(BUILD_DIR)/4_place.odb
+	$(MAKE) check
+	@if grep -E '$(SDC_UNMATCHED)' $(BUILD_DIR)/2_floorplan.log $(BUILD_DIR)/4_place.log; then \
+	  echo "a constraint matches nothing"; exit 1; fi
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# The test command of every landing: model tests, the bench with its mutants, and the flow check
+ci:
+	python3 -m pytest -q tests
+	tests/random_start.sh $(BUILD_DIR)/random_start
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function
+	$(MAKE) ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)

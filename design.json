@@ -88,7 +88,8 @@
       "+test=tone",
       "+test=singular",
       "+test=continuity",
-      "+test=registers"
+      "+test=registers",
+      "+test=recapture"
     ]
   },
   "spec": "doc/spec.rst",

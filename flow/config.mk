@@ -7,9 +7,11 @@ BUILD_DIR   ?= build/$(DESIGN)
 
 # Kit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+# LVT maps the logic, flops and clock buffers, and SLVT is offered to setup repair alone.
+# RVT is read only for the board driver that the SDC names.
 VT_PRIMARY   = L
 VT_BLACKBOX  = R
-VT_LIST      = L R
+VT_LIST      = L SL R
 THREADS      = 4
 
 # Synthesis
@@ -25,8 +27,9 @@ SDC_SHIFT = constraints/thornback_shift.sdc
 # Floorplan
 CORE_UTIL      = 54
 CORE_ASPECT    = 1.5
-# share of cell area added later by the clock tree, hold buffers and repair
-CORE_GROWTH    = 1.20
+# Share of cell area added later by port buffers, repair, the clock tree and hold buffers.
+# Placement alone added 17.5% to the measured area at 1.20, which left nothing for the rest.
+CORE_GROWTH    = 1.40
 CORE_WIDTH    ?=
 CORE_MARGIN    = 2.16
 MACRO_HALO     = 1.5
@@ -44,6 +47,11 @@ SCAN_SYNC_FIRST  = u_sync_[a-z0-9_]*[.]first_reg$$
 
 # Placement
 PLACE_DENSITY      = 0.62
+PLACE_PAD          = 1
+PLACE_MAX_UTIL     = 70
+PORT_BUFFER        = BUFx4_ASAP7_75t_L
+SETUP_MARGIN       = 0
+REPAIR_TNS         = 20
 MIN_ROUTING_LAYER  = M2
 MAX_ROUTING_LAYER  = M7
 

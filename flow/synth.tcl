@@ -53,7 +53,13 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use -D $::env(CLOCK_PERIOD_PS) -constr $constr_file
+
+# ABC keeps the structure that Yosys built, balanced. Its default restructuring (dc2, dch) folds
+# the prefix adders and carry-save trees into carry chains wherever its own delay model shows
+# slack, and that model reads about 250 ps short of placed timing. Balancing alone still turns
+# the linear OR chains of wide selects (the estimate FIFO lookup) into trees.
+set abc_script "+strash;balance;&get,-n;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p"
+abc {*}$liberty_args {*}$dont_use -D $::env(CLOCK_PERIOD_PS) -constr $constr_file -script $abc_script
 
 # Clean netlist for the floorplan and for equivalence
 splitnets

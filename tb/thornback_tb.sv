@@ -178,6 +178,7 @@ module thornback_tb;
   Canceller injector;
   CoefSet inject_set;
 
+  bit flood_on;
   bit gen_on;
   bit gen_hold;
   int gen_mode;
@@ -429,6 +430,15 @@ module thornback_tb;
       tx_log.push_back(case_tx[case_next]);
       case_next++;
       next_case_edge = at + 4;
+    end
+
+    // both streams in every cycle, with the canceller disabled
+    if (flood_on) begin
+      tx_tvalid = 1'b1;
+      tx_tdata = {$urandom, $urandom};
+      tx_log.push_back(tx_tdata);
+      rx_tvalid = 1'b1;
+      rx_tdata = {$urandom, $urandom};
     end
   end
 
@@ -1136,6 +1146,29 @@ module thornback_tb;
                      what, p, s, k, got_re, got_im, natural_re[p][s][k], natural_im[p][s][k]));
   endtask
 
+  // Read-back coefficients against the case's expected words, bit for bit
+  task automatic compare_case_coefficients(CoefSet read_set, string what);
+    int got;
+    int want;
+    int mismatches;
+    mismatches = 0;
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 8; t++)
+        for (int k = 0; k < 6; k++)
+          for (int q = 0; q < 2; q++) begin
+            got = q ? read_set.cim[p][t][k] : read_set.cre[p][t][k];
+            want = int'($signed(case_expect[96 * p + 12 * t + 2 * k + q]));
+            if (got != want) begin
+              if (mismatches < 8)
+                fail($sformatf("%s: COEF path %0d segment %0d term %0d %s reads %0d, model %0d",
+                               what, p, t, k, q ? "im" : "re", got, want));
+              mismatches++;
+            end
+          end
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d of 192 coefficient parts differ from the model", what, mismatches));
+  endtask
+
   // Replays one of the model's bench cases and checks it bit for bit
   task automatic run_case(string name);
     string stem;
@@ -1218,21 +1251,7 @@ module thornback_tb;
     read_set = swap_sets[set_index];
 
     // coefficients and SINGULAR
-    mismatches = 0;
-    for (int p = 0; p < 2; p++)
-      for (int t = 0; t < 8; t++)
-        for (int k = 0; k < 6; k++)
-          for (int q = 0; q < 2; q++) begin
-            got = q ? read_set.cim[p][t][k] : read_set.cre[p][t][k];
-            if (got != int'($signed(case_expect[96 * p + 12 * t + 2 * k + q]))) begin
-              if (mismatches < 8)
-                fail($sformatf("case %s: COEF path %0d segment %0d term %0d %s reads %0d, model %0d",
-                               name, p, t, k, q ? "im" : "re", got, int'($signed(case_expect[96 * p + 12 * t + 2 * k + q]))));
-              mismatches++;
-            end
-          end
-    if (mismatches > 0)
-      fail($sformatf("case %s: %0d of 192 coefficient parts differ from the model", name, mismatches));
+    compare_case_coefficients(read_set, {"case ", name});
     ahb_read(SINGULAR, data);
     $display("case %s: SINGULAR %h, update %0d to %0d cycles", name, data[15:0], update_cycles_min, update_cycles);
     if (data !== case_expect[192])
@@ -1357,6 +1376,53 @@ module thornback_tb;
     check_stream();
   endtask
 
+  // The full-scale case, then the same capture again once both beat counts are past 32,768.
+  // The second update fills the other coefficient bank, so both banks are held to the model.
+  task automatic run_recapture();
+    int set_index;
+    int warm;
+    int before_swap;
+    logic [31:0] data;
+    CoefSet shadow_set;
+
+    depth_limit_db = 0.0;
+    run_case("fullscale");
+    warm = int'(case_plan[0]);
+    before_swap = int'(case_plan[1]);
+
+    // beat counts past bit 15
+    ahb_write(CTRL, 32'd0);
+    flood_on = 1;
+    while (tx_log.size() < 32768 + 512)
+      @(posedge clk);
+    flood_on = 0;
+    wait_cycles(8);
+    $display("recapture: %0d transmit beats before the second START", tx_log.size());
+
+    // identical capture: the beat before the window first, START with both streams idle
+    case_next = warm;
+    case_stop = warm;
+    next_case_edge = cycle + 2;
+    case_on = 1;
+    wait_cycles(8);
+    start_update(0);
+    case_stop = before_swap;
+    wait (case_next == before_swap);
+    finish_update(config_set, set_index);
+    case_on = 0;
+    if (updates_seen != 2)
+      return;
+    compare_case_coefficients(swap_sets[set_index], "second update on the same capture, bank 0");
+    ahb_read(SINGULAR, data);
+    if (data !== case_expect[192])
+      fail($sformatf("second update on the same capture: SINGULAR reads %h, model %h", data, case_expect[192]));
+
+    // bank 1 still holds the first update's words
+    shadow_set = config_set.copy();
+    read_bank(1, shadow_set);
+    compare_case_coefficients(shadow_set, "first update, bank 1 as shadow");
+  endtask
+
   // Enable phases, overruns, late estimates, ALIGN while enabled, hclk reset in traffic
   task automatic run_stream();
     int set_index;
@@ -1395,6 +1461,14 @@ module thornback_tb;
       gen_overrun_offset = 1 + i % 3;
       stream_beats(3);
     end
+    // One overrun every two beats moves the invalid entry through every FIFO slot. The longer
+    // lead keeps about six entries waiting, so later pushes land beside live invalid entries.
+    gen_lead = 24;
+    for (int i = 0; i < 34; i++) begin
+      gen_overrun_offset = 1 + i % 3;
+      stream_beats(2);
+    end
+    gen_lead = 12;
     stream_beats(8);
     stream_drain();
     check_counters("overruns");
@@ -1836,6 +1910,64 @@ module thornback_tb;
     check_depth("continuous model");
   endtask
 
+  // Write to LAMBDA with a one-cycle core reset in the fourth hclk cycle of its data phase.
+  // The pulse runs in its own process beside the master.
+  bit outlast_armed;
+
+  initial begin
+    realtime taken;
+    realtime window_lo;
+    realtime window_hi;
+    outlast_armed = 0;
+    forever begin
+      wait (outlast_armed);
+
+      // the bus is idle, so the first hclk edge with the address phase driven takes it
+      wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+      @(posedge hclk);
+      taken = $realtime;
+
+      // the core reset spans [E2, E3); keep it clear of the hclk edges at taken + 7.5 and + 10
+      window_lo = taken + 3.0 * hclk_period_ns + 0.15;
+      window_hi = taken + 4.0 * hclk_period_ns - period_ns - 0.15;
+      forever begin
+        @(posedge clk);
+        if ($realtime + 2.0 * period_ns > window_lo && $realtime + 2.0 * period_ns < window_hi)
+          break;
+      end
+      #0.05;
+      core_reset_on();
+      @(posedge clk);
+      #0.05;
+      core_reset_off();
+
+      // the write completes, or the core ignores the request and an hclk reset ends it
+      for (int k = 0; k < 40 && !request_done; k++)
+        @(posedge hclk);
+      if (!request_done) begin
+        random_delay();
+        hresetn = 1'b0;
+        wait_hclk(16);
+        random_delay();
+        hresetn = 1'b1;
+      end
+      outlast_armed = 0;
+    end
+  end
+
+  task automatic request_outlasts_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+    outlast_armed = 1;
+    ahb_transfer(1, LAMBDA, 3'd2, 32'h5EED0F0D, rdata, error, lo, hi, aborted);
+    wait (!outlast_armed);
+    $display("write outlasting a core reset: %s", aborted ? "ended by an hclk reset" : (error ? "ERROR" : "OKAY"));
+    wait_hclk(4);
+  endtask
+
   // Register reset values, masks, error responses and accesses around a core reset
   task automatic run_registers();
     logic [31:0] data;
@@ -1942,6 +2074,17 @@ module thornback_tb;
     expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA after a core reset");
     expect_read(ALIGN, 32'hFFFFFFFF, 32'd0, "ALIGN after a core reset");
 
+    // A request still high when a core reset ends is not executed again. Only a core reset
+    // shorter than the crossing can leave the request high, so the pulse here is one clk cycle
+    // long and placed between two hclk edges, after the core has executed the write and before
+    // the acknowledge has returned. The write is then undone by the reset and must stay undone.
+    request_outlasts_core_reset();
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA after a core reset that a write request outlasts");
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL after a core reset that a write request outlasts");
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset that a write request outlasts");
+    ahb_write(LAMBDA, 32'h13579BDF);
+    expect_read(LAMBDA, 32'hFFFFFFFF, 32'h13579BDF, "write after a core reset that a request outlasts");
+
     // disabled stream passes unchanged
     stream_resync(0, 1, 12);
     stream_beats(100);
@@ -1986,6 +2129,7 @@ module thornback_tb;
     config_set = new();
     lambda_bits = 32'd0;
     floor_bits = 32'h3F800000;
+    flood_on = 0;
     gen_on = 0;
     gen_hold = 0;
     gen_extra_gap = 0;
@@ -2041,6 +2185,7 @@ module thornback_tb;
       "registers": selected = 8;
       "fullscale": selected = 9;
       "continuity": selected = 10;
+      "recapture": selected = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2101,6 +2246,11 @@ module thornback_tb;
   initial begin
     wait (selected == 10);
     run_continuity();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 11);
+    run_recapture();
     run_done = 1;
   end
 

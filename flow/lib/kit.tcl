@@ -67,8 +67,9 @@ proc read_flow_sdc {} {
 }
 
 # Cells that repair must not add
+# RVT is loaded only for the board driver that the SDC names.
 proc set_flow_dont_use {} {
-  set_dont_use {*/DFFHQx4_* */DFFLQx4_* */DFFASRHQNx1_* */ICG* */SDF* */DHL* */DLL*}
+  set_dont_use {*/DFFHQx4_* */DFFLQx4_* */DFFASRHQNx1_* */ICG* */SDF* */DHL* */DLL* */*_ASAP7_75t_R}
 }
 
 proc report_stage {name} {
@@ -78,4 +79,47 @@ proc report_stage {name} {
   report_tns -digits 1
   puts "max slew violations [sta::max_slew_violation_count]"
   puts "max capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# Share of standard cells in each threshold flavour
+proc report_vt_share {} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+      incr total
+    }
+  }
+  dict for {flavour count} $counts {
+    puts [format "vt %-3s %7d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+}
+
+# Every supply pin on a net of its own kind. check_power_grid follows only the shapes and the
+# pins already on the net, so a pin left off the net passes it.
+proc check_supply_pins {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {[incr missing] <= 5} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing supply pins unconnected"
+  }
+  puts "supply pins connected"
 }

@@ -1,4 +1,4 @@
-# Power grid: M1 rails doubled on M2, M5 and M6 straps, M8 and M9 mesh with the M9 straps as supply pins
+# Power grid: M1 rails, M5 and M6 straps, M8 and M9 mesh with the M9 straps as supply pins
 source flow/lib/kit.tcl
 open_stage
 
@@ -10,16 +10,15 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # pdngen builds no via stack from M5 or M6 up to M8, so sparse M7 straps join them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-# pdngen builds no stack from the narrow M1 rails to M5, so M2 rails above them carry the vias.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# pdngen builds no stack from the narrow M1 rails to M5 with its default cut arrays, so the
+# cut pitch is set.
+add_pdn_connect -grid core -layers {M1 M5} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M5 M6}
 # The V6, V7 and V8 arrays that pdngen picks by default break the via spacing rules, so the
 # cut pitch is set.
@@ -28,11 +27,16 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
-# The macros carry their supply as horizontal M4 straps, joined from the M5 straps above.
+# The macros carry their supply as horizontal M4 straps. Each gets M5 straps of its own, placed
+# from its origin, because a core strap that lands on a macro's edge overlaps its M4 straps too
+# little for a cut and pdngen skips those vias.
 define_pdn_grid -name sram -macro -cells $::env(MACROS) -halo $::env(MACRO_HALO) -orient {R0 MY}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,0 +1,15 @@
+date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,notes
+2026-12-22,synth_base,synth,-441.7,-198641,,,,10143.6,,98368,stock script (dc2 and dch with &nf -D 943); zero-wire SS timing; worst is the lane read-add-write loop into the accumulator banks
+2026-12-22,synth_d600,synth,-441.7,-198641,,,,10143.6,,98368,same with -D 600; netlist identical because ABC already maps for its best delay (1081 ps by its own model)
+2026-12-22,synth_cone,synth,-447.4,-212217,,,,10147.4,,98263,macro output cone mapped apart at -D 420; cone's own deep paths set its target so the lane adder stays a chain
+2026-12-22,synth_loop,synth,-274.6,-151791,,,,10166.2,,98489,bank read-to-write loop (2488 gates) mapped apart; loop -193 ps and still a carry chain of OAI311/AOI311
+2026-12-22,synth_hier,synth,-441.7,-198641,,,,10143.6,,98368,synth without -flatten; netlist identical since the design reaches ABC flat
+2026-12-22,synth_loopkeep,synth,-274.6,-129756,,,,10183.3,,98667,loop mapped without dc2 and dch restructuring; loop +110.6 ps
+2026-12-22,synth_allkeep,synth,-176.8,-39835,,,,11020.0,,104860,whole design mapped without restructuring; adders and carry-save trees keep their prefix structure; adopted
+2026-12-22,place_run1,place (no database),-210.2,-117580,,0.0997,,19162,46,105310,RTL at start; no-restructuring ABC; timing-driven GPL -509.9 ps; repair_timing -repair_tns 20 reached -210.2 ps with 1115 failing endpoints on the FIFO lookup; SLVT 3.5%; a report option error stopped the script before write_db
+2026-12-22,place_ci1,place,-139.8,-5979,,0.0997,,19010,45.0,103087,"RTL of 22:50 (lane add split and registered); ci-flow first pass; GPL -441.1 ps; repair_timing -repair_tns 20 left 139 failing endpoints, all tx_beat_valid_reg to u_canceller.fifo.match_est; SLVT 3.4%; make check passed; area includes 6764 um2 of macros"
+2026-12-22,place_tns100,place,-139.8,-5979,,0.0997,,19010,45.0,103087,same inputs as place_ci1 with repair_timing -repair_tns 100; identical result (18.5 min); the misses are logic depth in the FIFO lookup
+2026-12-22,synth_ci2,synth,-178.2,-9554,,,,11288.6,,107650,RTL of 23:22; no-restructuring script; zero-wire SS; FIFO lookup -82.7 ps through a linear chain of four OR5x1
+2026-12-22,synth_balance,synth,-193.9,-5941,,,,11179.8,,106137,same RTL with balance before &nf; FIFO lookup +97.9 ps; worst now the solver (-193.9 ps) and the canceller basis (-61.8 ps); adopted
+2026-12-22,place_ci2,place,-168.2,-17469,,0.0997,,19033,45.1,103347,"RTL of 23:22 (regs.sv changed, so ci-flow rebuilt every stage); no-restructuring script without balance; 426 failing endpoints before repair; worst ten all tx_beat_valid_reg to u_canceller.fifo.match_est; SLVT 2.7%; make check passed; signoff --early FAIL in sdc (no port budget for scan ports in func and for every port in shift)"
+2026-12-22,place_balance,place,-37.7,-1607,,0.0997,,18911,45.1,101660,"RTL of 23:31 (same as place_ci2); balanced ABC mapping; GPL -244.2 ps; repair_timing -29.8 ps, legalised -37.7 ps; 108 endpoints fail; SLVT 2.0%; make check passed; meets the -47 ps target; area includes 6764 um2 of macros"
