@@ -82,3 +82,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Clock tree, routing and finishing
+include flow/backend.mk

@@ -13,3 +13,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-22,synth_balance,synth,-193.9,-5941,,,,11179.8,,106137,same RTL with balance before &nf; FIFO lookup +97.9 ps; worst now the solver (-193.9 ps) and the canceller basis (-61.8 ps); adopted
 2026-12-22,place_ci2,place,-168.2,-17469,,0.0997,,19033,45.1,103347,"RTL of 23:22 (regs.sv changed, so ci-flow rebuilt every stage); no-restructuring script without balance; 426 failing endpoints before repair; worst ten all tx_beat_valid_reg to u_canceller.fifo.match_est; SLVT 2.7%; make check passed; signoff --early FAIL in sdc (no port budget for scan ports in func and for every port in shift)"
 2026-12-22,place_balance,place,-37.7,-1607,,0.0997,,18911,45.1,101660,"RTL of 23:31 (same as place_ci2); balanced ABC mapping; GPL -244.2 ps; repair_timing -29.8 ps, legalised -37.7 ps; 108 endpoints fail; SLVT 2.0%; make check passed; meets the -47 ps target; area includes 6764 um2 of macros"
+2026-12-22,grt_place_trial,global route (placed database),,,,0,,24686,53,155676,earlier two-lane placement; global route only on M2-M7 with adjustments 0.5/0.4/0.15; zero overflow after 2 extra iterations in 129 s; runs/cts_route_trial.rst
+2026-12-22,cts_trial,cts,-674.0,-1155370,-95.6,,,25354,54,161195,earlier two-lane placement; SS setup and FF hold after repair (setup on worst endpoint only); clk skew 90.3 ps SS; port banks up to +62.7 ps (65 outside 30 ps); macros 83 to 168 ps late; 4418 hold buffers; 34 min; runs/cts_route_trial.rst
+2026-12-22,grt_trial,global route,-769.1,-1527376,-48.0,0,,,,,earlier two-lane placement after cts_trial; before global-route repair; zero overflow in 52 s; 1169593 um; repair and detailed route left running; runs/cts_route_trial.rst

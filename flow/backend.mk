@@ -1,0 +1,77 @@
+# Clock tree, routing and final views
+# Included at the end of the Makefile, after the stamp definition.
+
+.PHONY: cts route finish
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/7_final.gds
+
+# Clock tree
+CLOCK_WIRE_LAYER     = M5
+CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE     = 20
+CTS_CLUSTER_DIAMETER = 40
+PORT_SKEW_LIMIT      = 30
+CTS_REPAIR_TNS      ?= 20
+HOLD_MARGIN          = 10
+
+# Routing
+# Adjustments leave room for pin access on M2 and M3, where the cells' pins and the macros'
+# M4 pin fan-out crowd, and little elsewhere.
+ROUTE_ADJUST_M2  = 0.5
+ROUTE_ADJUST_M3  = 0.4
+ROUTE_ADJUST_TOP = 0.15
+ROUTE_ITERATIONS = 100
+GRT_REPAIR_TNS  ?= 20
+
+# Final views
+# The filler needs cells of every threshold flavour that the rows hold.
+FILL_CELLS      = $(foreach vt,$(VT_LIST),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
+                    DECAPx4 DECAPx6 DECAPx10))
+# The macros ship without layout, so their cells stay empty in the stream.
+GDS_ALLOW_EMPTY = fake(regfile|ram7?)_.*
+GDS_CELLS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_FILES       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+CTS_INPUTS    = $(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl flow/lib/kit.tcl flow/lib/backend.tcl \
+                $(SDC_FUNC)
+CTS_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+                CTS_CLUSTER_DIAMETER PORT_SKEW_LIMIT CTS_REPAIR_TNS SETUP_MARGIN HOLD_MARGIN \
+                PLACE_MAX_UTIL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_INPUTS  = $(BUILD_DIR)/5_cts.odb flow/scripts/route.tcl flow/lib/kit.tcl flow/lib/backend.tcl \
+                $(SDC_FUNC)
+ROUTE_VARS    = MACROS VT_LIST CLOCK_WIRE_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP \
+                ROUTE_ITERATIONS GRT_REPAIR_TNS PORT_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN PLACE_MAX_UTIL MIN_ROUTING_LAYER \
+                MAX_ROUTING_LAYER
+FINISH_INPUTS = $(BUILD_DIR)/6_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+FINISH_VARS   = MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY
+
+$(eval $(call stamp,5_cts,$(CTS_INPUTS),$(CTS_VARS)))
+$(eval $(call stamp,6_route,$(ROUTE_INPUTS),$(ROUTE_VARS)))
+$(eval $(call stamp,7_final,$(FINISH_INPUTS),$(FINISH_VARS)))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
+	STAGE_IN=$(BUILD_DIR)/4_place.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/5_cts.log flow/scripts/cts.tcl
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
+	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
+
+$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
+	STAGE_IN=$(BUILD_DIR)/6_route.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/7_final.log flow/scripts/finish.tcl
+
+# Stream
+# KLayout finds the LEFs relative to the DEF, so its technology is a run-time copy beside it.
+$(BUILD_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/7_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_stream.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/7_stream.log; exit 1; }

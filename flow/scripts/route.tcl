@@ -1,0 +1,69 @@
+# Global routing, repair on its parasitics, detailed routing
+source flow/lib/kit.tcl
+source flow/lib/backend.tcl
+open_corners
+set_backend_rc
+set_flow_dont_use
+estimate_parasitics -placement
+read_built_sdc
+set stage_dir [file dirname $::env(STAGE_OUT)]
+
+# Layers
+# Signals stay on M2 to M7 with pin access on M1, and M8 and M9 carry the grid alone.
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_TOP)
+
+# Global route
+# Any overflow stops the stage. The database is kept for a look at the congestion.
+proc route_globally {stage_dir} {
+  if {[catch {global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+      -congestion_report_file $stage_dir/6_congestion.rpt -verbose} message]} {
+    write_db $stage_dir/6_grt_failed.odb
+    error $message
+  }
+}
+route_globally $stage_dir
+estimate_parasitics -global_routing
+report_corners global_route
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_design.rpt
+estimate_parasitics -global_routing
+
+# Setup and hold repair
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
+  -max_utilization $::env(PLACE_MAX_UTIL)
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
+puts "hold buffers [expr {[llength [$block getInsts]] - $before}]"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_timing.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Global route reports
+estimate_parasitics -global_routing
+report_corners global_route_repaired
+report_clock_arrivals
+report_port_arrivals $::env(PORT_SKEW_LIMIT)
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format summary
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format summary
+write_db $stage_dir/6_grt.odb
+
+# Detailed route
+detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route violations $violations"
+if {$violations > 0 || ![design_is_routed]} {
+  write_db $stage_dir/6_route_failed.odb
+  error "$violations routing violations remain or nets are unrouted, see $stage_dir/6_route_drc.rpt"
+}
+save_stage

@@ -10,14 +10,42 @@ macros.
 
 ![placed layout](runs/place.png)
 
-The placed block (run `PLACE_RUN`): accumulator banks along the north edge, coefficient banks in
-the centre, capture buffers at the north-west and north-east corners.
+The placed block from run `place_balance` (runs/place_balance.rst): accumulator banks along the
+north edge, coefficient banks in the centre, capture buffers at the north-west and north-east
+corners, the canceller (red) below and the solver (green) above the coefficient banks.
 
 ## Status
 
-RESULTS_TABLE
+The design is not signed off. It has been taken through global placement; clock tree,
+routing, GDS and the full `signoff` run are still to come.
 
-STATUS_TEXT
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock at SS, placed setup | 943 ps, WNS no worse than -47 ps before the tree | WNS -37.7 ps, TNS -1,607 ps | `place_balance` |
+| update, capture start to swap | at most 13,999 cycles (assumes two lanes) | 19,404 cycles with one lane (open) | bench `workload` |
+| cycles per cleaned sample | at most 2.0 | 2.00 | bench `workload` |
+| transmit sample to estimate | at most 12 cycles | 12 | bench `workload` |
+| receive in to cleaned out | at most 4 cycles | 2 | bench `workload` |
+| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
+| size | about 50,000 cells planned | 98,226 cells at the first synthesis (one lane) | `runs/synthesis_lane_count.rst` |
+| SLVT share | at most 35% | 2.0% | `place_balance` |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 45.1% after placement, before tree and hold repair | `place_balance` |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 (open) | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.5% and 98.1% | `signoff --only coverage` |
+| static IR drop | 3% per rail | not run | |
+
+Closed so far: the RTL of every unit with all twelve macros at full size, the bit-exact
+reference model, the testbench (eleven runs, all passing on RTL), coverage of 99.5% of lines
+and 98.1% of branches (`signoff --only coverage`), and placed timing at SS within 5% of the period.
+
+Open, each listed in `signoff/pending` or below:
+
+- `ACC_LANES` is 1, chosen from the first synthesis count, so the update takes about 19,400
+  cycles against the specification's 13,999, which assumes two lanes.
+- The cell count is about twice the plan's, mostly multipliers.
+- Mutants: 24 of 30 caught against 26 needed.
+- Clock tree, routing, GDS, IR drop, gate-level simulation and every layout and timing check of
+  `signoff` have not been run on this design yet, and the outline is not yet frozen.
 
 ## Layout of the repository
 
@@ -37,7 +65,7 @@ STATUS_TEXT
 ## Tools
 
 The project needs `signoff`, the machine's sign-off command, which judges every check, plus
-OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 kit under
+OpenROAD, Yosys (with `read_slang`), Verilator and the ASAP7 kit under
 `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Python 3 with numpy and pytest runs the
 model tests; `.ci/run` installs them in a virtual environment under `build/`.
 
