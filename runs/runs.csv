@@ -16,3 +16,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-22,grt_place_trial,global route (placed database),,,,0,,24686,53,155676,earlier two-lane placement; global route only on M2-M7 with adjustments 0.5/0.4/0.15; zero overflow after 2 extra iterations in 129 s; runs/cts_route_trial.rst
 2026-12-22,cts_trial,cts,-674.0,-1155370,-95.6,,,25354,54,161195,earlier two-lane placement; SS setup and FF hold after repair (setup on worst endpoint only); clk skew 90.3 ps SS; port banks up to +62.7 ps (65 outside 30 ps); macros 83 to 168 ps late; 4418 hold buffers; 34 min; runs/cts_route_trial.rst
 2026-12-22,grt_trial,global route,-769.1,-1527376,-48.0,0,,,,,earlier two-lane placement after cts_trial; before global-route repair; zero overflow in 52 s; 1169593 um; repair and detailed route left running; runs/cts_route_trial.rst
+2026-12-23,place_head,place,-11.8,-88.4,,,,18915,45.1,101636,"make ci in a clean clone at commit 2680f1c (receive count enable registered); GPL -259.8 ps; repair_timing -8.6 ps with 13 failing endpoints, legalised -11.8 ps; SLVT 1.8%; make check passed; signoff --early failed sdc only for want of the scan and shift port budgets; with them added it passes (lock N/A in the clone, placement, constrained, exceptions, sdc)"

@@ -10,7 +10,7 @@ macros.
 
 ![placed layout](runs/place.png)
 
-The placed block from run `place_balance` (runs/place_balance.rst): accumulator banks along the
+The placed block from run `place_head` (runs/place_head.rst): accumulator banks along the
 north edge, coefficient banks in the centre, capture buffers at the north-west and north-east
 corners, the canceller (red) below and the solver (green) above the coefficient banks.
 
@@ -21,15 +21,15 @@ routing, GDS and the full `signoff` run are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, placed setup | 943 ps, WNS no worse than -47 ps before the tree | WNS -37.7 ps, TNS -1,607 ps | `place_balance` |
+| core clock at SS, placed setup | 943 ps, WNS no worse than -47 ps before the tree | WNS -11.8 ps, TNS -88.4 ps | `place_head` |
 | update, capture start to swap | at most 13,999 cycles (assumes two lanes) | 19,404 cycles with one lane (open) | bench `workload` |
 | cycles per cleaned sample | at most 2.0 | 2.00 | bench `workload` |
 | transmit sample to estimate | at most 12 cycles | 12 | bench `workload` |
 | receive in to cleaned out | at most 4 cycles | 2 | bench `workload` |
 | cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
 | size | about 50,000 cells planned | 98,226 cells at the first synthesis (one lane) | `runs/synthesis_lane_count.rst` |
-| SLVT share | at most 35% | 2.0% | `place_balance` |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 45.1% after placement, before tree and hold repair | `place_balance` |
+| SLVT share | at most 35% | 1.8% | `place_head` |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 45.1% after placement, before tree and hold repair | `place_head` |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 (open) | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.5% and 98.1% | `signoff --only coverage` |
 | static IR drop | 3% per rail | not run | |
