@@ -30,8 +30,8 @@ Plan review
        with nothing in hand.
      - Testbench run ``workload`` (transmit-to-receive distance swept from 8 to 14 cycles on
        both paths, prints ``FIGURE estimate_latency_cycles``, 12 measured) and model test
-       ``test_estimate_latency``. Placed slack of the threshold compare and coefficient address
-       stages: not yet covered.
+       ``test_estimate_latency``. Placed slack: run record "Placement of the current RTL from
+       a clean clone" (WNS -11.8 ps over all paths at SS before the tree).
    * - 2
      - The estimate is phi^T c, so least squares needs conj(phi) phi^T. Solving with
        sum phi phi^H left a residual of 1.88 times the PIM for a carrier at +20 MHz.
@@ -197,4 +197,6 @@ the first RTL.
      - serious
      - The core reset is ORed into every clock gate's functional enable.
      - Built in.
-     - Four-state simulation from power-up: not yet covered.
+     - The random-start check ``tests/random_start.sh`` (workload and core_reset runs from
+       random register and memory states, three seeds); with the reset taken out of the gate
+       enables it fails five of six runs. Four-state simulation from power-up: not yet covered.
