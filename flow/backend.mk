@@ -24,6 +24,8 @@ ROUTE_ADJUST_M2  = 0.5
 ROUTE_ADJUST_M3  = 0.4
 ROUTE_ADJUST_TOP = 0.15
 ROUTE_ITERATIONS = 100
+# Detailed routing is most of the run time, so this stage alone gets more threads.
+ROUTE_THREADS    = 8
 GRT_REPAIR_TNS  ?= 20
 
 # Final views
@@ -58,7 +60,8 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
 	STAGE_IN=$(BUILD_DIR)/4_place.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/5_cts.log flow/scripts/cts.tcl
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
-	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
+	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
 
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
 	STAGE_IN=$(BUILD_DIR)/6_route.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
@@ -75,3 +78,13 @@ $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.lyt
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/7_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_stream.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/7_stream.log; exit 1; }
+
+# Sign-off
+# Every check of signoff on the final database and GDS, then the project's own checks. Each part
+# runs even when an earlier one fails, and the target fails if any of them did.
+.PHONY: signoff own-checks
+signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

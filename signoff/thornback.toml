@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/thornback/1_synth.v"
-odb = "build/thornback/6_final.odb"
-gds = "build/thornback/6_final.gds"
+odb = "build/thornback/7_final.odb"
+gds = "build/thornback/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +26,48 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite slave: htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which both get a zero-wait OKAY"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_rst.first_reg"]
+modes = ["func"]
+reason = "core reset pin, synchronised to clk before it reaches any register"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_sync_hrst.first_reg"]
+modes = ["func"]
+reason = "bus reset pin, synchronised to hclk before it reaches any register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n_sync_reg"]
+to = ["u_sync_core_rst.first_reg"]
+modes = ["func"]
+reason = "the synchronised core reset, carried to hclk as a level so that the bus side stalls and errors while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_reg", "ack_reg"]
+reason = "register request and acknowledge levels of the four-phase handshake between hclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write_reg", "req_addr[*]_reg", "req_wdata[*]_reg"]
+reason = "request fields held on hclk from before the request rises until the acknowledge falls; clk copies them on the rising edge of the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_rdata[*]_reg", "ack_error_reg"]
+reason = "read data and response held on clk while the acknowledge is high; hclk takes them once the synchronised acknowledge is seen"
 
 [[inserted]]
 hold = { scan_en = 0 }

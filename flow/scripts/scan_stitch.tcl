@@ -125,6 +125,8 @@ foreach chain [dict keys $orders] {
   }
 
   # The RTL ties the scan outputs low, so the port leaves its tie net for the last flop
+  # Synthesis may share that tie net with other constant inputs under the port's name. It is
+  # renamed then, or the written netlist drives the port from the tie as well.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
@@ -133,6 +135,8 @@ foreach chain [dict keys $orders] {
       set tie [[lindex [$old getITerms] 0] getInst]
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $old
+    } elseif {[llength [$old getBTerms]] == 0} {
+      $old rename "scan_tie_$chain"
     }
   }
   $bterm connect $previous
