@@ -17,3 +17,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-22,cts_trial,cts,-674.0,-1155370,-95.6,,,25354,54,161195,earlier two-lane placement; SS setup and FF hold after repair (setup on worst endpoint only); clk skew 90.3 ps SS; port banks up to +62.7 ps (65 outside 30 ps); macros 83 to 168 ps late; 4418 hold buffers; 34 min; runs/cts_route_trial.rst
 2026-12-22,grt_trial,global route,-769.1,-1527376,-48.0,0,,,,,earlier two-lane placement after cts_trial; before global-route repair; zero overflow in 52 s; 1169593 um; repair and detailed route left running; runs/cts_route_trial.rst
 2026-12-23,place_head,place,-11.8,-88.4,,,,18915,45.1,101636,"make ci in a clean clone at commit 2680f1c (receive count enable registered); GPL -259.8 ps; repair_timing -8.6 ps with 13 failing endpoints, legalised -11.8 ps; SLVT 1.8%; make check passed; signoff --early failed sdc only for want of the scan and shift port budgets; with them added it passes (lock N/A in the clone, placement, constrained, exceptions, sdc)"
+2026-12-23,cts_probe,cts (tree only),-87.9,-2803,-69.9,,,19067,45,,"placement of place_head; stock macro tree, macro pins left on clk; tree only, no repair; macros -27.5 to +13.9 ps from the register mean; port registers +2.5 to +19.6 ps; 3 min on 8 threads; runs/cts_macro_tree.rst"
+2026-12-23,cts_head,cts,-2.7,-16.8,0.0,,,19305,46,104725,"make cts on the placement of place_head; skew 79.9 ps SS; 2300 hold buffers; SLVT 2.2%; area includes 6764 um2 of macros; runs/cts_macro_tree.rst"

@@ -58,8 +58,9 @@ report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format
 write_db $stage_dir/6_grt.odb
 
 # Detailed route
+# The top layer comes from set_routing_layers, which detailed_route reads.
 detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route violations $violations"
 # A dirty route is kept, so that sign-off lists every class of violation on it.
