@@ -77,6 +77,7 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 ci:
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
+	tests/four_state.sh $(BUILD_DIR)/four_state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) ci-flow
 

@@ -88,3 +88,20 @@ signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# Targets that signoff does not judge
+.PHONY: targets
+TARGETS_DB   ?= $(BUILD_DIR)/7_final.odb
+TARGETS_SPEF ?=
+targets:
+	TARGETS_DIR=$(BUILD_DIR)/targets flow/checks/targets.sh $(TARGETS_DB)
+
+# Scan shift through every chain of the final database, and the four-state run after reset
+.PHONY: scan-shift four-state
+scan-shift: $(BUILD_DIR)/7_final.odb
+	tests/scan_shift.sh $< $(BUILD_DIR)/scan_shift
+
+four-state:
+	tests/four_state.sh $(BUILD_DIR)/four_state
+
+own-checks: targets scan-shift four-state
