@@ -74,7 +74,13 @@
       "tests/cases/fullscale_tx.hex",
       "tests/cases/fullscale_rx.hex",
       "tests/cases/fullscale_clean.hex",
-      "tests/cases/fullscale_expect.hex"
+      "tests/cases/fullscale_expect.hex",
+      "tests/cases/grid_regs.hex",
+      "tests/cases/grid_plan.hex",
+      "tests/cases/grid_tx.hex",
+      "tests/cases/grid_rx.hex",
+      "tests/cases/grid_clean.hex",
+      "tests/cases/grid_expect.hex"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -89,7 +95,8 @@
       "+test=singular",
       "+test=continuity",
       "+test=registers",
-      "+test=recapture"
+      "+test=recapture",
+      "+test=grid"
     ]
   },
   "spec": "doc/spec.rst",

@@ -141,6 +141,52 @@ def fullscale_case(length, seed):
                              ff.to_bits(workload.LAMBDA), ff.to_bits(0.25))
 
 
+# Odd numbers from 4097 to 5791 times a power of two: the square of each is a binary32
+# rounding tie, so the penalty weight w3 = f(T * T) of every boundary rounds to even.
+GRID_THRESHOLDS = [4099, 5301, 8602, 10802, 16404, 20404, 23004]
+GRID_LAMBDA = 1.0e9
+GRID_FLOOR = 16.0
+# The seed was picked by a search for data whose coefficient words change with a one-ulp
+# change of single solver products.
+GRID_SEEDS = (53, 53)
+GRID_I = np.array([1, 1, 0, -1, -1, -1, 0, 1])
+GRID_Q = np.array([0, 1, 1, 1, 0, -1, -1, -1])
+
+
+def grid_path(length, seed, coefficients, thr):
+    """Transmit turning by 45 degrees a beat, on the eight exact grid directions.
+
+    Neighbouring taps then differ by exactly 45 degrees, so the Gram entries between them have
+    equal real and imaginary parts and some imaginary products in the solver cancel exactly.
+    """
+    rng = np.random.default_rng(seed)
+    amplitude = rng.uniform(0.15, 0.99, length) * signals.FULL_SCALE
+    turn = (int(rng.integers(8)) + np.arange(length)) % 8
+    size = np.round(np.where(turn % 2 == 1, amplitude / np.sqrt(2), amplitude)).astype(np.int64)
+    xi = size * GRID_I[turn]
+    xq = size * GRID_Q[turn]
+    y = np.zeros(length, dtype=complex)
+    y[ALIGN:] = signals.pim(xi, xq, coefficients, thr)[:length - ALIGN]
+    noise = 3e-5 * (rng.normal(size=length) + 1j * rng.normal(size=length))
+    yi, yq = signals.quantize(y + noise)
+    return xi, xq, yi, yq, y
+
+
+def grid_case(length, seeds=GRID_SEEDS):
+    """Both paths on the 45-degree grid, thresholds with tied squares, LAMBDA 1e9."""
+    thr = GRID_THRESHOLDS
+    s3, s5 = signals.largest_shifts(thr)
+    tx = np.zeros((length, 4), dtype=np.int64)
+    rx = np.zeros((length, 4), dtype=np.int64)
+    pim = np.zeros((2, length), dtype=complex)
+    for p in range(2):
+        xi, xq, yi, yq, y = grid_path(length, seeds[p], workload.PIM_COEFFICIENTS[p], thr)
+        tx[:, 2 * p], tx[:, 2 * p + 1], rx[:, 2 * p], rx[:, 2 * p + 1] = xi, xq, yi, yq
+        pim[p] = y
+    return workload.Workload(arrays_to_beats(tx), arrays_to_beats(rx), pim, np.zeros((2, length)),
+                             thr, s3, s5, ff.to_bits(GRID_LAMBDA), ff.to_bits(GRID_FLOOR))
+
+
 def two_band(rng, n, low=(-9.5, -6.5), high=(-3.5, -0.5)):
     """Random phases with the envelope in one of two bands."""
     db = np.where(rng.random(n) < 0.5, rng.uniform(*low, n), rng.uniform(*high, n))
@@ -205,6 +251,11 @@ def main(argv=None):
     result, _ = bench_case(directory, "fullscale", fullscale_case(length, args.seed), length,
                            "Every sample in segment 7, receive near full scale.")
     print("fullscale: singular %04x" % result.singular)
+
+    length = BEFORE_SWAP + 64
+    result, depth = bench_case(directory, "grid", grid_case(length), length,
+                               "Transmit on the 45-degree grid, thresholds with tied squares, LAMBDA 1e9.")
+    print("grid: singular %04x, depth %.1f / %.1f dB" % (result.singular, *depth))
 
     solver_vectors(directory, args.seed)
 

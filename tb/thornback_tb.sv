@@ -1376,6 +1376,14 @@ module thornback_tb;
     check_stream();
   endtask
 
+  // Transmit on the eight 45-degree directions, thresholds whose squares are rounding ties and
+  // LAMBDA 1e9. Some imaginary products in the solver cancel exactly and the penalty weight of
+  // every boundary rounds to even, so those results are held to the model bit for bit.
+  task automatic run_grid();
+    run_case("grid");
+    check_stream();
+  endtask
+
   // The full-scale case, then the same capture again once both beat counts are past 32,768.
   // The second update fills the other coefficient bank, so both banks are held to the model.
   task automatic run_recapture();
@@ -2186,6 +2194,7 @@ module thornback_tb;
       "fullscale": selected = 9;
       "continuity": selected = 10;
       "recapture": selected = 11;
+      "grid": selected = 12;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2251,6 +2260,11 @@ module thornback_tb;
   initial begin
     wait (selected == 11);
     run_recapture();
+    run_done = 1;
+  end
+  initial begin
+    wait (selected == 12);
+    run_grid();
     run_done = 1;
   end
 

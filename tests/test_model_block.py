@@ -241,3 +241,60 @@ def test_case_files_agree_with_the_model(tmp_path):
     assert np.allclose(from_beats, from_stream)
     assert min(from_stream) > 25
     assert ff.from_bits(registers[0x0C]) == workload.LAMBDA
+
+
+def test_grid_case_gives_exact_cancellations_and_ties(monkeypatch):
+    length = make_cases.BEFORE_SWAP + 64
+    case = make_cases.grid_case(length)
+    tx, rx = capture_window(case.tx, case.rx, make_cases.WARM_BEATS + 1, make_cases.ALIGN)
+    parts = canceller.beats_to_arrays(tx)
+
+    # every sample on one of the eight directions, turning by 45 degrees a beat
+    for p in range(2):
+        xi = parts[:, 2 * p]
+        xq = parts[:, 2 * p + 1]
+        assert np.all((xi == 0) | (xq == 0) | (np.abs(xi) == np.abs(xq)))
+        turn = np.round(np.angle(xi + 1j * xq) / (np.pi / 4)).astype(int)
+        assert np.all((np.diff(turn) % 8) == 1)
+
+    # Count the imaginary product sums of cmulc that cancel exactly from nonzero products
+    cancelled = []
+    plain_cmulc = ff.cmulc
+
+    def counting_cmulc(a, b):
+        first = ff.mul(a[1], b[0])
+        if first != 0 and first == ff.mul(a[0], b[1]):
+            cancelled.append((a, b))
+        return plain_cmulc(a, b)
+
+    monkeypatch.setattr(ff, "cmulc", counting_cmulc)
+    result = run_update(tx, rx, case.thr, case.s3, case.s5, case.lam, case.floor)
+    assert result.singular == 0
+    assert len(cancelled) >= 10
+
+    # Gram entries of neighbouring taps mostly have |re| == |im| (rounding ties of single
+    # products break a few)
+    for sums in result.sums:
+        equal = 0
+        for s in range(8):
+            for e, (i, j) in enumerate(accumulate.GRAM_INDEX):
+                if abs(i % 3 - j % 3) == 1:
+                    equal += abs(sums[s][e][0]) == abs(sums[s][e][1]) != 0
+        assert equal >= 48
+
+    # the square of every threshold lies exactly halfway between two binary32 values
+    for t in case.thr:
+        exact = t * t
+        drop = exact.bit_length() - 24
+        below = exact >> drop << drop
+        assert exact - below == 1 << (drop - 1)
+        assert int(ff.mul(float(t), float(t))) == below and (below >> drop) % 2 == 0
+    assert ff.from_bits(case.lam) == make_cases.GRID_LAMBDA
+
+
+def test_committed_grid_case_is_current(tmp_path):
+    make_cases.main(["--out", str(tmp_path)])
+    committed = Path(__file__).resolve().parent / "cases"
+    for kind in ("regs", "plan", "tx", "rx", "clean", "expect"):
+        name = "grid_%s.hex" % kind
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
