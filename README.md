@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` or below:
 ## Tools
 
 The project needs `signoff`, the machine's sign-off command, which judges every check, plus
-OpenROAD, Yosys (with `read_slang`), Verilator and the ASAP7 kit under
+OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 kit under
 `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Python 3 with numpy and pytest runs the
 model tests; `.ci/run` installs them in a virtual environment under `build/`.
 
@@ -75,7 +75,26 @@ The test command is
 
     make ci
 
-It runs the model tests, `signoff run signoff/thornback.toml --only lock,design,bench,mutants`,
-the flow through global placement with the floorplan checker, and `signoff run --early` on the
-placed database. `make place` alone runs synthesis, floorplan, power grid and placement into
-`build/thornback/`, saving a database after each stage.
+It runs the model tests, the random-start check of the clock gates, the four-state simulation,
+`signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`, the flow through
+global placement with the floorplan checker, and `signoff run --early` on the placed database.
+
+`make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into
+`build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
+`6_route.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the content of
+its inputs or settings changes.
+
+    make signoff
+
+builds everything to the GDS and runs every check of `signoff run signoff/thornback.toml`, in both
+modes and at every corner, and then the project's own checks, which cover what `signoff` does not
+judge:
+
+| Target | Check |
+|---|---|
+| `make scan-shift` | shifts a pseudo-random stream through all eight scan chains of the final database and compares every bit |
+| `make four-state` | four-state simulation (Icarus) in which no control output may be unknown after reset |
+| `make targets` | SLVT share, utilisation and outline aspect of the final database, and insertion and spread of the port flop banks |
+
+Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
+runs/targets_check.rst). Detailed routing runs on eight threads and every other stage on four.
