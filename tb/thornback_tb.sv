@@ -13,8 +13,8 @@ module thornback_tb;
   real depth_limit_db;
 
   // Clocks and resets
-  logic clk;
-  logic hclk;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
   logic rst_n;
   logic hresetn;
   longint cycle;
@@ -109,14 +109,13 @@ module thornback_tb;
   endtask
 
   // Clocks
+  // Both start low from their declarations. A random power-up value set to zero at time 0 would
+  // give a falling edge that runs the stimulus process once more and shifts every later random draw.
 
-  initial begin
-    clk = 0;
+  initial
     forever #(period_ns / 2.0) clk = ~clk;
-  end
 
   initial begin
-    hclk = 0;
     #(0.001 * real'($urandom_range(2500, 1)));
     forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
@@ -1146,6 +1145,131 @@ module thornback_tb;
                      what, p, s, k, got_re, got_im, natural_re[p][s][k], natural_im[p][s][k]));
   endtask
 
+  // Error bound of coefficient k of a segment solved without a penalty, in natural units.
+  // The least-squares fit to the captured burst sees three errors: the receive rounding and noise,
+  // and the fixed shifts of 10 and 12 that round every p and G product (uniform, 1/12 per part).
+  // Four standard deviations of a complex error are exceeded with probability exp(-16), and half
+  // a stored LSB per part is added for the output rounding. Zero means that no bound exists.
+  function automatic real fit_bound(int p, int s, int k, CoefSet settings);
+    real ar[6][12];
+    real ai[6][12];
+    real phi_re[6];
+    real phi_im[6];
+    longint history[8];
+    longint m;
+    longint m2;
+    longint t3i;
+    longint t3q;
+    longint t5i;
+    longint t5q;
+    int xi;
+    int xq;
+    int seg;
+    int count;
+    int shift[6];
+    real pivot;
+    real scale;
+    real factor_re;
+    real factor_im;
+    real new_re;
+    real receive_variance;
+    real model_power;
+    real row_power;
+    real variance;
+
+    // Gram matrix of the segment, in G-entry units, beside an identity
+    foreach (ar[i, j]) begin
+      ar[i][j] = (j == i + 6) ? 1.0 : 0.0;
+      ai[i][j] = 0.0;
+    end
+    foreach (history[h])
+      history[h] = 0;
+    count = 0;
+    for (int n = 0; n < 256; n++) begin
+      xi = part(tx_log[capture_k0 + n], 2 * p);
+      xq = part(tx_log[capture_k0 + n], 2 * p + 1);
+      m = rs(longint'(xi) * xi + longint'(xq) * xq, 15);
+      if (m > 65535)
+        m = 65535;
+      seg = 0;
+      for (int t = 0; t < 7; t++)
+        if (m >= settings.thr[t])
+          seg++;
+      m2 = rs(m * m, 15);
+      t3i = sat(rs(xi * m, 15), 18);
+      t3q = sat(rs(xq * m, 15), 18);
+      t5i = sat(rs(xi * m2, 15), 18);
+      t5q = sat(rs(xq * m2, 15), 18);
+      phi_re[0] = real'(sat(t3i <<< settings.s3[seg], 18));
+      phi_im[0] = real'(sat(t3q <<< settings.s3[seg], 18));
+      phi_re[3] = real'(sat(t5i <<< settings.s5[seg], 18));
+      phi_im[3] = real'(sat(t5q <<< settings.s5[seg], 18));
+      for (int d = 0; d < 2; d++) begin
+        phi_re[1 + d] = real'(history[2 * d]);
+        phi_im[1 + d] = real'(history[2 * d + 1]);
+        phi_re[4 + d] = real'(history[4 + 2 * d]);
+        phi_im[4 + d] = real'(history[5 + 2 * d]);
+      end
+      history[2] = history[0];
+      history[3] = history[1];
+      history[0] = t3i;
+      history[1] = t3q;
+      history[6] = history[4];
+      history[7] = history[5];
+      history[4] = t5i;
+      history[5] = t5q;
+      if (n < 2 || seg != s)
+        continue;
+      count++;
+      for (int i = 0; i < 6; i++)
+        for (int j = 0; j < 6; j++) begin
+          ar[i][j] += (phi_re[i] * phi_re[j] + phi_im[i] * phi_im[j]) / 4096.0;
+          ai[i][j] += (phi_re[i] * phi_im[j] - phi_im[i] * phi_re[j]) / 4096.0;
+        end
+    end
+    if (count == 0)
+      return 0.0;
+
+    // inverse by Gauss-Jordan; the matrix is Hermitian positive definite, so no pivot search
+    for (int j = 0; j < 6; j++) begin
+      pivot = ar[j][j];
+      for (int c = 0; c < 12; c++) begin
+        ar[j][c] /= pivot;
+        ai[j][c] /= pivot;
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (i == j)
+          continue;
+        factor_re = ar[i][j];
+        factor_im = ai[i][j];
+        for (int c = 0; c < 12; c++) begin
+          new_re = ar[i][c] - (factor_re * ar[j][c] - factor_im * ai[j][c]);
+          ai[i][c] = ai[i][c] - (factor_re * ai[j][c] + factor_im * ar[j][c]);
+          ar[i][c] = new_re;
+        end
+      end
+    end
+
+    // variance of the float result, then natural units
+    foreach (shift[j])
+      shift[j] = 0;
+    shift[0] = settings.s3[s];
+    shift[3] = settings.s5[s];
+    receive_variance = 1.0 / 12.0 + noise_amplitude * (noise_amplitude + 1) / 3.0;
+    model_power = 0.0;
+    row_power = 0.0;
+    for (int j = 0; j < 6; j++) begin
+      model_power += (natural_size(p, s, j) * (2.0 ** (2 - shift[j]))) ** 2;
+      row_power += ar[k][j + 6] ** 2 + ai[k][j + 6] ** 2;
+    end
+    variance = 2.0 * receive_variance * ar[k][k + 6] / 256.0
+             + 2.0 / 12.0 * count * (1.0 + model_power) * row_power;
+    if (!(variance > 0.0 && variance < 1.0e30))
+      return 0.0;
+    scale = 2.0 ** (shift[k] - 2);
+    return 4.0 * $sqrt(variance) * scale + $sqrt(2.0) * (2.0 ** (shift[k] - 19));
+  endfunction
+
   // Read-back coefficients against the case's expected words, bit for bit
   task automatic compare_case_coefficients(CoefSet read_set, string what);
     int got;
@@ -1901,14 +2025,23 @@ module thornback_tb;
     if (singular_bits !== 32'h3F3F)
       fail($sformatf("continuous model: SINGULAR reads %h, expected 3f3f", singular_bits));
     check_singular_fill(set, 16'h3F3F, "continuous model");
-    for (int p = 0; p < 2; p++)
-      for (int s = 6; s <= 7; s++) begin
-        for (int k = 0; k < 3; k++)
-          check_natural(set, p, s, k, 0.01 * ((natural_size(p, s, k) > 0.001) ? natural_size(p, s, k) : 0.001),
-                        "continuous model at large LAMBDA");
-        limit = 0.03 * natural_size(p, 7, 3);
-        check_natural(set, p, s, 3, limit, "continuous model at large LAMBDA");
+
+    // segment 6 is the first valid one, so it is a plain fit without the penalty
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        limit = fit_bound(p, 6, k, config_set);
+        if (k == 3)
+          $display("continuity, path %0d segment 6 term 3 bound %0.5f", p, limit);
+        if (!(limit > 0.0))
+          fail($sformatf("path %0d segment 6 term %0d: the captured burst gives no error bound", p, k));
+        else
+          check_natural(set, p, 6, k, limit, "continuous model at large LAMBDA");
       end
+      for (int k = 0; k < 3; k++)
+        check_natural(set, p, 7, k, 0.01 * ((natural_size(p, 7, k) > 0.001) ? natural_size(p, 7, k) : 0.001),
+                      "continuous model at large LAMBDA");
+      check_natural(set, p, 7, 3, 0.03 * natural_size(p, 7, 3), "continuous model at large LAMBDA");
+    end
     depth_lo = cycle;
     stream_beats(300);
     depth_hi = cycle;
