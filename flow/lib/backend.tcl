@@ -21,7 +21,7 @@ proc open_corners {} {
       close $source
       set file [file join $copies ${name}_fast.lib]
       set copy [open $file w]
-      puts -nonewline $copy [regsub "library *\( *$name *\)" $text "library (${name}_fast)"]
+      puts -nonewline $copy [regsub "library *\\( *$name *\\)" $text "library (${name}_fast)"]
       close $copy
     }
     read_liberty -corner fast $file
