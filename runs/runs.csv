@@ -19,3 +19,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,place_head,place,-11.8,-88.4,,,,18915,45.1,101636,"make ci in a clean clone at commit 2680f1c (receive count enable registered); GPL -259.8 ps; repair_timing -8.6 ps with 13 failing endpoints, legalised -11.8 ps; SLVT 1.8%; make check passed; signoff --early failed sdc only for want of the scan and shift port budgets; with them added it passes (lock N/A in the clone, placement, constrained, exceptions, sdc)"
 2026-12-23,cts_probe,cts (tree only),-87.9,-2803,-69.9,,,19067,45,,"placement of place_head; stock macro tree, macro pins left on clk; tree only, no repair; macros -27.5 to +13.9 ps from the register mean; port registers +2.5 to +19.6 ps; 3 min on 8 threads; runs/cts_macro_tree.rst"
 2026-12-23,cts_head,cts,-2.7,-16.8,0.0,,,19305,46,104725,"make cts on the placement of place_head; skew 79.9 ps SS; 2300 hold buffers; SLVT 2.2%; area includes 6764 um2 of macros; runs/cts_macro_tree.rst"
+2026-12-23,full_head (route),route,-19.2,-262.6,-6.8,0,0,,46,,"make signoff in a clean clone of 3a78c9d; global-route estimate after its repair; detailed route clean after 5 iterations in 107 min on 8 threads; 592315 um, 1060354 vias; runs/route_head.rst"
+2026-12-23,full_head,signoff,3.6,0,-21.3,0,29,12395,46.1,104949,"signoff run on the final database, extracted; SIGNOFF FAIL, 22 checks pass; failed ir (5.30%), drc (29 V1.S.3), slack (hold -21.3 ps scan_in[6]), electrical (slew 0.511 ns, 148 pins), record; goals open; area without macros; runs/signoff_full_head.rst"

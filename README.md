@@ -8,44 +8,51 @@ in SRAM, solves them in binary32 and swaps the new coefficients in. One block se
 paths at 245.76 MS/s on ASAP7, with the core clock at 943 ps at the SS corner and twelve SRAM
 macros.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
-The placed block from run `place_head` (runs/place_head.rst): accumulator banks along the
-north edge, coefficient banks in the centre, capture buffers at the north-west and north-east
-corners, the canceller (red) below and the solver (green) above the coefficient banks.
+The routed block from run `full_head` (runs/signoff_full_head.rst), metals M2 to M9 of its GDS:
+the M8 and M9 supply mesh over the whole core, accumulator banks along the north edge,
+coefficient banks in the centre and capture buffers at the north-west and north-east corners.
 
 ## Status
 
-The design is not signed off. It has been taken through global placement; clock tree,
-routing, GDS and the full `signoff` run are still to come.
+The design is not signed off. One `make signoff` from a clean checkout (run `full_head`) has
+built the GDS and run every check of `signoff` in both modes and at every corner, and the
+project's own checks. `signoff` passes 22 checks and fails five; each miss stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, placed setup | 943 ps, WNS no worse than -47 ps before the tree | WNS -11.8 ps, TNS -88.4 ps | `place_head` |
+| core clock at SS, setup after routing | 943 ps | +3.6 ps of slack (extracted, both modes) | `full_head` |
+| hold, every corner | at least 0 | -21.3 ps at SS, two scan-input paths (open) | `full_head` |
+| slew | Liberty's 0.32 ns | 148 pins over, up to 0.511 ns, one net of 178 loads (open) | `full_head` |
+| port registers | within 30 ps of the clock's mean | 20.2 ps | `full_head` |
 | update, capture start to swap | at most 13,999 cycles (assumes two lanes) | 19,404 cycles with one lane (open) | bench `workload` |
 | cycles per cleaned sample | at most 2.0 | 2.00 | bench `workload` |
 | transmit sample to estimate | at most 12 cycles | 12 | bench `workload` |
 | receive in to cleaned out | at most 4 cycles | 2 | bench `workload` |
 | cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
-| size | about 50,000 cells planned | 98,226 cells at the first synthesis (one lane) | `runs/synthesis_lane_count.rst` |
-| SLVT share | at most 35% | 1.8% | `place_head` |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 45.1% after placement, before tree and hold repair | `place_head` |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 (open) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.5% and 98.1% | `signoff --only coverage` |
-| static IR drop | 3% per rail | not run | |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,144 synthesised, 104,949 placed | `full_head` |
+| SLVT share | at most 35% | 3.8% | `full_head`, `make targets` |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 46.1% on a 167.2 x 250.8 um core (open) | `full_head`, `make targets` |
+| static IR drop | 3% per rail | 5.30% VSS, 3.96% VDD at 13 and 23 pins (open) | `full_head` |
+| DRC | no marker beyond a stock block's | 29 V1.S.3 markers (open) | `full_head` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | `full_head` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches, no exclusion | `full_head` |
+| scan | every chain shifts | 8 chains, 10,617 flops, no mismatch | `full_head`, `make scan-shift` |
 
-Closed so far: the RTL of every unit with all twelve macros at full size, the bit-exact
-reference model, the testbench (eleven runs, all passing on RTL), coverage of 99.5% of lines
-and 98.1% of branches (`signoff --only coverage`), and placed timing at SS within 5% of the period.
+Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
+and their power on the kit's placeholder Liberty, so they are estimates.
 
-Open, each listed in `signoff/pending` or below:
+### RTL freeze
 
-- `ACC_LANES` is 1, chosen from the first synthesis count, so the update takes about 19,400
-  cycles against the specification's 13,999, which assumes two lanes.
-- The cell count is about twice the plan's, mostly multipliers.
-- Mutants: 24 of 30 caught against 26 needed.
-- Clock tree, routing, GDS, IR drop, gate-level simulation and every layout and timing check of
-  `signoff` have not been run on this design yet, and the outline is not yet frozen.
+The RTL is frozen at commit 95ed01a ("Register the receive count enable at the input edge"):
+nothing under `rtl/` or `tools/solver_program/` has changed since, and run `full_head` was
+built from it. At freeze the standard cells take 12,395 um2 (without fill, decap and taps),
+the taps 172 um2 and the macros 6,764 um2, 19,331 um2 in all. At 54% utilisation on a core 1.5
+times as tall as wide, that gives a core of 154.5 x 231.7 um and, with the present 2.16 um
+core margin, a die of 158.8 x 236.0 um (37,485 um2). The floorplan still uses the larger core
+of the trial (growth allowance 1.40) until the outline is set from these figures.
 
 ## Layout of the repository
 
