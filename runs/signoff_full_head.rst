@@ -105,3 +105,11 @@ estimate, not signoff's extracted parasitics, because it did not find them.
 
 The layout picture is runs/final.png (M2 to M9 of the GDS of this run, drawn
 by flow/scripts/gds_image.py).
+
+Run record
+----------
+
+A second full run on the same layout, ``signoff run signoff/thornback.toml
+--record`` in the same clone (run full_head_record), gave the same verdict on
+every other check and wrote the 17 main figures to ``runs/signoff.csv``, which
+the record check compares from now on. The record row left the pending list.
