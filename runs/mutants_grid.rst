@@ -48,3 +48,9 @@ against a bound of 3% of the term's size (0.00121). That start also reseeds the 
 random stimulus. Filling all twelve macros with zeros instead changed nothing,
 so the memories are not the cause; whether the reseeded stimulus or a register
 without a reset moves the estimate was not settled.
+
+In run full_head, with the continuity run's derived bound and the clocks
+starting low, signoff caught 26 of 30 (86.7%, against 85%) and 18 of 20 in
+control. Mutant 14 (``write_slot == 5'(i)`` stuck at 0 in the estimate FIFO's
+``same_base``) survived there, where the run above caught it. It has no
+argument yet and needs a test of its own.
