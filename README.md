@@ -18,8 +18,9 @@ coefficient banks in the centre and capture buffers at the north-west and north-
 
 The design is not signed off. One `make signoff` from a clean checkout (run `full_head`) has
 built the GDS and run every check of `signoff` in both modes and at every corner, and the
-project's own checks. `signoff` passes 22 checks and fails five; each miss stands in
-`signoff/pending` with its figure.
+project's own checks. `signoff` passes 22 checks and fails five. Four of them (IR drop, DRC, hold and slew) and the
+open update-cycle goal stand in `signoff/pending` with their figures; the fifth, the run record,
+has since been written to `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,7 +62,7 @@ of the trial (growth allowance 1.40) until the outline is set from these figures
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our behavioural models of the SRAM macros |
 | `model/` | bit-exact Python reference model and the generator of the bench's vectors |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | model tests; `tests/cases/` holds generated vectors |
+| `tests/` | model tests, the random-start, scan shift and four-state checks; `tests/cases/` holds generated vectors |
 | `tools/solver_program/` | generator of the solver's program table in `rtl/solver.sv` |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys script, OpenROAD Tcl library and stage scripts, settings, floorplan checker |
