@@ -64,10 +64,13 @@ macro_mw.fakeram7_64x256 = 4.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# full two-path update with two accumulator lanes
+# Full two-path update, worst over the bench's runs. The specification gives 13,999 cycles with
+# two lanes absorbing a sample per path every 28 cycles (256 x 28 = 7,168), and lets the update
+# time follow the lane count. ACC_LANES is 1, so accumulation takes 256 x 56 = 14,336 cycles,
+# and the limit is 13,999 - 7,168 + 14,336 = 21,167.
 [[goal]]
-figure = "bench_update_cycles"
-max = 13999
+figure = "bench_max_update_cycles"
+max = 21167
 
 [[goal]]
 figure = "bench_cycles_per_sample"
@@ -80,3 +83,11 @@ max = 12
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze. Cells, taps and macros measured 19,331 um2 at freeze; at 54%
+# the core is 35,798 um2 (154.5 x 231.7 um at 1.5:1), and with the 2.16 um margin the die is
+# about 37,485 um2. The band is 53.5% to 54.5% utilization, for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+min = 37130
+max = 37830
