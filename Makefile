@@ -19,7 +19,7 @@ SYNTH_VARS       = DESIGN RTL_FILES SYNTH_PARAMS MACROS VT_PRIMARY VT_BLACKBOX C
                    SYNTH_DONT_USE ABC_DRIVER ABC_LOAD_FF
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                    flow/scripts/macros.tcl flow/scripts/pins.tcl flow/lib/kit.tcl $(SDC_FUNC)
-FLOORPLAN_VARS   = DESIGN MACROS VT_LIST CORE_UTIL CORE_ASPECT CORE_GROWTH CORE_WIDTH CORE_MARGIN \
+FLOORPLAN_VARS   = DESIGN MACROS VT_LIST CORE_UTIL FREEZE_AREA DIE_ASPECT CORE_MARGIN \
                    MACRO_HALO COEF_CHANNEL ROW_MIN_WIDTH TAP_DISTANCE TAP_CELL PIN_LAYER_HOR PIN_LAYER_VER
 PDN_INPUTS       = $(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl flow/lib/kit.tcl
 PDN_VARS         = MACROS VT_LIST MACRO_HALO

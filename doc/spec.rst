@@ -710,11 +710,27 @@ With width W and height 1.5 W, W = sqrt(27,420 / 1.5) = 135.2 um, so the core is
 135 x 203 um. The repair share is large because every driven macro input needs about 55 ps of
 hold. The accumulator banks have 80 driven inputs each (the mask is tied),
 the coefficient banks 264 and the capture buffers 74, 1,316 in all, and at five BUFx2 each
-(0.073 um2) that is 6,580 buffers and 480 um2. The outline is fixed at RTL freeze from the
-measured area, by the same arithmetic on the synthesized cell area, and the figures here only
-set the first floorplans. Note that the first synthesis with one lane gave about 10,100 um2 of
-logic, against the 6,570 um2 of logic cells and scan flops estimated here, mostly because the
-multipliers take more cells than planned. The measured area, not this table, sizes the outline.
+(0.073 um2) that is 6,580 buffers and 480 um2. The figures here only set the first floorplans. Note that the first synthesis with one lane
+gave about 10,100 um2 of logic, against the 6,570 um2 of logic cells and scan flops estimated
+here, mostly because the multipliers take more cells than planned.
+
+The outline was fixed at RTL freeze from the measured area of run full_head: 12,395 um2 of
+standard cells (after routing, without fill and decap), 172 um2 of taps and 6,764 um2 of
+macros, 19,331 um2 in all. At 54% the core takes 35,798 um2. The 1.5:1 ratio applies to the
+die, which is the block's outline, and the core keeps a margin m = 2.16 um (eight rows) on every
+side. With the die W wide, (W - 2m)(1.5 W - 2m) = 35,798 um2 gives W = 158.1 um. The core width
+is rounded to the 0.054 um site and its height to the 0.27 um row:
+
+======================= ====================== ====================
+Item                    Core                   Die
+======================= ====================== ====================
+width                   153.792 um             158.112 um
+height                  232.740 um (862 rows)  237.060 um
+area                    35,794 um2             37,482 um2
+======================= ====================== ====================
+
+The die is 1.4993 times as tall as wide. The floorplan script computes these from the frozen
+area, so the outline no longer follows the synthesized cell area.
 
 Regions
 -------

@@ -26,11 +26,10 @@ SDC_SHIFT = constraints/thornback_shift.sdc
 
 # Floorplan
 CORE_UTIL      = 54
-CORE_ASPECT    = 1.5
-# Share of cell area added later by port buffers, repair, the clock tree and hold buffers.
-# Placement alone added 17.5% to the measured area at 1.20, which left nothing for the rest.
-CORE_GROWTH    = 1.40
-CORE_WIDTH    ?=
+# Outline fixed at RTL freeze (README, RTL freeze): cells, taps and macros measured 19,331 um2
+# in run full_head, and the die is 1.5 times as tall as wide.
+FREEZE_AREA    = 19331
+DIE_ASPECT     = 1.5
 CORE_MARGIN    = 2.16
 MACRO_HALO     = 1.5
 COEF_CHANNEL   = 27

@@ -31,26 +31,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Taps are counted at one per TAP_DISTANCE in every row plus the two end caps.
+# Fixed at RTL freeze: the measured area of cells, taps and macros (FREEZE_AREA) at CORE_UTIL
+# over the core, with the die DIE_ASPECT times as tall as wide and CORE_MARGIN all round.
 set site_width 0.054
 set row_height 0.27
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set util [expr {$::env(CORE_UTIL) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area * $::env(CORE_GROWTH) + $macro_area + $tap_estimate) / $util}]
-  set width [expr {sqrt($core_area / $aspect)}]
-  set rows [expr {$width * $aspect / $row_height}]
-  set tap_estimate [expr {$rows * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
-}
-if {$::env(CORE_WIDTH) ne ""} {
-  set width $::env(CORE_WIDTH)
-}
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
+set aspect $::env(DIE_ASPECT)
+set core_area [expr {$::env(FREEZE_AREA) / ($::env(CORE_UTIL) / 100.0)}]
+
+# (W - 2m)(aW - 2m) = core area, solved for the die width W
+set b [expr {2.0 * $margin * (1.0 + $aspect)}]
+set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
+set width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
+set height [expr {round((($width + 2.0 * $margin) * $aspect - 2.0 * $margin) / $row_height) * $row_height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $width $height]
 
