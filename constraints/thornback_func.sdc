@@ -16,6 +16,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout limit
+# Repair buffers any net above it, so that no long net with many loads is left to the routed
+# wire. One such net (178 loads) broke the slew limit once routed.
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -1,10 +1,11 @@
 # Clock tree, routing and final views
 # Included at the end of the Makefile, after the stamp definition.
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish timing-report
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/7_final.gds
 
 # Clock tree
@@ -28,6 +29,12 @@ ROUTE_ITERATIONS = 100
 ROUTE_THREADS    = 8
 GRT_REPAIR_TNS  ?= 20
 
+# Repair on the routed wires
+# One session a corner repairs on the extracted wires (SS: slew, fanout, setup and hold; FF and
+# TT: hold), and a last one legalises and routes what they changed.
+ECO_CORNERS     = SS FF TT
+ECO_HOLD_MARGIN = 5
+
 # Final views
 # The filler needs cells of every threshold flavour that the rows hold.
 FILL_CELLS      = $(foreach vt,$(VT_LIST),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
@@ -49,11 +56,16 @@ ROUTE_INPUTS  = $(BUILD_DIR)/5_cts.odb flow/scripts/route.tcl flow/lib/kit.tcl f
 ROUTE_VARS    = MACROS VT_LIST CLOCK_WIRE_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP \
                 ROUTE_ITERATIONS GRT_REPAIR_TNS PORT_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN PLACE_MAX_UTIL MIN_ROUTING_LAYER \
                 MAX_ROUTING_LAYER
-FINISH_INPUTS = $(BUILD_DIR)/6_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+ECO_INPUTS    = $(BUILD_DIR)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
+                flow/lib/kit.tcl flow/lib/backend.tcl $(SDC_FUNC)
+ECO_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER ECO_CORNERS ECO_HOLD_MARGIN SETUP_MARGIN GRT_REPAIR_TNS \
+                PLACE_MAX_UTIL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FINISH_INPUTS = $(BUILD_DIR)/6_eco.odb flow/scripts/finish.tcl flow/lib/kit.tcl
 FINISH_VARS   = MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY
 
 $(eval $(call stamp,5_cts,$(CTS_INPUTS),$(CTS_VARS)))
 $(eval $(call stamp,6_route,$(ROUTE_INPUTS),$(ROUTE_VARS)))
+$(eval $(call stamp,6_eco,$(ECO_INPUTS),$(ECO_VARS)))
 $(eval $(call stamp,7_final,$(FINISH_INPUTS),$(FINISH_VARS)))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
@@ -63,8 +75,19 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
 	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
 
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
+	in=$(BUILD_DIR)/6_route.odb; snapshot=ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt; \
+	for corner in $(ECO_CORNERS); do \
+	  env STAGE_IN=$$in STAGE_OUT=$(BUILD_DIR)/6_eco_$$corner.odb ECO_CORNER=$$corner $$snapshot \
+	    $(OPENROAD) -log $(BUILD_DIR)/6_eco_$$corner.log flow/scripts/eco_repair.tcl || exit 1; \
+	  in=$(BUILD_DIR)/6_eco_$$corner.odb; snapshot=; \
+	done; \
+	STAGE_IN=$$in STAGE_OUT=$@ ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_eco.log \
+	  flow/scripts/eco_route.tcl
+
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
-	STAGE_IN=$(BUILD_DIR)/6_route.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
+	STAGE_IN=$(BUILD_DIR)/6_eco.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
 	  $(OPENROAD) -log $(BUILD_DIR)/7_final.log flow/scripts/finish.tcl
 
 # Stream
@@ -78,6 +101,21 @@ $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.lyt
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/7_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_stream.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/7_stream.log; exit 1; }
+
+# The flow's own timing of the final database
+# Each mode and corner in a session of its own on the flow's extraction, as signoff times them.
+REPORT_DIR = $(BUILD_DIR)/reports
+timing-report: $(BUILD_DIR)/7_final.odb
+	mkdir -p $(REPORT_DIR)
+	STAGE_IN=$< STAGE_OUT=$(REPORT_DIR)/7_final.spef $(OPENROAD) -log $(REPORT_DIR)/extract.log \
+	  flow/scripts/extract.tcl
+	for mode in func shift; do for corner in SS TT FF; do \
+	  STAGE_IN=$< REPORT_SPEF=$(REPORT_DIR)/7_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc THREADS=1 \
+	    openroad -no_init -no_splash -threads 1 -exit -log $(REPORT_DIR)/timing_$${mode}_$$corner.log \
+	    flow/scripts/report_timing.tcl > /dev/null & \
+	done; done; wait
+	cat $(REPORT_DIR)/timing_*.log | grep '^timing'
 
 # Sign-off
 # Every check of signoff on the final database and GDS, then the project's own checks. Each part

@@ -157,3 +157,31 @@ proc report_macro_arrivals {} {
     puts $line
   }
 }
+
+# Extraction of the routed wires with the kit's rules, read back for timing
+# The kit gives via resistances only to set_layer_rc, in kohm, while extraction reads the
+# technology's cut layers, so they are copied there in ohm first.
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  set source [open [kit_path setRC.tcl]]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via resistance]} {
+      [$tech findLayer $via] setResistance [expr {$resistance * 1000.0}]
+    }
+  }
+  close $source
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+}
+
+# Worst slack of the session's one corner
+proc report_corner {name} {
+  foreach side {max min} {
+    puts [format "%s %s wns %.1f tns %.1f" $name [dict get {max setup min hold} $side] \
+      [expr {min([sta::worst_slack -$side], 0.0)}] [sta::total_negative_slack -$side]]
+  }
+  puts "$name max slew violations [sta::max_slew_violation_count]"
+  puts "$name max capacitance violations [sta::max_capacitance_violation_count]"
+}

@@ -24,6 +24,9 @@ report_clock_arrivals
 report_port_arrivals $::env(PORT_SKEW_LIMIT)
 report_macro_arrivals
 
+# Slew, capacitance and fanout on the tree's wire estimates
+repair_design
+
 # Setup repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
   -max_utilization $::env(PLACE_MAX_UTIL)

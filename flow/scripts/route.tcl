@@ -4,8 +4,6 @@ source flow/lib/backend.tcl
 open_corners
 set_backend_rc
 set_flow_dont_use
-estimate_parasitics -placement
-read_built_sdc
 set stage_dir [file dirname $::env(STAGE_OUT)]
 
 # Layers
@@ -25,6 +23,12 @@ proc route_globally {stage_dir} {
 }
 route_globally $stage_dir
 estimate_parasitics -global_routing
+
+# Constraints on the global route's parasitics
+# The SDC takes the register nearest the clock's mean as the port budgets' reference, and a
+# session can't change it later. Read on the placement estimate, it left the scan input hold of
+# run full_head 9 ps better in the flow than signoff read it.
+read_built_sdc
 report_corners global_route
 
 # Electrical repair
