@@ -80,13 +80,19 @@
       "tests/cases/grid_tx.hex",
       "tests/cases/grid_rx.hex",
       "tests/cases/grid_clean.hex",
-      "tests/cases/grid_expect.hex"
+      "tests/cases/grid_expect.hex",
+      "tests/cases/worstcase_regs.hex",
+      "tests/cases/worstcase_plan.hex",
+      "tests/cases/worstcase_tx.hex",
+      "tests/cases/worstcase_rx.hex",
+      "tests/cases/worstcase_clean.hex",
+      "tests/cases/worstcase_expect.hex"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fullscale",
+      "+test=worstcase",
       "+test=stream",
       "+test=swap",
       "+test=core_reset",

@@ -59,7 +59,7 @@ Plan review
      - serious
      - Each product is rounded by a fixed right shift (12 for G, 10 for p), so 254 products of
        at most 2^23 fit. Tap-n terms are scaled per segment to keep precision in low segments.
-     - Testbench runs ``tone`` and ``fullscale``. Model tests
+     - Testbench runs ``tone`` and ``recapture`` (the full-scale case). Model tests
        ``test_full_scale_tone_in_segment_7_does_not_wrap``,
        ``test_extreme_corner_fills_but_does_not_wrap`` and
        ``test_wrap_check_fires_beyond_a_burst``.
@@ -133,8 +133,11 @@ Plan review
      - The first synthesis count chose one lane (98,226 cells, against 117,389 with two). The
        update then takes about 19,400 cycles and the limit, which assumes two lanes, is not
        met. It is listed as open.
-     - Run record *Accumulator lane count from the first synthesis* in runs/. Testbench run
-       ``workload`` (``FIGURE update_cycles``, 19,404 measured with one lane).
+     - Run record *Accumulator lane count from the first synthesis* in runs/. Testbench runs
+       ``workload`` (``FIGURE update_cycles``, 19,404 measured with one lane) and ``worstcase``
+       (ALIGN 31, beats 4 or 5 cycles apart at 4.31 on average, all 16 systems solved, every
+       coefficient held to the model: 21,507 with path 1 accumulated before the solve starts,
+       against the one-lane goal of 21,167).
 
 Review of the changed plan
 ==========================

@@ -165,7 +165,7 @@ module thornback_tb;
 
   // Case files of the model
   logic [31:0] case_regs[0:63];
-  logic [31:0] case_plan[0:3];
+  logic [31:0] case_plan[0:5];
   logic [63:0] case_tx[0:1023];
   logic [63:0] case_rx[0:1023];
   logic [63:0] case_clean[0:1023];
@@ -174,6 +174,9 @@ module thornback_tb;
   int case_next;
   int case_stop;
   longint next_case_edge;
+  longint case_gap_numerator;
+  int case_align;
+  longint case_gap_denominator;
   Canceller injector;
   CoefSet inject_set;
 
@@ -420,15 +423,15 @@ module thornback_tb;
       end
     end
 
-    // case replay: transmit beat i and receive beat i together, four cycles apart
+    // case replay: transmit beat i and receive beat i together, at the case's beat spacing
     if (case_on && at >= next_case_edge && case_next < case_stop) begin
       tx_tvalid = 1'b1;
       tx_tdata = case_tx[case_next];
       rx_tvalid = 1'b1;
       rx_tdata = case_rx[case_next];
       tx_log.push_back(case_tx[case_next]);
+      next_case_edge = at + case_gap(case_next);
       case_next++;
-      next_case_edge = at + 4;
     end
 
     // both streams in every cycle, with the canceller disabled
@@ -440,6 +443,12 @@ module thornback_tb;
       rx_tdata = {$urandom, $urandom};
     end
   end
+
+  // Gap after case beat i, a Bresenham pattern of the plan's numerator over its denominator
+  function automatic longint case_gap(int beat);
+    return (longint'(beat + 1) * case_gap_numerator) / case_gap_denominator
+           - (longint'(beat) * case_gap_numerator) / case_gap_denominator;
+  endfunction
 
   task automatic stream_start(int mode, int lead);
     gen_mode = mode;
@@ -1331,7 +1340,10 @@ module thornback_tb;
     warm = int'(case_plan[0]);
     before_swap = int'(case_plan[1]);
     total = int'(case_plan[2]);
-    if (case_plan[3] == '1 || total < before_swap || total > 1024 || case_expect[194] == '1) begin
+    case_gap_numerator = longint'(case_plan[4]);
+    case_gap_denominator = longint'(case_plan[5]);
+    if (case_plan[5] == '1 || total < before_swap || total > 1024 || case_expect[194] == '1 ||
+        case_gap_denominator == 0 || case_gap_numerator < 4 * case_gap_denominator) begin
       fail($sformatf("case %s: files missing or unreadable", name));
       return;
     end
@@ -1356,6 +1368,7 @@ module thornback_tb;
         align = int'(value[4:0]);
       pairs++;
     end
+    case_align = align;
 
     // warm beats, START with both streams idle, beats up to the swap wait
     case_from = cycle;
@@ -1493,10 +1506,13 @@ module thornback_tb;
       fail($sformatf("estimate latency %0d cycles in the lead sweep, %0d in the replay", smallest, estimate_latency));
   endtask
 
-  // Constant envelope near full scale, every sample in segment 7
-  task automatic run_fullscale();
-    depth_limit_db = 0.0;
-    run_case("fullscale");
+  // The longest update: ALIGN 31, beats 4 or 5 cycles apart at 4.31 on average, and every
+  // segment of both paths solved in full. The figure is taken as in the workload run.
+  task automatic run_worstcase();
+    run_case("worstcase");
+    $display("FIGURE update_cycles %0d", update_cycles);
+    if (case_expect[192] !== 32'd0 || case_align != 31 || case_gap_numerator * 100 / case_gap_denominator != 431)
+      fail("worstcase: the case needs ALIGN 31, beats 4.31 cycles apart and no singular segment");
     check_stream();
   endtask
 
@@ -1508,8 +1524,9 @@ module thornback_tb;
     check_stream();
   endtask
 
-  // The full-scale case, then the same capture again once both beat counts are past 32,768.
-  // The second update fills the other coefficient bank, so both banks are held to the model.
+  // The full-scale case (constant envelope near full scale, every sample in segment 7), then the
+  // same capture again once both beat counts are past 32,768. The second update fills the other
+  // coefficient bank, so both banks are held to the model.
   task automatic run_recapture();
     int set_index;
     int warm;
@@ -1519,6 +1536,7 @@ module thornback_tb;
 
     depth_limit_db = 0.0;
     run_case("fullscale");
+    check_stream();
     warm = int'(case_plan[0]);
     before_swap = int'(case_plan[1]);
 
@@ -2290,6 +2308,8 @@ module thornback_tb;
     case_next = 0;
     case_stop = 0;
     next_case_edge = 0;
+    case_gap_numerator = 4;
+    case_gap_denominator = 1;
     hwdata_logging = 0;
     capture_k0 = 0;
     tone_phase = 0.0;
@@ -2324,7 +2344,7 @@ module thornback_tb;
       "tone": selected = 6;
       "singular": selected = 7;
       "registers": selected = 8;
-      "fullscale": selected = 9;
+      "worstcase": selected = 9;
       "continuity": selected = 10;
       "recapture": selected = 11;
       "grid": selected = 12;
@@ -2382,7 +2402,7 @@ module thornback_tb;
   end
   initial begin
     wait (selected == 9);
-    run_fullscale();
+    run_worstcase();
     run_done = 1;
   end
   initial begin

@@ -214,7 +214,8 @@ def read_case(path):
 
 def test_case_files_agree_with_the_model(tmp_path):
     make_cases.main(["--out", str(tmp_path)])
-    warm, before_swap, length, k0 = read_case(tmp_path / "workload_plan.hex")
+    warm, before_swap, length, k0, numerator, denominator = read_case(tmp_path / "workload_plan.hex")
+    assert (numerator, denominator) == make_cases.SPACING
     tx = read_case(tmp_path / "workload_tx.hex")
     rx = read_case(tmp_path / "workload_rx.hex")
     clean = read_case(tmp_path / "workload_clean.hex")
@@ -298,3 +299,40 @@ def test_committed_grid_case_is_current(tmp_path):
     for kind in ("regs", "plan", "tx", "rx", "clean", "expect"):
         name = "grid_%s.hex" % kind
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
+
+
+def test_worst_case_solves_every_system_in_full(tmp_path):
+    make_cases.main(["--out", str(tmp_path)])
+    committed = Path(__file__).resolve().parent / "cases"
+    for kind in ("regs", "plan", "tx", "rx", "clean", "expect"):
+        name = "worstcase_%s.hex" % kind
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
+
+    warm, before_swap, length, k0, numerator, denominator = read_case(tmp_path / "worstcase_plan.hex")
+    writes = read_case(tmp_path / "worstcase_regs.hex")
+    registers = dict(zip(writes[0::2], writes[1::2]))
+    align = registers[0x08]
+    assert align == 31 and k0 == warm + 1
+    assert before_swap == k0 + 256 + align
+
+    # gaps of 4 and 5 cycles at the rate of 1.0604 GHz over 245.76 MHz
+    gaps = [make_cases.gap_after(i, (numerator, denominator)) for i in range(length)]
+    assert set(gaps) == {4, 5}
+    assert abs(sum(gaps) / len(gaps) - 1060.4 / 245.76) < 0.01
+
+    # no segment singular and no pivot dropped, in either path
+    tx = read_case(tmp_path / "worstcase_tx.hex")
+    rx = read_case(tmp_path / "worstcase_rx.hex")
+    thr = [registers[0x20 + 4 * k] for k in range(7)]
+    floor = ff.from_bits(registers[0x10])
+    burst_tx, burst_rx = capture_window(tx, rx, k0, align)
+    result = run_update(burst_tx, burst_rx, thr, registers[0x14], registers[0x18],
+                        registers[0x0C], registers[0x10])
+    assert result.singular == 0
+    for p in range(2):
+        trace = []
+        solver.solve_sums(result.sums[p], thr, registers[0x14], registers[0x18],
+                          registers[0x0C], registers[0x10], trace, "p%d" % p)
+        pivots = [ff.from_bits(bits) for label, bits in trace if label.split()[-1][:1] == "d"]
+        assert len(pivots) == 8 * 6
+        assert min(pivots) > 100 * floor
