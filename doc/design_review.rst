@@ -93,7 +93,10 @@ Plan review
        write cut by ``hresetn`` executes whole or not at all.
      - Testbench run ``reset_ahb`` (minimum-length resets of each domain, alone and together,
        in each cycle of a write and a read), and ``stream`` (``hclk`` reset in traffic, then a
-       write and a read in the first cycle after it ends).
+       write and a read in the first cycle after it ends). The ``registers`` run holds a write
+       request across a core reset of one ``clk`` cycle, a stimulus outside the specification,
+       because no reset of the minimum length can leave the request high when the core leaves
+       reset (see the resets section of the specification).
    * - 8
      - Every driven macro input needs 55 ps of hold, about five buffers each. The 1,316 inputs
        need about 6,600 buffers, 61% of the 12% allowance for tree and repair.

@@ -650,6 +650,14 @@ back through the core's synchronizer (up to three ``clk`` cycles, about one ``hc
 That is about seven ``hclk`` cycles, and 16 leaves more than twice that. The ``clk`` side of 42 cycles
 also covers the 12-cycle canceller pipeline.
 
+No legal stimulus can therefore leave ``req`` high when the core leaves reset. After that chain
+``req`` stays low for the rest of the reset, and the release reaches ``ahb_if`` two ``hclk`` flops
+after the core, so the core is out of reset and has seen ``req`` low before a new request can
+rise. The reset-high history of the request edge detector guards that case all the same. The
+testbench reaches it only in its ``registers`` run, with a core reset of one ``clk`` cycle in the
+middle of a write. That stimulus is outside the specification. The minimum-length resets in
+each cycle of a write and a read are in the ``reset_ahb`` run.
+
 Clock gates
 -----------
 

@@ -2070,7 +2070,8 @@ module thornback_tb;
   endtask
 
   // Write to LAMBDA with a one-cycle core reset in the fourth hclk cycle of its data phase.
-  // The pulse runs in its own process beside the master.
+  // The pulse runs in its own process beside the master. It is outside the specification,
+  // whose core reset lasts at least 16 hclk cycles.
   bit outlast_armed;
 
   initial begin
@@ -2233,10 +2234,15 @@ module thornback_tb;
     expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA after a core reset");
     expect_read(ALIGN, 32'hFFFFFFFF, 32'd0, "ALIGN after a core reset");
 
-    // A request still high when a core reset ends is not executed again. Only a core reset
-    // shorter than the crossing can leave the request high, so the pulse here is one clk cycle
-    // long and placed between two hclk edges, after the core has executed the write and before
-    // the acknowledge has returned. The write is then undone by the reset and must stay undone.
+    // A request still high when a core reset ends is not executed again. Outside the
+    // specification: the core reset here lasts one clk cycle, against a minimum of 16 hclk
+    // cycles. No legal reset can leave the request high, because ahb_if sees the core reset
+    // within about three hclk cycles, ends the access with ERROR and drops the request, and
+    // sees the release two hclk flops after the core does. Only a reset shorter than that
+    // chain reaches the edge detector's reset-high history, so the pulse is placed between two
+    // hclk edges, after the core has executed the write and before the acknowledge has
+    // returned. The write is then undone by the reset and must stay undone. Minimum-length
+    // resets in every cycle of a write are in the reset_ahb run.
     request_outlasts_core_reset();
     expect_read(LAMBDA, 32'hFFFFFFFF, 32'd0, "LAMBDA after a core reset that a write request outlasts");
     expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL after a core reset that a write request outlasts");
