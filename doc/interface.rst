@@ -127,6 +127,7 @@ Address         Name             Access Reset       Fields
                                                     update, reads 0)
 0x0004          STATUS           ro     0           [0] BUSY, [1] COEF_VALID, [2] ACTIVE_BANK,
                                                     [3] SET (set of the next update),
+                                                    [4] ABORTED (the last update was aborted),
                                                     [31:16] UPDATES (completed, wraps)
 0x0008          ALIGN            rw     0           [4:0], ignored while ENABLE = 1
 0x000C          LAMBDA           rw     0           binary32 penalty weight, G-entry units
@@ -143,10 +144,45 @@ Address         Name             Access Reset       Fields
 =============== ================ ====== =========== ========================================
 
 CTRL writes ENABLE and START together, so software writes 3 to start an update while the
-canceller stays enabled. BUSY is set from the START to 16 cycles after the swap. SINGULAR is
-loaded when the solve of an update ends. Its bit is set when the segment's first pivot fails,
-before or after the penalty (an empty segment included). A weak later pivot drops its term
-without setting the bit.
+canceller stays enabled. BUSY is set from the START to 16 cycles after the swap, or until the
+update is aborted. SINGULAR is loaded when the solve of an update ends. Its bit is set when the
+segment's first pivot fails, before or after the penalty (an empty segment included). A weak
+later pivot drops its term without setting the bit.
+
+Aborted update
+--------------
+
+The capture of an update stores transmit beats k0 to k0+255 and receive beats k0+ALIGN to
+k0+ALIGN+255, where k0 is the second transmit beat taken after the START and ALIGN is the value
+at the START. The receive window can only be filled when receive beat k0+ALIGN comes after
+transmit beat k0-1, because k0 is not known before then. When the receive stream leads by more
+than that (a wrong ALIGN, or a receive stream that ran while the transmit stream paused), the
+update is aborted.
+
+The test is made once, at the edge that samples transmit beat k0-1 at the pins. Let R be the
+number of receive beats counted up to and including that edge (the number that the next
+receive beat will carry). The update is aborted when (R - k0 - ALIGN) mod 65536 is 1 to 32767,
+that is when receive beat k0+ALIGN was sampled at or before that edge. Beat numbers are 16 bits
+wide, so a receive count that trails by more than 32767 beats is taken as a lead and aborts as
+well. Otherwise the capture waits for receive beat k0+ALIGN as before, and from there on no
+receive beat of the window can be missed.
+
+An aborted update stores no coefficients and changes nothing but BUSY and ABORTED. At the third
+``clk`` edge after the edge that samples transmit beat k0-1, BUSY clears without the 16-cycle
+guard and ABORTED is set. No accumulation, solve or coefficient write takes place and there is
+no swap, so UPDATES, COEF_VALID, ACTIVE_BANK, SET, SINGULAR and both coefficient banks keep
+their values, and the canceller goes on with the coefficients it had. The clearing of the set
+may have been cut short, which does no harm because every update clears its set from the start.
+
+ABORTED stays set until a START starts the next update, and a core reset clears it. A START that
+is ignored because BUSY is set leaves it as it is. Writes to STATUS still get ERROR.
+
+Software recovers without a core reset:
+
+1. Poll STATUS until BUSY is clear. UPDATES is unchanged and ABORTED is set.
+2. Correct the cause. For ALIGN, clear ENABLE, write ALIGN and set ENABLE again. For a
+   receive stream that leads, bring it back into step with the transmit stream.
+3. Write START again, which clears ABORTED.
 
 Coefficient readback
 --------------------
@@ -270,14 +306,19 @@ ENABLE cleared                          From the next edge every receive beat le
 START while BUSY                        Ignored with OKAY.
 START while disabled                    The update runs and swaps as usual.
 START while the streams are idle        The capture waits for beats, and BUSY stays set.
+receive stream ahead of capture window  Receive beat k0+ALIGN sampled at or before transmit beat
+                                        k0-1: the update is aborted, see Aborted update.
+START after an aborted update           Starts a new update as usual and clears ABORTED.
 THR, SHIFT3 or SHIFT5 written during an Not used by that update, which took a snapshot at its
 update                                  START. Used from the swap of the next update that starts
                                         after the write.
 LAMBDA or PIVOT_FLOOR written during an Used by the current update if written before its solve
-update                                  starts, otherwise by the next one.
-core reset during an update             The update is abandoned, BUSY, COEF_VALID and SET clear,
-                                        and the canceller uses zero coefficients until the next
-                                        swap. The next update clears its set first, so no partial
+update                                  starts, otherwise by the next one. The solve starts when
+                                        the lanes have finished path 0, before path 1 is
+                                        accumulated.
+core reset during an update             The update is abandoned, BUSY, COEF_VALID, SET and
+                                        ABORTED clear, and the canceller uses zero coefficients
+                                        until the next swap. The next update clears its set first, so no partial
                                         sums are reused.
 readback during an update               Returns the stored part. The shadow bank changes word by
                                         word as the solver writes it, so a set read while BUSY is
