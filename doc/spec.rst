@@ -276,6 +276,27 @@ k0+ALIGN to k0+ALIGN+255 to the receive buffer, with ALIGN as it was at the star
 counts, overruns included, and the capture waits as long as the streams are idle. The two
 buffers hold one beat per address in the beat layout.
 
+The capture learns k0 from transmit beat k0-1, so the receive window can only be filled when
+receive beat k0+ALIGN comes later than that beat. In normal operation it comes at least ALIGN+1
+beat periods later. A receive stream that leads by more, for example after a wrong ALIGN or a
+pause of the transmit stream alone, would miss the start of the window. Without a check, a lead
+of d = 1 to 255 beats past k0+ALIGN fills addresses d to 255 and leaves addresses 0 to d-1 with
+the previous burst, and the update completes on that mix. A larger lead finds no beat in the
+window until the 16-bit receive count wraps, which takes up to 65,536 beats (about 280,000
+cycles), and then captures beats that have nothing to do with the transmit burst.
+
+The capture therefore makes one test in the cycle after transmit beat k0-1 is taken. With R the
+receive count at that point (receive beats counted so far, which is also the number of the next
+one), it aborts the update when (R - k0 - ALIGN) mod 65536 is 1 to 32767. At that point the
+window has not started, and once it has, the counter gives every later receive beat the next
+number, so the window can never be missed later. Half of the 16-bit range counts as a lead, so a
+receive count that trails by more than 32,767 beats also aborts.
+
+An abort ends the update at once. The sequencer returns to idle without accumulation, solve,
+coefficient writes, swap or guard, the set is not toggled and UPDATES does not increment. The
+sticky STATUS.ABORTED bit is set, and it clears when a START starts the next update or at a core
+reset. The interface specification gives the register timing and the recovery by software.
+
 Accumulation
 ------------
 
