@@ -4,7 +4,8 @@
 // (history restarted at the pass start), the entry's product is rounded and
 // added into address {segment, entry} of the bank by read-modify-write.
 // Consecutive samples often hit the same address, so the lane forwards the sum
-// it is writing to the next read of that address.
+// it is writing to the next read of that address. A pulse marks the last write
+// of path 0, after which the solver may read that path's banks.
 module acc_lane #(
   parameter int PATH_FIRST = 0,
   parameter int PATH_LAST = 0,
@@ -19,6 +20,7 @@ module acc_lane #(
   input  logic [31:0]  s3,
   input  logic [31:0]  s5,
   output logic         done,
+  output logic         path0_done,
 
   output logic         cap_rd_en,
   output logic [7:0]   cap_rd_addr,
@@ -91,7 +93,7 @@ module acc_lane #(
     end
     read_first <= (sample == 8'd0);
     read_use <= (sample >= 8'd2);
-    read_last <= last_pass && (sample == 8'd255);
+    read_last <= (entry == 5'(ENTRY_LAST)) && (sample == 8'd255);
     read_entry <= entry;
     read_path <= path;
   end
@@ -373,12 +375,14 @@ module acc_lane #(
       low_last <= 1'b0;
       high_last <= 1'b0;
       done <= 1'b0;
+      path0_done <= 1'b0;
     end else begin
       low_issue <= read_issue;
       high_issue <= low_issue;
       low_last <= read_done;
       high_last <= low_last;
-      done <= high_issue & high_last;
+      done <= high_issue & high_last & (high_path == 1'(PATH_LAST));
+      path0_done <= high_issue & high_last & (high_path == 1'b0);
     end
     low_addr <= read_addr;
     low_b <= read_b;

@@ -1,6 +1,8 @@
 // Capture of one burst for an update: 256 transmit beats from k0 and 256
 // receive beats from k0 + ALIGN, one beat per buffer address. k0 is the second
-// transmit beat seen after the start pulse, so it is known one beat ahead. Writes
+// transmit beat seen after the start pulse, so it is known one beat ahead. A
+// receive count already past k0 + ALIGN at that point means the window was
+// missed, and the capture aborts instead of filling the buffer in part. Writes
 // go through one register stage to the buffers, which run on the free clock and
 // serve the lanes' read port once the capture is done.
 module capture (
@@ -11,6 +13,7 @@ module capture (
   input  logic        start,
   input  logic [4:0]  align,
   output logic        done,
+  output logic        abort,
   output logic        busy,
 
   input  logic        tx_beat_valid,
@@ -32,32 +35,46 @@ module capture (
   logic [7:0]  tx_next;
   logic        tx_complete;
   logic        rx_complete;
+  logic        rx_started;
 
   // beat selection
   logic        tx_take;
   logic        rx_take;
+  logic        rx_missed;
   logic [15:0] rx_offset;
 
+  // The receive count is the number of the next receive beat when no beat is valid. Before
+  // the window starts, an offset in the lower half of the 16-bit range therefore means that
+  // beat k0 + ALIGN has already gone by. Once the first beat is taken the count steps with
+  // every beat, so the rest of the window follows without a gap.
   assign tx_take = busy & first_seen & !tx_complete & tx_beat_valid;
   assign rx_offset = rx_beat_num - rx_first;
-  assign rx_take = busy & first_seen & !rx_complete & rx_beat_valid & (rx_offset[15:8] == 8'd0);
+  assign rx_take = busy & first_seen & !rx_complete & rx_beat_valid & (rx_started | rx_offset == 16'd0);
+  assign rx_missed = busy & first_seen & !rx_started & !rx_offset[15] & (rx_offset != 16'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;
+      abort <= 1'b0;
       first_seen <= 1'b0;
       tx_complete <= 1'b0;
       rx_complete <= 1'b0;
+      rx_started <= 1'b0;
       tx_next <= '0;
     end else begin
       done <= 1'b0;
+      abort <= 1'b0;
       if (start && !busy) begin
         busy <= 1'b1;
         first_seen <= 1'b0;
         tx_complete <= 1'b0;
         rx_complete <= 1'b0;
+        rx_started <= 1'b0;
         tx_next <= '0;
+      end else if (rx_missed) begin
+        busy <= 1'b0;
+        abort <= 1'b1;
       end else if (busy) begin
         if (!first_seen && tx_beat_valid) begin
           first_seen <= 1'b1;
@@ -67,6 +84,9 @@ module capture (
           if (tx_next == 8'd255) begin
             tx_complete <= 1'b1;
           end
+        end
+        if (rx_take) begin
+          rx_started <= 1'b1;
         end
         if (rx_take && rx_offset[7:0] == 8'd255) begin
           rx_complete <= 1'b1;

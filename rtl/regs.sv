@@ -30,6 +30,7 @@ module regs (
   input  logic         coef_valid,
   input  logic         active_bank,
   input  logic         next_set,
+  input  logic         aborted,
   input  logic [15:0]  updates,
   input  logic         unmatched_inc,
   input  logic         overrun_inc,
@@ -114,7 +115,7 @@ module regs (
     if (!addr[6] && !addr[5]) begin
       case (word[2:0])
         3'd0: read_data = {31'd0, enable};
-        3'd1: read_data = {updates, 12'd0, next_set, active_bank, coef_valid, busy};
+        3'd1: read_data = {updates, 11'd0, aborted, next_set, active_bank, coef_valid, busy};
         3'd2: read_data = {27'd0, align};
         3'd3: read_data = lambda;
         3'd4: read_data = floor;

@@ -7,6 +7,7 @@ module solver (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
+  input  logic         path1_ready,
   input  logic [111:0] thr,
   input  logic [31:0]  s3,
   input  logic [31:0]  s5,
@@ -1712,10 +1713,13 @@ module solver (
             seg <= seg + 3'd1;
             state <= PREPARE;
           end else if (!path) begin
-            path <= 1'b1;
-            seg <= 3'd0;
-            have_prev <= 1'b0;
-            state <= PREPARE;
+            // path 1 may still be accumulating
+            if (path1_ready) begin
+              path <= 1'b1;
+              seg <= 3'd0;
+              have_prev <= 1'b0;
+              state <= PREPARE;
+            end
           end else if (!out_busy && out_valid == 5'd0 && !coef_wr_en && !out_request) begin
             state <= IDLE;
             done <= 1'b1;

@@ -111,6 +111,7 @@ module thornback #(
   logic         coef_valid;
   logic         active_bank;
   logic         set;
+  logic         aborted;
   logic [15:0]  updates;
   logic         unmatched_inc;
   logic         overrun_inc;
@@ -144,6 +145,7 @@ module thornback #(
     .coef_valid(coef_valid),
     .active_bank(active_bank),
     .next_set(set),
+    .aborted(aborted),
     .updates(updates),
     .unmatched_inc(unmatched_inc),
     .overrun_inc(overrun_inc),
@@ -162,13 +164,16 @@ module thornback #(
   logic [31:0]          snap_s5;
   logic                 capture_start;
   logic                 capture_done;
+  logic                 capture_abort;
   logic                 capture_enable;
   logic                 clear_wen;
   logic [6:0]           clear_addr;
   logic                 lane_start;
   logic [ACC_LANES-1:0] lane_done;
+  logic [ACC_LANES-1:0] lane_path0_done;
   logic [ACC_LANES-1:0] lane_enable;
   logic                 solver_start;
+  logic                 path1_ready;
   logic                 solver_enable;
   logic                 swap;
 
@@ -186,18 +191,22 @@ module thornback #(
     .snap_s5(snap_s5),
     .capture_start(capture_start),
     .capture_done(capture_done),
+    .capture_abort(capture_abort),
     .capture_enable(capture_enable),
     .clear_wen(clear_wen),
     .clear_addr(clear_addr),
     .set(set),
     .lane_start(lane_start),
     .lane_done(lane_done),
+    .lane_path0_done(lane_path0_done),
     .lane_enable(lane_enable),
     .solver_start(solver_start),
+    .path1_ready(path1_ready),
     .solver_done(solver_done),
     .solver_enable(solver_enable),
     .swap(swap),
     .busy(busy),
+    .aborted(aborted),
     .updates(updates)
   );
 
@@ -266,6 +275,7 @@ module thornback #(
     .start(capture_start),
     .align(align),
     .done(capture_done),
+    .abort(capture_abort),
     .busy(capture_busy),
     .tx_beat_valid(tx_beat_valid),
     .tx_beat_data(tx_beat_data),
@@ -318,6 +328,7 @@ module thornback #(
       .s3(snap_s3),
       .s5(snap_s5),
       .done(lane_done[l]),
+      .path0_done(lane_path0_done[l]),
       .cap_rd_en(cap_rd_en[l]),
       .cap_rd_addr(cap_rd_addr[l]),
       .cap_rd_tx(cap_rd_tx),
@@ -360,6 +371,7 @@ module thornback #(
     .clk(solver_clk),
     .rst(rst),
     .start(solver_start),
+    .path1_ready(path1_ready),
     .thr(snap_thr),
     .s3(snap_s3),
     .s5(snap_s5),
@@ -409,7 +421,9 @@ module thornback #(
   // the capture, then by the lanes and the solver's reads. While the solver runs, the four banks
   // of the other set are its scratch memory: scratch port {path, b} reads bank {path, !set, b},
   // and every write goes to all four, so each holds the same copy. The next update clears
-  // that set before its lanes use it.
+  // that set before its lanes use it. With one lane the solver reads path 0's banks while the
+  // lane still works on path 1's, and the ports below are plain ORs, so the sequencer must
+  // never let two users reach one bank in the same cycle.
   logic [7:0]  bank_ren;
   logic [6:0]  bank_raddr [8];
   logic [7:0]  bank_wen;

@@ -1,8 +1,11 @@
 // Sequencer of one coefficient update: capture with clearing, accumulation, solving, swap.
 // A start takes a snapshot of the thresholds and shifts, starts the capture and writes zeros
-// over all four banks of the set in use; the lanes and then the solver follow, and the swap
-// toggles the set. The sequencer stays busy for 16 cycles after the swap so that beats already
-// in the canceller keep their bank and thresholds. Each gated unit gets its clock while it runs.
+// over all four banks of the set in use. The solver starts on path 0 as soon as the lanes have
+// written its last sum, and takes path 1 once every lane is done, so with one lane it solves
+// path 0 while path 1 accumulates. The swap toggles the set, and the sequencer stays busy for
+// 16 cycles after it so that beats already in the canceller keep their bank and thresholds. A
+// capture that missed its receive window aborts the update and sets the sticky aborted flag.
+// Each gated unit gets its clock while it runs.
 module update_ctrl #(
   parameter int ACC_LANES = 2
 ) (
@@ -21,6 +24,7 @@ module update_ctrl #(
   // capture and set clearing
   output logic                 capture_start,
   input  logic                 capture_done,
+  input  logic                 capture_abort,
   output logic                 capture_enable,
   output logic                 clear_wen,
   output logic [6:0]           clear_addr,
@@ -29,16 +33,19 @@ module update_ctrl #(
   // accumulator lanes
   output logic                 lane_start,
   input  logic [ACC_LANES-1:0] lane_done,
+  input  logic [ACC_LANES-1:0] lane_path0_done,
   output logic [ACC_LANES-1:0] lane_enable,
 
   // solver
   output logic                 solver_start,
+  output logic                 path1_ready,
   input  logic                 solver_done,
   output logic                 solver_enable,
 
   // swap and status
   output logic                 swap,
   output logic                 busy,
+  output logic                 aborted,
   output logic [15:0]          updates
 );
 
@@ -53,10 +60,15 @@ module update_ctrl #(
   logic                 capture_running;
   logic                 capture_finished;
   logic [ACC_LANES-1:0] lane_running;
+  logic [ACC_LANES-1:0] path0_pending;
   logic                 solver_running;
   logic [3:0]           guard_count;
 
+  // Lanes that accumulate path 0
+  localparam logic [ACC_LANES-1:0] PATH0_LANES = ACC_LANES == 4 ? ACC_LANES'(3) : ACC_LANES'(1);
+
   assign busy = state != IDLE;
+  assign path1_ready = lane_running == '0;
 
   // Clock enables
   // A unit keeps its clock for the cycle after its done pulse so that the pulse clears, and
@@ -89,10 +101,12 @@ module update_ctrl #(
       clear_addr <= '0;
       lane_start <= 1'b0;
       lane_running <= '0;
+      path0_pending <= '0;
       solver_start <= 1'b0;
       solver_running <= 1'b0;
       swap <= 1'b0;
       set <= 1'b0;
+      aborted <= 1'b0;
       updates <= '0;
       guard_count <= '0;
     end else begin
@@ -105,6 +119,7 @@ module update_ctrl #(
         capture_running <= 1'b0;
       end
       lane_running <= lane_running & ~lane_done;
+      path0_pending <= path0_pending & ~lane_path0_done;
       if (solver_done) begin
         solver_running <= 1'b0;
       end
@@ -117,6 +132,7 @@ module update_ctrl #(
             capture_finished <= 1'b0;
             clear_wen <= 1'b1;
             clear_addr <= '0;
+            aborted <= 1'b0;
             state <= CAPTURE;
           end
         end
@@ -135,12 +151,22 @@ module update_ctrl #(
           if ((capture_finished || capture_done) && !clear_wen) begin
             lane_start <= 1'b1;
             lane_running <= '1;
+            path0_pending <= PATH0_LANES;
             state <= ACCUMULATE;
+          end
+          // The capture's clock stops with the abort pulse, and the clearing may stop part way
+          // because the next update clears its set from the start.
+          if (capture_abort) begin
+            capture_running <= 1'b0;
+            clear_wen <= 1'b0;
+            aborted <= 1'b1;
+            state <= IDLE;
           end
         end
 
+        // Path 1 goes on accumulating in its own banks while the solver reads path 0's
         ACCUMULATE: begin
-          if ((lane_running & ~lane_done) == '0 && !lane_start) begin
+          if ((path0_pending & ~lane_path0_done) == '0 && !lane_start) begin
             solver_start <= 1'b1;
             solver_running <= 1'b1;
             state <= SOLVE;
