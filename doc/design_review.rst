@@ -139,8 +139,9 @@ Plan review
      - Run record *Accumulator lane count from the first synthesis* in runs/. Testbench runs
        ``workload`` (``FIGURE update_cycles``, 19,404 measured with one lane) and ``worstcase``
        (ALIGN 31, beats 4 or 5 cycles apart at 4.31 on average, all 16 systems solved, every
-       coefficient held to the model: 21,507 with path 1 accumulated before the solve starts,
-       against the one-lane goal of 21,167).
+       coefficient held to the model). Against the one-lane goal of 21,167, ``worstcase``
+       measured 21,507 with both paths accumulated before the solve, and 18,329 with path 0
+       solved during the accumulation of path 1 (``workload`` then 17,370).
 
 Review of the changed plan
 ==========================

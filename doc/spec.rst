@@ -639,8 +639,8 @@ cleaned power
 The ``workload`` run replays the bench case and checks every cleaned beat against the model
 bit for bit, so it reaches the model's depth. The testbench cannot take the noise out of that
 case, so it checks the receive power over the cleaned power, a lower bound of the depth,
-against 25 dB. The ``stream``, ``swap``, ``core_reset``, ``singular`` and ``continuity`` runs
-check their own depth against 25 dB as well.
+against 25 dB. The ``worstcase`` run does the same on its own case, and the ``stream``, ``swap``,
+``core_reset``, ``singular`` and ``continuity`` runs check their own depth against 25 dB as well.
 
 Clocks, resets and crossings
 ============================

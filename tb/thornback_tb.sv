@@ -1507,13 +1507,164 @@ module thornback_tb;
   endtask
 
   // The longest update: ALIGN 31, beats 4 or 5 cycles apart at 4.31 on average, and every
-  // segment of both paths solved in full. The figure is taken as in the workload run.
+  // segment of both paths solved in full. The figure is taken as in the workload run. Then
+  // updates aborted by a receive stream that leads, and the recovery.
   task automatic run_worstcase();
     run_case("worstcase");
     $display("FIGURE update_cycles %0d", update_cycles);
     if (case_expect[192] !== 32'd0 || case_align != 31 || case_gap_numerator * 100 / case_gap_denominator != 431)
       fail("worstcase: the case needs ALIGN 31, beats 4.31 cycles apart and no singular segment");
+    receive_leads_capture();
     check_stream();
+    check_depth("update after an aborted one");
+  endtask
+
+  // Receive stream ahead of the capture window
+
+  task automatic read_status(output logic [31:0] status, output longint lo, output longint hi);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, STATUS, 3'd2, 0, status, error, lo, hi, aborted);
+    if (error || aborted)
+      fail("STATUS read refused");
+  endtask
+
+  // BUSY, ABORTED and the fields that an abort must leave alone, UPDATES included
+  task automatic expect_status(logic [31:0] status, bit busy, bit aborted, string what);
+    logic [31:0] want;
+    want = {16'(updates_seen), 11'd0, aborted, 1'(updates_seen), 1'(updates_seen), updates_seen > 0, busy};
+    if (status !== want)
+      fail($sformatf("%s: STATUS is %h, expected %h", what, status, want));
+  endtask
+
+  // Stops the transmit stream, lets every receive beat out, then adds receive beats alone
+  task automatic pause_transmit(int receive_beats);
+    stream_drain();
+    for (int k = 0; k < receive_beats; k++)
+      schedule_rx(cycle + 2 + 4 * k, '0, new_noise(), 1'b0);
+    while (rx_pending.size() > 0)
+      @(posedge clk);
+    wait_cycles(8);
+  endtask
+
+  // START with both streams idle, then transmit beat k0-1 with its receive partner in the same
+  // cycle. Returns the trace cycle of beat k0-1 and the first STATUS read after the third edge.
+  task automatic start_beside_receive(output longint beat_edge, output logic [31:0] status);
+    longint lo;
+    longint hi;
+    start_update(0);
+    read_status(status, lo, hi);
+    expect_status(status, 1, 0, "START with both streams idle");
+    stream_start(1, 0);
+    stream_beats(1);
+    gen_lead = 12;
+    beat_edge = -1;
+    for (longint at = start_done; at <= cycle && beat_edge < 0; at++)
+      if (trace_tx_valid[at])
+        beat_edge = at;
+    if (beat_edge < 0 || !trace_rx_valid[beat_edge]) begin
+      fail("transmit beat k0-1 and its receive partner not in one cycle");
+      return;
+    end
+
+    // The abort is due at the third edge after the one that samples beat k0-1. The trace holds
+    // that beat at cycle beat_edge and the edge that ends that cycle samples it, so a read whose
+    // address phase comes once cycle reaches beat_edge + 4 executes after the abort.
+    while (cycle < beat_edge + 4)
+      @(posedge clk);
+    read_status(status, lo, hi);
+  endtask
+
+  task automatic expect_banks_unchanged(string what);
+    CoefSet read_set;
+    CoefSet want;
+    for (int bank = 0; bank < 2; bank++) begin
+      read_set = config_set.copy();
+      read_bank(bank, read_set);
+      want = (updates_seen > 0 && bank == (updates_seen & 1)) ? swap_sets[swap_sets.size() - 1] : empty_set;
+      foreach (want.cre[p, t, k])
+        if (read_set.cre[p][t][k] != want.cre[p][t][k] || read_set.cim[p][t][k] != want.cim[p][t][k]) begin
+          fail($sformatf("%s: bank %0d path %0d segment %0d term %0d reads %0d, %0dj, expected %0d, %0dj", what,
+                         bank, p, t, k, read_set.cre[p][t][k], read_set.cim[p][t][k], want.cre[p][t][k], want.cim[p][t][k]));
+          return;
+        end
+    end
+  endtask
+
+  // Receive beat k0+ALIGN in the cycle of transmit beat k0-1 aborts the update. Software then
+  // moves ALIGN by the lead, starts again, and the update at the edge of the test (receive beat
+  // k0+ALIGN-1 in that cycle) completes. A later abort is cleared by a core reset.
+  task automatic receive_leads_capture();
+    int set_index;
+    longint beat_edge;
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+    logic [31:0] singular_before;
+    logic [31:0] singular_bits;
+    logic [15:0] predicted;
+
+    // spread thresholds and the workload signal, receive partners two beats ahead in number
+    ahb_write(CTRL, 32'd0);
+    ahb_write(ALIGN, 32'd2);
+    config_set = spread_config();
+    workload_stimulus();
+    inject_set = natural_in(config_set);
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    stream_resync(2, 1, 12);
+    stream_beats(100);
+    ahb_read(SINGULAR, singular_before);
+
+    // a transmit pause with one receive beat puts the receive stream one beat ahead
+    pause_transmit(1);
+    start_beside_receive(beat_edge, status);
+    expect_status(status, 0, 1, "receive beat k0+ALIGN in the cycle of transmit beat k0-1");
+    if (status[0] !== 1'b0)
+      return;
+    stream_beats(40);
+    expect_read(SINGULAR, 32'hFFFFFFFF, singular_before, "SINGULAR after an aborted update");
+    expect_banks_unchanged("coefficient banks after an aborted update");
+    read_status(status, lo, hi);
+    expect_status(status, 0, 1, "STATUS while software corrects ALIGN");
+
+    // recovery without a core reset
+    ahb_write(CTRL, 32'd0);
+    ahb_write(ALIGN, 32'd3);
+    ahb_write(CTRL, 32'd1);
+    expect_read(ALIGN, 32'h1F, 32'd3, "ALIGN moved by the receive lead");
+    read_status(status, lo, hi);
+    expect_status(status, 0, 1, "ABORTED held until the next START");
+    stream_beats(40);
+    pause_transmit(0);
+    start_beside_receive(beat_edge, status);
+    expect_status(status, 1, 0, "receive beat k0+ALIGN-1 in the cycle of transmit beat k0-1");
+    finish_update(config_set, set_index);
+    predicted = expected_singular(capture_k0, config_set, 16.0);
+    ahb_read(SINGULAR, singular_bits);
+    $display("update after an aborted one: %0d cycles, SINGULAR %h, expected %h", update_cycles, singular_bits, predicted);
+    if (singular_bits !== {16'd0, predicted})
+      fail($sformatf("update after an aborted one: SINGULAR reads %h, expected %h", singular_bits, predicted));
+    read_status(status, lo, hi);
+    expect_status(status, 0, 0, "after the update that follows an aborted one");
+    depth_lo = cycle;
+    stream_beats(300);
+    depth_hi = cycle;
+
+    // abort once more, then a core reset clears ABORTED
+    pause_transmit(1);
+    start_beside_receive(beat_edge, status);
+    expect_status(status, 0, 1, "second abort");
+    stream_drain();
+    check_counters("aborted updates");
+    random_delay();
+    core_reset_on();
+    wait_hclk(16);
+    random_delay();
+    core_reset_off();
+    wait_hclk(6);
+    updates_seen = 0;
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset that follows an aborted update");
   endtask
 
   // Transmit on the eight 45-degree directions, thresholds whose squares are rounding ties and
