@@ -59,7 +59,7 @@ Plan review
      - serious
      - Each product is rounded by a fixed right shift (12 for G, 10 for p), so 254 products of
        at most 2^23 fit. Tap-n terms are scaled per segment to keep precision in low segments.
-     - Testbench runs ``tone`` and ``fullscale``. Model tests
+     - Testbench runs ``tone`` and ``recapture`` (the full-scale case). Model tests
        ``test_full_scale_tone_in_segment_7_does_not_wrap``,
        ``test_extreme_corner_fills_but_does_not_wrap`` and
        ``test_wrap_check_fires_beyond_a_burst``.
@@ -93,7 +93,10 @@ Plan review
        write cut by ``hresetn`` executes whole or not at all.
      - Testbench run ``reset_ahb`` (minimum-length resets of each domain, alone and together,
        in each cycle of a write and a read), and ``stream`` (``hclk`` reset in traffic, then a
-       write and a read in the first cycle after it ends).
+       write and a read in the first cycle after it ends). The ``registers`` run holds a write
+       request across a core reset of one ``clk`` cycle, a stimulus outside the specification,
+       because no reset of the minimum length can leave the request high when the core leaves
+       reset (see the resets section of the specification).
    * - 8
      - Every driven macro input needs 55 ps of hold, about five buffers each. The 1,316 inputs
        need about 6,600 buffers, 61% of the 12% allowance for tree and repair.
@@ -133,8 +136,12 @@ Plan review
      - The first synthesis count chose one lane (98,226 cells, against 117,389 with two). The
        update then takes about 19,400 cycles and the limit, which assumes two lanes, is not
        met. It is listed as open.
-     - Run record *Accumulator lane count from the first synthesis* in runs/. Testbench run
-       ``workload`` (``FIGURE update_cycles``, 19,404 measured with one lane).
+     - Run record *Accumulator lane count from the first synthesis* in runs/. Testbench runs
+       ``workload`` (``FIGURE update_cycles``, 19,404 measured with one lane) and ``worstcase``
+       (ALIGN 31, beats 4 or 5 cycles apart at 4.31 on average, all 16 systems solved, every
+       coefficient held to the model). Against the one-lane goal of 21,167, ``worstcase``
+       measured 21,507 with both paths accumulated before the solve, and 18,329 with path 0
+       solved during the accumulation of path 1 (``workload`` then 17,370).
 
 Review of the changed plan
 ==========================
