@@ -27,6 +27,8 @@ ROUTE_ADJUST_TOP = 0.15
 ROUTE_ITERATIONS = 100
 # Detailed routing is most of the run time, so this stage alone gets more threads.
 ROUTE_THREADS    = 8
+# A lock file, when given, keeps the memory-heavy routing runs of a shared machine one at a time.
+ROUTE_LOCK      ?=
 GRT_REPAIR_TNS  ?= 20
 
 # Repair on the routed wires
@@ -73,7 +75,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
 	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	in=$(BUILD_DIR)/6_route.odb; snapshot=ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt; \
@@ -83,7 +85,7 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	  in=$(BUILD_DIR)/6_eco_$$corner.odb; snapshot=; \
 	done; \
 	STAGE_IN=$$in STAGE_OUT=$@ ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_eco.log \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_eco.log \
 	  flow/scripts/eco_route.tcl
 
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
