@@ -17,13 +17,13 @@ if [ ! -r "$database" ]; then
 fi
 
 # Sign-off's extracted parasitics, when they are newer than the database
-# One file serves both corners. Otherwise the files under a slow (SS) and a fast (FF) timing
-# folder are taken.
+# signoff writes one file a corner (parasitics/SS.spef and so on); the slow and fast ones are
+# taken. A single file serves both corners.
 signoff_dir=build/signoff/${DESIGN:-thornback}
 if [ -z "${TARGETS_SPEF:-}" ] && [ -d "$signoff_dir" ]; then
   extracted=$(find "$signoff_dir" -name '*.spef' -newer "$database" | sort)
-  slow=$(echo "$extracted" | grep '/SS/' | head -n 1)
-  fast=$(echo "$extracted" | grep '/FF/' | head -n 1)
+  slow=$(echo "$extracted" | grep '/SS[./]' | head -n 1)
+  fast=$(echo "$extracted" | grep '/FF[./]' | head -n 1)
   if [ -n "$extracted" ] && [ "$(echo "$extracted" | wc -l)" -eq 1 ]; then
     TARGETS_SPEF=$extracted
   elif [ -n "$slow" ] && [ -n "$fast" ]; then

@@ -83,9 +83,9 @@ puts [format "at 54%%: core %.1f um2, %.1f x %.1f um, die %.1f x %.1f um" $targe
 verdict utilisation [format "%.1f%% of %.1f um2" $utilisation [expr {$core_width * $core_height}]] \
   "54% +-2 points" [expr {abs($utilisation - 54.0) <= 2.0}]
 
-# Aspect of the core
-set aspect [expr {$core_height / $core_width}]
-verdict core_aspect [format "%.4f (height over width)" $aspect] "1.5 +-2%" \
+# Aspect of the die, which is the block's outline
+set aspect [expr {$die_height / $die_width}]
+verdict die_aspect [format "%.4f (height over width)" $aspect] "1.5 +-2%" \
   [expr {abs($aspect / 1.5 - 1.0) <= 0.02}]
 
 # Parasitics
