@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan. Each finding is a case that the plan failed, worked through step by step. The plan was
 then changed, and the change to the architecture that followed was reviewed the same way.
 Testbench runs are named by their ``+test`` value and model tests by their test function. "Not
-yet covered" marks a check that no existing test or run makes yet.
+yet covered" and "no test yet" mark a check that no existing test or run makes yet.
 
 Plan review
 ===========
@@ -207,3 +207,122 @@ the first RTL.
      - The random-start check ``tests/random_start.sh`` (workload and core_reset runs from
        random register and memory states, three seeds); with the reset taken out of the gate
        enables it fails five of six runs. Four-state simulation from power-up: not yet covered.
+
+Review of the overlapped solve and the capture abort
+====================================================
+
+The change that solves path 0 while the lane accumulates path 1, and that aborts an update whose
+capture missed the start of its receive window, was reviewed from the requirements and the
+changed sections alone. The RTL was frozen when the ten cases below were found, so every fix is
+to the specification and the interface, which now state what the RTL does. Testbench runs are
+named only where they check the stated outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - A receive stream that trails by about 665 beats more than normal (ALIGN = 31) is not
+       aborted, and the update takes more than 21,167 cycles, while the budget called its
+       18,300 cycles the worst case and the bench figure was the worst over all runs.
+     - serious
+     - No RTL change at the freeze. The update cycle budget now states the stream conditions
+       of the limit (both streams without a pause at the sample rate from the START to the end
+       of the capture, receive beat n at most one beat period after transmit beat n) and what
+       each beat of extra lag costs. The figure is taken only from the first update of
+       ``workload`` and ``worstcase``, which meet them.
+     - Testbench runs ``worstcase`` (18,329 cycles) and ``workload`` (17,370) for the figure.
+       A run with a lagging receive stream, kept out of the figure: no test yet.
+   * - 19
+     - A transmit pause alone of fewer than ALIGN + 1 beats, of ALIGN + 32,768 beats or more,
+       or one that starts after transmit beat k0-1 is not aborted, although the interface said
+       such pauses abort. The update then swaps in coefficients fitted to misaligned data, or
+       waits up to 32,768 receive beats first.
+     - serious
+     - No RTL change at the freeze, and the missed cases stay a known limitation. The interface
+       defines the abort by its formula alone, lists each missed case with its outcome, bounds
+       the wait (about 160,000 cycles after beat k0-1 while both streams run) and gives the
+       recovery (wait, move ALIGN by the pause, or a core reset).
+     - Testbench run ``worstcase`` covers only a caught case (a transmit pause of one receive
+       beat, v = 1). Pauses of 20, 40,000 and a mid-capture 100 beats at ALIGN = 31: no test
+       yet.
+   * - 20
+     - "Trails by more than 32,767 beats also aborts" is off by one. A trail of 32,768 gives
+       v = 32,768 and does not abort.
+     - minor
+     - Both documents define the trail T = (k0 + ALIGN - R) mod 65536 and give a table: T of 0
+       to 32,768 waits, 32,769 or more aborts.
+     - Testbench run ``worstcase`` for v = 1 (aborted) and v = 0 (completes). v = 32,767,
+       32,768 and 65,535: no test yet.
+   * - 21
+     - The two documents placed the test at different points, so a receive beat k0+ALIGN at
+       the pin edge after transmit beat k0-1 was aborted in one reading and captured in the
+       other. Whether a transmit beat at the START edge counts was open.
+     - minor
+     - Both documents use the edge E that samples transmit beat k0-1 at the pins, with R
+       counting receive beats up to and including E. Beat k0+ALIGN at E or earlier aborts, at
+       E+1 or later is stored at address 0. A transmit beat sampled at the START edge does not
+       count.
+     - Testbench run ``worstcase`` for beat k0+ALIGN at E (aborted) and beat k0+ALIGN-1 at E
+       (completes). Beat k0+ALIGN stepped from E-1 to E+2 at ALIGN = 0 and 31, and the START
+       stepped across a transmit beat: no test yet.
+   * - 22
+     - A START at the abort edge had no stated outcome.
+     - minor
+     - A START is accepted only when BUSY was clear before its edge. At the abort edge E+3 it
+       is ignored and ABORTED stays set, and at the guard's last edge (the 15th after the swap
+       edge) it is ignored as well. One edge later it starts an update.
+     - No test yet.
+   * - 23
+     - BUSY clears and ABORTED sets at one edge with no stated crossing to ``hclk``, and a
+       STATUS read just after the restarting START might show the old abort.
+     - minor
+     - None needed in the RTL. The interface now states that a read returns the register as it
+       stood after one core edge, crossing as one word, so the two bits change together. A read
+       whose address phase follows a START write is taken after the START edge and shows BUSY
+       = 1 and ABORTED = 0, or BUSY = 0 and ABORTED = 1 only for an abort of the new update.
+     - Testbench run ``worstcase`` (a read right after the restarting START shows BUSY = 1 and
+       ABORTED = 0, and reads after the abort show BUSY = 0 and ABORTED = 1). STATUS polled on
+       every ``hclk`` cycle through an abort: no test yet.
+   * - 24
+     - The text did not say whether path 1 samples LAMBDA and PIVOT_FLOOR again, gave the
+       sample time only as about 8,200 cycles, gave no outcome for a write near it, and the
+       interface row was wrong for two or four lanes.
+     - minor
+     - One copy at edge F + 6,931 (F the pin edge of the last beat of the capture window) serves
+       both paths. A write executed in the core at F + 6,930 or earlier is used, one at F + 6,931
+       or later goes to the next update, and a write in flight across that edge may go either
+       way. The interface row is for the one lane that is built.
+     - No test yet.
+   * - 25
+     - Two and four lanes both miss their limits (about 14,600 against 13,999 and about 11,250
+       against 10,415), while the text described their sequencing as working.
+     - minor
+     - Only ``ACC_LANES`` = 1 is built and verified. The specification gives both figures and
+       what either lane count would need (a sequence that finishes path 0 first, or a faster
+       solve, and its own verification). The sequencer already waits for every lane of path 0.
+     - Every testbench run uses one lane. An assertion that the solver's first read of a path
+       follows the lane's last write of it: no test yet.
+   * - 26
+     - The budget charged 28 cycles per path and sample, the lane table and the throughput text
+       27, and the update rate left out the guard.
+     - editorial
+     - The 28 cycles are the specification's figure behind the limit, the lane spends 27. The
+       update rate adds the 16 edges to the next possible START and the two AHB transfers.
+     - No test yet (no run measures lane cycles per sample).
+   * - 27
+     - "Changes nothing but BUSY and ABORTED" contradicted the cut-short clearing, the swap edge
+       did not list SET, and "set" named both the accumulator set and the canceller's threshold
+       registers.
+     - editorial
+     - "No register other than BUSY and ABORTED changes", with the memories that may be written
+       named. SET toggles at the swap edge with the pointer, COEF_VALID and UPDATES. The
+       canceller's copies are the threshold registers of a bank.
+     - Every testbench run checks SET = ACTIVE_BANK = UPDATES mod 2 with BUSY clear after each
+       update, and ``worstcase`` checks that an abort leaves SET, UPDATES and the banks alone.
+       SET sampled at the swap edge itself: no test yet.

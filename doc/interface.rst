@@ -8,8 +8,9 @@ carries the configuration, the status counters and the coefficient readback.
 Ports
 =====
 
-The top module is ``thornback`` with the parameter ``ACC_LANES`` (1, 2 or 4, default 1). Every
-input is sampled on the rising edge of its clock and every output changes after it.
+The top module is ``thornback`` with the parameter ``ACC_LANES``, the number of accumulator
+lanes. Only the default of 1 is built and verified. Every input is sampled on the rising edge of
+its clock and every output changes after it.
 
 ================== ==== ===== ===== ===== ==================================================
 Port               Dir  Width Clock Edge  Function
@@ -126,8 +127,10 @@ Address         Name             Access Reset       Fields
 0x0000          CTRL             rw     0           [0] ENABLE, [1] START (write 1 to start an
                                                     update, reads 0)
 0x0004          STATUS           ro     0           [0] BUSY, [1] COEF_VALID, [2] ACTIVE_BANK,
-                                                    [3] SET (set of the next update),
-                                                    [4] ABORTED (the last update was aborted),
+                                                    [3] SET (ping-pong set of the next
+                                                    update, toggles at the swap edge),
+                                                    [4] ABORTED (the last update started was
+                                                    aborted),
                                                     [31:16] UPDATES (completed, wraps)
 0x0008          ALIGN            rw     0           [4:0], ignored while ENABLE = 1
 0x000C          LAMBDA           rw     0           binary32 penalty weight, G-entry units
@@ -144,45 +147,128 @@ Address         Name             Access Reset       Fields
 =============== ================ ====== =========== ========================================
 
 CTRL writes ENABLE and START together, so software writes 3 to start an update while the
-canceller stays enabled. BUSY is set from the START to 16 cycles after the swap, or until the
-update is aborted. SINGULAR is loaded when the solve of an update ends. Its bit is set when the
-segment's first pivot fails, before or after the penalty (an empty segment included). A weak
+canceller stays enabled. SINGULAR is loaded when the solve of an update ends. Its bit is set when
+the segment's first pivot fails, before or after the penalty (an empty segment included). A weak
 later pivot drops its term without setting the bit.
+
+START and STATUS timing
+-----------------------
+
+A START write is executed in the core before its transfer completes, and it takes effect at the
+next ``clk`` edge. It starts an update when BUSY was clear before that edge. That edge, the START
+edge, sets BUSY and clears ABORTED. Otherwise the START is ignored with OKAY and changes
+nothing. BUSY clears at the 15th ``clk`` edge after the swap edge of a completed update, or at the
+abort edge of an aborted one. A START that takes effect at the edge at which BUSY clears is
+still ignored, so the first START that can start the next update takes effect one edge later
+(the 16th edge after the swap edge, or the edge after the abort edge).
+
+A register read returns the register as it stood after one ``clk`` edge, the edge at which the
+core takes the access, and the word crosses to ``hclk`` whole with the acknowledge. Fields that
+change at one edge are therefore always seen together: ACTIVE_BANK, COEF_VALID, SET and UPDATES
+at a swap edge, and BUSY and ABORTED at an abort edge. The core takes an access only after the
+handshake of the previous one has returned to idle, which is long after a START write has taken
+effect. A STATUS read whose address phase follows the START write, even back to back, therefore
+shows the update started (BUSY = 1, ABORTED = 0). The one exception is an update that has
+already aborted by then, which shows BUSY = 0 and ABORTED = 1 for its own abort. The earliest
+abort is at the fourth edge after the START edge. In the testbench's ``worstcase`` run the read
+that follows a START was taken 19 cycles after the START edge.
 
 Aborted update
 --------------
 
 The capture of an update stores transmit beats k0 to k0+255 and receive beats k0+ALIGN to
-k0+ALIGN+255, where k0 is the second transmit beat taken after the START and ALIGN is the value
-at the START. The receive window can only be filled when receive beat k0+ALIGN comes after
-transmit beat k0-1, because k0 is not known before then. When the receive stream leads by more
-than that (a wrong ALIGN, or a receive stream that ran while the transmit stream paused), the
-update is aborted.
+k0+ALIGN+255, with ALIGN as it was at the START edge. Transmit beat k0-1 is the first transmit
+beat that the pins sample after the START edge (a beat sampled at the START edge itself does not
+count), and k0 is the transmit beat after it. Let E be the ``clk`` edge that samples transmit
+beat k0-1 at the pins, and R the number of receive beats counted at edges up to and including E,
+which is the number that the next receive beat will carry. The update is aborted when::
 
-The test is made once, at the edge that samples transmit beat k0-1 at the pins. Let R be the
-number of receive beats counted up to and including that edge (the number that the next
-receive beat will carry). The update is aborted when (R - k0 - ALIGN) mod 65536 is 1 to 32767,
-that is when receive beat k0+ALIGN was sampled at or before that edge. Beat numbers are 16 bits
-wide, so a receive count that trails by more than 32767 beats is taken as a lead and aborts as
-well. Otherwise the capture waits for receive beat k0+ALIGN as before, and from there on no
-receive beat of the window can be missed.
+    v = (R - k0 - ALIGN) mod 65536      is 1 to 32,767
 
-An aborted update stores no coefficients and changes nothing but BUSY and ABORTED. At the third
-``clk`` edge after the edge that samples transmit beat k0-1, BUSY clears without the 16-cycle
-guard and ABORTED is set. No accumulation, solve or coefficient write takes place and there is
-no swap, so UPDATES, COEF_VALID, ACTIVE_BANK, SET, SINGULAR and both coefficient banks keep
-their values, and the canceller goes on with the coefficients it had. The clearing of the set
-may have been cut short, which does no harm because every update clears its set from the start.
+This formula is the whole of the test. In terms of beats, a receive beat k0+ALIGN sampled at E or
+earlier (and no more than 32,767 beats before the count) aborts, and one sampled at E+1 or later
+is stored at address 0 of the window. With the trail T = (k0 + ALIGN - R) mod 65536, a trail of
+0 to 32,768 beats makes the capture wait for T more receive beats, and a trail of 32,769 beats or
+more aborts.
 
-ABORTED stays set until a START starts the next update, and a core reset clears it. A START that
-is ignored because BUSY is set leaves it as it is. Writes to STATUS still get ERROR.
+=========== =========== ===================================================================
+v           T           Outcome
+=========== =========== ===================================================================
+0           0           completes, receive beat k0+ALIGN is the next receive beat
+1           65,535      aborted
+32,767      32,769      aborted
+32,768      32,768      completes after the capture has waited for 32,768 receive beats
+65,535      1           completes after the capture has waited for one receive beat
+=========== =========== ===================================================================
 
-Software recovers without a core reset:
+The abort takes effect at the abort edge E+3. At that edge BUSY clears without a guard and
+ABORTED sets. No register other than BUSY and ABORTED changes: UPDATES, COEF_VALID, ACTIVE_BANK,
+SET, SINGULAR and both coefficient banks keep their values, and the canceller goes on with the
+coefficients it had. A STATUS read taken at E+2 or earlier shows BUSY = 1 and ABORTED = 0, and
+one taken at E+3 or later shows BUSY = 0 and ABORTED = 1. A START that takes effect at E+3 or
+earlier is ignored and leaves ABORTED set after E+3. One that takes effect at E+4 or later
+starts the next update and clears ABORTED. ABORTED stays set until then, and a core reset clears
+it. Writes to STATUS get ERROR.
 
-1. Poll STATUS until BUSY is clear. UPDATES is unchanged and ABORTED is set.
-2. Correct the cause. For ALIGN, clear ENABLE, write ALIGN and set ENABLE again. For a
-   receive stream that leads, bring it back into step with the transmit stream.
-3. Write START again, which clears ABORTED.
+Software recovers from an abort without a core reset:
+
+1. Poll STATUS until BUSY is clear. ABORTED set and UPDATES unchanged mark the abort.
+2. Correct the cause. For a wrong ALIGN, clear ENABLE, write ALIGN and set ENABLE again. A
+   receive count that leads by L beats because the transmit stream paused alone is corrected the
+   same way, by adding L to ALIGN when the result stays within 31. Otherwise a core reset
+   restarts both beat counts, and ALIGN is calibrated again.
+3. Write START again. A STATUS read after this write shows BUSY = 1 and ABORTED = 0, or BUSY = 0
+   and ABORTED = 1 when the new update has aborted as well.
+
+Cases that the test does not catch
+----------------------------------
+
+The test sees only the difference of two beat counts at one edge, and the block has no other
+check. At this RTL freeze the cases below are a known limitation. They complete, or wait, without
+an abort. In the table the streams are otherwise in step, that is, receive beat n is sampled in
+the cycle of transmit beat n or less than one beat period after it. A pause of the transmit
+stream alone during which P receive beats arrive, and which ends before E, then gives v = P -
+ALIGN, or v = P - ALIGN - 1 when receive beat k0-1 is sampled after E, with P taken modulo
+65,536.
+
+=============================================== ================================================
+Case                                            Outcome
+=============================================== ================================================
+transmit pause alone with P up to ALIGN, or     Completes. From the pause on, the capture and
+ALIGN + 1 when receive beat k0-1 comes after E  the canceller pair every receive beat with a
+                                                transmit beat P beats away from the one whose
+                                                PIM it carries, so the new coefficients are
+                                                fitted to misaligned data.
+transmit pause alone with P from ALIGN + 1 to   Aborted (v = 1 to 32,767).
+ALIGN + 32,767, or from ALIGN + 2 to ALIGN +
+32,768 when receive beat k0-1 comes after E
+transmit pause alone with P of ALIGN + 32,768   Taken as a trail of T = 65,536 - v. The capture
+or more (ALIGN + 32,769 when receive beat k0-1  waits for T receive beats, at most 32,768, then
+comes after E)                                  completes on beats that do not pair with the
+                                                transmit burst.
+transmit pause alone that starts after E        Completes, on pairs that are misaligned from
+                                                the pause on.
+receive stream trailing by T up to 32,768 at E  Completes after the capture has waited for T
+(a pause of the receive stream alone, or a      more receive beats. The pairs are right, and
+late receive stream)                            only the update time grows.
+receive stream trailing by 32,769 or more       Aborted, as a lead.
+either stream stopped                           The capture waits and BUSY stays set for as
+                                                long as the stream is stopped.
+=============================================== ================================================
+
+While both streams run at the sample rate, the capture of such an update needs at most
+T + 256 = 33,024 receive beats after E, about 142,500 ``clk`` cycles (134 us), and the swap
+follows about 17,000 cycles after the capture ends, about 160,000 cycles (150 us) after E in
+all. A stream that stops for good keeps BUSY set until a core reset.
+
+CTRL has no command that stops an update. An update that is still busy 21,167 cycles (about
+20 us) after its START runs outside the stream conditions of the specification's update cycle
+budget. Software then either waits, which ends within the bound above while both streams run,
+or applies a core reset, which abandons the update at once. After a core reset COEF_VALID is
+clear, the canceller subtracts nothing until the next swap, and ALIGN must be calibrated again.
+After a transmit pause that the test missed, every later beat stays P beats off until software
+moves ALIGN by P or resets the core. A system that can pause the transmit stream alone must
+therefore treat such a pause as a loss of alignment and realign before it starts the next update.
 
 Coefficient readback
 --------------------
@@ -275,10 +361,10 @@ Where requests meet
 Case                                    Outcome
 ======================================= ==========================================================
 swap and the canceller's coefficient    A set-select bit is latched with each beat at its sampling
-reads                                   edge and picks both the bank and the thresholds and
-                                        shifts. Beats sampled at or before the swap edge use the
-                                        old set in both paths, later beats the new one. No beat
-                                        mixes sets.
+reads                                   edge and picks both the coefficient bank and that bank's
+                                        threshold registers. Beats sampled at or before the swap
+                                        edge use the old bank in both paths, later beats the new
+                                        one. No beat mixes banks.
 solver write and AHB readback on one    The solver write goes first. The readback takes the next
 bank                                    free cycle and returns the word as stored then, which is
                                         the new word when the addresses match.
@@ -304,18 +390,36 @@ ENABLE cleared                          From the next edge every receive beat le
                                         ENABLE is clear is discarded. An estimate still in flight
                                         when ENABLE is set again lands and is used normally.
 START while BUSY                        Ignored with OKAY.
+START at the edge at which BUSY clears  Ignored, both at the abort edge (ABORTED stays set) and
+                                        at the last edge of the guard (the 15th after the swap
+                                        edge). A START that takes effect one edge later starts
+                                        an update.
 START while disabled                    The update runs and swaps as usual.
 START while the streams are idle        The capture waits for beats, and BUSY stays set.
-receive stream ahead of capture window  Receive beat k0+ALIGN sampled at or before transmit beat
-                                        k0-1: the update is aborted, see Aborted update.
+receive stream ahead of capture window  Aborted at E+3 when (R - k0 - ALIGN) mod 65536 is 1 to
+                                        32,767, see Aborted update. Other misalignments are not
+                                        caught, see Cases that the test does not catch.
 START after an aborted update           Starts a new update as usual and clears ABORTED.
+STATUS read around an abort             Taken at E+2 or earlier: BUSY = 1, ABORTED = 0. Taken at
+                                        E+3 or later: BUSY = 0, ABORTED = 1. Every other field
+                                        is unchanged in both, and no read shows any other word.
+STATUS read after a START write         BUSY = 1 and ABORTED = 0, or BUSY = 0 and ABORTED = 1
+                                        when the update that this START began has aborted
+                                        already. Never the state from before the START.
 THR, SHIFT3 or SHIFT5 written during an Not used by that update, which took a snapshot at its
 update                                  START. Used from the swap of the next update that starts
                                         after the write.
-LAMBDA or PIVOT_FLOOR written during an Used by the current update if written before its solve
-update                                  starts, otherwise by the next one. The solve starts when
-                                        the lanes have finished path 0, before path 1 is
-                                        accumulated.
+LAMBDA or PIVOT_FLOOR written during an Both paths of an update use one copy, taken 6,931 edges
+update                                  after F, the edge that samples the last beat of the
+                                        capture window at the pins (the later of transmit beat
+                                        k0+255 and receive beat k0+ALIGN+255). A write whose
+                                        transfer completes before that edge is used by the
+                                        running update. A write whose address phase is sampled
+                                        after it is used by the next update. For a write in
+                                        flight across that edge the order is free, and both
+                                        paths still use one value. The copy is taken when the
+                                        lane has finished path 0 and starts on path 1, with the
+                                        one lane that is built.
 core reset during an update             The update is abandoned, BUSY, COEF_VALID, SET and
                                         ABORTED clear, and the canceller uses zero coefficients
                                         until the next swap. The next update clears its set first, so no partial

@@ -49,7 +49,7 @@ Unit            Clock     Job
                           subtract and saturate.
 ``capture``     clk gated Two 256-beat capture buffers (transmit and receive).
 ``acc_lane``    clk gated Read-modify-write of the accumulator banks with same-address
-                          forwarding. ``ACC_LANES`` instances (1, 2 or 4, built with 1).
+                          forwarding. ``ACC_LANES`` instances, only 1 built and verified.
 ``solver``      clk gated Floating-point LDL^H solve of the sixteen systems, with its
                           working values in the idle accumulator set.
 ``update_ctrl`` clk       Sequence of one update, set clearing, swap, guard and abort.
@@ -190,9 +190,10 @@ Set select
 
 A set-select bit is latched with every beat at its edge 0 and travels with it down the
 pipeline. It equals the active-bank pointer before that edge, and it selects both the
-coefficient bank and the set of thresholds and shifts for the beat. The canceller keeps one
-set of thresholds and shifts per bank. A swap therefore never splits a beat, or one sample of
-it, between two coefficient sets. A beat sampled at the swap edge still uses the old set.
+coefficient bank and that bank's threshold registers for the beat. The canceller keeps one copy
+of the thresholds and shifts per coefficient bank, the threshold registers of that bank. A swap
+therefore never splits a beat, or one sample of it, between two banks. A beat sampled at the
+swap edge still uses the old bank and its threshold registers.
 
 Beat counters and pairing
 -------------------------
@@ -252,72 +253,116 @@ Adaptation
 Update sequence
 ---------------
 
-A write of 1 to CTRL.START starts an update when none is running, and is ignored otherwise.
-The update runs these steps:
+A write of 1 to CTRL.START reaches the sequencer as a one-cycle pulse, one ``clk`` edge after the
+core executes the write. The START takes effect at the edge that samples that pulse. It starts an
+update when the sequencer was idle before that edge (STATUS.BUSY clear) and is ignored otherwise.
+For an update that starts, that edge is called the START edge S below. BUSY sets and ABORTED
+clears at S. The update runs these steps:
 
-1. Snapshot of THR0 to THR6, SHIFT3 and SHIFT5, used by the lanes, the solver and, after the
-   swap, the canceller.
+1. Snapshot of THR0 to THR6, SHIFT3 and SHIFT5 at S, used by the lanes, the solver and, after
+   the swap, the canceller.
 2. Capture, and in parallel the clearing of the ping-pong set that this update uses.
-3. Accumulation of path 0 by the lanes.
-4. Solving of path 0, with LAMBDA and PIVOT_FLOOR sampled when it starts, while the lanes
-   finish path 1.
+3. Accumulation of path 0 by the lane.
+4. Solving of path 0 while the lane accumulates path 1. LAMBDA and PIVOT_FLOOR are sampled once,
+   when this solve starts, and that one sample serves both paths.
 5. Solving of path 1, once path 1 is accumulated and path 0 is solved.
-6. Swap, then a guard of 16 cycles during which STATUS.BUSY stays set.
+6. Swap, then a guard of 15 cycles during which STATUS.BUSY stays set.
 
 With one lane the overlap of step 4 with the accumulation of path 1 is what keeps the update
-within its budget. The lane runs the 27 passes of path 0 and then the 27 passes of path 1 back to back,
-and the solver starts on path 0 as soon as the lane has written the last sum of path 0. The
-eight systems of path 0 take about 3,200 cycles, less than the 6,912 cycles of path 1's
-passes, so the solver then waits after path 0's segment 7 until the lane has written the last
-sum of path 1. With two or four lanes both paths finish accumulating in the same cycle, and the
-solver runs through both paths without waiting, as if the steps were in strict order.
+within its budget. The lane runs the 27 passes of path 0 and then the 27 passes of path 1 back to
+back. It raises its path 0 signal in the cycle after the last sum of path 0 lands, and the
+sequencer starts the solver at the next edge. The eight systems of path 0 take about 3,200
+cycles, less than the 6,912 cycles of path 1's passes, so the solver then waits after path 0's
+segment 7 until every lane is done.
 
 The overlap never puts two users on one accumulator bank port. During it the lane reads and
 writes only path 1's two banks of the set in use, the solver reads only path 0's two banks of
 that set and keeps its working values in the four banks of the idle set, and the clearing has
 ended before the first pass. The bank multiplexers are plain ORs of the users' requests, so
-this separation is a rule of the sequencer and not of the multiplexers. Each lane signals the
-last write of a path one cycle after it lands, and the solver reads nothing of a path before
-that signal.
+this separation is a rule of the sequencer and not of the multiplexers.
 
 An update whose capture misses the start of its receive window is aborted in step 2 (see
 Capture), and no later step runs.
 
 The set alternates with each completed update and set 0 is the first after a core reset. Writes
-to the thresholds and shifts during an update only affect a later update, while LAMBDA and
-PIVOT_FLOOR are used by the running update if they are written before its solve starts. With one
-lane the solve starts when path 0 is accumulated, about 8,200 cycles after the START. CTRL.ENABLE
-does not affect the update.
+to the thresholds and shifts that the core executes at S or later only affect a later update.
+CTRL.ENABLE does not affect the update.
+
+The solver copies LAMBDA and PIVOT_FLOOR at the first edge of its own clock, the edge after the
+sequencer starts it, and uses the copies for all sixteen systems. Path 1 does not sample them
+again. Let F be the edge that samples the last beat of the capture window at the pins (see
+Capture). With one lane the capture ends at F + 2, the lane starts at F + 3, its last write of
+path 0 lands at F + 6,929, the sequencer starts the solver at F + 6,930, and the copy is taken at
+F + 6,931. A LAMBDA or PIVOT_FLOOR write that the core executes at F + 6,930 or earlier is used by
+both paths of the running update. One that it executes at F + 6,931 or later is used by the next
+update only. Measured from the sequencer's state changes, the copy came 7,986 cycles after S in
+the testbench's ``workload`` run and 8,181 cycles after S in its ``worstcase`` run. The interface
+specification gives the outcome as seen from AHB.
 
 Capture
 -------
 
-The capture starts with transmit beat k0, the second transmit beat to arrive after the start.
-Transmit beats k0 to k0+255 go to addresses 0 to 255 of the transmit buffer, and receive beats
-k0+ALIGN to k0+ALIGN+255 to the receive buffer, with ALIGN as it was at the start. Every beat
-counts, overruns included, and the capture waits as long as the streams are idle. The two
-buffers hold one beat per address in the beat layout.
+The capture stores transmit beats k0 to k0+255 at addresses 0 to 255 of the transmit buffer and
+receive beats k0+ALIGN to k0+ALIGN+255 at the same addresses of the receive buffer, with ALIGN
+as it was at S. Transmit beat k0-1 is the first transmit beat that the pins sample at edge S+1
+or later, so a beat sampled at S itself does not count, and k0 is the transmit beat after it.
+Every beat counts, overruns included, and the capture waits as long as the streams are idle.
+The two buffers hold one beat per address in the beat layout. Let E be the edge that samples
+transmit beat k0-1 at the pins, and F the edge that samples the last of the 512 beats (the
+later of transmit beat k0+255 and receive beat k0+ALIGN+255). The capture ends at F + 2.
 
 The capture learns k0 from transmit beat k0-1, so the receive window can only be filled when
-receive beat k0+ALIGN comes later than that beat. In normal operation it comes at least ALIGN+1
-beat periods later. A receive stream that leads by more, for example after a wrong ALIGN or a
-pause of the transmit stream alone, would miss the start of the window. Without a check, a lead
-of d = 1 to 255 beats past k0+ALIGN fills addresses d to 255 and leaves addresses 0 to d-1 with
-the previous burst, and the update completes on that mix. A larger lead finds no beat in the
-window until the 16-bit receive count wraps, which takes up to 65,536 beats (about 280,000
-cycles), and then captures beats that have nothing to do with the transmit burst.
+receive beat k0+ALIGN is sampled after E. In normal operation it comes at least ALIGN+1 beat
+periods later. A receive stream that leads by more, for example after a wrong ALIGN, would miss
+the start of the window. Without a check, a lead of d = 1 to 255 beats past k0+ALIGN would fill
+addresses d to 255 and leave addresses 0 to d-1 with the previous burst, and the update would
+complete on that mix. A larger lead would find no beat in the window until the 16-bit receive
+count wraps, up to 65,536 beats (about 280,000 cycles) later, and then capture beats that have
+nothing to do with the transmit burst.
 
-The capture therefore makes one test in the cycle after transmit beat k0-1 is taken. With R the
-receive count at that point (receive beats counted so far, which is also the number of the next
-one), it aborts the update when (R - k0 - ALIGN) mod 65536 is 1 to 32767. At that point the
-window has not started, and once it has, the counter gives every later receive beat the next
-number, so the window can never be missed later. Half of the 16-bit range counts as a lead, so a
-receive count that trails by more than 32,767 beats also aborts.
+The capture therefore tests the receive count against the window. Let R be the number of
+receive beats counted at the pins up to and including edge E, which is also the number that the
+next receive beat will carry. The update is aborted when::
 
-An abort ends the update at once. The sequencer returns to idle without accumulation, solve,
-coefficient writes, swap or guard, the set is not toggled and UPDATES does not increment. The
-sticky STATUS.ABORTED bit is set, and it clears when a START starts the next update or at a core
-reset. The interface specification gives the register timing and the recovery by software.
+    v = (R - k0 - ALIGN) mod 65536      is 1 to 32,767
+
+that is, when receive beat k0+ALIGN was sampled at E or earlier and no more than 32,767 beats
+ago. A receive beat k0+ALIGN sampled at E+1 or later gives v = 0 at the test and is stored at
+address 0. The capture sees the counts of edge E through one register stage, so it raises its
+abort pulse at E+2, and the sequencer returns to idle at E+3, the abort edge. The capture repeats
+the comparison at every edge until the window starts, but only the first one can abort. From
+v = 0, or from the lag half of the range, the count steps by one with every receive beat, and
+beat k0+ALIGN is taken when it arrives.
+
+With the trail T = (k0 + ALIGN - R) mod 65536, v = (65536 - T) mod 65536:
+
+================= ================= ====================================================
+v                 T                 Outcome
+================= ================= ====================================================
+0                 0                 the window starts with the next receive beat
+1 to 32,767       65,535 to 32,769  abort
+32,768            32,768            the capture waits for 32,768 more receive beats
+32,769 to 65,535  32,767 to 1       the capture waits for T more receive beats
+================= ================= ====================================================
+
+A receive count that trails by 32,769 beats or more is thus taken as a lead and aborts, and a
+trail of 32,768 does not.
+
+The test compares two counts and nothing else. It cannot see a pause of the transmit stream
+alone that leaves v at 0 or in the lag half, nor one that starts after E, and it sets no bound on
+how long the capture waits. This is a known limitation of the block at this RTL freeze. The
+interface specification lists those cases, their outcome and the recovery by software.
+
+An abort ends the update at the abort edge. The sequencer returns to idle without accumulation,
+solve, coefficient writes, swap or guard, the set is not toggled and UPDATES does not increment.
+BUSY clears and the sticky STATUS.ABORTED bit sets at that one edge, and ABORTED clears at the
+START edge of the next update or at a core reset. No register other than BUSY and ABORTED
+changes. Two memories may have been written, neither visible at the ports: the clearing of the
+set stops at the abort edge, and transmit beat k0 is stored at address 0 of the transmit buffer
+when the pins sampled it at E+1. The next update clears its set and rewrites both buffers from
+the start. A START that takes effect at the abort edge or before it is ignored, so ABORTED stays
+set. A START that takes effect at E+4 or later starts the next update. The interface
+specification gives the register timing as seen from AHB and the recovery by software.
 
 Accumulation
 ------------
@@ -383,6 +428,10 @@ lane, because the first synthesis gave 98,226 cells with one lane, 117,389 with 
 smallest was taken. A pass takes 256 cycles, so one lane needs 54 x 256 = 13,824 cycles for
 the accumulation, twice the time of two lanes. The update cycle budget shows how the limit
 follows the lane count and how the overlapped solve meets it.
+
+Only ``ACC_LANES`` = 1 is built and verified, and only it is taken through sign-off. The
+testbench, the mutants, synthesis and the flow all use it. The RTL still takes 2 and 4, but no run has checked either, and neither
+would meet its update limit with the present sequencing (see Update cycle budget).
 
 Solver number format
 --------------------
@@ -551,72 +600,108 @@ solved systems take about 6,400.
 Swap
 ----
 
-The swap flips the active-bank pointer at one clock edge. At that edge the canceller loads the
-update's snapshot of thresholds and shifts into the set of the new active bank, STATUS.COEF_VALID
-is set and STATUS.UPDATES increments. STATUS.BUSY stays set for 16 cycles after the swap and a
-START in that time is ignored. Every beat that carries the old set-select leaves the canceller
-within 12 cycles of the swap, so it finishes with its own bank and thresholds before the next
-update can change either, and the solver never writes a bank that was active less than 16
-cycles earlier.
+The swap takes place at one clock edge, the swap edge. At that edge the active-bank pointer
+flips, the canceller loads the update's snapshot of thresholds and shifts into the threshold
+registers of the new active bank, STATUS.COEF_VALID is set, STATUS.UPDATES increments and
+STATUS.SET toggles. SET then names the ping-pong set of the next update. It starts at 0 and
+toggles with ACTIVE_BANK, so once BUSY is clear the two are equal.
+
+STATUS.BUSY stays set for the 15 cycles after the swap edge and clears at the 15th edge after
+it. A START that takes effect at that edge or earlier is ignored, and the first START that can
+start an update takes effect at the 16th edge after the swap edge. Every beat that carries the
+old set-select leaves the canceller within 12 cycles of the swap, so it finishes with its own
+bank and thresholds before the next update can change either, and the solver never writes a
+bank that was active less than 16 cycles earlier.
 
 Update cycle budget
 -------------------
 
-The update time runs from the START write taking effect to the swap edge. The specification's
-limit of 13,999 cycles for one full two-path update assumes two lanes, which absorb one captured
-sample per path every 28 cycles, so 256 x 28 = 7,168 cycles of it are accumulation. The
-specification lets the update time follow the lane count. With one lane a sample takes 56
-cycles, 28 for each path, so the accumulation takes 256 x 56 = 14,336 cycles. The rest of the
-budget is unchanged, and the limit for the block as built is 13,999 - 7,168 + 14,336 = 21,167
-cycles. The testbench's figure ``bench_max_update_cycles``, the worst over its runs, is held to
-it.
+The update time runs from the START edge to the swap edge. The specification's limit of 13,999
+cycles for one full two-path update assumes two lanes, which absorb one captured sample per
+path every 28 cycles, so 256 x 28 = 7,168 cycles of it are accumulation. The specification lets
+the update time follow the lane count. With one lane its 28 cycles per sample and path become
+56 per sample, 256 x 56 = 14,336 cycles of accumulation, and the limit for the block as built is
+13,999 - 7,168 + 14,336 = 21,167 cycles. The 28 cycles are the specification's figure and set
+only the limit. The lane itself spends 27 cycles per sample and path (27 passes of 256 cycles),
+6,912 cycles per path and 13,839 for both with 15 cycles of pipeline fill, 497 cycles inside
+that allowance.
 
-Beats arrive every 1.0604 GHz / 245.76 MHz = 4.31 cycles on average. The bound below is for one
-lane, ALIGN = 31 and all 16 systems solved, which is the worst case.
+The limit is a bound for normal operation. It holds when the streams meet these conditions:
 
-======================== ======================================== ============= ==============
-Step (one lane)          Basis of the bound                       Bound         Workload run,
-                                                                                old sequencing
-======================== ======================================== ============= ==============
-capture                  up to 289 beat periods (ALIGN = 31)      1,250         1,058
-clearing                 128 writes, under the capture            hidden        hidden
-path 0 accumulation      27 passes of 256 samples, 15 of fill     6,927         13,839 for
-                                                                                both paths
-path 1 accumulation,     27 passes of 256 samples, longer than    6,912
-path 0 solved alongside  path 0's 8 systems of about 400 cycles
-path 1 solve             8 systems of about 400 cycles            about 3,200   4,473 for
-                                                                                both paths
-swap and hand-offs       state changes of the sequencer           a few         1
-total                                                             about 18,300  19,371
-======================== ======================================== ============= ==============
+- From S until the capture ends, both streams run without a pause at the sample rate of
+  245.76 MS/s or faster, one beat every 1.0604 GHz / 245.76 MHz = 4.315 cycles on average.
+- Receive beat n is sampled at the pins no later than one beat period after transmit beat n.
+  Both streams running without a pause of either since the end of the last core reset give
+  this, because the receive count starts with the first receive beat at or after the first
+  transmit beat.
 
-The capture bound counts up to two beat periods until k0, 255 more to the last transmit beat,
-31 more for ALIGN and less than one for the phase of the receive stream. The worst case is
-therefore about 18,300 cycles, which leaves about 2,900 cycles (14%) under the limit. Without the
-overlap the path 0 solve would add its 3,200 cycles and the total would be about 21,500, over
-the limit.
+The block does not bound the update time outside these conditions. Every beat by which the
+receive stream trails further adds one beat period (4.315 cycles) to the capture, and a pause of
+both streams during the capture adds its length. A receive stream that trails by about 665
+beats more than the second condition allows takes the update past the limit. The capture
+neither aborts nor times out in these cases, as the interface specification describes under
+Aborted update.
 
-The last column is from the testbench's workload run on the sequencing before the overlap, in
-which the solve of both paths followed the whole accumulation. That run has ALIGN = 5 and beats
-every four cycles, and 11 of its 16 systems are solved (SINGULAR = 0x0307). The step figures
-were taken from the sequencer's state changes. The testbench knows the START write only to
-within its AHB transfer, and it printed ``FIGURE update_cycles 19404``, the upper end of 19,351
-to 19,404. These figures stand until the workload run is repeated on the present sequencing.
+The bound below is for one lane, ALIGN = 31 and all 16 systems solved, which is the worst case
+under the conditions.
 
-With two lanes both paths are accumulated after 27 x 256 + 15 = 6,927 cycles and the solve of
-16 systems follows, so the worst case is about 14,600 cycles. That is over the two-lane limit,
-because a solved system takes about 400 cycles rather than the 330 first planned. With four lanes the accumulation takes
-3,599 cycles.
+========================== ========================================== ============= =============
+Step (one lane)            Basis of the bound                         Bound         ``worstcase``
+                                                                                    run
+========================== ========================================== ============= =============
+capture, S to its end      up to 289 beat periods and 2 cycles        1,250         1,252
+clearing                   128 writes, under the capture              hidden        hidden
+lane start                 one cycle after the capture                1             1
+path 0 accumulation, to    27 passes of 256 samples, 15 of fill       6,927         6,927
+the solver start
+path 1 accumulation,       27 passes of 256 samples, longer than      6,912         6,912
+path 0 solved alongside    path 0's 8 systems of about 400 cycles
+path 1 solve, to the swap  8 systems of about 400 cycles              about 3,200   3,200
+edge
+total                                                                 about 18,300  18,292
+========================== ========================================== ============= =============
+
+The capture bound counts at most one beat period from S to transmit beat k0-1, 256 + 31 more to
+receive beat k0+286, less than one for the phase of the receive stream, and the two cycles from
+F to the end of the capture. Without the overlap the path 0 solve would add its 3,200 cycles and
+the total would be about 21,500, over the limit.
+
+The ``worstcase`` run replays a model case with ALIGN = 31, beats 4 or 5 cycles apart (4.31 on
+average), every receive beat in the cycle of its transmit beat, and all 16 systems solved. Its
+step figures were taken from the sequencer's state changes. The testbench stops both streams
+before it writes START and restarts them when the write completes, so transmit beat k0-1 came 12
+cycles after S rather than within one beat period, which shows in the capture row.
+
+The testbench's figure ``bench_max_update_cycles`` is the larger of the ``FIGURE update_cycles``
+lines of its ``workload`` and ``worstcase`` runs. Both print it for their first update only, and
+both meet the conditions above. The bench knows the START only to within its AHB transfer, so it
+prints the upper end: 18,329 cycles in ``worstcase`` (18,292 by the sequencer) and 17,370 in
+``workload`` (17,333), which leaves 2,838 cycles (13%) under the limit. The other updates of the
+bench print no figure, and a run whose streams break the conditions must not print one either.
+
+With two lanes both paths are accumulated after 27 x 256 + 15 = 6,927 cycles and the solve of 16
+systems follows without overlap, so the worst case is about 14,600 cycles, over the two-lane
+limit of 13,999. With four lanes the accumulation takes 14 x 256 + 15 = 3,599 cycles. The
+same rule gives a four-lane limit of 13,999 - 7,168 + 14 x 256 = 10,415 cycles, and the update
+takes about 1,250 + 3,599 + 6,400 = 11,250. In both cases the two paths finish accumulating in
+the same cycle, so the solver has nothing to overlap. The sequencer starts the solver only when
+every lane of path 0 has signalled (both lanes of path 0 with four) and moves to path 1 only
+when every lane is done, so the ordering holds, but the time does not. Either lane count would
+need a sequence that finishes path 0 first. One example is to let the lanes share path 0's
+passes and then path 1's, about 11,650 cycles with two lanes. That needs lanes that reach the
+banks of both paths, which the bank multiplexers fix at elaboration today, or else a faster
+solve. It would also need its own synthesis, testbench runs and sign-off.
 
 Throughput
 ==========
 
 The canceller takes one sample every two cycles, so it processes a beat every four cycles.
-The streams average one beat every 4.31 cycles, which leaves 7% of headroom. The workload run
+The streams average one beat every 4.315 cycles, which leaves 7% of headroom. The workload run
 of the testbench feeds beats exactly four cycles apart and measures 2.0 cycles per cleaned
-sample. The single lane spends 54 cycles per captured beat, 27 for each path, so updates can
-follow each other about once per 18,300 cycles (17 us) in the worst case of the update cycle
-budget.
+sample. The single lane spends 54 cycles per captured beat, 27 for each path. The next update
+can take effect 16 edges after the swap edge, and software must first see BUSY clear and write
+START, two AHB transfers of about 16 cycles each. Updates can therefore follow each other about
+once per 18,350 cycles (17 us) in the worst case of the update cycle budget.
 
 Cancellation depth
 ==================
@@ -901,16 +986,16 @@ address stage, so the base build watches their slack.
 Measured figures
 ================
 
-The testbench prints these lines in its workload run, and the specification's limits apply to
-them.
+The testbench prints these lines in its workload run, and the update figure also in its
+worstcase run. The specification's limits apply to them.
 
-====================================== ===================================== ======= ========
+====================================== ===================================== ======= ==========
 Line                                   Meaning                               Limit   Measured
-====================================== ===================================== ======= ========
-``FIGURE update_cycles N``             START taking effect to the swap       21,167  19,404
-                                       edge, one full two-path update, with
-                                       one lane (measured on the old
-                                       sequencing)
+====================================== ===================================== ======= ==========
+``FIGURE update_cycles N``             START edge to the swap edge, one      21,167  18,329
+                                       full two-path update with one lane,           (worstcase)
+                                       under the stream conditions of the            17,370
+                                       update cycle budget                           (workload)
 ``FIGURE cycles_per_sample X``         cycles per cleaned sample with beats  2.0     2.00
                                        four cycles apart
 ``FIGURE estimate_latency_cycles N``   smallest distance from a transmit     12      12
@@ -919,9 +1004,7 @@ Line                                   Meaning                               Lim
                                        which both paths are corrected
 ``FIGURE rx_latency_cycles N``         ``rx_tvalid`` edge to                 4       2
                                        ``clean_tvalid`` edge
-====================================== ===================================== ======= ========
+====================================== ===================================== ======= ==========
 
-The measured values are from the RTL with one lane. The update figure is from the sequencing
-before path 0's solve was overlapped with path 1's accumulation, and the update cycle budget
-derives both the limit and the bound of about 18,300 cycles for the present sequencing. The
-goal stays open until the workload run is repeated.
+The measured values are from the RTL with one lane and the present sequencing, in which path
+0's solve overlaps path 1's accumulation.
