@@ -185,3 +185,42 @@ proc report_corner {name} {
   puts "$name max slew violations [sta::max_slew_violation_count]"
   puts "$name max capacitance violations [sta::max_capacitance_violation_count]"
 }
+
+# Late port registers get stronger buffers above them
+# The edge banks sit at the far ends of the tree, so some arrive late. Their leaf buffer and the
+# buffers above it, up to LEVELS, take the strongest clock buffer, which leaves wires and loads
+# as they are. A new leaf buffer beside the registers, or hanging them one level up, lengthened
+# and loaded the net above and made them later still. Early registers are left alone.
+proc upsize_late_port_branches {outside limit levels buffer_master} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set upsized [dict create]
+  foreach entry $outside {
+    lassign $entry pin offset
+    if {$offset <= $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        dict set upsized [$inst getName] 1
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  puts "clock buffers upsized above late port registers: [dict size $upsized]"
+  return [dict size $upsized]
+}

@@ -21,8 +21,19 @@ estimate_parasitics -placement
 read_built_sdc
 report_corners cts
 report_clock_arrivals
-report_port_arrivals $::env(PORT_SKEW_LIMIT)
+set late [report_port_arrivals $::env(PORT_SKEW_LIMIT)]
 report_macro_arrivals
+
+# Late port registers
+# Each round reaches two levels further up the branches that are still late.
+for {set levels 3} {$levels <= 7 && [llength $late] > 0} {incr levels 2} {
+  if {[upsize_late_port_branches $late $::env(PORT_SKEW_LIMIT) $levels $::env(CTS_ROOT_BUFFER)] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set late [report_port_arrivals $::env(PORT_SKEW_LIMIT)]
+}
 
 # Slew, capacitance and fanout on the tree's wire estimates
 repair_design
