@@ -248,17 +248,20 @@ named only where they check the stated outcome.
        defines the abort by its formula alone, lists each missed case with its outcome, bounds
        the wait (about 160,000 cycles after beat k0-1 while both streams run) and gives the
        recovery (wait, move ALIGN by the pause, or a core reset).
-     - Testbench run ``worstcase`` covers only a caught case (a transmit pause of one receive
-       beat, v = 1). Pauses of 20, 40,000 and a mid-capture 100 beats at ALIGN = 31: no test
-       yet.
+     - Testbench run ``worstcase``: a transmit pause of one receive beat (v = 1, aborted), and at
+       ALIGN = 31 with the streams otherwise in step a pause of 20 beats (completes, swap and
+       STATUS checked), of 32 beats (aborted, 20 times) and of 20 beats after transmit beat
+       k0-1 (completes). The coefficients fitted to misaligned data are not judged. Pauses of
+       40,000 beats and more: no test yet (too long for the bench's time).
    * - 20
      - "Trails by more than 32,767 beats also aborts" is off by one. A trail of 32,768 gives
        v = 32,768 and does not abort.
      - minor
      - Both documents define the trail T = (k0 + ALIGN - R) mod 65536 and give a table: T of 0
        to 32,768 waits, 32,769 or more aborts.
-     - Testbench run ``worstcase`` for v = 1 (aborted) and v = 0 (completes). v = 32,767,
-       32,768 and 65,535: no test yet.
+     - Testbench run ``worstcase`` for v = 1 (aborted), v = 0 (completes) and v = 65,535
+       (not aborted, still busy 400 cycles after E, then ended by a core reset). v = 32,767
+       and 32,768: no test yet (a lead of 32,767 receive beats).
    * - 21
      - The two documents placed the test at different points, so a receive beat k0+ALIGN at
        the pin edge after transmit beat k0-1 was aborted in one reading and captured in the
@@ -268,9 +271,11 @@ named only where they check the stated outcome.
        counting receive beats up to and including E. Beat k0+ALIGN at E or earlier aborts, at
        E+1 or later is stored at address 0. A transmit beat sampled at the START edge does not
        count.
-     - Testbench run ``worstcase`` for beat k0+ALIGN at E (aborted) and beat k0+ALIGN-1 at E
-       (completes). Beat k0+ALIGN stepped from E-1 to E+2 at ALIGN = 0 and 31, and the START
-       stepped across a transmit beat: no test yet.
+     - Testbench run ``worstcase``: beat k0+ALIGN stepped from E-1 to E+2 at ALIGN = 0 and 31,
+       with transmit beat k0-1 and the receive beat placed alone (E-1 and E aborted, E+1 and E+2
+       still busy 400 cycles after E, then ended by a core reset, so the store at address 0 is
+       not checked there), and beat k0+ALIGN-1 at E (completes). The START stepped across a
+       transmit beat: no test yet.
    * - 22
      - A START at the abort edge had no stated outcome.
      - minor
@@ -287,8 +292,11 @@ named only where they check the stated outcome.
        whose address phase follows a START write is taken after the START edge and shows BUSY
        = 1 and ABORTED = 0, or BUSY = 0 and ABORTED = 1 only for an abort of the new update.
      - Testbench run ``worstcase`` (a read right after the restarting START shows BUSY = 1 and
-       ABORTED = 0, and reads after the abort show BUSY = 0 and ABORTED = 1). STATUS polled on
-       every ``hclk`` cycle through an abort: no test yet.
+       ABORTED = 0, and reads after the abort show BUSY = 0 and ABORTED = 1). The same run polls
+       STATUS back to back through 20 aborts, with beat k0-1 stepped over one poll period, and
+       from a restarting START: every word is one of the two stated words, in order, and a
+       read whose window ends by E+2 shows no abort, one that starts at E+3 or later shows it.
+       The window of a read spans the crossing, so the exact edge E+3 is not resolved.
    * - 24
      - The text did not say whether path 1 samples LAMBDA and PIVOT_FLOOR again, gave the
        sample time only as about 8,200 cycles, gave no outcome for a write near it, and the
@@ -325,4 +333,6 @@ named only where they check the stated outcome.
        canceller's copies are the threshold registers of a bank.
      - Every testbench run checks SET = ACTIVE_BANK = UPDATES mod 2 with BUSY clear after each
        update, and ``worstcase`` checks that an abort leaves SET, UPDATES and the banks alone.
-       SET sampled at the swap edge itself: no test yet.
+       Every run also checks each STATUS poll during an update against the stated word, and the
+       first poll that shows the new UPDATES for SET, ACTIVE_BANK and COEF_VALID changed with
+       it. A poll taken exactly at the swap edge is not arranged.

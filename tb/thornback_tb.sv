@@ -125,8 +125,17 @@ module thornback_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Receive beat count as the design keeps it: from the first receive beat in the cycle of, or
+  // after, the first transmit beat since the core reset
+  int rx_count;
+  bit tx_seen;
+
   always @(negedge clk) begin
     #(period_ns / 8.0);
+    if (tx_tvalid === 1'b1)
+      tx_seen = 1;
+    if (rx_tvalid === 1'b1 && tx_seen)
+      rx_count++;
     if (cycle < TRACE_CYCLES - 8) begin
       trace_tx_valid[cycle] = tx_tvalid;
       trace_tx_data[cycle] = tx_tdata;
@@ -208,6 +217,7 @@ module thornback_tb;
   real tone_phase;
   real tone_amplitude;
   bit random_idle_data;
+  longint lone_tx_edge = -1;
 
   // Beat gap: every four cycles, or four and five averaging 4.3125
   function automatic int next_gap();
@@ -408,6 +418,14 @@ module thornback_tb;
       schedule_rx(at + gen_lead, pim, new_noise(), 1'b0);
     end else if (gen_hold && at >= next_tx_edge) begin
       next_tx_edge = at + 1;
+    end
+
+    // lone transmit beat at a set edge
+    if (at == lone_tx_edge) begin
+      beat = new_tx_beat();
+      tx_tvalid = 1'b1;
+      tx_tdata = beat;
+      tx_log.push_back(beat);
     end
 
     // receive
@@ -725,6 +743,8 @@ module thornback_tb;
   task automatic core_reset_on();
     rst_n = 1'b0;
     tx_log.delete();
+    rx_count = 0;
+    tx_seen = 0;
     record_reset_event(EV_RESET_ON, $sformatf("core reset at %0t", $time));
   endtask
 
@@ -867,10 +887,14 @@ module thornback_tb;
         fail("STATUS poll refused");
         return;
       end
-      if (status[31:16] != 16'(updates_seen))
+      if (status[31:16] != 16'(updates_seen)) begin
+        if (status[15:1] !== {11'd0, 1'b0, 1'(updates_seen + 1), 1'(updates_seen + 1), 1'b1})
+          fail($sformatf("first STATUS with UPDATES %0d is %h: SET, ACTIVE_BANK and COEF_VALID not changed with it",
+                         status[31:16], status));
         break;
-      if (status[0] !== 1'b1)
-        fail($sformatf("STATUS.BUSY low during an update (%h)", status));
+      end
+      if (status !== {16'(updates_seen), 11'd0, 1'b0, 1'(updates_seen), 1'(updates_seen), updates_seen > 0, 1'b1})
+        fail($sformatf("STATUS during update %0d is %h", updates_seen + 1, status));
       previous_lo = lo;
       if (lo - start_lo > UPDATE_WATCHDOG_CYCLES) begin
         fail($sformatf("update not finished %0d cycles after START", lo - start_lo));
@@ -1515,6 +1539,7 @@ module thornback_tb;
     if (case_expect[192] !== 32'd0 || case_align != 31 || case_gap_numerator * 100 / case_gap_denominator != 431)
       fail("worstcase: the case needs ALIGN 31, beats 4.31 cycles apart and no singular segment");
     receive_leads_capture();
+    capture_edges();
     check_stream();
     check_depth("update after an aborted one");
   endtask
@@ -1665,6 +1690,172 @@ module thornback_tb;
     wait_hclk(6);
     updates_seen = 0;
     expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset that follows an aborted update");
+  endtask
+
+  // Capture test at its edges
+
+  // A core reset, then ALIGN, the configuration, ENABLE and 40 beats in step. It also ends an
+  // update that waits in its capture.
+  task automatic restart_core(int align);
+    stream_drain();
+    random_delay();
+    core_reset_on();
+    wait_hclk(16);
+    random_delay();
+    core_reset_off();
+    wait_hclk(6);
+    updates_seen = 0;
+    ahb_write(ALIGN, 32'(align));
+    write_config(config_set);
+    ahb_write(CTRL, 32'd1);
+    expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset");
+    stream_resync(0, 1, 0);
+    stream_beats(40);
+    stream_drain();
+  endtask
+
+  // Receive beats alone, or transmit beats alone, until the receive count is the transmit
+  // count plus lead. Streams idle before and after.
+  task automatic set_receive_lead(int lead);
+    int gap;
+    while (rx_count - tx_log.size() < lead) begin
+      gap = (lead - (rx_count - tx_log.size()) > 64) ? 1 : 4;
+      schedule_rx(cycle + gap, '0, new_noise(), 1'b0);
+      while (rx_pending.size() > 0)
+        @(posedge clk);
+    end
+    while (rx_count - tx_log.size() > lead) begin
+      lone_tx_edge = cycle + 4;
+      while (cycle <= lone_tx_edge + 1)
+        @(posedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  // STATUS words that an abort and a restart allow, read back to back from now to cycle stop.
+  // Beat k0-1 is in the trace at cycle beat_edge, so a read taken at edge E+n has n from
+  // lo - beat_edge - 1 to hi - beat_edge - 1. Until the abort edge E+3 only BUSY = 1, ABORTED = 0
+  // is allowed, from it on only BUSY = 0, ABORTED = 1, each with the other fields unchanged.
+  task automatic poll_status(longint beat_edge, longint stop, bit abort_due, string what);
+    logic [31:0] status;
+    logic [31:0] busy_word;
+    logic [31:0] aborted_word;
+    longint lo;
+    longint hi;
+    bit error;
+    bit aborted;
+    bit seen_after;
+    int reads;
+    busy_word = {16'(updates_seen), 11'd0, 1'b0, 1'(updates_seen), 1'(updates_seen), updates_seen > 0, 1'b1};
+    aborted_word = {16'(updates_seen), 11'd0, 1'b1, 1'(updates_seen), 1'(updates_seen), updates_seen > 0, 1'b0};
+    seen_after = 0;
+    reads = 0;
+    while (cycle < stop) begin
+      ahb_transfer_now(0, STATUS, 0, status, error, lo, hi, aborted);
+      reads++;
+      if (error || aborted)
+        fail($sformatf("%s: STATUS poll refused", what));
+      else if (status !== busy_word && status !== aborted_word)
+        fail($sformatf("%s: STATUS poll %0d reads %h, only %h or %h allowed", what, reads, status, busy_word, aborted_word));
+      else if (status === aborted_word && !abort_due)
+        fail($sformatf("%s: STATUS poll %0d reads %h, an abort that is not due", what, reads, status));
+      else if (status === aborted_word && beat_edge >= 0 && hi - beat_edge - 1 <= 2)
+        fail($sformatf("%s: STATUS poll %0d taken by edge E+%0d shows the abort", what, reads, hi - beat_edge - 1));
+      else if (status === busy_word && abort_due && beat_edge >= 0 && lo - beat_edge - 1 >= 3)
+        fail($sformatf("%s: STATUS poll %0d taken at E+%0d or later shows no abort", what, reads, lo - beat_edge - 1));
+      else if (status === busy_word && seen_after)
+        fail($sformatf("%s: STATUS poll %0d reads %h after the abort", what, reads, status));
+      if (status === aborted_word)
+        seen_after = 1;
+    end
+    if (abort_due && !seen_after)
+      fail($sformatf("%s: no STATUS poll shows the abort", what));
+    $display("%s: %0d STATUS polls back to back", what, reads);
+  endtask
+
+  // Brings the receive count to k0 + ALIGN + ahead with the streams idle, starts an update, and
+  // sends transmit beat k0-1 alone at trace cycle c and the next receive beat alone at c + offset.
+  // The test then finds v = ahead + 1 for an offset of 0 or less, and v = ahead otherwise.
+  task automatic capture_trial(int align, int ahead, int offset, bit abort_due, bit poll, string what,
+                               output longint beat_edge, input int delay = 0);
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+    set_receive_lead(align + ahead + 1);
+    start_update(0);
+    beat_edge = cycle + 8 + delay;
+    lone_tx_edge = beat_edge;
+    schedule_rx(beat_edge + offset, '0, new_noise(), 1'b0);
+    if (poll)
+      poll_status(beat_edge, beat_edge + 60, abort_due, what);
+    while (cycle < beat_edge + 4 || rx_pending.size() > 0)
+      @(posedge clk);
+    if (!trace_tx_valid[beat_edge] || !trace_rx_valid[beat_edge + offset] || capture_k0 != tx_log.size())
+      fail($sformatf("%s: transmit beat k0-1 or the receive beat not where placed", what));
+    read_status(status, lo, hi);
+    expect_status(status, !abort_due, abort_due, what);
+    $display("%s: k0 %0d, receive count %0d after E, %s", what, capture_k0,
+             rx_count, status[4] ? "aborted" : "capture waits");
+  endtask
+
+  // The stated outcomes at the edges of the capture test. Transmit pauses at ALIGN 31 with the
+  // streams otherwise in step (receive beat n in the cycle of transmit beat n), then receive
+  // beat k0+ALIGN stepped from E-1 to E+2 at ALIGN 0 and 31, and a trail of one beat (v = 65,535).
+  // Updates that must not abort are checked busy past E+3 and ended by a core reset, except the
+  // two that the interface lists as completing, which run to their swap.
+  task automatic capture_edges();
+    int set_index;
+    longint beat_edge;
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+
+    restart_core(31);
+
+    // transmit pause of 20 receive beats: v = 20 - 31, the capture waits 11 beats and completes
+    capture_trial(31, -12, 0, 0, 0, "transmit pause of 20 beats at ALIGN 31", beat_edge);
+    stream_start(1, 0);
+    finish_update(config_set, set_index);
+    read_status(status, lo, hi);
+    expect_status(status, 0, 0, "after the update with a transmit pause of 20 beats");
+    stream_drain();
+
+    // transmit pause of 32 receive beats: v = 1, aborted. STATUS polled through the abort, with
+    // beat k0-1 stepped over one poll period against the START.
+    set_receive_lead(0);
+    for (int delay = 0; delay < 20; delay++)
+      capture_trial(31, 0, 0, 1, 1, $sformatf("transmit pause of 32 beats at ALIGN 31, beat k0-1 %0d cycles later", delay),
+                    beat_edge, delay);
+
+    // restart polled from its START, then a transmit pause of 20 beats after transmit beat k0-1
+    capture_trial(31, -32, 0, 0, 1, "restart after the abort", beat_edge);
+    for (int k = 0; k < 20; k++)
+      schedule_rx(cycle + 2 + 4 * k, '0, new_noise(), 1'b0);
+    while (rx_pending.size() > 0)
+      @(posedge clk);
+    stream_start(1, 0);
+    finish_update(config_set, set_index);
+    read_status(status, lo, hi);
+    expect_status(status, 0, 0, "after the update with a transmit pause after beat k0-1");
+    stream_drain();
+
+    // receive beat k0+ALIGN from E-1 to E+2, and v = 65,535
+    for (int align = 0; align <= 31; align += 31) begin
+      restart_core(align);
+      for (int offset = -1; offset <= 2; offset++) begin
+        capture_trial(align, 0, offset, offset <= 0, 0,
+                      $sformatf("receive beat k0+ALIGN at E%s%0d, ALIGN %0d", offset < 0 ? "" : "+", offset, align),
+                      beat_edge);
+        if (offset > 0) begin
+          wait_cycles(400);
+          read_status(status, lo, hi);
+          expect_status(status, 1, 0, "capture still waiting 400 cycles after E");
+          restart_core(align);
+        end
+      end
+    end
+    capture_trial(31, -2, 0, 0, 0, "receive count trailing by one beat (v = 65,535)", beat_edge);
+    restart_core(31);
   endtask
 
   // Transmit on the eight 45-degree directions, thresholds whose squares are rounding ties and
