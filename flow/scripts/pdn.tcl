@@ -36,6 +36,34 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Rail via landings
+# The generated M1 to M2 cuts of each rail stack have 5 nm of M2 beyond their outer edges, which
+# the deck does not count as an end cap. A pin via on the first M2 track beside the rail then
+# needs 30 nm corner to corner (V1.S.3), and pins 29 nm from an outer cut break it. The landing
+# is widened to the strap above, 11 nm past the cuts, so the 27 nm rule for a capped cut applies.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m2 [[ord::get_db_tech] findLayer M2]
+set half_strap [expr {round(0.12 * $dbu / 2)}]
+set landings 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    set boxes {}
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M1"} {
+        lappend boxes [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+    foreach landing $boxes {
+      lassign $landing x y0 y1
+      odb::dbSBox_create $wire $m2 [expr {$x - $half_strap}] $y0 [expr {$x + $half_strap}] $y1 STRIPE
+      incr landings
+    }
+  }
+}
+puts "rail via landings: $landings"
+
 check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
