@@ -790,17 +790,55 @@ and the pins are ordered to match the flop banks behind them.
 Power grid and IR drop
 ======================
 
-Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 rails, straps on M5 and
-M6, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The macros' M4 power
-straps are joined from M5 above.
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 rails, straps on M5, M6
+and M7, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The macros' M4 power
+straps are joined from M5 straps of their own.
 
-The static IR drop limit is 3% of the supply on each rail, about 19 mV at 0.63 V. The block is
+================ ============ ======== ============================================================
+Layer            Direction    Width    Pitch (one VDD and one VSS strap in each)
+================ ============ ======== ============================================================
+M1 rails         horizontal   0.018 um every row edge, VDD and VSS alternating
+M5               vertical     0.12 um  5.4 um over the rows, 2.7 um over each macro from its origin,
+                                       and a pair outside every macro halo that faces rows
+M6               horizontal   0.288 um 2.7 um
+M7               vertical     0.544 um 10.8 um
+M8               horizontal   1.6 um   21.6 um
+M9 (pins)        vertical     1.6 um   21.6 um
+================ ============ ======== ============================================================
+
+The static IR drop limit is 3% of the supply on each rail, about 19 mV at 0.63 V. Sign-off
+reads it at the typical corner with typical power, where 3% of 0.7 V is 21 mV. The block is
 built flat, so the whole budget belongs to it, from the M9 pins to the cells, and the chip level
 carries its own share above the pins. The macro powers are the specification's: 2.5 mW per
 accumulator bank and capture buffer and 4 mW per coefficient bank, 33 mW together (about 52 mA
-at 0.63 V). The logic power comes from the activity of the testbench's workload run. The
-densest demand is the centre, where the two coefficient banks draw 8 mW next to the multipliers,
-and the straps over it are not thinned.
+at 0.63 V). Sign-off adds them to the macros' own Liberty power. The logic power comes from the
+activity of the testbench's workload run.
+
+The rows set the M5 pitch. In the workload of run full_head the logic drew 27 mW, 0.7 uW/um2
+on average and 6.3 uW/um2 in the densest 5.4 um square, which is 9 uA/um2 at 0.7 V. A VDD rail
+feeds the 0.54 um band of the two rows beside it, so it carries up to J = 4.9 uA per um of
+length. Fed from straps at both ends, a rail drops J R P^2/8 midway between straps P apart,
+with R = 70 ohm/um for the 18 nm rail, and the cuts of each strap's stack down to the rail (two
+V1, two V2, two V3 and one V4 cut, 37 ohm) carry J P. At P = 5.4 um that is 1.3 mV along the
+rail and 1.0 mV in the stack, a third of a percent. At 10.8 um it would be 5.0 + 2.0 mV, a
+whole percent, so M5 stays at 5.4 um. Core straps stop at a macro's halo, which left row pieces
+of up to 3.9 um fed from one end only, so each halo edge that faces rows gets its own strap
+pair 0.2 um outside it (unless a core strap already stands within 0.6 um).
+
+The accumulator banks set the grid above M5. Each draws 8.3 mW in sign-off's power, 11.9 mA on
+281 um2, nearly five times the densest logic. Its current climbs through the cuts where M5
+crosses its M4 straps and where M6 crosses M5. With M5 and M6 both at 5.4 um a bank had 12
+crossings to M6 of two 11.8 ohm cuts each, 0.49 ohm and 5.8 mV on their own. With M5 at 2.7 um
+over the macro and M6 at 2.7 um it has 36 crossings, 0.16 ohm and 2.0 mV. From M6 the current
+runs along the strap to the next M7 strap and up M7 to the mesh. With M7 at 21.6 um that run
+reached 10.8 um of M6 (1.3 ohm/um), the largest single term, so M7 is at 10.8 um, half the mesh
+pitch.
+
+OpenROAD's solver, run on the grid rebuilt over the routed cells of full_head with their
+workload power, reads 1.8% on VDD and 1.9% on VSS, against 4.0% and 5.3% on the old grid. On
+the placed database of the present outline with a static power estimate it reads 2.0% on VDD
+and 2.1% on VSS (run pdn_ir). Those figures rest on the macros' placeholder Liberty power and
+are estimates.
 
 Scan
 ====

@@ -21,3 +21,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,cts_head,cts,-2.7,-16.8,0.0,,,19305,46,104725,"make cts on the placement of place_head; skew 79.9 ps SS; 2300 hold buffers; SLVT 2.2%; area includes 6764 um2 of macros; runs/cts_macro_tree.rst"
 2026-12-23,full_head (route),route,-19.2,-262.6,-6.8,0,0,,46,,"make signoff in a clean clone of 3a78c9d; global-route estimate after its repair; detailed route clean after 5 iterations in 107 min on 8 threads; 592315 um, 1060354 vias; runs/route_head.rst"
 2026-12-23,full_head,signoff,3.6,0,-21.3,0,29,12395,46.1,104949,"signoff run on the final database, extracted; SIGNOFF FAIL, 22 checks pass; failed ir (5.30%), drc (29 V1.S.3), slack (hold -21.3 ps scan_in[6]), electrical (slew 0.511 ns, 148 pins), record; goals open; area without macros; runs/signoff_full_head.rst"
+2026-12-23,pdn_ir,place,-6.5,-79.3,,,,18899,53,,"make place on the 158.1 x 237.1 um die with the new grid (M6 2.7 um, M7 10.8 um, M5 2.7 um over macros, channel straps, rail via landings); placement identical to the old grid; static IR estimate 1.98% VDD, 2.12% VSS against 5.24% and 5.54% on the old grid; area includes macros; runs/pdn_ir.rst"
