@@ -82,6 +82,19 @@ On the old grid no M7 strap crossed the p1 banks of the smaller core (x = 79.1 t
 and the nearest stood 2 to 3 um east of them. On the new one the worst pins are the four middle banks, at 12.4 to 14.9 mV, and the
 worst row pin reads 9.8 mV.
 
+Routing cost
+------------
+
+Global routing of both placed databases, with the flow's layer adjustments and before the clock
+tree, found no overflow on either grid. The new grid takes 14% of the M6 capacity, 6% of M7 and
+3% of M5, and the wire grows by 0.2%::
+
+    Layer   old grid: resource  usage     new grid: resource  usage
+    M5                966634    17.49%              938349    17.97%
+    M6                695912     2.68%              599482     3.31%
+    M7                746397     1.79%              705219     2.24%
+    Total wirelength  724610 um                     725863 um
+
 Not checked
 -----------
 
