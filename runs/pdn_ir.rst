@@ -30,12 +30,15 @@ straps, in two ways:
   tree is built a clock gate drives all its registers alone, so its switching power is spread
   over those registers, and a tie cell keeps only its leakage.
 
-Two traps cost time. With the Liberty loaded in the solving session, ``psm::set_inst_power``
-did not hold, and the solver read drops of 20 V. The solver therefore runs in a session of its
-own, with only the database and the instance powers. And ``set_layer_rc`` values were not taken
-as intended, so the layers get their sheet resistance (the platform's set_layer_rc figure times
-the layer's minimum width, M8 and M9 at M7's 0.401 ohm per square, as sign-off's extraction
-rules give) and the cut layers their resistance per cut.
+One trap cost time. With the Liberty loaded in the solving session, ``psm::set_inst_power``
+did not hold for every instance, and the solver read drops of 20 V. The solver therefore runs
+in a session of its own, with only the database and the instance powers. Without the Liberty's
+units ``set_layer_rc`` cannot be given, so the layers get their resistance per square directly
+(the platform's set_layer_rc figure times the layer's minimum width, and 0.401 ohm for M8 and
+M9, as in the kit's extraction rules) and the cut layers theirs per cut. A first static run in
+one session, with ``set_layer_rc`` and M8 and M9 at the flow's values, read the bank pins at
+46 mV against 28 mV, and we did not separate whether the resistances or the powers made that
+difference.
 
 The static estimate on full_head's placed database reads 3.98% on both rails, all of it at the
 accumulator banks (27.9 mV against sign-off's 27.8 mV there). It cannot show the dead-end row,
@@ -45,14 +48,14 @@ clock-buffer hot spots.
 Trials on full_head
 -------------------
 
-Each line changes the one before it unless noted. Workload power, full_head's routed cells.
+From the third line on, each line changes the one before it. Workload power, full_head's routed cells.
 
 ==============================================================  ========  ========
 Grid                                                            VDD       VSS
 ==============================================================  ========  ========
 old grid (M5, M6 at 5.4 um, M7 at 21.6 um)                      3.96%     5.30%
-M7 at 5.4 um                                                    2.72%     4.27%
-more V5 cuts per crossing (-cut_pitch)                          no change, pdngen keeps two bar cuts
+old grid, V5 cut pitch set (pdngen keeps its two bar cuts)      3.96%     5.30%
+old grid, M7 at 5.4 um                                          2.72%     4.27%
 strap pair outside each macro halo (channel straps)             2.69%     2.78%
 M5 at 2.7 um over the macros                                    1.78%     1.81%
 as above, M7 at 10.8 um                                         2.27%     2.22%
