@@ -831,8 +831,8 @@ crosses its M4 straps and where M6 crosses M5. With M5 and M6 both at 5.4 um a b
 crossings to M6 of two 11.8 ohm cuts each, 0.49 ohm and 5.8 mV on their own. With M5 at 2.7 um
 over the macro and M6 at 2.7 um it has 36 crossings, 0.16 ohm and 2.0 mV. From M6 the current
 runs along the strap to the next M7 strap and up M7 to the mesh. With M7 at 21.6 um that run
-reached 10.8 um of M6 (1.3 ohm/um), the largest single term, so M7 is at 10.8 um, half the mesh
-pitch.
+reached 10.8 um of M6 (1.3 ohm/um). Closer M7 straps gave the largest single gain in the trials,
+so M7 is at 10.8 um, half the mesh pitch.
 
 OpenROAD's solver, run on the grid rebuilt over the routed cells of full_head with their
 workload power, reads 1.8% on VDD and 1.9% on VSS, against 4.0% and 5.3% on the old grid. On
