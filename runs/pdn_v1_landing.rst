@@ -58,3 +58,14 @@ fired on the wider landings even against the unchanged signal routing.
 
 The flow's pdn stage on the present outline draws 25,716 landings, and check_power_grid passes
 on both nets.
+
+Not checked
+-----------
+
+No routed run has the landings yet. A reroute of the nets in four 8 um windows around the
+markers of full_head, with the landings added, was prepared but not run, because it needs the
+whole design in the detailed router and the lock for it was held by full routes. The router's
+own checker has therefore not seen the landings next to signal wires on the M2 rail track,
+only the deck's M2 rules on four windows of the old route. Sign-off's deck ran on 94 of the 468
+windows of full_head, so the 29 markers are a sample, and markers in the other windows are
+expected to be the same configuration. The router's settings are unchanged.
