@@ -44,3 +44,28 @@ the gated trees and the balancing buffers placed above them, not by buffer stren
 would lower it is a shallower tree under each clock gate (gates cloned per region, so each
 drives a few hundred registers), which is an RTL or synthesis change after freeze and was not
 made. The figures of the closure run are in its own record.
+
+Port registers on the frozen outline
+------------------------------------
+
+On the closure netlist (the last RTL change, placed on the frozen outline with the fanout
+limit), the tree left the edge banks late at SS, on the placement estimate:
+
+=========================================== ========= ======= ============================ ===========
+Tree                                        Mean SS   Skew    Port registers from mean     Outside 30
+=========================================== ========= ======= ============================ ===========
+stock buffer list                            476.9 ps  111.4   11.7 to 39.5 ps              64
+BUFx12 leaves                                461.6 ps  86.9    7.8 to 35.7 ps               56
+BUFx12, late registers hung one level up     same      same    -0.1 to 48.5 ps              63
+BUFx12, late registers on new leaf buffers   same      same    7.7 to 43.3 ps               63
+BUFx12, buffers above late registers upsized same      same    3.9 to 28.7 ps (FF 2.3-24.9) 0
+=========================================== ========= ======= ============================ ===========
+
+The late registers sat under a handful of branches at the die's edges. Moving their clock pins
+onto the net above the leaf, or onto new leaf buffers fed from it, lengthened and loaded that
+net and delayed the whole branch. Upsizing the leaf and the buffers above it to BUFx16f leaves
+wires and loads alone: two rounds (three, then five levels up) upsized nine buffers and brought
+every port register within the limit. After setup and hold repair (2,521 hold buffers) the tree
+stage read insertion 458.3 ps and skew 79.1 ps at SS, 278.5 ps and 58.9 ps at FF, setup
+-12.7 ps and hold clean on the estimate. The flow keeps BUFx12 leaves and the upsizing
+(flow/lib/backend.tcl, upsize_late_port_branches).
