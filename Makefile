@@ -86,3 +86,6 @@ clean:
 
 # Clock tree, routing and finishing
 include flow/backend.mk
+
+# Hand-off views
+include flow/views.mk

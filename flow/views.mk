@@ -1,0 +1,68 @@
+# Hand-off views for chip integration
+# Included at the end of the Makefile. VIEWS_DB names a finished database, whose GDS lies beside
+# it, and the views go to a folder named after the database's own folder, so the base build and
+# the ECO successor keep theirs apart:
+#   make views
+#   make views VIEWS_DB=build/thornback_eco/<final>.odb VIEWS_RULES=<the ECO's scaled rules>
+
+.PHONY: views
+
+VIEWS_DB      ?= $(BUILD_DIR)/7_final.odb
+VIEWS_GDS     ?= $(basename $(VIEWS_DB)).gds
+VIEWS_NAME    ?= $(notdir $(patsubst %/,%,$(dir $(VIEWS_DB))))
+VIEWS_DIR     ?= build/views/$(VIEWS_NAME)
+VIEWS_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_CORNERS  = SS TT FF
+VIEWS_MODES    = func shift
+VIEWS_SDC_func  = $(SDC_FUNC)
+VIEWS_SDC_shift = $(SDC_SHIFT)
+# Inputs without a setup arc in the timing views: the scan enable is held low in the functional
+# mode, and the AHB slave never reads htrans[0].
+VIEWS_UNTIMED  = scan_en ahb_htrans[0]
+
+VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
+              $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
+                $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+              $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+views: $(VIEWS_DIR)/checked.log
+
+# Stream, copied as the stage wrote it
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+	cmp $< $@
+
+# Abstract, netlists and the port list for the read-back
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v \
+$(VIEWS_DIR)/ports.txt &: $(VIEWS_DB) flow/scripts/views_layout.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(VIEWS_DIR)/layout.log flow/scripts/views_layout.tcl
+
+# Liberty and SPEF, one corner a session
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DB) $(VIEWS_RULES) \
+  flow/scripts/views_corner.tcl flow/lib/kit.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/corner_$*.log flow/scripts/views_corner.tcl
+
+# Mode constraints as read on the extracted slow corner
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_SS.spef flow/scripts/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) $(OPENROAD) -log $(VIEWS_DIR)/sdc_$*.log flow/scripts/views_sdc.tcl
+	@if grep -n -F -e /opt/ $(foreach path,$(PDK_ROOT) $(FLOW_HOME),-e $(path)) $@; then \
+	  echo "$@ names installed files"; exit 1; fi
+
+# Read-back in fresh sessions
+$(VIEWS_DIR)/checked.log: $(VIEWS_FILES) $(VIEWS_DIR)/ports.txt flow/scripts/views_check_abstract.tcl \
+  flow/scripts/views_check_netlist.tcl flow/scripts/views_check_physical.tcl flow/scripts/views_check_gds.py
+	$(OPENROAD) -log $(VIEWS_DIR)/check_abstract.log flow/scripts/views_check_abstract.tcl
+	sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/views_check_netlist.tcl \
+	  > $(VIEWS_DIR)/check_netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_netlist.log; exit 1; }
+	@if grep -n 'not found' $(VIEWS_DIR)/check_netlist.log; then echo "a view constraint matches nothing"; exit 1; fi
+	$(OPENROAD) -log $(VIEWS_DIR)/check_physical.log flow/scripts/views_check_physical.tcl
+	$(or $(PYTHON_EXE),python3) flow/scripts/views_check_gds.py $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/ports.txt $(DESIGN) \
+	  > $(VIEWS_DIR)/check_gds.log
+	grep -h -E '^(abstract|liberty|corner|netlist|parasitics|constraints|gds) ' $(VIEWS_DIR)/check_*.log > $@.new
+	cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) >> checked.log.new
+	mv $@.new $@
+	cat $@
