@@ -3,7 +3,7 @@ export
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,13 +73,38 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 	  echo "a constraint matches nothing"; exit 1; fi
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# The test command of every landing: model tests, the bench with its mutants, and the flow check
-ci:
+# Function checks of every landing: model tests, random starts, four states, the bench with its mutants
+ci-function:
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
 	tests/four_state.sh $(BUILD_DIR)/four_state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
-	$(MAKE) ci-flow
+
+# The test command of every landing
+# The function checks and the flow check run side by side, each into its own log, and both logs
+# are printed once both parts have ended. Either failing fails the target. CI_FLOW_CORES and
+# CI_FUNCTION_CORES pin the parts to separate cores, and CI_FLOW_THREADS sets the flow's threads.
+CI_FLOW_CORES     ?=
+CI_FUNCTION_CORES ?=
+CI_FLOW_THREADS   ?= $(THREADS)
+CI_LOGS            = $(BUILD_DIR)/ci
+pin_to             = $(if $(1),taskset -c $(1))
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@run_part() { \
+	  part=$$1; shift; start=$$(date +%s); \
+	  "$$@" > $(CI_LOGS)/$$part.log 2>&1; status=$$?; \
+	  echo "$$part: exit $$status after $$(( $$(date +%s) - start )) s" >> $(CI_LOGS)/$$part.log; \
+	  return $$status; \
+	}; \
+	run_part flow $(call pin_to,$(CI_FLOW_CORES)) $(MAKE) ci-flow THREADS=$(CI_FLOW_THREADS) & flow=$$!; \
+	run_part function $(call pin_to,$(CI_FUNCTION_CORES)) $(MAKE) ci-function & function=$$!; \
+	wait $$function; function_status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	for part in function flow; do echo "==== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	tail -qn 1 $(CI_LOGS)/function.log $(CI_LOGS)/flow.log; \
+	[ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 clean:
 	rm -rf $(BUILD_DIR)

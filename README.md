@@ -83,9 +83,14 @@ The test command is
 
     make ci
 
-It runs the model tests, the random-start check of the clock gates, the four-state simulation,
-`signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`, the flow through
-global placement with the floorplan checker, and `signoff run --early` on the placed database.
+It runs two parts side by side, each into its own log under `build/thornback/ci/`, and prints
+both logs once both have ended. It fails when either part fails. The function checks
+(`make ci-function`) are the model tests, the random-start check of the clock gates, the
+four-state simulation and
+`signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`. The flow check
+(`make ci-flow`) runs the flow through global placement with the floorplan checker and
+`signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
+cores that it may use, with as many threads, and the function checks to the rest.
 
 `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into
 `build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
