@@ -81,6 +81,7 @@ foreach corner $corners {
   close $source
   if {![regexp {comment : "(Estimate:[^"]*)"} $text -> note]} {
     fail "${design}_$corner.lib has no estimate note"
+    set note "no note"
   }
   read_liberty -corner $corner $file
   set cell [get_lib_cells ${design}_$corner/$design]
@@ -185,7 +186,12 @@ set_load 5 [all_outputs]
 set_output_delay 0 -clock clk [get_ports {clean_tdata[*] clean_tvalid}]
 set previous {}
 foreach corner $corners {
-  set output [expr {943.0 - [sta::worst_slack -scene $corner -max]}]
+  set slack [sta::worst_slack -scene $corner -max]
+  if {$slack > 943.0} {
+    fail "no clocked path to the cleaned stream at $corner"
+    continue
+  }
+  set output [expr {943.0 - $slack}]
   puts [format "corner %s slowest clock-to-output of the cleaned stream %.1f ps at 5 fF" $corner $output]
   if {$previous ne "" && $output >= $previous} {
     fail "clock-to-output at $corner is not below the corner before it"

@@ -38,6 +38,7 @@ foreach corner $::env(VIEWS_CORNERS) {
   report_parasitic_annotation -name $corner -report_unannotated
   set report [sta::redirect_string_end]
   set dangling 0
+  set missing 0
   foreach line [split $report \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
@@ -55,6 +56,7 @@ foreach corner $::env(VIEWS_CORNERS) {
     set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] - $others}]
     if {$object eq "" || $loads > 0} {
       fail "${design}_$corner.spef leaves $name unannotated"
+      incr missing
     } else {
       incr dangling
     }
@@ -62,7 +64,7 @@ foreach corner $::env(VIEWS_CORNERS) {
   if {![regexp {Found 0 partially unannotated} $report]} {
     fail "${design}_$corner.spef annotates some nets in part"
   }
-  puts "parasitics ${design}_$corner.spef: every loaded net annotated, $dangling drivers without loads"
+  puts "parasitics ${design}_$corner.spef: $missing loaded nets unannotated, $dangling drivers without loads"
 }
 
 # Mode constraints
