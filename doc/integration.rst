@@ -1,0 +1,215 @@
+===============================
+Thornback-PIMC chip integration
+===============================
+
+Thornback-PIMC is handed to the chip as the hardened block ``thornback``, built flat on ASAP7
+with its own clock trees, scan chains and an M8 and M9 supply mesh. The chip sees signal pins on
+the west, east and south edges, two supply nets on M9 straps, and the views that ``make views``
+writes from the routed database. The function of every port is in the interface
+specification, and the clocking, floorplan and power grid are in the specification.
+
+The design is not signed off. Every figure below comes from run ``full_head``, the last full
+run (run record "First full sign-off run (full_head)"), and will be refreshed from the
+signed-off database and again from its ECO successor.
+
+Outline and pins
+================
+
+The die is 171.504 x 255.150 um with the core 2.16 um inside it. Signal pins are 24 x 84 nm
+shapes on the die edge, ordered to match the flop banks behind them. Positions below are
+along the edge, from the south-west corner.
+
+================================================ ===== ===== ==================
+Ports                                            Edge  Layer Span (um)
+================================================ ===== ===== ==================
+``tx_tdata[63:0]``, ``tx_tvalid``                west  M4    y 123.36 to 138.72
+``rx_tdata[63:0]``, ``rx_tvalid``                east  M4    y 85.20 to 100.56
+``clean_tdata[63:0]``, ``clean_tvalid``          east  M4    y 100.80 to 116.16
+``scan_in[7:0]``                                 south M5    x 0.96 to 2.64
+``clk``                                          south M5    x 18.96
+``scan_out[7:0]``                                south M5    x 72.24 to 73.92
+AHB slave (``ahb_*``, 90 pins)                   south M5    x 74.40 to 96.48
+``scan_en``, ``hresetn``, ``hclk``, ``rst_n``    south M5    x 74.64, 74.88, 82.08, 94.32
+``VDD``                                          top   M9    x 8.56 + 21.6 k, k = 0 to 7
+``VSS``                                          top   M9    x 5.36 + 21.6 k, k = 0 to 7
+================================================ ===== ===== ==================
+
+The AHB pins are interleaved with the resets and ``hclk``, except ``ahb_htrans[0]``, which the
+slave does not read and which sits apart at x 0.72 um. Each supply strap is 1.6 um wide and runs from y 2.151 to 252.999 um.
+
+Layers and blockages
+--------------------
+
+Signals are routed on M2 to M7 with pin access on M1, and M8 and M9 carry only the supply mesh.
+The abstract therefore blocks M1 to M9 over the whole block (up to y 253.013 um, the top of
+the routing), so the chip routes nothing across it and reaches the signal pins from outside the
+edge. The obstruction also covers the Vt implant layers, which the abstract writer adds and a
+router ignores.
+
+Clocks and resets
+=================
+
+============ ======== ================================================ ===============================
+Port         Period   Domain                                           Insertion, min to max (ps)
+============ ======== ================================================ ===============================
+``clk``      943 ps   everything except the AHB slave                  SS 335 to 439, TT 252 to 334,
+                                                                       FF 205 to 274
+``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``               SS 62 to 78, TT 49 to 64,
+                                                                       FF 42 to 56
+both         10 ns    scan shift, ``scan_en`` high                     as above
+============ ======== ================================================ ===============================
+
+The insertion delays are the clock tree paths of the timing views, measured from the port.
+The port flop banks sit within 30 ps of their clock's mean arrival (20.2 ps measured), and the
+port budgets below count from that mean, so the block's insertion is part of every interface
+path. The timing views carry it.
+
+``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a two-flop
+synchronizer in its own domain and then acts as a synchronous reset. Both must be held low for
+at least 16 ``hclk`` cycles (40 ns, 42 ``clk`` cycles) with both clocks running, alone or
+together. The interface specification (section Resets) gives the edges at which each reset
+ends and what happens to a transfer that it cuts. The constraints give both reset pins one
+core period (943 ps) from the pin to the synchronizer and no hold check.
+
+I/O budgets
+===========
+
+The functional SDC leaves the chip the external delays below. They count from the mean clock
+arrival at the block's registers, so the SDC names a register clock pin near the mean as the
+``-reference_pin`` of every budget. Every input is driven by ``BUFx2_ASAP7_75t_R``, every
+output sees 5 fF, and both clocks carry 30 ps of setup and 8 ps of hold uncertainty.
+
+=========================================== ======= ================== ================= ==========================
+Ports                                       Clock   External delay     Inside the block  Notes
+=========================================== ======= ================== ================= ==========================
+``tx_tdata``, ``tx_tvalid`` (in)            clk     max 425, min 0 ps  488 ps            to the west flop bank
+``rx_tdata``, ``rx_tvalid`` (in)            clk     max 615, min 0 ps  298 ps            to the east flop bank
+``clean_tdata``, ``clean_tvalid`` (out)     clk     max 615, min 0 ps  298 ps            from the east flop bank
+``ahb_*`` (in and out)                      hclk    max 1250, min 0 ps 1,220 ps
+``scan_in[6:0]``, ``scan_out[6:0]``         clk     max 470, min 0 ps  443 ps            functional mode
+``scan_in[7]``, ``scan_out[7]``             hclk    max 1250, min 0 ps 1,220 ps          functional mode
+every port but the resets in scan shift     both    max 2000, min 0 ps 7,970 ps          10 ns clocks
+=========================================== ======= ================== ================= ==========================
+
+The two clocks are asynchronous. Every path between them is held to one core period of delay
+with no hold check, and the crossings are two-flop synchronizers behind a four-phase handshake,
+so the chip needs no exception of its own for them.
+
+Scan
+====
+
+Every flop is an SDFH scan flop, stitched by location into eight chains. ``scan_en`` high
+selects shift and opens every clock gate. Both clocks run at 10 ns in shift, and the functional
+ports should be held quiet. SDFH has only an inverting output, so a chain of odd length
+inverts its data.
+
+====== ======= ======== ==========
+Chain  Clock   Flops    Polarity
+====== ======= ======== ==========
+0 to 6 clk     1,502    true
+7      hclk    103      inverted
+====== ======= ======== ==========
+
+Shifting a chain of 1,502 flops takes 15 us at 10 ns. ``make scan-shift`` shifted a
+pseudo-random stream through all eight chains of the routed database with no mismatch.
+
+Power and IR drop
+=================
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.70 V at TT, 0.77 V at
+FF). Run ``full_head`` reported 118.8 mW at TT with the activity of the testbench's workload
+run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW) plus the
+specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
+
+The specification gives the block the whole static drop limit of 3% per rail, from its M9
+pins to the cells. Sign-off judges it with each supply net fed along all eight of its M9
+straps, which assumes that the chip holds every strap at the supply along its length. The chip's own drop down
+to those straps comes on top of the block's, since the two add. The block does not meet its
+share yet: ``full_head`` measured 5.30% (37.1 mV) on VSS and 3.96% on VDD at TT, at 13 and 23
+of 270,346 supply pins in two local spots (the 99.9th percentile is 2.0%).
+
+Views
+=====
+
+``make views`` writes the views of a finished database into ``build/views/<name>/``, where the
+name is that of the database's folder (``thornback`` for the base build, ``thornback_eco`` for
+the ECO successor). ``VIEWS_DB`` names the database and ``VIEWS_RULES`` the extraction rules,
+for example::
+
+    make views VIEWS_DB=build/thornback_eco/<final>.odb VIEWS_RULES=<scaled rules of the ECO>
+
+Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
+target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
+its view.
+
+======================== ======== ================================================ ====================================================
+File                     Size     Made by                                          Read back and checked
+======================== ======== ================================================ ====================================================
+``thornback.gds``        136 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
+                                                                                   top cell, one placement per database instance, and no
+                                                                                   shape outside the die
+``thornback.lef``        49 kB    ``write_abstract_lef -bloat_occupied_layers``    OpenROAD with the kit's technology LEF: size equals
+                                                                                   the die, every port present with its direction, use
+                                                                                   and layer
+``thornback_SS.lib``,    232 kB   ``write_timing_model``, one corner a session,    OpenROAD: every port with its direction, supplies as
+``_TT.lib``, ``_FF.lib`` each     on the extracted layout, from the functional     ``pg_pin``, a setup arc on every input but the clocks,
+                                  SDC less its ``set_driving_cell``                ``scan_en`` and ``ahb_htrans[0]``, a clock-to-output
+                                                                                   arc on every output, the estimate note; linked into a
+                                                                                   wrapper on the abstract, the slowest clock-to-output
+                                                                                   falls from SS to TT to FF
+``thornback.v``          12.5 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
+                                  supply pins                                      cells as the database less the physical ones
+``thornback_physical.v`` 26.5 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
+                                                                                   of the database, and every supply pin on ``VDD`` or
+                                                                                   ``VSS``
+``thornback_SS.spef``,   183 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
+``_TT.spef``, ``_FF``    each     and the kit's via resistances, one corner a      with a load is annotated (102 drivers without loads
+                                  session                                          have no wire)
+``thornback_func.sdc``,  130 kB   ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
+``thornback_shift.sdc``  each     extracted SS layout                              with no name unmatched; no path to an installed file
+======================== ======== ================================================ ====================================================
+
+On the database of ``full_head`` the target took 16 minutes on two cores with one step at a
+time (29 s for the abstract and netlists, 2.8 to 4.0 minutes for each corner, 1.6 to 1.9
+minutes for each SDC and 2 minutes for the read-back), and 11 minutes with two steps at a
+time. Its SPEF equals sign-off's own SS extraction of that run byte for byte, apart from the
+date, and its functional SDC names the same reference pins as sign-off's SS timing.
+
+Timing views
+------------
+
+Each Liberty is written in a session with its corner alone, because with several corners
+loaded every view gets the slow corner's clock-to-output. The model is written from an SDC
+without driving cells, because ``write_timing_model`` would otherwise count the clock port's
+driver into every arc. The model takes the block's clock insertion into its arcs and gives it
+as the clock tree path of ``clk`` and ``hclk``, so the chip should time the block with
+propagated clocks.
+
+Note that ``write_timing_model`` leaves the SDC's derates out of its arcs. At SS the view
+gives 550 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the database
+gives 569 ps with the 5% derate and 542 ps without it. The chip must therefore apply its own
+OCV derate to the block's arcs.
+
+The SRAM macros have only a typical Liberty, which every corner reads, so every arc through
+them (the coefficient reads and the accumulator loop among them) is an estimate. Each Liberty
+says so in its library comment. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics, and only the cells' Liberty differs between corners.
+
+Open items
+==========
+
+- The design is not signed off. Open in ``signoff/pending`` at run ``full_head``: static IR
+  drop (5.30% on VSS, 3.96% on VDD, against 3%), 29 V1 spacing markers, hold at -21.3 ps on two
+  scan-input paths, 148 pins over the 0.32 ns slew limit, the update time with one
+  accumulator lane, and utilisation.
+- The outline is not final. The floorplan still carries the trial's growth allowance, and the
+  die is to shrink to about 158.8 x 236.0 um (37,485 um2) once the outline is set from the area
+  at RTL freeze. Pin positions and strap positions will move with it.
+- The ECO successor has no views yet. Its views need its own database and its scaled
+  extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
+- The views are not judged by sign-off, which does not compare a block's Liberty with its
+  layout. The read-back above checks that the views are complete and consistent, not that the
+  model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
+  remains the check of the block at the chip.
+- The SDC files name their reference pins from the SS corner. Sign-off picks the pin nearest
+  the mean at each corner on its own, and a later layout may pick a different pin.

@@ -67,7 +67,7 @@ of the trial (growth allowance 1.40) until the outline is set from these figures
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys script, OpenROAD Tcl library and stage scripts, settings, floorplan checker |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and chip integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -111,3 +111,10 @@ judge:
 
 Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
 runs/targets_check.rst). Detailed routing runs on eight threads and every other stage on four.
+
+    make views
+
+writes the hand-off views of the final database into `build/views/thornback/` (the GDS, an
+abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without physical cells,
+and the SDC of each mode) and reads each back in a fresh session. `VIEWS_DB` names another
+database, such as the ECO successor. The chip integration notes describe the views.
