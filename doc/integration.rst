@@ -171,7 +171,7 @@ File                     Size     Made by                                       
 
 On the database of ``full_head`` the target took 16 minutes on two cores with one step at a
 time (29 s for the abstract and netlists, 2.8 to 4.0 minutes for each corner, 1.6 to 1.9
-minutes for each SDC and 2 minutes for the read-back), and 11 minutes with two steps at a
+minutes for each SDC and 2 minutes for the read-back), and 11 to 12 minutes with two steps at a
 time. Its SPEF equals sign-off's own SS extraction of that run byte for byte, apart from the
 date, and its functional SDC names the same reference pins as sign-off's SS timing.
 

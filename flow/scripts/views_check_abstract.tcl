@@ -96,6 +96,7 @@ foreach corner $corners {
       "Reg Clk to Q" { dict set clocked $to 1 }
     }
   }
+
   # Supply pins, which OpenSTA keeps apart from the signal pins
   set seen 0
   dict for {name fields} $ports {

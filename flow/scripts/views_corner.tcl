@@ -53,7 +53,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # Supply pins and the estimate note
 # The model writes the supply ports as plain inputs, so they become pg_pins on the voltages of
-# the corner. The note goes into the library's comment, which tools print on reading.
+# the corner. The note goes into the library's comment attribute.
 set source [open $model]
 set text [read $source]
 close $source
@@ -76,7 +76,9 @@ dict for {name type} $supplies {
   append maps "  voltage_map ($name, [expr {$type eq "POWER" ? $volts : 0.0}]);\n"
 }
 set note "Estimate: paths through the SRAM macros use their typical-only Liberty at every corner"
-regsub {comment\s*:\s*"";} $text "comment : \"$note.\";\n$maps" text
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$note.\";\n$maps" text]} {
+  error "no library comment in $model"
+}
 set final [open $views/${design}_$corner.lib w]
 puts -nonewline $final $text
 close $final
