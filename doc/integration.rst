@@ -173,7 +173,8 @@ On the database of ``full_head`` the target took 16 minutes on two cores with on
 time (29 s for the abstract and netlists, 2.8 to 4.0 minutes for each corner, 1.6 to 1.9
 minutes for each SDC and 2 minutes for the read-back), and 11 to 12 minutes with two steps at a
 time. Its SPEF equals sign-off's own SS extraction of that run byte for byte, apart from the
-date, and its functional SDC names the same reference pins as sign-off's SS timing.
+date, and its functional SDC names the same reference pins as sign-off's SS timing (the shift
+SDC does not, see below).
 
 Timing views
 ------------
@@ -213,3 +214,9 @@ Open items
   remains the check of the block at the chip.
 - The SDC files name their reference pins from the SS corner. Sign-off picks the pin nearest
   the mean at each corner on its own, and a later layout may pick a different pin.
+- The shift SDC names a different reference pin for the ``clk`` ports
+  (``g_lane[0].u_lane.basis_unit.thr[35]_reg/CLK``) from sign-off's SS timing
+  (``u_solver.divider.remainder[13]_reg/CLK``). With ``scan_en`` held at 1, OpenSTA passes no
+  clock edge through the clock gates, so their registers drop out of the mean in our session,
+  while sign-off times them. The budgets in shift leave 8 ns, so the difference does not
+  matter there, but the file is not what sign-off read.
