@@ -15,9 +15,9 @@ signed-off database and again from its ECO successor.
 Outline and pins
 ================
 
-The die is 171.504 x 255.150 um with the core 2.16 um inside it. Signal pins are 24 x 84 nm
-shapes on the die edge, ordered to match the flop banks behind them. Positions below are
-along the edge, from the south-west corner.
+The die is 171.504 x 255.150 um with the core 2.16 um inside it. Signal pins are 24 by 84 nm
+shapes on the die edge, and the stream pins keep their bit order. Positions below are along
+the edge, from the south-west corner.
 
 ================================================ ===== ===== ==================
 Ports                                            Edge  Layer Span (um)
@@ -35,14 +35,15 @@ AHB slave (``ahb_*``, 90 pins)                   south M5    x 74.40 to 96.48
 ================================================ ===== ===== ==================
 
 The AHB pins are interleaved with the resets and ``hclk``, except ``ahb_htrans[0]``, which the
-slave does not read and which sits apart at x 0.72 um. Each supply strap is 1.6 um wide and runs from y 2.151 to 252.999 um.
+slave does not read and which sits apart at x 0.72 um. Each supply strap is 1.6 um wide and
+runs from y 2.151 to 252.999 um.
 
 Layers and blockages
 --------------------
 
 Signals are routed on M2 to M7 with pin access on M1, and M8 and M9 carry only the supply mesh.
 The abstract therefore blocks M1 to M9 over the whole block (up to y 253.013 um, the top of
-the routing), so the chip routes nothing across it and reaches the signal pins from outside the
+its shapes), so the chip routes nothing across it and reaches the signal pins from outside the
 edge. The obstruction also covers the Vt implant layers, which the abstract writer adds and a
 router ignores.
 
@@ -92,8 +93,8 @@ every port but the resets in scan shift     both    max 2000, min 0 ps 7,970 ps 
 =========================================== ======= ================== ================= ==========================
 
 The two clocks are asynchronous. Every path between them is held to one core period of delay
-with no hold check, and the crossings are two-flop synchronizers behind a four-phase handshake,
-so the chip needs no exception of its own for them.
+with no hold check, and every crossing is inside the block, behind two-flop synchronizers and a
+four-phase handshake. Each port belongs to one clock.
 
 Scan
 ====
@@ -118,15 +119,15 @@ Power and IR drop
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.70 V at TT, 0.77 V at
 FF). Run ``full_head`` reported 118.8 mW at TT with the activity of the testbench's workload
-run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW) plus the
-specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
+run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW)
+plus the specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
 
 The specification gives the block the whole static drop limit of 3% per rail, from its M9
 pins to the cells. Sign-off judges it with each supply net fed along all eight of its M9
-straps, which assumes that the chip holds every strap at the supply along its length. The chip's own drop down
-to those straps comes on top of the block's, since the two add. The block does not meet its
-share yet: ``full_head`` measured 5.30% (37.1 mV) on VSS and 3.96% on VDD at TT, at 13 and 23
-of 270,346 supply pins in two local spots (the 99.9th percentile is 2.0%).
+straps, which assumes that the chip holds every strap at the supply along its length. The
+chip's own drop down to those straps comes on top of the block's, since the two add. The block
+does not meet its share yet: ``full_head`` measured 5.30% (37.1 mV) on VSS and 3.96% on VDD at
+TT, at 13 and 23 of 270,346 supply pins in two local spots (the 99.9th percentile is 2.0%).
 
 Views
 =====
@@ -217,6 +218,7 @@ Open items
 - The shift SDC names a different reference pin for the ``clk`` ports
   (``g_lane[0].u_lane.basis_unit.thr[35]_reg/CLK``) from sign-off's SS timing
   (``u_solver.divider.remainder[13]_reg/CLK``). With ``scan_en`` held at 1, OpenSTA passes no
-  clock edge through the clock gates, so their registers drop out of the mean in our session,
-  while sign-off times them. The budgets in shift leave 8 ns, so the difference does not
-  matter there, but the file is not what sign-off read.
+  clock edge through the clock gates, so in our session only 6,248 of the 10,514 ``clk``
+  registers have an arrival and the others drop out of the mean, while sign-off times them.
+  The budgets in shift leave 8 ns, so the difference does not matter there, but the file is
+  not what sign-off read.
