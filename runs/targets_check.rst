@@ -107,6 +107,8 @@ Check                 Bad input                                          Output
 ``utilisation``       the development databases as they are              ``utilisation  45.5% of 41934.8 um2  54% +-2 points  FAIL``
 ``core_aspect``       clock-tree database with its rows rebuilt on a     ``core_aspect  1.0000 (height over width)  1.5 +-2%  FAIL``,
                       square core 187.92 um wide                         with ``utilisation  54.0% of 35313.9 um2 ... PASS``
+``die_aspect``        the same square database, after the check moved   ``die_aspect  1.0000 (height over width)  1.5 +-2%  FAIL``,
+                      from the core to the die (die 192.24 um square)    ``targets FAIL: die_aspect``
 ``port_banks``        the placed database (no clock tree)                ``port_banks ... measured at slow and fast  FAIL``
 ``port_banks``        ``TARGETS_SPEF=slow=...`` alone                    ``parasitics: no readable SPEF for corner fast``, then ``FAIL``
 ====================  =================================================  =================================================================
