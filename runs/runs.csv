@@ -22,3 +22,7 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,full_head (route),route,-19.2,-262.6,-6.8,0,0,,46,,"make signoff in a clean clone of 3a78c9d; global-route estimate after its repair; detailed route clean after 5 iterations in 107 min on 8 threads; 592315 um, 1060354 vias; runs/route_head.rst"
 2026-12-23,full_head,signoff,3.6,0,-21.3,0,29,12395,46.1,104949,"signoff run on the final database, extracted; SIGNOFF FAIL, 22 checks pass; failed ir (5.30%), drc (29 V1.S.3), slack (hold -21.3 ps scan_in[6]), electrical (slew 0.511 ns, 148 pins), record; goals open; area without macros; runs/signoff_full_head.rst"
 2026-12-23,pdn_ir,place,-6.5,-79.3,,,,18899,53,,"make place on the 158.1 x 237.1 um die with the new grid (M6 2.7 um, M7 10.8 um, M5 2.7 um over macros, channel straps, rail via landings); placement identical to the old grid; static IR estimate 1.98% VDD, 2.12% VSS against 5.24% and 5.54% on the old grid; area includes macros; runs/pdn_ir.rst"
+2026-12-23,closure_1 (place),place,-7.5,-60.8,,,,18881,53,,"make eco from the supply grid stage on fdbc11a, frozen outline 158.1 x 237.1 um, fanout limit 32; area includes macros; runs/closure_1.rst"
+2026-12-23,closure_1 (cts),cts,-12.7,-143.7,0.0,,,19332,54,,"BUFx12 leaves, 9 buffers upsized above late port registers (3.9 to 28.7 ps from mean at SS); 2521 hold buffers; insertion 458.3 ps, skew 79.1 ps SS estimate; runs/cts_insertion.rst"
+2026-12-23,closure_1 (route),route,-21.1,-307.7,0.0,0,0,19358,54,,"global-route estimate after repair; detailed route clean in 6 iterations, 81.6 min on 11 threads, peak 26.5 GB; 589298 um, 1079657 vias"
+2026-12-23,closure_1 (eco),eco,0.0,0,0.0,,,,,,"6_eco: SS start -8.7 ps setup, 6 slew pins; 18 cells changed, 38 nets; its detailed route had 1.9 million violations in iteration 0 and was stopped"

@@ -1,4 +1,4 @@
-"""Draws a placed database as a PNG, cells coloured by unit.
+"""Draws a placed database as a PNG, cells coloured by unit, macros labelled by role, pins by side.
 
 Run as: openroad -python -exit flow/scripts/place_image.py DATABASE IMAGE
 """
@@ -32,7 +32,31 @@ PALETTE = [
     (190, 190, 190),  # logic cells, named by synthesis and not by unit
     (230, 230, 230),  # taps
     (0, 0, 0),        # outline
+    (255, 255, 255),  # label text
+    (200, 0, 0),      # pins
 ]
+
+# Cells that synthesis named take the unit of a net they drive or read.
+LABELS = [
+    ("u_acc_bank", "ACC"),
+    ("u_coef_store", "COEF"),
+    ("u_capture.tx", "CAP TX"),
+    ("u_capture.rx", "CAP RX"),
+]
+
+# 5 x 7 glyphs, one string of five bits a row
+FONT = {
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "C": ["01111", "10000", "10000", "10000", "10000", "10000", "01111"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "F": ["11111", "10000", "10000", "11110", "10000", "10000", "10000"],
+    "P": ["11110", "10001", "10001", "11110", "10000", "10000", "10000"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "X": ["10001", "10001", "01010", "00100", "01010", "10001", "10001"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    " ": ["00000"] * 7,
+}
 
 
 def colour_of(inst):
@@ -41,10 +65,15 @@ def colour_of(inst):
         return 1
     if master.getType() != "CORE":
         return 8
-    name = inst.getName()
-    for prefix, index in UNITS:
-        if name.startswith(prefix):
-            return index
+    names = [inst.getName()]
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not iterm.getSigType() in ("POWER", "GROUND"):
+            names.append(net.getName())
+    for name in names:
+        for prefix, index in UNITS:
+            if name.startswith(prefix):
+                return index
     return 7
 
 
@@ -88,6 +117,42 @@ def main():
     for inst in insts:
         if inst.isPlaced():
             fill(inst.getBBox(), colour_of(inst))
+
+    # Pins, drawn out to the die edge so their sides show
+    grow = int(2.0 / scale)
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                fill(odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow), 11)
+
+    # Macro roles
+    def text(x, y, label, size):
+        for position, char in enumerate(label):
+            for row, bits in enumerate(FONT[char]):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        for dy in range(size):
+                            for dx in range(size):
+                                px = x + (position * 6 + column) * size + dx
+                                py = y + row * size + dy
+                                if 0 <= px < width and 0 <= py < height:
+                                    rows[py][px] = 10
+
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for prefix, label in LABELS:
+            if inst.getName().startswith(prefix):
+                box = inst.getBBox()
+                box_width = box.xMax() - box.xMin()
+                size = 2 if box_width * scale > 12 * len(label) else 1
+                if box_width * scale < 6 * size * len(label):
+                    label = label.replace(" ", "")[:3] if label.startswith("CAP") else label[:1]
+                cx = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+                cy = height - 1 - int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale)
+                text(cx - len(label) * 3 * size, cy - 4 * size, label, size)
 
     core = block.getCoreArea()
     for x in (core.xMin(), core.xMax()):
