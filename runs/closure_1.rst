@@ -64,3 +64,50 @@ after extraction (runs/timer_agreement.rst)::
   eco: 18 cells added, resized or moved, 38 nets rerouted
 
 FF added seven hold buffers for the 5 ps margin; no corner started with a hold miss.
+
+Sign-off of the routed database (closure_1_route)
+-------------------------------------------------
+
+The routed database was finished outside the build folder (fill, DEF and GDS by the flow's
+finish script and stream rule) and ``signoff`` ran every check on it through a scratch
+configuration that differs from signoff/thornback.toml only in the two layout file paths.
+``make finish`` and the project's own checks then ran on the same stage in the build folder.
+
+============== ======= ===========================================================================
+Check          Result  Figures and notes
+============== ======= ===========================================================================
+slack          FAIL    setup -8.7 ps func SS, 11 of 22,527 endpoints (u_regs.addr[2]_reg to
+                       ack_rdata[9]_reg); 35 of 36 items pass, hold met in both modes at SS, TT, FF
+electrical     FAIL    6 pins of one net over 0.32 ns at SS, up to 0.419 ns (_130632_/Y)
+ir             PASS    VDD 2.62%, VSS 2.35% (full_head: 3.96%, 5.30%)
+drc            PASS    no V1.S.3 marker; 77 of 384 windows drawn; 53,682 markers in 15 rules that
+                       stock blocks break too
+routing        PASS    no router marker, open or short
+clocks         PASS    port registers within the limit at every corner
+power          PASS
+lvs            PASS    by tracing the metal to the cells' pins (the kit has no LVS deck)
+equiv, rtl     PASS    compared with scan_en = 0
+gatesim        PASS    24 of 24
+bench          PASS    16 of 16
+coverage       PASS
+placement, macros, grid, size, structure, crossings, corners, parasitics, sdc, constrained,
+exceptions     PASS
+============== ======= ===========================================================================
+
+Own checks on the finished stage: targets pass (SLVT 3.3%, utilisation 54.1%, die 1.4993:1,
+port banks), scan shift passes through all eight chains (10,622 flops, no mismatch), and the
+four-state run passes.
+
+Two misses are left, both on routed wires that the global route underestimated, and both are
+what stage 6_eco repaired in its own timer. Its route step is the open problem: after reading
+the repaired database it started global routing incrementally, connected the changed cells'
+pins again and removed the wires of 38 nets, and the detailed router then reported 1.9 million
+violations at 60% of its first iteration (29 GB), so it was stopped. The earlier trial, which
+repaired and routed in one session, left 325. The next step is to repair and route in one
+session per corner set, or to reroute with the guides of an untouched global route.
+
+Not run or not judged here: the mutants check of this signoff run was still running when this
+record was written (the function checks on 4402e2e gave 90% and 90%); the flow's own
+``make timing-report`` was not run on this database; the clean-checkout ``make signoff`` was not
+repeated for this run (the stages ran in the working build folder from commit fdbc11a, with the
+finish rule later pointed back at 6_route.odb).

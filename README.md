@@ -8,52 +8,64 @@ in SRAM, solves them in binary32 and swaps the new coefficients in. One block se
 paths at 245.76 MS/s on ASAP7, with the core clock at 943 ps at the SS corner and twelve SRAM
 macros.
 
-![routed layout](runs/final.png)
+![placed and routed block, cells coloured by unit](runs/closure.png)
 
-The routed block from run `full_head` (runs/signoff_full_head.rst), metals M2 to M9 of its GDS:
-the M8 and M9 supply mesh over the whole core, accumulator banks along the north edge,
-coefficient banks in the centre and capture buffers at the north-west and north-east corners.
+The routed block of run `closure_1` (runs/closure_1.rst), 158.1 x 237.1 um, drawn by
+flow/scripts/place_image.py. Cells are coloured by unit (canceller red, accumulator lane blue,
+solver green, capture and coefficient store purple, registers and control yellow, logic that
+synthesis named without a unit grey), the macros are labelled by role, and the signal pins show
+as red marks on the west (transmit), east (receive and cleaned output) and south (bus, clocks,
+resets, scan) edges. The supply mesh is left out.
 
 ## Status
 
-The design is not signed off. One `make signoff` from a clean checkout (run `full_head`) has
-built the GDS and run every check of `signoff` in both modes and at every corner, and the
-project's own checks. `signoff` passes 22 checks and fails five. Four of them (IR drop, DRC, hold and slew) and the
-open update-cycle goal stand in `signoff/pending` with their figures; the fifth, the run record,
-has since been written to `runs/signoff.csv`.
+The design is not signed off. Run `closure_1` built the frozen outline from the last RTL change
+to a clean detailed route, and `signoff` judged its final database (`closure_1_route`, before
+the repair on the routed wires). The misses left stand in `signoff/pending` with their figures.
+The project's own checks pass on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | +3.6 ps of slack (extracted, both modes) | `full_head` |
-| hold, every corner | at least 0 | -21.3 ps at SS, two scan-input paths (open) | `full_head` |
-| slew | Liberty's 0.32 ns | 148 pins over, up to 0.511 ns, one net of 178 loads (open) | `full_head` |
-| port registers | within 30 ps of the clock's mean | 20.2 ps | `full_head` |
-| update, capture start to swap | at most 13,999 cycles (assumes two lanes) | 19,404 cycles with one lane (open) | bench `workload` |
+| core clock at SS, setup after routing | 943 ps | -8.7 ps, 11 of 22,527 endpoints, func SS (open) | `closure_1_route` |
+| hold, every corner and mode | at least 0 | met | `closure_1_route` |
+| slew | Liberty's 0.32 ns | 6 pins of one net over, up to 0.419 ns at SS (open) | `closure_1_route` |
+| port registers | within 30 ps of the clock's mean | within the limit at every corner (signoff clocks check passes) | `closure_1_route` |
+| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | bench |
 | cycles per cleaned sample | at most 2.0 | 2.00 | bench `workload` |
 | transmit sample to estimate | at most 12 cycles | 12 | bench `workload` |
 | receive in to cleaned out | at most 4 cycles | 2 | bench `workload` |
 | cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,144 synthesised, 104,949 placed | `full_head` |
-| SLVT share | at most 35% | 3.8% | `full_head`, `make targets` |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 46.1% on a 167.2 x 250.8 um core (open) | `full_head`, `make targets` |
-| static IR drop | 3% per rail | 5.30% VSS, 3.96% VDD at 13 and 23 pins (open) | `full_head` |
-| DRC | no marker beyond a stock block's | 29 V1.S.3 markers (open) | `full_head` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | `full_head` |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches, no exclusion | `full_head` |
-| scan | every chain shifts | 8 chains, 10,617 flops, no mismatch | `full_head`, `make scan-shift` |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,202 synthesised, 105,532 standard cells placed | `closure_1` |
+| SLVT share | at most 35% | 3.3% | `closure_1`, `make targets` |
+| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | `closure_1` |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.1% of the core, die 1.4993:1 | `closure_1`, `make targets` |
+| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | `closure_1_route` |
+| DRC | no marker beyond a stock block's | no marker beyond a stock block's (77 of 384 windows drawn by signoff) | `closure_1_route` |
+| routing | no router marker, no open or short | no marker, open or short | `closure_1_route` |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff --only lock,design,bench,coverage,mutants` on 4402e2e |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches, no exclusion | `closure_1_route` |
+| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_1`, `make scan-shift` |
+| four-state after reset | no control output unknown | pass | `make four-state` |
 
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
 
+The repair on the routed wires (stage 6_eco) mended the setup and slew misses in its own timer
+(18 cells, 38 nets), but its detailed route left 1.9 million violations in the first iteration
+and was stopped, so the final views are still made from the detailed route and the stage runs
+only as `make eco` (runs/closure_1.rst). The kit-update ECO's scripts exist on a working branch
+and are not yet part of the build, so release 1.0 is not named.
+
 ### RTL freeze
 
-The RTL is frozen at commit 95ed01a ("Register the receive count enable at the input edge"):
-nothing under `rtl/` or `tools/solver_program/` has changed since, and run `full_head` was
-built from it. At freeze the standard cells take 12,395 um2 (without fill, decap and taps),
-the taps 172 um2 and the macros 6,764 um2, 19,331 um2 in all. At 54% utilisation on a core 1.5
-times as tall as wide, that gives a core of 154.5 x 231.7 um and, with the present 2.16 um
-core margin, a die of 158.8 x 236.0 um (37,485 um2). The floorplan still uses the larger core
-of the trial (growth allowance 1.40) until the outline is set from these figures.
+The RTL is frozen at commit 98ecbe2 ("Solve path 0 while the lane accumulates path 1; abort an
+update whose capture missed the receive window"), merged at f8d2b81. It is the last RTL change
+after the first freeze at 95ed01a: the worst-case update measured 21,507 cycles against the
+limit of 21,167, and a receive stream leading transmit hung the capture. Synthesis grew by 46
+cells and 5.6 um2 (0.05%, 106,156 to 106,202 cells). After routing the block holds 19,358 um2
+of cells, taps and macros against the 19,331 um2 measured at the first freeze, which set the
+outline: a die of 158.112 x 237.060 um (37,482 um2) with a core of 153.792 x 232.740 um, derived
+in the specification's core size section.
 
 ## Layout of the repository
 
@@ -95,7 +107,10 @@ cores that it may use, with as many threads, and the function checks to the rest
 `make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into
 `build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
 `6_route.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the content of
-its inputs or settings changes.
+its inputs or settings changes. `make eco` runs the repair on the routed wires (stage 6_eco,
+one session a corner on the flow's own extraction); its detailed route is not yet sound, so it
+stays out of the default chain. `make timing-report` times the final database in each mode and
+corner on the flow's extraction, one session each, for comparison with `signoff`.
 
     make signoff
 
@@ -110,7 +125,8 @@ judge:
 | `make targets` | SLVT share, utilisation and outline aspect of the final database, and insertion and spread of the port flop banks |
 
 Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
-runs/targets_check.rst). Detailed routing runs on eight threads and every other stage on four.
+runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight by default; run
+`closure_1` gave it eleven) and every other stage on THREADS (four by default).
 
     make views
 
