@@ -29,7 +29,10 @@ ROUTE_ITERATIONS = 100
 ROUTE_THREADS    = 8
 # A lock file, when given, keeps the memory-heavy routing runs of a shared machine one at a time.
 ROUTE_LOCK      ?=
-GRT_REPAIR_TNS  ?= 20
+GRT_REPAIR_TNS  ?= 100
+GRT_SETUP_MARGIN = 20
+GRT_SLEW_MARGIN  = 20
+GRT_CAP_MARGIN   = 10
 
 # Repair on the routed wires
 # One session a corner repairs on the extracted wires (SS: slew, fanout, setup and hold; FF and
@@ -59,7 +62,7 @@ CTS_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_
 ROUTE_INPUTS  = $(BUILD_DIR)/5_cts.odb flow/scripts/route.tcl flow/lib/kit.tcl flow/lib/backend.tcl \
                 $(SDC_FUNC)
 ROUTE_VARS    = MACROS VT_LIST CLOCK_WIRE_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP \
-                ROUTE_ITERATIONS GRT_REPAIR_TNS PORT_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN PLACE_MAX_UTIL MIN_ROUTING_LAYER \
+                ROUTE_ITERATIONS GRT_REPAIR_TNS GRT_SETUP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN PORT_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN PLACE_MAX_UTIL MIN_ROUTING_LAYER \
                 MAX_ROUTING_LAYER
 ECO_INPUTS    = $(BUILD_DIR)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
                 flow/lib/kit.tcl flow/lib/backend.tcl $(SDC_FUNC)

@@ -32,15 +32,30 @@ read_built_sdc
 report_corners global_route
 
 # Electrical repair
-repair_design
+# The margins cover wires that detailed routing makes longer than the estimate: run closure_1
+# missed the slew limit on one routed net that the estimate had within it.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_design.rpt
 estimate_parasitics -global_routing
 
-# Setup and hold repair
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
-  -max_utilization $::env(PLACE_MAX_UTIL)
+# Setup repair
+# The estimate read the register read paths 7 to 10 ps better than the routed wires did (run
+# closure_1: -2.0 ps here, -8.7 ps at sign-off), so every path is repaired to a margin. A second
+# round after legalisation takes up what the first left. The solver's paths from the accumulator
+# banks stay short of the margin here and read 10 ps or more better once routed.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
+    -max_utilization $::env(PLACE_MAX_UTIL)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_setup$round.rpt
+  estimate_parasitics -global_routing
+  report_corners global_route_setup$round
+}
+
+# Hold repair
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
