@@ -127,11 +127,13 @@ timing-report: $(BUILD_DIR)/7_final.odb
 
 # Sign-off
 # Every check of signoff on the final database and GDS, then the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any of them did.
+# runs even when an earlier one fails, and the target fails if any of them did. A run of record
+# passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is committed.
 .PHONY: signoff own-checks
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
