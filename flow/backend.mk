@@ -36,12 +36,11 @@ GRT_CAP_MARGIN   = 10
 
 # Repair on the routed wires
 # One session a corner repairs on the extracted wires (SS: slew, fanout, setup and hold; FF and
-# TT: hold), and a last one legalises and routes what they changed. Its detailed route is not
-# yet sound (run closure_1: 1.9 million violations in the first iteration for 18 changed
-# cells), so the final views are still made from 6_route.odb and the stage runs only when
-# asked for (make eco).
-ECO_CORNERS     = SS FF TT
-ECO_HOLD_MARGIN = 5
+# TT: hold), and a last one legalises what they changed and routes every signal net again. The
+# margins cover the difference between the old wires and the new route.
+ECO_CORNERS      = SS FF TT
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN  = 10
 
 # Final views
 # The filler needs cells of every threshold flavour that the rows hold.
@@ -66,9 +65,10 @@ ROUTE_VARS    = MACROS VT_LIST CLOCK_WIRE_LAYER ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 
                 MAX_ROUTING_LAYER
 ECO_INPUTS    = $(BUILD_DIR)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
                 flow/lib/kit.tcl flow/lib/backend.tcl $(SDC_FUNC)
-ECO_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER ECO_CORNERS ECO_HOLD_MARGIN SETUP_MARGIN GRT_REPAIR_TNS \
+ECO_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER ECO_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_REPAIR_TNS \
+                ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP ROUTE_ITERATIONS \
                 PLACE_MAX_UTIL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-FINISH_INPUTS = $(BUILD_DIR)/6_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+FINISH_INPUTS = $(BUILD_DIR)/6_eco.odb flow/scripts/finish.tcl flow/lib/kit.tcl
 FINISH_VARS   = MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY
 
 $(eval $(call stamp,5_cts,$(CTS_INPUTS),$(CTS_VARS)))
@@ -95,7 +95,7 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	  flow/scripts/eco_route.tcl
 
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
-	STAGE_IN=$(BUILD_DIR)/6_route.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
+	STAGE_IN=$(BUILD_DIR)/6_eco.odb STAGE_OUT=$(BUILD_DIR)/7_final.odb \
 	  $(OPENROAD) -log $(BUILD_DIR)/7_final.log flow/scripts/finish.tcl
 
 # Stream

@@ -35,7 +35,7 @@ if {[info exists ::env(ECO_SNAPSHOT)]} {
 set before [llength [$block getInsts]]
 if {$corner eq "SS"} {
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
     -max_utilization $::env(PLACE_MAX_UTIL)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)

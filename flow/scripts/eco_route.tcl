@@ -1,4 +1,7 @@
-# Legalisation and routing of what the corner repairs changed
+# Legalisation and a new detailed route after the corner repairs
+# A detailed route on top of the old wires fails here (run closure_2: 1.19 million violations in
+# its first iteration after five hold buffers, with or without the repair in the same session),
+# so every signal wire is routed again on a new global route, as the route stage does.
 source flow/lib/kit.tcl
 open_stage
 set block [ord::get_db_block]
@@ -19,22 +22,17 @@ proc unchanged {inst} {
   return [expr {[dict exists $::before $name]
     && [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
-
-# Nothing to route when no repair changed a cell
 set changed 0
 foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
     incr changed
   }
 }
+puts "eco: $changed cells added, resized or moved"
 if {$changed == 0} {
-  puts "eco: no cell changed"
   save_stage
   exit
 }
-
-# Global routing follows every change from here on
-global_route -start_incremental
 
 # Only new and resized cells move
 foreach inst [$block getInsts] {
@@ -52,36 +50,25 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-# Wires of every net on a new, resized or moved cell are routed again
-# Cells added in the repair sessions are not yet known to global routing, so their pins are
-# connected again, which marks their nets for it.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $stage_dir/6_eco_congestion.rpt
+# Global route with the route stage's settings
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_TOP)
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+  -congestion_report_file $stage_dir/6_eco_congestion.rpt -verbose
 
-# Detailed route
-detailed_route -output_drc $stage_dir/6_eco_drc.rpt -verbose 1
+# Detailed route of every signal net
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets removed"
+detailed_route -output_drc $stage_dir/6_eco_drc.rpt -output_maze $stage_dir/6_eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route violations $violations"
 if {$violations > 0 || ![design_is_routed]} {
