@@ -49,10 +49,11 @@ Plan review
      - serious
      - The tap-n pair gets the penalty w w^H with w = (T, T^2) in the basis scaling, which
        measures the jump at the boundary. The delayed taps keep the identity.
-     - Model tests ``test_continuous_piecewise_model_survives_large_lambda`` and
-       ``test_large_lambda_closes_a_jump``. Testbench run ``continuity`` (a continuous model
-       at LAMBDA = 1e9, coefficients checked against it) and ``swap`` (LAMBDA = 1000, depth
-       checked).
+     - Model tests ``test_continuous_piecewise_model_survives_large_lambda``,
+       ``test_large_lambda_closes_a_jump`` and ``test_tied_segments_stay_within_their_bounds``.
+       Testbench run ``continuity`` (a continuous model at LAMBDA = 1e9, every coefficient of
+       the tied segments checked against the bound derived in the specification) and ``swap``
+       (LAMBDA = 1000, depth checked).
    * - 4
      - A full-scale constant-envelope tone puts all 254 samples in segment 7. One p product
        reaches 2^31 and the sum about 2^39, which wraps a 32-bit part.

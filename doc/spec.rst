@@ -566,6 +566,62 @@ segment has no penalty. Penalizing it against zero would pull every later segmen
 through the chain, so the chain starts with the segment after it and the back-fill gives the
 earlier empty or singular segments the first valid result.
 
+Error bound of a tied segment
+-----------------------------
+
+The testbench and the model tests check the penalty by injecting PIM from known coefficients
+and reading back what the solver made of one burst. The check needs a bound on each
+coefficient's error that a wrong penalty exceeds and the rounding noise of a right one does not.
+We derive it for the first valid segment of a path, which is a plain fit, and for the segment
+after it, which the penalty ties to the first.
+
+In the solver's float units the sums of segment s are p = G c* + v, where c* are the injected
+coefficients (the Q.18 words times 2^-16). The error v collects the receive error of each sample,
+with variance sigma^2 per part (1/12 for the rounding of the injected estimate to 16 bits, plus
+any added noise), and the fixed shifts of 12 and 10 that round every G and p product (1/12 per
+part and product). With n samples in the segment its covariance is at most::
+
+    S = (2 sigma^2 / 256) G + (2 n / 12) (1 + |c*|^2) I
+
+A plain fit has the error e = G^-1 v with covariance C = G^-1 S G^-1. A penalised segment solves
+(G + P) c = p + P D c_prev, where D moves the previous result to the current scaling (2^(S3[s-1] -
+S3[s]) on term 0, 2^(S5[s-1] - S5[s]) on term 3). With M = (G + P)^-1 and K = M P D its error is::
+
+    e = M v + K e_prev + M P (D c*_prev - c*)
+
+The first two terms come from different samples and are independent, so C = M S M + K C_prev
+K^H. The last term is the pull of the penalty towards the previous segment. It vanishes for a
+model that is exactly continuous at the threshold, but the injected words are rounded to 20 bits
+in their own segment's scaling, which leaves a small jump. The bound on term k in natural units
+is::
+
+    ( |(M P (D c*_prev - c*))_k| + 4 sqrt(C_kk) ) 2^(shift - 2) + sqrt(2) 2^(shift - 18)
+
+with shift the term's segment shift, or 0 for a delayed term. A circular complex Gaussian error
+exceeds four standard deviations with probability e^-16, about 1e-7. The last part allows half a
+stored LSB per part twice, for the injected word and for the solved one. The rounding inside the
+binary32 solve is left out, and the seeded runs below show it to be small against the bound.
+
+For the testbench's ``continuity`` cases at LAMBDA = 1e9 the bound of path 0 comes to the
+following share of each term (model test, seed 0). The pull is about 1e-4 on term 0 of segment 2,
+where the shifts 4 and 1 meet.
+
+============================== ======= ======= ======= ======= ======= =======
+Segment                        Term 0  Term 1  Term 2  Term 3  Term 4  Term 5
+============================== ======= ======= ======= ======= ======= =======
+1, first valid below THR1      0.39%   0.38%   1.3%    5.2%    3.0%    5.1%
+2, tied to segment 1           0.24%   0.38%   1.3%    0.80%   3.0%    5.1%
+7, tied to segment 6           0.41%   0.38%   1.3%    1.5%    3.0%    5.1%
+============================== ======= ======= ======= ======= ======= =======
+
+The tie lowers the bound of the tap-n terms, and the delayed terms, which the penalty holds to
+the previous segment, keep that segment's bound. The model test
+``test_tied_segments_stay_within_their_bounds`` solves both cases on 30 seeds and both path
+models, 60 bursts a case, and the largest error was 0.67 of its bound for segments 1 and 2 and
+0.51 for segments 6 and 7. The testbench's ``continuity`` run reached at most 0.45 on its seeds 1
+to 6. The model test ``test_bound_fails_a_solver_that_skips_the_rescaling`` shows the bound
+failing a solver that penalises without moving the previous result to the current scaling.
+
 Solver program
 --------------
 

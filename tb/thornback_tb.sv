@@ -1178,14 +1178,39 @@ module thornback_tb;
                      what, p, s, k, got_re, got_im, natural_re[p][s][k], natural_im[p][s][k]));
   endtask
 
-  // Error bound of coefficient k of a segment solved without a penalty, in natural units.
-  // The least-squares fit to the captured burst sees three errors: the receive rounding and noise,
-  // and the fixed shifts of 10 and 12 that round every p and G product (uniform, 1/12 per part).
-  // Four standard deviations of a complex error are exceeded with probability exp(-16), and half
-  // a stored LSB per part is added for the output rounding. Zero means that no bound exists.
-  function automatic real fit_bound(int p, int s, int k, CoefSet settings);
-    real ar[6][12];
-    real ai[6][12];
+  real bound_share;
+
+  task automatic check_bounded(CoefSet set, int p, int s, int k, real limit, string what);
+    int shift;
+    real error;
+    if (!(limit > 0.0)) begin
+      fail($sformatf("%s: path %0d segment %0d term %0d: the captured burst gives no error bound", what, p, s, k));
+      return;
+    end
+    check_natural(set, p, s, k, limit, what);
+    shift = (k == 0) ? set.s3[s] : ((k == 3) ? set.s5[s] : 0);
+    error = $sqrt((real'(set.cre[p][s][k]) * (2.0 ** (shift - 18)) - natural_re[p][s][k]) ** 2
+                + (real'(set.cim[p][s][k]) * (2.0 ** (shift - 18)) - natural_im[p][s][k]) ** 2);
+    if (error / limit > bound_share)
+      bound_share = error / limit;
+  endtask
+
+  // Value of a binary32 pattern. Verilator 5.046 returned a wrong $bitstoshortreal value here,
+  // so the fields are decoded by hand.
+  function automatic real binary32_value(logic [31:0] bits);
+    real magnitude;
+    int exponent;
+    if (bits[30:23] == 8'd0)
+      return 0.0;
+    exponent = bits[30:23];
+    magnitude = 1.0 + real'(bits[22:0]) / 8388608.0;
+    magnitude = magnitude * (2.0 ** (exponent - 127));
+    return bits[31] ? -magnitude : magnitude;
+  endfunction
+
+  // Gram matrix of segment s of path p over the captured burst, in G-entry units; returns the
+  // number of samples in the segment
+  function automatic int burst_gram(int p, int s, CoefSet settings, output real gr[6][6], output real gi[6][6]);
     real phi_re[6];
     real phi_im[6];
     longint history[8];
@@ -1199,21 +1224,9 @@ module thornback_tb;
     int xq;
     int seg;
     int count;
-    int shift[6];
-    real pivot;
-    real scale;
-    real factor_re;
-    real factor_im;
-    real new_re;
-    real receive_variance;
-    real model_power;
-    real row_power;
-    real variance;
-
-    // Gram matrix of the segment, in G-entry units, beside an identity
-    foreach (ar[i, j]) begin
-      ar[i][j] = (j == i + 6) ? 1.0 : 0.0;
-      ai[i][j] = 0.0;
+    foreach (gr[i, j]) begin
+      gr[i][j] = 0.0;
+      gi[i][j] = 0.0;
     end
     foreach (history[h])
       history[h] = 0;
@@ -1256,51 +1269,198 @@ module thornback_tb;
       count++;
       for (int i = 0; i < 6; i++)
         for (int j = 0; j < 6; j++) begin
-          ar[i][j] += (phi_re[i] * phi_re[j] + phi_im[i] * phi_im[j]) / 4096.0;
-          ai[i][j] += (phi_re[i] * phi_im[j] - phi_im[i] * phi_re[j]) / 4096.0;
+          gr[i][j] += (phi_re[i] * phi_re[j] + phi_im[i] * phi_im[j]) / 4096.0;
+          gi[i][j] += (phi_re[i] * phi_im[j] - phi_im[i] * phi_re[j]) / 4096.0;
         end
     end
-    if (count == 0)
-      return 0.0;
+    return count;
+  endfunction
 
-    // inverse by Gauss-Jordan; the matrix is Hermitian positive definite, so no pivot search
+  // Inverse of a Hermitian positive definite matrix by Gauss-Jordan, without a pivot search
+  function automatic void hermitian_inverse(input real ar[6][6], input real ai[6][6],
+                                            output real br[6][6], output real bi[6][6]);
+    real wr[6][12];
+    real wi[6][12];
+    real pivot;
+    real factor_re;
+    real factor_im;
+    real new_re;
+    foreach (wr[i, j]) begin
+      wr[i][j] = (j < 6) ? ar[i][j] : ((j == i + 6) ? 1.0 : 0.0);
+      wi[i][j] = (j < 6) ? ai[i][j] : 0.0;
+    end
     for (int j = 0; j < 6; j++) begin
-      pivot = ar[j][j];
+      pivot = wr[j][j];
       for (int c = 0; c < 12; c++) begin
-        ar[j][c] /= pivot;
-        ai[j][c] /= pivot;
+        wr[j][c] /= pivot;
+        wi[j][c] /= pivot;
       end
       for (int i = 0; i < 6; i++) begin
         if (i == j)
           continue;
-        factor_re = ar[i][j];
-        factor_im = ai[i][j];
+        factor_re = wr[i][j];
+        factor_im = wi[i][j];
         for (int c = 0; c < 12; c++) begin
-          new_re = ar[i][c] - (factor_re * ar[j][c] - factor_im * ai[j][c]);
-          ai[i][c] = ai[i][c] - (factor_re * ai[j][c] + factor_im * ar[j][c]);
-          ar[i][c] = new_re;
+          new_re = wr[i][c] - (factor_re * wr[j][c] - factor_im * wi[j][c]);
+          wi[i][c] = wi[i][c] - (factor_re * wi[j][c] + factor_im * wr[j][c]);
+          wr[i][c] = new_re;
         end
       end
     end
-
-    // variance of the float result, then natural units
-    foreach (shift[j])
-      shift[j] = 0;
-    shift[0] = settings.s3[s];
-    shift[3] = settings.s5[s];
-    receive_variance = 1.0 / 12.0 + noise_amplitude * (noise_amplitude + 1) / 3.0;
-    model_power = 0.0;
-    row_power = 0.0;
-    for (int j = 0; j < 6; j++) begin
-      model_power += (natural_size(p, s, j) * (2.0 ** (2 - shift[j]))) ** 2;
-      row_power += ar[k][j + 6] ** 2 + ai[k][j + 6] ** 2;
+    foreach (br[i, j]) begin
+      br[i][j] = wr[i][j + 6];
+      bi[i][j] = wi[i][j + 6];
     end
-    variance = 2.0 * receive_variance * ar[k][k + 6] / 256.0
-             + 2.0 / 12.0 * count * (1.0 + model_power) * row_power;
-    if (!(variance > 0.0 && variance < 1.0e30))
-      return 0.0;
-    scale = 2.0 ** (shift[k] - 2);
-    return 4.0 * $sqrt(variance) * scale + $sqrt(2.0) * (2.0 ** (shift[k] - 19));
+  endfunction
+
+  // c = a b, or a b^H when conjugate is set
+  function automatic void complex_product(input real ar[6][6], input real ai[6][6],
+                                          input real br[6][6], input real bi[6][6], input bit conjugate,
+                                          output real cr[6][6], output real ci[6][6]);
+    real xr;
+    real xi;
+    foreach (cr[i, j]) begin
+      cr[i][j] = 0.0;
+      ci[i][j] = 0.0;
+      for (int k = 0; k < 6; k++) begin
+        xr = conjugate ? br[j][k] : br[k][j];
+        xi = conjugate ? -bi[j][k] : bi[k][j];
+        cr[i][j] += ar[i][k] * xr - ai[i][k] * xi;
+        ci[i][j] += ar[i][k] * xi + ai[i][k] * xr;
+      end
+    end
+  endfunction
+
+  // Error bounds, in natural units, of segments first to last of path p when segment first is
+  // the first valid one and every later one is penalised towards the one before it. Each
+  // segment's own error comes from the receive rounding and noise and from the fixed shifts of
+  // 10 and 12 that round every p and G product. A penalised segment also inherits the previous
+  // segment's error through (G + P)^-1 P, and the rounding of the injected words leaves a small
+  // jump at the threshold that the penalty pulls on. The bound is that pull plus four standard
+  // deviations, plus one stored LSB per part for the injected and the solved word. Zero means
+  // that a segment is empty.
+  function automatic void chain_bounds(int p, int first, int last, CoefSet settings, output real bound[8][6]);
+    real gr[6][6];
+    real gi[6][6];
+    real mr[6][6];
+    real mi[6][6];
+    real sr[6][6];
+    real si[6][6];
+    real tr[6][6];
+    real ti[6][6];
+    real nr[6][6];
+    real ni[6][6];
+    real kr[6][6];
+    real ki[6][6];
+    real cr[6][6];
+    real ci[6][6];
+    real penalty[6][6];
+    real star_re[8][6];
+    real star_im[8][6];
+    real jump_re[6];
+    real jump_im[6];
+    real scaling[6];
+    real bias_re;
+    real bias_im;
+    real lambda;
+    real boundary;
+    real w0;
+    real w3;
+    real receive_variance;
+    real model_power;
+    int count;
+    int shift;
+
+    foreach (bound[s, k])
+      bound[s][k] = 0.0;
+    foreach (star_re[s, k]) begin
+      star_re[s][k] = real'(inject_set.cre[p][s][k]) / 65536.0;
+      star_im[s][k] = real'(inject_set.cim[p][s][k]) / 65536.0;
+    end
+    lambda = binary32_value(lambda_bits);
+    receive_variance = 1.0 / 12.0 + noise_amplitude * (noise_amplitude + 1) / 3.0;
+
+    for (int s = first; s <= last; s++) begin
+      count = burst_gram(p, s, settings, gr, gi);
+      if (count == 0)
+        return;
+
+      // covariance of this segment's own error in p - G c
+      model_power = 0.0;
+      for (int k = 0; k < 6; k++)
+        model_power += star_re[s][k] ** 2 + star_im[s][k] ** 2;
+      foreach (sr[i, j]) begin
+        sr[i][j] = 2.0 * receive_variance / 256.0 * gr[i][j] + ((i == j) ? 2.0 / 12.0 * count * (1.0 + model_power) : 0.0);
+        si[i][j] = 2.0 * receive_variance / 256.0 * gi[i][j];
+      end
+
+      // penalty of the boundary at THR[s-1], and the previous segment moved to this scaling
+      foreach (penalty[i, j])
+        penalty[i][j] = 0.0;
+      foreach (scaling[k])
+        scaling[k] = 1.0;
+      if (s > first) begin
+        boundary = real'(settings.thr[s - 1]);
+        w0 = boundary * (2.0 ** (settings.s3[s] - 15));
+        w3 = boundary * boundary * (2.0 ** (settings.s5[s] - 30));
+        penalty[0][0] = lambda * w0 * w0;
+        penalty[0][3] = lambda * w0 * w3;
+        penalty[3][0] = lambda * w0 * w3;
+        penalty[3][3] = lambda * w3 * w3;
+        for (int k = 1; k < 6; k++)
+          if (k != 3)
+            penalty[k][k] = lambda;
+        scaling[0] = 2.0 ** (settings.s3[s - 1] - settings.s3[s]);
+        scaling[3] = 2.0 ** (settings.s5[s - 1] - settings.s5[s]);
+      end
+      foreach (tr[i, j]) begin
+        tr[i][j] = gr[i][j] + penalty[i][j];
+        ti[i][j] = gi[i][j];
+      end
+      hermitian_inverse(tr, ti, mr, mi);
+
+      // own error M S M, then the inherited K C K^H with K = M P D
+      complex_product(mr, mi, sr, si, 0, tr, ti);
+      complex_product(tr, ti, mr, mi, 1, nr, ni);
+      foreach (jump_re[k]) begin
+        jump_re[k] = 0.0;
+        jump_im[k] = 0.0;
+      end
+      if (s > first) begin
+        foreach (tr[i, j]) begin
+          tr[i][j] = penalty[i][j] * scaling[j];
+          ti[i][j] = 0.0;
+        end
+        complex_product(mr, mi, tr, ti, 0, kr, ki);
+        complex_product(kr, ki, cr, ci, 0, tr, ti);
+        complex_product(tr, ti, kr, ki, 1, sr, si);
+        foreach (nr[i, j]) begin
+          nr[i][j] += sr[i][j];
+          ni[i][j] += si[i][j];
+        end
+        for (int i = 0; i < 6; i++)
+          for (int j = 0; j < 6; j++) begin
+            jump_re[i] += penalty[i][j] * (scaling[j] * star_re[s - 1][j] - star_re[s][j]);
+            jump_im[i] += penalty[i][j] * (scaling[j] * star_im[s - 1][j] - star_im[s][j]);
+          end
+      end
+      cr = nr;
+      ci = ni;
+
+      for (int k = 0; k < 6; k++) begin
+        bias_re = 0.0;
+        bias_im = 0.0;
+        for (int j = 0; j < 6; j++) begin
+          bias_re += mr[k][j] * jump_re[j] - mi[k][j] * jump_im[j];
+          bias_im += mr[k][j] * jump_im[j] + mi[k][j] * jump_re[j];
+        end
+        shift = (k == 0) ? settings.s3[s] : ((k == 3) ? settings.s5[s] : 0);
+        if (!(nr[k][k] > 0.0 && nr[k][k] < 1.0e30))
+          return;
+        bound[s][k] = ($sqrt(bias_re ** 2 + bias_im ** 2) + 4.0 * $sqrt(nr[k][k])) * (2.0 ** (shift - 2))
+                    + $sqrt(2.0) * (2.0 ** (shift - 18));
+      end
+    end
   endfunction
 
   // Read-back coefficients against the case's expected words, bit for bit
@@ -2315,7 +2475,7 @@ module thornback_tb;
     real b_re;
     real b_im;
     real boundary;
-    real limit;
+    real limits[8][6];
 
     stimulus = STIM_TWO_BAND;
     noise_amplitude = 0;
@@ -2342,12 +2502,16 @@ module thornback_tb;
     if (singular_bits !== 32'hF9F9)
       fail($sformatf("empty segment 0: SINGULAR reads %h, expected f9f9", singular_bits));
     check_singular_fill(set, 16'hF9F9, "empty segment 0");
-    for (int p = 0; p < 2; p++)
+
+    // segment 1 is the first valid one, so a plain fit, and segment 2 is penalised towards it
+    bound_share = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      chain_bounds(p, 1, 2, config_set, limits);
       for (int s = 1; s <= 2; s++)
         foreach (natural_re[0][0][k])
-          if (k == 1 || k == 2 || k == 4)
-            check_natural(set, p, s, k, 0.03 * ((natural_size(p, s, k) > 0.001) ? natural_size(p, s, k) : 0.001),
-                        "empty segment 0, first valid segment free of the penalty");
+          check_bounded(set, p, s, k, limits[s][k], "empty segment 0");
+    end
+    $display("continuity, empty segment 0: largest error %0.2f of its bound", bound_share);
     depth_lo = cycle;
     stream_beats(200);
     depth_hi = cycle;
@@ -2386,22 +2550,15 @@ module thornback_tb;
       fail($sformatf("continuous model: SINGULAR reads %h, expected 3f3f", singular_bits));
     check_singular_fill(set, 16'h3F3F, "continuous model");
 
-    // segment 6 is the first valid one, so it is a plain fit without the penalty
+    // segment 6 is the first valid one, so a plain fit, and segment 7 is penalised towards it
+    bound_share = 0.0;
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        limit = fit_bound(p, 6, k, config_set);
-        if (k == 3)
-          $display("continuity, path %0d segment 6 term 3 bound %0.5f", p, limit);
-        if (!(limit > 0.0))
-          fail($sformatf("path %0d segment 6 term %0d: the captured burst gives no error bound", p, k));
-        else
-          check_natural(set, p, 6, k, limit, "continuous model at large LAMBDA");
-      end
-      for (int k = 0; k < 3; k++)
-        check_natural(set, p, 7, k, 0.01 * ((natural_size(p, 7, k) > 0.001) ? natural_size(p, 7, k) : 0.001),
-                      "continuous model at large LAMBDA");
-      check_natural(set, p, 7, 3, 0.03 * natural_size(p, 7, 3), "continuous model at large LAMBDA");
+      chain_bounds(p, 6, 7, config_set, limits);
+      for (int s = 6; s <= 7; s++)
+        foreach (natural_re[0][0][k])
+          check_bounded(set, p, s, k, limits[s][k], "continuous model at large LAMBDA");
     end
+    $display("continuity, continuous model at large LAMBDA: largest error %0.2f of its bound", bound_share);
     depth_lo = cycle;
     stream_beats(300);
     depth_hi = cycle;
