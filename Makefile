@@ -3,7 +3,7 @@ export
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean FORCE
+.PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean mutant-proofs FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,11 +73,17 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 	  echo "a constraint matches nothing"; exit 1; fi
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Function checks of every landing: model tests, random starts, four states, the bench with its mutants
+# Equivalence proofs of the surviving mutants, each with a control that must fail
+mutant-proofs:
+	tests/mutant_proofs.py $(BUILD_DIR)/mutant_proofs
+
+# Function checks of every landing: model tests, random starts, four states, mutant proofs, the
+# bench with its mutants
 ci-function:
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
 	tests/four_state.sh $(BUILD_DIR)/four_state
+	$(MAKE) mutant-proofs
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 
 # The test command of every landing
