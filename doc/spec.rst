@@ -839,6 +839,14 @@ and then acts as a synchronous reset, because ASAP7 has no scan flop with an asy
 
 A core reset alone returns every ``clk`` register to its reset value, clears the beat counters,
 the FIFO and the canceller's taps, and abandons any update. The memories keep their contents.
+One register breaks that rule. The last-term flag of the solver's output pipeline (``out_last``)
+is left out of the reset and holds through it, and the solver's clock stops after it. A
+coefficient word in its last five cycles when the reset comes is therefore still written once,
+at the next solver start. The write goes to the shadow bank, which reads back as zero until a
+swap has made it active, and the same update writes every word of that bank again before its
+swap. At the ports it can only take one cycle of the shadow bank from a readback, which the
+readback's wait of up to two ``clk`` cycles for its bank allows for. The mutant proofs
+(``make mutant-proofs``) show the write as a counterexample after a reset of 43 cycles.
 While it lasts, stream beats are ignored, ``clean_tvalid`` is low, and every AHB access ends with
 ERROR. An AHB reset alone returns only ``ahb_if`` to its idle state, and the canceller, the
 registers and a running update carry on. A write that it cuts short is executed whole or not at
