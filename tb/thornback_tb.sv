@@ -1195,8 +1195,8 @@ module thornback_tb;
       bound_share = error / limit;
   endtask
 
-  // Value of a binary32 pattern. Verilator 5.046 returned a wrong $bitstoshortreal value here,
-  // so the fields are decoded by hand.
+  // Value of a binary32 pattern, decoded by hand because Verilator 5.046 reads the argument of
+  // $bitstoshortreal as a 64-bit double (1e9 came out as 6.5e-315)
   function automatic real binary32_value(logic [31:0] bits);
     real magnitude;
     int exponent;

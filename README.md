@@ -42,7 +42,7 @@ The project's own checks pass on it.
 | static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | `closure_1_route` |
 | DRC | no marker beyond a stock block's | no marker beyond a stock block's (77 of 384 windows drawn by signoff) | `closure_1_route` |
 | routing | no router marker, no open or short | no marker, open or short | `closure_1_route` |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff --only lock,design,bench,coverage,mutants` on 4402e2e |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 7, 19, 98 and 109 proved equivalent, 0 explained (runs/mutant_survivors.rst) | `signoff --only lock,design,bench,coverage,mutants` on 6dc231d, `make mutant-proofs` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches, no exclusion | `closure_1_route` |
 | scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_1`, `make scan-shift` |
 | four-state after reset | no control output unknown | pass | `make four-state` |
@@ -98,7 +98,7 @@ The test command is
 It runs two parts side by side, each into its own log under `build/thornback/ci/`, and prints
 both logs once both have ended. It fails when either part fails. The function checks
 (`make ci-function`) are the model tests, the random-start check of the clock gates, the
-four-state simulation and
+four-state simulation, the equivalence proofs of the surviving mutants (`make mutant-proofs`) and
 `signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`. The flow check
 (`make ci-flow`) runs the flow through global placement with the floorplan checker and
 `signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
