@@ -618,7 +618,7 @@ The tie lowers the bound of the tap-n terms, and the delayed terms, which the pe
 the previous segment, keep that segment's bound. The model test
 ``test_tied_segments_stay_within_their_bounds`` solves both cases on 30 seeds and both path
 models, 60 bursts a case, and the largest error was 0.67 of its bound for segments 1 and 2 and
-0.51 for segments 6 and 7. The testbench's ``continuity`` run reached at most 0.45 on its seeds 1
+0.53 for segments 6 and 7. The testbench's ``continuity`` run reached at most 0.45 on its seeds 1
 to 6. The model test ``test_bound_fails_a_solver_that_skips_the_rescaling`` shows the bound
 failing a solver that penalises without moving the previous result to the current scaling.
 

@@ -89,7 +89,7 @@ terms, where it checked three or four before), and the model test
 Check                                 Largest error over its bound     Note
 ===================================== ================================ =========================
 model test, segments 1 and 2          0.67                             30 seeds, both paths
-model test, segments 6 and 7          0.51                             30 seeds, both paths
+model test, segments 6 and 7          0.53                             30 seeds, both paths
 model test, receive noise of 20 LSB   below 1                          4 bursts
 bench ``continuity``, seeds 1 to 6    0.45 (segments 1, 2), 0.44 (6,   0.32 and 0.25 from the
                                       7)                               all-ones start, seed 1
