@@ -27,3 +27,8 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,closure_1 (route),route,-21.1,-307.7,0.0,0,0,19358,54,,"global-route estimate after repair; detailed route clean in 6 iterations, 81.6 min on 11 threads, peak 26.5 GB; 589298 um, 1079657 vias"
 2026-12-23,closure_1 (eco),eco,0.0,0,0.0,,,,,,"6_eco: SS start -8.7 ps setup, 6 slew pins; 18 cells changed, 38 nets; its detailed route had 1.9 million violations in iteration 0 and was stopped"
 2026-12-23,closure_1_route,signoff,-8.7,-40.7,0.0,0,0,,54.1,105532,"signoff on closure_1 finished straight from detailed routing; fails slack (setup -8.7 ps func SS, 11 endpoints) and electrical (6 slew pins of one net, 0.419 ns); ir 2.62%/2.35%, drc, routing, clocks, lvs, gatesim pass; runs/closure_1.rst"
+2026-12-23,e0,route,-21.1,-307.7,0.0,0,,19358,54,,"global route and repair of closure_1's route stage from the same tree, no detailed route; register read paths -2.0 ps; runs/closure_2.rst"
+2026-12-23,e1,route,-16.6,-215.5,0.0,0,,19370,54,,"as e0 with a 10 ps setup margin in two rounds, slew and capacitance margins 20% and 10%; register read paths +12.9 ps; runs/closure_2.rst"
+2026-12-23,e2,route,-15.2,-269.2,0.0,0,,19376,54,,"as e1 with a 20 ps setup margin; adopted in the route stage; runs/closure_2.rst"
+2026-12-23,closure_2 (route),route,-15.2,-269.2,0.0,0,0,19376,54,,"make signoff in a clean clone of 6c92800; global-route estimate after repair; detailed route clean in 6 iterations, 34 min on 10 threads, peak 26.0 GB; 592434 um, 1080667 vias"
+2026-12-23,closure_2,signoff,1.9,0,-9.5,0,0,12450,54.1,105693,"SIGNOFF FAIL: slack (hold FF -9.5 ps, one scan input, both modes) and electrical (one slew pin 0.3287 ns); 25 checks pass; own checks pass; lock not compared (clone outside the project folder); runs/closure_2.rst"

@@ -104,12 +104,13 @@ four-state simulation, the equivalence proofs of the surviving mutants (`make mu
 `signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
 cores that it may use, with as many threads, and the function checks to the rest.
 
-`make place`, `make cts`, `make route` and `make finish` run the flow stage by stage into
-`build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
-`6_route.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the content of
-its inputs or settings changes. `make eco` runs the repair on the routed wires (stage 6_eco,
-one session a corner on the flow's own extraction); its detailed route is not yet sound, so it
-stays out of the default chain. `make timing-report` times the final database in each mode and
+`make place`, `make cts`, `make route`, `make eco` and `make finish` run the flow stage by
+stage into `build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
+`6_route.odb`, `6_eco.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the
+content of its inputs or settings changes. Stage 6_eco repairs on the flow's own extraction of
+the routed wires, one session a corner (SS for slew, setup and hold, FF and TT for hold), then
+legalises what changed and routes every signal net again on a new global route, because a
+detailed route on top of the old wires failed (runs/closure_2.rst). `make timing-report` times the final database in each mode and
 corner on the flow's extraction, one session each, for comparison with `signoff`.
 
     make signoff
