@@ -432,6 +432,7 @@ package thornback_tb_pkg;
       logic [63:0] rx;
       int k;
       int distance;
+      int landed;
       rx = trace_rx_data[at];
       matched = 0;
       number = -1;
@@ -452,6 +453,18 @@ package thornback_tb_pkg;
         return rx;
       end
       k = (number - align + 64) % 64;
+
+      // A push into a full FIFO overwrites the oldest entry, so no more than 32 have landed
+      landed = 0;
+      while (landed < fifo_num.size() && fifo_visible[landed] <= at)
+        landed++;
+      for (int drop = 32; drop < landed; drop++) begin
+        void'(fifo_num.pop_front());
+        void'(fifo_valid.pop_front());
+        void'(fifo_visible.pop_front());
+        void'(fifo_est.pop_front());
+      end
+
       while (fifo_num.size() > 0 && fifo_visible[0] <= at) begin
         distance = (k - fifo_num[0] + 64) % 64;
         if (distance < 1 || distance > 31)
