@@ -130,12 +130,20 @@ module thornback_tb;
   int rx_count;
   bit tx_seen;
 
+  // Trace cycle of every transmit beat and of every counted receive beat, by beat number
+  longint tx_beat_cycle[$];
+  longint rx_beat_cycle[$];
+
   always @(negedge clk) begin
     #(period_ns / 8.0);
-    if (tx_tvalid === 1'b1)
+    if (tx_tvalid === 1'b1) begin
       tx_seen = 1;
-    if (rx_tvalid === 1'b1 && tx_seen)
+      tx_beat_cycle.push_back(cycle);
+    end
+    if (rx_tvalid === 1'b1 && tx_seen) begin
       rx_count++;
+      rx_beat_cycle.push_back(cycle);
+    end
     if (cycle < TRACE_CYCLES - 8) begin
       trace_tx_valid[cycle] = tx_tvalid;
       trace_tx_data[cycle] = tx_tdata;
@@ -149,6 +157,33 @@ module thornback_tb;
   initial hcycle = 0;
   always @(posedge hclk)
     hcycle <= hcycle + 1;
+
+  // Edge times in ps, for AHB transfers placed at one phase of hclk against clk. The periods are
+  // measured over 100 edges once both clocks run, so they are the ones the simulator applies.
+  longint clk_reference_ps = -1;
+  longint clk_period_ps = 0;
+  longint hclk_reference_ps = -1;
+  longint hclk_period_ps = 0;
+
+  // $realtime goes through a real first, because Verilator takes it in an expression as whole ns
+  function automatic longint now_ps();
+    real at;
+    at = $realtime;
+    return longint'(at * 1000.0);
+  endfunction
+
+  // The edge that makes cycle 10 is the reference
+  always @(posedge clk)
+    if (cycle == 9)
+      clk_reference_ps = now_ps();
+    else if (cycle == 109)
+      clk_period_ps = (now_ps() - clk_reference_ps) / 100;
+
+  always @(posedge hclk)
+    if (hcycle == 9)
+      hclk_reference_ps = now_ps();
+    else if (hcycle == 109)
+      hclk_period_ps = (now_ps() - hclk_reference_ps) / 100;
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk);
@@ -218,6 +253,8 @@ module thornback_tb;
   real tone_amplitude;
   bit random_idle_data;
   longint lone_tx_edge = -1;
+  longint tx_burst_from = -1;
+  longint tx_burst_to = -2;
 
   // Beat gap: every four cycles, or four and five averaging 4.3125
   function automatic int next_gap();
@@ -418,6 +455,14 @@ module thornback_tb;
       schedule_rx(at + gen_lead, pim, new_noise(), 1'b0);
     end else if (gen_hold && at >= next_tx_edge) begin
       next_tx_edge = at + 1;
+    end
+
+    // transmit beats in every cycle of a window
+    if (at >= tx_burst_from && at <= tx_burst_to) begin
+      beat = new_tx_beat();
+      tx_tvalid = 1'b1;
+      tx_tdata = beat;
+      tx_log.push_back(beat);
     end
 
     // lone transmit beat at a set edge
@@ -743,6 +788,8 @@ module thornback_tb;
   task automatic core_reset_on();
     rst_n = 1'b0;
     tx_log.delete();
+    tx_beat_cycle.delete();
+    rx_beat_cycle.delete();
     rx_count = 0;
     tx_seen = 0;
     record_reset_event(EV_RESET_ON, $sformatf("core reset at %0t", $time));
@@ -1014,6 +1061,7 @@ module thornback_tb;
   longint depth_lo;
   longint depth_hi;
   Replay outcome;
+  StreamJudge stream_judge;
 
   // Replays the trace at the design's estimate latency and then at each one up to the limit,
   // and keeps the first that explains every cleaned beat
@@ -1041,6 +1089,7 @@ module thornback_tb;
       outcome = null;
       return;
     end
+    stream_judge = judge;
     outcome = judge.statistics(depth_lo, depth_hi);
     if (outcome.mismatches != 0)
       fail($sformatf("cleaned stream, final pass: %s", outcome.first_error));
@@ -1063,6 +1112,17 @@ module thornback_tb;
     $display("%s: cancellation depth %0.1f dB over %0d beats", what, depth, outcome.depth_beats);
     if (depth < depth_limit_db)
       fail($sformatf("%s: cancellation depth %0.1f dB, specification %0.1f dB", what, depth, depth_limit_db));
+  endtask
+
+  // Depth over a second window of the judged stream
+  task automatic check_window_depth(longint lo, longint hi, string what);
+    Replay saved;
+    if (stream_judge == null)
+      return;
+    saved = outcome;
+    outcome = stream_judge.statistics(lo, hi);
+    check_depth(what);
+    outcome = saved;
   endtask
 
   // ---------------------------------------------------------------------
@@ -1088,14 +1148,11 @@ module thornback_tb;
     return 1;
   endfunction
 
-  // A segment is singular when its G(0,0) sum over the captured burst is not above PIVOT_FLOOR.
-  // LAMBDA >= 0 only adds to the first pivot, so this G(0,0) test decides alone.
-  function automatic logic [15:0] expected_singular(int k0, CoefSet settings, real floor);
-    longint g00[2][8];
+  // G(0,0) sums of every path and segment over the captured burst
+  function automatic void first_entries(int k0, CoefSet settings, output longint g00[2][8]);
     longint pr;
     longint pq;
     int seg;
-    logic [15:0] bits;
     foreach (g00[p, t])
       g00[p][t] = 0;
     for (int n = 2; n < 256; n++)
@@ -1103,9 +1160,31 @@ module thornback_tb;
         tap_third(part(tx_log[k0 + n], 2 * p), part(tx_log[k0 + n], 2 * p + 1), settings, pr, pq, seg);
         g00[p][seg] += rs(pr * pr + pq * pq, 12);
       end
+  endfunction
+
+  // A segment is singular when its G(0,0) sum over the captured burst is not above PIVOT_FLOOR.
+  // LAMBDA >= 0 only adds to the first pivot, so this G(0,0) test decides alone.
+  function automatic logic [15:0] expected_singular(int k0, CoefSet settings, real floor);
+    longint g00[2][8];
+    logic [15:0] bits;
+    first_entries(k0, settings, g00);
     for (int p = 0; p < 2; p++)
       for (int t = 0; t < 8; t++)
         bits[8 * p + t] = !(real'(g00[p][t]) > floor);
+    return bits;
+  endfunction
+
+  // SINGULAR under a large negative LAMBDA: the first segment above the floor in each path is
+  // solved without a penalty, and the penalty makes the first pivot of every later one fail.
+  function automatic logic [15:0] penalised_singular(logic [15:0] plain);
+    logic [15:0] bits;
+    bits = '1;
+    for (int p = 0; p < 2; p++)
+      for (int t = 7; t >= 0; t--)
+        if (!plain[8 * p + t]) begin
+          bits[8 * p +: 8] = '1;
+          bits[8 * p + t] = 1'b0;
+        end
     return bits;
   endfunction
 
@@ -1915,6 +1994,63 @@ module thornback_tb;
     compare_case_coefficients(shadow_set, "first update, bank 1 as shadow");
   endtask
 
+  // An update with the receive stream about 1,000 beats late, outside the stream conditions of
+  // the update cycle budget, so it prints no figure. The capture must wait for the late window
+  // with its pairs right, and only the update time grows: the swap comes after the lane's 13,839
+  // cycles from F + 3, and within path 1's solve of about 3,200 cycles (taken here as at most
+  // 4,000) after that. The receive stream then catches up at a beat per cycle, and the depth of
+  // the learned coefficients is judged once it has.
+  localparam int LAG_BEATS = 1000;
+  localparam int LANE_BOTH_PATHS = 13839;
+  localparam int PATH1_SOLVE_BOUND = 4000;
+  longint lag_depth_lo;
+  longint lag_depth_hi;
+
+  task automatic lagging_receive_update(int align);
+    int set_index;
+    int k0;
+    int received;
+    longint f_edge;
+    longint swap_lo;
+    longint swap_hi;
+
+    gen_lead = 12 + int'(real'(LAG_BEATS) * 4.3125);
+    stream_beats(LAG_BEATS + 40);
+    start_update(1);
+    k0 = capture_k0;
+    while (tx_beat_cycle.size() < k0 + 256 || rx_beat_cycle.size() < k0 + align + 256)
+      @(posedge clk);
+    f_edge = tx_beat_cycle[k0 + 255];
+    if (rx_beat_cycle[k0 + align + 255] > f_edge)
+      f_edge = rx_beat_cycle[k0 + align + 255];
+    f_edge++;
+    received = 0;
+    foreach (rx_beat_cycle[n])
+      if (rx_beat_cycle[n] <= tx_beat_cycle[k0 - 1])
+        received = n + 1;
+    gen_lead = 12;
+
+    finish_update(config_set, set_index);
+    swap_lo = previous_lo + 1;
+    swap_hi = update_cycles + start_lo;
+    $display("lagging receive: trail of %0d beats at E, update %0d to %0d cycles (no figure), swap %0d to %0d cycles after F",
+             k0 + align - received, update_cycles_min, update_cycles, swap_lo - f_edge, swap_hi - f_edge);
+    if (k0 + align - received < LAG_BEATS - 10)
+      fail($sformatf("lagging receive: trail of only %0d beats at E", k0 + align - received));
+    if (swap_hi <= f_edge + 3 + LANE_BOTH_PATHS)
+      fail($sformatf("lagging receive: swap by %0d cycles after F, before the lane can have finished the late window",
+                     swap_hi - f_edge));
+    if (swap_lo > f_edge + 3 + LANE_BOTH_PATHS + PATH1_SOLVE_BOUND)
+      fail($sformatf("lagging receive: swap %0d cycles after F, more than the lane and path 1's solve", swap_lo - f_edge));
+
+    while (rx_pending.size() > 4)
+      @(posedge clk);
+    stream_beats(40);
+    lag_depth_lo = cycle;
+    stream_beats(400);
+    lag_depth_hi = cycle;
+  endtask
+
   // Enable phases, overruns, late estimates, ALIGN while enabled, hclk reset in traffic
   task automatic run_stream();
     int set_index;
@@ -1937,6 +2073,7 @@ module thornback_tb;
     depth_lo = cycle;
     stream_beats(200);
     depth_hi = cycle;
+    lagging_receive_update(2);
 
     // enable at each phase of a beat
     gen_mode = 0;
@@ -2029,6 +2166,7 @@ module thornback_tb;
 
     check_stream();
     check_depth("stream");
+    check_window_depth(lag_depth_lo, lag_depth_hi, "update with a lagging receive stream");
   endtask
 
   // Four updates, with the beat grid moved one cycle further against the swap each time
@@ -2298,10 +2436,143 @@ module thornback_tb;
     depth_lo = cycle;
     stream_beats(500);
     depth_hi = cycle;
+    copy_edge_updates(0);
     stream_drain();
     check_counters("singular");
     check_stream();
     check_depth("singular");
+  endtask
+
+  // LAMBDA and PIVOT_FLOOR around the solver's copy of them, F + 6,931 with one lane (F the edge
+  // that samples the last beat of the capture window). The first update gets a negative LAMBDA
+  // and a higher floor in writes that complete by F + 6,930, and the old values back in writes
+  // whose address phase comes at F + 6,931 or later. The second update gets no write. SINGULAR
+  // shows the pair that each one used, because a LAMBDA of -1e30 fails the penalised first
+  // pivot of every segment after the first valid one.
+  localparam int COPY_AFTER_F = 6931;
+  localparam logic [31:0] LAMBDA_NEGATIVE = 32'hF149F2CA;
+  localparam logic [31:0] LAMBDA_FOUR = 32'h40800000;
+  localparam logic [31:0] FLOOR_SIXTEEN = 32'h41800000;
+
+  // Cycles from F to the copy outside the 256 samples of path 0: the capture ends at F + 2, the
+  // lane starts at F + 3, 15 cycles of pipeline fill, and the copy one edge after the solver starts
+  localparam int COPY_OVERHEAD = 19;
+
+  task automatic copy_edge_updates(int align);
+    int set_index;
+    int k0;
+    int exponent;
+    longint f_edge;
+    longint copy_edge;
+    longint before_lo;
+    longint before_hi;
+    longint after_lo;
+    longint after_hi;
+    logic [31:0] rdata;
+    logic [31:0] floor_mid;
+    logic [31:0] singular_bits;
+    logic [15:0] plain_16;
+    logic [15:0] plain_mid;
+    logic [15:0] penalised_16;
+    logic [15:0] penalised_mid;
+    bit error;
+    bit aborted;
+    real lower;
+    real upper;
+
+    // Without shifts the first entry grows with the segment, so a higher floor moves the first
+    // valid segment up and leaves later ones valid.
+    config_set = config_set.copy();
+    for (int t = 0; t < 8; t++) begin
+      config_set.s3[t] = 0;
+      config_set.s5[t] = 0;
+    end
+    ahb_write(SHIFT3, 32'd0);
+    ahb_write(SHIFT5, 32'd0);
+
+    // first update: F from the trace once the window is in
+    start_update(1);
+    k0 = capture_k0;
+    while (tx_beat_cycle.size() < k0 + 256 || rx_beat_cycle.size() < k0 + align + 256)
+      @(posedge clk);
+    f_edge = tx_beat_cycle[k0 + 255];
+    if (rx_beat_cycle[k0 + align + 255] > f_edge)
+      f_edge = rx_beat_cycle[k0 + align + 255];
+    f_edge++;
+    copy_edge = f_edge + COPY_AFTER_F;
+
+    // The floor is the lowest power of two at which all four pairs of old and new values give
+    // different SINGULAR words. A power of two is exact in binary32.
+    plain_16 = expected_singular(k0, config_set, 16.0);
+    penalised_16 = penalised_singular(plain_16);
+    exponent = 5;
+    do begin
+      plain_mid = expected_singular(k0, config_set, 2.0 ** exponent);
+      penalised_mid = penalised_singular(plain_mid);
+      exponent++;
+    end while (exponent < 40 &&
+               (penalised_mid == plain_16 || penalised_mid == plain_mid || penalised_mid == penalised_16));
+    exponent--;
+    floor_mid = 32'(127 + exponent) << 23;
+    $display("copy edge: F at edge %0d, copy due at %0d, floor 2^%0d, SINGULAR %h (old pair), %h (new floor), %h (new LAMBDA), %h (both)",
+             f_edge, copy_edge, exponent, plain_16, plain_mid, penalised_16, penalised_mid);
+    if (penalised_mid == plain_16 || penalised_mid == plain_mid || penalised_mid == penalised_16)
+      fail("copy edge: the stimulus does not tell the four LAMBDA and floor pairs apart");
+
+    // writes that complete by F + 6,930
+    while (cycle < copy_edge - 71)
+      @(posedge clk);
+    ahb_write(LAMBDA, LAMBDA_NEGATIVE);
+    while (cycle < copy_edge - 24)
+      @(posedge clk);
+    ahb_transfer(1, PIVOT_FLOOR, 3'd2, floor_mid, rdata, error, before_lo, before_hi, aborted);
+    if (error || aborted || before_hi > copy_edge - 1)
+      fail($sformatf("copy edge: the floor write completed at %0d, after F + %0d", before_hi, COPY_AFTER_F - 1));
+
+    // writes whose address phase comes at F + 6,931 or later
+    while (cycle < copy_edge - 1)
+      @(posedge clk);
+    ahb_transfer(1, LAMBDA, 3'd2, LAMBDA_FOUR, rdata, error, after_lo, after_hi, aborted);
+    if (error || aborted || after_lo < copy_edge - 1)
+      fail($sformatf("copy edge: the LAMBDA write was taken at %0d, before F + %0d", after_lo + 1, COPY_AFTER_F));
+    ahb_write(PIVOT_FLOOR, FLOOR_SIXTEEN);
+    $display("copy edge: last write before taken from %0d to %0d, first write after from %0d to %0d",
+             before_lo + 1, before_hi, after_lo + 1, after_hi);
+
+    finish_update(config_set, set_index);
+    ahb_read(SINGULAR, singular_bits);
+    $display("copy edge: first update SINGULAR %h, expected %h", singular_bits, penalised_mid);
+    if (singular_bits !== {16'd0, penalised_mid})
+      fail($sformatf("copy edge: SINGULAR reads %h, expected %h for the LAMBDA and floor written by F + %0d",
+                     singular_bits, penalised_mid, COPY_AFTER_F - 1));
+    else begin
+      // The copy came after the last write before and no later than the first write after.
+      lower = real'(before_lo + 2 - f_edge - COPY_OVERHEAD) / 256.0;
+      upper = real'(after_hi - f_edge - COPY_OVERHEAD) / 256.0;
+      $display("FIGURE lane_cycles_per_sample %0.2f", (lower + upper) / 2.0);
+      $display("lane cycles per path and sample between %0.3f and %0.3f", lower, upper);
+      if (lower > real'(LANE_CYCLES_PER_SAMPLE) || upper < real'(LANE_CYCLES_PER_SAMPLE) || upper - lower >= 1.0)
+        fail($sformatf("lane cycles per path and sample %0.3f to %0.3f, specification %0d",
+                       lower, upper, LANE_CYCLES_PER_SAMPLE));
+    end
+    check_singular_fill(swap_sets[set_index], penalised_mid, "copy edge, first update");
+
+    // second update: the values written after the copy
+    start_update(1);
+    k0 = capture_k0;
+    finish_update(config_set, set_index);
+    plain_16 = expected_singular(k0, config_set, 16.0);
+    penalised_16 = penalised_singular(plain_16);
+    plain_mid = expected_singular(k0, config_set, 2.0 ** exponent);
+    penalised_mid = penalised_singular(plain_mid);
+    ahb_read(SINGULAR, singular_bits);
+    $display("copy edge: second update SINGULAR %h, expected %h", singular_bits, plain_16);
+    if (plain_16 == penalised_16 || plain_16 == plain_mid || plain_16 == penalised_mid)
+      fail("copy edge: the second capture does not tell the LAMBDA and floor pairs apart");
+    if (singular_bits !== {16'd0, plain_16})
+      fail($sformatf("copy edge: second update SINGULAR reads %h, expected %h for the LAMBDA and floor written after the copy",
+                     singular_bits, plain_16));
+    check_singular_fill(swap_sets[set_index], plain_16, "copy edge, second update");
   endtask
 
   // Continuity at large LAMBDA: a constant model with segment 0 empty, then a model that is
@@ -2470,6 +2741,147 @@ module thornback_tb;
     wait_hclk(4);
   endtask
 
+  // START at the abort edge
+  // The bench cannot see the edge at which a START write takes effect, because the write crosses
+  // from hclk. In a zero-delay simulation the crossing takes the same number of clk edges every
+  // time that the address phase is sampled at one phase of hclk against clk, which recurs every
+  // common multiple of the two periods (590 ns at 944 and 2,500 ps). That number is measured
+  // first with the capture rule: with transmit beats in every cycle, beat k0-1 is the beat of
+  // the cycle that ends at the START edge S, so k0 and the abort test follow S. STARTs are then
+  // placed at E+2, E+3 and E+4 of an update that aborts at E+3.
+  longint slot_reference_ps = -1;
+  int start_delay = -1;
+
+  // clk edges before a time that lies between two of them
+  function automatic longint edges_before(longint at_ps);
+    return 10 + (at_ps - clk_reference_ps - 1) / clk_period_ps;
+  endfunction
+
+  // Next hclk edge after a given cycle at the phase of the first one chosen. The first is kept
+  // at least 150 ps from every clk edge.
+  function automatic longint next_slot(longint after_cycle);
+    longint at;
+    longint phase;
+    at = hclk_reference_ps + hclk_period_ps * ((now_ps() - hclk_reference_ps) / hclk_period_ps + 1);
+    forever begin
+      phase = (at - clk_reference_ps) % clk_period_ps;
+      if (edges_before(at) > after_cycle) begin
+        if (slot_reference_ps < 0 && phase >= 150 && phase <= clk_period_ps - 150)
+          slot_reference_ps = at;
+        if (slot_reference_ps >= 0 && (at - slot_reference_ps) % clk_period_ps == 0)
+          return at;
+      end
+      at += hclk_period_ps;
+    end
+  endfunction
+
+  // START write whose address phase is sampled at the hclk edge at slot_ps
+  task automatic start_at_slot(longint slot_ps, output longint lo);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint hi;
+    while (now_ps() < slot_ps - hclk_period_ps / 2)
+      @(negedge hclk);
+    if (now_ps() != slot_ps - hclk_period_ps / 2)
+      fail("START slot missed");
+    ahb_transfer_now(1, CTRL, 32'd2, rdata, error, lo, hi, aborted);
+    if (error || aborted)
+      fail("START at a slot refused");
+    else
+      record_write_event(CTRL, 32'd2, lo, hi);
+    if (lo != edges_before(slot_ps))
+      fail($sformatf("START slot sampled at cycle %0d, expected %0d", lo, edges_before(slot_ps)));
+  endtask
+
+  // One START at a slot with transmit beats in every cycle from 12 before it, and the receive
+  // count set so that the test finds v = 1 exactly when S is delay edges after the slot's
+  // cycle. Returns whether the update aborted; one that waits is ended by a core reset.
+  task automatic start_delay_trial(int delay, int align, output bit aborted_seen);
+    longint slot_ps;
+    longint slot_cycle;
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+    set_receive_lead(delay + 14 + align);
+    slot_ps = next_slot(cycle + 40);
+    slot_cycle = edges_before(slot_ps);
+    tx_burst_from = slot_cycle - 12;
+    tx_burst_to = slot_cycle + 60;
+    start_at_slot(slot_ps, lo);
+    while (cycle < tx_burst_to + 16)
+      @(posedge clk);
+    read_status(status, lo, hi);
+    aborted_seen = status[4];
+    $display("START at the slot with v = 1 for S at %0d edges after it: %s", delay, aborted_seen ? "aborted" : "capture waits");
+    expect_status(status, !aborted_seen, aborted_seen, $sformatf("START delay trial at %0d edges", delay));
+    if (!aborted_seen) begin
+      restart_core(align);
+      ahb_write(CTRL, 32'd0);
+    end
+  endtask
+
+  task automatic start_at_abort_edge(int align);
+    int low;
+    int high;
+    int middle;
+    bit aborted_seen;
+    longint slot_ps;
+    longint slot_cycle;
+    longint start_edge;
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+
+    // both beat counts running, canceller disabled
+    restart_core(align);
+    ahb_write(CTRL, 32'd0);
+
+    // smallest delay at which the trial aborts, then both sides again
+    low = 0;
+    high = 47;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      start_delay_trial(middle, align, aborted_seen);
+      if (aborted_seen)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    start_delay = low;
+    start_delay_trial(start_delay, align, aborted_seen);
+    if (!aborted_seen)
+      fail($sformatf("START delay %0d not repeated", start_delay));
+    start_delay_trial(start_delay - 1, align, aborted_seen);
+    if (aborted_seen)
+      fail($sformatf("START delay %0d not repeated", start_delay));
+    $display("START takes effect %0d clk edges after its address phase at the slot phase", start_delay);
+
+    // update 1 aborts at E+3; the second START takes effect at E+2, E+3 or E+4
+    for (int offset = 2; offset <= 4; offset++) begin
+      set_receive_lead(align + 2);
+      start_update(0);
+      slot_ps = next_slot(cycle + 40);
+      slot_cycle = edges_before(slot_ps);
+      start_edge = slot_cycle + start_delay;
+      lone_tx_edge = start_edge - offset - 1;
+      start_at_slot(slot_ps, lo);
+      while (cycle < start_edge + 40)
+        @(posedge clk);
+      read_status(status, lo, hi);
+      $display("START at E+%0d of an update that aborts at E+3: STATUS %h", offset, status);
+      expect_status(status, offset == 4, offset < 4, $sformatf("START at E+%0d of an update that aborts at E+3", offset));
+      if (offset < 4) begin
+        wait_cycles(200);
+        read_status(status, lo, hi);
+        expect_status(status, 0, 1, $sformatf("STATUS 200 cycles after a START at E+%0d", offset));
+      end else begin
+        restart_core(align);
+        ahb_write(CTRL, 32'd0);
+      end
+    end
+  endtask
+
   // Register reset values, masks, error responses and accesses around a core reset
   task automatic run_registers();
     logic [31:0] data;
@@ -2591,6 +3003,7 @@ module thornback_tb;
     expect_read(STATUS, 32'hFFFFFFFF, 32'd0, "STATUS after a core reset that a write request outlasts");
     ahb_write(LAMBDA, 32'h13579BDF);
     expect_read(LAMBDA, 32'hFFFFFFFF, 32'h13579BDF, "write after a core reset that a request outlasts");
+    start_at_abort_edge(0);
 
     // disabled stream passes unchanged
     stream_resync(0, 1, 12);

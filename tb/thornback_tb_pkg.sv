@@ -8,6 +8,7 @@ package thornback_tb_pkg;
   localparam int ESTIMATE_LATENCY_LIMIT = 12;
   int estimate_latency = ESTIMATE_LATENCY_DESIGN;
   localparam int RX_LATENCY = 2;
+  localparam int LANE_CYCLES_PER_SAMPLE = 27;
   localparam int TRACE_CYCLES = 200000;
 
   // Fixed-point helpers
