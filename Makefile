@@ -73,10 +73,11 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 	  echo "a constraint matches nothing"; exit 1; fi
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Function checks of every landing: model tests, random starts, four states, the bench with its mutants
+# Function checks of every landing: model tests, random starts, lane order, four states, the bench with its mutants
 ci-function:
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
+	tests/lane_order.sh $(BUILD_DIR)/lane_order
 	tests/four_state.sh $(BUILD_DIR)/four_state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 

@@ -98,7 +98,7 @@ The test command is
 It runs two parts side by side, each into its own log under `build/thornback/ci/`, and prints
 both logs once both have ended. It fails when either part fails. The function checks
 (`make ci-function`) are the model tests, the random-start check of the clock gates, the
-four-state simulation and
+lane-order assertion bound into the bench (`tests/lane_order.sh`), the four-state simulation and
 `signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`. The flow check
 (`make ci-flow`) runs the flow through global placement with the floorplan checker and
 `signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
