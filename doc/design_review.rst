@@ -237,7 +237,16 @@ named only where they check the stated outcome.
        each beat of extra lag costs. The figure is taken only from the first update of
        ``workload`` and ``worstcase``, which meet them.
      - Testbench runs ``worstcase`` (18,329 cycles) and ``workload`` (17,370) for the figure.
-       A run with a lagging receive stream, kept out of the figure: no test yet.
+       Testbench run ``stream``: an update with the receive stream about 1,000 beats late (a
+       trail of 998 beats at E), which prints no figure. It must complete without an abort,
+       its swap must come after the lane's 13,839 cycles from F + 3 and within 4,000 cycles
+       more (the testbench's bound on path 1's solve, which the specification puts at about
+       3,200), and once the receive stream has caught up the cleaned stream must match the
+       replay and the new coefficients must reach 25 dB. Measured: 21,303 to 21,356 cycles
+       from the START, the swap 15,872 to 15,908 cycles after F, 44.6 dB. The replay now
+       applies the stated overwrite of the oldest entry of a full estimate FIFO, which no
+       earlier run reached. Seen to fail with either bound moved in a scratch copy (lane
+       bound 3,000 cycles higher, solve bound 1,000).
    * - 19
      - A transmit pause alone of fewer than ALIGN + 1 beats, of ALIGN + 32,768 beats or more,
        or one that starts after transmit beat k0-1 is not aborted, although the interface said
@@ -282,7 +291,16 @@ named only where they check the stated outcome.
      - A START is accepted only when BUSY was clear before its edge. At the abort edge E+3 it
        is ignored and ABORTED stays set, and at the guard's last edge (the 15th after the swap
        edge) it is ignored as well. One edge later it starts an update.
-     - No test yet.
+     - Testbench run ``registers``. The bench cannot see the edge at which a START write takes
+       effect, so it places its writes at one phase of ``hclk`` against ``clk``, at which the
+       crossing takes a fixed number of edges in simulation. That number is measured with the
+       capture rule (transmit beats in every cycle, so k0 and the abort test follow the START
+       edge): 8 edges, confirmed once more on both sides. STARTs at that phase then take
+       effect at E+2 and E+3 of an update that aborts at E+3 (ignored, BUSY = 0 and ABORTED =
+       1 at once and 200 cycles later) and at E+4 (starts an update, BUSY = 1 and ABORTED =
+       0). Seen to fail with the measured number moved by one either way in a scratch copy.
+       The guard's last edge: no test yet. The swap edge shows at the ports only to within a
+       beat period, and no run repeats one update exactly to narrow it.
    * - 23
      - BUSY clears and ABORTED sets at one edge with no stated crossing to ``hclk``, and a
        STATUS read just after the restarting START might show the old abort.
@@ -306,7 +324,15 @@ named only where they check the stated outcome.
        both paths. A write executed in the core at F + 6,930 or earlier is used, one at F + 6,931
        or later goes to the next update, and a write in flight across that edge may go either
        way. The interface row is for the one lane that is built.
-     - No test yet.
+     - Testbench run ``singular``: two more updates with the stream running and no shifts.
+       The first gets LAMBDA = -1e30 and PIVOT_FLOOR = 2^5 in writes that complete by F +
+       6,930, then LAMBDA = 4 and PIVOT_FLOOR = 16 in writes whose address phase is sampled
+       at F + 6,931 or later. A negative LAMBDA fails the penalised first pivot of every
+       segment after the first valid one, so each pair of values gives its own SINGULAR word,
+       which the run checks. The first update must show the pair written before the edge
+       (dfdf measured), the second the pair written after it (8f9f), and the segment fill of
+       both is checked. Writes in flight across the edge are not made. Seen to fail with the
+       copy edge taken as F + 6,900 or F + 6,960 in a scratch copy.
    * - 25
      - Two and four lanes both miss their limits (about 14,600 against 13,999 and about 11,250
        against 10,415), while the text described their sequencing as working.
@@ -314,15 +340,28 @@ named only where they check the stated outcome.
      - Only ``ACC_LANES`` = 1 is built and verified. The specification gives both figures and
        what either lane count would need (a sequence that finishes path 0 first, or a faster
        solve, and its own verification). The sequencer already waits for every lane of path 0.
-     - Every testbench run uses one lane. An assertion that the solver's first read of a path
-       follows the lane's last write of it: no test yet.
+     - Every testbench run uses one lane. ``tests/lane_order.sh``, run by ``make
+       ci-function``, binds ``tests/lane_order_check.sv`` into the bench on the top's bank
+       write and read selects and runs ``workload``, ``worstcase`` and ``singular`` (8
+       updates): a lane write of a path in or after the cycle of the solver's first read of
+       it in the same update is an error. The first read came 3 cycles after the last write
+       of each path. The sign-off bench may not reach inside the design, so the assertion is
+       not part of it. Seen to fail on scratch copies of ``update_ctrl`` that start the
+       solver with the lane or let it take path 1 at once. Two and four lanes are not run.
    * - 26
      - The budget charged 28 cycles per path and sample, the lane table and the throughput text
        27, and the update rate left out the guard.
      - editorial
      - The 28 cycles are the specification's figure behind the limit, the lane spends 27. The
        update rate adds the 16 edges to the next possible START and the two AHB transfers.
-     - No test yet (no run measures lane cycles per sample).
+     - Testbench run ``singular`` prints ``FIGURE lane_cycles_per_sample``: the LAMBDA copy of
+       row 24 lies after the last write before it and no later than the first write after
+       it, and less the 19 cycles of capture end, lane start, fill and copy that bounds the
+       lane at 26.93 to 27.07 cycles per path and sample (27.00 printed). The check holds 27
+       inside that range. ``tests/lane_order.sh`` finds path 1's last sum 6,912 cycles after
+       path 0's (27.00 per sample) and checks it exactly. Both seen to fail with 28 expected
+       in scratch copies. The update rate with the guard and the two AHB transfers is not
+       measured.
    * - 27
      - "Changes nothing but BUSY and ABORTED" contradicted the cut-short clearing, the swap edge
        did not list SET, and "set" named both the accumulator set and the canceller's threshold

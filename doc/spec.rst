@@ -1024,8 +1024,9 @@ address stage, so the base build watches their slack.
 Measured figures
 ================
 
-The testbench prints these lines in its workload run, and the update figure also in its
-worstcase run. The specification's limits apply to them.
+The testbench prints these lines in its workload run, the update figure also in its
+worstcase run, and the lane figure in its singular run. The specification's limits apply to
+them.
 
 ====================================== ===================================== ======= ==========
 Line                                   Meaning                               Limit   Measured
@@ -1042,6 +1043,11 @@ Line                                   Meaning                               Lim
                                        which both paths are corrected
 ``FIGURE rx_latency_cycles N``         ``rx_tvalid`` edge to                 4       2
                                        ``clean_tvalid`` edge
+``FIGURE lane_cycles_per_sample X``    lane cycles per path and sample,      27      27.00
+                                       from the LAMBDA copy at F + 6,931             (singular)
+                                       less the 19 cycles around the
+                                       passes, between the writes placed
+                                       on either side of it
 ====================================== ===================================== ======= ==========
 
 The measured values are from the RTL with one lane and the present sequencing, in which path
