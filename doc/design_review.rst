@@ -238,12 +238,12 @@ named only where they check the stated outcome.
        ``workload`` and ``worstcase``, which meet them.
      - Testbench runs ``worstcase`` (18,329 cycles) and ``workload`` (17,370) for the figure.
        Testbench run ``stream``: an update with the receive stream about 1,000 beats late (a
-       trail of 998 beats at E), which prints no figure. It must complete without an abort,
+       trail of 999 beats at E), which prints no figure. It must complete without an abort,
        its swap must come after the lane's 13,839 cycles from F + 3 and within 4,000 cycles
        more (the testbench's bound on path 1's solve, which the specification puts at about
        3,200), and once the receive stream has caught up the cleaned stream must match the
        replay and the new coefficients must reach 25 dB. Measured: 21,303 to 21,356 cycles
-       from the START, the swap 15,872 to 15,908 cycles after F, 44.6 dB. The replay now
+       from the START, the swap 15,873 to 15,909 cycles after F, 37.3 dB. The replay now
        applies the stated overwrite of the oldest entry of a full estimate FIFO, which no
        earlier run reached. Seen to fail with either bound moved in a scratch copy (lane
        bound 3,000 cycles higher, solve bound 1,000).
@@ -330,7 +330,7 @@ named only where they check the stated outcome.
        at F + 6,931 or later. A negative LAMBDA fails the penalised first pivot of every
        segment after the first valid one, so each pair of values gives its own SINGULAR word,
        which the run checks. The first update must show the pair written before the edge
-       (dfdf measured), the second the pair written after it (8f9f), and the segment fill of
+       (dfdf measured), the second the pair written after it (8f8f), and the segment fill of
        both is checked. Writes in flight across the edge are not made. Seen to fail with the
        copy edge taken as F + 6,900 or F + 6,960 in a scratch copy.
    * - 25
