@@ -291,16 +291,21 @@ named only where they check the stated outcome.
      - A START is accepted only when BUSY was clear before its edge. At the abort edge E+3 it
        is ignored and ABORTED stays set, and at the guard's last edge (the 15th after the swap
        edge) it is ignored as well. One edge later it starts an update.
-     - Testbench run ``registers``. The bench cannot see the edge at which a START write takes
-       effect, so it places its writes at one phase of ``hclk`` against ``clk``, at which the
-       crossing takes a fixed number of edges in simulation. That number is measured with the
-       capture rule (transmit beats in every cycle, so k0 and the abort test follow the START
-       edge): 8 edges, confirmed once more on both sides. STARTs at that phase then take
-       effect at E+2 and E+3 of an update that aborts at E+3 (ignored, BUSY = 0 and ABORTED =
-       1 at once and 200 cycles later) and at E+4 (starts an update, BUSY = 1 and ABORTED =
-       0). Seen to fail with the measured number moved by one either way in a scratch copy.
-       The guard's last edge: no test yet. The swap edge shows at the ports only to within a
-       beat period, and no run repeats one update exactly to narrow it.
+     - Testbench run ``registers``. The bench cannot see the edge at which an AHB access acts
+       in the core, so it places its accesses at one phase of ``hclk`` against ``clk``, at which
+       the crossing takes a fixed number of edges in simulation, and measures that number: a
+       START takes effect 8 edges after its address phase (found with the capture rule, with
+       transmit beats in every cycle so that k0 and the abort test follow the START edge), and
+       a STATUS read shows the register after the 6th edge (found against the abort edge E+3).
+       Each is confirmed once more on both sides. STARTs at that phase take effect at E+2 and
+       E+3 of an update that aborts at E+3 (ignored, BUSY = 0 and ABORTED = 1 at once and 200
+       cycles later) and at E+4 (starts an update, BUSY = 1 and ABORTED = 0). Updates on an
+       all-zero burst swap a fixed number of edges after F, 13,938, found by one read each at
+       a chosen edge. A START at the 15th edge after the swap edge is then ignored (BUSY clear
+       afterwards, UPDATES counted once), and one at the 16th starts an update. The
+       measurements rest on the stated abort edge and capture rule, so an error in either
+       shows as a failure here. Seen to fail with the START delay or the swap edge moved by
+       one either way in a scratch copy.
    * - 23
      - BUSY clears and ABORTED sets at one edge with no stated crossing to ``hclk``, and a
        STATUS read just after the restarting START might show the old abort.

@@ -255,6 +255,9 @@ module thornback_tb;
   longint lone_tx_edge = -1;
   longint tx_burst_from = -1;
   longint tx_burst_to = -2;
+  longint rx_burst_from = -1;
+  longint rx_burst_to = -2;
+  bit burst_zero;
 
   // Beat gap: every four cycles, or four and five averaging 4.3125
   function automatic int next_gap();
@@ -457,12 +460,16 @@ module thornback_tb;
       next_tx_edge = at + 1;
     end
 
-    // transmit beats in every cycle of a window
+    // beats in every cycle of a window
     if (at >= tx_burst_from && at <= tx_burst_to) begin
-      beat = new_tx_beat();
+      beat = burst_zero ? '0 : new_tx_beat();
       tx_tvalid = 1'b1;
       tx_tdata = beat;
       tx_log.push_back(beat);
+    end
+    if (at >= rx_burst_from && at <= rx_burst_to) begin
+      rx_tvalid = 1'b1;
+      rx_tdata = '0;
     end
 
     // lone transmit beat at a set edge
@@ -2794,6 +2801,23 @@ module thornback_tb;
       fail($sformatf("START slot sampled at cycle %0d, expected %0d", lo, edges_before(slot_ps)));
   endtask
 
+  // STATUS read whose address phase is sampled at the hclk edge at slot_ps
+  task automatic read_at_slot(longint slot_ps, output logic [31:0] status);
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+    while (now_ps() < slot_ps - hclk_period_ps / 2)
+      @(negedge hclk);
+    if (now_ps() != slot_ps - hclk_period_ps / 2)
+      fail("read slot missed");
+    ahb_transfer_now(0, STATUS, 32'd0, status, error, lo, hi, aborted);
+    if (error || aborted)
+      fail("STATUS read at a slot refused");
+    if (lo != edges_before(slot_ps))
+      fail($sformatf("read slot sampled at cycle %0d, expected %0d", lo, edges_before(slot_ps)));
+  endtask
+
   // One START at a slot with transmit beats in every cycle from 12 before it, and the receive
   // count set so that the test finds v = 1 exactly when S is delay edges after the slot's
   // cycle. Returns whether the update aborted; one that waits is ended by a core reset.
@@ -2880,6 +2904,166 @@ module thornback_tb;
         ahb_write(CTRL, 32'd0);
       end
     end
+  endtask
+
+  // START at the guard's last edge
+  // The swap edge is found exactly from STATUS reads at the slot phase: the clk edge at which
+  // such a read is taken is measured against the abort edge E+3, and updates on an all-zero
+  // burst, which all take the same time from F to the swap, are read once each at a chosen
+  // edge after F. STARTs are then placed at the 15th and 16th edge after the swap edge.
+  int read_delay = -1;
+
+  // Aborts the update at the slot's cycle plus delay and reads STATUS at the slot
+  task automatic read_delay_trial(int delay, int align, output bit aborted_seen);
+    longint slot_ps;
+    longint slot_cycle;
+    longint lo;
+    longint hi;
+    logic [31:0] status;
+    set_receive_lead(align + 2);
+    start_update(0);
+    slot_ps = next_slot(cycle + 60);
+    slot_cycle = edges_before(slot_ps);
+    lone_tx_edge = slot_cycle + delay - 4;
+    read_at_slot(slot_ps, status);
+    aborted_seen = status[4];
+    $display("STATUS read at the slot, abort at %0d edges after it: %h", delay, status);
+    expect_status(status, !aborted_seen, aborted_seen, $sformatf("read delay trial at %0d edges", delay));
+    while (cycle < slot_cycle + 60)
+      @(posedge clk);
+    read_status(status, lo, hi);
+    expect_status(status, 0, 1, "after a read delay trial");
+  endtask
+
+  // An update on 257 zero transmit and 256 zero receive beats in consecutive cycles, placed so
+  // that a read or START at a slot acts offset edges after F. Returns the read's word.
+  task automatic zero_update(int offset, bit start_probe, int align, output logic [31:0] status,
+                             output longint f_edge);
+    longint slot_ps;
+    longint slot_cycle;
+    longint first;
+    longint lo;
+    longint hi;
+    int k0;
+    set_receive_lead(align + 1);
+    slot_ps = next_slot(cycle + 400 + offset);
+    slot_cycle = edges_before(slot_ps);
+    f_edge = slot_cycle + (start_probe ? start_delay : read_delay) - offset;
+    first = f_edge - 257;
+    start_update(0);
+    k0 = capture_k0;
+    if (first < cycle + 20)
+      fail("zero update: burst placed too early");
+    burst_zero = 1;
+    tx_burst_from = first;
+    tx_burst_to = first + 256;
+    rx_burst_from = first + 1;
+    rx_burst_to = first + 256;
+    if (start_probe) begin
+      start_at_slot(slot_ps, lo);
+      status = '0;
+    end else
+      read_at_slot(slot_ps, status);
+    if (tx_beat_cycle[k0 + 255] + 1 != f_edge || rx_beat_cycle[k0 + align + 255] + 1 != f_edge)
+      fail($sformatf("zero update: F not at edge %0d as placed", f_edge));
+    burst_zero = 0;
+  endtask
+
+  // Polls STATUS until the update has swapped and its guard has ended
+  task automatic wait_update_done(string what);
+    logic [31:0] status;
+    longint lo;
+    longint hi;
+    longint start;
+    start = cycle;
+    do begin
+      read_status(status, lo, hi);
+      if (cycle - start > UPDATE_WATCHDOG_CYCLES) begin
+        fail($sformatf("%s: no swap", what));
+        return;
+      end
+    end while (status[0] || status[31:16] == 16'(updates_seen));
+    updates_seen++;
+    expect_status(status, 0, 0, what);
+  endtask
+
+  task automatic start_at_guard_end(int align);
+    int low;
+    int high;
+    int middle;
+    int swap_after_f;
+    bit aborted_seen;
+    logic [31:0] status;
+    longint f_edge;
+    longint previous_lo;
+    longint lo;
+    longint hi;
+
+    // read delay: the largest at which the read shows the abort at E+3
+    low = 0;
+    high = 47;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      read_delay_trial(middle, align, aborted_seen);
+      if (aborted_seen)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    read_delay = low;
+    read_delay_trial(read_delay, align, aborted_seen);
+    if (!aborted_seen)
+      fail($sformatf("read delay %0d not repeated", read_delay));
+    read_delay_trial(read_delay + 1, align, aborted_seen);
+    if (aborted_seen)
+      fail($sformatf("read delay %0d not repeated", read_delay));
+    $display("STATUS read takes the register after the edge %0d clk edges after its address phase at the slot phase", read_delay);
+
+    // Swap edge, first to within the polls, then exactly. A read at the swap edge or later
+    // shows the new UPDATES, and none can come before the lane's 13,839 cycles from F + 3.
+    zero_update(13000, 0, align, status, f_edge);
+    if (status[31:16] != 16'(updates_seen))
+      fail("zero update: swap within 13,000 cycles of F");
+    lo = cycle;
+    do begin
+      previous_lo = lo;
+      read_status(status, lo, hi);
+    end while (status[31:16] == 16'(updates_seen) && cycle - f_edge < UPDATE_WATCHDOG_CYCLES);
+    low = int'(previous_lo + 1 - f_edge);
+    high = int'(hi - f_edge);
+    wait_update_done("zero update");
+    while (low < high) begin
+      middle = (low + high) / 2;
+      zero_update(middle, 0, align, status, f_edge);
+      $display("STATUS read %0d edges after F: %h", middle, status);
+      if (status[31:16] != 16'(updates_seen))
+        high = middle;
+      else
+        low = middle + 1;
+      wait_update_done("zero update");
+    end
+    swap_after_f = low;
+    $display("zero update: swap edge %0d edges after F", swap_after_f);
+
+    // START at the 15th edge after the swap edge is ignored
+    zero_update(swap_after_f + 15, 1, align, status, f_edge);
+    while (cycle < f_edge + swap_after_f + 60)
+      @(posedge clk);
+    updates_seen++;
+    read_status(status, lo, hi);
+    $display("START at the 15th edge after the swap edge: STATUS %h", status);
+    expect_status(status, 0, 0, "START at the guard's last edge");
+
+    // one edge later it starts an update, which then waits for its beats
+    zero_update(swap_after_f + 16, 1, align, status, f_edge);
+    while (cycle < f_edge + swap_after_f + 60)
+      @(posedge clk);
+    updates_seen++;
+    read_status(status, lo, hi);
+    $display("START at the 16th edge after the swap edge: STATUS %h", status);
+    expect_status(status, 1, 0, "START one edge after the guard");
+    restart_core(align);
+    ahb_write(CTRL, 32'd0);
   endtask
 
   // Register reset values, masks, error responses and accesses around a core reset
@@ -3004,6 +3188,7 @@ module thornback_tb;
     ahb_write(LAMBDA, 32'h13579BDF);
     expect_read(LAMBDA, 32'hFFFFFFFF, 32'h13579BDF, "write after a core reset that a request outlasts");
     start_at_abort_edge(0);
+    start_at_guard_end(0);
 
     // disabled stream passes unchanged
     stream_resync(0, 1, 12);
