@@ -303,9 +303,9 @@ named only where they check the stated outcome.
        all-zero burst swap a fixed number of edges after F, 13,938, found by one read each at
        a chosen edge. A START at the 15th edge after the swap edge is then ignored (BUSY clear
        afterwards, UPDATES counted once), and one at the 16th starts an update. The
-       measurements rest on the stated abort edge and capture rule, so an error in either
-       shows as a failure here. Seen to fail with the START delay or the swap edge moved by
-       one either way in a scratch copy.
+       measurements take the stated abort edge and capture rule as given, and the 8 and 6
+       edges hold at the phase of this run only (7 and 5 at another seed's phase). Seen to
+       fail with the START delay or the swap edge moved by one either way in a scratch copy.
    * - 23
      - BUSY clears and ABORTED sets at one edge with no stated crossing to ``hclk``, and a
        STATUS read just after the restarting START might show the old abort.
