@@ -114,3 +114,6 @@ include flow/backend.mk
 
 # Hand-off views
 include flow/views.mk
+
+# Kit-update ECO
+include flow/eco.mk

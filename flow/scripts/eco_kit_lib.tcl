@@ -110,3 +110,21 @@ proc report_cell_use {name} {
     puts [format "%s flavour %-4s %7d %5.2f%%" $name $flavour $count [expr {100.0 * $count / $cells}]]
   }
 }
+
+# Nets that the detailed router would find with neither wires nor guides
+proc unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"
+        && [llength [$net getGuides]] == 0} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc report_unguided {} {
+  set found [unguided_nets]
+  puts "kit eco: [llength $found] nets without wires or guides"
+  return [llength $found]
+}

@@ -1,0 +1,117 @@
+# Kit-update ECO on the routed base
+# Included at the end of the Makefile. The ECO has its own build folder, and reads the base's
+# routed database, which make rebuilds from the frozen RTL and scripts. KIT_ECO_BASE names
+# another routed database for a trial.
+
+.PHONY: kit-tech kit-eco kit-eco-base-report kit-eco-report kit-eco-check kit-eco-signoff
+
+KIT_ECO_DIR     ?= build/$(DESIGN)_eco
+KIT_DIR          = $(KIT_ECO_DIR)/kit
+KIT_ECO_BASE    ?= $(BUILD_DIR)/6_route.odb
+KIT_ECO_SNAPSHOT = $(KIT_ECO_DIR)/base_cells.txt
+KIT_RULES        = $(KIT_DIR)/rcx_patterns.rules
+
+# Three quarters of the base's cells are barred, so nearly every signal net loses a pin, and the
+# detailed route is a full one on the guides of the incremental global route. touched removes
+# only the wires on changed cells.
+KIT_ECO_REROUTE ?= all
+KIT_ECO_CORNERS  = SS FF TT
+KIT_HOLD_MARGIN  = 5
+KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
+KIT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
+# Report sessions of one thread each that run side by side
+KIT_REPORT_JOBS   ?= 3
+
+kit-tech: $(KIT_DIR)/exclusion.txt $(KIT_DIR)/setRC.tcl $(KIT_RULES)
+kit-eco: $(KIT_ECO_DIR)/7_final.gds
+
+# Technology of the updated kit, derived from the installed platform
+KIT_TECH_PY = flow/tech/kit.py
+
+$(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/families.txt &: flow/tech/exclusion.py $(KIT_TECH_PY)
+	python3 flow/tech/exclusion.py $(KIT_DIR)
+
+$(KIT_DIR)/setRC.tcl: flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/setRC.tcl
+	@mkdir -p $(@D)
+	python3 flow/tech/layer_rc.py $@
+
+$(KIT_RULES): flow/tech/rcx_rules.py flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/rcx_patterns.rules
+	@mkdir -p $(@D)
+	python3 flow/tech/rcx_rules.py $@
+
+KIT_TECH  = $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/setRC.tcl
+KIT_STAGE = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
+
+# Replacement, legalisation and incremental global route
+$(KIT_ECO_DIR)/1_remap.odb $(KIT_ECO_SNAPSHOT) &: $(KIT_ECO_BASE) flow/scripts/eco_kit_remap.tcl $(KIT_STAGE)
+	STAGE_IN=$(KIT_ECO_BASE) STAGE_OUT=$(KIT_ECO_DIR)/1_remap.odb \
+	  $(OPENROAD) -log $(KIT_ECO_DIR)/1_remap.log flow/scripts/eco_kit_remap.tcl
+
+# Repair at the updated RC, one corner a session
+# SS repairs slew, fanout, setup and hold, FF and TT hold, each on the global route's parasitics.
+$(KIT_ECO_DIR)/2_repair.odb: $(KIT_ECO_DIR)/1_remap.odb flow/scripts/eco_kit_repair.tcl flow/lib/backend.tcl \
+  $(KIT_STAGE) $(SDC_FUNC)
+	in=$<; for corner in $(KIT_ECO_CORNERS); do \
+	  STAGE_IN=$$in STAGE_OUT=$(KIT_ECO_DIR)/2_repair_$$corner.odb KIT_CORNER=$$corner \
+	    $(OPENROAD) -log $(KIT_ECO_DIR)/2_repair_$$corner.log flow/scripts/eco_kit_repair.tcl || exit 1; \
+	  in=$(KIT_ECO_DIR)/2_repair_$$corner.odb; \
+	done; cp $$in $@
+
+# Detailed route
+$(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/2_repair.odb flow/scripts/eco_kit_route.tcl $(KIT_STAGE)
+	STAGE_IN=$< STAGE_OUT=$@ THREADS=$(KIT_ROUTE_THREADS) \
+	  $(if $(KIT_ROUTE_LOCK),flock $(KIT_ROUTE_LOCK)) openroad -no_init -no_splash -threads $(KIT_ROUTE_THREADS) \
+	  -exit -log $(KIT_ECO_DIR)/3_route.log flow/scripts/eco_kit_route.tcl
+
+# Fill, final database and DEF, stream
+$(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.def &: $(KIT_ECO_DIR)/3_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+	STAGE_IN=$< STAGE_OUT=$(KIT_ECO_DIR)/7_final.odb \
+	  $(OPENROAD) -log $(KIT_ECO_DIR)/7_final.log flow/scripts/finish.tcl
+
+$(KIT_ECO_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(KIT_ECO_DIR)
+
+$(KIT_ECO_DIR)/7_final.gds: $(KIT_ECO_DIR)/7_final.def $(KIT_ECO_DIR)/7_final.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KIT_ECO_DIR)/7_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(KIT_ECO_DIR)/7_stream.log 2>&1 \
+	  || { tail -20 $(KIT_ECO_DIR)/7_stream.log; exit 1; }
+
+# Timing at the old and the updated RC
+# A database is extracted once with each set of rules, and each mode and corner is then timed
+# in a session of its own, with the SDC read after the parasitics as signoff reads it.
+KIT_REPORT_DIR = $(KIT_ECO_DIR)/reports
+define kit_timing
+	@mkdir -p $(KIT_REPORT_DIR)
+	STAGE_IN=$(1) STAGE_OUT=$(KIT_REPORT_DIR)/$(2).spef KIT_EXTRACT_RULES=$(3) \
+	  $(OPENROAD) -log $(KIT_REPORT_DIR)/extract_$(2).log flow/scripts/eco_kit_extract.tcl
+	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -P $(KIT_REPORT_JOBS) -n 2 sh -c 'STAGE_IN=$(1) REPORT_SPEF=$(KIT_REPORT_DIR)/$(2).spef \
+	    REPORT_MODE=$$0 REPORT_CORNER=$$1 REPORT_SDC=constraints/$(DESIGN)_$$0.sdc THREADS=1 \
+	    openroad -no_init -no_splash -threads 1 -exit -log $(KIT_REPORT_DIR)/timing_$(2)_$$0_$$1.log \
+	    flow/scripts/report_timing.tcl > /dev/null'
+	grep -h '^timing' $(foreach mode,func shift,$(foreach corner,SS TT FF,$(KIT_REPORT_DIR)/timing_$(2)_$(mode)_$(corner).log)) \
+	  | sed 's/^/$(2) /' | tee $(KIT_REPORT_DIR)/$(2).txt
+endef
+
+# The base at the platform's rules and at the updated ones, before any change
+kit-eco-base-report: $(KIT_ECO_BASE) $(KIT_RULES) flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
+	$(call kit_timing,$(KIT_ECO_BASE),base_old,$(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call kit_timing,$(KIT_ECO_BASE),base_new,$(KIT_RULES))
+
+# The successor at the updated rules
+kit-eco-report: $(KIT_ECO_DIR)/7_final.odb $(KIT_RULES) flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
+	$(call kit_timing,$(KIT_ECO_DIR)/7_final.odb,eco_new,$(KIT_RULES))
+
+# No barred instance, and macros, pins and supply wires where the base has them
+KIT_CHECK_DB ?= $(KIT_ECO_DIR)/7_final.odb
+kit-eco-check: $(KIT_TECH)
+	KIT_CHECK_DIR=$(KIT_ECO_DIR)/check flow/checks/eco_kit.sh $(KIT_ECO_BASE) $(KIT_CHECK_DB)
+
+# Sign-off of the successor, then its own check
+kit-eco-signoff: $(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) kit-eco-check || status=1; \
+	exit $$status
