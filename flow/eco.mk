@@ -3,7 +3,8 @@
 # routed database, which make rebuilds from the frozen RTL and scripts. KIT_ECO_BASE names
 # another routed database for a trial.
 
-.PHONY: kit-tech kit-eco kit-eco-base-report kit-eco-report kit-eco-check kit-eco-signoff
+.PHONY: kit-tech kit-eco kit-eco-base-report kit-eco-report kit-eco-estimate-report kit-eco-check \
+        kit-eco-signoff
 
 KIT_ECO_DIR     ?= build/$(DESIGN)_eco
 KIT_DIR          = $(KIT_ECO_DIR)/kit
@@ -17,6 +18,8 @@ KIT_RULES        = $(KIT_DIR)/rcx_patterns.rules
 KIT_ECO_REROUTE ?= all
 KIT_ECO_CORNERS  = SS FF TT
 KIT_HOLD_MARGIN  = 5
+# Every violating endpoint is worked on, since the replacement slows paths all over the block
+KIT_REPAIR_TNS  ?= 100
 KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
 KIT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
 # Report sessions of one thread each that run side by side
@@ -79,13 +82,14 @@ $(KIT_ECO_DIR)/7_final.gds: $(KIT_ECO_DIR)/7_final.def $(KIT_ECO_DIR)/7_final.ly
 	  || { tail -20 $(KIT_ECO_DIR)/7_stream.log; exit 1; }
 
 # Timing at the old and the updated RC
-# A database is extracted once with each set of rules, and each mode and corner is then timed
-# in a session of its own, with the SDC read after the parasitics as signoff reads it.
+# A database gets its parasitics once for each RC, and each mode and corner is then timed in a
+# session of its own, with the SDC read after the parasitics as signoff reads it. The third
+# argument sets the parasitics (eco_kit_extract.tcl).
 KIT_REPORT_DIR = $(KIT_ECO_DIR)/reports
 define kit_timing
 	@mkdir -p $(KIT_REPORT_DIR)
-	STAGE_IN=$(1) STAGE_OUT=$(KIT_REPORT_DIR)/$(2).spef KIT_EXTRACT_RULES=$(3) \
-	  $(OPENROAD) -log $(KIT_REPORT_DIR)/extract_$(2).log flow/scripts/eco_kit_extract.tcl
+	STAGE_IN=$(1) STAGE_OUT=$(KIT_REPORT_DIR)/$(2).spef $(3) \
+	  $(OPENROAD) -log $(KIT_REPORT_DIR)/parasitics_$(2).log flow/scripts/eco_kit_extract.tcl
 	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
 	  xargs -P $(KIT_REPORT_JOBS) -n 2 sh -c 'STAGE_IN=$(1) REPORT_SPEF=$(KIT_REPORT_DIR)/$(2).spef \
 	    REPORT_MODE=$$0 REPORT_CORNER=$$1 REPORT_SDC=constraints/$(DESIGN)_$$0.sdc THREADS=1 \
@@ -95,14 +99,26 @@ define kit_timing
 	  | sed 's/^/$(2) /' | tee $(KIT_REPORT_DIR)/$(2).txt
 endef
 
+KIT_EXTRACT_OLD = KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+KIT_EXTRACT_NEW = KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(KIT_RULES)
+KIT_REPORT_INPUTS = $(KIT_RULES) $(KIT_DIR)/setRC.tcl flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
+
 # The base at the platform's rules and at the updated ones, before any change
-kit-eco-base-report: $(KIT_ECO_BASE) $(KIT_RULES) flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
-	$(call kit_timing,$(KIT_ECO_BASE),base_old,$(PLATFORM_DIR)/rcx_patterns.rules)
-	$(call kit_timing,$(KIT_ECO_BASE),base_new,$(KIT_RULES))
+kit-eco-base-report: $(KIT_ECO_BASE) $(KIT_REPORT_INPUTS)
+	$(call kit_timing,$(KIT_ECO_BASE),base_old,$(KIT_EXTRACT_OLD))
+	$(call kit_timing,$(KIT_ECO_BASE),base_new,$(KIT_EXTRACT_NEW))
 
 # The successor at the updated rules
-kit-eco-report: $(KIT_ECO_DIR)/7_final.odb $(KIT_RULES) flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
-	$(call kit_timing,$(KIT_ECO_DIR)/7_final.odb,eco_new,$(KIT_RULES))
+kit-eco-report: $(KIT_ECO_DIR)/7_final.odb $(KIT_REPORT_INPUTS)
+	$(call kit_timing,$(KIT_ECO_DIR)/7_final.odb,eco_new,$(KIT_EXTRACT_NEW))
+
+# Global-route estimates, for a base that is not yet routed and for the repaired successor
+# before its detailed route: KIT_GRT_DB names the base's globally routed database.
+KIT_GRT_DB ?= $(BUILD_DIR)/6_grt.odb
+kit-eco-estimate-report: $(KIT_REPORT_INPUTS)
+	$(call kit_timing,$(KIT_GRT_DB),grt_old,KIT_PARASITICS=estimate KIT_RC=platform)
+	$(call kit_timing,$(KIT_GRT_DB),grt_new,KIT_PARASITICS=estimate KIT_RC=kit)
+	$(call kit_timing,$(KIT_ECO_DIR)/2_repair.odb,repair_new,KIT_PARASITICS=estimate KIT_RC=kit)
 
 # No barred instance, and macros, pins and supply wires where the base has them
 KIT_CHECK_DB ?= $(KIT_ECO_DIR)/7_final.odb

@@ -45,7 +45,7 @@ proc unchanged {inst} {
 global_route -start_incremental
 if {$corner eq "SS"} {
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(KIT_REPAIR_TNS) \
     -max_utilization $::env(PLACE_MAX_UTIL)
 }
 repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
