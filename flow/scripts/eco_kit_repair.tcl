@@ -41,8 +41,13 @@ proc unchanged {inst} {
     && [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
-# Repair, with global routing following the edits
-global_route -start_incremental
+# Repair
+# With every wire gone, the block is routed globally again after the edits. The incremental
+# router stopped on a trial here with GRT-0228 (an edge usage of 65535, a count gone below zero).
+set full [expr {$::env(KIT_ECO_REROUTE) eq "all"}]
+if {!$full} {
+  global_route -start_incremental
+}
 if {$corner eq "SS"} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(KIT_REPAIR_TNS) \
@@ -82,7 +87,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $stage_dir/2_repair_${corner}_congestion.rpt
+if {$full} {
+  global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+    -congestion_report_file $stage_dir/2_repair_${corner}_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $stage_dir/2_repair_${corner}_congestion.rpt
+}
+report_unguided
 puts "kit eco $corner cells added [expr {[llength [$block getInsts]] - [dict size $before]}], $changed new, resized or moved, $destroyed wires removed"
 
 estimate_parasitics -global_routing
