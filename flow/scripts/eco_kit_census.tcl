@@ -17,9 +17,14 @@ set families [dict create]
 dict for {name count} $counts {
   set recipe [dict get $remap $name]
   lassign [master_family $name] family size flavour
-  set kind [expr {[lindex $recipe 0] eq "swap" ? "resize" : "remap"}]
-  if {[string match *_SL $name] && [string match *_L [lindex $recipe 1]]} {
+  if {[lindex $recipe 0] ne "swap"} {
+    set kind remap
+  } elseif {[string match *_SL $name] && [string match *_L [lindex $recipe 1]]} {
     set kind lvt
+  } elseif {[lindex [master_family [lindex $recipe 1]] 0] eq $family} {
+    set kind resize
+  } else {
+    set kind swap
   }
   dict incr families "$family $kind" $count
   incr total $count
