@@ -87,7 +87,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$full} {
+if {$full && $changed == 0} {
+  puts "kit eco $corner: no cell changed, the guides stand"
+} elseif {$full} {
   global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
     -congestion_report_file $stage_dir/2_repair_${corner}_congestion.rpt
 } else {
