@@ -1,0 +1,226 @@
+Kit-update ECO, first trials (kit_trial)
+========================================
+
+The kit's late update bars every cell with a drive below x1, in every threshold flavour, and
+the SLVT sequential cells. It also adds 10% of wire capacitance on M1 to M4 and 6% on M5 to M7.
+The ECO successor must hold no barred instance, with the macros, pins and supply grid where the
+base has them. This record covers the scripts of ``make kit-eco`` and their trials on databases
+of the base that existed before its routed database of record. The ECO of record has not run.
+
+Technology of the updated kit
+-----------------------------
+
+Three scripts under flow/tech/ read the installed platform and write into
+build/thornback_eco/kit/ at build time (``make kit-tech``):
+
+================ ========================================= =========================================
+Script           Reads                                     Writes
+================ ========================================= =========================================
+exclusion.py     every Liberty file of the SS corner       exclusion.txt, remap.tcl, families.txt
+layer_rc.py      the platform's setRC.tcl                  setRC.tcl for set_layer_rc
+rcx_rules.py     the platform's rcx_patterns.rules         rcx_patterns.rules for extraction
+================ ========================================= =========================================
+
+The exclusion list holds 286 of the kit's 835 masters: every cell with an output whose size
+token is below x1 (xp2 to xp75) and every SLVT cell with a flip-flop, latch or clock-gating
+group. Physical cells (fill, taps, decaps) have no output and so no drive. Of the 84
+combinational LVT families, 35 exist only below x1, and the same holds for SLVT and RVT.
+
+For each barred master remap.tcl names its replacement, chosen in this order: the smallest
+allowed size of the same family; another allowed cell with the same pins and function (a
+buffer for the HB delay cells); the allowed complement followed by an INVx1 (MAJI, NAND4, NOR4,
+AOI31, OAI211 and the like); or a two-level decomposition written out in exclusion.py (AOI311,
+AOI321, OAI311, OAI32, OAI321, OAI322, A2O1A1I, A2O1A1O1I, O2A1O1I, and HA as NAND2 and XNOR2).
+SLVT sequential cells take the LVT cell of the same name. Every replacement is simulated over
+all inputs against the barred cell's Liberty function, and the script stops when one differs
+or when a barred master has no replacement.
+
+The layer RC scales the capacitance of M1 to M7 in setRC.tcl and keeps resistances and vias.
+The single signal and clock wire figures take the M2 to M4 factor, 1.10, because most signal
+wire runs there. The extraction rules scale the coupling and fringe columns of every pattern of
+M1 to M7 (2,005 rows) and leave the RESOVER tables, which hold distances and resistance only.
+signoff/thornback_eco.toml points each corner's ``rcx`` at that file.
+
+Barred instances of the base
+----------------------------
+
+``flow/scripts/eco_kit_census.tcl`` counts the barred instances by master and family. The
+databases are the placed and clock-tree stages of the main build and the global route of the
+clean-checkout run ``closure_2`` (commit 6c92800); the stages up to the tree are the same
+scripts in both.
+
+=============== ========== ========== ========== ==========================================
+Family          place      tree       grt        Replacement
+=============== ========== ========== ========== ==========================================
+XNOR2           16,507     16,505     16,460     XNOR2x1
+NOR2            7,370      7,362      7,357      NOR2x1
+OAI21           6,938      6,937      6,933      OAI21x1
+NAND2           6,567      6,554      6,547      NAND2x1
+AOI21           6,296      6,294      6,288      AOI21x1
+MAJI            4,830      4,830      4,830      MAJx2 and INVx1
+INV             4,807      4,810      4,799      INVx1
+NOR3            4,784      4,784      4,781      NOR3x1
+XOR2            4,390      4,390      4,371      XOR2x1
+O2A1O1I         2,709      2,709      2,709      OR2x2 and AOI21x1
+HB1, HB3, HB4   8          2,528      2,635      BUFx2
+A2O1A1I         2,005      2,005      2,005      AO21x1 and NAND2x1
+OAI22           1,491      1,491      1,490      OAI22x1
+NAND3           717        716        715        NAND3x1
+OAI211          627        627        627        OA211x2 and INVx1
+AOI211          607        607        607        AOI211x1
+NOR4            534        534        534        OR4x1 and INVx1
+OAI31           432        432        432        OA31x2 and INVx1
+OAI221          421        421        421        OA221x2 and INVx1
+A2O1A1O1I       395        395        395        AO21x1 and AOI21x1
+AOI22           277        277        277        AOI22x1
+AOI31           271        271        271        AO31x2 and INVx1
+NOR5            143        143        143        OR5x1 and INVx1
+AOI221          140        140        140        AOI221x1
+NAND5           123        123        123        AND5x1 and INVx1
+NAND4           219        219        219        AND4x1 and INVx1
+9 others        239        239        239        two to four cells each
+total           73,847     76,343     76,348
+of all cells    101,979    105,281    105,691
+=============== ========== ========== ========== ==========================================
+
+The 9 others are OAI311 (58), AOI32 (55), OAI321 (36), OAI222 (33), AOI311 (27), OAI32 (15),
+AOI321 (12), AOI33 (2) and OAI33 (1). Each family counts both flavours, LVT and SLVT. No SLVT
+sequential cell is in any of these databases, because the flow's repair may not use SDF or
+ICG cells in any flavour, so the flip-flop rule changes nothing here. The HB
+cells are the hold buffers of the tree and route stages.
+
+About 72% of the cells are barred, and about 13,000 of them need a replacement of two or more
+cells. The ECO is therefore close to a new mapping of the block, not a patch.
+
+The ECO stage
+-------------
+
+``make kit-eco`` runs in build/thornback_eco/ on build/thornback/6_route.odb (``KIT_ECO_BASE``
+names another database for a trial):
+
+1. ``1_remap``: every barred instance is swapped or replaced in place, the new and resized
+   cells are legalised with every other cell locked, supply pins are connected again and the
+   block is routed globally.
+2. ``2_repair``: one session a corner (SS, then FF, then TT) repairs at the updated layer RC with
+   the exclusion list as don't-use, on the global route's parasitics. The SDC is read after the
+   parasitics, so the port budgets' reference register is the one at that corner. SS repairs
+   slew, capacitance, fanout, setup (every violating endpoint) and hold, FF and TT hold.
+3. ``3_route``: detailed route on 9 threads under /var/cache/thornback/dr.lock
+   (``KIT_ROUTE_THREADS``, ``KIT_ROUTE_LOCK``).
+4. ``7_final``: fill, DEF and GDS, as the base's finish stage does.
+
+``make kit-eco-base-report`` times the base extracted with the platform's rules and with the
+updated ones, and ``make kit-eco-report`` times the successor, each mode and corner in a
+session of its own. ``make kit-eco-estimate-report`` does the same on global-route estimates.
+
+The route step
+--------------
+
+The plan was an incremental route: ``global_route -start_incremental`` before the edits, the
+wires of every net whose pins changed or moved removed, ``global_route -end_incremental``,
+then ``detailed_route``. The census already rules it out in practice. On the global route of
+closure_2, 113,306 of 119,960 signal nets (94%) touch a changed cell, so nearly every wire goes.
+
+It also proved unsound in two trials. After the replacement session's incremental route, 25,812
+of the 113,079 nets on changed cells of the tree database had no guide at all (3,217 of them
+with four or more pins spread over 3 um). In a second repair round the incremental router
+stopped with::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (234, 177) usage=65535 limit=3300
+
+The stage therefore removes every signal wire (``KIT_ECO_REROUTE = all``, the default), routes
+the block globally again after each session's edits, and gives the detailed router the guides
+of that global route. Before the detailed route a check counts nets with neither wires nor
+guides and routes globally once more if it finds one. It found none in the trials. The
+incremental path is still there under ``KIT_ECO_REROUTE = touched``, for a smaller change.
+
+Global routing after the replacement had no overflow (M2 44%, M3 48%, M4 20%, M5 20% of
+capacity) and 807,761 um of wire, against 745,310 um for the base at global route in run
+closure_1. Legalisation moved cells by 0.1 um on average and 4.5 um at most, and HPWL rose 3%.
+
+Timing
+------
+
+All figures below are the flow's global-route estimates, timed a mode and corner a session with
+the SDC read after the parasitics. Macro paths rest on the typical-only SRAM views under a 10%
+derate, so they are estimates too. The base is closure_2's ``6_grt.odb``, and the successor is
+the trial run on it (build directory ``trial_grt``).
+
+============ ============ =============== =============== ===============
+Mode, corner Check        base, old RC    base, new RC    after the ECO
+============ ============ =============== =============== ===============
+func SS      setup        -7.7 (14)       -13.8 (29)      -67.2 (37)
+func SS      hold         19.0            18.8            15.4
+func TT      setup        88.5            87.2            116.6
+func TT      hold         13.3            12.8            8.3
+func FF      setup        138.7           135.9           157.8
+func FF      hold         7.5             8.7             -3.4 (4)
+shift SS     setup        359.8           349.1           349.3
+shift SS     hold         28.2            28.7            21.1
+shift TT     setup        507.3           500.3           501.6
+shift TT     hold         16.9            17.1            8.8
+shift FF     setup        590.1           584.5           585.4
+shift FF     hold         9.8             9.7             3.9
+============ ============ =============== =============== ===============
+
+Slack is in ps, with the number of violating endpoints in parentheses. The wire capacitance
+alone costs about 6 ps at SS. The replacement costs far more: the SS session began at
+-211.1 ps (TNS -65.8 ns, 1,135 slew misses) and its repair reached -73.3 ps. The worst path
+runs from an accumulator bank's read port into the solver (``u_solver.word[30]_reg``), and on
+the tree trial 12 of its 27 stages were replacement cells, each complement-and-inverter pair
+adding an inverter of 10 to 15 ps, with the path already all SLVT::
+
+  37.1  893.7 ^ _154079__kit0/Y (AND5x1_ASAP7_75t_SL)
+  10.1  903.8 v _154079_/Y (INVx1_ASAP7_75t_SL)
+  34.4  938.1 v _154080__kit0/Y (OR4x1_ASAP7_75t_SL)
+  15.3  953.4 ^ _154080_/Y (INVx1_ASAP7_75t_SL)
+
+Sizing and threshold swaps cannot take those stages out. The next step is to map the cones of
+the failing endpoints again with the exclusion list as don't-use, so that inversions are
+absorbed into the gates, rather than to repair them further. The four FF hold misses (up to
+-3.4 ps) appeared after the last global route moved the parasitics under the hold repair.
+
+Utilisation and threshold share
+-------------------------------
+
+=============================== ============ ============ ==============
+Point                           cells        utilisation  SLVT share
+=============================== ============ ============ ==============
+base, global route              105,691      54.13%       3.83%
+after replacement               118,675      64.37%       3.95%
+after repair at three corners   121,126      64.96%       4.35%
+=============================== ============ ============ ==============
+
+Utilisation counts cells, taps and macros over the core of 35,793.6 um2. The replacement adds
+12,984 cells, and the outline absorbed them without overflow. The SLVT share stays far below
+35%.
+
+Own check
+---------
+
+``make kit-eco-check`` (flow/checks/eco_kit.sh) lists each database in a fresh session and
+compares the successor with the base: no barred instance, and the outline, the macros (name,
+master, place, orientation, status), every block pin shape and every supply wire and via the
+same. On the trial successor it passed with 0 barred instances, 12 macros, 320 pin shapes and
+147,026 supply shapes unchanged. It failed, as it must, on the base itself (76,343 barred
+instances) and on a damaged copy made by tests/faults/eco_kit_damage.tcl::
+
+  barred     1 barred instances                             FAIL
+  macro      12 in the base, 2 lines differ                 FAIL
+  pin        320 in the base, 2 lines differ                FAIL
+  supply     147026 in the base, 73821 lines differ         FAIL
+
+The same damage is the ``[[fault]]`` of the ECO's sign-off configuration. The ``[frozen]``
+table (ports, pins, pin order, outline, and V7, M8, V8 and M9, which carry supply alone)
+passed on the tree trial against its start, with cells_added 12,984, cells_resized 76,343 and
+cells_moved 56,642.
+
+Not run
+-------
+
+No detailed route of a successor has finished, so there is no routed, extracted or signed-off
+figure for the ECO, no GDS and no ``signoff run signoff/thornback_eco.toml``. A first detailed
+route of the tree trial was stopped after 4 minutes of its first iteration (3,473 violations
+at 50%), when the route lock was needed for the base. The base's extracted timing at the old
+and new rules (``make kit-eco-base-report``) waits for its routed database. The ECO has not
+run from a routed database, so removing real wires is untested here.
