@@ -26,9 +26,13 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_TOP)
 
-# Global routing follows every edit from here on
+# Global routing follows every edit from here on, unless every wire goes and the block is
+# routed globally again afterwards
+set full [expr {$::env(KIT_ECO_REROUTE) eq "all"}]
 remove_fillers
-global_route -start_incremental
+if {!$full} {
+  global_route -start_incremental
+}
 
 # Replacement
 # A swap keeps the instance, its name and its connections. A Vt twin has the same layout, so
@@ -157,14 +161,15 @@ foreach net [$block getNets] {
   }
 }
 puts "kit eco: [dict size $touched] of $signal signal nets on changed cells, $destroyed wires removed ($::env(KIT_ECO_REROUTE))"
-global_route -end_incremental -congestion_report_file $stage_dir/1_remap_congestion.rpt
 
 # The incremental router leaves guides only on the nets that it marked dirty, and on a trial
 # a fifth of the nets on changed cells had none afterwards. With every wire removed, the guides
 # are therefore made again for the whole block.
-if {$::env(KIT_ECO_REROUTE) eq "all"} {
+if {$full} {
   global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
     -congestion_report_file $stage_dir/1_remap_congestion.rpt -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $stage_dir/1_remap_congestion.rpt
 }
 report_unguided
 
