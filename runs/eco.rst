@@ -4,8 +4,10 @@ Kit-update ECO, first trials (kit_trial)
 The kit's late update bars every cell with a drive below x1, in every threshold flavour, and
 the SLVT sequential cells. It also adds 10% of wire capacitance on M1 to M4 and 6% on M5 to M7.
 The ECO successor must hold no barred instance, with the macros, pins and supply grid where the
-base has them. This record covers the scripts of ``make kit-eco`` and their trials on databases
-of the base that existed before its routed database of record. The ECO of record has not run.
+base has them. This record covers the scripts of ``make kit-eco`` and their runs on databases of
+the base before it was signed off: the routed database of the clean-checkout run ``closure_2``
+(commit 6c92800) and earlier stages. The ECO of record, on the signed-off base, has not run,
+and the successor here has not been detail-routed.
 
 Technology of the updated kit
 -----------------------------
@@ -134,41 +136,58 @@ of that global route. Before the detailed route a check counts nets with neither
 guides and routes globally once more if it finds one. It found none in the trials. The
 incremental path is still there under ``KIT_ECO_REROUTE = touched``, for a smaller change.
 
-Global routing after the replacement had no overflow (M2 44%, M3 48%, M4 20%, M5 20% of
-capacity) and 807,761 um of wire, against 745,310 um for the base at global route in run
-closure_1. Legalisation moved cells by 0.1 um on average and 4.5 um at most, and HPWL rose 3%.
+On closure_2's routed database the replacement session removed the wires of 106,943 nets,
+legalised 89,332 new or resized cells (0.1 um on average, 4.5 um at most, HPWL +3%) and routed
+the block globally without overflow: 805,411 um, with M2 at 43.8%, M3 47.4%, M4 20.8% and M5
+20.4% of capacity (745,310 um for the base at global route in run closure_1). The whole session
+took about a minute. With the incremental router left in, its ``-end_incremental`` ran over
+nine minutes on one thread on the same database before it was stopped.
+
+Against its start, signoff's ``[frozen]`` check passed on the repaired database (ports, pins,
+pin order, outline, and V7, M8, V8 and M9 unchanged) and counted cells_added 15,445,
+cells_removed 9, cells_resized 76,974, cells_moved 43,375 and nets_rerouted 106,940. Added
+cells include the hold and repair buffers, and a replaced cell that keeps its name counts as
+resized.
 
 Timing
 ------
 
-All figures below are the flow's global-route estimates, timed a mode and corner a session with
-the SDC read after the parasitics. Macro paths rest on the typical-only SRAM views under a 10%
-derate, so they are estimates too. The base is closure_2's ``6_grt.odb``, and the successor is
-the trial run on it (build directory ``trial_grt``).
+The base was extracted with the platform's rules and with the updated ones
+(``make kit-eco-base-report``), and each mode and corner was timed in a session of its own with
+the SDC read after the parasitics. The successor is not routed, so its figures are the flow's
+global-route estimates at the updated layer RC (``make kit-eco-estimate-report``), after the
+three repair sessions. Macro paths rest on the typical-only SRAM views under a 10% derate, so
+every figure is an estimate.
 
-============ ============ =============== =============== ===============
-Mode, corner Check        base, old RC    base, new RC    after the ECO
-============ ============ =============== =============== ===============
-func SS      setup        -7.7 (14)       -13.8 (29)      -67.2 (37)
-func SS      hold         19.0            18.8            15.4
-func TT      setup        88.5            87.2            116.6
-func TT      hold         13.3            12.8            8.3
-func FF      setup        138.7           135.9           157.8
-func FF      hold         7.5             8.7             -3.4 (4)
-shift SS     setup        359.8           349.1           349.3
-shift SS     hold         28.2            28.7            21.1
-shift TT     setup        507.3           500.3           501.6
-shift TT     hold         16.9            17.1            8.8
-shift FF     setup        590.1           584.5           585.4
-shift FF     hold         9.8             9.7             3.9
-============ ============ =============== =============== ===============
+============ ======== ================ ================ =================
+Mode, corner Check    base, old rules  base, new rules  ECO, estimate
+============ ======== ================ ================ =================
+func SS      setup    1.9              -7.9 (16)        -64.8 (35)
+func SS      hold     16.0             17.3             14.0
+func TT      setup    96.1             92.7             120.6
+func TT      hold     1.6              2.3              8.6
+func FF      setup    142.9            141.0            163.9
+func FF      hold     -9.5 (1)         -9.4 (1)         -2.7 (4)
+shift SS     setup    400.2            392.8            348.5
+shift SS     hold     24.3             24.6             27.6
+shift TT     setup    538.2            533.1            500.8
+shift TT     hold     13.0             13.2             12.4
+shift FF     setup    614.2            610.1            584.3
+shift FF     hold     6.3              6.5              4.8
+============ ======== ================ ================ =================
 
-Slack is in ps, with the number of violating endpoints in parentheses. The wire capacitance
-alone costs about 6 ps at SS. The replacement costs far more: the SS session began at
--211.1 ps (TNS -65.8 ns, 1,135 slew misses) and its repair reached -73.3 ps. The worst path
-runs from an accumulator bank's read port into the solver (``u_solver.word[30]_reg``), and on
-the tree trial 12 of its 27 stages were replacement cells, each complement-and-inverter pair
-adding an inverter of 10 to 15 ps, with the path already all SLVT::
+Slack is in ps, with the number of violating endpoints in parentheses. The added wire
+capacitance alone takes 9.8 ps from the base at SS and leaves 16 endpoints failing. The base's
+one FF hold miss (u_capture.tx_next[5]_reg/SI from a lane register, -9.5 ps) is in the flow's
+extraction at both rules. The SS slew misses of the successor (30 pins, against 2 on the base
+at the new rules) appeared when the last global route moved the parasitics after SS had
+repaired them.
+
+The replacement costs far more than the wires. The SS session began at -217.2 ps (TNS
+-64.3 ns, 1,155 slew misses) and its repair reached -73.8 ps. The worst path runs from an
+accumulator bank's read port into the solver (``u_solver.word[30]_reg``). On the tree trial,
+12 of its 27 stages were replacement cells, each complement-and-inverter pair adding an
+inverter of 10 to 15 ps, with the path already all SLVT::
 
   37.1  893.7 ^ _154079__kit0/Y (AND5x1_ASAP7_75t_SL)
   10.1  903.8 v _154079_/Y (INVx1_ASAP7_75t_SL)
@@ -177,8 +196,12 @@ adding an inverter of 10 to 15 ps, with the path already all SLVT::
 
 Sizing and threshold swaps cannot take those stages out. The next step is to map the cones of
 the failing endpoints again with the exclusion list as don't-use, so that inversions are
-absorbed into the gates, rather than to repair them further. The four FF hold misses (up to
--3.4 ps) appeared after the last global route moved the parasitics under the hold repair.
+absorbed into the gates, rather than to repair them further. The global-route estimate was
+12 ps pessimistic against the routed figure in run closure_1, which does not close the gap.
+
+On closure_2's global route (estimates only, timed the same way) the base read -7.7 ps at SS
+with the platform's layer RC and -13.8 ps with the updated one, and a trial ECO on that
+database reached -67.2 ps, close to the figures above.
 
 Utilisation and threshold share
 -------------------------------
@@ -186,13 +209,14 @@ Utilisation and threshold share
 =============================== ============ ============ ==============
 Point                           cells        utilisation  SLVT share
 =============================== ============ ============ ==============
-base, global route              105,691      54.13%       3.83%
+base, routed (closure_2)        105,691      54.13%       3.83%
 after replacement               118,675      64.37%       3.95%
-after repair at three corners   121,126      64.96%       4.35%
+after repair at three corners   121,127      64.95%       4.41%
 =============================== ============ ============ ==============
 
-Utilisation counts cells, taps and macros over the core of 35,793.6 um2. The replacement adds
-12,984 cells, and the outline absorbed them without overflow. The SLVT share stays far below
+Utilisation counts cells, taps and macros over the core of 35,793.6 um2, with no fill. The
+replacement adds 12,984 cells and repair another 2,452, eleven points of utilisation in all,
+and the outline absorbed them without global-route overflow. The SLVT share stays far below
 35%.
 
 Own check
@@ -201,8 +225,8 @@ Own check
 ``make kit-eco-check`` (flow/checks/eco_kit.sh) lists each database in a fresh session and
 compares the successor with the base: no barred instance, and the outline, the macros (name,
 master, place, orientation, status), every block pin shape and every supply wire and via the
-same. On the trial successor it passed with 0 barred instances, 12 macros, 320 pin shapes and
-147,026 supply shapes unchanged. It failed, as it must, on the base itself (76,343 barred
+same. On the repaired successor it passed against closure_2's routed database with 0 barred
+instances, 12 macros, 320 pin shapes and 147,026 supply shapes unchanged. It failed, as it must, on the base itself (76,343 barred
 instances) and on a damaged copy made by tests/faults/eco_kit_damage.tcl::
 
   barred     1 barred instances                             FAIL
@@ -210,17 +234,16 @@ instances) and on a damaged copy made by tests/faults/eco_kit_damage.tcl::
   pin        320 in the base, 2 lines differ                FAIL
   supply     147026 in the base, 73821 lines differ         FAIL
 
-The same damage is the ``[[fault]]`` of the ECO's sign-off configuration. The ``[frozen]``
-table (ports, pins, pin order, outline, and V7, M8, V8 and M9, which carry supply alone)
-passed on the tree trial against its start, with cells_added 12,984, cells_resized 76,343 and
-cells_moved 56,642.
+The same damage is the ``[[fault]]`` of the ECO's sign-off configuration, which keeps the
+check in ``signoff``'s faults.
 
 Not run
 -------
 
-No detailed route of a successor has finished, so there is no routed, extracted or signed-off
-figure for the ECO, no GDS and no ``signoff run signoff/thornback_eco.toml``. A first detailed
-route of the tree trial was stopped after 4 minutes of its first iteration (3,473 violations
-at 50%), when the route lock was needed for the base. The base's extracted timing at the old
-and new rules (``make kit-eco-base-report``) waits for its routed database. The ECO has not
-run from a routed database, so removing real wires is untested here.
+The successor has not been detail-routed. Its stage waited for /var/cache/thornback/dr.lock,
+which the base's own runs held, so there is no routed or extracted figure for the ECO, no fill
+or GDS, and no ``signoff run signoff/thornback_eco.toml``. Its detailed route is expected to
+take about as long as the base's (81.6 minutes on 11 threads in run closure_1), since every
+signal net is routed again. An earlier detailed route of the tree trial was stopped 4 minutes
+into its first iteration (3,473 violations at 50%) to free the lock. The ECO has not run on the
+signed-off base, and the ``touched`` route path has not been tried on a small change.

@@ -27,4 +27,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,closure_1 (route),route,-21.1,-307.7,0.0,0,0,19358,54,,"global-route estimate after repair; detailed route clean in 6 iterations, 81.6 min on 11 threads, peak 26.5 GB; 589298 um, 1079657 vias"
 2026-12-23,closure_1 (eco),eco,0.0,0,0.0,,,,,,"6_eco: SS start -8.7 ps setup, 6 slew pins; 18 cells changed, 38 nets; its detailed route had 1.9 million violations in iteration 0 and was stopped"
 2026-12-23,closure_1_route,signoff,-8.7,-40.7,0.0,0,0,,54.1,105532,"signoff on closure_1 finished straight from detailed routing; fails slack (setup -8.7 ps func SS, 11 endpoints) and electrical (6 slew pins of one net, 0.419 ns); ir 2.62%/2.35%, drc, routing, clocks, lvs, gatesim pass; runs/closure_1.rst"
-2026-12-23,kit_trial (grt),eco,-67.2,-1721.3,-3.4,0,,,64.96,121126,"kit-update ECO on closure_2's 6_grt.odb: 76,348 barred cells replaced, none left; global-route estimate at the updated RC, func SS setup and FF hold; detailed route not run; runs/eco.rst"
+2026-12-23,kit_eco (repair),eco,-64.8,-1645.4,-2.7,0,,,64.95,121127,"kit-update ECO on closure_2's routed database: 76,348 barred cells replaced, none left; global-route estimate at the updated RC after repair at SS, FF and TT (func SS setup, func FF hold); base extracted +1.9 ps at the platform's rules and -7.9 ps at the updated ones; detailed route not run; runs/eco.rst"
