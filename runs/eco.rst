@@ -149,6 +149,17 @@ cells_removed 9, cells_resized 76,974, cells_moved 43,375 and nets_rerouted 106,
 cells include the hold and repair buffers, and a replaced cell that keeps its name counts as
 resized.
 
+Checks of the repaired database
+-------------------------------
+
+Before its detailed route, the repaired successor was given to ``signoff`` through a scratch
+copy of signoff/thornback_eco.toml that pointed at it and at closure_2's synthesised netlist
+and routed database. equiv proved it equal to the synthesised netlist with scan_en at 0 (99
+outputs, 10,622 registers' next states, clocks and resets, 1,848 macro inputs), so the
+replacements keep the function. structure, crossings, placement, macros and grid passed too.
+corners accepted the scaled rules at SS, TT and FF and then failed, as it must on a database
+without routed nets, when extraction found none.
+
 Timing
 ------
 
