@@ -246,8 +246,8 @@ instances) and on a damaged copy made by tests/faults/eco_kit_damage.tcl::
   supply     147026 in the base, 73821 lines differ         FAIL
 
 The same damage is the ``[[fault]]`` of the ECO's sign-off configuration. With the scratch
-configuration described above, ``signoff``'s faults check passed on it: the own check passed on the clean
-copy and failed on the damaged one (exit 2 from make, FAIL printed).
+configuration described above, ``signoff``'s faults check passed on it: the own check passed
+on the clean copy and failed on the damaged one (exit 2 from make, FAIL printed).
 
 Not run
 -------
