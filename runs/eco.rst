@@ -205,7 +205,9 @@ inverter of 10 to 15 ps, with the path already all SLVT::
   34.4  938.1 v _154080__kit0/Y (OR4x1_ASAP7_75t_SL)
   15.3  953.4 ^ _154080_/Y (INVx1_ASAP7_75t_SL)
 
-Sizing and threshold swaps cannot take those stages out. The next step is to map the cones of
+All 35 failing endpoints of the successor are in the solver (33 bits of ``u_solver.word``,
+``issuing_reg`` and ``abort_reg``), and their worst paths hold 5.6 two-cell replacements each
+on average. Sizing and threshold swaps cannot take those stages out. The next step is to map the cones of
 the failing endpoints again with the exclusion list as don't-use, so that inversions are
 absorbed into the gates, rather than to repair them further. The global-route estimate was
 12 ps pessimistic against the routed figure in run closure_1, which does not close the gap.
