@@ -12,9 +12,10 @@ KIT_ECO_BASE    ?= $(BUILD_DIR)/6_route.odb
 KIT_ECO_SNAPSHOT = $(KIT_ECO_DIR)/base_cells.txt
 KIT_RULES        = $(KIT_DIR)/rcx_patterns.rules
 
-# Three quarters of the base's cells are barred, so nearly every signal net loses a pin, and the
-# detailed route is a full one on the guides of the incremental global route. touched removes
-# only the wires on changed cells.
+# Three quarters of the base's cells are barred and nearly every signal net loses a pin, so every
+# signal wire is removed and the block is routed globally again after each session's edits.
+# touched removes only the wires on changed cells and routes globally by increments, for a small
+# change.
 KIT_ECO_REROUTE ?= all
 KIT_ECO_CORNERS  = SS FF TT
 KIT_HOLD_MARGIN  = 5
