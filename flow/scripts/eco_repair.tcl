@@ -3,13 +3,20 @@
 # times them.
 source flow/lib/kit.tcl
 source flow/lib/backend.tcl
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
 set corner $::env(ECO_CORNER)
-foreach file [kit_liberty $corner] {
-  read_liberty $file
+
+# Hold buffers at FF must not break setup at SS, so that session loads both corners. Run
+# closure_3 repaired FF hold alone, and two hold buffers on rx_tvalid cost 23 ps of SS setup.
+if {$corner eq "FF"} {
+  open_corners
+} else {
+  set_thread_count $::env(THREADS)
+  suppress_message STA 1212
+  foreach file [kit_liberty $corner] {
+    read_liberty $file
+  }
+  read_db $::env(STAGE_IN)
 }
-read_db $::env(STAGE_IN)
 set_backend_rc
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -21,6 +28,9 @@ set stage_dir [file dirname $::env(STAGE_OUT)]
 extract_routed $stage_dir/6_eco_$corner.spef
 read_built_sdc
 report_corner "eco $corner start"
+if {$corner eq "FF"} {
+  report_corners "eco FF start"
+}
 
 # Cells and places before any repair, for the reroute
 if {[info exists ::env(ECO_SNAPSHOT)]} {
@@ -41,4 +51,7 @@ if {$corner eq "SS"} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
 puts "eco $corner cells added [expr {[llength [$block getInsts]] - $before}]"
 report_corner "eco $corner repaired"
+if {$corner eq "FF"} {
+  report_corners "eco FF repaired"
+}
 save_stage
