@@ -33,3 +33,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,closure_2 (route),route,-15.2,-269.2,0.0,0,0,19376,54,,"make signoff in a clean clone of 6c92800; global-route estimate after repair; detailed route clean in 6 iterations, 34 min on 10 threads, peak 26.0 GB; 592434 um, 1080667 vias"
 2026-12-23,closure_2,signoff,1.9,0,-9.5,0,0,12450,54.1,105693,"SIGNOFF FAIL: slack (hold FF -9.5 ps, one scan input, both modes) and electrical (one slew pin 0.3287 ns); 25 checks pass; own checks pass; lock not compared (clone outside the project folder); runs/closure_2.rst"
 2026-12-23,kit_eco (repair),eco,-64.8,-1645.4,-2.7,0,,,64.95,121127,"kit-update ECO on closure_2's routed database: 76,348 barred cells replaced, none left; global-route estimate at the updated RC after repair at SS, FF and TT (func SS setup, func FF hold); base extracted +1.9 ps at the platform's rules and -7.9 ps at the updated ones; detailed route not run; runs/eco.rst"
+2026-12-23,closure_3 (eco),eco,0.0,0,0.0,0,0,,54.2,,"stage 6_eco in a clean clone of 22f26c5 on closure_2's route: SS 6 slew buffers and 17 endpoints to the 10 ps margin, FF 176 hold buffers, TT none; new global route and detailed route of every signal net, clean in 5 iterations, 40 min on 10 threads, peak 25.0 GB; 589742 um, 1081229 vias; runs/closure_3.rst"
+2026-12-23,closure_3,signoff,-23.4,-204.2,8.6,0,0,,54.2,105875,"SIGNOFF FAIL: slack open (setup -23.4 ps func SS, rx_tvalid through a hold buffer added at FF, 21 endpoints) and electrical (stale pending row); hold, slew, ir, drc, clocks and 26 checks pass; lock compared; runs/closure_3.rst"
