@@ -35,3 +35,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,kit_eco (repair),eco,-64.8,-1645.4,-2.7,0,,,64.95,121127,"kit-update ECO on closure_2's routed database: 76,348 barred cells replaced, none left; global-route estimate at the updated RC after repair at SS, FF and TT (func SS setup, func FF hold); base extracted +1.9 ps at the platform's rules and -7.9 ps at the updated ones; detailed route not run; runs/eco.rst"
 2026-12-23,closure_3 (eco),eco,0.0,0,0.0,0,0,,54.2,,"stage 6_eco in a clean clone of 22f26c5 on closure_2's route: SS 6 slew buffers and 17 endpoints to the 10 ps margin, FF 176 hold buffers, TT none; new global route and detailed route of every signal net, clean in 5 iterations, 40 min on 10 threads, peak 25.0 GB; 589742 um, 1081229 vias; runs/closure_3.rst"
 2026-12-23,closure_3,signoff,-23.4,-204.2,8.6,0,0,,54.2,105875,"SIGNOFF FAIL: slack open (setup -23.4 ps func SS, rx_tvalid through a hold buffer added at FF, 21 endpoints) and electrical (stale pending row); hold, slew, ir, drc, clocks and 26 checks pass; lock compared; runs/closure_3.rst"
+2026-12-23,closure_4 (eco),eco,0.0,0,0.0,0,0,,54.2,,"stage 6_eco in a clean clone of bf1d536 on closure_2's route, FF session with the slow corner loaded: SS 6 slew buffers and 17 endpoints to the margin, FF 342 hold buffers, TT none; every signal net rerouted, clean in 5 iterations, 38 min on 10 threads, peak 24.7 GB; 589774 um, 1082296 vias; runs/closure_4.rst"
+2026-12-23,closure_4,signoff,-11.8,-124.5,4.6,0,0,12485,54.2,106041,"SIGNOFF FAIL, 27 checks pass: slack (setup -11.8 ps func SS, 17 solver registers from u_acc_bank_p1_s1_b); hold, electrical, ir 2.62%, drc, clocks, lock, mutants 86.7%/90% pass; own checks pass; recorded runs/signoff.csv; runs/closure_4.rst"

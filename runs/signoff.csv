@@ -1,18 +1,19 @@
 name,figure,value
 thornback,bench_cycles_per_sample,2
 thornback,bench_estimate_latency_cycles,12
+thornback,bench_lane_cycles_per_sample,27
 thornback,bench_rx_latency_cycles,2
-thornback,bench_update_cycles,19404
-thornback,cell_area_um2,12395.2
-thornback,core_area_um2,41934.8
-thornback,die_area_um2,43759.2
+thornback,bench_update_cycles,17370
+thornback,cell_area_um2,12485.3
+thornback,core_area_um2,35793.6
+thornback,die_area_um2,37482
 thornback,excepted_endpoints,344
 thornback,exceptions,14
-thornback,hold_slack_ns,-0.02132
+thornback,hold_slack_ns,0.004599
 thornback,max_delays_ns,0.943
 thornback,period_ns,0.943
-thornback,power_mw,118.821
-thornback,setup_slack_ns,0.003562
-thornback,synth_cells,106144
-thornback,timed_endpoints,45248
-thornback,wire_length_um,592316
+thornback,power_mw,121.32
+thornback,setup_slack_ns,-0.011773
+thornback,synth_cells,106190
+thornback,timed_endpoints,45268
+thornback,wire_length_um,589774

@@ -6,7 +6,7 @@ source flow/lib/backend.tcl
 set corner $::env(ECO_CORNER)
 
 # Hold buffers at FF must not break setup at SS, so that session loads both corners. Run
-# closure_3 repaired FF hold alone, and two hold buffers on rx_tvalid cost 23 ps of SS setup.
+# closure_3 repaired FF hold alone, and one hold buffer on rx_tvalid left SS setup at -23.4 ps.
 if {$corner eq "FF"} {
   open_corners
 } else {
