@@ -134,8 +134,19 @@ judge:
 | `make targets` | SLVT share, utilisation and outline aspect of the final database, and insertion and spread of the port flop banks |
 
 Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
-runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight by default; run
-`closure_1` gave it eleven) and every other stage on THREADS (four by default).
+runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight by default; runs
+`closure_2` to `closure_4` gave it ten) and every other stage on THREADS (four by default).
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, as a run of record must.
+
+    make kit-eco
+
+builds the kit-update successor in `build/thornback_eco/` from the base's `6_eco.odb`: the
+exclusion list and the scaled layer RC and extraction rules are derived from the installed kit
+at build time (flow/tech/), every barred instance is replaced, the block is repaired one corner
+a session at the updated RC and routed again, and `make kit-eco-check` holds it to the kit
+update's own targets (no barred instance, macros, pins and supply wires as in the base).
+`signoff/thornback_eco.toml` signs it off. `make signoff` does not yet build or judge the
+successor.
 
     make views
 
