@@ -8,41 +8,43 @@ the west, east and south edges, two supply nets on M9 straps, and the views that
 writes from the routed database. The function of every port is in the interface
 specification, and the clocking, floorplan and power grid are in the specification.
 
-The design is not signed off. Every figure below comes from run ``full_head``, the last full
-run (run record "First full sign-off run (full_head)"), and will be refreshed from the
+Every figure below comes from run ``closure_3`` (run record "Repair on the routed wires
+(closure_3)"), the latest finished database, and from the views that ``make views`` wrote from
+it. That database is not signed off (see Open items). The figures will be refreshed from the
 signed-off database and again from its ECO successor.
 
 Outline and pins
 ================
 
-The die is 171.504 x 255.150 um with the core 2.16 um inside it. Signal pins are 24 by 84 nm
-shapes on the die edge, and the stream pins keep their bit order. Positions below are along
-the edge, from the south-west corner.
+The die is 158.112 x 237.060 um, the outline fixed at RTL freeze, with the core 2.16 um inside
+it (153.792 x 232.740 um). Signal pins are 24 by 84 nm shapes on the die edge, and the stream
+pins keep their bit order. Positions below are along the edge, from the south-west corner.
 
 ================================================ ===== ===== ==================
 Ports                                            Edge  Layer Span (um)
 ================================================ ===== ===== ==================
-``tx_tdata[63:0]``, ``tx_tvalid``                west  M4    y 123.36 to 138.72
-``rx_tdata[63:0]``, ``rx_tvalid``                east  M4    y 85.20 to 100.56
-``clean_tdata[63:0]``, ``clean_tvalid``          east  M4    y 100.80 to 116.16
+``tx_tdata[63:0]``, ``tx_tvalid``                west  M4    y 111.36 to 126.72
+``rx_tdata[63:0]``, ``rx_tvalid``                east  M4    y 79.20 to 94.56
+``clean_tdata[63:0]``, ``clean_tvalid``          east  M4    y 94.80 to 110.16
 ``scan_in[7:0]``                                 south M5    x 0.96 to 2.64
 ``clk``                                          south M5    x 18.96
-``scan_out[7:0]``                                south M5    x 72.24 to 73.92
-AHB slave (``ahb_*``, 90 pins)                   south M5    x 74.40 to 96.48
-``scan_en``, ``hresetn``, ``hclk``, ``rst_n``    south M5    x 74.64, 74.88, 82.08, 94.32
-``VDD``                                          top   M9    x 8.56 + 21.6 k, k = 0 to 7
-``VSS``                                          top   M9    x 5.36 + 21.6 k, k = 0 to 7
+``scan_out[7:0]``                                south M5    x 65.52 to 67.20
+AHB slave (``ahb_*``, 90 pins)                   south M5    x 67.92 to 90.00
+``scan_en``, ``hresetn``, ``hclk``, ``rst_n``    south M5    x 68.16, 69.60, 75.36, 87.60
+``VDD``                                          top   M9    x 8.56 + 21.6 k, k = 0 to 6
+``VSS``                                          top   M9    x 5.36 + 21.6 k, k = 0 to 6
 ================================================ ===== ===== ==================
 
-The AHB pins are interleaved with the resets and ``hclk``, except ``ahb_htrans[0]``, which the
-slave does not read and which sits apart at x 0.72 um. Each supply strap is 1.6 um wide and
-runs from y 2.151 to 252.999 um.
+The AHB pins are interleaved with ``scan_en``, the resets and ``hclk``, except
+``ahb_htrans[0]``, which the slave does not read and which sits apart at x 0.72 um. The south
+pins sit on a 0.24 um pitch. Each supply strap is 1.6 um wide and runs from y 2.151 to
+234.909 um.
 
 Layers and blockages
 --------------------
 
 Signals are routed on M2 to M7 with pin access on M1, and M8 and M9 carry only the supply mesh.
-The abstract therefore blocks M1 to M9 over the whole block (up to y 253.013 um, the top of
+The abstract therefore blocks M1 to M9 over the whole block (up to y 235.017 um, the top of
 its shapes), so the chip routes nothing across it and reaches the signal pins from outside the
 edge. The obstruction also covers the Vt implant layers, which the abstract writer adds and a
 router ignores.
@@ -53,17 +55,30 @@ Clocks and resets
 ============ ======== ================================================ ===============================
 Port         Period   Domain                                           Insertion, min to max (ps)
 ============ ======== ================================================ ===============================
-``clk``      943 ps   everything except the AHB slave                  SS 335 to 439, TT 252 to 334,
-                                                                       FF 205 to 274
-``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``               SS 62 to 78, TT 49 to 64,
-                                                                       FF 42 to 56
+``clk``      943 ps   everything except the AHB slave                  SS 350 to 461, TT 262 to 351,
+                                                                       FF 212 to 293
+``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``               SS 50 to 56, TT 38 to 43,
+                                                                       FF 32 to 36
 both         10 ns    scan shift, ``scan_en`` high                     as above
 ============ ======== ================================================ ===============================
 
-The insertion delays are the clock tree paths of the timing views, measured from the port.
-The port flop banks sit within 30 ps of their clock's mean arrival (20.2 ps measured), and the
-port budgets below count from that mean, so the block's insertion is part of every interface
-path. The timing views carry it.
+The insertion delays are the rising clock tree paths of the timing views, measured from the
+port without a driving cell. The port budgets below count from each clock's mean arrival at
+the block's registers, so the block's insertion is part of every interface path, and the timing
+views carry it. The port registers lie around that mean as follows.
+
+=========== ========== =============================== ===============================
+Clock       Port       Furthest from the clock's mean  Spread of each edge's bank, SS
+            registers  (``signoff``)                   and FF (``make targets``)
+=========== ========== =============================== ===============================
+``clk``     210        31.5 ps (SS), 27.2 ps (TT),     west 24.7 and 29.2 ps, east 7.6
+                       28.7 ps (FF)                    and 8.5 ps, south 17.4 and
+                                                       14.3 ps
+``hclk``    81         1.1 ps (SS, TT), 1.3 ps (FF)    south 2.0 and 2.4 ps
+=========== ========== =============================== ===============================
+
+The ``clk`` register furthest from the mean is ``u_canceller.fifo.entry_est[579]_reg``, the
+last flop of scan chain 6, which drives ``scan_out[6]`` and sits 31.5 ps late at SS.
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer in its own domain and then acts as a synchronous reset. Both must be held low for
@@ -96,38 +111,73 @@ The two clocks are asynchronous. Every path between them is held to one core per
 with no hold check, and every crossing is inside the block, behind two-flop synchronizers and a
 four-phase handshake. Each port belongs to one clock.
 
+Timing at sign-off
+==================
+
+``signoff`` timed the final database of ``closure_3`` with its own extraction and 5% OCV. The
+functional mode misses setup at SS. Every other corner and mode meets setup, and hold is met
+everywhere.
+
+====== ================================ ============ ============ ============
+Corner Functional setup                 Functional   Shift setup  Shift hold
+                                        hold
+====== ================================ ============ ============ ============
+SS     -23.4 ps, 21 of 22,527 endpoints +20.5 ps     +419.2 ps    +20.5 ps
+       (TNS -204.2 ps)
+TT     +74.0 ps                         +14.0 ps     +552.7 ps    +14.0 ps
+FF     +128.4 ps                        +8.6 ps      +626.9 ps    +8.6 ps
+====== ================================ ============ ============ ============
+
+In the functional mode the worst setup path at every corner runs from ``rx_tvalid`` to
+``u_canceller.fifo.beat_taken_reg/D``, inside the 298 ps that the receive budget leaves. Slew,
+capacitance and fanout are within their limits at every corner (worst slew 0.303 ns at SS
+against 0.32 ns).
+
 Scan
 ====
 
 Every flop is an SDFH scan flop, stitched by location into eight chains. ``scan_en`` high
 selects shift and opens every clock gate. Both clocks run at 10 ns in shift, and the functional
 ports should be held quiet. SDFH has only an inverting output, so a chain of odd length
-inverts its data.
+inverts its data. In ``closure_3`` every chain has an odd length.
 
 ====== ======= ======== ==========
 Chain  Clock   Flops    Polarity
 ====== ======= ======== ==========
-0 to 6 clk     1,502    true
+0 to 5 clk     1,503    inverted
+6      clk     1,501    inverted
 7      hclk    103      inverted
 ====== ======= ======== ==========
 
-Shifting a chain of 1,502 flops takes 15 us at 10 ns. ``make scan-shift`` shifted a
-pseudo-random stream through all eight chains of the routed database with no mismatch.
+Shifting a chain of 1,503 flops takes 15 us at 10 ns. ``make scan-shift`` shifted a
+pseudo-random stream through all eight chains of the final database of ``closure_3`` with no
+mismatch.
 
 Power and IR drop
 =================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.70 V at TT, 0.77 V at
-FF). Run ``full_head`` reported 118.8 mW at TT with the activity of the testbench's workload
+FF). Run ``closure_3`` reported 121.3 mW at TT with the activity of the testbench's workload
 run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW)
 plus the specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
 
 The specification gives the block the whole static drop limit of 3% per rail, from its M9
-pins to the cells. Sign-off judges it with each supply net fed along all eight of its M9
+pins to the cells. Sign-off judges it with each supply net fed along all seven of its M9
 straps, which assumes that the chip holds every strap at the supply along its length. The
-chip's own drop down to those straps comes on top of the block's, since the two add. The block
-does not meet its share yet: ``full_head`` measured 5.30% (37.1 mV) on VSS and 3.96% on VDD at
-TT, at 13 and 23 of 270,346 supply pins in two local spots (the 99.9th percentile is 2.0%).
+chip's own drop down to those straps comes on top of the block's, since the two add.
+
+====== ============= ==================================== ================
+Rail   Worst drop    Where                                99.9th percentile
+====== ============= ==================================== ================
+VDD    2.62% (18.3   ``clkbuf_leaf_1_clk`` at (89.5,      1.2%
+       mV)           199.5) um
+VSS    2.35% (16.5   ``clkbuf_leaf_0_clk`` at (60.3,      1.3%
+       mV)           233.3) um
+====== ============= ==================================== ================
+
+These are ``closure_3``'s figures at TT (0.70 V) over the 246,838 supply pins of each net, so
+the block meets its 3% share on both rails. Because they rest on the macros' placeholder power,
+they are estimates.
 
 Views
 =====
@@ -146,7 +196,7 @@ its view.
 ======================== ======== ================================================ ====================================================
 File                     Size     Made by                                          Read back and checked
 ======================== ======== ================================================ ====================================================
-``thornback.gds``        136 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
+``thornback.gds``        140 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
                                                                                    top cell, one placement per database instance, and no
                                                                                    shape outside the die
 ``thornback.lef``        49 kB    ``write_abstract_lef -bloat_occupied_layers``    OpenROAD with the kit's technology LEF: size equals
@@ -158,24 +208,26 @@ File                     Size     Made by                                       
                                                                                    arc on every output, the estimate note; linked into a
                                                                                    wrapper on the abstract, the slowest clock-to-output
                                                                                    falls from SS to TT to FF
-``thornback.v``          12.5 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
+``thornback.v``          12.6 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
                                   supply pins                                      cells as the database less the physical ones
-``thornback_physical.v`` 26.5 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
+``thornback_physical.v`` 25.0 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
                                                                                    of the database, and every supply pin on ``VDD`` or
                                                                                    ``VSS``
-``thornback_SS.spef``,   183 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
-``_TT.spef``, ``_FF``    each     and the kit's via resistances, one corner a      with a load is annotated (102 drivers without loads
+``thornback_SS.spef``,   187 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
+``_TT.spef``, ``_FF``    each     and the kit's via resistances, one corner a      with a load is annotated (101 drivers without loads
                                   session                                          have no wire)
-``thornback_func.sdc``,  130 kB   ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
+``thornback_func.sdc``,  131 kB   ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
 ``thornback_shift.sdc``  each     extracted SS layout                              with no name unmatched; no path to an installed file
 ======================== ======== ================================================ ====================================================
 
-On the database of ``full_head`` the target took 16 minutes on two cores with one step at a
-time (29 s for the abstract and netlists, 2.8 to 4.0 minutes for each corner, 1.6 to 1.9
-minutes for each SDC and 2 minutes for the read-back), and 11 to 12 minutes with two steps at a
-time. Its SPEF equals sign-off's own SS extraction of that run byte for byte, apart from the
-date, and its functional SDC names the same reference pins as sign-off's SS timing (the shift
-SDC does not, see below).
+On the database of ``closure_3`` the target passed in 8.3 minutes on three cores
+(``THREADS=3``) with one step at a time: 17 s for the abstract and netlists, 1.6 to 2.0
+minutes for each corner, 0.7 to 0.8 minutes for each SDC and 1.1 minutes for the read-back.
+The read-back found 105,887 cells in the logical netlist, 246,838 in the physical one (140,951
+of them fill, decap and taps) and 246,838 cell placements in the GDS. Its SPEF equals
+sign-off's own SS extraction of that run byte for byte, apart from the date, and its
+functional SDC names the same reference pins as sign-off's SS timing (the shift SDC does not,
+see Open items).
 
 Timing views
 ------------
@@ -188,9 +240,10 @@ as the clock tree path of ``clk`` and ``hclk``, so the chip should time the bloc
 propagated clocks.
 
 Note that ``write_timing_model`` leaves the SDC's derates out of its arcs. At SS the view
-gives 550 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the database
-gives 569 ps with the 5% derate and 542 ps without it. The chip must therefore apply its own
-OCV derate to the block's arcs.
+gives 560 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the database
+(``closure_3``, on the view's SPEF and SDC) gives 581 ps with the 5% derate and 553 ps without
+it. The chip must therefore apply its own OCV derate to the block's arcs. The slowest arc of
+the cleaned stream at 5 fF is 571 ps at SS, 423 ps at TT and 339 ps at FF.
 
 The SRAM macros have only a typical Liberty, which every corner reads, so every arc through
 them (the coefficient reads and the accumulator loop among them) is an estimate. Each Liberty
@@ -200,13 +253,12 @@ files hold the same parasitics, and only the cells' Liberty differs between corn
 Open items
 ==========
 
-- The design is not signed off. Open in ``signoff/pending`` at run ``full_head``: static IR
-  drop (5.30% on VSS, 3.96% on VDD, against 3%), 29 V1 spacing markers, hold at -21.3 ps on two
-  scan-input paths, 148 pins over the 0.32 ns slew limit, the update time with one
-  accumulator lane, and utilisation.
-- The outline is not final. The floorplan still carries the trial's growth allowance, and the
-  die is to shrink to about 158.8 x 236.0 um (37,485 um2) once the outline is set from the area
-  at RTL freeze. Pin positions and strap positions will move with it.
+- The block is not yet signed off at ``closure_3``. ``signoff`` gave SIGNOFF FAIL because
+  functional setup at SS misses by 23.4 ps on ``rx_tvalid`` (21 of 22,527 endpoints), through
+  a hold buffer that the FF repair added without the slow corner loaded. The run record
+  "Repair on the routed wires (closure_3)" gives the path and the fix. Its electrical check
+  also failed on a pending row for slew that no longer matched a miss, and that row has since
+  been removed. A further run with that fix is in progress.
 - The ECO successor has no views yet. Its views need its own database and its scaled
   extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
@@ -214,11 +266,10 @@ Open items
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
   remains the check of the block at the chip.
 - The SDC files name their reference pins from the SS corner. Sign-off picks the pin nearest
-  the mean at each corner on its own, and a later layout may pick a different pin.
+  the mean at each corner on its own. In ``closure_3`` it named
+  ``u_canceller.fifo.older_base[4]_reg/CLK`` for ``clk`` at SS, ``older_base[8]_reg/CLK`` at TT
+  and ``rx_beat_valid_reg/CLK`` at FF, and a later layout may pick other pins.
 - The shift SDC names a different reference pin for the ``clk`` ports
-  (``g_lane[0].u_lane.basis_unit.thr[35]_reg/CLK``) from sign-off's SS timing
-  (``u_solver.divider.remainder[13]_reg/CLK``). With ``scan_en`` held at 1, OpenSTA passes no
-  clock edge through the clock gates, so in our session only 6,248 of the 10,514 ``clk``
-  registers have an arrival and the others drop out of the mean, while sign-off times them.
-  The budgets in shift leave 8 ns, so the difference does not matter there, but the file is
-  not what sign-off read.
+  (``u_canceller.fifo.entry_est[1010]_reg/CLK``) from sign-off's SS timing
+  (``u_canceller.fifo.older_base[4]_reg/CLK``). The budgets in shift leave 8 ns, so the
+  difference does not matter there, but the file is not what sign-off read.
