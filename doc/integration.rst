@@ -258,7 +258,11 @@ Open items
   a hold buffer that the FF repair added without the slow corner loaded. The run record
   "Repair on the routed wires (closure_3)" gives the path and the fix. Its electrical check
   also failed on a pending row for slew that no longer matched a miss, and that row has since
-  been removed. A further run with that fix is in progress.
+  been removed. The next run, ``closure_4``, met hold and slew and left functional setup at
+  SS 11.8 ps short on 17 solver registers read from one accumulator bank (run record "Repair
+  on the routed wires with SS setup guarded at FF (closure_4)"). Its outline, pins and grid are
+  those above. Its views were not built, so the figures in this document stay those of
+  ``closure_3``.
 - The ECO successor has no views yet. Its views need its own database and its scaled
   extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
