@@ -251,12 +251,40 @@ The same damage is the ``[[fault]]`` of the ECO's sign-off configuration. With t
 configuration described above, ``signoff``'s faults check passed on it: the own check passed
 on the clean copy and failed on the damaged one (exit 2 from make, FAIL printed).
 
+Run on the repaired base (kit_eco_c3)
+-------------------------------------
+
+``make kit-eco`` ran in a clean clone of commit 455ed06 whose build folder held a copy of run
+closure_3's stages, so it started from closure_3's ``6_eco.odb``: the base repaired on its
+routed wires, the last base database finished before this run. It is not the signed-off base,
+since no base has signed off (closure_3 missed setup by 23.4 ps, closure_4 by 11.8 ps). The
+stage's own lines (global-route parasitics, updated RC)::
+
+  base cells 105873 utilisation 54.18% of 35793.6 um2
+  kit eco: 89508 cells new or resized, 12948 removed, 25932 added, 0 flavour swaps in place
+  kit eco barred left 0
+  kit eco SS start setup wns -217.0 tns -65085.6
+  kit eco SS start hold wns -37.8 tns -3256.4
+  kit eco SS start max slew violations 1181
+  kit eco SS repaired setup wns -68.8 tns -1881.2
+  kit eco SS repaired max slew violations 20
+  kit eco FF start hold wns -34.9 tns -6775.0
+  kit eco FF repaired hold wns -1.0 tns -1.0
+  kit eco FF cells 121316 utilisation 64.99% of 35793.6 um2
+  kit eco FF flavour SL      5275  4.35%
+
+TT changed nothing. The figures follow the trial on closure_2's global route: the replacement
+costs about 210 ps at SS before repair and 65 to 70 ps after it, on the solver's paths from the
+accumulator banks. The FF session here loads the FF corner alone, so its 1,614 hold buffers
+were not held against SS setup, the fault that run closure_3 of the base showed. The detailed
+route of this run started at 20:11 on 9 threads once the lock was free, and had not ended when
+this record was written.
+
 Not run
 -------
 
-The successor has not been detail-routed. Its stage waited for /var/cache/thornback/dr.lock,
-which the base's own runs held, so there is no routed or extracted figure for the ECO, no fill
-or GDS, and no ``signoff run signoff/thornback_eco.toml``. Its detailed route is expected to
+No successor has been detail-routed to the end, so there is no routed or extracted figure for
+the ECO, no fill or GDS, and no ``signoff run signoff/thornback_eco.toml``. Its detailed route is expected to
 take about as long as the base's (81.6 minutes on 11 threads in run closure_1), since every
 signal net is routed again. An earlier detailed route of the tree trial was stopped 4 minutes
 into its first iteration (3,473 violations at 50%) to free the lock. The ECO has not run on the
