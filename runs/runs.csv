@@ -37,3 +37,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,closure_3,signoff,-23.4,-204.2,8.6,0,0,,54.2,105875,"SIGNOFF FAIL: slack open (setup -23.4 ps func SS, rx_tvalid through a hold buffer added at FF, 21 endpoints) and electrical (stale pending row); hold, slew, ir, drc, clocks and 26 checks pass; lock compared; runs/closure_3.rst"
 2026-12-23,closure_4 (eco),eco,0.0,0,0.0,0,0,,54.2,,"stage 6_eco in a clean clone of bf1d536 on closure_2's route, FF session with the slow corner loaded: SS 6 slew buffers and 17 endpoints to the margin, FF 342 hold buffers, TT none; every signal net rerouted, clean in 5 iterations, 38 min on 10 threads, peak 24.7 GB; 589774 um, 1082296 vias; runs/closure_4.rst"
 2026-12-23,closure_4,signoff,-11.8,-124.5,4.6,0,0,12485,54.2,106041,"SIGNOFF FAIL, 27 checks pass: slack (setup -11.8 ps func SS, 17 solver registers from u_acc_bank_p1_s1_b); hold, electrical, ir 2.62%, drc, clocks, lock, mutants 86.7%/90% pass; own checks pass; recorded runs/signoff.csv; runs/closure_4.rst"
+2026-12-23,kit_eco_c3 (repair),eco,-68.8,-1881.2,-1.0,0,,,64.99,121316,"make kit-eco on closure_3's 6_eco.odb in a clean clone of 455ed06: 0 barred left, global-route estimate at the updated RC after the SS, FF and TT repairs; detailed route not finished at landing; runs/eco.rst"
