@@ -277,8 +277,9 @@ TT changed nothing. The figures follow the trial on closure_2's global route: th
 costs about 210 ps at SS before repair and 65 to 70 ps after it, on the solver's paths from the
 accumulator banks. The FF session here loads the FF corner alone, so its 1,614 hold buffers
 were not held against SS setup, the fault that run closure_3 of the base showed. The detailed
-route of this run started at 20:11 on 9 threads once the lock was free, and had not ended when
-this record was written.
+route of this run started once the route lock was free, on 9 threads, and was stopped after
+about 35 minutes, 40% into its second iteration (16,721 violations there), to free the cores
+for a check of CI before the landing.
 
 Not run
 -------
