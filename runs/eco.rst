@@ -278,8 +278,9 @@ costs about 210 ps at SS before repair and 65 to 70 ps after it, on the solver's
 accumulator banks. The FF session here loads the FF corner alone, so its 1,614 hold buffers
 were not held against SS setup, the fault that run closure_3 of the base showed. The detailed
 route of this run started once the route lock was free, on 9 threads, and was stopped after
-about 35 minutes, 40% into its second iteration (16,721 violations there), to free the cores
-for a check of CI before the landing.
+about 35 minutes, 40% into its second iteration, to free the cores
+for a check of CI before the landing. Its first iteration ended with 22,512 violations, against
+27,213 for the base's full reroute in closure_3, and the second stood at 16,721 at 40%.
 
 Not run
 -------
