@@ -16,6 +16,11 @@ Mutant 14 of the earlier records (``write_slot == 5'(i)`` stuck at 0 in the esti
 two beats. Number 108 is now a different mutant (the request history in ``regs``), caught by
 the ``registers`` run. The earlier 108, bit 1 of the solver's limit, is 109 here.
 
+Mutant 14 survives again in run closure_4, whose bench also holds the checks of review rows
+18 to 26 and the estimate FIFO's overwrite rule in its expected model. That run lists survivors
+0, 7, 14 and 19, and 98 and 109 in control (26 of 30 caught, 86.7%). Which change lets 14
+through was not traced, and it has no test that kills it at this commit.
+
 Equivalence proofs
 ------------------
 
