@@ -32,7 +32,7 @@ everything from an empty folder at commit 6c92800.
 | core clock at SS, setup after routing | 943 ps | -11.8 ps, 17 of 22,527 endpoints, func SS (open); met at TT (+104 ps) and FF (+149 ps) | `closure_4` |
 | hold, every corner and mode | at least 0 | met, worst +4.6 ps at FF | `closure_4` |
 | slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.303 ns against 0.32 | `closure_4` |
-| port registers | within 5% of the period of the clock's mean | 31.1 ps at most (47.2 ps allowed) | `closure_4` |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 31.1 ps at most, one south-bank clk register at SS (u_canceller.fifo.entry_est[579]_reg, behind scan_out[6]), 1.1 ps over the plan's figure; east and west within 28.5 ps; spread inside each bank 29.1 ps at most; signoff clocks passes | `closure_4`, `make targets` |
 | update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | `closure_4` bench |
 | cycles per cleaned sample | at most 2.0 | 2.00 | `closure_4` bench `workload` |
 | transmit sample to estimate | at most 12 cycles | 12 | `closure_4` bench `workload` |
