@@ -59,3 +59,17 @@ own machine gives the split six cores for the flow and nine for the function che
 run has been timed that way, so whether CI now meets 20 minutes is not known. The earlier run's
 function checks alone took 22 minutes, so once the flow runs beside them the function checks,
 and the mutant check's serial proofs of survivors in particular, set the CI time.
+
+Run ci_check
+------------
+
+One ``.ci/run`` in a fresh clone of commit 4f7a050 with an empty home folder, on the whole
+machine (flow on cores 0 to 5 with six threads, function checks on cores 6 to 14), after the
+lane-order script and the mutant proofs joined the function checks. Nothing else ran on the
+machine but the start of a stopped route. It passed in 20 min 19 s::
+
+  flow: exit 0 after 984 s
+  function: exit 0 after 1212 s
+  PASS  mutants      2 of 2 items passed, 670 s
+
+The function checks are still the longer part, and the run sits 19 s over the 20-minute aim.
