@@ -65,8 +65,8 @@ Run ci_check
 
 One ``.ci/run`` in a fresh clone of commit 4f7a050 with an empty home folder, on the whole
 machine (flow on cores 0 to 5 with six threads, function checks on cores 6 to 14), after the
-lane-order script and the mutant proofs joined the function checks. Nothing else ran on the
-machine but the start of a stopped route. It passed in 20 min 19 s::
+lane-order script and the mutant proofs joined the function checks. No other job ran on the
+machine. It passed in 20 min 19 s::
 
   flow: exit 0 after 984 s
   function: exit 0 after 1212 s
