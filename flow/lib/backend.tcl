@@ -224,3 +224,22 @@ proc upsize_late_port_branches {outside limit levels buffer_master} {
   puts "clock buffers upsized above late port registers: [dict size $upsized]"
   return [dict size $upsized]
 }
+
+# One buffer ahead of a group of register clock pins on each leaf net that feeds them
+proc delay_capture {pattern buffer_master} {
+  set pins [get_pins $pattern]
+  if {[llength $pins] == 0} {
+    error "delay_capture: no pin matches $pattern"
+  }
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+  }
+  set count 0
+  dict for {net loads} $leaves {
+    insert_buffer -buffer_cell $buffer_master -net [get_nets $net] -load_pins [get_pins $loads] \
+      -buffer_name skew_buffer_$count -net_name skew_net_$count
+    incr count
+  }
+  puts "useful skew: $count buffers ahead of [llength $pins] clock pins"
+}

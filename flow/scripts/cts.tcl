@@ -35,6 +35,16 @@ for {set levels 3} {$levels <= 7 && [llength $late] > 0} {incr levels 2} {
   set late [report_port_arrivals $::env(PORT_SKEW_LIMIT)]
 }
 
+# Useful skew
+# The solver's word registers capture the accumulator banks' read data, which starts with the
+# macro's 240 ps clock-to-output on the macro branch, 80 ps after the solver's own leaves. Every
+# path that they launch has more than 100 ps to spare, so a buffer ahead of their clock pins
+# moves about 28 ps from those paths to the read paths (tree estimate of run c5: -12.7 ps to
+# +15.7 ps).
+delay_capture $::env(SKEW_LATE_PINS) $::env(SKEW_BUFFER)
+detailed_placement
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout on the tree's wire estimates
 repair_design
 

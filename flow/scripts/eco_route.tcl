@@ -1,7 +1,4 @@
 # Legalisation and a new detailed route after the corner repairs
-# A detailed route on top of the old wires fails here (run closure_2: 1.19 million violations in
-# its first iteration after five hold buffers, with or without the repair in the same session),
-# so every signal wire is routed again on a new global route, as the route stage does.
 source flow/lib/kit.tcl
 open_stage
 set block [ord::get_db_block]
@@ -50,14 +47,60 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-# Global route with the route stage's settings
+# Wires of every net on a new, resized or moved cell
+# Those nets get new guides from an incremental global route around the wires that stay.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets on changed cells"
+
+# Incremental global route of the touched nets
+# Reconnecting a pin marks its net for the router, which keeps every other net's guides.
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_TOP)
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
-  -congestion_report_file $stage_dir/6_eco_congestion.rpt -verbose
+global_route -start_incremental -allow_congestion
+dict for {name net} $touched {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/6_eco_congestion.rpt
 
-# Detailed route of every signal net
+# Every signal net needs a guide before its wires go
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "eco: signal nets without a guide $unguided"
+if {$unguided > 0} {
+  error "eco: $unguided signal nets have no guide"
+}
+
+# Detailed route of every signal net on the kept guides
+# A detailed route over the old wires failed (run closure_2: 1.19 million violations in its
+# first iteration), and one on a new global route of the whole block moved the solver's paths
+# by 14 to 17 ps (run closure_4). On the route stage's own guides the wires follow the same
+# paths.
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
