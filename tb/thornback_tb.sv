@@ -2257,6 +2257,14 @@ module thornback_tb;
       gen_overrun_offset = 1 + i % 3;
       stream_beats(3);
     end
+    // One overrun every two beats at the shortest lead, so each receive beat looks up an entry
+    // that landed one cycle earlier and must see that entry's own valid bit. The pattern repeats
+    // every three entries, which 32 does not divide, so within 128 entries every FIFO slot takes
+    // a valid entry after an invalid one and an invalid entry after a valid one.
+    for (int i = 0; i < 44; i++) begin
+      gen_overrun_offset = 1 + i % 3;
+      stream_beats(2);
+    end
     // One overrun every two beats moves the invalid entry through every FIFO slot. The longer
     // lead keeps about six entries waiting, so later pushes land beside live invalid entries.
     gen_lead = 24;
