@@ -12,14 +12,93 @@ control draw, and listed five survivors::
     survivor 109 (control): rtl/solver.sv:1679: bit 1 of the value after 'if (prepare_good) begin' stuck at 1 ... u_solver.limit
 
 Mutant 14 of the earlier records (``write_slot == 5'(i)`` stuck at 0 in the estimate FIFO's
-``same_base``) is caught in this draw by the ``stream`` run, in its phase of one overrun every
-two beats. Number 108 is now a different mutant (the request history in ``regs``), caught by
-the ``registers`` run. The earlier 108, bit 1 of the solver's limit, is 109 here.
+``same_base``) is caught in this draw by the ``stream`` run. Number 108 is now a different
+mutant (the request history in ``regs``), caught by the ``registers`` run. The earlier 108, bit
+1 of the solver's limit, is 109 here.
 
 Mutant 14 survives again in run closure_4, whose bench also holds the checks of review rows
 18 to 26 and the estimate FIFO's overwrite rule in its expected model. That run lists survivors
-0, 7, 14 and 19, and 98 and 109 in control (26 of 30 caught, 86.7%). Which change lets 14
-through was not traced, and it has no test that kills it at this commit.
+0, 7, 14 and 19, and 98 and 109 in control (26 of 30 caught, 86.7%). The next section traces
+it, and run ``overrun_lead`` catches it with a new part of the ``stream`` run.
+
+Mutant 14 and the lookup after a push
+-------------------------------------
+
+The mutant holds the compare of slot 20 at 0 in the line that forms ``number_valid``, so it
+changes only the valid bit that the FIFO flags for its next lookup. In the cycle after a push
+into slot 20, ``same_base[20]`` and ``same_step[20]`` carry the valid bit of the entry that the
+push replaced, 32 entries earlier, in place of the new one. That cycle holds the lookup of a
+receive beat sampled exactly 12 cycles after its transmit beat, the shortest lead at which the
+specification corrects a beat. A port shows the mutant only when such a beat's entry lands in
+slot 20 with a valid bit other than its predecessor's. When an overrun's entry replaces a
+processed beat's, the overrun's partner leaves corrected and is not counted as unmatched. When
+a processed beat's entry replaces an overrun's, its partner leaves uncorrected and is counted.
+The specification's pairing rules and its latency table give the unmutated behaviour, and the
+bench's replay follows them, so neither the expected model nor the RTL is at fault.
+
+We found where the bench lost it with a monitor of slot 20 in a scratch copy of the FIFO,
+outside the repository, on the unmutated RTL. With the bench of commit f7d836f the ``stream``
+run writes an overrun entry (number 45) into slot 20 after a processed one at 25.4 us, and
+the next lookup grants it to a receive beat. Its lead is 12 cycles, so it comes from the first
+loop of overruns and not from the loop of one overrun every two beats, which runs at a lead of
+24. With the bench of commit 1ec19aa slot 20 changes its valid bit twice (numbers 14 and 46,
+at 57.5 and 57.6 us), both in the lead-24 loop, where older entries wait ahead of it and the
+lookup grants another entry. The first loop's pattern repeats every four entries, and four
+divides 32, so its overruns reach every fourth slot, chosen by the write pointer when the loop
+starts. The
+lagging-receive update that commit b2b46c4 placed ahead of the overruns moved that pointer.
+The replay's overwrite rule matters only once more than 32 entries have landed, which these
+short leads never reach.
+
+The ``stream`` run now has 44 rounds of one overrun every two beats at the 12-cycle lead,
+between the two existing overrun loops. This pattern repeats every three entries, so within
+128 entries every slot takes a valid entry after an invalid one and an invalid entry after a
+valid one, whatever the write pointer, and each is looked up in the cycle after it lands.
+
+===================================== ========== =================== =========================
+Bench and design                      ``stream`` UNMATCHED after the   Note
+                                                 overruns
+===================================== ========== =================== =========================
+1ec19aa bench, RTL                    pass       3,498               scratch build
+1ec19aa bench, mutant 14              pass       3,498               signoff's mutant build
+new bench, RTL                        pass       3,542               scratch build and signoff
+new bench, mutant 14                  fail       3,541               scratch copy of the RTL
+                                                                     and signoff's build
+===================================== ========== =================== =========================
+
+In the scratch copy with the mutant, receive beats 14,096 and 14,192 (partners of overruns)
+leave corrected and beat 14,128 leaves uncorrected, and no choice of the last enable edge
+explains the stream. The scratch runs started from all ones and from all zeros, with the same
+verdicts. Note that the bench's failure line on the mutant names a mismatch at cycle 40,115 in
+the lagging-receive update. That line comes from the replay at the design latency of 11 cycles,
+which fails there on the unmutated RTL too (the two traces agree up to cycle 60,954), and the
+bench prints it whatever the replay at 12 cycles found. The three beats above were read from a
+scratch copy of the bench that prints every trial.
+
+Run ``overrun_lead`` is ``signoff run signoff/thornback.toml --only bench,mutants`` on commit
+21890dd, pinned to three cores::
+
+    PASS  bench        16 of 16 items passed, 319 s
+    PASS  mutants      2 of 2 items passed, 1421 s
+    figures: bench_update_cycles=17370 bench_rx_latency_cycles=2 bench_cycles_per_sample=2 bench_estimate_latency_cycles=12 bench_lane_cycles_per_sample=27
+
+Mutant 14 is caught by the ``stream`` run. The survivors are 0, 7 and 19, and 98 and 109 in
+control, each with a proof or a reason below.
+
+=================================== =================== ===================
+Figure                              1ec19aa (mutants)   ``overrun_lead``
+=================================== =================== ===================
+mutants caught                      26 of 30 (86.7%)    27 of 30 (90%)
+control draw caught                 18 of 20            18 of 20
+``stream`` run length               62,859 cycles       63,211 cycles
+bench CPU, all twelve runs          not measured        27.1 s
+=================================== =================== ===================
+
+The before column is a ``--only mutants`` run of the same command on commit 1ec19aa, where the
+bench check was not run. The unmutated ``stream`` run of each mutants check took 2.4 to 2.5 s
+before and 2.3 to 3.5 s after, with other work loading the machine, so its time did not measure
+the change. Coverage, gate simulation and the mutant proofs were not run, as the RTL did not
+change.
 
 Equivalence proofs
 ------------------

@@ -47,7 +47,7 @@ everything from an empty folder at commit 6c92800.
 | power at TT, workload | reported | 121.3 mW, 91.6 mW of it the macros' (estimate) | `closure_4` |
 | DRC | no marker beyond a stock block's | no marker beyond a stock block's | `closure_4` |
 | routing | no router marker, no open or short | no marker, open or short | `closure_4` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20); survivors 0, 7, 14, 19 and, in control, 98, 109; proofs or reasons for all but 14 in runs/mutant_survivors.rst, and 14 is open (caught before the bench's last changes, survives after them) | `closure_4` |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst; 14 (closure_4's one open survivor) is caught by the `stream` run's overruns at the 12-cycle lead | `overrun_lead` (bench and mutants only) |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | `closure_4` |
 | scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_4`, `make scan-shift` |
 | four-state after reset | no control output unknown | pass | `closure_4`, `make four-state` |
