@@ -84,6 +84,42 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/6_eco_congestion.rpt
 
+# Guides for local nets
+# The incremental global route leaves a net with every pin in one routing cell without a guide
+# (373 of 740 touched nets on the tree of run closure_5, most of them hold buffers'), so each
+# gets guides on M1 to M3 over its pins, 1 um wider on every side.
+set tech [ord::get_db_tech]
+set margin [$block getDbUnitsPerMicron]
+set added 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getTermCount] < 2 || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set xlo 1e12; set ylo 1e12; set xhi -1e12; set yhi -1e12
+  foreach box $boxes {
+    set xlo [expr {min($xlo, [$box xMin])}]
+    set ylo [expr {min($ylo, [$box yMin])}]
+    set xhi [expr {max($xhi, [$box xMax])}]
+    set yhi [expr {max($yhi, [$box yMax])}]
+  }
+  set rect [odb::new_Rect [format %d [expr {int($xlo - $margin)}]] \
+    [format %d [expr {int($ylo - $margin)}]] [format %d [expr {int($xhi + $margin)}]] \
+    [format %d [expr {int($yhi + $margin)}]]]
+  foreach name {M1 M2 M3} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  incr added
+}
+puts "eco: local nets given guides $added"
+
 # Every signal net needs a guide before its wires go
 set unguided 0
 foreach net [$block getNets] {
