@@ -19,6 +19,9 @@ KIT_RULES        = $(KIT_DIR)/rcx_patterns.rules
 KIT_ECO_REROUTE ?= all
 KIT_ECO_CORNERS  = SS FF TT
 KIT_HOLD_MARGIN  = 5
+# Barred cells whose output has less slack than this in the base, at the updated RC, get the
+# replacement that delays their latest input least
+KIT_REMAP_SLACK ?= 150
 # Every violating endpoint is worked on, since the replacement slows paths all over the block
 KIT_REPAIR_TNS  ?= 100
 KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
@@ -32,7 +35,7 @@ kit-eco: $(KIT_ECO_DIR)/7_final.gds
 # Technology of the updated kit, derived from the installed platform
 KIT_TECH_PY = flow/tech/kit.py
 
-$(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/families.txt &: flow/tech/exclusion.py $(KIT_TECH_PY)
+$(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/families.txt &: flow/tech/exclusion.py $(KIT_TECH_PY)
 	python3 flow/tech/exclusion.py $(KIT_DIR)
 
 $(KIT_DIR)/setRC.tcl: flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/setRC.tcl
@@ -43,11 +46,12 @@ $(KIT_RULES): flow/tech/rcx_rules.py flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLAT
 	@mkdir -p $(@D)
 	python3 flow/tech/rcx_rules.py $@
 
-KIT_TECH  = $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/setRC.tcl
+KIT_TECH  = $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/setRC.tcl
 KIT_STAGE = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
 
 # Replacement, legalisation and incremental global route
-$(KIT_ECO_DIR)/1_remap.odb $(KIT_ECO_SNAPSHOT) &: $(KIT_ECO_BASE) flow/scripts/eco_kit_remap.tcl $(KIT_STAGE)
+$(KIT_ECO_DIR)/1_remap.odb $(KIT_ECO_SNAPSHOT) &: $(KIT_ECO_BASE) flow/scripts/eco_kit_remap.tcl $(KIT_STAGE) \
+  flow/lib/backend.tcl $(SDC_FUNC)
 	STAGE_IN=$(KIT_ECO_BASE) STAGE_OUT=$(KIT_ECO_DIR)/1_remap.odb \
 	  $(OPENROAD) -log $(KIT_ECO_DIR)/1_remap.log flow/scripts/eco_kit_remap.tcl
 

@@ -26,6 +26,53 @@ proc read_remap {} {
   return $::kit_remap
 }
 
+proc read_choices {} {
+  set ::kit_choices [dict create]
+  source [kit_update_file choices.tcl]
+  return $::kit_choices
+}
+
+# Replacement of one barred instance by the slack at its inputs
+# Each option gives its area, its delay against the barred cell from each input in ps, and its
+# cells. Below the given slack at the output, the option with the best worst input wins, and
+# the smaller one of two within a picosecond. Returns "" to keep the default.
+proc choose_replacement {inst options limit} {
+  set name [$inst getName]
+  set output [sta::find_pin $name/Y]
+  if {$output eq "NULL" || $output eq ""} {
+    return ""
+  }
+  set output_slack [sta::pin_property $output slack_max]
+  if {$output_slack eq "" || $output_slack > $limit} {
+    return ""
+  }
+  set slacks [dict create]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slack [sta::pin_property [sta::find_pin $name/$pin] slack_max]
+    dict set slacks $pin [expr {$slack eq "" ? 1e6 : $slack}]
+  }
+  set best ""
+  foreach option $options {
+    lassign $option area costs cells
+    set worst 1e9
+    dict for {pin cost} $costs {
+      if {[dict exists $slacks $pin]} {
+        set worst [expr {min($worst, [dict get $slacks $pin] - $cost)}]
+      }
+    }
+    if {$best eq "" || $worst > $best_worst + 1.0 || ($worst > $best_worst - 1.0 && $area < $best_area)} {
+      set best $cells
+      set best_worst $worst
+      set best_area $area
+    }
+  }
+  return $best
+}
+
 # Family, size and flavour of a kit master, as the technology scripts parse them
 proc master_family {name} {
   if {[regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)[A-Za-z]*_ASAP7_75t_(L|R|SL|SRAM)$} $name -> family size flavour]} {

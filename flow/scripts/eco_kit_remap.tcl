@@ -1,5 +1,6 @@
 # Barred instances replaced, legalised around the unchanged cells and routed globally
 source flow/lib/kit.tcl
+source flow/lib/backend.tcl
 source flow/scripts/eco_kit_lib.tcl
 open_stage
 set_kit_rc
@@ -12,6 +13,7 @@ foreach name [read_exclusion] {
   dict set barred $name 1
 }
 set remap [read_remap]
+set choices [read_choices]
 
 # Cells and places of the base
 set snapshot [open $::env(KIT_ECO_SNAPSHOT) w]
@@ -34,6 +36,25 @@ if {!$full} {
   global_route -start_incremental
 }
 
+# Slack of the base at the updated RC
+# Where a barred cell has several replacements, the one that costs its worst input the least is
+# taken, so the latest inputs stay one gate from the output. Placement parasitics serve here,
+# because the order of the inputs matters and not the figure.
+estimate_parasitics -placement
+read_built_sdc
+report_corner "kit eco base"
+set picks [dict create]
+foreach inst [$block getInsts] {
+  set old [[$inst getMaster] getName]
+  if {[dict exists $choices $old]} {
+    set picked [choose_replacement $inst [dict get $choices $old] $::env(KIT_REMAP_SLACK)]
+    if {$picked ne ""} {
+      dict set picks [$inst getName] $picked
+    }
+  }
+}
+puts "kit eco: [dict size $picks] replacements chosen by slack"
+
 # Replacement
 # A swap keeps the instance, its name and its connections. A Vt twin has the same layout, so
 # its wires stay. Any other replacement is a new set of cells at the old place, the one that
@@ -52,6 +73,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $remap $old] kind body
+  if {[dict exists $picks [$inst getName]]} {
+    set body [dict get $picks [$inst getName]]
+  }
   if {$kind eq "swap"} {
     if {![$inst swapMaster [$db findMaster $body]]} {
       error "swap of [$inst getName] from $old to $body failed"

@@ -133,3 +133,109 @@ def layer_rc_lines():
 
 # Routing layers as the extraction rules number them
 ROUTING_LEVEL = {f"M{level}": level for level in range(1, 10)}
+
+
+# Delay tables of a few cells, for choosing between replacements
+@dataclass
+class Arc:
+    tables: dict = field(default_factory=dict)
+
+
+@dataclass
+class CellTiming:
+    name: str
+    capacitance: dict = field(default_factory=dict)
+    arcs: dict = field(default_factory=dict)
+
+
+TOKEN = re.compile(r'"[^"]*"|[{}();:]|[^\s{}();:"]+')
+
+
+def parse_group(tokens, start):
+    # Returns (attributes, children, next index) of the group whose body begins at start
+    attributes = {}
+    children = []
+    index = start
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "}":
+            return attributes, children, index + 1
+        if tokens[index + 1] == ":":
+            attributes[token] = tokens[index + 2].strip('"')
+            index += 4 if tokens[index + 3] == ";" else 3
+            continue
+        if tokens[index + 1] == "(":
+            close = tokens.index(")", index)
+            args = [arg.strip('"') for arg in tokens[index + 2:close] if arg != ","]
+            if tokens[close + 1] == "{":
+                group_attributes, group_children, index = parse_group(tokens, close + 2)
+                children.append((token, args, group_attributes, group_children))
+            else:
+                attributes[token] = args
+                index = close + (2 if tokens[close + 1] == ";" else 1)
+            continue
+        index += 1
+    return attributes, children, index
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[,\s]+", text.strip()) if value]
+
+
+def read_timing(path, names):
+    text = read_text(path).replace("\\\n", " ")
+    starts = [(match.start(), match[1]) for match in re.finditer(r'\n\s*cell\s*\(\s*"?([^\s")]+)"?\s*\)\s*\{', text)]
+    found = {}
+    for position, (start, name) in enumerate(starts):
+        if name not in names:
+            continue
+        end = starts[position + 1][0] if position + 1 < len(starts) else len(text)
+        tokens = TOKEN.findall(text[start:end])
+        _, children, _ = parse_group(tokens, tokens.index("{") + 1)
+        timing = CellTiming(name)
+        for kind, args, attributes, pin_children in children:
+            if kind != "pin":
+                continue
+            pin = args[0]
+            if attributes.get("direction") == "input":
+                timing.capacitance[pin] = float(attributes.get("capacitance", 0.0))
+            for group, _, arc_attributes, tables in pin_children:
+                if group != "timing" or "related_pin" not in arc_attributes:
+                    continue
+                arc = Arc()
+                for table, _, table_attributes, _ in tables:
+                    if table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+                        slews = numbers(table_attributes["index_1"][0])
+                        loads = numbers(table_attributes["index_2"][0])
+                        rows = [numbers(row) for row in table_attributes["values"]]
+                        arc.tables[table] = (slews, loads, rows)
+                if len(arc.tables) == 4:
+                    timing.arcs[(pin, arc_attributes["related_pin"])] = arc
+        found[name] = timing
+    return found
+
+
+def interpolate(axis, value):
+    # Index of the lower point and the weight of the upper one, extrapolating at both ends
+    if len(axis) == 1:
+        return 0, 0.0
+    low = max(0, min(len(axis) - 2, next((i for i, point in enumerate(axis) if point > value), len(axis)) - 1))
+    return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def lookup(table, slew, load):
+    slews, loads, rows = table
+    i, u = interpolate(slews, slew)
+    j, v = interpolate(loads, load)
+    j1 = min(j + 1, len(loads) - 1)
+    i1 = min(i + 1, len(slews) - 1)
+    return ((1 - u) * ((1 - v) * rows[i][j] + v * rows[i][j1])
+            + u * ((1 - v) * rows[i1][j] + v * rows[i1][j1]))
+
+
+def arc_delay(arc, slew, load):
+    # Worse edge of the delay and of the output slew
+    delay = max(lookup(arc.tables["cell_rise"], slew, load), lookup(arc.tables["cell_fall"], slew, load))
+    out_slew = max(lookup(arc.tables["rise_transition"], slew, load),
+                   lookup(arc.tables["fall_transition"], slew, load))
+    return delay, out_slew
