@@ -24,6 +24,14 @@ KIT_HOLD_MARGIN  = 5
 KIT_REMAP_SLACK ?= 150
 # Every violating endpoint is worked on, since the replacement slows paths all over the block
 KIT_REPAIR_TNS  ?= 100
+# Each global route of the whole block moves the worst paths by a few picoseconds, so setup is
+# repaired with a margin, and SS and FF repair again in rounds after legalisation
+KIT_SETUP_MARGIN  ?= 10
+KIT_REPAIR_ROUNDS ?= 2
+# Useful skew at the solver's word registers, on top of the base tree's own buffer
+KIT_SKEW_PINS   ?= u_solver.word[*]_reg/CLK
+KIT_SKEW_BUFFER ?= BUFx4_ASAP7_75t_L
+KIT_SKEW_KEEP   ?= 60
 KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
 KIT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
 # Report sessions of one thread each that run side by side
