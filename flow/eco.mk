@@ -3,7 +3,8 @@
 # routed database, which make rebuilds from the frozen RTL and scripts. KIT_ECO_BASE names
 # another routed database for a trial.
 
-.PHONY: kit-tech kit-eco kit-eco-base-report kit-eco-report kit-eco-estimate-report kit-eco-check \
+.PHONY: kit-tech kit-eco kit-eco-base-report kit-eco-report kit-eco-estimate-report kit-eco-repair-report \
+        kit-eco-check \
         kit-eco-signoff
 
 KIT_ECO_DIR     ?= build/$(DESIGN)_eco
@@ -40,48 +41,76 @@ KIT_REPORT_JOBS   ?= 3
 kit-tech: $(KIT_DIR)/exclusion.txt $(KIT_DIR)/setRC.tcl $(KIT_RULES)
 kit-eco: $(KIT_ECO_DIR)/7_final.gds
 
-# Technology of the updated kit, derived from the installed platform
-KIT_TECH_PY = flow/tech/kit.py
+# Content stamps, as for the base stages, kept in the ECO's own folder
+define kit_stamp
+$(KIT_ECO_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "kit $(1): inputs changed"; fi
+endef
 
-$(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/families.txt &: flow/tech/exclusion.py $(KIT_TECH_PY)
+# Technology of the updated kit, derived from the installed platform
+KIT_TECH_PY      = flow/tech/kit.py
+KIT_SS_LIBERTY   = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
+EXCLUSION_INPUTS = flow/tech/exclusion.py $(KIT_TECH_PY) $(KIT_SS_LIBERTY)
+LAYER_RC_INPUTS  = flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/setRC.tcl
+RULES_INPUTS     = flow/tech/rcx_rules.py flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/rcx_patterns.rules
+
+KIT_TECH  = $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/setRC.tcl
+KIT_STAGE = flow/lib/kit.tcl flow/lib/backend.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH) $(SDC_FUNC)
+KIT_STAGE_VARS = MACROS VT_LIST CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER KIT_ECO_REROUTE \
+                 ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP ROUTE_ITERATIONS
+REMAP_INPUTS  = $(KIT_ECO_BASE) flow/scripts/eco_kit_remap.tcl $(KIT_STAGE)
+REMAP_VARS    = $(KIT_STAGE_VARS) KIT_REMAP_SLACK
+REPAIR_INPUTS = $(KIT_ECO_DIR)/1_remap.odb flow/scripts/eco_kit_repair.tcl $(KIT_STAGE)
+REPAIR_VARS   = $(KIT_STAGE_VARS) KIT_ECO_CORNERS KIT_HOLD_MARGIN KIT_REPAIR_TNS KIT_REPAIR_ROUNDS \
+                KIT_SKEW_PINS KIT_SKEW_BUFFER KIT_SKEW_KEEP KIT_SETUP_MARGIN PLACE_MAX_UTIL
+ROUTE_STAGE_INPUTS = $(KIT_ECO_DIR)/2_repair.odb flow/scripts/eco_kit_route.tcl $(KIT_STAGE)
+FINAL_INPUTS  = $(KIT_ECO_DIR)/3_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+
+$(eval $(call kit_stamp,kit_exclusion,$(EXCLUSION_INPUTS),PLATFORM_DIR))
+$(eval $(call kit_stamp,kit_layer_rc,$(LAYER_RC_INPUTS),PLATFORM_DIR))
+$(eval $(call kit_stamp,kit_rules,$(RULES_INPUTS),PLATFORM_DIR))
+$(eval $(call kit_stamp,1_remap,$(REMAP_INPUTS),$(REMAP_VARS)))
+$(eval $(call kit_stamp,2_repair,$(REPAIR_INPUTS),$(REPAIR_VARS)))
+$(eval $(call kit_stamp,3_route,$(ROUTE_STAGE_INPUTS),$(KIT_STAGE_VARS)))
+$(eval $(call kit_stamp,7_final,$(FINAL_INPUTS),MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
+
+$(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/families.txt &: \
+  $(KIT_ECO_DIR)/kit_exclusion.md5
 	python3 flow/tech/exclusion.py $(KIT_DIR)
 
-$(KIT_DIR)/setRC.tcl: flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/setRC.tcl
+$(KIT_DIR)/setRC.tcl: $(KIT_ECO_DIR)/kit_layer_rc.md5
 	@mkdir -p $(@D)
 	python3 flow/tech/layer_rc.py $@
 
-$(KIT_RULES): flow/tech/rcx_rules.py flow/tech/layer_rc.py $(KIT_TECH_PY) $(PLATFORM_DIR)/rcx_patterns.rules
+$(KIT_RULES): $(KIT_ECO_DIR)/kit_rules.md5
 	@mkdir -p $(@D)
 	python3 flow/tech/rcx_rules.py $@
 
-KIT_TECH  = $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/setRC.tcl
-KIT_STAGE = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
-
-# Replacement, legalisation and incremental global route
-$(KIT_ECO_DIR)/1_remap.odb $(KIT_ECO_SNAPSHOT) &: $(KIT_ECO_BASE) flow/scripts/eco_kit_remap.tcl $(KIT_STAGE) \
-  flow/lib/backend.tcl $(SDC_FUNC)
+# Replacement, legalisation and global route
+$(KIT_ECO_DIR)/1_remap.odb $(KIT_ECO_SNAPSHOT) &: $(KIT_ECO_DIR)/1_remap.md5
 	STAGE_IN=$(KIT_ECO_BASE) STAGE_OUT=$(KIT_ECO_DIR)/1_remap.odb \
 	  $(OPENROAD) -log $(KIT_ECO_DIR)/1_remap.log flow/scripts/eco_kit_remap.tcl
 
 # Repair at the updated RC, one corner a session
 # SS repairs slew, fanout, setup and hold, FF and TT hold, each on the global route's parasitics.
-$(KIT_ECO_DIR)/2_repair.odb: $(KIT_ECO_DIR)/1_remap.odb flow/scripts/eco_kit_repair.tcl flow/lib/backend.tcl \
-  $(KIT_STAGE) $(SDC_FUNC)
-	in=$<; for corner in $(KIT_ECO_CORNERS); do \
+$(KIT_ECO_DIR)/2_repair.odb: $(KIT_ECO_DIR)/2_repair.md5
+	in=$(KIT_ECO_DIR)/1_remap.odb; for corner in $(KIT_ECO_CORNERS); do \
 	  STAGE_IN=$$in STAGE_OUT=$(KIT_ECO_DIR)/2_repair_$$corner.odb KIT_CORNER=$$corner \
 	    $(OPENROAD) -log $(KIT_ECO_DIR)/2_repair_$$corner.log flow/scripts/eco_kit_repair.tcl || exit 1; \
 	  in=$(KIT_ECO_DIR)/2_repair_$$corner.odb; \
 	done; cp $$in $@
 
 # Detailed route
-$(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/2_repair.odb flow/scripts/eco_kit_route.tcl $(KIT_STAGE)
-	STAGE_IN=$< STAGE_OUT=$@ THREADS=$(KIT_ROUTE_THREADS) \
+$(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/3_route.md5
+	STAGE_IN=$(KIT_ECO_DIR)/2_repair.odb STAGE_OUT=$@ THREADS=$(KIT_ROUTE_THREADS) \
 	  $(if $(KIT_ROUTE_LOCK),flock $(KIT_ROUTE_LOCK)) openroad -no_init -no_splash -threads $(KIT_ROUTE_THREADS) \
 	  -exit -log $(KIT_ECO_DIR)/3_route.log flow/scripts/eco_kit_route.tcl
 
 # Fill, final database and DEF, stream
-$(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.def &: $(KIT_ECO_DIR)/3_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
-	STAGE_IN=$< STAGE_OUT=$(KIT_ECO_DIR)/7_final.odb \
+$(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.def &: $(KIT_ECO_DIR)/7_final.md5
+	STAGE_IN=$(KIT_ECO_DIR)/3_route.odb STAGE_OUT=$(KIT_ECO_DIR)/7_final.odb \
 	  $(OPENROAD) -log $(KIT_ECO_DIR)/7_final.log flow/scripts/finish.tcl
 
 $(KIT_ECO_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -131,6 +160,10 @@ KIT_GRT_DB ?= $(BUILD_DIR)/6_grt.odb
 kit-eco-estimate-report: $(KIT_REPORT_INPUTS)
 	$(call kit_timing,$(KIT_GRT_DB),grt_old,KIT_PARASITICS=estimate KIT_RC=platform)
 	$(call kit_timing,$(KIT_GRT_DB),grt_new,KIT_PARASITICS=estimate KIT_RC=kit)
+	$(call kit_timing,$(KIT_ECO_DIR)/2_repair.odb,repair_new,KIT_PARASITICS=estimate KIT_RC=kit)
+
+# The repaired successor alone
+kit-eco-repair-report: $(KIT_ECO_DIR)/2_repair.odb $(KIT_REPORT_INPUTS)
 	$(call kit_timing,$(KIT_ECO_DIR)/2_repair.odb,repair_new,KIT_PARASITICS=estimate KIT_RC=kit)
 
 # No barred instance, and macros, pins and supply wires where the base has them
