@@ -154,27 +154,27 @@ legalise_and_route $corner ""
 
 # Rounds on the legal cells and their new guides
 # Legalisation and each global route of the whole block move the worst paths by a few
-# picoseconds, and the FF session's hold buffers cost SS setup, so SS and FF, which loads SS
-# too, repair setup and hold again as long as a round still gains.
+# picoseconds, and the FF session's hold buffers cost SS setup and slew, so SS and FF, which
+# loads SS too, repair slew, setup and hold again as long as a round still gains.
 if {$corner ne "TT"} {
   for {set round 1} {$round <= $::env(KIT_REPAIR_ROUNDS)} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
+    set slews [sta::max_slew_violation_count]
     report_corner "kit eco $corner round $round"
-    if {$setup >= 0 && $hold >= 0} {
+    if {$setup >= 0 && $hold >= 0 && $slews == 0} {
       break
     }
     if {!$full} {
       global_route -start_incremental
     }
-    if {$corner eq "SS"} {
-      repair_design
-    }
+    repair_design
     repair_timing -setup -setup_margin $::env(KIT_SETUP_MARGIN) -repair_tns $::env(KIT_REPAIR_TNS) \
       -max_utilization $::env(PLACE_MAX_UTIL)
     repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
     legalise_and_route $corner _$round
-    if {[sta::worst_slack -max] < $setup + 0.5 && [sta::worst_slack -min] < $hold + 0.5} {
+    if {[sta::worst_slack -max] < $setup + 0.5 && [sta::worst_slack -min] < $hold + 0.5
+        && [sta::max_slew_violation_count] >= $slews} {
       break
     }
   }
