@@ -100,20 +100,27 @@ The ECO stage
 ``make kit-eco`` runs in build/thornback_eco/ on build/thornback/6_route.odb (``KIT_ECO_BASE``
 names another database for a trial):
 
-1. ``1_remap``: every barred instance is swapped or replaced in place, the new and resized
-   cells are legalised with every other cell locked, supply pins are connected again and the
-   block is routed globally.
+1. ``1_remap``: the base is timed at SS at the updated RC, every barred instance is swapped or
+   replaced in place (by slack where there is a choice, see below), the new and resized cells
+   are legalised with every other cell locked, supply pins are connected again and the block
+   is routed globally.
 2. ``2_repair``: one session a corner (SS, then FF, then TT) repairs at the updated layer RC with
    the exclusion list as don't-use, on the global route's parasitics. The SDC is read after the
-   parasitics, so the port budgets' reference register is the one at that corner. SS repairs
-   slew, capacitance, fanout, setup (every violating endpoint) and hold, FF and TT hold.
+   parasitics, so the port budgets' reference register is the one at that corner. SS first
+   delays the clock of the solver's word registers, then repairs slew, capacitance, fanout,
+   setup (every violating endpoint, 10 ps margin) and hold. FF loads SS as well and repairs
+   hold against SS setup, TT repairs hold. SS and FF repair again after each legalisation and
+   global route, up to two rounds.
 3. ``3_route``: detailed route on 9 threads under /var/cache/thornback/dr.lock
    (``KIT_ROUTE_THREADS``, ``KIT_ROUTE_LOCK``).
 4. ``7_final``: fill, DEF and GDS, as the base's finish stage does.
 
-``make kit-eco-base-report`` times the base extracted with the platform's rules and with the
-updated ones, and ``make kit-eco-report`` times the successor, each mode and corner in a
-session of its own. ``make kit-eco-estimate-report`` does the same on global-route estimates.
+Each stage reruns when the content of its inputs or its settings change, through md5 stamps in
+the ECO's folder, as the base stages do. ``make kit-eco-base-report`` times the base extracted
+with the platform's rules and with the updated ones, and ``make kit-eco-report`` times the
+successor, each mode and corner in a session of its own. ``make kit-eco-estimate-report`` does
+the same on global-route estimates, and ``make kit-eco-repair-report`` on the repaired
+successor alone.
 
 The route step
 --------------
@@ -282,6 +289,121 @@ about 35 minutes, 40% into its second iteration, to free the cores
 for a check of CI before the landing. Its first iteration ended with 22,512 violations, against
 27,213 for the base's full reroute in closure_3, and the second stood at 16,721 at 40%.
 
+Second attempt: replacement by slack and useful skew (kit_eco_c6)
+------------------------------------------------------------------
+
+The first runs stopped about 70 ps short at SS after repair. On run c5's global-route database
+(old tree, without the base's skew buffer) the old scripts began the SS session at -211.1 ps
+and their repair ended at -73.3 ps, with 35 failing endpoints, 33 of them bits of
+``u_solver.word``. The worst path starts at the read port of ``u_acc_bank_p1_s1_b``, whose clock
+arrives 69 ps after the word registers' own, so after the macro's 240 ps clock-to-output the
+logic has about 580 ps. Seven of its stages were two-cell replacements::
+
+  34.1  865.0 ^ _154062_/Y (AND4x1_ASAP7_75t_SL)
+  35.0  900.2 ^ _154079__kit0/Y (AND5x1_ASAP7_75t_SL)
+  10.1  910.4 v _154079_/Y (INVx1_ASAP7_75t_SL)
+  32.9  943.4 v _154080__kit0/Y (OR4x1_ASAP7_75t_SL)
+  16.1  959.6 ^ _154080_/Y (INVx1_ASAP7_75t_SL)
+  ...
+  38.1 1148.6 v _154202__kit0/Y (OA221x2_ASAP7_75t_SL)
+   8.0 1156.8 ^ _154202_/Y (INVx2_ASAP7_75t_SL)
+  ...
+  30.0 1383.9 v _192752__kit0/Y (OR3x1_ASAP7_75t_SL)
+  21.0 1405.0 ^ _192752_/Y (NAND3x1_ASAP7_75t_SL)
+  -73.3 slack (VIOLATED)
+
+We read two causes from it. The default replacement of a barred NAND4, NOR4, NAND5, OAI221 and
+the like adds a stage on every input, the late one included, and a cell of the same family
+upsized by repair cannot take that stage out again. And the word registers capture late data
+while the paths that they launch had 80 to 95 ps to spare at the updated RC.
+
+Three changes followed, all in the ECO's own scripts:
+
+1. Replacement by slack. exclusion.py now also writes choices.tcl: for each family whose default
+   needs two cells, alternatives that keep some inputs one gate from the output (the full
+   adder's CON for MAJI, NAND3 or NAND2 behind an AND for NAND4 and NAND5, NOR3 or NOR2 behind
+   an OR for NOR4 and NOR5, AOI21, AOI22, AOI211, AOI221, OAI21 and OAI22 forms for the
+   three-input AOI and OAI cells, OAI211, OAI221, AOI222 and OAI222, and one AOI221 for
+   O2A1O1I), in every input order that keeps the function. Each is checked against Liberty
+   like the defaults and costed per input from the SS delay tables at a 30 ps slew and 2 fF
+   load, plus 5 ps per fF of input capacitance and 0.3 ps per ps of output slew. The remap
+   stage times the base at SS at the updated RC on placement parasitics, and a barred cell
+   whose output has less than 150 ps of slack (``KIT_REMAP_SLACK``) takes the option with the
+   best worst input, or the smaller of two within 1 ps.
+2. Useful skew. Before repair, the SS session puts a BUFx4 ahead of the ``u_solver.word[*]_reg``
+   clock pins on each leaf net, on top of the base tree's own buffer, when those registers'
+   captured paths fail and the paths that they launch keep more than 60 ps.
+3. Repair after legalisation. Setup is repaired with a 10 ps margin. After the legalisation and
+   the new global route, SS and FF repair slew, setup and hold again, up to two rounds while a
+   round gains, and FF loads SS as well, so its hold buffers are held against SS setup, as in
+   the base's own repair on its routed wires.
+
+The stage lines on run c6's global-route database (the new tree with the base's skew buffer)::
+
+  kit eco: 7059 replacements chosen by slack
+  kit eco: 91872 cells new or resized, 12948 removed, 28441 added, 0 flavour swaps in place
+  kit eco SS start setup wns -154.6 tns -31635.7
+  kit eco SS word registers: launched paths 94.2 ps, captured paths -18.5 ps
+  kit eco SS skew buffers 5: launched paths 87.2 ps, captured paths 4.7 ps
+  kit eco SS repaired setup wns 0.0 tns 0.0
+  kit eco FF round 1 hold wns -7.7 tns -7.7
+  kit eco FF round 1 max slew violations 29
+  kit eco FF repaired slow setup wns 0.0 tns 0.0
+  kit eco FF repaired fast hold wns 0.0 tns 0.0
+
+The table gives the estimates of ``make kit-eco-estimate-report`` and
+``make kit-eco-repair-report``, each mode and corner in a session of its own on the global
+route's parasitics, for run c6's global-route database as base. All are estimates, on the
+typical-only SRAM views and before any detailed route.
+
+============ ======== ============ ============ ============= =============
+Mode, corner Check    base, old RC base, new RC old scripts   new scripts
+============ ======== ============ ============ ============= =============
+func SS      setup    12.8         3.4          -34.7 (33)    20.4
+func SS      hold     19.0         18.8         13.6          13.6
+func TT      setup    106.8        102.7        115.9         117.9
+func TT      hold     13.3         13.3         8.6           8.4
+func FF      setup    151.4        149.7        158.6         162.0
+func FF      hold     4.7          6.0          0.6           1.2
+shift SS     setup    359.8        348.9        349.5         349.3
+shift SS     hold     28.2         28.7         24.0          21.1
+shift TT     setup    507.7        501.1        501.6         501.8
+shift TT     hold     16.9         17.2         10.9          8.4
+shift FF     setup    590.0        584.1        585.3         585.1
+shift FF     hold     9.7          9.7          4.9           2.5
+============ ======== ============ ============ ============= =============
+
+Slack is in ps, with the number of violating endpoints in parentheses. Neither successor has a
+slew or capacitance violation in any mode or corner. The old scripts' 33 failing endpoints are
+bits of ``u_solver.word``. The new successor's five worst SS setup paths (20.4 to
+24.1 ps) end in the canceller's adder tree (``u_canceller.re_total``) and a lane's basis unit,
+no longer in the solver.
+
+How much each change gave, from the SS sessions' own lines:
+
+======================================== ================== ==================
+Step                                     run c5, grt        run c6, grt
+======================================== ================== ==================
+start, old remap                         -211.1 (-65.8 ns)  -179.3 (-61.2 ns)
+start, remap by slack                    -169.5 (-36.8 ns)  -154.6 (-31.6 ns)
+word registers' captured paths, skew     -67.4 to -33.4     -18.5 to +4.7
+SS repaired, old scripts                 -73.3 (-2.23 ns)   -42.8 (-0.95 ns)
+SS repaired, new scripts                 met                met
+======================================== ================== ==================
+
+Worst slack in ps, with TNS in parentheses. On run c5's database the new scripts ran the SS
+session alone, before the 10 ps margin was added. The remap by slack gained 25 to 42 ps and halved
+TNS before any repair, at 2,500 more cells. With it and the skew buffers, repair_timing
+reached +0.2 ps before legalisation on run c5's database, where the old scripts stopped at
+-72.8 ps. Legalisation and the new global route then cost 4.5 to 7.8 ps, which the rounds or
+the 10 ps margin took back. An earlier run on run c6's database, without the margin and without
+rounds at FF, reported -0.3 ps of SS setup (1 endpoint) and -2.6 ps of FF hold (3 endpoints,
+``u_capture.tx_buffer.u_ram/wd_in``), and its FF session had read SS setup at -16.0 ps after its
+hold buffers and new global route.
+
+The successor has 123,441 cells at 65.93% utilisation against 121,093 at 64.94% with the old
+scripts, and 4.44% SLVT. No barred instance is left.
+
 Not run
 -------
 
@@ -291,3 +413,10 @@ take about as long as the base's (81.6 minutes on 11 threads in run closure_1), 
 signal net is routed again. An earlier detailed route of the tree trial was stopped 4 minutes
 into its first iteration (3,473 violations at 50%) to free the lock. The ECO has not run on the
 signed-off base, and the ``touched`` route path has not been tried on a small change.
+
+The second attempt ran on run c6's global-route database in place of its ``6_eco.odb``, the base
+of record, which was not finished in time, so the figures above are those of the tree and cells
+before the base's repair on its routed wires. It has no detailed route either, and the new
+replacements have been checked against Liberty in exclusion.py but not proved by ``signoff``'s
+equiv on this successor. The skew buffers' check reads the worst path that the word
+registers launch, which includes paths between word registers that the buffer does not change.
