@@ -38,3 +38,7 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-23,closure_4 (eco),eco,0.0,0,0.0,0,0,,54.2,,"stage 6_eco in a clean clone of bf1d536 on closure_2's route, FF session with the slow corner loaded: SS 6 slew buffers and 17 endpoints to the margin, FF 342 hold buffers, TT none; every signal net rerouted, clean in 5 iterations, 38 min on 10 threads, peak 24.7 GB; 589774 um, 1082296 vias; runs/closure_4.rst"
 2026-12-23,closure_4,signoff,-11.8,-124.5,4.6,0,0,12485,54.2,106041,"SIGNOFF FAIL, 27 checks pass: slack (setup -11.8 ps func SS, 17 solver registers from u_acc_bank_p1_s1_b); hold, electrical, ir 2.62%, drc, clocks, lock, mutants 86.7%/90% pass; own checks pass; recorded runs/signoff.csv; runs/closure_4.rst"
 2026-12-23,kit_eco_c3 (repair),eco,-68.8,-1881.2,-1.0,0,,,64.99,121316,"make kit-eco on closure_3's 6_eco.odb in a clean clone of 455ed06: 0 barred left, global-route estimate at the updated RC after the SS, FF and TT repairs; detailed route not finished at landing; runs/eco.rst"
+2026-12-23,c5 (cts),cts,-12.7,-143.7,0.0,,,19332,54,,"make route in a clean clone of 1ec19aa from an empty folder; same tree as closure_4; worst path u_acc_bank_p1_s1_b rclk to u_solver.word[31]_reg; trials of a BUFx2 or BUFx4 ahead of the word registers' clock pins read +11.5 and +15.7 ps on the word registers; route stopped in its first detailed-route iteration; runs/closure_5.rst"
+2026-12-24,closure_5 (cts),cts,-9.0,-33.1,0.0,,,,54,,"tree stage of 52188b6 on c5's placement: five BUFx4 ahead of the 33 word registers' clock pins; 2536 hold buffers; insertion 458.4 ps, skew 79.1 ps SS estimate; runs/closure_5.rst"
+2026-12-24,closure_5 (route),route,10.6,0,0.0,0,0,19380,54,,"global-route repair met at both corners (127 hold buffers); detailed route clean after 5 iterations, 91 min on 8 threads of which about 20 paused, peak 25.5 GB; 589805 um, 1081557 vias; SS setup on the flow's extraction +10.6 ps (u_solver.word[21]_reg)"
+2026-12-24,kit_eco_c6grt (repair),eco,20.4,0,1.2,,,,65.93,123441,"second kit-update ECO attempt (h_kit2 scripts: replacement by slack, skew buffer at the word registers, repair rounds after legalisation) on closure_5's 6_grt.odb, not its final base; every mode and corner met at the global-route estimate at the updated RC; no detailed route or signoff; runs/eco.rst"

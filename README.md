@@ -55,13 +55,13 @@ everything from an empty folder at commit 6c92800.
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
 
-The repair on the routed wires (stage 6_eco) mends hold and slew, but its last session routes
-every signal net again, because a detailed route on top of the old wires failed. That reroute
-moves the solver's paths from the accumulator banks by 14 to 17 ps, and they have no room for
-it (runs/closure_4.rst). The kit-update ECO (`make kit-eco`, runs/eco.rst) runs on the repaired
-base but misses setup by about 65 ps at the global-route estimate, so it is not signed off, and
-release 1.0 is not named. `eco/` holds no patch, because the kit update changes no RTL and no
-test.
+The kit-update ECO (`make kit-eco`, runs/eco.rst) replaces barred cells by slack, adds the same
+kind of skew buffer at the word registers and repairs after legalisation. On the global route of
+run closure_5's tree (before the repair on the routed wires) it met setup, hold and slew in
+both modes at every corner at the updated RC (worst SS setup +20.4 ps, FF hold +1.2 ps), but
+those are estimates. It has not been run on closure_5's final base, nor routed, extracted or
+signed off, so release 1.0 is not named. `make signoff` does not yet build or judge the
+successor. `eco/` holds no patch, because the kit update changes no RTL and no test.
 
 ### RTL freeze
 
@@ -115,10 +115,14 @@ cores that it may use, with as many threads, and the function checks to the rest
 `make place`, `make cts`, `make route`, `make eco` and `make finish` run the flow stage by
 stage into `build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
 `6_route.odb`, `6_eco.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the
-content of its inputs or settings changes. Stage 6_eco repairs on the flow's own extraction of
-the routed wires, one session a corner (SS for slew, setup and hold, FF and TT for hold), then
-legalises what changed and routes every signal net again on a new global route, because a
-detailed route on top of the old wires failed (runs/closure_2.rst). `make timing-report` times the final database in each mode and
+content of its inputs or settings changes. The tree stage puts one buffer ahead of the solver
+word registers' clock pins, so that they capture the accumulator banks' read data later (useful
+skew, runs/closure_5.rst). Stage 6_eco repairs on the flow's own extraction of the routed wires,
+one session a corner (SS for slew, setup and hold, FF and TT for hold), then legalises what
+changed, routes the nets of the changed cells globally by increments, and routes every signal
+net again on the route stage's guides with these new ones. A detailed route on top of the old
+wires failed (runs/closure_2.rst), and one on a new global route of the whole block moved the
+solver's paths by 14 to 17 ps (runs/closure_4.rst). `make timing-report` times the final database in each mode and
 corner on the flow's extraction, one session each, for comparison with `signoff`.
 
     make signoff
