@@ -71,6 +71,14 @@ route, after GRT repair     not reached            met, both corners       globa
 route, detailed             stopped                clean after 5 iterations, 589,805 um,
                                                    1,081,557 vias, peak 25.5 GB
 route, flow extraction, SS  not reached            +10.6 ps (u_solver.word[21]_reg)
+6_eco, SS session           not reached            met at the start, 4 cells to the 10 ps margin
+6_eco, FF session           not reached            369 hold buffers, both corners met
+6_eco, TT session           not reached            none
+6_eco, last session         not reached            740 nets on 373 changed cells routed
+                                                   globally by increments; every signal net
+                                                   routed again, clean after 5 iterations,
+                                                   93 min on 8 threads, peak 24.3 GB;
+                                                   590,115 um, 1,082,931 vias
 =========================== ====================== ======================= ======================
 
 The c5 route was stopped in its first detailed-route iteration to free memory for closure_5's,
@@ -78,3 +86,37 @@ so c5 gives only the tree figures.
 
 The route stage's detailed route took 91 minutes, of which about 20 were spent paused while the
 c5 router finished, since two routers at once would not fit the machine's memory.
+
+Sign-off
+--------
+
+The clone was fast-forwarded once more, to 3a15047, before the signoff step. That takes in the
+kit-update ECO scripts (which no base stage reads) and empties signoff/pending, since the setup
+row would have failed as stale once setup was met. ``signoff`` read, per mode and corner:
+
+============ ============ ============
+Mode, corner Setup (ps)   Hold (ps)
+============ ============ ============
+func SS      +1.7         +18.3
+func TT      +97.7        +12.1
+func FF      +143.2       +3.8
+shift SS     +414.1       +18.3
+shift TT     +551.7       +12.1
+shift FF     +623.9       +3.8
+============ ============ ============
+
+The worst setup path at SS is now a port path, ``rx_tdata[59]`` into ``rx_beat_data[59]_reg``,
+and no longer the solver. Static IR drop read 2.62% on VDD.
+
+The run ended with::
+
+  SIGNOFF PASS thornback: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the own checks passed: targets (SLVT 4.1%, utilisation 54.2%, die 1.4993:1, port banks
+within 30.4 ps of the mean at SS, one south-bank register 0.4 ps over the plan's 30 ps), scan
+shift through all eight chains (10,622 flops) and the four-state run. runs/signoff.csv is
+recorded from this run.
+
+What was not checked: the run did not rebuild synthesis, floorplan, grid and placement itself
+(run c5 did, from an empty folder, with the same inputs), and the kit-update successor was
+neither built nor judged.

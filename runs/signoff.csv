@@ -4,16 +4,16 @@ thornback,bench_estimate_latency_cycles,12
 thornback,bench_lane_cycles_per_sample,27
 thornback,bench_rx_latency_cycles,2
 thornback,bench_update_cycles,17370
-thornback,cell_area_um2,12485.3
+thornback,cell_area_um2,12491.9
 thornback,core_area_um2,35793.6
 thornback,die_area_um2,37482
 thornback,excepted_endpoints,344
 thornback,exceptions,14
-thornback,hold_slack_ns,0.004599
+thornback,hold_slack_ns,0.00382
 thornback,max_delays_ns,0.943
 thornback,period_ns,0.943
-thornback,power_mw,121.32
-thornback,setup_slack_ns,-0.011773
+thornback,power_mw,121.327
+thornback,setup_slack_ns,0.001711
 thornback,synth_cells,106190
 thornback,timed_endpoints,45268
-thornback,wire_length_um,589774
+thornback,wire_length_um,590116

@@ -19,38 +19,39 @@ south (bus, clocks, resets, scan) edges. The supply mesh is left out.
 
 ## Status
 
-The design is not signed off. Run `closure_4`, one `make signoff` in a clean clone of commit
-bf1d536 (fast-forwarded to 3afcf5e, which only empties signoff/pending, before the signoff
-step), passed every check of `signoff` but one: setup at SS in the functional mode misses by
-11.8 ps on 17 solver registers read from one accumulator bank. That miss stands in
-`signoff/pending` with its cause. Its build folder reused the stages up to the route from run
-`closure_3`, whose inputs are the same, and those came from run `closure_2`, which built
-everything from an empty folder at commit 6c92800.
+Run `closure_5`, one `make signoff SIGNOFF_ARGS=--record` in a clone of commit 3a15047, passed
+every check of `signoff` for `thornback` in both modes at every corner: "SIGNOFF PASS thornback: 28 passed". Its
+build folder took the stages up to placement from run `c5`, which built them from an empty folder
+with the same inputs, and the last session of stage 6_eco was run by hand after a fix to it
+(runs/closure_5.rst). The kit-update successor is not signed off, so release 1.0 is not named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | -11.8 ps, 17 of 22,527 endpoints, func SS (open); met at TT (+104 ps) and FF (+149 ps) | `closure_4` |
-| hold, every corner and mode | at least 0 | met, worst +4.6 ps at FF | `closure_4` |
+| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | `closure_5` |
+| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | `closure_5` |
 | slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.303 ns against 0.32 | `closure_4` |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 31.1 ps at most, one south-bank clk register at SS (u_canceller.fifo.entry_est[579]_reg, behind scan_out[6]), 1.1 ps over the plan's figure; east and west within 28.5 ps; spread inside each bank 29.1 ps at most; signoff clocks passes | `closure_4`, `make targets` |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most; signoff clocks passes | `closure_5`, `make targets` |
 | update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | `closure_4` bench |
 | cycles per cleaned sample | at most 2.0 | 2.00 | `closure_4` bench `workload` |
 | transmit sample to estimate | at most 12 cycles | 12 | `closure_4` bench `workload` |
 | receive in to cleaned out | at most 4 cycles | 2 | `closure_4` bench `workload` |
 | lane cycles per path and sample | 27 in the specification's update budget | 27.00 | `closure_4` bench, `tests/lane_order.sh` |
 | cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,041 standard cells placed | `closure_4` |
-| SLVT share | at most 35% | 3.8% | `closure_4`, `make targets` |
-| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | `closure_4` |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 | `closure_4`, `make targets` |
-| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | `closure_4` |
-| power at TT, workload | reported | 121.3 mW, 91.6 mW of it the macros' (estimate) | `closure_4` |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised | `closure_5` |
+| SLVT share | at most 35% | 4.1% | `closure_5`, `make targets` |
+| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | `closure_5` |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 | `closure_5`, `make targets` |
+| static IR drop | 3% per rail | 2.62% VDD (VSS 2.35% in closure_4); signoff ir passes | `closure_5` |
+| power at TT, workload | reported | 121.3 mW (estimate; the macros' share was read in closure_4 as 91.6 mW) | `closure_5` |
 | DRC | no marker beyond a stock block's | no marker beyond a stock block's | `closure_4` |
 | routing | no router marker, no open or short | no marker, open or short | `closure_4` |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst; 14 (closure_4's one open survivor) is caught by the `stream` run's overruns at the 12-cycle lead | `overrun_lead` (bench and mutants only) |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst; 14 (closure_4's one open survivor) is caught by the `stream` run's overruns at the 12-cycle lead | `closure_5` |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | `closure_4` |
-| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_4`, `make scan-shift` |
-| four-state after reset | no control output unknown | pass | `closure_4`, `make four-state` |
+| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_5`, `make scan-shift` |
+| four-state after reset | no control output unknown | pass | `closure_5`, `make four-state` |
+
+Rows that name `closure_4` were not measured again in `closure_5`, whose `signoff` run passed the
+checks behind them (electrical, clocks, drc, routing, coverage).
 
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
