@@ -130,15 +130,22 @@ timing-report: $(BUILD_DIR)/7_final.odb
 	cat $(REPORT_DIR)/timing_*.log | grep '^timing'
 
 # Sign-off
-# Every check of signoff on the final database and GDS, then the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any of them did. A run of record
-# passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is committed.
+# Every check of signoff on the base's final database and GDS with the project's own checks, then
+# the same for the kit-update successor. The successor is built from the base's 6_eco.odb while
+# the base is judged. Each part runs even when an earlier one fails, and the target fails if any
+# of them did. A run of record passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is
+# committed.
 .PHONY: signoff own-checks
 SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+	@mkdir -p $(KIT_ECO_DIR)
 	status=0; \
+	$(MAKE) kit-eco -o $(KIT_ECO_BASE) > $(KIT_ECO_DIR)/make.log 2>&1 & successor=$$!; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	wait $$successor || { tail -20 $(KIT_ECO_DIR)/make.log; status=1; }; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) kit-eco-check || status=1; \
 	exit $$status
 
 # Targets that signoff does not judge

@@ -33,13 +33,14 @@ KIT_REPAIR_ROUNDS ?= 2
 KIT_SKEW_PINS   ?= u_solver.word[*]_reg/CLK
 KIT_SKEW_BUFFER ?= BUFx4_ASAP7_75t_L
 KIT_SKEW_KEEP   ?= 60
-KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
+# The successor's detailed route runs beside the base's sign-off, not beside another route
+KIT_ROUTE_THREADS ?= 11
 KIT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
 # Report sessions of one thread each that run side by side
 KIT_REPORT_JOBS   ?= 3
 
 kit-tech: $(KIT_DIR)/exclusion.txt $(KIT_DIR)/setRC.tcl $(KIT_RULES)
-kit-eco: $(KIT_ECO_DIR)/7_final.gds
+kit-eco: $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
 
 # Content stamps, as for the base stages, kept in the ECO's own folder
 define kit_stamp
@@ -172,7 +173,7 @@ kit-eco-check: $(KIT_TECH)
 	KIT_CHECK_DIR=$(KIT_ECO_DIR)/check flow/checks/eco_kit.sh $(KIT_ECO_BASE) $(KIT_CHECK_DB)
 
 # Sign-off of the successor, then its own check
-kit-eco-signoff: $(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.gds
+kit-eco-signoff: $(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) kit-eco-check || status=1; \
