@@ -8,10 +8,11 @@ the west, east and south edges, two supply nets on M9 straps, and the views that
 writes from the routed database. The function of every port is in the interface
 specification, and the clocking, floorplan and power grid are in the specification.
 
-Every figure below comes from run ``closure_3`` (run record "Repair on the routed wires
-(closure_3)"), the latest finished database, and from the views that ``make views`` wrote from
-it. That database is not signed off (see Open items). The figures will be refreshed from the
-signed-off database and again from its ECO successor.
+Every figure below comes from run ``closure_5`` (run record "Useful skew at the solver's word
+registers and a reroute on kept guides (closure_5)"), whose ``signoff`` step ran at commit
+3a15047 and gave SIGNOFF PASS, and from the views that ``make views`` wrote from that run's
+final database. The figures will be refreshed from the ECO successor once it is routed and
+signed off (see Open items).
 
 Outline and pins
 ================
@@ -55,8 +56,8 @@ Clocks and resets
 ============ ======== ================================================ ===============================
 Port         Period   Domain                                           Insertion, min to max (ps)
 ============ ======== ================================================ ===============================
-``clk``      943 ps   everything except the AHB slave                  SS 350 to 461, TT 262 to 351,
-                                                                       FF 212 to 293
+``clk``      943 ps   everything except the AHB slave                  SS 353 to 461, TT 263 to 350,
+                                                                       FF 214 to 293
 ``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``               SS 50 to 56, TT 38 to 43,
                                                                        FF 32 to 36
 both         10 ns    scan shift, ``scan_en`` high                     as above
@@ -71,14 +72,17 @@ views carry it. The port registers lie around that mean as follows.
 Clock       Port       Furthest from the clock's mean  Spread of each edge's bank, SS
             registers  (``signoff``)                   and FF (``make targets``)
 =========== ========== =============================== ===============================
-``clk``     210        31.5 ps (SS), 27.2 ps (TT),     west 24.7 and 29.2 ps, east 7.6
-                       28.7 ps (FF)                    and 8.5 ps, south 17.4 and
-                                                       14.3 ps
-``hclk``    81         1.1 ps (SS, TT), 1.3 ps (FF)    south 2.0 and 2.4 ps
+``clk``     210        30.4 ps (SS), 26.4 ps (TT),     west 24.6 and 29.1 ps, east 8.2
+                       28.1 ps (FF)                    and 8.9 ps, south 17.0 and
+                                                       14.0 ps
+``hclk``    81         1.1 ps (SS), 1.2 ps (TT),       south 2.1 and 2.4 ps
+                       1.3 ps (FF)
 =========== ========== =============================== ===============================
 
 The ``clk`` register furthest from the mean is ``u_canceller.fifo.entry_est[579]_reg``, the
-last flop of scan chain 6, which drives ``scan_out[6]`` and sits 31.5 ps late at SS.
+last flop of scan chain 6, which drives ``scan_out[6]`` and sits 30.4 ps late at SS. That is
+0.4 ps over the specification's 30 ps for the port flop banks and inside sign-off's limit of
+47.2 ps.
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer in its own domain and then acts as a synchronous reset. Both must be held low for
@@ -114,23 +118,22 @@ four-phase handshake. Each port belongs to one clock.
 Timing at sign-off
 ==================
 
-``signoff`` timed the final database of ``closure_3`` with its own extraction and 5% OCV. The
-functional mode misses setup at SS. Every other corner and mode meets setup, and hold is met
-everywhere.
+``signoff`` timed the final database of ``closure_5`` with its own extraction and 5% OCV over
+45,268 endpoints. Setup and hold are met in both modes at every corner.
 
-====== ================================ ============ ============ ============
-Corner Functional setup                 Functional   Shift setup  Shift hold
-                                        hold
-====== ================================ ============ ============ ============
-SS     -23.4 ps, 21 of 22,527 endpoints +20.5 ps     +419.2 ps    +20.5 ps
-       (TNS -204.2 ps)
-TT     +74.0 ps                         +14.0 ps     +552.7 ps    +14.0 ps
-FF     +128.4 ps                        +8.6 ps      +626.9 ps    +8.6 ps
-====== ================================ ============ ============ ============
+====== ================ ============ ============ ============
+Corner Functional setup Functional   Shift setup  Shift hold
+                        hold
+====== ================ ============ ============ ============
+SS     +1.7 ps          +18.3 ps     +414.1 ps    +18.3 ps
+TT     +97.7 ps         +12.1 ps     +551.7 ps    +12.1 ps
+FF     +143.2 ps        +3.8 ps      +623.9 ps    +3.8 ps
+====== ================ ============ ============ ============
 
-In the functional mode the worst setup path at every corner runs from ``rx_tvalid`` to
-``u_canceller.fifo.beat_taken_reg/D``, inside the 298 ps that the receive budget leaves. Slew,
-capacitance and fanout are within their limits at every corner (worst slew 0.303 ns at SS
+In the functional mode the worst setup path at every corner runs from ``rx_tdata[59]`` to
+``rx_beat_data[59]_reg/D``, inside the 298 ps that the receive budget leaves, with 1.7 ps to
+spare at SS. The worst hold path is ``rx_tvalid`` into ``rx_beat_valid_reg/D`` at FF. Slew,
+capacitance and fanout are within their limits at every corner (worst slew 0.313 ns at SS
 against 0.32 ns).
 
 Scan
@@ -139,7 +142,7 @@ Scan
 Every flop is an SDFH scan flop, stitched by location into eight chains. ``scan_en`` high
 selects shift and opens every clock gate. Both clocks run at 10 ns in shift, and the functional
 ports should be held quiet. SDFH has only an inverting output, so a chain of odd length
-inverts its data. In ``closure_3`` every chain has an odd length.
+inverts its data. In ``closure_5`` every chain has an odd length.
 
 ====== ======= ======== ==========
 Chain  Clock   Flops    Polarity
@@ -150,14 +153,14 @@ Chain  Clock   Flops    Polarity
 ====== ======= ======== ==========
 
 Shifting a chain of 1,503 flops takes 15 us at 10 ns. ``make scan-shift`` shifted a
-pseudo-random stream through all eight chains of the final database of ``closure_3`` with no
-mismatch.
+pseudo-random stream through all eight chains of the final database of ``closure_5`` (10,622
+flops) with no mismatch.
 
 Power and IR drop
 =================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.70 V at TT, 0.77 V at
-FF). Run ``closure_3`` reported 121.3 mW at TT with the activity of the testbench's workload
+FF). Run ``closure_5`` reported 121.3 mW at TT with the activity of the testbench's workload
 run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW)
 plus the specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
 
@@ -175,7 +178,7 @@ VSS    2.35% (16.5   ``clkbuf_leaf_0_clk`` at (60.3,      1.3%
        mV)           233.3) um
 ====== ============= ==================================== ================
 
-These are ``closure_3``'s figures at TT (0.70 V) over the 246,838 supply pins of each net, so
+These are ``closure_5``'s figures at TT (0.70 V) over the 246,987 supply pins of each net, so
 the block meets its 3% share on both rails. Because they rest on the macros' placeholder power,
 they are estimates.
 
@@ -213,21 +216,21 @@ File                     Size     Made by                                       
 ``thornback_physical.v`` 25.0 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
                                                                                    of the database, and every supply pin on ``VDD`` or
                                                                                    ``VSS``
-``thornback_SS.spef``,   187 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
+``thornback_SS.spef``,   188 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
 ``_TT.spef``, ``_FF``    each     and the kit's via resistances, one corner a      with a load is annotated (101 drivers without loads
                                   session                                          have no wire)
-``thornback_func.sdc``,  131 kB   ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
-``thornback_shift.sdc``  each     extracted SS layout                              with no name unmatched; no path to an installed file
+``thornback_func.sdc``,  127 and  ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
+``thornback_shift.sdc``  131 kB   extracted SS layout                              with no name unmatched; no path to an installed file
 ======================== ======== ================================================ ====================================================
 
-On the database of ``closure_3`` the target passed in 8.3 minutes on three cores
-(``THREADS=3``) with one step at a time: 17 s for the abstract and netlists, 1.6 to 2.0
-minutes for each corner, 0.7 to 0.8 minutes for each SDC and 1.1 minutes for the read-back.
-The read-back found 105,887 cells in the logical netlist, 246,838 in the physical one (140,951
-of them fill, decap and taps) and 246,838 cell placements in the GDS. Its SPEF equals
-sign-off's own SS extraction of that run byte for byte, apart from the date, and its
-functional SDC names the same reference pins as sign-off's SS timing (the shift SDC does not,
-see Open items).
+On the final database of ``closure_5`` the target passed in 13.9 minutes with ``THREADS=2``
+and one step at a time, on a machine shared with two other flow runs. The stream copy,
+abstract and netlists took 20 s, each corner 2.8 to 3.0 minutes, each SDC 1.3 to 1.5 minutes
+and the read-back 2.0 minutes. The read-back found 106,094 cells in the logical netlist,
+246,987 in the physical one (140,893 of them fill, decap and taps) and 246,987 cell placements
+in the GDS. The SS SPEF equals sign-off's own SS extraction of that run byte for byte, apart
+from the date, and the functional SDC names the same reference pins as sign-off's SS timing
+(the shift SDC does not, see Open items).
 
 Timing views
 ------------
@@ -240,10 +243,10 @@ as the clock tree path of ``clk`` and ``hclk``, so the chip should time the bloc
 propagated clocks.
 
 Note that ``write_timing_model`` leaves the SDC's derates out of its arcs. At SS the view
-gives 560 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the database
-(``closure_3``, on the view's SPEF and SDC) gives 581 ps with the 5% derate and 553 ps without
-it. The chip must therefore apply its own OCV derate to the block's arcs. The slowest arc of
-the cleaned stream at 5 fF is 571 ps at SS, 423 ps at TT and 339 ps at FF.
+gives 558 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the logical
+netlist of ``closure_5`` on the view's SPEF and SDC gives 589 ps with the 5% derate and 561 ps
+without it. The chip must therefore apply its own OCV derate to the block's arcs. The slowest
+arc of the cleaned stream at 5 fF is 572 ps at SS, 423 ps at TT and 339 ps at FF.
 
 The SRAM macros have only a typical Liberty, which every corner reads, so every arc through
 them (the coefficient reads and the accumulator loop among them) is an estimate. Each Liberty
@@ -253,27 +256,27 @@ files hold the same parasitics, and only the cells' Liberty differs between corn
 Open items
 ==========
 
-- The block is not yet signed off at ``closure_3``. ``signoff`` gave SIGNOFF FAIL because
-  functional setup at SS misses by 23.4 ps on ``rx_tvalid`` (21 of 22,527 endpoints), through
-  a hold buffer that the FF repair added without the slow corner loaded. The run record
-  "Repair on the routed wires (closure_3)" gives the path and the fix. Its electrical check
-  also failed on a pending row for slew that no longer matched a miss, and that row has since
-  been removed. The next run, ``closure_4``, met hold and slew and left functional setup at
-  SS 11.8 ps short on 17 solver registers read from one accumulator bank (run record "Repair
-  on the routed wires with SS setup guarded at FF (closure_4)"). Its outline, pins and grid are
-  those above. Its views were not built, so the figures in this document stay those of
-  ``closure_3``.
-- The ECO successor has no views yet. Its views need its own database and its scaled
-  extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
+- ``closure_5`` gave SIGNOFF PASS for the base block in both modes at every corner, and the
+  scan shift, four-state and targets checks passed on its final database. The run did not
+  build every stage itself. Synthesis, floorplan, grid and placement were taken from run
+  ``c5`` by their content stamps, since their inputs had not changed, and the last session of
+  stage 6_eco was run by hand after a fix to that stage. A ``make signoff`` from a clean
+  checkout, with every stage built in one run, is still needed for the base, and its result
+  is not recorded here.
+- The kit-update ECO successor has not been routed, extracted or signed off at this commit,
+  and its views have not been built, so this document gives no figures for it. Its views need
+  its own database and its scaled extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
   remains the check of the block at the chip.
 - The SDC files name their reference pins from the SS corner. Sign-off picks the pin nearest
-  the mean at each corner on its own. In ``closure_3`` it named
-  ``u_canceller.fifo.older_base[4]_reg/CLK`` for ``clk`` at SS, ``older_base[8]_reg/CLK`` at TT
-  and ``rx_beat_valid_reg/CLK`` at FF, and a later layout may pick other pins.
+  the mean at each corner on its own. In ``closure_5`` it named
+  ``u_solver.stage[3][9]_reg/CLK`` for ``clk`` at SS, ``u_update_ctrl.state[1]_reg/CLK`` at TT
+  and ``u_solver.g_lane[1].multiplier.y[30]_reg/CLK`` at FF, and for ``hclk``
+  ``ahb_hrdata[11]_reg/CLK``, ``ahb_hrdata[1]_reg/CLK`` and ``req_wdata[17]_reg/CLK``. A later
+  layout may pick other pins.
 - The shift SDC names a different reference pin for the ``clk`` ports
-  (``u_canceller.fifo.entry_est[1010]_reg/CLK``) from sign-off's SS timing
-  (``u_canceller.fifo.older_base[4]_reg/CLK``). The budgets in shift leave 8 ns, so the
-  difference does not matter there, but the file is not what sign-off read.
+  (``u_canceller.coef_operand_q[52]_reg/CLK``) from sign-off's SS timing of the shift mode
+  (``u_solver.stage[3][9]_reg/CLK``). The budgets in shift leave 8 ns, so the difference does
+  not matter there, but the file is not what sign-off read.
