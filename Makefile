@@ -119,8 +119,8 @@ clean:
 # Clock tree, routing and finishing
 include flow/backend.mk
 
-# Hand-off views
-include flow/views.mk
-
 # Kit-update ECO
 include flow/eco.mk
+
+# Hand-off views of the base and of the successor
+include flow/views.mk

@@ -185,12 +185,13 @@ they are estimates.
 Views
 =====
 
-``make views`` writes the views of a finished database into ``build/views/<name>/``, where the
-name is that of the database's folder (``thornback`` for the base build, ``thornback_eco`` for
-the ECO successor). ``VIEWS_DB`` names the database and ``VIEWS_RULES`` the extraction rules,
-for example::
+``make views`` writes the views of the base and of the kit-update successor into
+``build/views/thornback/`` and ``build/views/thornback_eco/``, building either database first
+if it is missing. The successor's SPEF is extracted with the kit update's scaled rules. One
+finished database alone takes ``make views-db VIEWS_DB=<database>`` (with ``VIEWS_RULES`` for
+other extraction rules), which is how the base's views below were written::
 
-    make views VIEWS_DB=build/thornback_eco/<final>.odb VIEWS_RULES=<scaled rules of the ECO>
+    make views-db VIEWS_DB=build/thornback/7_final.odb
 
 Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of

@@ -1,5 +1,5 @@
 # Kit-update ECO on the routed base
-# Included at the end of the Makefile. The ECO has its own build folder, and reads the base's
+# Included after the base's stages. The ECO has its own build folder, and reads the base's
 # routed database, which make rebuilds from the frozen RTL and scripts. KIT_ECO_BASE names
 # another routed database for a trial.
 

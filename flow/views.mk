@@ -1,11 +1,10 @@
 # Hand-off views for chip integration
-# Included at the end of the Makefile. VIEWS_DB names a finished database, whose GDS lies beside
-# it, and the views go to a folder named after the database's own folder, so the base build and
-# the ECO successor keep theirs apart:
-#   make views
-#   make views VIEWS_DB=build/thornback_eco/<final>.odb VIEWS_RULES=<the ECO's scaled rules>
+# Included after the ECO's rules. make views writes the views of the base and of the
+# kit-update successor. VIEWS_DB names one finished database, whose GDS lies beside it, and the
+# views go to a folder named after the database's own folder, so the two keep theirs apart:
+#   make views-db VIEWS_DB=build/thornback/7_final.odb
 
-.PHONY: views
+.PHONY: views views-db
 
 VIEWS_DB      ?= $(BUILD_DIR)/7_final.odb
 VIEWS_GDS     ?= $(basename $(VIEWS_DB)).gds
@@ -26,7 +25,11 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
                 $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
               $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-views: $(VIEWS_DIR)/checked.log
+views: $(BUILD_DIR)/7_final.gds $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
+	$(MAKE) views-db VIEWS_DB=$(BUILD_DIR)/7_final.odb
+	$(MAKE) views-db VIEWS_DB=$(KIT_ECO_DIR)/7_final.odb VIEWS_RULES=$(KIT_RULES)
+
+views-db: $(VIEWS_DIR)/checked.log
 
 # Stream, copied as the stage wrote it
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
