@@ -189,9 +189,8 @@ Views
 ``build/views/thornback/`` and ``build/views/thornback_eco/``, building either database first
 if it is missing. The successor's SPEF is extracted with the kit update's scaled rules. One
 finished database alone takes ``make views-db VIEWS_DB=<database>`` (with ``VIEWS_RULES`` for
-other extraction rules), which is how the base's views below were written::
-
-    make views-db VIEWS_DB=build/thornback/7_final.odb
+other extraction rules). The base's views below were written by that recipe from the final
+database of run ``closure_5``, before the target took its present name.
 
 Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
