@@ -67,7 +67,10 @@ REPAIR_INPUTS = $(KIT_ECO_DIR)/1_remap.odb flow/scripts/eco_kit_repair.tcl $(KIT
 REPAIR_VARS   = $(KIT_STAGE_VARS) KIT_ECO_CORNERS KIT_HOLD_MARGIN KIT_REPAIR_TNS KIT_REPAIR_ROUNDS \
                 KIT_SKEW_PINS KIT_SKEW_BUFFER KIT_SKEW_KEEP KIT_SETUP_MARGIN PLACE_MAX_UTIL
 ROUTE_STAGE_INPUTS = $(KIT_ECO_DIR)/2_repair.odb flow/scripts/eco_kit_route.tcl $(KIT_STAGE)
-FINAL_INPUTS  = $(KIT_ECO_DIR)/3_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl
+SPEF_INPUTS   = $(KIT_ECO_DIR)/3_route.odb flow/scripts/eco_kit_extract.tcl $(KIT_RULES) flow/scripts/eco_kit_lib.tcl
+SWAP_INPUTS   = $(KIT_ECO_DIR)/3_route.odb $(KIT_ECO_DIR)/3_route.spef flow/scripts/eco_kit_swap.tcl $(KIT_STAGE)
+SWAP_VARS     = MACROS VT_LIST KIT_SWAP_HOLD_MARGIN KIT_SWAP_SETUP_KEEP KIT_SWAP_ROUNDS
+FINAL_INPUTS  = $(KIT_ECO_DIR)/3_swap.odb flow/scripts/finish.tcl flow/lib/kit.tcl
 
 $(eval $(call kit_stamp,kit_exclusion,$(EXCLUSION_INPUTS),PLATFORM_DIR))
 $(eval $(call kit_stamp,kit_layer_rc,$(LAYER_RC_INPUTS),PLATFORM_DIR))
@@ -75,6 +78,8 @@ $(eval $(call kit_stamp,kit_rules,$(RULES_INPUTS),PLATFORM_DIR))
 $(eval $(call kit_stamp,1_remap,$(REMAP_INPUTS),$(REMAP_VARS)))
 $(eval $(call kit_stamp,2_repair,$(REPAIR_INPUTS),$(REPAIR_VARS)))
 $(eval $(call kit_stamp,3_route,$(ROUTE_STAGE_INPUTS),$(KIT_STAGE_VARS)))
+$(eval $(call kit_stamp,3_spef,$(SPEF_INPUTS),))
+$(eval $(call kit_stamp,3_swap,$(SWAP_INPUTS),$(SWAP_VARS)))
 $(eval $(call kit_stamp,7_final,$(FINAL_INPUTS),MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
 
 $(KIT_DIR)/exclusion.txt $(KIT_DIR)/remap.tcl $(KIT_DIR)/choices.tcl $(KIT_DIR)/families.txt &: \
@@ -109,9 +114,34 @@ $(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/3_route.md5
 	  $(if $(KIT_ROUTE_LOCK),flock $(KIT_ROUTE_LOCK)) openroad -no_init -no_splash -threads $(KIT_ROUTE_THREADS) \
 	  -exit -log $(KIT_ECO_DIR)/3_route.log flow/scripts/eco_kit_route.tcl
 
+# Threshold swaps on the routed wires
+# The global-route estimate misses a few hold and slew figures of the routed wires. An LVT cell
+# and its RVT or SLVT twin share footprint and pins, so the last misses are mended by swaps with
+# the wires left as they are: SLVT drivers for slew at SS, then RVT cells on the hold paths at FF
+# and TT where SS setup keeps KIT_SWAP_SETUP_KEEP ps. Each corner is a session of its own on the
+# extracted wires at the updated rules.
+KIT_SWAP_HOLD_MARGIN ?= 3
+KIT_SWAP_SETUP_KEEP  ?= 50
+KIT_SWAP_ROUNDS      ?= 4
+KIT_SWAP = STAGE_IN=$(KIT_ECO_DIR)/3_route.odb KIT_SPEF=$(KIT_ECO_DIR)/3_route.spef \
+  KIT_SWAP_SDC=$(SDC_FUNC) KIT_SWAP_SLACK=$(KIT_ECO_DIR)/3_swap_slack.txt KIT_SWAP_ROUNDS=$(KIT_SWAP_ROUNDS)
+$(KIT_ECO_DIR)/3_route.spef: $(KIT_ECO_DIR)/3_spef.md5
+	STAGE_IN=$(KIT_ECO_DIR)/3_route.odb STAGE_OUT=$@ KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(KIT_RULES) \
+	  $(OPENROAD) -log $(KIT_ECO_DIR)/3_spef.log flow/scripts/eco_kit_extract.tcl
+
+$(KIT_ECO_DIR)/3_swap.odb: $(KIT_ECO_DIR)/3_swap.md5
+	$(KIT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=slack KIT_CORNER=SS KIT_SWAP_IN= KIT_SWAP_OUT=$(KIT_ECO_DIR)/3_swap_SS.txt \
+	  $(OPENROAD) -log $(KIT_ECO_DIR)/3_swap_SS.log flow/scripts/eco_kit_swap.tcl
+	$(KIT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=hold KIT_CORNER=FF KIT_SWAP_IN=$(KIT_ECO_DIR)/3_swap_SS.txt \
+	  KIT_SWAP_OUT=$(KIT_ECO_DIR)/3_swap_FF.txt $(OPENROAD) -log $(KIT_ECO_DIR)/3_swap_FF.log flow/scripts/eco_kit_swap.tcl
+	$(KIT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=hold KIT_CORNER=TT KIT_SWAP_IN=$(KIT_ECO_DIR)/3_swap_FF.txt \
+	  KIT_SWAP_OUT=$(KIT_ECO_DIR)/3_swap_TT.txt $(OPENROAD) -log $(KIT_ECO_DIR)/3_swap_TT.log flow/scripts/eco_kit_swap.tcl
+	$(KIT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=final KIT_CORNER=SS KIT_SWAP_IN=$(KIT_ECO_DIR)/3_swap_TT.txt \
+	  $(OPENROAD) -log $(KIT_ECO_DIR)/3_swap_final.log flow/scripts/eco_kit_swap.tcl
+
 # Fill, final database and DEF, stream
 $(KIT_ECO_DIR)/7_final.odb $(KIT_ECO_DIR)/7_final.def &: $(KIT_ECO_DIR)/7_final.md5
-	STAGE_IN=$(KIT_ECO_DIR)/3_route.odb STAGE_OUT=$(KIT_ECO_DIR)/7_final.odb \
+	STAGE_IN=$(KIT_ECO_DIR)/3_swap.odb STAGE_OUT=$(KIT_ECO_DIR)/7_final.odb \
 	  $(OPENROAD) -log $(KIT_ECO_DIR)/7_final.log flow/scripts/finish.tcl
 
 $(KIT_ECO_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
