@@ -1,13 +1,13 @@
-Kit-update ECO, first trials (kit_trial)
+Kit-update ECO (kit_trial to kit_eco_c5)
 ========================================
 
 The kit's late update bars every cell with a drive below x1, in every threshold flavour, and
 the SLVT sequential cells. It also adds 10% of wire capacitance on M1 to M4 and 6% on M5 to M7.
 The ECO successor must hold no barred instance, with the macros, pins and supply grid where the
-base has them. This record covers the scripts of ``make kit-eco`` and their runs on databases of
-the base before it was signed off: the routed database of the clean-checkout run ``closure_2``
-(commit 6c92800) and earlier stages. The ECO of record, on the signed-off base, has not run,
-and the successor here has not been detail-routed.
+base has them. This record covers the scripts of ``make kit-eco``, their trials on databases
+of the base before it was signed off (closure_2 and earlier stages, then closure_3 and run c6's
+global route), and the ECO of record on the signed-off base of run closure_5 (kit_eco_c5),
+which gave SIGNOFF PASS for ``thornback_eco``. The last section lists what is still open.
 
 Technology of the updated kit
 -----------------------------
@@ -97,8 +97,8 @@ cells. The ECO is therefore close to a new mapping of the block, not a patch.
 The ECO stage
 -------------
 
-``make kit-eco`` runs in build/thornback_eco/ on build/thornback/6_route.odb (``KIT_ECO_BASE``
-names another database for a trial):
+``make kit-eco`` runs in build/thornback_eco/ on build/thornback/6_eco.odb, the base's final
+routed database before fill (``KIT_ECO_BASE`` names another database for a trial):
 
 1. ``1_remap``: the base is timed at SS at the updated RC, every barred instance is swapped or
    replaced in place (by slack where there is a choice, see below), the new and resized cells
@@ -111,9 +111,11 @@ names another database for a trial):
    setup (every violating endpoint, 10 ps margin) and hold. FF loads SS as well and repairs
    hold against SS setup, TT repairs hold. SS and FF repair again after each legalisation and
    global route, up to two rounds.
-3. ``3_route``: detailed route on 9 threads under /var/cache/thornback/dr.lock
-   (``KIT_ROUTE_THREADS``, ``KIT_ROUTE_LOCK``).
-4. ``7_final``: fill, DEF and GDS, as the base's finish stage does.
+3. ``3_route``: detailed route on 11 threads (``KIT_ROUTE_THREADS``), under the lock that
+   ``KIT_ROUTE_LOCK`` names, if any.
+4. ``3_swap``: the routed wires are extracted with the updated rules, and the last hold and slew
+   misses are mended by threshold swaps that keep every wire (see the run of record below).
+5. ``7_final``: fill, DEF and GDS, as the base's finish stage does.
 
 Each stage reruns when the content of its inputs or its settings change, through md5 stamps in
 the ECO's folder, as the base stages do. ``make kit-eco-base-report`` times the base extracted
@@ -404,19 +406,172 @@ hold buffers and new global route.
 The successor has 123,441 cells at 65.93% utilisation against 121,093 at 64.94% with the old
 scripts, and 4.44% SLVT. No barred instance is left.
 
-Not run
--------
+Left out by the second attempt
+------------------------------
 
-No successor has been detail-routed to the end, so there is no routed or extracted figure for
-the ECO, no fill or GDS, and no ``signoff run signoff/thornback_eco.toml``. Its detailed route is expected to
-take about as long as the base's (81.6 minutes on 11 threads in run closure_1), since every
-signal net is routed again. An earlier detailed route of the tree trial was stopped 4 minutes
-into its first iteration (3,473 violations at 50%) to free the lock. The ECO has not run on the
-signed-off base, and the ``touched`` route path has not been tried on a small change.
+When the second attempt landed, no successor had been detail-routed to the end, so there was
+no routed or extracted figure for the ECO, no fill or GDS, and no
+``signoff run signoff/thornback_eco.toml``. The run of record below has since done all of it. An earlier detailed route of the tree trial was stopped 4 minutes
+into its first iteration (3,473 violations at 50%) to free the lock. The ECO had not run on the
+signed-off base.
 
 The second attempt ran on run c6's global-route database in place of its ``6_eco.odb``, the base
 of record, which was not finished in time, so the figures above are those of the tree and cells
 before the base's repair on its routed wires. It has no detailed route either, and the new
-replacements have been checked against Liberty in exclusion.py but not proved by ``signoff``'s
-equiv on this successor. The skew buffers' check reads the worst path that the word
+replacements had been checked against Liberty in exclusion.py only; signoff's equiv has since
+passed on the successor of record. The skew buffers' check reads the worst path that the word
 registers launch, which includes paths between word registers that the buffer does not change.
+
+The ECO of record on the signed-off base (kit_eco_c5)
+-----------------------------------------------------
+
+``make kit-eco`` ran in clone c6 (commit 05e3106, the ECO scripts as in the second attempt) on
+run closure_5's ``6_eco.odb``, the base that gave SIGNOFF PASS. Its detailed route ran on 11
+threads while the base's clean-checkout run waited for the router. The routed successor then
+missed hold and slew, and the swap stage was added (commit 6d5a038) and run on the same routed
+database.
+
+Barred instances of the base, by family (``flow/scripts/eco_kit_census.tcl`` on closure_5's
+``6_eco.odb``): XNOR2 16,451, NOR2 7,359, OAI21 6,934, NAND2 6,549, AOI21 6,286, MAJI 4,830,
+INV 4,801, NOR3 4,781, XOR2 4,369, HB1, HB3 and HB4 3,043, O2A1O1I 2,709, A2O1A1I 2,005, OAI22
+1,489, NAND3 715, OAI211 627, AOI211 607, NOR4 534, OAI31 432, OAI221 421, A2O1A1O1I 395,
+AOI22 277, AOI31 271, NAND4 219, NOR5 143, AOI221 140, NAND5 123 and 239 in nine other
+families, 76,749 of 106,080 cells (72%). Of them 60,758 take an allowed size of their own
+family, the 3,043 hold buffers take a BUFx2, and 12,948 are replaced by cells of other families.
+
+The stage lines::
+
+  kit eco: 7057 replacements chosen by slack
+  kit eco: 92242 cells new or resized, 12948 removed, 28441 added, 0 flavour swaps in place
+  kit eco: 116257 of 122858 signal nets on changed cells, 107332 wires removed (all)
+  kit eco barred left 0
+  kit eco SS start setup wns -151.5 tns -30903.2
+  kit eco SS word registers: launched paths 93.7 ps, captured paths -17.6 ps
+  kit eco SS skew buffers 5: launched paths 89.0 ps, captured paths 5.9 ps
+  kit eco SS repaired setup wns -1.0 tns -1.0
+  kit eco FF start hold wns -34.8 tns -6546.0
+  kit eco FF round 1 setup wns -6.2 tns -16.4
+  kit eco FF repaired slow setup wns 0.0 tns 0.0
+  kit eco FF repaired fast hold wns 0.0 tns 0.0
+  kit eco TT: no cell changed, the guides stand
+
+Legalisation moved the new and resized cells by 0.2 um on average and 4.3 um at most (HPWL
++4%), and the global route had no overflow (M2 44.2%, M3 48.0%). The detailed route took 93
+minutes on 11 threads (11 of them in pin access) and peaked at 27.6 GB. It ended with no
+violation, 618,590 um of wire and 1,184,494 vias.
+
+On the routed wires, extracted with the updated rules, setup met at every corner (+12.1 ps at
+SS), but the estimate had hidden hold and slew misses: 45 endpoints at FF (worst -8.5 ps,
+``singular[9]_reg/QN`` into ``s5[18]_reg/SI``) and 12 at TT, mostly scan inputs and macro
+write-data and address pins, and 7 slew pins at SS on two nets (worst 0.3334 ns against 0.32).
+``signoff run signoff/thornback_eco.toml`` on that successor agreed to the picosecond: SIGNOFF
+FAIL on slack (hold, both modes, TT and FF) and electrical, with the other 28 checks passing.
+
+A new detailed route would cost another 90 minutes and move every path again. An LVT cell and
+its RVT or SLVT twin have the same footprint and pins, so stage ``3_swap`` mends these misses
+with every wire kept. One session a corner reads the stage's SPEF: SS records each cell's
+setup slack and gives the two slew nets' drivers their SLVT twins; FF and TT walk each hold path
+under 3 ps from the endpoint back, and swap drivers outside the clock tree to RVT while their SS
+setup slack is at least 50 ps; a last SS session applies every swap and writes the database.
+A swapped flip-flop also needs more hold time at its own inputs, so the paths are taken again
+in rounds until none is left. Run on this successor::
+
+  kit swap SS slack start setup wns 12.1 tns 0.0
+  kit swap SS slack start max slew violations 7
+  kit swap: _125090_ to INVx1_ASAP7_75t_SL for the slew at _125090_/Y
+  kit swap: place27707 to BUFx2_ASAP7_75t_SL for the slew at _137187_/B
+  kit swap: _125089_ to INVx1_ASAP7_75t_SL for the slew at _125089_/Y
+  kit swap FF hold start hold wns -8.5 tns -92.4
+  kit swap FF hold round 1 endpoints under 3 ps: 180
+  kit swap FF hold round 1 mended 180, left 0, 157 swaps
+  kit swap FF hold round 2 endpoints under 3 ps: 0
+  kit swap TT hold start hold wns 7.1 tns 0.0
+  kit swap SS final start setup wns 12.1 tns 0.0
+  kit swap SS final start hold wns 6.9 tns 0.0
+  kit swap cells to flavour R: 154
+
+The first try of the stage swapped clock buffers too, because a hold path's pins begin at the
+clock source; the drivers are now taken only outside the clock network (``sta::is_clock``).
+
+Timing in the flow, each mode and corner in a session of its own on extracted parasitics with
+the SDC read after them (``make kit-eco-base-report`` and ``make kit-eco-report``):
+
+============ ======== =============== =============== =============== ===============
+Mode, corner Check    base, old rules base, new rules routed, no swap after swaps
+============ ======== =============== =============== =============== ===============
+func SS      setup    1.7             -2.5 (2)        12.1            12.1
+func SS      hold     18.3            17.8            0.5             10.0
+func TT      setup    97.7            92.2            133.5           133.5
+func TT      hold     12.1            11.9            -6.1 (12)       7.1
+func FF      setup    143.2           140.9           171.4           170.0
+func FF      hold     3.8             7.2             -8.5 (45)       2.2
+shift SS     setup    400.7           393.1           395.9           395.9
+shift SS     hold     29.5            29.6            17.4            23.8
+shift TT     setup    538.3           533.1           534.8           534.8
+shift TT     hold     16.9            17.2            13.8            13.8
+shift FF     setup    614.1           610.0           611.9           611.9
+shift FF     hold     8.4             8.7             4.5             4.5
+============ ======== =============== =============== =============== ===============
+
+Slack is in ps, with the number of violating endpoints in parentheses. The updated wire
+capacitance alone takes 4.2 ps from the base at SS (+1.7 to -2.5 ps, on ``rx_tdata[59]``) and
+adds one slew pin. After the ECO the worst SS setup path runs from the solver's ``phase_reg`` into the write data
+of accumulator bank ``u_acc_bank_p0_s0_a`` (+12.1 ps), and the receive input is at +62.2 ps.
+Before the swaps, signoff read the same hold misses in the shift mode as in the functional
+mode (-8.5 ps at FF on the same path), where the flow's shift session read +4.5 ps. The flow's
+shift SDC and the one signoff reads differ in their reference pin (see the chip integration
+notes); the difference in these figures was not traced further.
+
+``signoff run signoff/thornback_eco.toml --record`` in clone c6 on the successor after the swaps
+(7_final built from ``3_swap.odb``) gave "SIGNOFF PASS thornback_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, record", in both modes at every corner with the updated
+extraction rules:
+
+==================== ====================================================================
+Check                Figure
+==================== ====================================================================
+setup                +12.1 ps at SS (``u_solver.phase_reg`` into ``u_acc_bank_p0_s0_a``
+                     write data); +133.5 ps at TT, +170.0 ps at FF; shift +411.4 ps at SS
+hold                 +2.2 ps at FF (``scan_in[1]`` into a basis-unit scan input), +7.1 ps at
+                     TT, +10.0 ps at SS
+slew                 worst 0.3195 ns against 0.32 (``_141817_/A1`` at SS)
+clocks               port registers within 30.9 ps of the mean at SS (limit 47.2 ps)
+ir                   VDD 2.62%, VSS 2.36%
+power                128.6 mW at TT on the workload (121.3 mW for the base)
+frozen               ports, pins, pin order, outline, V7 to M9 unchanged
+equiv                equal to the synthesised netlist with scan_en at 0
+gatesim, bench       24 of 24 and 16 of 16
+mutants, coverage    90% and 90%; 99.6% of lines, 98.3% of branches
+drc, routing, lvs    pass, no router violation
+==================== ====================================================================
+
+``make kit-eco-check`` passed on it: 0 barred instances, and the outline, the 12 macros, the
+320 pin shapes and the 147,026 supply shapes as in the base. The scan shift of
+``tests/scan_shift.sh`` on the successor is given under the README's targets.
+
+=============================== ============ ============ ==============
+Point                           cells        utilisation  SLVT share
+=============================== ============ ============ ==============
+base (closure_5, 6_eco)         106,080      54.25%       4.06%
+after repair at three corners   123,821      66.00%       4.32%
+after swaps                     123,821      66.00%       4.33%
+=============================== ============ ============ ==============
+
+Utilisation counts cells, taps and macros over the core of 35,793.6 um2, with no fill. After
+the swaps 157 cells are RVT (0.13%). runs/kit_eco.png shows the successor's final database,
+drawn by flow/scripts/place_image.py as the README's picture of the base is. Against the base, signoff's ``[frozen]`` check counted
+17,744 cells added, 3 removed, 77,246 resized, 42,747 moved and 123,402 nets rerouted. Added
+cells include the replacements' second cells and the repair and hold buffers, and a replaced
+cell that keeps its name counts as resized.
+
+Open items
+----------
+
+The successor of record was built in clone c6 from run closure_5's base, whose stages up to
+placement came from run c5 and whose 6_eco last session was run by hand (runs/closure_5.rst).
+The swap stage was added after the route and run by make on the same routed database. No
+clean-checkout ``make signoff`` has built base and successor together yet, so release 1.0 is
+not named. FF hold in the successor is thin (+2.2 ps), and the hold walk swaps RVT cells only
+where the SS setup slack recorded before any swap is at least 50 ps, which the final SS
+session confirmed (+12.1 ps, unchanged) but does not guarantee in general. The touched
+route path has not been tried on a small change.

@@ -43,3 +43,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,closure_5 (route),route,10.6,0,0.0,0,0,19380,54,,"global-route repair met at both corners (127 hold buffers); detailed route clean after 5 iterations, 91 min on 8 threads of which about 20 paused, peak 25.5 GB; 589805 um, 1081557 vias; SS setup on the flow's extraction +10.6 ps (u_solver.word[21]_reg)"
 2026-12-24,kit_eco_c6grt (repair),eco,20.4,0,1.2,,,,65.93,123441,"second kit-update ECO attempt (h_kit2 scripts: replacement by slack, skew buffer at the word registers, repair rounds after legalisation) on closure_5's 6_grt.odb, not its final base; every mode and corner met at the global-route estimate at the updated RC; no detailed route or signoff; runs/eco.rst"
 2026-12-24,closure_5,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"SIGNOFF PASS thornback, 28 checks pass in both modes at every corner; worst setup rx_tdata[59] at SS; 6_eco: 4 SS cells, 369 FF hold buffers, 740 nets routed globally by increments, every net routed again on kept guides, clean after 5 iterations in 93 min; recorded runs/signoff.csv; runs/closure_5.rst"
+2026-12-24,kit_eco_c5 (route),eco,12.1,0,-8.5,0,0,,66.0,123821,"kit-update ECO of record on closure_5's 6_eco.odb in clone c6 at 05e3106: 7057 replacements by slack, 5 skew buffers, SS/FF/TT repair at the global-route estimate met except SS -1.0 ps; detailed route clean in 93 min on 11 threads, peak 27.6 GB; on the routed wires at the updated rules 45 FF and 12 TT hold misses and 7 SS slew pins; signoff thornback_eco FAIL on slack and electrical only"
+2026-12-24,kit_eco_c5,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"SIGNOFF PASS thornback_eco, 30 checks pass in both modes at every corner on the updated kit; stage 3_swap (6d5a038) on the routed successor: 3 SLVT drivers for slew, 154 RVT cells on hold paths, no wire changed; make kit-eco-check and scan shift pass; recorded runs/signoff.csv (thornback_eco rows); runs/eco.rst"

@@ -10,59 +10,70 @@ macros.
 
 ![placed and routed block, cells coloured by unit](runs/closure.png)
 
-The routed block of run `closure_4` (runs/closure_4.rst), 158.1 x 237.1 um, drawn by
+The routed base of run `closure_5` (runs/closure_5.rst), 158.1 x 237.1 um, drawn by
 flow/scripts/place_image.py. Cells are coloured by unit (canceller red, accumulator lane blue,
 solver green, capture and coefficient store purple, registers and control yellow, logic that
 synthesis named without a unit and the filler grey), the macros are labelled by role, and the
 signal pins show as red marks on the west (transmit), east (receive and cleaned output) and
-south (bus, clocks, resets, scan) edges. The supply mesh is left out.
+south (bus, clocks, resets, scan) edges. The supply mesh is left out. runs/kit_eco.png shows the
+kit-update successor in the same way.
 
 ## Status
 
-Run `closure_5`, one `make signoff SIGNOFF_ARGS=--record` in a clone of commit 3a15047, passed
-every check of `signoff` for `thornback` in both modes at every corner: "SIGNOFF PASS thornback: 28 passed". Its
-build folder took the stages up to placement from run `c5`, which built them from an empty folder
-with the same inputs, and the last session of stage 6_eco was run by hand after a fix to it
-(runs/closure_5.rst). The kit-update successor is not signed off, so release 1.0 is not named.
+Both configurations are signed off, each on its own run, but release 1.0 is not named, because
+no single clean-checkout `make signoff` has yet built and judged the two together.
 
-| Target | Specification | Measured | Run |
+- Base: run `closure_5`, `make signoff SIGNOFF_ARGS=--record` in a clone of commit 3a15047, gave
+  "SIGNOFF PASS thornback: 28 passed" in both modes at every corner, and the own checks passed.
+  Its build folder took the stages up to placement from run `c5`, which built them from an
+  empty folder with the same inputs, and the last session of stage 6_eco was run by hand after
+  a fix to it (runs/closure_5.rst).
+- Kit-update successor: run `kit_eco_c5`, `make kit-eco` on closure_5's `6_eco.odb` in the same
+  clone (commit 05e3106, with the swap stage of 6d5a038 added after its detailed route), gave
+  "SIGNOFF PASS thornback_eco: 30 passed" on the updated kit in both modes at every corner, and
+  `make kit-eco-check` passed (runs/eco.rst).
+- A clean-checkout `make signoff` (run `closure_6`, clone of 05e3106 with an empty build folder)
+  reached the route stage's detailed route and was killed there by the kernel's out-of-memory
+  killer, when the successor's sign-off and timing reports ran beside it. Its placement
+  differed from c5's by one mirrored cell (DPL-0020, 37,374 against 37,375), so the flow is not
+  bit-for-bit repeatable from placement on. The clone was fast-forwarded to 6d5a038 (no stage
+  input changed) and its route stage was started again.
+
+| Target | Specification | Base (`closure_5`) | Successor (`kit_eco_c5`) |
 |---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | `closure_5` |
-| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | `closure_5` |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.303 ns against 0.32 | `closure_4` |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most; signoff clocks passes | `closure_5`, `make targets` |
-| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | `closure_4` bench |
-| cycles per cleaned sample | at most 2.0 | 2.00 | `closure_4` bench `workload` |
-| transmit sample to estimate | at most 12 cycles | 12 | `closure_4` bench `workload` |
-| receive in to cleaned out | at most 4 cycles | 2 | `closure_4` bench `workload` |
-| lane cycles per path and sample | 27 in the specification's update budget | 27.00 | `closure_4` bench, `tests/lane_order.sh` |
-| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations | bench `workload`, model test `test_update_depth_on_the_workload` |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised | `closure_5` |
-| SLVT share | at most 35% | 4.1% | `closure_5`, `make targets` |
-| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | `closure_5` |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 | `closure_5`, `make targets` |
-| static IR drop | 3% per rail | 2.62% VDD (VSS 2.35% in closure_4); signoff ir passes | `closure_5` |
-| power at TT, workload | reported | 121.3 mW (estimate; the macros' share was read in closure_4 as 91.6 mW) | `closure_5` |
-| DRC | no marker beyond a stock block's | no marker beyond a stock block's | `closure_4` |
-| routing | no router marker, no open or short | no marker, open or short | `closure_4` |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst; 14 (closure_4's one open survivor) is caught by the `stream` run's overruns at the 12-cycle lead | `closure_5` |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | `closure_4` |
-| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch | `closure_5`, `make scan-shift` |
-| four-state after reset | no control output unknown | pass | `closure_5`, `make four-state` |
+| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS |
+| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes |
+| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 |
+| cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 |
+| transmit sample to estimate | at most 12 cycles | 12 | 12 |
+| receive in to cleaned out | at most 4 cycles | 2 | 2 |
+| lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 |
+| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`) | same RTL; the netlist is proved equal to the synthesised one |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed |
+| SLVT share | at most 35% | 4.1% (`make targets`) | 4.3% |
+| banned cells after the kit update | none | 76,749 of 106,080 barred | 0 (`make kit-eco-check`) |
+| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 (`make targets`) | 66.0% of the same core, the kit update's growth |
+| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS |
+| power at TT, workload | reported | 121.3 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate; macros 91.6 mW) |
+| DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
+| routing | no router marker, no open or short | none | none |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst | 90%, 90% |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% |
+| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch (`make scan-shift`) | 8 chains, 10,622 flops, no mismatch (`tests/scan_shift.sh` on its final database) |
+| four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
 
-Rows that name `closure_4` were not measured again in `closure_5`, whose `signoff` run passed the
-checks behind them (electrical, clocks, drc, routing, coverage).
+The successor's column comes from `signoff run signoff/thornback_eco.toml` and the ECO's own
+stage lines. Its behaviour figures are those of the bench on the same RTL, which signoff ran
+again for it; its gate-level runs use the synthesised netlist, to which signoff's equivalence
+check proved the successor equal with scan_en at 0.
 
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
 
-The kit-update ECO (`make kit-eco`, runs/eco.rst) replaces barred cells by slack, adds the same
-kind of skew buffer at the word registers and repairs after legalisation. On the global route of
-run closure_5's tree (before the repair on the routed wires) it met setup, hold and slew in
-both modes at every corner at the updated RC (worst SS setup +20.4 ps, FF hold +1.2 ps), but
-those are estimates. It has not been run on closure_5's final base, nor routed, extracted or
-signed off, so release 1.0 is not named. `make signoff` does not yet build or judge the
-successor. `eco/` holds no patch, because the kit update changes no RTL and no test.
+`eco/` holds no patch, because the kit update changes no RTL and no test.
 
 ### RTL freeze
 
@@ -129,8 +140,11 @@ corner on the flow's extraction, one session each, for comparison with `signoff`
     make signoff
 
 builds everything to the GDS and runs every check of `signoff run signoff/thornback.toml`, in both
-modes and at every corner, and then the project's own checks, which cover what `signoff` does not
-judge:
+modes and at every corner, and then the project's own checks. While the base is judged, the
+kit-update successor is built from the base's `6_eco.odb` (`make kit-eco`, log in
+`build/thornback_eco/make.log`), and then `signoff run signoff/thornback_eco.toml` and
+`make kit-eco-check` judge it. The target fails if any part fails. The own checks cover what
+`signoff` does not judge:
 
 | Target | Check |
 |---|---|
@@ -140,7 +154,9 @@ judge:
 
 Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
 runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight by default; runs
-`closure_2` to `closure_4` gave it ten) and every other stage on THREADS (four by default).
+`closure_2` to `closure_4` gave it ten), the successor's on KIT_ROUTE_THREADS (eleven), and
+every other stage on THREADS (four by default). A detailed route needs about 25 GB, so two of
+them, or one beside a sign-off run and the flow's timing reports, do not fit in 48 GB.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, as a run of record must.
 
     make kit-eco
@@ -148,14 +164,15 @@ runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight b
 builds the kit-update successor in `build/thornback_eco/` from the base's `6_eco.odb`: the
 exclusion list and the scaled layer RC and extraction rules are derived from the installed kit
 at build time (flow/tech/), every barred instance is replaced, the block is repaired one corner
-a session at the updated RC and routed again, and `make kit-eco-check` holds it to the kit
-update's own targets (no barred instance, macros, pins and supply wires as in the base).
-`signoff/thornback_eco.toml` signs it off. `make signoff` does not yet build or judge the
-successor.
+a session at the updated RC and routed again, and the last hold and slew misses on the routed
+wires are mended by threshold swaps that keep every wire (runs/eco.rst). `make kit-eco-check`
+holds it to the kit update's own targets (no barred instance, macros, pins and supply wires as
+in the base), and `signoff/thornback_eco.toml` signs it off.
 
     make views
 
-writes the hand-off views of the final database into `build/views/thornback/` (the GDS, an
-abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without physical cells,
-and the SDC of each mode) and reads each back in a fresh session. `VIEWS_DB` names another
-database, such as the ECO successor. The chip integration notes describe the views.
+writes the hand-off views of the base into `build/views/thornback/` and those of the successor
+into `build/views/thornback_eco/` (the GDS, an abstract LEF, Liberty and SPEF at SS, TT and FF,
+the netlist with and without physical cells, and the SDC of each mode), and reads each back in a
+fresh session. `make views-db VIEWS_DB=...` writes the views of one database. The chip
+integration notes describe the views.
