@@ -253,6 +253,36 @@ them (the coefficient reads and the accumulator loop among them) is an estimate.
 says so in its library comment. The kit has one set of extraction rules, so the three SPEF
 files hold the same parasitics, and only the cells' Liberty differs between corners.
 
+Kit-update successor
+====================
+
+After the kit's late update the block is delivered as its successor (run ``kit_eco_c5``,
+runs/eco.rst), which has no cell below x1 and no SLVT flip-flop and is timed with the updated
+wire capacitance. For chip integration it is a drop-in replacement for the base. The outline,
+the ports, their pin shapes, layers and order, the macros and the supply grid are those of
+the base, and signoff's ``[frozen]`` check and the project's own ECO check confirmed it. The
+RTL, the registers, the clocks and resets, the scan chains and the I/O budgets are unchanged.
+
+What does change is its timing and power. Signoff on the updated kit read these figures:
+
+================== ============================== ==============================
+Figure             Base (``closure_5``)            Successor (``kit_eco_c5``)
+================== ============================== ==============================
+setup, SS          +1.7 ps                        +12.1 ps
+hold, FF           +3.8 ps                        +2.2 ps
+port registers, SS 30.4 ps from the mean          30.9 ps from the mean
+IR drop            VDD 2.62%, VSS 2.35%           VDD 2.62%, VSS 2.36%
+power, TT          121.3 mW                       128.6 mW
+cells              106,082                        123,823 (66.0% of the core)
+================== ============================== ==============================
+
+Its views are in ``build/views/thornback_eco/`` and were written by ``make views-db`` from its
+final database, with the SPEF extracted by the updated rules. The read-back passed: 308 pins
+and the same arcs in the Liberty of each corner, 123,835 cells linked in the netlist, 244,441
+placements in the GDS, every loaded net annotated. The slowest clock-to-output of the cleaned
+stream is 583.4 ps at SS, 431.4 ps at TT and 346.3 ps at FF, about 12, 9 and 7 ps slower than
+the base's.
+
 Open items
 ==========
 
@@ -261,11 +291,12 @@ Open items
   build every stage itself. Synthesis, floorplan, grid and placement were taken from run
   ``c5`` by their content stamps, since their inputs had not changed, and the last session of
   stage 6_eco was run by hand after a fix to that stage. A ``make signoff`` from a clean
-  checkout, with every stage built in one run, is still needed for the base, and its result
-  is not recorded here.
-- The kit-update ECO successor has not been routed, extracted or signed off at this commit,
-  and its views have not been built, so this document gives no figures for it. Its views need
-  its own database and its scaled extraction rules through ``VIEWS_DB`` and ``VIEWS_RULES``.
+  checkout, with every stage built in one run, is still needed. The first one was killed by
+  the out-of-memory killer in its route stage, so it has no result.
+- The successor gave SIGNOFF PASS on the updated kit, built from ``closure_5``'s base in the
+  same way, and its last stage (threshold swaps on the routed wires) was added after its
+  detailed route and run by make on that routed database. It has not yet been built together
+  with the base by one clean-checkout ``make signoff``, so release 1.0 is not named.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
