@@ -42,4 +42,9 @@ After the stop
 The clone was fast-forwarded to 6d5a038, which changes no input of a base stage (make reported
 no changed stamp), and ``make build/thornback/6_route.odb`` started the route stage again at
 08:14, with the router's out-of-memory score raised so that a shortage would end it before the
-successor's sign-off. The rest of ``make signoff`` is left for the next run in this clone.
+successor's sign-off. Its global route and repair ran again, and its detailed route reached
+its third iteration (``Start 2nd optimization iteration``). At about 09:48 the out-of-memory
+killer ended it too (``Killed process 27089 ... anon-rss:25586060kB ... oom_score_adj:800``),
+this time beside ``signoff run signoff/thornback_eco.toml --release``. A detailed route of this
+block and a sign-off run together do not fit in the machine's memory, so the next clean run
+must run its detailed routes with nothing beside them but light jobs.

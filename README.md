@@ -37,7 +37,9 @@ no single clean-checkout `make signoff` has yet built and judged the two togethe
   killer, when the successor's sign-off and timing reports ran beside it. Its placement
   differed from c5's by one mirrored cell (DPL-0020, 37,374 against 37,375), so the flow is not
   bit-for-bit repeatable from placement on. The clone was fast-forwarded to 6d5a038 (no stage
-  input changed) and its route stage was started again.
+  input changed) and its route stage started again, and that detailed route was killed the
+  same way beside a sign-off run (runs/closure_6.rst). A detailed route needs about 25 GB and
+  must run without a sign-off run beside it.
 
 | Target | Specification | Base (`closure_5`) | Successor (`kit_eco_c5`) |
 |---|---|---|---|
