@@ -545,7 +545,10 @@ mutants, coverage    90% and 90%; 99.6% of lines, 98.3% of branches
 drc, routing, lvs    pass, no router violation
 ==================== ====================================================================
 
-``make kit-eco-check`` passed on it: 0 barred instances, and the outline, the 12 macros, the
+``signoff run signoff/thornback_eco.toml --release`` on the same database, in the clone at
+commit 77c94bc, gave "SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna,
+rebuilt, levels", the record check passing against runs/signoff.csv. ``make kit-eco-check``
+passed on it: 0 barred instances, and the outline, the 12 macros, the
 320 pin shapes and the 147,026 supply shapes as in the base. The scan shift of
 ``tests/scan_shift.sh`` on the successor is given under the README's targets.
 

@@ -31,7 +31,10 @@ no single clean-checkout `make signoff` has yet built and judged the two togethe
 - Kit-update successor: run `kit_eco_c5`, `make kit-eco` on closure_5's `6_eco.odb` in the same
   clone (commit 05e3106, with the swap stage of 6d5a038 added after its detailed route), gave
   "SIGNOFF PASS thornback_eco: 30 passed" on the updated kit in both modes at every corner, and
-  `make kit-eco-check` passed (runs/eco.rst).
+  `make kit-eco-check` passed (runs/eco.rst). `signoff run signoff/thornback_eco.toml
+  --release` on the same database and commit 77c94bc then gave "SIGNOFF PASS thornback_eco: 31
+  passed" (record included). It is not the release run, which must follow the clean-checkout
+  `make signoff`; `--release` was not run on the base.
 - A clean-checkout `make signoff` (run `closure_6`, clone of 05e3106 with an empty build folder)
   reached the route stage's detailed route and was killed there by the kernel's out-of-memory
   killer, when the successor's sign-off and timing reports ran beside it. Its placement
