@@ -135,13 +135,21 @@ timing-report: $(BUILD_DIR)/7_final.odb
 # the base is judged. Each part runs even when an earlier one fails, and the target fails if any
 # of them did. A run of record passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is
 # committed.
+# A detailed route (about 25 GB) and a sign-off run do not fit in the machine's 48 GB together,
+# so the base's sign-off holds the route lock (taken before the successor's build starts, and
+# closed in every child), and the successor's detailed route, which takes the same lock, waits
+# until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder.
 .PHONY: signoff own-checks
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK  = $(or $(ROUTE_LOCK),$(abspath $(BUILD_DIR))/signoff.lock)
 signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	@mkdir -p $(KIT_ECO_DIR)
 	status=0; \
-	$(MAKE) kit-eco -o $(KIT_ECO_BASE) > $(KIT_ECO_DIR)/make.log 2>&1 & successor=$$!; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	exec 9>$(SIGNOFF_LOCK) && flock 9 || exit 1; \
+	$(MAKE) kit-eco -o $(KIT_ECO_BASE) KIT_ROUTE_LOCK=$(SIGNOFF_LOCK) 9>&- > $(KIT_ECO_DIR)/make.log 2>&1 & \
+	successor=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 9>&- || status=1; \
+	exec 9>&-; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$successor || { tail -20 $(KIT_ECO_DIR)/make.log; status=1; }; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \

@@ -161,7 +161,10 @@ Each of these was seen to fail on a bad input (runs/scan_and_four_state.rst,
 runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight by default; runs
 `closure_2` to `closure_4` gave it ten), the successor's on KIT_ROUTE_THREADS (eleven), and
 every other stage on THREADS (four by default). A detailed route needs about 25 GB, so two of
-them, or one beside a sign-off run and the flow's timing reports, do not fit in 48 GB.
+them, or one beside a sign-off run, do not fit in 48 GB: `make signoff` holds a lock file
+(ROUTE_LOCK, or `build/thornback/signoff.lock` without it) for the base's sign-off run, and the
+successor's detailed route waits for that lock. Other jobs that share the machine can take
+ROUTE_LOCK too.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, as a run of record must.
 
     make kit-eco
