@@ -38,6 +38,12 @@ KIT_ROUTE_THREADS ?= 11
 KIT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
 # Report sessions of one thread each that run side by side
 KIT_REPORT_JOBS   ?= 3
+# Threshold swaps on the routed wires (below): margins in ps, and rounds of each walk. They are
+# set here, ahead of the stamps, which expand them where they are defined.
+KIT_SWAP_SETUP_MARGIN ?= 10
+KIT_SWAP_HOLD_MARGIN  ?= 3
+KIT_SWAP_SETUP_KEEP   ?= 50
+KIT_SWAP_ROUNDS       ?= 4
 
 kit-tech: $(KIT_DIR)/exclusion.txt $(KIT_DIR)/setRC.tcl $(KIT_RULES)
 kit-eco: $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
@@ -69,7 +75,7 @@ REPAIR_VARS   = $(KIT_STAGE_VARS) KIT_ECO_CORNERS KIT_HOLD_MARGIN KIT_REPAIR_TNS
 ROUTE_STAGE_INPUTS = $(KIT_ECO_DIR)/2_repair.odb flow/scripts/eco_kit_route.tcl $(KIT_STAGE)
 SPEF_INPUTS   = $(KIT_ECO_DIR)/3_route.odb flow/scripts/eco_kit_extract.tcl $(KIT_RULES) flow/scripts/eco_kit_lib.tcl
 SWAP_INPUTS   = $(KIT_ECO_DIR)/3_route.odb $(KIT_ECO_DIR)/3_route.spef flow/scripts/eco_kit_swap.tcl $(KIT_STAGE)
-SWAP_VARS     = MACROS VT_LIST KIT_SWAP_HOLD_MARGIN KIT_SWAP_SETUP_KEEP KIT_SWAP_ROUNDS
+SWAP_VARS     = MACROS VT_LIST KIT_SWAP_SETUP_MARGIN KIT_SWAP_HOLD_MARGIN KIT_SWAP_SETUP_KEEP KIT_SWAP_ROUNDS
 FINAL_INPUTS  = $(KIT_ECO_DIR)/3_swap.odb flow/scripts/finish.tcl flow/lib/kit.tcl
 
 $(eval $(call kit_stamp,kit_exclusion,$(EXCLUSION_INPUTS),PLATFORM_DIR))
@@ -117,12 +123,10 @@ $(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/3_route.md5
 # Threshold swaps on the routed wires
 # The global-route estimate misses a few hold and slew figures of the routed wires. An LVT cell
 # and its RVT or SLVT twin share footprint and pins, so the last misses are mended by swaps with
-# the wires left as they are: SLVT drivers for slew at SS, then RVT cells on the hold paths at FF
-# and TT where SS setup keeps KIT_SWAP_SETUP_KEEP ps. Each corner is a session of its own on the
-# extracted wires at the updated rules.
-KIT_SWAP_HOLD_MARGIN ?= 3
-KIT_SWAP_SETUP_KEEP  ?= 50
-KIT_SWAP_ROUNDS      ?= 4
+# the wires left as they are: SLVT cells on setup paths under KIT_SWAP_SETUP_MARGIN ps and SLVT
+# drivers for slew at SS, then RVT cells on the hold paths at FF and TT where SS setup keeps
+# KIT_SWAP_SETUP_KEEP ps. Each corner is a session of its own on the extracted wires at the
+# updated rules.
 KIT_SWAP = STAGE_IN=$(KIT_ECO_DIR)/3_route.odb KIT_SPEF=$(KIT_ECO_DIR)/3_route.spef \
   KIT_SWAP_SDC=$(SDC_FUNC) KIT_SWAP_SLACK=$(KIT_ECO_DIR)/3_swap_slack.txt KIT_SWAP_ROUNDS=$(KIT_SWAP_ROUNDS)
 $(KIT_ECO_DIR)/3_route.spef: $(KIT_ECO_DIR)/3_spef.md5

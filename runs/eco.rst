@@ -567,6 +567,38 @@ drawn by flow/scripts/place_image.py as the README's picture of the base is. Aga
 cells include the replacements' second cells and the repair and hold buffers, and a replaced
 cell that keeps its name counts as resized.
 
+Setup walk in the swap stage (swap_m20)
+---------------------------------------
+
+After the run of record the swap stage's SS session gained a setup walk: endpoints under
+KIT_SWAP_SETUP_MARGIN ps (10 by default) take SLVT twins of the logic and buffers on their worst
+path, from the path's start, in rounds, before the slew swaps; the per-cell setup slack that
+the hold walk reads is written after it. The kit update bars SLVT flip-flops, so no flop moves.
+The same change set the swap margins ahead of the stage's content stamp, which had expanded
+them empty, so a change of margin did not redo the stage before.
+
+Trial ``swap_m20``: ``make build/thornback_eco/3_swap.odb KIT_SWAP_SETUP_MARGIN=20`` in a
+clone of 1b1215f with this change, on kit_eco_c5's routed database and SPEF (4 threads, 8
+minutes for the four sessions). The margin of 20 ps is above the successor's +12.1 ps, so that
+the walk has work to do::
+
+  kit swap SS setup round 1 endpoints under 20 ps: 5
+  kit swap SS setup round 1 mended 5, left 0, 8 swaps
+  kit swap SS setup swapped setup wns 20.2 tns 0.0
+  kit swap SS slack swapped max slew violations 0
+  kit swap FF hold round 1 endpoints under 3 ps: 180
+  kit swap FF hold round 1 mended 180, left 0, 165 swaps
+  kit swap FF hold swapped hold wns 3.0 tns 0.0
+  kit swap TT hold start hold wns 7.1 tns 0.0
+  kit swap SS final start setup wns 20.2 tns 0.0
+  kit swap cells to flavour SL: 11
+  kit swap cells to flavour R: 154
+
+Eight SLVT swaps took SS setup from +12.1 to +20.2 ps; the FF hold walk then mended every
+endpoint in one round (the run of record needed more rounds and left TT misses for its TT
+session). The trial's database was not signed off. The successor of record is unchanged by
+it; the next clean-checkout run builds the stage with the default margin of 10 ps.
+
 Open items
 ----------
 

@@ -1,7 +1,8 @@
 # Threshold swaps on the routed successor, one corner a session
 # An LVT cell and its RVT or SLVT twin share the footprint and the pins, so a swap needs no
 # legalisation and no new wires. The routed wires' parasitics come from the stage's SPEF.
-#   slack  (SS) setup slack of every cell, and SLVT drivers for slew misses
+#   slack  (SS) SLVT cells on paths under the setup margin, SLVT drivers for slew misses, and
+#          then the setup slack of every cell
 #   hold   (FF, TT) RVT cells on hold paths that keep enough setup slack at SS
 #   final  (SS) every swap, the corner's figures and the new database
 source flow/lib/kit.tcl
@@ -92,8 +93,85 @@ set swaps [read_swaps $::env(KIT_SWAP_IN)]
 apply_swaps $swaps
 report_swap_corner "$corner $step start"
 
+# Drivers along an endpoint's worst path by their database names, from the start, with the
+# launching clock's tree and the capturing cell left out
+proc path_drivers {end_pin delay} {
+  set end [lindex [find_timing_paths -path_delay $delay -to $end_pin -group_path_count 1] 0]
+  set drivers {}
+  set capture ""
+  foreach pin [lreverse [[$end path] pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {$capture eq ""} {
+      set capture [[$iterm getInst] getName]
+    }
+    if {[$iterm isOutputSignal] && ![sta::is_clock $pin]} {
+      set name [[$iterm getInst] getName]
+      if {$name ne $capture} {
+        lappend drivers $name
+      }
+    }
+  }
+  return [lreverse $drivers]
+}
+
 if {$step eq "slack"} {
-  # Worst setup slack at the outputs of every standard cell
+  # Setup: cells on paths under the margin go to their SLVT twins, from the path's start, until
+  # the endpoint clears it. The kit update bars SLVT flip-flops, so only logic and buffers move.
+  # A faster cell loads its driver a little more, so the walk is repeated in rounds.
+  set setup_margin $::env(KIT_SWAP_SETUP_MARGIN)
+  for {set round 1} {$round <= $::env(KIT_SWAP_ROUNDS)} {incr round} {
+    set fixed 0
+    set left 0
+    set swapped [dict size $swaps]
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max $setup_margin] {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+    puts "kit swap $corner setup round $round endpoints under $setup_margin ps: [llength $endpoints]"
+    foreach endpoint $endpoints {
+      set end_pin [sta::find_pin $endpoint]
+      if {$end_pin eq "" || $end_pin eq "NULL"} {
+        puts "kit swap $corner setup left at $endpoint: not a cell pin"
+        incr left
+        continue
+      }
+      set slack [sta::pin_property $end_pin slack_max]
+      foreach inst_name [path_drivers $end_pin max] {
+        if {$slack >= $setup_margin} {
+          break
+        }
+        if {[dict exists $swaps $inst_name]} {
+          continue
+        }
+        set faster [twin [[[$block findInst $inst_name] getMaster] getName] SL]
+        if {$faster eq ""} {
+          continue
+        }
+        swap_master $inst_name $faster
+        dict set swaps $inst_name $faster
+        set slack [sta::pin_property $end_pin slack_max]
+      }
+      if {$slack >= $setup_margin} {
+        incr fixed
+      } else {
+        incr left
+        puts [format "kit swap %s setup left at %s: %.1f ps" $corner $endpoint $slack]
+      }
+    }
+    puts "kit swap $corner setup round $round mended $fixed, left $left, [dict size $swaps] swaps"
+    if {![llength $endpoints] || [dict size $swaps] == $swapped} {
+      break
+    }
+  }
+  report_swap_corner "$corner setup swapped"
+}
+
+if {$step eq "slack"} {
+  # Worst setup slack at the outputs of every standard cell, after the setup swaps
   set slack_file [open $::env(KIT_SWAP_SLACK) w]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -186,29 +264,13 @@ if {$step eq "hold"} {
         incr left
         continue
       }
-      set end [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1] 0]
-      # Drivers along the path, nearest the endpoint first, by their database names
-      set drivers {}
-      set capture ""
-      foreach pin [lreverse [[$end path] pins]] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-          continue
-        }
-        if {$capture eq ""} {
-          set capture [[$iterm getInst] getName]
-        }
-        # The launching clock's tree is part of the path, and stays as it is
-        if {[$iterm isOutputSignal] && ![sta::is_clock $pin]} {
-          lappend drivers [[$iterm getInst] getName]
-        }
-      }
       set slack [sta::pin_property $end_pin slack_min]
-      foreach inst_name $drivers {
+      # Nearest the endpoint first
+      foreach inst_name [lreverse [path_drivers $end_pin min]] {
         if {$slack >= $margin} {
           break
         }
-        if {$inst_name eq $capture || [dict exists $swaps $inst_name]} {
+        if {[dict exists $swaps $inst_name]} {
           continue
         }
         set inst [$block findInst $inst_name]
