@@ -594,9 +594,9 @@ the walk has work to do::
   kit swap cells to flavour SL: 11
   kit swap cells to flavour R: 154
 
-Eight SLVT swaps took SS setup from +12.1 to +20.2 ps; the FF hold walk then mended every
-endpoint in one round (the run of record needed more rounds and left TT misses for its TT
-session). The trial's database was not signed off. The successor of record is unchanged by
+Eight SLVT swaps took SS setup from +12.1 to +20.2 ps. The FF hold walk then swapped the same
+154 RVT cells as in the run of record and mended all 180 endpoints in one round, as it did
+there, and TT started at +7.1 ps in both. The trial's database was not signed off. The successor of record is unchanged by
 it; the next clean-checkout run builds the stage with the default margin of 10 ps.
 
 Open items
