@@ -290,13 +290,16 @@ Open items
   scan shift, four-state and targets checks passed on its final database. The run did not
   build every stage itself. Synthesis, floorplan, grid and placement were taken from run
   ``c5`` by their content stamps, since their inputs had not changed, and the last session of
-  stage 6_eco was run by hand after a fix to that stage. A ``make signoff`` from a clean
-  checkout, with every stage built in one run, is still needed. The first one was killed by
-  the out-of-memory killer in its route stage, so it has no result.
+  stage 6_eco was run by hand after a fix to that stage. The clean-checkout ``make signoff``
+  of run ``closure_6`` (one clone, an empty build folder, resumed at stage boundaries after its
+  first two route stages were killed by the memory limit) built every stage of the base and
+  gave SIGNOFF PASS with the same figures: its final DEF is the same file as ``closure_5``'s,
+  so every figure here holds for it.
 - The successor gave SIGNOFF PASS on the updated kit, built from ``closure_5``'s base in the
   same way, and its last stage (threshold swaps on the routed wires) was added after its
-  detailed route and run by make on that routed database. It has not yet been built together
-  with the base by one clean-checkout ``make signoff``, so release 1.0 is not named.
+  detailed route and run by make on that routed database. The successor of ``closure_6``'s
+  clean-checkout ``make signoff`` had not reached sign-off at this commit, so release
+  1.0 is not named.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

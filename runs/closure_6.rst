@@ -1,10 +1,11 @@
-Clean-checkout run of the base, stopped by the memory limit (closure_6)
-=======================================================================
+Clean-checkout run of the base (closure_6)
+==========================================
 
 Run closure_6 is ``make signoff SIGNOFF_ARGS=--record ROUTE_LOCK=/var/cache/thornback/dr.lock``
 in a clone of commit 05e3106 under the project's parent folder, with an empty build folder
 (a link to /var/cache), THREADS=4 and ROUTE_THREADS=8. It was meant to confirm run closure_5
-with every stage built in one run. It has no sign-off result.
+with every stage built in one run. Its first two route stages were killed by the memory limit;
+resumed in the next session, its base gave SIGNOFF PASS (last sections).
 
 What it built
 -------------
@@ -18,9 +19,11 @@ mirroring step mirrored one cell fewer::
   closure_6   [INFO DPL-0020] Mirrored 37374 instances
               [INFO DPL-0022] HPWL after           487535.0 u
 
-with the same content stamp for the stage's inputs, so the flow is not repeatable bit for bit
-from placement on, and this run's layout would not have been closure_5's even had it finished.
-The cause in the placer was not traced.
+with the same content stamp for the stage's inputs, so placement is not repeatable bit for bit.
+The first part of this record took it that the layout would then differ from closure_5's; the
+resumed run below shows that the tree stage evened the difference out (its database, written
+out as DEF, is the same as c5's). The cause in the placer
+was not traced.
 
 The tree stage ended at 04:57 and the route stage's global route and repair at 05:27. Its
 detailed route was then held back (SIGSTOP) for 67 minutes while the kit-update successor's
@@ -48,3 +51,51 @@ killer ended it too (``Killed process 27089 ... anon-rss:25586060kB ... oom_scor
 this time beside ``signoff run signoff/thornback_eco.toml --release``. A detailed route of this
 block and a sign-off run together do not fit in the machine's memory, so the next clean run
 must run its detailed routes with nothing beside them but light jobs.
+
+The run resumed
+---------------
+
+The clone was fast-forwarded to 370b8de, which changes no input of a base stage (it adds the
+lock of the base's sign-off run to ``make signoff`` and the setup walk of the successor's swap
+stage), and ``make signoff SIGNOFF_ARGS=--record ROUTE_LOCK=/var/cache/thornback/dr.lock`` ran
+again in the same clone with nothing else heavy beside the detailed routes. make kept the
+stages up to the tree from the first part of the run (their content stamps had not changed)
+and built the rest:
+
+======================= ============== ===========================================================
+Stage                   Time           What the log says
+======================= ============== ===========================================================
+route                   11:06 - 13:04  detailed route on 8 threads: 26,909 / 4,730 / 3,700 / 168 /
+                                       8 / 3 / 1 / 1 / 0 violations, 85.8 min, peak 25.3 GB
+6_eco                   13:04 - 14:44  SS 4 buffers (3 slew nets), FF 369 hold cells, TT none;
+                                       detailed route clean after 7 iterations, 83.3 min, peak
+                                       24.5 GB
+finish and stream       14:44 - 14:45
+sign-off                14:45 - 15:18  ``SIGNOFF PASS thornback: 28 passed``, 1,970 s
+own checks              15:18 - 15:26  targets PASS, scan shift PASS (8 chains, 10,622 flops, no
+                                       mismatch), four-state PASS
+======================= ============== ===========================================================
+
+The successor's build started beside the sign-off, as ``make signoff`` starts it; its remap
+and its repair at three corners ran while the sign-off held the route lock, and its detailed
+route started at 15:24, after the lock was released. A watcher held the lock for the sign-off
+run by hand, since the clone's running make had read the Makefile before the lock was added.
+The machine's used memory peaked at 27 GB with the sign-off and the successor's repair side by
+side.
+
+Figures
+-------
+
+Sign-off's figures are those of run closure_5 to the last digit: setup +1.711 ps at SS (func),
++97.7 ps at TT, +143.2 ps at FF, shift +414.1 ps at SS; hold +3.82 ps at FF, +12.1 ps at TT,
++18.3 ps at SS in both modes. ``--record`` wrote runs/signoff.csv again and left it unchanged.
+The reason is that the layouts are the same: the final DEF of this run and that of closure_5
+have the same md5 (``7a817a6c...``). Written out as DEF, the two placements differ in one line,
+the orientation of one cell (``_177984_ XNOR2xp5_ASAP7_75t_L`` at (81864, 23220), FN in c5, N
+here); written out the same way, the tree stage's databases are the same (md5 ``ff879fdb...``),
+so the difference ends in the tree stage (which step undid it was not traced). From placement
+on the database files differ at every stage, so the comparison is by DEF.
+
+So the base of ``make signoff`` from a clean checkout, built in one clone from an empty build
+folder across two sessions at stage boundaries, signs off, and it is closure_5's layout. The
+successor of this run had not reached sign-off at the time of this record.

@@ -46,3 +46,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,kit_eco_c5 (route),eco,12.1,0,-8.5,0,0,,66.0,123821,"kit-update ECO of record on closure_5's 6_eco.odb in clone c6 at 05e3106: 7057 replacements by slack, 5 skew buffers, SS/FF/TT repair at the global-route estimate met except SS -1.0 ps; detailed route clean in 93 min on 11 threads, peak 27.6 GB; on the routed wires at the updated rules 45 FF and 12 TT hold misses and 7 SS slew pins; signoff thornback_eco FAIL on slack and electrical only"
 2026-12-24,kit_eco_c5,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"SIGNOFF PASS thornback_eco, 30 checks pass in both modes at every corner on the updated kit; stage 3_swap (6d5a038) on the routed successor: 3 SLVT drivers for slew, 154 RVT cells on hold paths, no wire changed; make kit-eco-check and scan shift pass; recorded runs/signoff.csv (thornback_eco rows); runs/eco.rst"
 2026-12-24,closure_6,route,,,,,,,,,"clean-checkout make signoff of 05e3106 from an empty folder; placement differs from c5 by one mirrored cell (DPL-0020); route stage's detailed route killed by the out-of-memory killer at about 08:00 with the successor's sign-off running beside it; restarted at 6d5a038 and killed again at about 09:48 in the third iteration beside signoff --release; no result; runs/closure_6.rst"
+2026-12-24,closure_6,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"clean-checkout make signoff resumed in clone r6 at 370b8de (no base stamp changed since 05e3106): route stage 85.8 min DR on 8 threads, 6_eco DR 83.3 min; SIGNOFF PASS thornback, 28 checks; targets, scan shift and four-state pass; final DEF the same file as closure_5's, runs/signoff.csv rewritten unchanged; successor build under way at the record; runs/closure_6.rst"

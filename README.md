@@ -20,31 +20,32 @@ kit-update successor in the same way.
 
 ## Status
 
-Both configurations are signed off, each on its own run, but release 1.0 is not named, because
-no single clean-checkout `make signoff` has yet built and judged the two together.
+The base is signed off from a clean checkout. The kit-update successor is signed off on its own
+run, and release 1.0 is not named, because the successor of the clean-checkout run has not yet
+been judged.
 
-- Base: run `closure_5`, `make signoff SIGNOFF_ARGS=--record` in a clone of commit 3a15047, gave
-  "SIGNOFF PASS thornback: 28 passed" in both modes at every corner, and the own checks passed.
-  Its build folder took the stages up to placement from run `c5`, which built them from an
-  empty folder with the same inputs, and the last session of stage 6_eco was run by hand after
-  a fix to it (runs/closure_5.rst).
-- Kit-update successor: run `kit_eco_c5`, `make kit-eco` on closure_5's `6_eco.odb` in the same
-  clone (commit 05e3106, with the swap stage of 6d5a038 added after its detailed route), gave
+- Base: run `closure_6`, `make signoff SIGNOFF_ARGS=--record` in a clone with an empty build
+  folder, gave "SIGNOFF PASS thornback: 28 passed" in both modes at every corner, and the own
+  checks (targets, scan shift, four-state) passed. The clone was of 05e3106; its first two route
+  stages were killed by the out-of-memory killer, and it was resumed at stage boundaries after
+  fast-forwards to 370b8de, none of which changed a base stage's content stamp. Its final DEF is
+  the same file as that of run `closure_5` (commit 3a15047, whose early stages came from run `c5`
+  and whose last 6_eco session was run by hand), so the figures below are both runs' figures,
+  and runs/signoff.csv was rewritten unchanged (runs/closure_6.rst, runs/closure_5.rst).
+- Kit-update successor: run `kit_eco_c5`, `make kit-eco` on closure_5's `6_eco.odb` in clone
+  c6 (commit 05e3106, with the swap stage of 6d5a038 added after its detailed route), gave
   "SIGNOFF PASS thornback_eco: 30 passed" on the updated kit in both modes at every corner, and
   `make kit-eco-check` passed (runs/eco.rst). `signoff run signoff/thornback_eco.toml
   --release` on the same database and commit 77c94bc then gave "SIGNOFF PASS thornback_eco: 31
   passed" (record included). It is not the release run, which must follow the clean-checkout
   `make signoff`; `--release` was not run on the base.
-- A clean-checkout `make signoff` (run `closure_6`, clone of 05e3106 with an empty build folder)
-  reached the route stage's detailed route and was killed there by the kernel's out-of-memory
-  killer, when the successor's sign-off and timing reports ran beside it. Its placement
-  differed from c5's by one mirrored cell (DPL-0020, 37,374 against 37,375), so the flow is not
-  bit-for-bit repeatable from placement on. The clone was fast-forwarded to 6d5a038 (no stage
-  input changed) and its route stage started again, and that detailed route was killed the
-  same way beside a sign-off run (runs/closure_6.rst). A detailed route needs about 25 GB and
-  must run without a sign-off run beside it.
+- The successor of `closure_6` is built by the same `make signoff` from the clean run's
+  `6_eco.odb`, with the swap stage's setup walk of 95ef3e7; at this commit it had passed its
+  remap and repair and was in its detailed route. A detailed route needs about 25 GB and a
+  sign-off run beside it does not fit in 48 GB, so `make signoff` now holds a lock for the
+  base's sign-off run that the successor's detailed route waits for.
 
-| Target | Specification | Base (`closure_5`) | Successor (`kit_eco_c5`) |
+| Target | Specification | Base (`closure_6`, same layout as `closure_5`) | Successor (`kit_eco_c5`) |
 |---|---|---|---|
 | core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS |
 | hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF |
