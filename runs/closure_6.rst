@@ -98,4 +98,8 @@ on the database files differ at every stage, so the comparison is by DEF.
 
 So the base of ``make signoff`` from a clean checkout, built in one clone from an empty build
 folder across two sessions at stage boundaries, signs off, and it is closure_5's layout. The
-successor of this run had not reached sign-off at the time of this record.
+successor of this run had not reached sign-off at the time of this record: its remap and
+repair ran from 14:45 to 15:24, and its detailed route from 15:24 to 16:51 (75.4 min on 11
+threads, peak 27.4 GB) ended clean with the violation counts of run kit_eco_c5 at every
+iteration (21,844 / 2,542 / 1,833 / 79 / 18 / 13 / 13 / 0). Its extraction, swap stage, final
+views and sign-off are still to run.

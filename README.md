@@ -41,7 +41,9 @@ been judged.
   `make signoff`; `--release` was not run on the base.
 - The successor of `closure_6` is built by the same `make signoff` from the clean run's
   `6_eco.odb`, with the swap stage's setup walk of 95ef3e7; at this commit it had passed its
-  remap and repair and was in its detailed route. A detailed route needs about 25 GB and a
+  remap and repair, and its detailed route had ended clean (75.4 min on 11 threads, peak 27.4
+  GB, the same violation count at every iteration as in kit_eco_c5); its swap stage, final
+  views and sign-off had not run. A detailed route needs about 25 GB and a
   sign-off run beside it does not fit in 48 GB, so `make signoff` now holds a lock for the
   base's sign-off run that the successor's detailed route waits for.
 
