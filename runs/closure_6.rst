@@ -103,3 +103,43 @@ repair ran from 14:45 to 15:24, and its detailed route from 15:24 to 16:51 (75.4
 threads, peak 27.4 GB) ended clean with the violation counts of run kit_eco_c5 at every
 iteration (21,844 / 2,542 / 1,833 / 79 / 18 / 13 / 13 / 0). Its extraction, swap stage, final
 views and sign-off are still to run.
+
+The successor's sign-off (bb48e0e)
+----------------------------------
+
+The clone was fast-forwarded to bb48e0e, which changes only records and documents after
+370b8de. A ``make -n signoff`` meant to list stale stages ran the recipe instead, because its
+lines call ``$(MAKE)``: the base's ``signoff run signoff/thornback.toml --record`` ran for real
+(17:16 to 17:46, SIGNOFF PASS, runs/signoff.csv unchanged), the successor's sub-make inherited
+``-n`` and only printed its commands (overwriting its ``make.log``), and the successor's
+sign-off had started on the unfinished successor when it was stopped at 17:48. Nothing was
+recorded from that pass.
+
+``make signoff SIGNOFF_ARGS=--record ROUTE_LOCK=/var/cache/thornback/dr.lock`` then ran at
+bb48e0e from 17:49 to 18:56, nothing else heavy beside it. make reported no changed stamp: it
+kept every base stage and the successor's stages up to its detailed route, and built the rest.
+
+======================= ============== ===========================================================
+Step                    Time           What the log says
+======================= ============== ===========================================================
+base sign-off           17:49 - 18:16  ``SIGNOFF PASS thornback: 28 passed``, 1,594 s
+own checks              18:16 - 18:22  targets PASS, scan shift PASS (8 chains, 10,622 flops),
+                                       four-state PASS
+successor extraction    17:49 - 17:51  updated rules, 962,366 wires
+successor swap stage    17:51 - 18:00  SS setup walk: 0 endpoints under 10 ps; 3 SLVT drivers for
+                                       slew; FF hold walk 180 endpoints in one round, 157 swaps
+                                       (154 cells to RVT); TT none
+successor finish        18:00 - 18:01  7_final and stream
+successor sign-off      18:22 - 18:55  ``SIGNOFF PASS thornback_eco: 30 passed``, 1,981 s
+kit-eco-check           18:55 - 18:56  0 barred; outline, 12 macros, 320 pin shapes and 147,026
+                                       supply shapes as in the base
+======================= ============== ===========================================================
+
+The successor's final DEF has the md5 of run kit_eco_c5's (``e714a959...``), so its figures
+are that run's: setup +12.06 ps at SS, hold +2.23 ps at FF, power 128.56 mW, cell area
+16,699.7 um2. Both ``--record`` runs left runs/signoff.csv unchanged. The setup walk that
+95ef3e7 added found no endpoint under its margin, which is why the layout did not change.
+
+This is the first ``make signoff`` that built and judged base and successor together from a
+clean checkout, and release 1.0 is named by its commit, bb48e0e (README).
+

@@ -1,4 +1,4 @@
-Kit-update ECO (kit_trial to kit_eco_c5)
+Kit-update ECO (kit_trial to kit_eco_r6)
 ========================================
 
 The kit's late update bars every cell with a drive below x1, in every threshold flavour, and
@@ -6,8 +6,10 @@ the SLVT sequential cells. It also adds 10% of wire capacitance on M1 to M4 and 
 The ECO successor must hold no barred instance, with the macros, pins and supply grid where the
 base has them. This record covers the scripts of ``make kit-eco``, their trials on databases
 of the base before it was signed off (closure_2 and earlier stages, then closure_3 and run c6's
-global route), and the ECO of record on the signed-off base of run closure_5 (kit_eco_c5),
-which gave SIGNOFF PASS for ``thornback_eco``. The last section lists what is still open.
+global route), the ECO on the signed-off base of run closure_5 (kit_eco_c5), which gave
+SIGNOFF PASS for ``thornback_eco``, and the successor of release 1.0 (kit_eco_r6), built and
+judged by the clean-checkout ``make signoff`` of bb48e0e with the same layout. The last
+section lists what is still open.
 
 Technology of the updated kit
 -----------------------------
@@ -599,14 +601,36 @@ Eight SLVT swaps took SS setup from +12.1 to +20.2 ps. The FF hold walk then swa
 there, and TT started at +7.1 ps in both. The trial's database was not signed off. The successor of record is unchanged by
 it; the next clean-checkout run builds the stage with the default margin of 10 ps.
 
+The successor of the clean-checkout run (kit_eco_r6)
+----------------------------------------------------
+
+``make signoff`` at bb48e0e in clone r6 built the successor from the base of its own
+clean-checkout run (closure_6, runs/closure_6.rst) and judged it. The remap and repair ran
+beside the base's first sign-off run, the detailed route waited for the route lock and then ran
+on 11 threads (75.4 minutes, peak 27.4 GB, clean, with kit_eco_c5's violation count at every
+iteration: 21,844 / 2,542 / 1,833 / 79 / 18 / 13 / 13 / 0), and the extraction, swap stage and
+finish ran beside the base's last sign-off run. The swap stage with the setup walk of 95ef3e7::
+
+  kit swap SS setup round 1 endpoints under 10 ps: 0
+  kit swap SS setup swapped setup wns 12.1 tns 0.0
+  kit swap FF hold round 1 endpoints under 3 ps: 180
+  kit swap FF hold round 1 mended 180, left 0, 157 swaps
+  kit swap TT hold start hold wns 7.1 tns 0.0
+  kit swap SS final start setup wns 12.1 tns 0.0
+  kit swap cells to flavour R: 154
+
+The walk had nothing to do at SS (+12.1 ps against its 10 ps margin), the slew swaps were the
+same three SLVT drivers, and the hold walk swapped the same 154 cells to RVT. The final DEF has
+the md5 of kit_eco_c5's (``e714a959...``), so every figure of the record above holds for it.
+``signoff run signoff/thornback_eco.toml --record`` gave "SIGNOFF PASS thornback_eco: 30 passed;
+not applicable: antenna, rebuilt, levels, record" (setup +12.06 ps at SS, hold +2.23 ps at FF,
+power 128.56 mW), runs/signoff.csv was left unchanged, and ``make kit-eco-check`` passed (0
+barred; outline, 12 macros, 320 pin shapes and 147,026 supply shapes as in the base).
+
 Open items
 ----------
 
-The successor of record was built in clone c6 from run closure_5's base, whose stages up to
-placement came from run c5 and whose 6_eco last session was run by hand (runs/closure_5.rst).
-The swap stage was added after the route and run by make on the same routed database. No
-clean-checkout ``make signoff`` has built base and successor together yet, so release 1.0 is
-not named. FF hold in the successor is thin (+2.2 ps), and the hold walk swaps RVT cells only
-where the SS setup slack recorded before any swap is at least 50 ps, which the final SS
-session confirmed (+12.1 ps, unchanged) but does not guarantee in general. The touched
-route path has not been tried on a small change.
+FF hold in the successor is thin (+2.2 ps). The hold walk swaps RVT cells only where the SS
+setup slack recorded after the setup walk is at least 50 ps, which the final SS session
+confirmed (+12.1 ps, unchanged) but does not guarantee in general. The touched route path
+(KIT_ECO_REROUTE=touched) has not been tried on a small change.
