@@ -8,11 +8,13 @@ the west, east and south edges, two supply nets on M9 straps, and the views that
 writes from the routed database. The function of every port is in the interface
 specification, and the clocking, floorplan and power grid are in the specification.
 
-Every figure below comes from run ``closure_5`` (run record "Useful skew at the solver's word
-registers and a reroute on kept guides (closure_5)"), whose ``signoff`` step ran at commit
-3a15047 and gave SIGNOFF PASS, and from the views that ``make views`` wrote from that run's
-final database. The figures will be refreshed from the ECO successor once it is routed and
-signed off (see Open items).
+Every figure below belongs to the base of release 1.0, commit bb48e0e, whose clean-checkout
+``make signoff`` (run ``closure_6``, run record "Clean-checkout run of the base (closure_6)")
+gave SIGNOFF PASS. Its final DEF is the same file as that of run ``closure_5`` (run record
+"Useful skew at the solver's word registers and a reroute on kept guides (closure_5)"), in
+which the figures were first read, so the text names ``closure_5`` where a figure was read
+there. The views come from ``make views`` on these databases. The kit-update successor of the
+same release, which the chip receives after the kit update, is described in its own section.
 
 Outline and pins
 ================
@@ -190,7 +192,13 @@ Views
 if it is missing. The successor's SPEF is extracted with the kit update's scaled rules. One
 finished database alone takes ``make views-db VIEWS_DB=<database>`` (with ``VIEWS_RULES`` for
 other extraction rules). The base's views below were written by that recipe from the final
-database of run ``closure_5``, before the target took its present name.
+database of run ``closure_5``, before the target took its present name. ``make views`` at
+bb48e0e on the final database of run ``closure_6`` wrote them again, and the read-back gave the
+same counts (308 pins, 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty;
+106,094 cells in the logical netlist, 246,987 in the physical one and in the GDS; no loaded net
+without parasitics; two clocks in each SDC). At that commit the target wrote only the base's
+views, because the successor's part inherited the base's view settings; 6c98c02 gives each
+configuration its own folder and settings.
 
 Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
@@ -256,8 +264,8 @@ files hold the same parasitics, and only the cells' Liberty differs between corn
 Kit-update successor
 ====================
 
-After the kit's late update the block is delivered as its successor (run ``kit_eco_c5``,
-runs/eco.rst), which has no cell below x1 and no SLVT flip-flop and is timed with the updated
+After the kit's late update the block is delivered as its successor (run ``kit_eco_r6`` of
+release 1.0, whose final DEF is the same file as that of run ``kit_eco_c5``, runs/eco.rst), which has no cell below x1 and no SLVT flip-flop and is timed with the updated
 wire capacitance. For chip integration it is a drop-in replacement for the base. The outline,
 the ports, their pin shapes, layers and order, the macros and the supply grid are those of
 the base, and signoff's ``[frozen]`` check and the project's own ECO check confirmed it. The
@@ -266,7 +274,7 @@ RTL, the registers, the clocks and resets, the scan chains and the I/O budgets a
 What does change is its timing and power. Signoff on the updated kit read these figures:
 
 ================== ============================== ==============================
-Figure             Base (``closure_5``)            Successor (``kit_eco_c5``)
+Figure             Base (``closure_6``)            Successor (``kit_eco_r6``)
 ================== ============================== ==============================
 setup, SS          +1.7 ps                        +12.1 ps
 hold, FF           +3.8 ps                        +2.2 ps
@@ -276,30 +284,23 @@ power, TT          121.3 mW                       128.6 mW
 cells              106,082                        123,823 (66.0% of the core)
 ================== ============================== ==============================
 
-Its views are in ``build/views/thornback_eco/`` and were written by ``make views-db`` from its
-final database, with the SPEF extracted by the updated rules. The read-back passed: 308 pins
-and the same arcs in the Liberty of each corner, 123,835 cells linked in the netlist, 244,441
-placements in the GDS, every loaded net annotated. The slowest clock-to-output of the cleaned
-stream is 583.4 ps at SS, 431.4 ps at TT and 346.3 ps at FF, about 12, 9 and 7 ps slower than
-the base's.
+Its views are in ``build/views/thornback_eco/``. Those described here were written by ``make
+views-db`` from the final database of run ``kit_eco_c5``, with the SPEF extracted by the updated
+rules. The read-back passed: 308 pins and the same arcs in the Liberty of each corner, 123,835
+cells linked in the netlist, 244,441 placements in the GDS, every loaded net annotated. The
+slowest clock-to-output of the cleaned stream is 583.4 ps at SS, 431.4 ps at TT and 346.3 ps at
+FF, about 12, 9 and 7 ps slower than the base's.
 
 Open items
 ==========
 
-- ``closure_5`` gave SIGNOFF PASS for the base block in both modes at every corner, and the
-  scan shift, four-state and targets checks passed on its final database. The run did not
-  build every stage itself. Synthesis, floorplan, grid and placement were taken from run
-  ``c5`` by their content stamps, since their inputs had not changed, and the last session of
-  stage 6_eco was run by hand after a fix to that stage. The clean-checkout ``make signoff``
-  of run ``closure_6`` (one clone, an empty build folder, resumed at stage boundaries after its
-  first two route stages were killed by the memory limit) built every stage of the base and
-  gave SIGNOFF PASS with the same figures: its final DEF is the same file as ``closure_5``'s,
-  so every figure here holds for it.
-- The successor gave SIGNOFF PASS on the updated kit, built from ``closure_5``'s base in the
-  same way, and its last stage (threshold swaps on the routed wires) was added after its
-  detailed route and run by make on that routed database. The successor of ``closure_6``'s
-  clean-checkout ``make signoff`` had not reached sign-off at this commit, so release
-  1.0 is not named.
+- Release 1.0 (bb48e0e) gave SIGNOFF PASS for the base and, on the updated kit, for the
+  successor, from one clean-checkout ``make signoff``. ``signoff run --release`` passed on the
+  successor's layout (run ``kit_eco_c5``'s database, 31 checks); on the base it has not given a
+  result yet (README, Status).
+- ``make views`` with separate folders for the two configurations (6c98c02) has not yet
+  written the successor's views from the release's own successor database; the successor's
+  views above come from ``make views-db`` on the same layout.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

@@ -47,3 +47,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,kit_eco_c5,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"SIGNOFF PASS thornback_eco, 30 checks pass in both modes at every corner on the updated kit; stage 3_swap (6d5a038) on the routed successor: 3 SLVT drivers for slew, 154 RVT cells on hold paths, no wire changed; make kit-eco-check and scan shift pass; recorded runs/signoff.csv (thornback_eco rows); runs/eco.rst"
 2026-12-24,closure_6,route,,,,,,,,,"clean-checkout make signoff of 05e3106 from an empty folder; placement differs from c5 by one mirrored cell (DPL-0020); route stage's detailed route killed by the out-of-memory killer at about 08:00 with the successor's sign-off running beside it; restarted at 6d5a038 and killed again at about 09:48 in the third iteration beside signoff --release; no result; runs/closure_6.rst"
 2026-12-24,closure_6,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"clean-checkout make signoff resumed in clone r6 at 370b8de (no base stamp changed since 05e3106): route stage 85.8 min DR on 8 threads, 6_eco DR 83.3 min; SIGNOFF PASS thornback, 28 checks; targets, scan shift and four-state pass; final DEF the same file as closure_5's, runs/signoff.csv rewritten unchanged; successor build under way at the record; runs/closure_6.rst"
+2026-12-24,kit_eco_r6 (route),eco,,,,0,0,,66.0,,"successor of the clean-checkout make signoff in clone r6 (370b8de, no stage stamp changed since 05e3106), built from closure_6's 6_eco.odb; remap and repair beside the base's sign-off; detailed route clean in 75.4 min on 11 threads, peak 27.4 GB, kit_eco_c5's violation count at every iteration; runs/eco.rst"
+2026-12-24,closure_6 (bb48e0e),signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"make signoff SIGNOFF_ARGS=--record at bb48e0e in clone r6, no stage stamp changed: SIGNOFF PASS thornback, 28 checks, 1,594 s; targets, scan shift and four-state pass; runs/signoff.csv unchanged; runs/closure_6.rst"
+2026-12-24,kit_eco_r6,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"same make signoff at bb48e0e: successor swap stage (SS setup walk 0 endpoints under 10 ps, 3 SLVT slew swaps, 154 cells to RVT for FF hold), SIGNOFF PASS thornback_eco, 30 checks, 1,981 s; make kit-eco-check passes; final DEF the same file as kit_eco_c5's; runs/signoff.csv unchanged; runs/eco.rst"

@@ -20,34 +20,27 @@ kit-update successor in the same way.
 
 ## Status
 
-The base is signed off from a clean checkout. The kit-update successor is signed off on its own
-run, and release 1.0 is not named, because the successor of the clean-checkout run has not yet
-been judged.
+Release 1.0 is commit bb48e0e. Its clean-checkout `make signoff SIGNOFF_ARGS=--record` (run
+`closure_6` for the base, `kit_eco_r6` for the kit-update successor, both in one clone built
+from an empty build folder) gave "SIGNOFF PASS thornback: 28 passed" for the base and "SIGNOFF
+PASS thornback_eco: 30 passed" for the successor on the updated kit, in both modes at every
+corner, and the project's own checks (targets, scan shift, four-state, kit-eco-check) passed.
+The figures below are that run's.
 
-- Base: run `closure_6`, `make signoff SIGNOFF_ARGS=--record` in a clone with an empty build
-  folder, gave "SIGNOFF PASS thornback: 28 passed" in both modes at every corner, and the own
-  checks (targets, scan shift, four-state) passed. The clone was of 05e3106; its first two route
-  stages were killed by the out-of-memory killer, and it was resumed at stage boundaries after
-  fast-forwards to 370b8de, none of which changed a base stage's content stamp. Its final DEF is
-  the same file as that of run `closure_5` (commit 3a15047, whose early stages came from run `c5`
-  and whose last 6_eco session was run by hand), so the figures below are both runs' figures,
-  and runs/signoff.csv was rewritten unchanged (runs/closure_6.rst, runs/closure_5.rst).
-- Kit-update successor: run `kit_eco_c5`, `make kit-eco` on closure_5's `6_eco.odb` in clone
-  c6 (commit 05e3106, with the swap stage of 6d5a038 added after its detailed route), gave
-  "SIGNOFF PASS thornback_eco: 30 passed" on the updated kit in both modes at every corner, and
-  `make kit-eco-check` passed (runs/eco.rst). `signoff run signoff/thornback_eco.toml
-  --release` on the same database and commit 77c94bc then gave "SIGNOFF PASS thornback_eco: 31
-  passed" (record included). It is not the release run, which must follow the clean-checkout
-  `make signoff`; `--release` was not run on the base.
-- The successor of `closure_6` is built by the same `make signoff` from the clean run's
-  `6_eco.odb`, with the swap stage's setup walk of 95ef3e7; at this commit it had passed its
-  remap and repair, and its detailed route had ended clean (75.4 min on 11 threads, peak 27.4
-  GB, the same violation count at every iteration as in kit_eco_c5); its swap stage, final
-  views and sign-off had not run. A detailed route needs about 25 GB and a
-  sign-off run beside it does not fit in 48 GB, so `make signoff` now holds a lock for the
-  base's sign-off run that the successor's detailed route waits for.
+- Base: run `closure_6` built every stage from an empty folder in clone r6 (resumed at stage
+  boundaries after its first two route stages were killed by the memory limit, with no stage
+  stamp changed between 05e3106 and bb48e0e). Its final DEF is the same file as that of run
+  `closure_5`, so runs/signoff.csv was rewritten unchanged (runs/closure_6.rst).
+- Successor: run `kit_eco_r6`, built by the same `make signoff` from `closure_6`'s `6_eco.odb`.
+  Its final DEF is the same file as that of run `kit_eco_c5` (runs/eco.rst).
+- `signoff run --release`: on the successor's layout (run `kit_eco_c5`'s database, the same
+  DEF, at commit 77c94bc) it gave "SIGNOFF PASS thornback_eco: 31 passed". On the base it has
+  not given a result yet: the machine that held the release build was replaced before its run
+  ended, and a new clean-checkout `make signoff SIGNOFF_ARGS=--release` of bb48e0e, which runs
+  `--release` on both configurations, is under way (run `release_1_0`).
+- Open: the items under Open items below.
 
-| Target | Specification | Base (`closure_6`, same layout as `closure_5`) | Successor (`kit_eco_c5`) |
+| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) |
 |---|---|---|---|
 | core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS |
 | hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF |
@@ -82,6 +75,26 @@ Figures on paths through the SRAMs rest on their typical-only timing views under
 and their power on the kit's placeholder Liberty, so they are estimates.
 
 `eco/` holds no patch, because the kit update changes no RTL and no test.
+
+### Open items
+
+- `signoff run --release` of the base at bb48e0e has no result yet (Status).
+- The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
+  with its layout; `make views` reads each view back and checks that it is complete and
+  consistent (doc/integration.rst), not that the model's figures are right.
+- Hold at FF in the successor is thin, +2.2 ps, and its hold walk swaps RVT cells only where
+  the SS setup slack is at least 50 ps, which the final SS session confirmed here but which does
+  not hold by construction (runs/eco.rst).
+- The worst port register sits 30.4 ps from its bank's mean arrival in the base, 0.4 ps over
+  the architecture plan's 30 ps, and 30.9 ps in the successor; signoff's limit of 47.2 ps is
+  met.
+- The shift-mode SDC of the views names a different reference pin for the `clk` ports from the
+  one that signoff picked in its SS timing of that mode (doc/integration.rst).
+- Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
+  fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
+- The last `.ci/run` timed in the run records (run ci_check, runs/ci_side_by_side.rst) took
+  20 min 19 s on the whole machine, 19 s over the 20-minute aim.
+- Paths through the SRAMs and their power are estimates (above).
 
 ### RTL freeze
 
