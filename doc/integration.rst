@@ -296,8 +296,9 @@ Open items
 
 - Release 1.0 (bb48e0e) gave SIGNOFF PASS for the base and, on the updated kit, for the
   successor, from one clean-checkout ``make signoff``. ``signoff run --release`` passed on the
-  successor's layout (run ``kit_eco_c5``'s database, 31 checks); on the base it has not given a
-  result yet (README, Status).
+  successor's layout (run ``kit_eco_c5``'s database, 31 checks) and on the base (run
+  ``release_1_0``, 29 checks, the same base layout); the same run's ``--release`` of its own
+  successor had not ended at this commit (README, Status).
 - ``make views`` with separate folders for the two configurations (6c98c02) has not yet
   written the successor's views from the release's own successor database; the successor's
   views above come from ``make views-db`` on the same layout.

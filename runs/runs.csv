@@ -50,3 +50,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,kit_eco_r6 (route),eco,,,,0,0,,66.0,,"successor of the clean-checkout make signoff in clone r6 (370b8de, no stage stamp changed since 05e3106), built from closure_6's 6_eco.odb; remap and repair beside the base's sign-off; detailed route clean in 75.4 min on 11 threads, peak 27.4 GB, kit_eco_c5's violation count at every iteration; runs/eco.rst"
 2026-12-24,closure_6 (bb48e0e),signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"make signoff SIGNOFF_ARGS=--record at bb48e0e in clone r6, no stage stamp changed: SIGNOFF PASS thornback, 28 checks, 1,594 s; targets, scan shift and four-state pass; runs/signoff.csv unchanged; runs/closure_6.rst"
 2026-12-24,kit_eco_r6,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"same make signoff at bb48e0e: successor swap stage (SS setup walk 0 endpoints under 10 ps, 3 SLVT slew swaps, 154 cells to RVT for FF hold), SIGNOFF PASS thornback_eco, 30 checks, 1,981 s; make kit-eco-check passes; final DEF the same file as kit_eco_c5's; runs/signoff.csv unchanged; runs/eco.rst"
+2026-12-24,release_1_0,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"make signoff SIGNOFF_ARGS=--release at bb48e0e in clone r6 from an empty folder on a replaced machine: every base stage built again, route DR 92.5 min and 6_eco DR 98.4 min on 8 threads, final DEF the same file as closure_5's and closure_6's; SIGNOFF PASS thornback, 29 passed with record; runs/signoff.csv unchanged; runs/release_1_0.rst"

@@ -1,0 +1,39 @@
+Release runs of release 1.0 (release_1_0)
+=========================================
+
+Run release_1_0 is ``make signoff SIGNOFF_ARGS=--release ROUTE_LOCK=/var/cache/thornback/dr.lock``
+in clone r6 at commit bb48e0e, the commit that names release 1.0, from an empty build folder
+(a link to /var/cache) with THREADS=4, ROUTE_THREADS=8 and KIT_ROUTE_THREADS=11. The machine
+that held run closure_6's databases had been replaced, so every stage was built again. The
+target runs ``signoff run signoff/thornback.toml --release`` on the base and, after the
+successor is built from the base's ``6_eco.odb``, ``signoff run signoff/thornback_eco.toml
+--release`` on the successor, each followed by the project's own checks. Nothing else heavy ran
+on the machine.
+
+The base
+--------
+
+======================= ============== ===========================================================
+Stage                   Time           What the log says
+======================= ============== ===========================================================
+synthesis to placement  19:26 - 19:44
+tree                    19:44 - 19:57  the tree stage's database, written out as DEF, has the md5
+                                       of runs c5 and closure_6 (``ff879fdb...``)
+route                   19:57 - 22:00  detailed route on 8 threads: 26,909 / 4,730 / 3,700 / 168 /
+                                       8 / 3 / 1 / 1 / 0 violations, 92.5 min, peak 25.6 GB
+6_eco                   22:00 - 23:59  detailed route on 8 threads: 27,101 / 4,813 / 3,851 / 154 /
+                                       2 / 1 / 1 / 0 violations, 98.4 min, peak 24.4 GB
+finish and stream       23:59 - 00:00
+``--release``           00:00 - 00:37  ``SIGNOFF PASS thornback: 29 passed; not applicable:
+                                       frozen, antenna, rebuilt, levels, faults``, 2,244 s
+own checks              00:37 - 00:47  targets PASS, scan shift PASS (8 chains, 10,622 flops, no
+                                       mismatch), four-state PASS
+======================= ============== ===========================================================
+
+The route stage's violation counts are those of run closure_6 at every iteration. The final DEF
+has the md5 of runs closure_5 and closure_6 (``7a817a6c...``), so the release run judged the
+same layout, and its figures are theirs: setup +1.711 ps at SS, hold +3.82 ps at FF, 45,268
+timed endpoints, power 121.33 mW, cell area 12,492 um2, wire 590,120 um. The 29 checks that
+passed are the 28 that passed in closure_5's run (whose verdict lists frozen, antenna, rebuilt,
+levels, faults and record as not applicable) and ``record`` (20 of 20 items), which the release
+run judges. runs/signoff.csv was unchanged after the run.

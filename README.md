@@ -33,11 +33,12 @@ The figures below are that run's.
   `closure_5`, so runs/signoff.csv was rewritten unchanged (runs/closure_6.rst).
 - Successor: run `kit_eco_r6`, built by the same `make signoff` from `closure_6`'s `6_eco.odb`.
   Its final DEF is the same file as that of run `kit_eco_c5` (runs/eco.rst).
-- `signoff run --release`: on the successor's layout (run `kit_eco_c5`'s database, the same
-  DEF, at commit 77c94bc) it gave "SIGNOFF PASS thornback_eco: 31 passed". On the base it has
-  not given a result yet: the machine that held the release build was replaced before its run
-  ended, and a new clean-checkout `make signoff SIGNOFF_ARGS=--release` of bb48e0e, which runs
-  `--release` on both configurations, is under way (run `release_1_0`).
+- `signoff run --release`: run `release_1_0`, a second clean-checkout `make signoff` of
+  bb48e0e with `SIGNOFF_ARGS=--release` on a replaced machine, built every stage again and
+  judged the same base layout (the same final DEF): "SIGNOFF PASS thornback: 29 passed", and
+  the own checks passed (runs/release_1_0.rst). On the successor's layout (run `kit_eco_c5`'s database, the same
+  DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; the same
+  run's `--release` of its own successor had not ended at this commit.
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) |
@@ -78,7 +79,8 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 
 ### Open items
 
-- `signoff run --release` of the base at bb48e0e has no result yet (Status).
+- `signoff run --release` of the successor built by run `release_1_0` had not ended at this
+  commit (Status).
 - The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
   with its layout; `make views` reads each view back and checks that it is complete and
   consistent (doc/integration.rst), not that the model's figures are right.
