@@ -25,16 +25,16 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
                 $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
               $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-# The Makefile exports every variable, so without this a sub-make would take the folder, stream
-# and rules of the first database from its environment (the ?= above keeps them) and judge the
-# second database's views up to date in the first one's folder.
-unexport VIEWS_DB VIEWS_GDS VIEWS_NAME VIEWS_DIR VIEWS_RULES
-
+# The Makefile exports every variable, so each sub-make below would otherwise take the stream,
+# folder and rules of the top make's default database from its environment (the ?= above keeps
+# them) and judge the successor's views up to date in the base's folder. Each sub-make is
+# therefore given all of them on its command line, which overrides the environment. They stay
+# exported, since the stage scripts read them from the environment.
 views: $(BUILD_DIR)/7_final.gds $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
-	$(MAKE) views-db VIEWS_DB=$(BUILD_DIR)/7_final.odb VIEWS_DIR=build/views/$(notdir $(BUILD_DIR)) \
-	  VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-	$(MAKE) views-db VIEWS_DB=$(KIT_ECO_DIR)/7_final.odb VIEWS_DIR=build/views/$(notdir $(KIT_ECO_DIR)) \
-	  VIEWS_RULES=$(KIT_RULES)
+	$(MAKE) views-db VIEWS_DB=$(BUILD_DIR)/7_final.odb VIEWS_GDS=$(BUILD_DIR)/7_final.gds \
+	  VIEWS_DIR=build/views/$(notdir $(BUILD_DIR)) VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+	$(MAKE) views-db VIEWS_DB=$(KIT_ECO_DIR)/7_final.odb VIEWS_GDS=$(KIT_ECO_DIR)/7_final.gds \
+	  VIEWS_DIR=build/views/$(notdir $(KIT_ECO_DIR)) VIEWS_RULES=$(KIT_RULES)
 	test build/views/$(notdir $(BUILD_DIR))/checked.log -nt $(BUILD_DIR)/7_final.odb
 	test build/views/$(notdir $(KIT_ECO_DIR))/checked.log -nt $(KIT_ECO_DIR)/7_final.odb
 
