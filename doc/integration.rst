@@ -197,8 +197,9 @@ bb48e0e on the final database of run ``closure_6`` wrote them again, and the rea
 same counts (308 pins, 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty;
 106,094 cells in the logical netlist, 246,987 in the physical one and in the GDS; no loaded net
 without parasitics; two clocks in each SDC). At that commit the target wrote only the base's
-views, because the successor's part inherited the base's view settings; 6c98c02 gives each
-configuration its own folder and settings.
+views, because the successor's part inherited the base's view settings. 6c98c02 unexported
+them, which hid the output folder from the view scripts as well; 0189760 gives each part its
+database, stream, folder and rules on its command line instead.
 
 Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
@@ -299,7 +300,7 @@ Open items
   successor's layout (run ``kit_eco_c5``'s database, 31 checks) and on the base (run
   ``release_1_0``, 29 checks, the same base layout); the same run's ``--release`` of its own
   successor had not ended at this commit (README, Status).
-- ``make views`` with separate folders for the two configurations (6c98c02) has not yet
+- ``make views`` with separate folders for the two configurations (0189760) has not yet
   written the successor's views from the release's own successor database; the successor's
   views above come from ``make views-db`` on the same layout.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
