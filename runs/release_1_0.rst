@@ -37,3 +37,42 @@ timed endpoints, power 121.33 mW, cell area 12,492 um2, wire 590,120 um. The 29 
 passed are the 28 that passed in closure_5's run (whose verdict lists frozen, antenna, rebuilt,
 levels, faults and record as not applicable) and ``record`` (20 of 20 items), which the release
 run judges. runs/signoff.csv was unchanged after the run.
+
+The successor
+-------------
+
+The successor's build started beside the base's release run, as ``make signoff`` starts it.
+
+======================= ============== ===========================================================
+Stage                   Time           What the log says
+======================= ============== ===========================================================
+remap                   00:00 - 00:04
+repair at SS, FF, TT    00:04 - 00:44
+detailed route          00:49 - 02:20  on 11 threads after the route lock was free: 21,844 /
+                                       2,542 / 1,833 / 79 / 18 / 13 / 13 / 0 violations, the
+                                       counts of runs kit_eco_c5 and kit_eco_r6; 82.4 min, peak
+                                       27.5 GB
+extraction, swap stage  02:20 - 02:30  SS setup walk: 0 endpoints under 10 ps; 3 SLVT drivers for
+and finish                             slew; FF hold walk: 180 endpoints, 157 swaps, 154 cells
+                                       to RVT; TT none
+``--release``           02:30 -        running when this record was committed
+======================= ============== ===========================================================
+
+The swap stage's SS session made the three SLVT slew swaps of run kit_eco_r6 (``_125090_`` and
+``_125089_`` to ``INVx1_ASAP7_75t_SL``, ``place27707`` to ``BUFx2_ASAP7_75t_SL``), with SS setup
+at +12.1 ps after them.
+
+The successor's final DEF has the md5 of runs kit_eco_c5 and kit_eco_r6 (``e714a959...``).
+
+Views
+-----
+
+``make views`` ran in clone v9 at 0189760 (which changes only the views recipe after bb48e0e, so
+no stage stamp differed), on copies of this run's two build folders. The base's views had been
+written there by ``make views-db`` with the recipe's own settings from 00:48 to 01:07; ``make
+views`` found them up to date (no stage rebuilt) and started the successor's at 02:31; their
+read-back had not ended when this record was committed. The base's read-back gave the counts of
+the earlier runs: 308 pins and 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty,
+cleaned-stream clock-to-output 571.6 / 422.9 / 339.3 ps at SS / TT / FF, 106,094 cells in the
+logical netlist, 246,987 in the physical one (140,893 fill, decap and taps) and in the GDS, no
+loaded net without parasitics (101 drivers without loads), two clocks in each SDC.
