@@ -300,9 +300,9 @@ Open items
   successor's layout (run ``kit_eco_c5``'s database, 31 checks) and on the base (run
   ``release_1_0``, 29 checks, the same base layout); the same run's ``--release`` of its own
   successor had not ended at this commit (README, Status).
-- ``make views`` with separate folders for the two configurations (0189760) has not yet
-  written the successor's views from the release's own successor database; the successor's
-  views above come from ``make views-db`` on the same layout.
+- ``make views`` at 0189760 wrote and read back both configurations' views from the databases
+  of run ``release_1_0``, the same layouts (run record "Release runs of release 1.0
+  (release_1_0)"), with the successor's figures given above.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

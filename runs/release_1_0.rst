@@ -70,9 +70,15 @@ Views
 ``make views`` ran in clone v9 at 0189760 (which changes only the views recipe after bb48e0e, so
 no stage stamp differed), on copies of this run's two build folders. The base's views had been
 written there by ``make views-db`` with the recipe's own settings from 00:48 to 01:07; ``make
-views`` found them up to date (no stage rebuilt) and started the successor's at 02:31; their
-read-back had not ended when this record was committed. The base's read-back gave the counts of
-the earlier runs: 308 pins and 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty,
-cleaned-stream clock-to-output 571.6 / 422.9 / 339.3 ps at SS / TT / FF, 106,094 cells in the
-logical netlist, 246,987 in the physical one (140,893 fill, decap and taps) and in the GDS, no
-loaded net without parasitics (101 drivers without loads), two clocks in each SDC.
+views`` found them up to date (no stage rebuilt) and wrote the successor's from 02:31 to 02:55,
+with the kit update's extraction rules; the target passed, both guards included. The successor's
+read-back: 308 pins and 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty,
+cleaned-stream clock-to-output 583.4 / 431.4 / 346.3 ps at SS / TT / FF, 123,835 cells in the
+logical netlist, 244,441 in the physical one (120,606 fill, decap and taps) and in the GDS, no
+loaded net without parasitics (101 drivers without loads), two clocks in each SDC. These are the
+figures of the views that make views-db wrote from run kit_eco_c5's database. The base's
+read-back gave the counts of the earlier runs: 308 pins and 195 setup, 193 hold and 107
+clock-to-output arcs in each Liberty, cleaned-stream clock-to-output 571.6 / 422.9 / 339.3 ps at
+SS / TT / FF, 106,094 cells in the logical netlist, 246,987 in the physical one (140,893 fill,
+decap and taps) and in the GDS, no loaded net without parasitics (101 drivers without loads),
+two clocks in each SDC.
