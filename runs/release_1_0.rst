@@ -55,7 +55,7 @@ detailed route          00:49 - 02:20  on 11 threads after the route lock was fr
 extraction, swap stage  02:20 - 02:30  SS setup walk: 0 endpoints under 10 ps; 3 SLVT drivers for
 and finish                             slew; FF hold walk: 180 endpoints, 157 swaps, 154 cells
                                        to RVT; TT none
-``--release``           02:30 -        running when this record was committed
+``--release``           02:30 - 03:1x  see below
 ======================= ============== ===========================================================
 
 The swap stage's SS session made the three SLVT slew swaps of run kit_eco_r6 (``_125090_`` and
@@ -82,3 +82,5 @@ clock-to-output arcs in each Liberty, cleaned-stream clock-to-output 571.6 / 422
 SS / TT / FF, 106,094 cells in the logical netlist, 246,987 in the physical one (140,893 fill,
 decap and taps) and in the GDS, no loaded net without parasitics (101 drivers without loads),
 two clocks in each SDC.
+
+The successor's release run ended: ``SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels``.

@@ -37,8 +37,8 @@ The figures below are that run's.
   bb48e0e with `SIGNOFF_ARGS=--release` on a replaced machine, built every stage again and
   judged the same base layout (the same final DEF): "SIGNOFF PASS thornback: 29 passed", and
   the own checks passed (runs/release_1_0.rst). On the successor's layout (run `kit_eco_c5`'s database, the same
-  DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; the same
-  run's `--release` of its own successor had not ended at this commit.
+  DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; run `release_1_0`'s
+  `--release` of its own rebuilt successor (the same DEF) ended "SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels".
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) |
@@ -79,8 +79,6 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 
 ### Open items
 
-- `signoff run --release` of the successor built by run `release_1_0` had not ended at this
-  commit (Status).
 - The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
   with its layout; `make views` reads each view back and checks that it is complete and
   consistent (doc/integration.rst), not that the model's figures are right.
