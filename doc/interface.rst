@@ -5,6 +5,10 @@ Thornback-PIMC interface
 The block has three streams on the core clock ``clk`` and an AHB-Lite slave on ``hclk``, which
 carries the configuration, the status counters and the coefficient readback.
 
+This specification covers revisions 1.0 and 1.1 of the block. Revision 1.1 adds one command,
+CTRL.ABORT, which stops an update that is still in its capture (see Software abort). Revision 1.0
+lacks it. Everything else, the ports, the other registers and all timing, is the same in both.
+
 Ports
 =====
 
@@ -125,7 +129,9 @@ takes effect in the core before the transfer completes, so a later access always
 Address         Name             Access Reset       Fields
 =============== ================ ====== =========== ========================================
 0x0000          CTRL             rw     0           [0] ENABLE, [1] START (write 1 to start an
-                                                    update, reads 0)
+                                                    update, reads 0), [2] ABORT (revision 1.1,
+                                                    write 1 to stop an update in its capture,
+                                                    reads 0)
 0x0004          STATUS           ro     0           [0] BUSY, [1] COEF_VALID, [2] ACTIVE_BANK,
                                                     [3] SET (ping-pong set of the next
                                                     update, toggles at the swap edge),
@@ -146,8 +152,9 @@ Address         Name             Access Reset       Fields
 0x1000 - 0x17FC COEF             ro     see below   coefficient readback window
 =============== ================ ====== =========== ========================================
 
-CTRL writes ENABLE and START together, so software writes 3 to start an update while the
-canceller stays enabled. SINGULAR is loaded when the solve of an update ends. Its bit is set when
+CTRL writes ENABLE, START and ABORT together, so software writes 3 to start an update and 5 to
+stop one while the canceller stays enabled. In revision 1.0 bit 2 of CTRL is reserved, so a write
+of 5 there only keeps the canceller enabled. SINGULAR is loaded when the solve of an update ends. Its bit is set when
 the segment's first pivot fails, before or after the penalty (an empty segment included). A weak
 later pivot drops its term without setting the bit.
 
@@ -220,6 +227,56 @@ Software recovers from an abort without a core reset:
 3. Write START again. A STATUS read after this write shows BUSY = 1 and ABORTED = 0, or BUSY = 0
    and ABORTED = 1 when the new update has aborted as well.
 
+Software abort
+--------------
+
+Revision 1.1 only. An ABORT write is executed in the core before its transfer completes and
+takes effect at the next ``clk`` edge, the ABORT edge A, in the same way as a START. It stops the
+update when the capture is still running at A, which holds from S+2 up to and including F+2, the
+edge at which the capture ends. F is the edge that samples the last beat of the capture window at
+the pins, as in the specification's Capture section. The capture then ends with the same abort
+pulse as for a missed receive window, and at A+1, the abort edge, BUSY clears and ABORTED sets.
+
+From the abort edge on the block is exactly as after an aborted update (see Aborted update). No
+register other than BUSY and ABORTED changes, the canceller goes on with the coefficients that it
+had, and ENABLE, ALIGN, the beat counts and the configuration keep their values. STATUS does not
+tell a software abort from a capture abort, and the recovery is the same.
+
+An ABORT at any other edge is ignored with OKAY and changes nothing. Once the capture has ended,
+the rest of the update no longer waits for any stream. Accumulation, solve and coefficient writes
+run to the swap, about 17,000 cycles after F, and neither the swap nor the 15-cycle guard after
+it can be cut.
+
+================================= ================================== =============================
+ABORT edge A                      State of the update at A           Outcome
+================================= ================================== =============================
+BUSY clear before A               idle, or A is the edge at which    ignored, ABORTED keeps its
+                                  BUSY clears                        value
+S                                 START edge, reached only by a      the update starts and the
+                                  write that sets START and ABORT    ABORT is ignored
+S+1                               the capture starts                 ignored
+S+2 to F+2                        the capture waits for transmit     stopped, abort edge A+1
+                                  beat k0-1, for the receive window
+                                  or for more beats, or stores beats
+E+2 with the capture's test       both end the capture at one edge   one abort, abort edge E+3
+aborting at the same edge
+E+3 to F+2 after a capture abort  the update ended at E+3            ignored
+at E+2
+F+3 up to the swap edge           accumulation, solve, coefficient   ignored, the update completes
+                                  writes
+after the swap edge, until BUSY   guard                              ignored
+clears
+================================= ================================== =============================
+
+Two register writes take effect in the core at least 10 ``clk`` edges apart, because the core
+takes an access only after the handshake of the previous one has returned to idle. A START and
+an ABORT from separate writes therefore never meet at one edge or at neighbouring edges, and S+1
+and the abort edge A+1 cannot be reached by any write. A STATUS read whose address phase follows
+the ABORT write, even back to back, is taken long after A+1. It shows BUSY = 0 and ABORTED = 1
+when the ABORT stopped the update, BUSY = 1 and ABORTED = 0 when the update had already passed
+its capture (it then swaps as usual), and BUSY = 0 with ABORTED and UPDATES as before when no
+update was running.
+
 Cases that the test does not catch
 ----------------------------------
 
@@ -253,19 +310,24 @@ receive stream trailing by T up to 32,768 at E  Completes after the capture has 
 late receive stream)                            only the update time grows.
 receive stream trailing by 32,769 or more       Aborted, as a lead.
 either stream stopped                           The capture waits and BUSY stays set for as
-                                                long as the stream is stopped.
+                                                long as the stream is stopped, or in revision
+                                                1.1 until software writes ABORT.
 =============================================== ================================================
 
 While both streams run at the sample rate, the capture of such an update needs at most
 T + 256 = 33,024 receive beats after E, about 142,500 ``clk`` cycles (134 us), and the swap
 follows about 17,000 cycles after the capture ends, about 160,000 cycles (150 us) after E in
-all. A stream that stops for good keeps BUSY set until a core reset.
+all. In revision 1.0 a stream that stops for good keeps BUSY set until a core reset.
 
-CTRL has no command that stops an update. An update that is still busy 21,167 cycles (about
-20 us) after its START runs outside the stream conditions of the specification's update cycle
-budget. Software then either waits, which ends within the bound above while both streams run,
-or applies a core reset, which abandons the update at once. After a core reset COEF_VALID is
+Revision 1.0 has no command that stops an update. An update that is still busy 21,167 cycles
+(about 20 us) after its START runs outside the stream conditions of the specification's update
+cycle budget. Software then either waits, which ends within the bound above while both streams
+run, or applies a core reset, which abandons the update at once. After a core reset COEF_VALID is
 clear, the canceller subtracts nothing until the next swap, and ALIGN must be calibrated again.
+In revision 1.1 software writes ABORT instead. An update whose capture is still waiting ends at
+the abort edge, the canceller goes on with its coefficients and ALIGN stays, so software can
+restart the update once the streams run (see Software abort). An update that has passed its
+capture completes by itself.
 After a transmit pause that the test missed, every later beat stays P beats off until software
 moves ALIGN by P or resets the core. A system that can pause the transmit stream alone must
 therefore treat such a pause as a loss of alignment and realign before it starts the next update.
@@ -400,6 +462,34 @@ receive stream ahead of capture window  Aborted at E+3 when (R - k0 - ALIGN) mod
                                         32,767, see Aborted update. Other misalignments are not
                                         caught, see Cases that the test does not catch.
 START after an aborted update           Starts a new update as usual and clears ABORTED.
+ABORT while BUSY is clear               Ignored with OKAY (revision 1.1, as every ABORT case
+                                        below).
+START and ABORT in one write            The update starts at S and the ABORT is ignored. A
+                                        second ABORT write stops it.
+ABORT while the capture runs            Stopped: BUSY clears and ABORTED sets at A+1, see
+                                        Software abort.
+ABORT and the capture's own abort at    One abort at E+3, with the same outcome.
+one edge
+ABORT after the capture has ended       Ignored. Accumulation, solve, coefficient writes, swap
+                                        and guard run as usual.
+ABORT at the swap edge or in the guard  Ignored. The swap is never cut.
+START after a software abort            As after any aborted update: a START that takes effect
+                                        at A+1 or earlier is ignored, and one at A+2 or later
+                                        starts the next update.
+ABORT with ENABLE                       CTRL sets ENABLE with every write. A write of 5 stops the
+                                        update and keeps the canceller enabled, one of 4 also
+                                        disables it from the next edge. ENABLE does not affect
+                                        the update or the ABORT.
+ABORT while the streams are idle        Stopped, as in any other state of the capture.
+ABORT write outstanding when a core     The reset wins. The write ends with ERROR whether or not
+reset starts                            it executed, and the reset abandons the update and
+                                        clears BUSY and ABORTED.
+ABORT in the first access after a core  Ignored, since a core reset leaves no update running.
+reset ends
+ABORT write cut by an ``hclk`` reset    Executed whole or not at all, so the update is either
+                                        stopped or carries on. Verification accepts both.
+ABORT in the first access after an      Executed as usual. An ``hclk`` reset does not touch the
+``hclk`` reset ends                     update.
 STATUS read around an abort             Taken at E+2 or earlier: BUSY = 1, ABORTED = 0. Taken at
                                         E+3 or later: BUSY = 0, ABORTED = 1. Every other field
                                         is unchanged in both, and no read shows any other word.

@@ -282,7 +282,8 @@ ended before the first pass. The bank multiplexers are plain ORs of the users' r
 this separation is a rule of the sequencer and not of the multiplexers.
 
 An update whose capture misses the start of its receive window is aborted in step 2 (see
-Capture), and no later step runs.
+Capture), and no later step runs. In revision 1.1 a write of 1 to CTRL.ABORT also ends step 2
+in the same way (see Software abort). Revision 1.0 lacks that command.
 
 The set alternates with each completed update and set 0 is the first after a core reset. Writes
 to the thresholds and shifts that the core executes at S or later only affect a later update.
@@ -363,6 +364,33 @@ when the pins sampled it at E+1. The next update clears its set and rewrites bot
 the start. A START that takes effect at the abort edge or before it is ignored, so ABORTED stays
 set. A START that takes effect at E+4 or later starts the next update. The interface
 specification gives the register timing as seen from AHB and the recovery by software.
+
+Software abort
+--------------
+
+Revision 1.1 adds CTRL.ABORT so that software can end an update whose capture waits for a stream
+that has stopped, without the core reset that revision 1.0 needs for it. A core reset clears
+COEF_VALID, so the canceller would subtract nothing until the next swap, and ALIGN would have to
+be calibrated again. The abort leaves both as they are.
+
+A write of 1 to CTRL.ABORT reaches the capture as a one-cycle pulse, one ``clk`` edge after the
+core executes the write, exactly as START reaches the sequencer. The edge that samples the pulse
+is the ABORT edge A. When the capture is running before A, it stops at A and raises the same
+abort pulse as for a missed window, and it raises no done pulse at that edge even when its last
+beats have just been stored. The sequencer then returns to idle at A+1, the abort edge, as
+above, with every consequence that the paragraph on aborts lists. The capture runs from the edge
+after S until it ends at F + 2, so an ABORT stops the update when A lies between S + 2 and F + 2.
+At any other edge the capture's clock is off or the capture is idle, and the pulse is lost. The
+command cannot cut the accumulation, the solve, the coefficient writes, the swap or the guard.
+None of them waits for the streams, so an update past its capture always ends by itself.
+
+A missed window and an ABORT at the same edge give one abort pulse. A START and an ABORT written
+together reach the block at the same edge, S. The capture has not started there, so the ABORT is
+lost and the update runs. Two separate writes take effect at least 10 edges apart.
+
+The capture buffers may hold part of the burst after a software abort, and the clearing of the
+set stops at the abort edge as for any abort. Neither is visible at the ports, and the next
+update clears its set and rewrites both buffers from the start.
 
 Accumulation
 ------------
