@@ -122,5 +122,8 @@ include flow/backend.mk
 # Kit-update ECO
 include flow/eco.mk
 
+# Revision 1.1, the software abort, as a functional ECO on the successor
+include flow/abort.mk
+
 # Hand-off views of the base and of the successor
 include flow/views.mk

@@ -242,10 +242,11 @@ register other than BUSY and ABORTED changes, the canceller goes on with the coe
 had, and ENABLE, ALIGN, the beat counts and the configuration keep their values. STATUS does not
 tell a software abort from a capture abort, and the recovery is the same.
 
-An ABORT at any other edge is ignored with OKAY and changes nothing. Once the capture has ended,
-the rest of the update no longer waits for any stream. Accumulation, solve and coefficient writes
-run to the swap, about 17,000 cycles after F, and neither the swap nor the 15-cycle guard after
-it can be cut.
+At any other edge the ABORT bit is ignored and the write gets OKAY. ENABLE is written as with every
+CTRL write, so a write of 4 still disables the canceller. Once the capture has ended, the rest of
+the update no longer waits for any stream. Accumulation, solve and coefficient writes run to the
+swap, about 17,000 cycles after F, and neither the swap nor the 15-cycle guard after it can be
+cut.
 
 ================================= ================================== =============================
 ABORT edge A                      State of the update at A           Outcome
@@ -253,29 +254,47 @@ ABORT edge A                      State of the update at A           Outcome
 BUSY clear before A               idle, or A is the edge at which    ignored, ABORTED keeps its
                                   BUSY clears                        value
 S                                 START edge, reached only by a      the update starts and the
-                                  write that sets START and ABORT    ABORT is ignored
+                                  write of START and ABORT while     ABORT is ignored
+                                  BUSY is clear
 S+1                               the capture starts                 ignored
 S+2 to F+2                        the capture waits for transmit     stopped, abort edge A+1
                                   beat k0-1, for the receive window
                                   or for more beats, or stores beats
 E+2 with the capture's test       both end the capture at one edge   one abort, abort edge E+3
 aborting at the same edge
-E+3 to F+2 after a capture abort  the update ended at E+3            ignored
-at E+2
 F+3 up to the swap edge           accumulation, solve, coefficient   ignored, the update completes
                                   writes
 after the swap edge, until BUSY   guard                              ignored
 clears
 ================================= ================================== =============================
 
-Two register writes take effect in the core at least 10 ``clk`` edges apart, because the core
-takes an access only after the handshake of the previous one has returned to idle. A START and
+A write that sets START and ABORT together acts on the state at the edge that samples it. With
+BUSY clear the update starts and the ABORT is lost. While the capture runs the START is ignored,
+as every START while BUSY is set, and the ABORT stops the update. After the capture both are
+ignored.
+
+Two register writes take effect in the core at least 17 ``clk`` edges apart. Before the core
+takes the next access, its acknowledge must cross to ``hclk`` (two flops), the request must fall
+and cross back (two flops), the acknowledge must fall and cross to ``hclk`` again, and the new
+request must cross (two flops) and pass the core's request edge and execute edges. A START and
 an ABORT from separate writes therefore never meet at one edge or at neighbouring edges, and S+1
-and the abort edge A+1 cannot be reached by any write. A STATUS read whose address phase follows
-the ABORT write, even back to back, is taken long after A+1. It shows BUSY = 0 and ABORTED = 1
-when the ABORT stopped the update, BUSY = 1 and ABORTED = 0 when the update had already passed
-its capture (it then swaps as usual), and BUSY = 0 with ABORTED and UPDATES as before when no
-update was running.
+and the abort edge A+1 cannot be reached by any write.
+
+A STATUS read whose address phase follows the ABORT write, even back to back, is taken at least
+15 edges after A. It shows one of these words:
+
+- BUSY = 0 and ABORTED = 1 when the ABORT stopped the update.
+- BUSY = 1 and ABORTED = 0 when the update had passed its capture. It then swaps as usual, and
+  the swap may already have taken place (UPDATES one higher, COEF_VALID, ACTIVE_BANK and SET
+  changed with it).
+- BUSY = 0, ABORTED = 0 and UPDATES one higher, with COEF_VALID, ACTIVE_BANK and SET changed as at
+  a swap, when the update reached its swap and its guard ended before the read.
+- BUSY = 0 with ABORTED and UPDATES as before when no update was running.
+
+The revision cannot be read at the ports. CTRL bit 2 reads 0 in both revisions and a write of 5
+gets OKAY in both, so software must learn the revision from the part that it runs on. In
+revision 1.0 bit 2 is ignored in every row above, and an update whose stream has stopped keeps
+BUSY set until a core reset.
 
 Cases that the test does not catch
 ----------------------------------
@@ -388,7 +407,9 @@ Reset             Behaviour
                   update in progress is abandoned. Memories keep their contents. Beats are ignored
                   and ``clean_tvalid`` is low from the third ``clk`` edge after ``rst_n`` falls,
                   and beats still inside the block are lost. Every AHB access ends with ERROR,
-                  including one that was outstanding when the reset started.
+                  including one that was outstanding when the reset started, unless the
+                  core had already executed it and its acknowledge reached ``hclk`` before the
+                  reset did. That access completes with OKAY.
 ``hresetn`` alone ``ahb_if`` returns to idle, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
                   ``ahb_hrdata`` 0, and no transfer is taken. The core, its registers, the streams
                   and any update carry on. A transfer cut short is executed in the core whole
@@ -462,10 +483,12 @@ receive stream ahead of capture window  Aborted at E+3 when (R - k0 - ALIGN) mod
                                         32,767, see Aborted update. Other misalignments are not
                                         caught, see Cases that the test does not catch.
 START after an aborted update           Starts a new update as usual and clears ABORTED.
-ABORT while BUSY is clear               Ignored with OKAY (revision 1.1, as every ABORT case
-                                        below).
-START and ABORT in one write            The update starts at S and the ABORT is ignored. A
-                                        second ABORT write stops it.
+ABORT while BUSY is clear               Ignored with OKAY. This and every ABORT row below
+                                        hold for revision 1.1.
+START and ABORT in one write            With BUSY clear the update starts at S and the ABORT
+                                        is ignored, and a second ABORT write stops it. While
+                                        the capture runs the START is ignored and the ABORT
+                                        stops the update. After the capture both are ignored.
 ABORT while the capture runs            Stopped: BUSY clears and ABORTED sets at A+1, see
                                         Software abort.
 ABORT and the capture's own abort at    One abort at E+3, with the same outcome.
@@ -481,18 +504,25 @@ ABORT with ENABLE                       CTRL sets ENABLE with every write. A wri
                                         disables it from the next edge. ENABLE does not affect
                                         the update or the ABORT.
 ABORT while the streams are idle        Stopped, as in any other state of the capture.
-ABORT write outstanding when a core     The reset wins. The write ends with ERROR whether or not
-reset starts                            it executed, and the reset abandons the update and
-                                        clears BUSY and ABORTED.
-ABORT in the first access after a core  Ignored, since a core reset leaves no update running.
-reset ends
+ABORT write outstanding when a core     The reset wins. The write ends with ERROR, or with OKAY
+reset starts                            when the core had executed it and its acknowledge
+                                        reached ``hclk`` before the reset did (see Resets).
+                                        Either way the reset abandons the update and leaves
+                                        BUSY and ABORTED clear.
+ABORT in the first access after a core  The response follows Resets: ERROR for an address phase
+reset ends                              at the first two ``hclk`` edges after ``rst_n`` rises,
+                                        ERROR or OKAY at the third, OKAY from the fourth. The
+                                        ABORT changes nothing in any of them, since a core
+                                        reset leaves no update running.
 ABORT write cut by an ``hclk`` reset    Executed whole or not at all, so the update is either
                                         stopped or carries on. Verification accepts both.
 ABORT in the first access after an      Executed as usual. An ``hclk`` reset does not touch the
 ``hclk`` reset ends                     update.
-STATUS read around an abort             Taken at E+2 or earlier: BUSY = 1, ABORTED = 0. Taken at
-                                        E+3 or later: BUSY = 0, ABORTED = 1. Every other field
-                                        is unchanged in both, and no read shows any other word.
+STATUS read around an abort             Taken before the abort edge (E+3 for the capture's
+                                        own abort, A+1 for an ABORT): BUSY = 1, ABORTED = 0.
+                                        Taken at the abort edge or later: BUSY = 0, ABORTED = 1.
+                                        Every other field is unchanged in both, and no read
+                                        shows any other word.
 STATUS read after a START write         BUSY = 1 and ABORTED = 0, or BUSY = 0 and ABORTED = 1
                                         when the update that this START began has aborted
                                         already. Never the state from before the START.

@@ -384,9 +384,14 @@ At any other edge the capture's clock is off or the capture is idle, and the pul
 command cannot cut the accumulation, the solve, the coefficient writes, the swap or the guard.
 None of them waits for the streams, so an update past its capture always ends by itself.
 
-A missed window and an ABORT at the same edge give one abort pulse. A START and an ABORT written
-together reach the block at the same edge, S. The capture has not started there, so the ABORT is
-lost and the update runs. Two separate writes take effect at least 10 edges apart.
+The ABORT acts only while the capture is busy. An abort pulse raised at an idle edge (F + 3, or
+E + 3 after the capture's own abort, where the capture still has its clock) would be ignored by
+the sequencer outside its capture step and then held by the stopped clock, and the next update
+would abort one edge after its START. A missed window and an ABORT at the same edge give one
+abort pulse. A START and an ABORT written together while BUSY is clear reach the block at the
+same edge, S. The capture has not started there, so the ABORT is lost and the update runs. The
+same write while the capture runs stops the update, since the START is ignored while BUSY is set.
+The interface specification gives the register timing as seen from AHB.
 
 The capture buffers may hold part of the burst after a software abort, and the clearing of the
 set stops at the abort edge as for any abort. Neither is visible at the ports, and the next
@@ -723,8 +728,8 @@ The block does not bound the update time outside these conditions. Every beat by
 receive stream trails further adds one beat period (4.315 cycles) to the capture, and a pause of
 both streams during the capture adds its length. A receive stream that trails by about 665
 beats more than the second condition allows takes the update past the limit. The capture
-neither aborts nor times out in these cases, as the interface specification describes under
-Aborted update.
+neither aborts nor times out by itself in these cases (revision 1.1 lets software stop it with
+CTRL.ABORT), as the interface specification describes under Cases that the test does not catch.
 
 The bound below is for one lane, ALIGN = 31 and all 16 systems solved, which is the worst case
 under the conditions.
@@ -902,7 +907,7 @@ Clock gates
 The capture unit, the lanes and the solver each sit behind a ``clk_gate`` (ICGx1_ASAP7_75t_R).
 The functional enable is the unit's running state OR the core reset, because a unit whose clock
 is off would otherwise never see its synchronous reset at power-up. A unit also keeps its clock
-for the cycle after its done pulse, so that the pulse clears. The test enable of every gate is
+for the cycle after its done or abort pulse, so that the pulse clears. The test enable of every gate is
 ``scan_en``. The SRAM macros run on the free ``clk``.
 
 Memories

@@ -1,0 +1,107 @@
+# Revision 1.1: the software abort, as a functional ECO on the kit-update successor
+# Included after the kit update's rules. The released RTL, bench, model and tests stay as they
+# are: make copies them into the ECO's folder, applies the patches of eco/abort/ to the copy,
+# synthesises the copy, and patches the successor's routed database at gate level.
+
+.PHONY: abort-src abort-synth abort-eco abort-report abort-kit-check abort-function abort-signoff
+
+ABORT_DIR      ?= build/$(DESIGN)_abort
+ABORT_SRC       = $(ABORT_DIR)/src
+ABORT_START    ?= $(KIT_ECO_DIR)/3_swap.odb
+ABORT_PATCHES   = eco/abort/rtl.patch eco/abort/model.patch eco/abort/bench.patch
+ABORT_GATES     = eco/abort/gates.tcl
+# The tree that the copy takes: what the bench, the model tests and the own checks read
+ABORT_TREE_DIRS = rtl tb model tests tools flow constraints
+ABORT_TREE      = design.json $(sort $(shell find $(ABORT_TREE_DIRS) -type f -not -name '*.pyc'))
+ABORT_RTL       = $(sort $(wildcard $(ABORT_SRC)/rtl/*.sv))
+# The patch's own route is short, so it may run beside a sign-off run
+ABORT_ROUTE_THREADS ?= 4
+ABORT_REPORT_JOBS   ?= 3
+
+abort-src: $(ABORT_DIR)/design.json
+abort-synth: $(ABORT_DIR)/1_synth.v
+abort-eco: $(ABORT_DIR)/7_final.gds
+
+# Content stamps, as for the other stages, kept in the ECO's own folder
+define abort_stamp
+$(ABORT_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "abort $(1): inputs changed"; fi
+endef
+
+ABORT_STAGE      = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
+ABORT_SYNTH_VARS = DESIGN SYNTH_PARAMS MACROS VT_PRIMARY VT_BLACKBOX CLOCK_PERIOD_PS SYNTH_DONT_USE \
+                   ABC_DRIVER ABC_LOAD_FF
+ABORT_PATCH_VARS = MACROS VT_LIST CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                   ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP
+
+$(eval $(call abort_stamp,src,$(ABORT_TREE) $(ABORT_PATCHES) flow/scripts/patched_design.py,))
+$(eval $(call abort_stamp,1_synth,$(ABORT_DIR)/src.md5 flow/synth.tcl,$(ABORT_SYNTH_VARS)))
+$(eval $(call abort_stamp,1_patch,$(ABORT_START) $(ABORT_GATES) flow/scripts/eco_abort_patch.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS)))
+$(eval $(call abort_stamp,2_route,$(ABORT_DIR)/1_patch.odb flow/scripts/eco_abort_route.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS)))
+$(eval $(call abort_stamp,2_spef,$(ABORT_DIR)/2_route.odb flow/scripts/eco_kit_extract.tcl $(KIT_RULES) flow/scripts/eco_kit_lib.tcl,))
+$(eval $(call abort_stamp,7_final,$(ABORT_DIR)/2_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl,MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
+
+# Patched copy
+# The copy keeps its own design file, for the scripts that run inside it, and the ECO's folder
+# gets one whose paths count from the project's root, for signoff.
+$(ABORT_DIR)/design.json: $(ABORT_DIR)/src.md5
+	rm -rf $(ABORT_SRC)
+	mkdir -p $(ABORT_SRC)
+	cp -r design.json $(ABORT_TREE_DIRS) $(ABORT_SRC)/
+	for patch in $(ABORT_PATCHES); do \
+	  patch -p1 -s -d $(ABORT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 flow/scripts/patched_design.py $(ABORT_SRC) $@
+
+# Synthesis of the patched copy, for equivalence with the patched database
+$(ABORT_DIR)/1_synth.v: $(ABORT_DIR)/1_synth.md5 $(ABORT_DIR)/design.json
+	@mkdir -p $(ABORT_DIR)/synth
+	SYNTH_DIR=$(ABORT_DIR)/synth SYNTH_NETLIST=$@ RTL_FILES="$(ABORT_RTL)" \
+	  yosys -q -l $(ABORT_DIR)/1_synth.log -c flow/synth.tcl
+
+# Gate-level patch, legalisation and guides
+$(ABORT_DIR)/1_patch.odb: $(ABORT_DIR)/1_patch.md5
+	STAGE_IN=$(ABORT_START) STAGE_OUT=$@ ABORT_GATES=$(ABORT_GATES) \
+	  $(OPENROAD) -log $(ABORT_DIR)/1_patch.log flow/scripts/eco_abort_patch.tcl
+
+# Detailed route of the touched nets, with every other wire kept
+$(ABORT_DIR)/2_route.odb: $(ABORT_DIR)/2_route.md5
+	STAGE_IN=$(ABORT_DIR)/1_patch.odb STAGE_OUT=$@ THREADS=$(ABORT_ROUTE_THREADS) \
+	  ABORT_NETS=$(ABORT_DIR)/1_patch_nets.txt \
+	  openroad -no_init -no_splash -threads $(ABORT_ROUTE_THREADS) -exit \
+	  -log $(ABORT_DIR)/2_route.log flow/scripts/eco_abort_route.tcl
+
+# Fill, final database and DEF, stream
+$(ABORT_DIR)/7_final.odb $(ABORT_DIR)/7_final.def &: $(ABORT_DIR)/7_final.md5
+	STAGE_IN=$(ABORT_DIR)/2_route.odb STAGE_OUT=$(ABORT_DIR)/7_final.odb \
+	  $(OPENROAD) -log $(ABORT_DIR)/7_final.log flow/scripts/finish.tcl
+
+$(ABORT_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(ABORT_DIR)
+
+$(ABORT_DIR)/7_final.gds: $(ABORT_DIR)/7_final.def $(ABORT_DIR)/7_final.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ABORT_DIR)/7_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ABORT_DIR)/7_stream.log 2>&1 \
+	  || { tail -20 $(ABORT_DIR)/7_stream.log; exit 1; }
+
+# Timing of the patched database at the updated RC, each mode and corner in a session of its own
+ABORT_REPORT_DIR = $(ABORT_DIR)/reports
+abort-report: $(ABORT_DIR)/2_route.odb $(KIT_REPORT_INPUTS)
+	@mkdir -p $(ABORT_REPORT_DIR)
+	STAGE_IN=$< STAGE_OUT=$(ABORT_REPORT_DIR)/abort_new.spef $(KIT_EXTRACT_NEW) \
+	  $(OPENROAD) -log $(ABORT_REPORT_DIR)/parasitics_abort_new.log flow/scripts/eco_kit_extract.tcl
+	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -P $(ABORT_REPORT_JOBS) -n 2 sh -c 'STAGE_IN=$< REPORT_SPEF=$(ABORT_REPORT_DIR)/abort_new.spef \
+	    REPORT_MODE=$$0 REPORT_CORNER=$$1 REPORT_SDC=constraints/$(DESIGN)_$$0.sdc THREADS=1 \
+	    openroad -no_init -no_splash -threads 1 -exit -log $(ABORT_REPORT_DIR)/timing_abort_new_$$0_$$1.log \
+	    flow/scripts/report_timing.tcl > /dev/null'
+	grep -h '^timing' $(foreach mode,func shift,$(foreach corner,SS TT FF,$(ABORT_REPORT_DIR)/timing_abort_new_$(mode)_$(corner).log)) \
+	  | sed 's/^/abort_new /' | tee $(ABORT_REPORT_DIR)/abort_new.txt
+
+# The kit update's own targets on the patched database
+abort-kit-check: $(KIT_TECH)
+	KIT_CHECK_DIR=$(ABORT_DIR)/check flow/checks/eco_kit.sh $(KIT_ECO_BASE) $(ABORT_DIR)/7_final.odb
