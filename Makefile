@@ -1,7 +1,9 @@
 include flow/config.mk
 export
 
-OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# Each step's length and peak memory go to STAGE_TIMES when it is set (make signoff sets it)
+TIMED    = flow/run/stage_time.sh
+OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean mutant-proofs FORCE
 .DELETE_ON_ERROR:
@@ -49,7 +51,7 @@ FORCE:
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.md5
 	@mkdir -p $(BUILD_DIR)/synth
 	SYNTH_DIR=$(BUILD_DIR)/synth SYNTH_NETLIST=$@ \
-	  yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+	  $(TIMED) yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.md5
 	STAGE_IN=$(BUILD_DIR)/1_synth.v STAGE_OUT=$@ $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
@@ -78,7 +80,7 @@ mutant-proofs:
 	tests/mutant_proofs.py $(BUILD_DIR)/mutant_proofs
 
 # Function checks of every landing: model tests, random starts, lane order, four states, mutant
-# proofs, the bench with its mutants
+# proofs, the bench with its mutants, and the model tests and bench of revision 1.1's patched copy
 ci-function:
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
@@ -86,6 +88,9 @@ ci-function:
 	tests/four_state.sh $(BUILD_DIR)/four_state
 	$(MAKE) mutant-proofs
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
+	$(MAKE) abort-src
+	cd $(ABORT_SRC) && python3 -m pytest -q tests/test_model_block.py
+	signoff run signoff/$(DESIGN)_abort.toml --only design,bench --out $(ABORT_DIR)/signoff_function
 
 # The test command of every landing
 # The function checks and the flow check run side by side, each into its own log, and both logs

@@ -3,7 +3,7 @@
 # are: make copies them into the ECO's folder, applies the patches of eco/abort/ to the copy,
 # synthesises the copy, and patches the successor's routed database at gate level.
 
-.PHONY: abort-src abort-synth abort-eco abort-report abort-kit-check abort-function abort-signoff
+.PHONY: abort-src abort-synth abort-eco abort-report abort-kit-check abort-function abort-checks
 
 ABORT_DIR      ?= build/$(DESIGN)_abort
 ABORT_SRC       = $(ABORT_DIR)/src
@@ -14,13 +14,16 @@ ABORT_GATES     = eco/abort/gates.tcl
 ABORT_TREE_DIRS = rtl tb model tests tools flow constraints
 ABORT_TREE      = design.json $(sort $(shell find $(ABORT_TREE_DIRS) -type f -not -name '*.pyc'))
 ABORT_RTL       = $(sort $(wildcard $(ABORT_SRC)/rtl/*.sv))
-# The patch's own route is short, so it may run beside a sign-off run
-ABORT_ROUTE_THREADS ?= 4
+# Threads of the patch's detailed route, which walks the whole block once
+ABORT_ROUTE_THREADS ?= 11
+# Pins whose nets are routed again besides the patch's own. With every other wire kept, the
+# router found no access point on these and stopped (DRT-1231, runs/abort_eco.rst).
+ABORT_REROUTE_PINS = _180382_/B
 ABORT_REPORT_JOBS   ?= 3
 
 abort-src: $(ABORT_DIR)/design.json
 abort-synth: $(ABORT_DIR)/1_synth.v
-abort-eco: $(ABORT_DIR)/7_final.gds
+abort-eco: $(ABORT_DIR)/7_final.gds $(ABORT_DIR)/1_synth.v
 
 # Content stamps, as for the other stages, kept in the ECO's own folder
 define abort_stamp
@@ -34,12 +37,12 @@ ABORT_STAGE      = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
 ABORT_SYNTH_VARS = DESIGN SYNTH_PARAMS MACROS VT_PRIMARY VT_BLACKBOX CLOCK_PERIOD_PS SYNTH_DONT_USE \
                    ABC_DRIVER ABC_LOAD_FF
 ABORT_PATCH_VARS = MACROS VT_LIST CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                   ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP
+                   ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP ABORT_REROUTE_PINS
 
 $(eval $(call abort_stamp,src,$(ABORT_TREE) $(ABORT_PATCHES) flow/scripts/patched_design.py,))
 $(eval $(call abort_stamp,1_synth,$(ABORT_DIR)/src.md5 flow/synth.tcl,$(ABORT_SYNTH_VARS)))
 $(eval $(call abort_stamp,1_patch,$(ABORT_START) $(ABORT_GATES) flow/scripts/eco_abort_patch.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS)))
-$(eval $(call abort_stamp,2_route,$(ABORT_DIR)/1_patch.odb flow/scripts/eco_abort_route.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS)))
+$(eval $(call abort_stamp,2_route,$(ABORT_DIR)/1_patch.odb flow/scripts/eco_abort_route.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS) ABORT_ROUTE_THREADS))
 $(eval $(call abort_stamp,2_spef,$(ABORT_DIR)/2_route.odb flow/scripts/eco_kit_extract.tcl $(KIT_RULES) flow/scripts/eco_kit_lib.tcl,))
 $(eval $(call abort_stamp,7_final,$(ABORT_DIR)/2_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl,MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
 
@@ -59,7 +62,7 @@ $(ABORT_DIR)/design.json: $(ABORT_DIR)/src.md5
 $(ABORT_DIR)/1_synth.v: $(ABORT_DIR)/1_synth.md5 $(ABORT_DIR)/design.json
 	@mkdir -p $(ABORT_DIR)/synth
 	SYNTH_DIR=$(ABORT_DIR)/synth SYNTH_NETLIST=$@ RTL_FILES="$(ABORT_RTL)" \
-	  yosys -q -l $(ABORT_DIR)/1_synth.log -c flow/synth.tcl
+	  $(TIMED) yosys -q -l $(ABORT_DIR)/1_synth.log -c flow/synth.tcl
 
 # Gate-level patch, legalisation and guides
 $(ABORT_DIR)/1_patch.odb: $(ABORT_DIR)/1_patch.md5
@@ -70,7 +73,7 @@ $(ABORT_DIR)/1_patch.odb: $(ABORT_DIR)/1_patch.md5
 $(ABORT_DIR)/2_route.odb: $(ABORT_DIR)/2_route.md5
 	STAGE_IN=$(ABORT_DIR)/1_patch.odb STAGE_OUT=$@ THREADS=$(ABORT_ROUTE_THREADS) \
 	  ABORT_NETS=$(ABORT_DIR)/1_patch_nets.txt \
-	  openroad -no_init -no_splash -threads $(ABORT_ROUTE_THREADS) -exit \
+	  $(TIMED) openroad -no_init -no_splash -threads $(ABORT_ROUTE_THREADS) -exit \
 	  -log $(ABORT_DIR)/2_route.log flow/scripts/eco_abort_route.tcl
 
 # Fill, final database and DEF, stream
@@ -83,7 +86,7 @@ $(ABORT_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(LEF_FILES) --reference-dir $(ABORT_DIR)
 
 $(ABORT_DIR)/7_final.gds: $(ABORT_DIR)/7_final.def $(ABORT_DIR)/7_final.lyt
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	STAGE_NAME=$(notdir $(ABORT_DIR))/7_stream $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ABORT_DIR)/7_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ABORT_DIR)/7_stream.log 2>&1 \
 	  || { tail -20 $(ABORT_DIR)/7_stream.log; exit 1; }
@@ -105,3 +108,19 @@ abort-report: $(ABORT_DIR)/2_route.odb $(KIT_REPORT_INPUTS)
 # The kit update's own targets on the patched database
 abort-kit-check: $(KIT_TECH)
 	KIT_CHECK_DIR=$(ABORT_DIR)/check flow/checks/eco_kit.sh $(KIT_ECO_BASE) $(ABORT_DIR)/7_final.odb
+
+# Function checks on the patched copy: the model tests, random starts, the lane order, four
+# states and the proofs of the surviving mutants, each run inside the copy
+ABORT_CHECKS = $(abspath $(ABORT_DIR))
+abort-function: $(ABORT_DIR)/design.json
+	cd $(ABORT_SRC) && python3 -m pytest -q tests
+	$(ABORT_SRC)/tests/random_start.sh $(ABORT_CHECKS)/random_start
+	$(ABORT_SRC)/tests/lane_order.sh $(ABORT_CHECKS)/lane_order
+	$(ABORT_SRC)/tests/four_state.sh $(ABORT_CHECKS)/four_state
+	$(ABORT_SRC)/tests/mutant_proofs.py $(ABORT_CHECKS)/mutant_proofs
+
+# The own checks of the patched database: the kit update's targets, the targets that signoff
+# does not judge, and a shift through every scan chain with the patched copy's bench
+abort-checks: abort-kit-check abort-function
+	TARGETS_DIR=$(ABORT_DIR)/targets flow/checks/targets.sh $(ABORT_DIR)/7_final.odb
+	$(ABORT_SRC)/tests/scan_shift.sh $(abspath $(ABORT_DIR))/7_final.odb $(ABORT_CHECKS)/scan_shift

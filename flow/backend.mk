@@ -85,7 +85,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
 	STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$@ THREADS=$(ROUTE_THREADS) \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_route.log flow/scripts/route.tcl
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	in=$(BUILD_DIR)/6_route.odb; snapshot=ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt; \
@@ -95,7 +95,7 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.md5
 	  in=$(BUILD_DIR)/6_eco_$$corner.odb; snapshot=; \
 	done; \
 	STAGE_IN=$$in STAGE_OUT=$@ ECO_SNAPSHOT=$(BUILD_DIR)/6_eco_before.txt THREADS=$(ROUTE_THREADS) \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_eco.log \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD_DIR)/6_eco.log \
 	  flow/scripts/eco_route.tcl
 
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def &: $(BUILD_DIR)/7_final.md5
@@ -109,7 +109,7 @@ $(BUILD_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
 
 $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.lyt
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	STAGE_NAME=$(notdir $(BUILD_DIR))/7_stream $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/7_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/7_stream.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/7_stream.log; exit 1; }
@@ -131,30 +131,48 @@ timing-report: $(BUILD_DIR)/7_final.odb
 
 # Sign-off
 # Every check of signoff on the base's final database and GDS with the project's own checks, then
-# the same for the kit-update successor. The successor is built from the base's 6_eco.odb while
-# the base is judged. Each part runs even when an earlier one fails, and the target fails if any
-# of them did. A run of record passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is
-# committed.
+# the same for the kit-update successor and for revision 1.1, the software abort patched into the
+# successor. The successor is built from the base's 6_eco.odb while the base is judged, and the
+# patch is built from the successor's routed database while the successor is judged. Each part
+# runs even when an earlier one fails, and the target fails if any of them did. A run of record
+# passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is committed.
 # A detailed route (about 25 GB) and a sign-off run do not fit in the machine's 48 GB together,
 # so the base's sign-off holds the route lock (taken before the successor's build starts, and
 # closed in every child), and the successor's detailed route, which takes the same lock, waits
-# until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder.
-.PHONY: signoff own-checks
+# until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder. The
+# patch's own route is incremental and small, so it runs beside the successor's sign-off.
+# Every step's length and peak memory, and the machine's memory every 20 s, go to build/run/,
+# and the run ends with a table of them.
+.PHONY: signoff own-checks run-log
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK  = $(or $(ROUTE_LOCK),$(abspath $(BUILD_DIR))/signoff.lock)
-signoff: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
-	@mkdir -p $(KIT_ECO_DIR)
+RUN_DIR       = build/run
+signoff: export STAGE_TIMES = $(abspath $(RUN_DIR))/stage_times.txt
+signoff: run-log $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+	@mkdir -p $(KIT_ECO_DIR) $(ABORT_DIR)
 	status=0; \
 	exec 9>$(SIGNOFF_LOCK) && flock 9 || exit 1; \
 	$(MAKE) kit-eco -o $(KIT_ECO_BASE) KIT_ROUTE_LOCK=$(SIGNOFF_LOCK) 9>&- > $(KIT_ECO_DIR)/make.log 2>&1 & \
 	successor=$$!; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 9>&- || status=1; \
+	$(TIMED) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 9>&- || status=1; \
 	exec 9>&-; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$successor || { tail -20 $(KIT_ECO_DIR)/make.log; status=1; }; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) abort-eco -o $(ABORT_START) > $(ABORT_DIR)/make.log 2>&1 & \
+	patched=$$!; \
+	$(TIMED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) kit-eco-check || status=1; \
+	wait $$patched || { tail -20 $(ABORT_DIR)/make.log; status=1; }; \
+	$(TIMED) signoff run signoff/$(DESIGN)_abort.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k abort-checks || status=1; \
+	python3 flow/run/stage_report.py $(RUN_DIR)/stage_times.txt $(RUN_DIR)/memory.txt \
+	  | tee $(RUN_DIR)/stage_report.txt || status=1; \
 	exit $$status
+
+# The machine's memory in use, sampled for as long as the make that asked for it runs
+run-log:
+	@mkdir -p $(RUN_DIR)
+	@nohup flow/run/memory_log.sh $(abspath $(RUN_DIR))/memory.txt $$PPID > /dev/null 2>&1 &
 
 # Targets that signoff does not judge
 .PHONY: targets

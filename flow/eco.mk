@@ -117,7 +117,7 @@ $(KIT_ECO_DIR)/2_repair.odb: $(KIT_ECO_DIR)/2_repair.md5
 # Detailed route
 $(KIT_ECO_DIR)/3_route.odb: $(KIT_ECO_DIR)/3_route.md5
 	STAGE_IN=$(KIT_ECO_DIR)/2_repair.odb STAGE_OUT=$@ THREADS=$(KIT_ROUTE_THREADS) \
-	  $(if $(KIT_ROUTE_LOCK),flock $(KIT_ROUTE_LOCK)) openroad -no_init -no_splash -threads $(KIT_ROUTE_THREADS) \
+	  $(if $(KIT_ROUTE_LOCK),flock $(KIT_ROUTE_LOCK)) $(TIMED) openroad -no_init -no_splash -threads $(KIT_ROUTE_THREADS) \
 	  -exit -log $(KIT_ECO_DIR)/3_route.log flow/scripts/eco_kit_route.tcl
 
 # Threshold swaps on the routed wires
@@ -153,7 +153,7 @@ $(KIT_ECO_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(LEF_FILES) --reference-dir $(KIT_ECO_DIR)
 
 $(KIT_ECO_DIR)/7_final.gds: $(KIT_ECO_DIR)/7_final.def $(KIT_ECO_DIR)/7_final.lyt
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	STAGE_NAME=$(notdir $(KIT_ECO_DIR))/7_stream $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KIT_ECO_DIR)/7_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(KIT_ECO_DIR)/7_stream.log 2>&1 \
 	  || { tail -20 $(KIT_ECO_DIR)/7_stream.log; exit 1; }

@@ -100,13 +100,15 @@ source $::env(ABORT_GATES)
 puts "abort eco: [llength $new_cells] cells added, [dict size $new_nets] nets added, [dict size $touched] nets touched"
 
 # Placement beside the pins
-# Each new cell starts at the mean of the successor's cells that it connects to, with cells of
-# the patch itself left out, and only the new cells move in legalisation.
+# Each new cell starts at the mean of the placed cells that it connects to. Cells of the patch
+# count once they are placed, so a cell between two new ones follows them, and only the new
+# cells move in legalisation.
 set patch_names [dict create]
 foreach inst $new_cells {
-  dict set patch_names [$inst getName] 1
+  dict set patch_names [$inst getName] 0
 }
-foreach inst $new_cells {
+proc place_at_neighbours {inst} {
+  global patch_names
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -117,7 +119,8 @@ foreach inst $new_cells {
     }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {[dict exists $patch_names [$neighbour getName]]} {
+      set name [$neighbour getName]
+      if {$neighbour eq $inst || ([dict exists $patch_names $name] && ![dict get $patch_names $name])} {
         continue
       }
       set box [$neighbour getBBox]
@@ -127,10 +130,25 @@ foreach inst $new_cells {
     }
   }
   if {$count == 0} {
-    error "patch: [$inst getName] connects to no cell of the successor"
+    return 0
   }
   $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
   $inst setPlacementStatus PLACED
+  dict set patch_names [$inst getName] 1
+  return 1
+}
+set waiting $new_cells
+while {[llength $waiting]} {
+  set left {}
+  foreach inst $waiting {
+    if {![place_at_neighbours $inst]} {
+      lappend left $inst
+    }
+  }
+  if {[llength $left] == [llength $waiting]} {
+    error "patch: [llength $left] new cells connect to no placed cell"
+  }
+  set waiting $left
 }
 
 set locked {}
@@ -163,6 +181,18 @@ foreach inst $new_cells {
       dict set touched [$net getName] $net
     }
   }
+}
+# Nets on pins that the detailed router found without an access point among the kept wires
+# are routed again too (ABORT_REROUTE_PINS)
+foreach pin_name $::env(ABORT_REROUTE_PINS) {
+  regexp {^(.+)/([^/]+)$} $pin_name -> inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "patch: no instance $inst_name"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  dict set touched [$net getName] $net
+  puts "abort eco: net [$net getName] of $pin_name routed again"
 }
 set destroyed 0
 dict for {name net} $touched {
