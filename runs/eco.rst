@@ -627,10 +627,68 @@ not applicable: antenna, rebuilt, levels, record" (setup +12.06 ps at SS, hold +
 power 128.56 mW), runs/signoff.csv was left unchanged, and ``make kit-eco-check`` passed (0
 barred; outline, 12 macros, 320 pin shapes and 147,026 supply shapes as in the base).
 
+Checks in the swap stage (swap_check)
+-------------------------------------
+
+The successor's FF hold (+2.2 ps) rests on the hold walk's rule that a cell goes to RVT only
+where its SS setup slack before any swap is at least ``KIT_SWAP_SETUP_KEEP`` (50 ps). The rule
+limits each swap, not their sum, and until now the stage only printed its figures. It now
+fails (a Tcl error, so openroad and make exit non-zero) in two places:
+
+- each hold session (FF, TT), when an endpoint of its own corner is still under 0 ps after
+  the walk. Endpoints between 0 ps and the 3 ps margin still only print ``left``;
+- the final SS session, with every swap in place, when setup WNS is negative or any max slew
+  or max capacitance violation remains. It fails before the database is written.
+
+The stage was run again with the checks, ``make build/thornback_eco/3_swap.odb`` in a clone
+whose build folder held copies of kit_eco_r6's stages (6.6 minutes on 4 threads), and then
+``make build/thornback_eco/7_final.odb`` (flow/scripts/finish.tcl). Every session printed the
+same lines as kit_eco_r6's, the swap lists and the slack file are the same files, and the final
+session added one line::
+
+  kit swap SS final start setup wns 12.1 tns 0.0
+  kit swap SS final start max slew violations 0
+  kit swap SS final start max capacitance violations 0
+  kit swap SS final: setup met, no slew or capacitance violation
+
+``3_swap.odb`` has the md5 of kit_eco_r6's (``265feec9...``), and the final DEF is
+``e714a959e9d1c220ce2c5776dfd89d68``, the released successor's, so the checks change nothing
+that the stage writes.
+
+Three bad inputs, on copies only:
+
+===================================== ============================= =============================
+Input                                 Stage lines                   Result
+===================================== ============================= =============================
+``KIT_SWAP_SETUP_KEEP=-1000``         FF: 180 endpoints mended,     passes, the same 154 RVT
+                                      157 swaps; SS final +12.1 ps  cells
+``KIT_SWAP_ROUNDS=0`` (no walk)       FF hold swapped hold wns      fails in the FF session,
+                                      -8.5                          make exit 2
+setup uncertainty 45 ps in place of   SS final start setup wns      fails in the final session,
+30, setup walk off                    -2.9                          no database written
+===================================== ============================= =============================
+
+The first input shows that the rule did not bind on this successor: the 154 cells that the walk
+swapped had at least 139.3 ps of SS setup slack before any swap (median 585 ps), so they are
+chosen with or without it. The other two failed with::
+
+  Error: eco_kit_swap.tcl, 311 kit swap FF hold: 45 endpoints under 0 ps after the hold walk, worst -8.5 ps at s5[18]_reg/SI
+  make: *** [flow/eco.mk:138: build/thornback_eco/3_swap.odb] Error 1
+
+  Error: eco_kit_swap.tcl, 345 kit swap SS final: setup wns -2.9 ps with 157 swaps in place
+
+The third ran the recipe's four sessions by hand into a scratch folder with a copy of the
+functional SDC, because ``SDC_FUNC`` on the make command line changes the stamps of every
+stage. A first attempt through make did exactly that in a scratch copy of the build folder. It
+started the floorplan and placement stages again there, and make ended on a termination signal
+during placement. The copy was then deleted.
+
 Open items
 ----------
 
-FF hold in the successor is thin (+2.2 ps). The hold walk swaps RVT cells only where the SS
-setup slack recorded after the setup walk is at least 50 ps, which the final SS session
-confirmed (+12.1 ps, unchanged) but does not guarantee in general. The touched route path
-(KIT_ECO_REROUTE=touched) has not been tried on a small change.
+FF hold in the successor is thin (+2.2 ps). The stage now fails when a hold session leaves a
+miss at its corner or when SS setup, slew or capacitance fail after all swaps, so a successor
+that breaks the swap rule's assumption no longer reaches the database. A swap of the TT session
+is not timed at FF again; on this successor TT swapped nothing. The stage times the functional
+mode only, and shift is left to sign-off. The touched route path (KIT_ECO_REROUTE=touched) has
+not been tried on a small change.

@@ -3,8 +3,10 @@
 # legalisation and no new wires. The routed wires' parasitics come from the stage's SPEF.
 #   slack  (SS) SLVT cells on paths under the setup margin, SLVT drivers for slew misses, and
 #          then the setup slack of every cell
-#   hold   (FF, TT) RVT cells on hold paths that keep enough setup slack at SS
-#   final  (SS) every swap, the corner's figures and the new database
+#   hold   (FF, TT) RVT cells on hold paths that keep enough setup slack at SS, and no hold
+#          miss left at the corner
+#   final  (SS) every swap, the corner's figures, setup met without slew or capacitance
+#          violations, and the new database
 source flow/lib/kit.tcl
 source flow/scripts/eco_kit_lib.tcl
 set step $::env(KIT_SWAP_STEP)
@@ -296,6 +298,16 @@ if {$step eq "hold"} {
   }
   write_swaps $::env(KIT_SWAP_OUT) $swaps
   report_swap_corner "$corner $step swapped"
+
+  # Endpoints between 0 ps and the margin may stay, but a hold miss left at this corner fails
+  # the stage, since no later session times this corner again.
+  set hold [sta::worst_slack -min]
+  if {$hold < 0} {
+    set missed [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max 0]
+    error [format "kit swap %s hold: %d endpoints under 0 ps after the hold walk, worst %.1f ps at %s" \
+      $corner [llength $missed] $hold [get_full_name [[lindex $missed 0] pin]]]
+  }
 }
 
 if {$step eq "final"} {
@@ -308,5 +320,26 @@ if {$step eq "final"} {
     puts "kit swap cells to flavour $flavour: $count"
   }
   report_cell_use "kit swap"
+
+  # The hold walk keeps off cells with less than KIT_SWAP_SETUP_KEEP ps of SS setup before any
+  # swap, which does not bound what all swaps together cost. SS is therefore held to its own
+  # figures here, and a miss fails the stage before the database is written.
+  set misses {}
+  set setup [sta::worst_slack -max]
+  if {$setup < 0} {
+    lappend misses [format "setup wns %.1f ps" $setup]
+  }
+  set slew [sta::max_slew_violation_count]
+  if {$slew} {
+    lappend misses "$slew max slew violations"
+  }
+  set capacitance [sta::max_capacitance_violation_count]
+  if {$capacitance} {
+    lappend misses "$capacitance max capacitance violations"
+  }
+  if {[llength $misses]} {
+    error "kit swap $corner final: [join $misses {, }] with [dict size $swaps] swaps in place"
+  }
+  puts "kit swap $corner final: setup met, no slew or capacitance violation"
   save_stage
 }

@@ -82,9 +82,10 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 - The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
   with its layout; `make views` reads each view back and checks that it is complete and
   consistent (doc/integration.rst), not that the model's figures are right.
-- Hold at FF in the successor is thin, +2.2 ps, and its hold walk swaps RVT cells only where
-  the SS setup slack is at least 50 ps, which the final SS session confirmed here but which does
-  not hold by construction (runs/eco.rst).
+- Hold at FF in the successor is thin, +2.2 ps. The swap stage now fails when a hold session
+  leaves an endpoint under 0 ps at its corner, or when SS setup, slew or capacitance fail with
+  every swap in place, and it writes the released successor unchanged. A TT swap is not timed
+  at FF again (runs/eco.rst).
 - The worst port register sits 30.4 ps from its bank's mean arrival in the base, 0.4 ps over
   the architecture plan's 30 ps, and 30.9 ps in the successor; signoff's limit of 47.2 ps is
   met.
@@ -189,7 +190,9 @@ builds the kit-update successor in `build/thornback_eco/` from the base's `6_eco
 exclusion list and the scaled layer RC and extraction rules are derived from the installed kit
 at build time (flow/tech/), every barred instance is replaced, the block is repaired one corner
 a session at the updated RC and routed again, and the last hold and slew misses on the routed
-wires are mended by threshold swaps that keep every wire (runs/eco.rst). `make kit-eco-check`
+wires are mended by threshold swaps that keep every wire (runs/eco.rst). The swap stage fails
+when a hold miss is left at FF or TT, or when SS setup, slew or capacitance fail after the
+swaps. `make kit-eco-check`
 holds it to the kit update's own targets (no barred instance, macros, pins and supply wires as
 in the base), and `signoff/thornback_eco.toml` signs it off.
 
