@@ -97,8 +97,9 @@ I/O budgets
 ===========
 
 The functional SDC leaves the chip the external delays below. They count from the mean clock
-arrival at the block's registers, so the SDC names a register clock pin near the mean as the
-``-reference_pin`` of every budget. Every input is driven by ``BUFx2_ASAP7_75t_R``, every
+arrival at the block's registers, so the SDC of each corner names the register clock pin
+nearest that corner's mean as the ``-reference_pin`` of every budget (Constraints, under
+Views). Every input is driven by ``BUFx2_ASAP7_75t_R``, every
 output sees 5 fF, and both clocks carry 30 ps of setup and 8 ps of hold uncertainty.
 
 =========================================== ======= ================== ================= ==========================
@@ -205,32 +206,34 @@ Nothing under ``build/`` is committed. Each view is read back in a fresh session
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
 its view.
 
-======================== ======== ================================================ ====================================================
-File                     Size     Made by                                          Read back and checked
-======================== ======== ================================================ ====================================================
-``thornback.gds``        140 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
-                                                                                   top cell, one placement per database instance, and no
-                                                                                   shape outside the die
-``thornback.lef``        49 kB    ``write_abstract_lef -bloat_occupied_layers``    OpenROAD with the kit's technology LEF: size equals
-                                                                                   the die, every port present with its direction, use
-                                                                                   and layer
-``thornback_SS.lib``,    232 kB   ``write_timing_model``, one corner a session,    OpenROAD: every port with its direction, supplies as
-``_TT.lib``, ``_FF.lib`` each     on the extracted layout, from the functional     ``pg_pin``, a setup arc on every input but the clocks,
-                                  SDC less its ``set_driving_cell``                ``scan_en`` and ``ahb_htrans[0]``, a clock-to-output
-                                                                                   arc on every output, the estimate note; linked into a
-                                                                                   wrapper on the abstract, the slowest clock-to-output
-                                                                                   falls from SS to TT to FF
-``thornback.v``          12.6 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
-                                  supply pins                                      cells as the database less the physical ones
-``thornback_physical.v`` 25.0 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
-                                                                                   of the database, and every supply pin on ``VDD`` or
-                                                                                   ``VSS``
-``thornback_SS.spef``,   188 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
-``_TT.spef``, ``_FF``    each     and the kit's via resistances, one corner a      with a load is annotated (101 drivers without loads
-                                  session                                          have no wire)
-``thornback_func.sdc``,  127 and  ``write_sdc`` of each mode's SDC as read on the  OpenSTA reads both, as modes, on the logical netlist
-``thornback_shift.sdc``  131 kB   extracted SS layout                              with no name unmatched; no path to an installed file
-======================== ======== ================================================ ====================================================
+========================== ======== ================================================ ====================================================
+File                       Size     Made by                                          Read back and checked
+========================== ======== ================================================ ====================================================
+``thornback.gds``          140 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
+                                                                                     top cell, one placement per database instance, and no
+                                                                                     shape outside the die
+``thornback.lef``          49 kB    ``write_abstract_lef -bloat_occupied_layers``    OpenROAD with the kit's technology LEF: size equals
+                                                                                     the die, every port present with its direction, use
+                                                                                     and layer
+``thornback_SS.lib``,      232 kB   ``write_timing_model``, one corner a session,    OpenROAD: every port with its direction, supplies as
+``_TT.lib``, ``_FF.lib``   each     on the extracted layout, from the functional     ``pg_pin``, a setup arc on every input but the clocks,
+                                    SDC less its ``set_driving_cell``                ``scan_en`` and ``ahb_htrans[0]``, a clock-to-output
+                                                                                     arc on every output, the estimate note; linked into a
+                                                                                     wrapper on the abstract, the slowest clock-to-output
+                                                                                     falls from SS to TT to FF
+``thornback.v``            12.6 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
+                                    supply pins                                      cells as the database less the physical ones
+``thornback_physical.v``   25.0 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
+                                                                                     of the database, and every supply pin on ``VDD`` or
+                                                                                     ``VSS``
+``thornback_SS.spef``,     188 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
+``_TT.spef``, ``_FF``      each     and the kit's via resistances, one corner a      with a load is annotated (101 drivers without loads
+                                    session                                          have no wire)
+``thornback_func_*.sdc``,  127 to   ``write_sdc`` of each mode's SDC as read at one  OpenSTA reads all six, as modes, on the logical
+``thornback_shift_*.sdc``  133 kB   corner, one session each on the corner's         netlist with no name unmatched; at each corner both
+(``*`` is SS, TT or FF)    each     extracted layout (Constraints, below)            modes name the same reference pin for each clock; no
+                                                                                     path to an installed file
+========================== ======== ================================================ ====================================================
 
 On the final database of ``closure_5`` the target passed in 13.9 minutes with ``THREADS=2``
 and one step at a time, on a machine shared with two other flow runs. The stream copy,
@@ -238,8 +241,20 @@ abstract and netlists took 20 s, each corner 2.8 to 3.0 minutes, each SDC 1.3 to
 and the read-back 2.0 minutes. The read-back found 106,094 cells in the logical netlist,
 246,987 in the physical one (140,893 of them fill, decap and taps) and 246,987 cell placements
 in the GDS. The SS SPEF equals sign-off's own SS extraction of that run byte for byte, apart
-from the date, and the functional SDC names the same reference pins as sign-off's SS timing
-(the shift SDC does not, see Open items).
+from the date. At that time the target wrote one SDC a mode at SS.
+
+With one SDC a mode and corner, ``make views-db`` wrote the views of both final databases of
+release 1.0 again (``THREADS=4``, 22.4 and 22.6 minutes, each SDC 1.3 to 2.0 minutes). The
+read-back gave the counts above for the base and those under Kit-update successor for the
+successor, with the reference pins in the table under Constraints. Each of the twelve SDC
+files holds the same 947 commands as the constraints that sign-off wrote out for the same
+mode and corner in its release run, with the same values and pins, apart from the time unit
+(ns there), the digits and the order of the derate lines. The base's stream is the stage's
+file byte for byte. The successor's was streamed again from its rebuilt final DEF and differs
+from the released one only in its date fields. The check that both modes name the same pins
+failed, as it must, on a copy of the successor's views whose shift SDC at SS was the one of
+release 1.0 (``u_canceller.fifo.entry_est[133]_reg/CLK`` against
+``u_canceller.re_carry_q[21]_reg/CLK``).
 
 Timing views
 ------------
@@ -261,6 +276,54 @@ The SRAM macros have only a typical Liberty, which every corner reads, so every 
 them (the coefficient reads and the accumulator loop among them) is an estimate. Each Liberty
 says so in its library comment. The kit has one set of extraction rules, so the three SPEF
 files hold the same parasitics, and only the cells' Liberty differs between corners.
+
+Constraints
+-----------
+
+The mean clock arrival that the port budgets count from moves with the corner, and so does the
+register nearest it, so the views hold one SDC for each mode and corner. Each is written in a
+session with its corner alone on that corner's extracted layout, as sign-off reads it, and the
+chip should time each corner with its own file. With several corners loaded, the SDC's helper
+would name the register whose worst distance from the mean over all corners is least, which
+is none of the per-corner choices, and the Liberty views would take the slow corner's delays.
+Both modes of one corner name the same registers, since they share the tree.
+
+============= ====== ================================================ ====================================
+Configuration Corner ``clk``                                          ``hclk``
+============= ====== ================================================ ====================================
+base          SS     ``u_solver.stage[3][9]_reg/CLK``                 ``ahb_hrdata[11]_reg/CLK``
+              TT     ``u_update_ctrl.state[1]_reg/CLK``               ``ahb_hrdata[1]_reg/CLK``
+              FF     ``u_solver.g_lane[1].multiplier.y[30]_reg/CLK``  ``req_wdata[17]_reg/CLK``
+successor     SS     ``u_canceller.re_carry_q[21]_reg/CLK``           ``u_ahb_if.addr_phase[9]_reg/CLK``
+              TT     ``u_canceller.coef_path1[96]_reg/CLK``           ``ahb_hrdata[30]_reg/CLK``
+              FF     ``u_solver.converter.magnitude_q[18]_reg/CLK``   ``ahb_hrdata[21]_reg/CLK``
+============= ====== ================================================ ====================================
+
+The shift mode needs one change to the kit's Liberty. Each clock gate (``ICGx*``) has two
+falling arcs from ``CLK`` to ``GCLK``, one under the condition ``(ENA) + (!ENA * SE)`` and one
+under ``(!ENA * !SE)``, and a rising arc without a condition. In shift, ``scan_en`` is held at
+1, the first condition is then always true, and OpenSTA disables a cell's unconditional arc
+whenever a conditional one is known to be active. The rising edge no longer passes the gate,
+so every register behind the block's three clock gates (4,269 of the successor's 10,519 ``clk``
+registers) is left without its clock. Its paths are not timed, and it drops out of the mean
+arrival. Sign-off times a copy of the Liberty without the first condition. The views and the
+flow's own timing reports now read the sequential Liberty of each corner the same way
+(flow/lib/liberty.tcl), and the functional mode, in which neither condition is constant, is
+unchanged by it.
+
+The chip's own timer needs the same copy for the shift mode: remove ``when : "(ENA) + (!ENA *
+SE)";`` from the ``combinational_fall`` arc of every ``ICG`` cell in the sequential Liberty of
+each corner. With the Liberty as installed, the block's shift timing covers only the registers
+outside the clock gates.
+
+This is why the shift SDC of release 1.0 named another ``clk`` register than sign-off at SS
+(``u_canceller.coef_operand_q[52]_reg/CLK`` in the base and
+``u_canceller.fifo.entry_est[133]_reg/CLK`` in the successor, the registers nearest the mean of
+the ungated registers alone). Both sessions read the same parasitics (the SS extraction, read
+before the SDC) with the clocks propagated and the tree marked as built. The Liberty was the
+only difference, and a session on the installed Liberty with the shift SDC names the old pin
+again. The functional SDC of that release named sign-off's SS pins and gave the other corners
+the SS ones.
 
 Kit-update successor
 ====================
@@ -307,13 +370,6 @@ Open items
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
   remains the check of the block at the chip.
-- The SDC files name their reference pins from the SS corner. Sign-off picks the pin nearest
-  the mean at each corner on its own. In ``closure_5`` it named
-  ``u_solver.stage[3][9]_reg/CLK`` for ``clk`` at SS, ``u_update_ctrl.state[1]_reg/CLK`` at TT
-  and ``u_solver.g_lane[1].multiplier.y[30]_reg/CLK`` at FF, and for ``hclk``
-  ``ahb_hrdata[11]_reg/CLK``, ``ahb_hrdata[1]_reg/CLK`` and ``req_wdata[17]_reg/CLK``. A later
-  layout may pick other pins.
-- The shift SDC names a different reference pin for the ``clk`` ports
-  (``u_canceller.coef_operand_q[52]_reg/CLK``) from sign-off's SS timing of the shift mode
-  (``u_solver.stage[3][9]_reg/CLK``). The budgets in shift leave 8 ns, so the difference does
-  not matter there, but the file is not what sign-off read.
+- The SDC files were compared with sign-off's constraints by hand, on the release's own
+  sign-off run. ``make views`` checks only that both modes agree at each corner, so the files of
+  a later layout are not compared with sign-off's.

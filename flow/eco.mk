@@ -178,7 +178,8 @@ endef
 
 KIT_EXTRACT_OLD = KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 KIT_EXTRACT_NEW = KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(KIT_RULES)
-KIT_REPORT_INPUTS = $(KIT_RULES) $(KIT_DIR)/setRC.tcl flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl
+KIT_REPORT_INPUTS = $(KIT_RULES) $(KIT_DIR)/setRC.tcl flow/scripts/eco_kit_extract.tcl flow/scripts/report_timing.tcl \
+                    flow/lib/liberty.tcl
 
 # The base at the platform's rules and at the updated ones, before any change
 kit-eco-base-report: $(KIT_ECO_BASE) $(KIT_REPORT_INPUTS)

@@ -23,7 +23,8 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
               $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v \
               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
                 $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-              $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+              $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 # The Makefile exports every variable, so each sub-make below would otherwise take the stream,
 # folder and rules of the top make's default database from its environment (the ?= above keeps
@@ -58,11 +59,16 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DB) $(VIEWS_
 	@mkdir -p $(@D)
 	VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/corner_$*.log flow/scripts/views_corner.tcl
 
-# Mode constraints as read on the extracted slow corner
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_SS.spef flow/scripts/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) $(OPENROAD) -log $(VIEWS_DIR)/sdc_$*.log flow/scripts/views_sdc.tcl
-	@if grep -n -F -e /opt/ $(foreach path,$(PDK_ROOT) $(FLOW_HOME),-e $(path)) $@; then \
-	  echo "$@ names installed files"; exit 1; fi
+# Constraints of each mode at each corner, one session each on the corner's extracted layout
+define views_sdc
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS_DIR)/$(DESIGN)_$(2).spef flow/scripts/views_sdc.tcl flow/lib/kit.tcl \
+  flow/lib/liberty.tcl $(VIEWS_SDC_$(1))
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_$(1)) \
+	  $$(OPENROAD) -log $(VIEWS_DIR)/sdc_$(1)_$(2).log flow/scripts/views_sdc.tcl
+	@if grep -n -F -e /opt/ $(foreach path,$(PDK_ROOT) $(FLOW_HOME),-e $(path)) $$@; then \
+	  echo "$$@ names installed files"; exit 1; fi
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
 # Read-back in fresh sessions
 $(VIEWS_DIR)/checked.log: $(VIEWS_FILES) $(VIEWS_DIR)/ports.txt flow/scripts/views_check_abstract.tcl \

@@ -520,9 +520,28 @@ capacitance alone takes 4.2 ps from the base at SS (+1.7 to -2.5 ps, on ``rx_tda
 adds one slew pin. After the ECO the worst SS setup path runs from the solver's ``phase_reg`` into the write data
 of accumulator bank ``u_acc_bank_p0_s0_a`` (+12.1 ps), and the receive input is at +62.2 ps.
 Before the swaps, signoff read the same hold misses in the shift mode as in the functional
-mode (-8.5 ps at FF on the same path), where the flow's shift session read +4.5 ps. The flow's
-shift SDC and the one signoff reads differ in their reference pin (see the chip integration
-notes); the difference in these figures was not traced further.
+mode (-8.5 ps at FF on the same path), where the flow's shift session read +4.5 ps.
+
+The flow's shift sessions read the kit's clock gate Liberty as installed. With ``scan_en`` held
+high its open-gate condition disables the gate's rising arc, so every register behind the three
+clock gates went untimed in shift, and the SDC's reference pin came from the other registers
+alone (chip integration notes, Constraints). Sign-off reads a copy without that condition.
+flow/scripts/report_timing.tcl now reads such a copy too (flow/lib/liberty.tcl). On the
+successor's final database with the views' SPEF, one session each:
+
+============ ======== ================ ================ ==========
+Mode, corner Check    as installed     copy             signoff
+============ ======== ================ ================ ==========
+shift SS     setup    395.9            411.4            411.4
+shift SS     hold     23.8             10.0             10.0
+shift FF     setup    611.9            621.0            621.0
+shift FF     hold     4.5              2.2              2.2
+func SS      setup    12.1             12.1             12.1
+func FF      hold     2.2              2.2              2.2
+============ ======== ================ ================ ==========
+
+The functional mode does not change, and the shift figures in the tables above are those of
+the installed Liberty. TT was not run again.
 
 ``signoff run signoff/thornback_eco.toml --record`` in clone c6 on the successor after the swaps
 (7_final built from ``3_swap.odb``) gave "SIGNOFF PASS thornback_eco: 30 passed; not

@@ -52,3 +52,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,kit_eco_r6,signoff,12.1,0,2.2,0,0,16699.7,66.0,123823,"same make signoff at bb48e0e: successor swap stage (SS setup walk 0 endpoints under 10 ps, 3 SLVT slew swaps, 154 cells to RVT for FF hold), SIGNOFF PASS thornback_eco, 30 checks, 1,981 s; make kit-eco-check passes; final DEF the same file as kit_eco_c5's; runs/signoff.csv unchanged; runs/eco.rst"
 2026-12-24,release_1_0,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"make signoff SIGNOFF_ARGS=--release at bb48e0e in clone r6 from an empty folder on a replaced machine: every base stage built again, route DR 92.5 min and 6_eco DR 98.4 min on 8 threads, final DEF the same file as closure_5's and closure_6's; SIGNOFF PASS thornback, 29 passed with record; runs/signoff.csv unchanged; runs/release_1_0.rst"
 2026-12-25,swap_check,eco,12.1,0,2.2,0,0,,66.0,123821,"swap stage with its new checks on copies of kit_eco_r6's 3_route.odb and SPEF: same lines, swap lists and 3_swap.odb as kit_eco_r6, final DEF md5 e714a959; KIT_SWAP_SETUP_KEEP=-1000 passes with the same 154 RVT cells; KIT_SWAP_ROUNDS=0 fails at FF (-8.5 ps, 45 endpoints); setup uncertainty 45 ps with the walk off fails in the final SS session (-2.9 ps); runs/eco.rst"
+2026-12-25,views_sdc,views,,,,,,,,,"make views-db with one SDC a mode and corner and the clock gate Liberty without its open-gate condition, on release 1.0's base and successor: 22.6 and 22.4 min on 4 threads; all twelve SDC equal signoff's constraints of the same mode and corner (units, digits and derate order aside); shift SS names u_solver.stage[3][9]_reg/CLK (base) and u_canceller.re_carry_q[21]_reg/CLK (successor) as signoff; doc/integration.rst"

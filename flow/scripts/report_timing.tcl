@@ -1,14 +1,12 @@
 # Timing of one mode at one corner on extracted parasitics, one session each as signoff does
 source flow/lib/kit.tcl
+source flow/lib/liberty.tcl
 set_thread_count $::env(THREADS)
-suppress_message STA 1212
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 
 # Views and parasitics
-foreach file [kit_liberty $corner] {
-  read_liberty $file
-}
+read_timing_liberty $corner [file join [file dirname $::env(REPORT_SPEF)] liberty_${mode}_$corner]
 read_db $::env(STAGE_IN)
 read_spef $::env(REPORT_SPEF)
 

@@ -67,10 +67,40 @@ foreach corner $::env(VIEWS_CORNERS) {
   puts "parasitics ${design}_$corner.spef: $missing loaded nets unannotated, $dangling drivers without loads"
 }
 
-# Mode constraints
-foreach mode $::env(VIEWS_MODES) {
-  read_sdc -mode $mode $views/${design}_$mode.sdc
-  puts "constraints ${design}_$mode.sdc: [llength [all_clocks]] clocks"
+# Mode constraints, one file a mode and corner
+# Both modes share the clock tree, so at each corner they must count their port budgets from
+# the same register of each clock.
+foreach corner $::env(VIEWS_CORNERS) {
+  set first ""
+  foreach mode $::env(VIEWS_MODES) {
+    set file ${design}_${mode}_$corner.sdc
+    read_sdc -mode ${mode}_$corner $views/$file
+    set source [open $views/$file]
+    set text [read $source]
+    close $source
+    set references [dict create]
+    foreach {match clock pin} [regexp -all -inline -line -- \
+        {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $text] {
+      dict lappend references $clock $pin
+    }
+    set pins {}
+    foreach clock [lsort [dict keys $references]] {
+      set named [lsort -unique [dict get $references $clock]]
+      if {[llength $named] != 1} {
+        fail "$file names [llength $named] reference pins for $clock"
+      }
+      lappend pins $clock [lindex $named 0]
+    }
+    if {[llength $pins] != 2 * [llength [all_clocks]]} {
+      fail "$file gives a reference pin for [expr {[llength $pins] / 2}] of [llength [all_clocks]] clocks"
+    }
+    if {$first eq ""} {
+      set first $pins
+    } elseif {$pins ne $first} {
+      fail "$file names $pins, the first mode at $corner $first"
+    }
+    puts "constraints $file: [llength [all_clocks]] clocks, reference pins $pins"
+  }
 }
 
 if {$failures} {

@@ -89,8 +89,6 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 - The worst port register sits 30.4 ps from its bank's mean arrival in the base, 0.4 ps over
   the architecture plan's 30 ps, and 30.9 ps in the successor; signoff's limit of 47.2 ps is
   met.
-- The shift-mode SDC of the views names a different reference pin for the `clk` ports from the
-  one that signoff picked in its SS timing of that mode (doc/integration.rst).
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
 - The last `.ci/run` timed in the run records (run ci_check, runs/ci_side_by_side.rst) took
@@ -200,6 +198,7 @@ in the base), and `signoff/thornback_eco.toml` signs it off.
 
 writes the hand-off views of the base into `build/views/thornback/` and those of the successor
 into `build/views/thornback_eco/` (the GDS, an abstract LEF, Liberty and SPEF at SS, TT and FF,
-the netlist with and without physical cells, and the SDC of each mode), and reads each back in a
-fresh session. `make views-db VIEWS_DB=...` writes the views of one database. The chip
-integration notes describe the views.
+the netlist with and without physical cells, and the SDC of each mode at each corner), and
+reads each back in a fresh session. `make views-db VIEWS_DB=...` writes the views of one
+database. The chip integration notes describe the views, and the change to the kit's clock
+gate Liberty that timing in the shift mode needs.
