@@ -126,7 +126,7 @@
  
      // disabled stream passes unchanged
      stream_resync(0, 1, 12);
-@@ -3363,6 +3377,829 @@
+@@ -3363,6 +3377,845 @@
      check_stream();
    endtask
  
@@ -336,9 +336,11 @@
 +  // Runs an update that is past its capture to its end with ignored ABORT writes, each with a
 +  // STATUS read after it: a few in the accumulation and the solve of path 0, the first two with
 +  // START set as well, then back to back from late in the accumulation of path 1 (F + 13,700 plus
-+  // shift) through the solve of path 1, the swap and the guard. The new bank is read back when
-+  // read_coefficients is set, otherwise the set is taken as all zero, as a zero burst gives. The
-+  // stream judge gets the swap only when record_swap is set, for a canceller that is enabled.
++  // shift) through the solve of path 1, the swap and the guard. SINGULAR is loaded only when the
++  // solve ends, so reads during the solve of path 0 must show the value from before it. The new
++  // bank is read back when read_coefficients is set, otherwise the set is taken as all zero, as
++  // a zero burst gives. The stream judge gets the swap only when record_swap is set, for a
++  // canceller that is enabled.
 +  localparam int POLL_DENSE_AFTER_F = 13700;
 +  localparam int SWAP_WINDOW_MAX = 200;
 +
@@ -353,10 +355,14 @@
 +    longint before_lo;
 +    longint after_hi;
 +    bit swapped;
++    bit singular_early;
 +    int pairs;
++    logic [31:0] singular_before;
++    logic [31:0] singular_now;
 +    CoefSet read_set;
 +    Event ev;
 +    sparse = '{100, 3000, 7000, 10000, 13000};
++    singular_early = 0;
 +    swapped = 0;
 +    before_lo = start_lo;
 +    after_hi = -1;
@@ -369,6 +375,14 @@
 +      // START with the ABORT only well before the guard, where it cannot start the next update
 +      ctrl = {29'd0, 1'b1, pairs < 2 && cycle < f_edge + 4000, enable};
 +      abort_and_read(ctrl, ABORT_PAST, 0, 0, what, status, lo, hi);
++      if (pairs == 0) begin
++        singular_early = cycle < f_edge + 3000;
++        ahb_read(SINGULAR, singular_before);
++      end else if (singular_early && (pairs == 2 || pairs == 3) && status[31:16] == 16'(updates_seen)) begin
++        ahb_read(SINGULAR, singular_now);
++        if (singular_now !== singular_before)
++          fail($sformatf("%s: SINGULAR reads %h during the solve, %h before it", what, singular_now, singular_before));
++      end
 +      pairs++;
 +      if (status[31:16] == 16'(updates_seen))
 +        before_lo = lo;
@@ -903,6 +917,7 @@
 +      @(posedge clk);
 +    abort_and_read(32'd5, ABORT_CAPTURE, 0, 1, "workload case, ABORT of 5 while the burst is stored", status, lo, hi);
 +    expect_read(CTRL, 32'hFFFFFFFF, 32'd1, "CTRL after an ABORT of 5");
++    expect_read(SINGULAR, 32'hFFFFFFFF, case_expect[192], "SINGULAR after an ABORT while the burst is stored");
 +    expect_banks_unchanged("coefficient banks after an ABORT while the burst is stored");
 +    wait (case_next == total);
 +    wait_cycles(12);
@@ -941,6 +956,7 @@
 +    // ABORT of 4 at F + 2: stopped, and the replay goes on uncorrected
 +    case_update_abort(2, 32'd4, ABORT_CAPTURE, total, "workload case, ABORT of 4 at F+2", f_edge);
 +    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL after an ABORT of 4");
++    expect_read(SINGULAR, 32'hFFFFFFFF, case_expect[192], "SINGULAR after an ABORT at F+2");
 +    wait (case_next == total);
 +    wait_cycles(12);
 +    case_on = 0;
@@ -956,7 +972,7 @@
    // Watchdog
    initial begin
      #(190000.0);
-@@ -3377,6 +4214,10 @@
+@@ -3377,6 +4230,10 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 0.943;
@@ -967,7 +983,7 @@
      hclk_period_ns = 2.5;
      depth_limit_db = 25.0;
      void'($urandom(seed));
-@@ -3442,8 +4283,11 @@
+@@ -3442,8 +4299,11 @@
      hresetn_low_edges = 0;
      ahb_data_phase = 0;
      ahb_error_first = 0;
