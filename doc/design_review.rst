@@ -381,3 +381,97 @@ named only where they check the stated outcome.
        Every run also checks each STATUS poll during an update against the stated word, and the
        first poll that shows the new UPDATES for SET, ACTIVE_BANK and COEF_VALID changed with
        it. A poll taken exactly at the swap edge is not arranged.
+
+Review of revision 1.1, the software abort
+==========================================
+
+CTRL.ABORT was specified first and reviewed against the specification and the interface before
+any RTL was written, by a reviewer who had no part in it. The reviewer also ran the intended
+change in a scratch copy of the RTL with a directed bench to check the stated edges. Rows 28 to
+31 changed the text, rows 32 and 33 are wording. The implementation hazard at the end was
+found the same way and is stated in the specification's Software abort section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - A write of START and ABORT together was said to start the update and lose the ABORT. That
+       holds only with BUSY clear. The same write while the capture runs (A = S + 149) ignores
+       the START and stops the update, and after the capture both bits are ignored.
+     - minor
+     - The interface and the specification give the outcome by the state at the edge that
+       samples the write.
+     - Patched bench, run ``registers``: a write of 7 while idle starts an update, and a
+       second write of 7 while the capture waits with both streams idle stops it; START with
+       ABORT at the guard's last edge starts nothing. Run ``continuity`` ends with an update
+       started by a write of 7 that matches the case's coefficients bit for bit.
+   * - 29
+     - The STATUS read that follows an ABORT write was given three possible words. An ABORT at
+       the swap edge or in the guard, read back to back, shows BUSY = 0, ABORTED = 0 and UPDATES
+       one higher (seen at swap + 2, + 7 and + 12), and a read with BUSY = 1 may already show
+       the swap.
+     - minor
+     - The fourth word is listed, and the BUSY = 1 word says that the swap may have happened.
+     - Patched bench: every ABORT write is followed at once by a STATUS read that must show
+       one of the four words, and run ``tone`` fails unless all four occur. The swap edge and
+       the guard's last edge are hit exactly. The other offsets around the swap are sampled
+       every 7 cycles over five updates, not at every ``hclk`` offset.
+   * - 30
+     - An ABORT write outstanding when a core reset starts was said to end with ERROR. With the
+       write executed at 142,072 ps and ``rst_n`` falling at 142,250 ps the acknowledge reached
+       ``hclk`` before the reset did, and the transfer ended OKAY at 151,250 ps. The Resets
+       table of revision 1.0 said the same for every access, while the ``reset_ahb`` run
+       already accepted OKAY for an acknowledged write. The first access after a core reset had
+       no response stated.
+     - minor
+     - Resets and the ABORT rows now allow OKAY for a write that the core executed and
+       acknowledged before the reset reached ``hclk``. The first access after a core reset gets
+       the response that Resets gives by ``hclk`` edge.
+     - Patched bench, run ``reset_ahb``: core, ``hclk`` and both resets at nine ``hclk``
+       offsets into an ABORT write during a waiting capture (OKAY or ERROR accepted after a core
+       reset, STATUS then 0; executed whole or not at all after an ``hclk`` reset), and an
+       ABORT as the first access at ``hclk`` edges 1 to 4 after a core reset and at edge 3
+       after an ``hclk`` reset.
+   * - 31
+     - Nothing at the ports tells revision 1.0 from 1.1. CTRL bit 2 reads 0 in both, and a write
+       of 5 gets OKAY in both, so software on revision 1.0 waits for a stop that never comes.
+     - minor
+     - No register is added, since the change is an ECO. The interface states that the
+       revision cannot be read and must come from the part, and that revision 1.0 ignores bit
+       2 in every case.
+     - The released bench runs on revision 1.0 unchanged; the patched bench runs on revision
+       1.1. No run gives one bench both revisions.
+   * - 32
+     - Unchanged text contradicted the change: the update cycle budget said that the capture
+       never aborts and named the wrong section, Clock gates named only the done pulse, the
+       "STATUS read around an abort" row gave only E + 2 and E + 3, and a table row used F for a
+       capture that had aborted.
+     - editorial
+     - Each sentence is corrected, the abort pulse keeps its unit's clock like the done pulse,
+       the row is given by the abort edge, and the row with F is removed.
+     - Checked by reading.
+   * - 33
+     - "Ignored and changes nothing" overlooked that a write of 4 still clears ENABLE, "as every
+       ABORT case below" read as if every row got OKAY, and the spacing of two writes (at least
+       10 edges) was stated twice and derived nowhere. The true minimum is 17 edges.
+     - editorial
+     - ENABLE is named, the rows are worded apart, and the interface alone gives the spacing,
+       17 edges, with its derivation.
+     - Patched bench, run ``reset_ahb``: ``FIGURE write_spacing_cycles`` is the smallest
+       gap over 24 back-to-back writes (18 measured), held to at least 17 as a goal of the
+       patched configuration.
+
+The hazard of the intended change was an ABORT acting while the capture is idle: the abort pulse
+would then be held by the stopped clock, and every later update would abort one edge after its
+START. The capture takes the stop only while busy. Run ``tone`` of the patched bench places
+ABORTs at E + 1, E + 2 and E + 3 beside the capture's own abort at E + 2, and at F + 1, F + 3 and
+F + 4, each followed by an update that must complete. Hand-made mutants of the new lines (the
+stop acting while idle, the done pulse winning at F + 2, the stop one edge late, busy left set,
+a done pulse beside the abort, and the stop ignored beside START) were each caught by the
+patched bench.

@@ -14,8 +14,15 @@ ABORT_GATES     = eco/abort/gates.tcl
 ABORT_TREE_DIRS = rtl tb model tests tools flow constraints
 ABORT_TREE      = design.json $(sort $(shell find $(ABORT_TREE_DIRS) -type f -not -name '*.pyc'))
 ABORT_RTL       = $(sort $(wildcard $(ABORT_SRC)/rtl/*.sv))
-# Threads of the patch's detailed route, which walks the whole block once
+# Threads of the patch's detailed route. It needs as much memory as the successor's, so it takes
+# the same lock as the other routes and the sign-off runs of make signoff.
 ABORT_ROUTE_THREADS ?= 11
+ABORT_ROUTE_LOCK    ?= $(ROUTE_LOCK)
+# touched keeps every wire but the patch's nets' and routes those. It stopped twice on a pin
+# without an access point (DRT-1231) on a net that the patch did not touch, so the patch routes
+# every signal net again on the kept guides and mends the last misses by threshold swaps, as
+# the successor does (runs/abort_eco.rst).
+ABORT_REROUTE ?= all
 # Pins whose nets are routed again besides the patch's own. With every other wire kept, the
 # router found no access point on these and stopped (DRT-1231, runs/abort_eco.rst).
 ABORT_REROUTE_PINS = _180382_/B
@@ -37,14 +44,15 @@ ABORT_STAGE      = flow/lib/kit.tcl flow/scripts/eco_kit_lib.tcl $(KIT_TECH)
 ABORT_SYNTH_VARS = DESIGN SYNTH_PARAMS MACROS VT_PRIMARY VT_BLACKBOX CLOCK_PERIOD_PS SYNTH_DONT_USE \
                    ABC_DRIVER ABC_LOAD_FF
 ABORT_PATCH_VARS = MACROS VT_LIST CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                   ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP ABORT_REROUTE_PINS
+                   ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_TOP ABORT_REROUTE_PINS ABORT_REROUTE
 
 $(eval $(call abort_stamp,src,$(ABORT_TREE) $(ABORT_PATCHES) flow/scripts/patched_design.py,))
 $(eval $(call abort_stamp,1_synth,$(ABORT_DIR)/src.md5 flow/synth.tcl,$(ABORT_SYNTH_VARS)))
 $(eval $(call abort_stamp,1_patch,$(ABORT_START) $(ABORT_GATES) flow/scripts/eco_abort_patch.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS)))
 $(eval $(call abort_stamp,2_route,$(ABORT_DIR)/1_patch.odb flow/scripts/eco_abort_route.tcl $(ABORT_STAGE),$(ABORT_PATCH_VARS) ABORT_ROUTE_THREADS))
 $(eval $(call abort_stamp,2_spef,$(ABORT_DIR)/2_route.odb flow/scripts/eco_kit_extract.tcl $(KIT_RULES) flow/scripts/eco_kit_lib.tcl,))
-$(eval $(call abort_stamp,7_final,$(ABORT_DIR)/2_route.odb flow/scripts/finish.tcl flow/lib/kit.tcl,MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
+$(eval $(call abort_stamp,3_swap,$(ABORT_DIR)/2_route.odb $(ABORT_DIR)/2_route.spef flow/scripts/eco_kit_swap.tcl $(ABORT_STAGE) $(SDC_FUNC),$(SWAP_VARS)))
+$(eval $(call abort_stamp,7_final,$(ABORT_DIR)/3_swap.odb flow/scripts/finish.tcl flow/lib/kit.tcl,MACROS VT_LIST FILL_CELLS GDS_ALLOW_EMPTY))
 
 # Patched copy
 # The copy keeps its own design file, for the scripts that run inside it, and the ECO's folder
@@ -73,12 +81,30 @@ $(ABORT_DIR)/1_patch.odb: $(ABORT_DIR)/1_patch.md5
 $(ABORT_DIR)/2_route.odb: $(ABORT_DIR)/2_route.md5
 	STAGE_IN=$(ABORT_DIR)/1_patch.odb STAGE_OUT=$@ THREADS=$(ABORT_ROUTE_THREADS) \
 	  ABORT_NETS=$(ABORT_DIR)/1_patch_nets.txt \
-	  $(TIMED) openroad -no_init -no_splash -threads $(ABORT_ROUTE_THREADS) -exit \
+	  $(if $(ABORT_ROUTE_LOCK),flock $(ABORT_ROUTE_LOCK)) $(TIMED) openroad -no_init -no_splash \
+	  -threads $(ABORT_ROUTE_THREADS) -exit \
 	  -log $(ABORT_DIR)/2_route.log flow/scripts/eco_abort_route.tcl
+
+# Threshold swaps on the routed wires, as for the successor (flow/eco.mk)
+ABORT_SWAP = STAGE_IN=$(ABORT_DIR)/2_route.odb KIT_SPEF=$(ABORT_DIR)/2_route.spef \
+  KIT_SWAP_SDC=$(SDC_FUNC) KIT_SWAP_SLACK=$(ABORT_DIR)/3_swap_slack.txt KIT_SWAP_ROUNDS=$(KIT_SWAP_ROUNDS)
+$(ABORT_DIR)/2_route.spef: $(ABORT_DIR)/2_spef.md5
+	STAGE_IN=$(ABORT_DIR)/2_route.odb STAGE_OUT=$@ KIT_PARASITICS=extract KIT_EXTRACT_RULES=$(KIT_RULES) \
+	  $(OPENROAD) -log $(ABORT_DIR)/2_spef.log flow/scripts/eco_kit_extract.tcl
+
+$(ABORT_DIR)/3_swap.odb: $(ABORT_DIR)/3_swap.md5
+	$(ABORT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=slack KIT_CORNER=SS KIT_SWAP_IN= KIT_SWAP_OUT=$(ABORT_DIR)/3_swap_SS.txt \
+	  $(OPENROAD) -log $(ABORT_DIR)/3_swap_SS.log flow/scripts/eco_kit_swap.tcl
+	$(ABORT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=hold KIT_CORNER=FF KIT_SWAP_IN=$(ABORT_DIR)/3_swap_SS.txt \
+	  KIT_SWAP_OUT=$(ABORT_DIR)/3_swap_FF.txt $(OPENROAD) -log $(ABORT_DIR)/3_swap_FF.log flow/scripts/eco_kit_swap.tcl
+	$(ABORT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=hold KIT_CORNER=TT KIT_SWAP_IN=$(ABORT_DIR)/3_swap_FF.txt \
+	  KIT_SWAP_OUT=$(ABORT_DIR)/3_swap_TT.txt $(OPENROAD) -log $(ABORT_DIR)/3_swap_TT.log flow/scripts/eco_kit_swap.tcl
+	$(ABORT_SWAP) STAGE_OUT=$@ KIT_SWAP_STEP=final KIT_CORNER=SS KIT_SWAP_IN=$(ABORT_DIR)/3_swap_TT.txt \
+	  $(OPENROAD) -log $(ABORT_DIR)/3_swap_final.log flow/scripts/eco_kit_swap.tcl
 
 # Fill, final database and DEF, stream
 $(ABORT_DIR)/7_final.odb $(ABORT_DIR)/7_final.def &: $(ABORT_DIR)/7_final.md5
-	STAGE_IN=$(ABORT_DIR)/2_route.odb STAGE_OUT=$(ABORT_DIR)/7_final.odb \
+	STAGE_IN=$(ABORT_DIR)/3_swap.odb STAGE_OUT=$(ABORT_DIR)/7_final.odb \
 	  $(OPENROAD) -log $(ABORT_DIR)/7_final.log flow/scripts/finish.tcl
 
 $(ABORT_DIR)/7_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

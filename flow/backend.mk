@@ -140,7 +140,8 @@ timing-report: $(BUILD_DIR)/7_final.odb
 # so the base's sign-off holds the route lock (taken before the successor's build starts, and
 # closed in every child), and the successor's detailed route, which takes the same lock, waits
 # until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder. The
-# patch's own route is incremental and small, so it runs beside the successor's sign-off.
+# patch's detailed route and the successor's sign-off take the same lock, one after the other,
+# while the rest of the patch's stages and checks run beside them.
 # Every step's length and peak memory, and the machine's memory every 20 s, go to build/run/,
 # and the run ends with a table of them.
 .PHONY: signoff own-checks run-log
@@ -158,9 +159,9 @@ signoff: run-log $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	exec 9>&-; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$successor || { tail -20 $(KIT_ECO_DIR)/make.log; status=1; }; \
-	$(MAKE) abort-eco -o $(ABORT_START) > $(ABORT_DIR)/make.log 2>&1 & \
+	$(MAKE) abort-eco -o $(ABORT_START) ABORT_ROUTE_LOCK=$(SIGNOFF_LOCK) > $(ABORT_DIR)/make.log 2>&1 & \
 	patched=$$!; \
-	$(TIMED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	flock $(SIGNOFF_LOCK) $(TIMED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) kit-eco-check || status=1; \
 	wait $$patched || { tail -20 $(ABORT_DIR)/make.log; status=1; }; \
 	$(TIMED) signoff run signoff/$(DESIGN)_abort.toml $(SIGNOFF_ARGS) || status=1; \

@@ -237,6 +237,32 @@ dict for {name net} $touched {
 }
 puts "abort eco: local nets given guides $guided"
 
+# Full reroute
+# With ABORT_REROUTE = all every signal wire goes and the router routes the whole block again on
+# the kept guides, as the successor's own route did. This is the fallback for a route that keeps
+# the other wires and stops on a pin without an access point (runs/abort_eco.rst).
+if {$::env(ABORT_REROUTE) eq "all"} {
+  set removed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  puts "abort eco: wires of $removed nets removed for a full reroute, $unguided signal nets without guides"
+  if {$unguided > 0} {
+    error "patch: $unguided signal nets have no guide"
+  }
+}
+
 # The list of touched nets is the route stage's work list and the record's figure
 set list [open $stage_dir/1_patch_nets.txt w]
 foreach name [lsort [dict keys $touched]] {

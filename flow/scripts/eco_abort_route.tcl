@@ -1,6 +1,7 @@
 # Detailed route of the patch's nets
 # The router keeps the wires that the database holds and routes the nets that have none, on
-# their guides, repairing any violation near them.
+# their guides, repairing any violation near them. After a full reroute's removal every net is
+# routed on its guides.
 source flow/lib/kit.tcl
 source flow/scripts/eco_kit_lib.tcl
 open_stage
@@ -37,7 +38,7 @@ foreach net [$block getNets] {
   }
 }
 puts "abort route: [llength $names] nets of the patch, $unrouted without wires; $others nets without wires in all"
-if {$others != $unrouted} {
+if {$::env(ABORT_REROUTE) ne "all" && $others != $unrouted} {
   error "abort route: [expr {$others - $unrouted}] nets outside the patch have no wires"
 }
 
