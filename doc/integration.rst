@@ -355,6 +355,24 @@ cells linked in the netlist, 244,441 placements in the GDS, every loaded net ann
 slowest clock-to-output of the cleaned stream is 583.4 ps at SS, 431.4 ps at TT and 346.3 ps at
 FF, about 12, 9 and 7 ps slower than the base's.
 
+Revision 1.1
+============
+
+Revision 1.1 is the successor with one new command, CTRL.ABORT, which stops an update while its
+capture runs (interface specification, Software abort). For chip integration it is a drop-in
+replacement for the successor: the outline, the ports, their pin shapes, layers and order, the
+macros and the supply grid are the successor's, which signoff's ``[frozen]`` check of the
+patched configuration and the project's own ECO check compare. Every cell of the successor keeps
+its place. The change adds seven cells and one register, ``u_capture.stop_reg``, which is not on a
+scan chain, so the chains, their lengths and the scan ports are those of revision 1.0.
+
+Software that must run on both revisions cannot read which one it has. A write of 5 to CTRL
+keeps the canceller enabled on both, and only revision 1.1 stops a waiting update with it.
+
+The patch was routed again in full on the successor's guides, so its timing differs from the
+successor's by a few picoseconds (runs/abort_eco.rst). Its views are in
+``build/views/thornback_abort/``.
+
 Open items
 ==========
 

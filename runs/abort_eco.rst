@@ -1,0 +1,98 @@
+Revision 1.1 on the successor: the software abort as a gate-level ECO (abort_eco)
+==================================================================================
+
+Run ``abort_eco`` builds revision 1.1 from the released successor of release 1.0. It started from
+the successor's routed database before fill (``build/thornback_eco/3_swap.odb`` of run
+``release_1_0``, whose final DEF has the md5 e714a959 of runs ``kit_eco_c5`` and ``kit_eco_r6``),
+in clone ``main`` with copies of that run's build folders, on this machine alone apart from
+short function runs.
+
+The patch
+---------
+
+The RTL patch adds a one-cycle stop register for CTRL bit 2 beside START's and ends a busy capture
+with its abort pulse instead of its done pulse. Synthesis of the patched copy gave 106,205 cells
+and 10,623 flip-flops, one more than the base's 10,622: the stop register, which Yosys names
+``u_capture.stop_reg``. Its data input is the NOR of the inverted write data bit 2 with the
+OR5 of START's decode, and its QN output feeds the capture's busy, done and abort registers.
+The gate-level patch (eco/abort/gates.tcl) was written by hand from that netlist and takes the
+same decode from the successor, where START's OR5 already exists:
+
+=========================== ==================== ============================ ==============
+Cell                        Master               Job                          Placed at (um)
+=========================== ==================== ============================ ==============
+``abort_write_decode``      OR5x1_ASAP7_75t_L    decode of CTRL bit 2         47.682, 56.700
+``abort_write_pulse``       INVx1_ASAP7_75t_L    stop register's data         47.898, 57.240
+``u_capture.stop_reg``      DFFHQNx1_ASAP7_75t_L stop register, START's leaf  52.218, 56.160
+``abort_busy_keep``         OA21x2_ASAP7_75t_L   busy cleared by a stop       113.616, 113.940
+``abort_done_keep``         OA21x2_ASAP7_75t_L   no done pulse at a stop      113.238, 113.940
+``abort_stop_seen``         NOR2x1_ASAP7_75t_L   stop while busy              112.752, 112.860
+``abort_pulse``             OR2x2_ASAP7_75t_L    abort pulse on a stop        99.900, 115.020
+=========================== ==================== ============================ ==============
+
+Every master is allowed by the kit update's exclusion list, which the patch stage checks. The
+stop register is not on a scan chain. Each new cell was put at the mean of the cells that it
+connects to and legalised with every other cell locked. The patch touched 17 nets: the 7 new
+ones and 10 that gained or lost a pin (the three data nets that now feed the new gates, the busy
+register's output, the five decode inputs and the clock leaf of the register block).
+
+Incremental route, and why it was left
+--------------------------------------
+
+The stage first routed only the touched nets, with every other wire kept and guides from an
+incremental global route. OpenROAD's detailed router still walks the whole block in each
+iteration and computes pin access for every instance (62,883 groups), and it stopped twice on a
+pin of a net that the patch had not touched:
+
+=========================================== ======================= ==============================
+Attempt                                     Time, peak memory       Router's last lines
+=========================================== ======================= ==============================
+touched nets, 4 threads                     1 h 12 min, 25.0 GB     ``Completing 80% with 109
+                                                                    violations``, then ``[ERROR
+                                                                    DRT-1231] Pin _180382_/B does
+                                                                    not have access point`` and
+                                                                    the stage stopped at the end
+                                                                    of the 0th iteration
+touched nets and the net on ``_180382_/B``  about 45 min to the     0th iteration 16 min with 111
+(``_019630_``), 11 threads                  error, 26.4 GB          violations, 1st iteration 134
+                                                                    to 90, then in the 2nd
+                                                                    ``[ERROR DRT-1231] Pin
+                                                                    u_solver.g_adder\[0\].adder.
+                                                                    padded\[28\]_reg/D does not
+                                                                    have access point``; stopped
+                                                                    by hand, since the same error
+                                                                    had ended the first attempt
+=========================================== ======================= ==============================
+
+``_180382_`` is an XNOR2x1 at 83.3, 45.9 um, about 30 um from the nearest new cell, and its net
+had kept its wires. In both attempts the router ripped up kept nets near its violations and then
+found no access point on one of their pins among the kept wires, as the closing notes of the
+sign-off command describe for ECO routes on routed blocks. Each attempt costs most of a full
+route's time and all of its memory, and the failing pin is only known at the end. The stage
+therefore falls back, as the successor's own route does, to removing every signal wire and
+routing the whole block again on the kept guides (``ABORT_REROUTE = all``), followed by the
+successor's threshold-swap stage for the last hold and slew misses.
+
+Function checks of the patched copy
+-----------------------------------
+
+The patched bench keeps the released twelve runs and adds the ABORT cases to ``registers``,
+``reset_ahb``, ``tone`` and ``continuity`` (doc/design_review.rst, rows 28 to 33). On the
+patched RTL it passed every run, with 99.6% of lines and 98.3% of branches covered and 27 of 30
+and 18 of 20 control mutants caught. The five survivors are the released design's (0, 7, 19, 98
+and 109). A second draw (``--seed 2``) gave 27 of 30 and 16 of 20, and one of its survivors, a
+SINGULAR register loaded in every cycle, led to SINGULAR reads during the solve; the draw's
+other survivors lie in the released RTL (number 92 shows that no run changes SHIFT5 between
+updates). The figures that the patched configuration holds as goals:
+
+=============================== ======= ==========================================================
+Figure                          Value   Goal
+=============================== ======= ==========================================================
+``bench_write_spacing_cycles``  18      at least 17, the interface's spacing of two writes
+``bench_abort_idle_cycles``     21      at most 27, the read's own transfer of 10 ``hclk`` waits
+``bench_abort_depth_db``        39.4    at least 25 dB, the specification's depth
+=============================== ======= ==========================================================
+
+``make abort-function`` in clone ``main`` then passed inside the patched copy: 47 model tests,
+random starts (6 of 6), the lane order of ``workload``, ``worstcase`` and ``singular`` (27.00
+lane cycles per path and sample), the four-state run and the mutant proofs.

@@ -75,7 +75,12 @@ check proved the successor equal with scan_en at 0.
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
 
-`eco/` holds no patch, because the kit update changes no RTL and no test.
+`eco/abort/` holds revision 1.1, the software abort (CTRL.ABORT), as an ECO on the successor:
+the RTL patch (`rtl.patch`), the model change and its test (`model.patch`), the bench's new
+cases (`bench.patch`), and the gate-level patch of the successor's routed database
+(`gates.tcl`). make applies the patches to a copy in `build/thornback_abort/src/` and never
+edits `rtl/`, `tb/`, `model/` or `tests/`, so revision 1.0, the base and the successor still
+build from the unpatched tree. The kit update itself changes no RTL and no test.
 
 ### Open items
 
@@ -94,6 +99,22 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 - The last `.ci/run` timed in the run records (run ci_check, runs/ci_side_by_side.rst) took
   20 min 19 s on the whole machine, 19 s over the 20-minute aim.
 - Paths through the SRAMs and their power are estimates (above).
+- Revision 1.1 is not released. No clean-checkout `make signoff` of its commit has run: it
+  rebuilds the base and the successor (7.8 hours in run `release_1_0` on this machine, most of
+  it the three full detailed routes) and then revision 1.1, whose own full detailed route and
+  sign-off add about two hours, so the run is expected to exceed six hours. The base's route
+  stage and 6_eco's reroute of every net dominate; a working incremental route for 6_eco and
+  for revision 1.1 is the first candidate to cut it (runs/abort_eco.rst).
+- Revision 1.1's route keeps no wire of the successor. Two routes of the touched nets alone
+  stopped on a pin without an access point (DRT-1231) on nets that the patch had not touched,
+  so the stage routes every signal net again on the kept guides (runs/abort_eco.rst).
+- Revision 1.1's stop register is not on a scan chain, and the revision cannot be read at the
+  ports (doc/interface.rst).
+- A second mutant draw (`--seed 2`) on the patched design left survivors 5, 10, 11, 92, 93,
+  107 and 108 in the released RTL, untested by better runs yet; number 92 shows that no run
+  changes SHIFT5 between updates (runs/abort_eco.rst).
+- The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, and its
+  `registers` run uses about 91% of its watchdog.
 
 ### RTL freeze
 
@@ -117,7 +138,8 @@ in the specification's core size section.
 | `tools/solver_program/` | generator of the solver's program table in `rtl/solver.sv` |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys script, OpenROAD Tcl library and stage scripts, settings, floorplan checker |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `eco/` | revision 1.1's patches to the RTL, model, bench and the successor's netlist |
+| `signoff/` | sign-off configurations of the base, the successor and revision 1.1, the specification's limits and the open items |
 | `doc/` | specification, interface, design review and chip integration notes |
 | `runs/` | run table, run records and layout pictures |
 
@@ -163,8 +185,12 @@ builds everything to the GDS and runs every check of `signoff run signoff/thornb
 modes and at every corner, and then the project's own checks. While the base is judged, the
 kit-update successor is built from the base's `6_eco.odb` (`make kit-eco`, log in
 `build/thornback_eco/make.log`), and then `signoff run signoff/thornback_eco.toml` and
-`make kit-eco-check` judge it. The target fails if any part fails. The own checks cover what
-`signoff` does not judge:
+`make kit-eco-check` judge it. Revision 1.1 is built from the successor's routed database while
+the successor is judged (`make abort-eco`, log in `build/thornback_abort/make.log`), and then
+`signoff run signoff/thornback_abort.toml` and `make abort-checks` judge it. The target fails if
+any part fails. Each step's length and peak memory, and the machine's memory every 20 s, go to
+`build/run/`, and the run ends with a table of them (`build/run/stage_report.txt`). The own
+checks cover what `signoff` does not judge:
 
 | Target | Check |
 |---|---|
@@ -178,8 +204,9 @@ runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight b
 every other stage on THREADS (four by default). A detailed route needs about 25 GB, so two of
 them, or one beside a sign-off run, do not fit in 48 GB: `make signoff` holds a lock file
 (ROUTE_LOCK, or `build/thornback/signoff.lock` without it) for the base's sign-off run, and the
-successor's detailed route waits for that lock. Other jobs that share the machine can take
-ROUTE_LOCK too.
+successor's detailed route waits for that lock. Revision 1.1's detailed route (ABORT_ROUTE_THREADS,
+eleven) and the successor's sign-off take the same lock one after the other. Other jobs that
+share the machine can take ROUTE_LOCK too.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, as a run of record must.
 
     make kit-eco
@@ -193,6 +220,17 @@ when a hold miss is left at FF or TT, or when SS setup, slew or capacitance fail
 swaps. `make kit-eco-check`
 holds it to the kit update's own targets (no barred instance, macros, pins and supply wires as
 in the base), and `signoff/thornback_eco.toml` signs it off.
+
+    make abort-eco
+
+builds revision 1.1 in `build/thornback_abort/` from the successor's routed database before
+fill: the patched copy and its synthesis, then the gate-level patch with its new cells placed
+beside their pins and every other cell locked, a detailed route, the successor's threshold
+swaps, fill and the stream (runs/abort_eco.rst). `make abort-function` runs the model tests,
+random starts, lane order, four-state run and mutant proofs inside the patched copy, and
+`make abort-checks` adds the kit update's checks, `make targets`'s checks and the scan shift on
+the patched database. `signoff/thornback_abort.toml` signs it off with the same limits and its
+own goals.
 
     make views
 
