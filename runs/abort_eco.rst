@@ -96,3 +96,37 @@ Figure                          Value   Goal
 ``make abort-function`` in clone ``main`` then passed inside the patched copy: 47 model tests,
 random starts (6 of 6), the lane order of ``workload``, ``worstcase`` and ``singular`` (27.00
 lane cycles per path and sample), the four-state run and the mutant proofs.
+
+Full reroute on the kept guides
+-------------------------------
+
+With ``ABORT_REROUTE = all`` the patch stage removed the wires of all 125,062 signal nets, found a
+guide on every one, and the router (11 threads) routed the block in 1 h 35 min with a peak of
+27.5 GB (``/usr/bin/time``), close to the successor's own route (82.4 min, 27.5 GB in run
+``release_1_0``). It ended clean after eight iterations:
+
+====================== ======== ======= ======= ===== ===== ===== ===== =====
+Iteration              0        1       2       3     4     5     6     7
+====================== ======== ======= ======= ===== ===== ===== ===== =====
+violations             21,871   2,683   1,846   81    12    11    11    0
+====================== ======== ======= ======= ===== ===== ===== ===== =====
+
+The successor's threshold-swap stage then ran on the new wires with its checks, extracted at the
+updated rules, one corner a session (8 minutes in all):
+
+=================================== =========== =========== ============================
+Session                             setup, SS   hold        swaps
+=================================== =========== =========== ============================
+routed, before swaps                +8.8 ps     +2.2 ps FF  13 slew misses at SS
+SS setup walk and slew              +15.8 ps                1 SLVT cell for setup, 1 SLVT
+                                                            driver mends the 13 slew misses
+FF hold walk (3 ps margin)                      +2.8 ps FF  11 cells to RVT, one endpoint
+                                                            left between 0 and 3 ps
+TT hold walk                                    +4.2 ps TT  none
+final SS session                    +13.1 ps    +6.3 ps SS  checks passed: setup met, no
+                                                            slew or capacitance violation
+=================================== =========== =========== ============================
+
+The final database holds 123,828 cells at 66.01% of the core (118,301 LVT, 5,359 SLVT or 4.33%,
+168 RVT), the seven new cells more than the successor's 123,821 counted by the same stage.
+These are the flow's own figures; signoff's follow.

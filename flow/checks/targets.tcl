@@ -80,8 +80,14 @@ set target_width [expr {sqrt($target_core / 1.5)}]
 set target_height [expr {1.5 * $target_width}]
 puts [format "at 54%%: core %.1f um2, %.1f x %.1f um, die %.1f x %.1f um" $target_core \
   $target_width $target_height [expr {$target_width + $margin_x}] [expr {$target_height + $margin_y}]]
-verdict utilisation [format "%.1f%% of %.1f um2" $utilisation [expr {$core_width * $core_height}]] \
-  "54% +-2 points" [expr {abs($utilisation - 54.0) <= 2.0}]
+# The 54% sizes the outline at RTL freeze. An ECO keeps that outline, so its utilisation is
+# reported and not bound (TARGETS_UTILISATION=report, design review row 9).
+set utilisation_figure [format "%.1f%% of %.1f um2" $utilisation [expr {$core_width * $core_height}]]
+if {[info exists ::env(TARGETS_UTILISATION)] && $::env(TARGETS_UTILISATION) eq "report"} {
+  puts [format "%-22s %-34s %-30s %s" utilisation $utilisation_figure "reported, ECO outline" REPORTED]
+} else {
+  verdict utilisation $utilisation_figure "54% +-2 points" [expr {abs($utilisation - 54.0) <= 2.0}]
+}
 
 # Aspect of the die, which is the block's outline
 set aspect [expr {$die_height / $die_width}]
