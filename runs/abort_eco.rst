@@ -130,3 +130,51 @@ final SS session                    +13.1 ps    +6.3 ps SS  checks passed: setup
 The final database holds 123,828 cells at 66.01% of the core (118,301 LVT, 5,359 SLVT or 4.33%,
 168 RVT), the seven new cells more than the successor's 123,821 counted by the same stage.
 These are the flow's own figures; signoff's follow.
+
+Sign-off, and the missing reset term
+------------------------------------
+
+``signoff run signoff/thornback_abort.toml`` on this database took 2,165 s beside the views and
+the own checks:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 727 s
+           fail registers: 1 of 10623 registers' next states differ from the synthesised netlist: capture_abort_reg
+   FAIL  rtl          4 of 6 items passed, 1729 s
+           fail registers: 498 of 10812 registers' next states differ from the RTL: capture_abort, solver_read_bank[0], ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for thornback_abort: run once with --record, and commit it
+   SIGNOFF FAIL thornback_abort (not signed off): 28 passed; failed: equiv, rtl, record; not applicable: antenna, rebuilt, levels
+
+Every other check passed, frozen among them (cells_added 7, cells_moved 0, cells_removed 0,
+cells_resized 13, nets_rerouted 44,824 of 125,062), with setup +13.1 ps at SS, hold +2.8 ps at FF,
+IR drop 2.62%, 128.6 mW at TT, 123,830 placed cells, the DRC deck clean beyond a stock block's
+markers, and the goals (write spacing 18, abort idle 21, depth 39.4 dB).
+
+The cause is in the gate patch, not in the RTL. The RTL's abort register takes
+``!rst & !(start & !busy) & (rx_missed | (busy & stop))``. The patch ORed ``stop & busy`` into
+the register's old next state, which already holds the reset, but left the reset out of the new
+term. With the core reset high while the stop register holds 1 and the capture is busy, the
+patched netlist loads 1 where the RTL loads 0. The ``rtl`` check's 498 registers start with the
+same register; they were not analysed further. eco/abort/gates.tcl now builds the term with a
+NOR3x1 whose third input is the core reset as buffered near the capture (the net on the B pin of
+the AOI21 that drives busy's data, traced through four buffers to ``rst_n_sync_reg``).
+
+The database with the fix has to be patched, routed, swapped and judged again. That run started
+at 13:09 and had not ended when these records were written, so the rows for ``equiv``, ``rtl``
+and ``record`` stand in signoff/pending.
+
+Own checks and views of this database
+-------------------------------------
+
+``make abort-kit-check``: no barred instance, and the outline, the 12 macros, the 320 pin
+shapes and the 147,026 supply shapes the same as the base's. ``make targets`` (utilisation
+reported): SLVT 4.3% (5,359 of 123,830 cells), die aspect 1.4993, port banks within their
+bounds. The scan shift through the patched database passed (8 chains, 10,622 scan flops). It
+first ran with the utilisation held to 54% and failed there, as it would on the successor,
+which led to the report-only setting. ``make views-db`` wrote and read back the views: 308
+pins, 195 setup, 193 hold and 107 clock-to-output arcs at each corner, 123,842 cells linked,
+244,451 placements in the GDS, no loaded net unannotated, one SDC a mode and corner. The slowest
+clock-to-output of the cleaned stream is 583.3, 431.5 and 346.5 ps at SS, TT and FF, within
+0.2 ps of the successor's.

@@ -14,12 +14,16 @@ patch_cell {u_capture.stop_reg} DFFHQNx1_ASAP7_75t_L CLK {u_regs.start_reg/CLK} 
   QN abort_stop_n
 
 # Capture end by the stop, only while busy
-# busy and done take (stop_n | busy_n) & next, abort takes next | (stop & busy).
+# busy and done take (stop_n | busy_n) & next, abort takes next | (stop & busy & !rst). The
+# reset term of busy and done is in their next state already; the abort's must be added, since
+# a reset wins over a stop. The reset comes from the net on the B pin of the AOI21 that drives
+# busy's data, the core reset buffered near the capture.
 patch_cell abort_busy_keep OA21x2_ASAP7_75t_L A1 abort_stop_n A2 {capture_busy_reg/QN} \
   B {capture_busy_reg/D} Y abort_busy_next
 patch_cell abort_done_keep OA21x2_ASAP7_75t_L A1 abort_stop_n A2 {capture_busy_reg/QN} \
   B {capture_done_reg/D} Y abort_done_next
-patch_cell abort_stop_seen NOR2x1_ASAP7_75t_L A abort_stop_n B {capture_busy_reg/QN} Y abort_stop_busy
+patch_cell abort_stop_seen NOR3x1_ASAP7_75t_L A abort_stop_n B {capture_busy_reg/QN} C {_193371_/B} \
+  Y abort_stop_busy
 patch_cell abort_pulse OR2x2_ASAP7_75t_L A {capture_abort_reg/D} B abort_stop_busy Y abort_abort_next
 
 patch_pin capture_busy_reg D abort_busy_next
