@@ -53,3 +53,5 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-24,release_1_0,signoff,1.7,0,3.8,0,0,12491.9,54.2,106190,"make signoff SIGNOFF_ARGS=--release at bb48e0e in clone r6 from an empty folder on a replaced machine: every base stage built again, route DR 92.5 min and 6_eco DR 98.4 min on 8 threads, final DEF the same file as closure_5's and closure_6's; SIGNOFF PASS thornback, 29 passed with record; runs/signoff.csv unchanged; runs/release_1_0.rst"
 2026-12-25,swap_check,eco,12.1,0,2.2,0,0,,66.0,123821,"swap stage with its new checks on copies of kit_eco_r6's 3_route.odb and SPEF: same lines, swap lists and 3_swap.odb as kit_eco_r6, final DEF md5 e714a959; KIT_SWAP_SETUP_KEEP=-1000 passes with the same 154 RVT cells; KIT_SWAP_ROUNDS=0 fails at FF (-8.5 ps, 45 endpoints); setup uncertainty 45 ps with the walk off fails in the final SS session (-2.9 ps); runs/eco.rst"
 2026-12-25,views_sdc,views,,,,,,,,,"make views-db with one SDC a mode and corner and the clock gate Liberty without its open-gate condition, on release 1.0's base and successor: 22.6 and 22.4 min on 4 threads; all twelve SDC equal signoff's constraints of the same mode and corner (units, digits and derate order aside); shift SS names u_solver.stage[3][9]_reg/CLK (base) and u_canceller.re_carry_q[21]_reg/CLK (successor) as signoff; doc/integration.rst"
+2026-12-25,abort_eco_touched,eco,,,,,,,,,"revision 1.1 gate patch (7 cells, 17 touched nets) on release_1_0's successor 3_swap.odb, detailed route of the touched nets with every other wire kept: 4 threads, 1 h 12 min, 25.0 GB, stopped on DRT-1231 (no access point on _180382_/B, an untouched net); again with that net rerouted on 11 threads: DRT-1231 on u_solver.g_adder[0].adder.padded[28]_reg/D in the 2nd iteration, stopped; runs/abort_eco.rst"
+2026-12-25,abort_eco,signoff,13.1,0,2.8,0,0,16700.5,66.0,123830,"full reroute of every signal net on kept guides (11 threads, 1 h 35 min, 27.5 GB, 0 violations after 8 iterations), successor's swap stage (1 SLVT setup, 1 SLVT slew, 11 RVT hold); SIGNOFF FAIL thornback_abort: 28 passed, equiv and rtl fail at capture_abort_reg (gate patch without the reset term), record has no row; frozen cells_added 7, moved 0, removed 0, resized 13, nets_rerouted 44,824; views read back; runs/abort_eco.rst"

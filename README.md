@@ -39,33 +39,38 @@ The figures below are that run's.
   the own checks passed (runs/release_1_0.rst). On the successor's layout (run `kit_eco_c5`'s database, the same
   DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; run `release_1_0`'s
   `--release` of its own rebuilt successor (the same DEF) ended "SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels".
+- Revision 1.1 (software abort, run `abort_eco`, runs/abort_eco.rst) is built from the released
+  successor by a gate-level patch and a full reroute. Its sign-off gave "SIGNOFF FAIL
+  thornback_abort: 28 passed; failed: equiv, rtl, record": the gate patch left the core reset out
+  of the abort register's new term. The patch is corrected, and the corrected database has not
+  yet been judged, so release 1.1 is not named. The failures stand in signoff/pending.
 - Open: the items under Open items below.
 
-| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) |
-|---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS |
-| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes |
-| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 |
-| cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 |
-| transmit sample to estimate | at most 12 cycles | 12 | 12 |
-| receive in to cleaned out | at most 4 cycles | 2 | 2 |
-| lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 |
-| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`) | same RTL; the netlist is proved equal to the synthesised one |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed |
-| SLVT share | at most 35% | 4.1% (`make targets`) | 4.3% |
-| banned cells after the kit update | none | 76,749 of 106,080 barred | 0 (`make kit-eco-check`) |
-| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 (`make targets`) | 66.0% of the same core, the kit update's growth |
-| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS |
-| power at TT, workload | reported | 121.3 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate; macros 91.6 mW) |
-| DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
-| routing | no router marker, no open or short | none | none |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst | 90%, 90% |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% |
-| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch (`make scan-shift`) | 8 chains, 10,622 flops, no mismatch (`tests/scan_shift.sh` on its final database) |
-| four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
+| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco` at 5984183, not signed off: equiv and rtl fail) |
+|---|---|---|---|---|
+| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | +13.1 ps at SS (database with the missing reset term) |
+| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | +2.8 ps at FF |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | met (signoff electrical) |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | within signoff's limit; plan bounds as `make targets` (abort-checks) |
+| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 | same bench figures, 17,370 workload |
+| cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 | 2.00 |
+| transmit sample to estimate | at most 12 cycles | 12 | 12 | 12 |
+| receive in to cleaned out | at most 4 cycles | 2 | 2 | 2 |
+| lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 | 27.00 |
+| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`) | same RTL; the netlist is proved equal to the synthesised one | 39.4 dB across an abort (bench `continuity`) |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed | 106,205 synthesised (patched copy), 123,830 placed |
+| SLVT share | at most 35% | 4.1% (`make targets`) | 4.3% | 4.3% |
+| banned cells after the kit update | none | 76,749 of 106,080 barred | 0 (`make kit-eco-check`) | 0 (`make abort-kit-check`) |
+| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) | unchanged (signoff frozen: outline, ports, pins, pin order, placement, M8 and M9) |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 (`make targets`) | 66.0% of the same core, the kit update's growth | 66.0%, reported |
+| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS | 2.62% |
+| power at TT, workload | reported | 121.3 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate) |
+| DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
+| routing | no router marker, no open or short | none | none | none |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst | 90%, 90% | 90% (27 of 30), 90% (18 of 20); the same five survivors |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% | 99.6% of lines, 98.3% of branches |
+| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch (`make scan-shift`) | 8 chains, 10,622 flops, no mismatch (`tests/scan_shift.sh` on its final database) | 8 chains, 10,622 flops, no mismatch; the stop register is not on a chain |
+| four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL | pass on the patched copy |
 
 The successor's column comes from `signoff run signoff/thornback_eco.toml` and the ECO's own
 stage lines. Its behaviour figures are those of the bench on the same RTL, which signoff ran
