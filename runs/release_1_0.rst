@@ -55,7 +55,7 @@ detailed route          00:49 - 02:20  on 11 threads after the route lock was fr
 extraction, swap stage  02:20 - 02:30  SS setup walk: 0 endpoints under 10 ps; 3 SLVT drivers for
 and finish                             slew; FF hold walk: 180 endpoints, 157 swaps, 154 cells
                                        to RVT; TT none
-``--release``           02:30 - 03:1x  see below
+``--release``           02:30 - 03:12  see below; report written at 03:12
 ======================= ============== ===========================================================
 
 The swap stage's SS session made the three SLVT slew swaps of run kit_eco_r6 (``_125090_`` and
@@ -84,3 +84,7 @@ decap and taps) and in the GDS, no loaded net without parasitics (101 drivers wi
 two clocks in each SDC.
 
 The successor's release run ended: ``SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels``.
+The session stopped right after it, so the ``make kit-eco-check`` that the target runs next was
+not seen in this run. It passed on the same successor layout in run ``kit_eco_r6`` and on this
+run's database in run ``abort_eco``'s copy (runs/abort_eco.rst), where the patched database was
+checked against it.
