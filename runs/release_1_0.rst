@@ -85,6 +85,5 @@ two clocks in each SDC.
 
 The successor's release run ended: ``SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels``.
 The session stopped right after it, so the ``make kit-eco-check`` that the target runs next was
-not seen in this run. It passed on the same successor layout in run ``kit_eco_r6`` and on this
-run's database in run ``abort_eco``'s copy (runs/abort_eco.rst), where the patched database was
-checked against it.
+not seen in this run. It passed on the same successor layout (the same final DEF) in run
+``kit_eco_r6``.
