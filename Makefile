@@ -88,7 +88,7 @@ ci-function:
 	tests/four_state.sh $(BUILD_DIR)/four_state
 	$(MAKE) mutant-proofs
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
-	$(MAKE) abort-src
+	$(MAKE) abort-src $(KIT_RULES)
 	cd $(ABORT_SRC) && python3 -m pytest -q tests/test_model_block.py
 	signoff run signoff/$(DESIGN)_abort.toml --only design,bench --out $(ABORT_DIR)/signoff_function
 
