@@ -17,6 +17,27 @@ thornback,setup_slack_ns,0.001711
 thornback,synth_cells,106190
 thornback,timed_endpoints,45268
 thornback,wire_length_um,590116
+thornback_abort,bench_abort_depth_db,39.4
+thornback_abort,bench_abort_idle_cycles,21
+thornback_abort,bench_cycles_per_sample,2
+thornback_abort,bench_estimate_latency_cycles,12
+thornback_abort,bench_lane_cycles_per_sample,27
+thornback_abort,bench_rx_latency_cycles,2
+thornback_abort,bench_update_cycles,17370
+thornback_abort,bench_write_spacing_cycles,18
+thornback_abort,cell_area_um2,16700.6
+thornback_abort,core_area_um2,35793.6
+thornback_abort,die_area_um2,37482
+thornback_abort,excepted_endpoints,344
+thornback_abort,exceptions,14
+thornback_abort,hold_slack_ns,0.003015
+thornback_abort,max_delays_ns,0.943
+thornback_abort,period_ns,0.943
+thornback_abort,power_mw,128.563
+thornback_abort,setup_slack_ns,0.010247
+thornback_abort,synth_cells,106193
+thornback_abort,timed_endpoints,45270
+thornback_abort,wire_length_um,618850
 thornback_eco,bench_cycles_per_sample,2
 thornback_eco,bench_estimate_latency_cycles,12
 thornback_eco,bench_lane_cycles_per_sample,27

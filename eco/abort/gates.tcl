@@ -16,13 +16,15 @@ patch_cell {u_capture.stop_reg} DFFHQNx1_ASAP7_75t_L CLK {u_regs.start_reg/CLK} 
 # Capture end by the stop, only while busy
 # busy and done take (stop_n | busy_n) & next, abort takes next | (stop & busy & !rst). The
 # reset term of busy and done is in their next state already; the abort's must be added, since
-# a reset wins over a stop. The reset comes from the net on the B pin of the AOI21 that drives
-# busy's data, the core reset buffered near the capture.
+# a reset wins over a stop. The reset is the core reset as buffered beside the capture: the net
+# of place30765, a buffer of the reset tree 0.3 um from this gate with 27 loads. The net on the B
+# pin of the AOI21 that drives busy's data carries the same reset but already has 32 loads, and
+# a 33rd broke the fanout limit of 32 (run abort_eco_2).
 patch_cell abort_busy_keep OA21x2_ASAP7_75t_L A1 abort_stop_n A2 {capture_busy_reg/QN} \
   B {capture_busy_reg/D} Y abort_busy_next
 patch_cell abort_done_keep OA21x2_ASAP7_75t_L A1 abort_stop_n A2 {capture_busy_reg/QN} \
   B {capture_done_reg/D} Y abort_done_next
-patch_cell abort_stop_seen NOR3x1_ASAP7_75t_L A abort_stop_n B {capture_busy_reg/QN} C {_193371_/B} \
+patch_cell abort_stop_seen NOR3x1_ASAP7_75t_L A abort_stop_n B {capture_busy_reg/QN} C {place30765/Y} \
   Y abort_stop_busy
 patch_cell abort_pulse OR2x2_ASAP7_75t_L A {capture_abort_reg/D} B abort_stop_busy Y abort_abort_next
 

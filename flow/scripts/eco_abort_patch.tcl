@@ -194,6 +194,16 @@ foreach pin_name $::env(ABORT_REROUTE_PINS) {
   dict set touched [$net getName] $net
   puts "abort eco: net [$net getName] of $pin_name routed again"
 }
+# Loads on each touched net, for the record (signoff judges the fanout limit)
+dict for {name net} $touched {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  puts "abort eco: net $name loads $loads"
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
