@@ -30,8 +30,9 @@ Cell                        Master               Job                          Pl
 ``abort_pulse``             OR2x2_ASAP7_75t_L    abort pulse on a stop        99.900, 115.020
 =========================== ==================== ============================ ==============
 
-Every master is allowed by the kit update's exclusion list, which the patch stage checks. The
-stop register is not on a scan chain. Each new cell was put at the mean of the cells that it
+The table is the first database's. In the later ones ``abort_stop_seen`` is a NOR3x1 that also
+takes the core reset (below). Every master is allowed by the kit update's exclusion list, which
+the patch stage checks. The stop register is not on a scan chain. Each new cell was put at the mean of the cells that it
 connects to and legalised with every other cell locked. The patch touched 17 nets: the 7 new
 ones and 10 that gained or lost a pin (the three data nets that now feed the new gates, the busy
 register's output, the five decode inputs and the clock leaf of the register block).
@@ -161,9 +162,8 @@ same register; they were not analysed further. eco/abort/gates.tcl now builds th
 NOR3x1 whose third input is the core reset as buffered near the capture (the net on the B pin of
 the AOI21 that drives busy's data, traced through four buffers to ``rst_n_sync_reg``).
 
-The database with the fix has to be patched, routed, swapped and judged again. That run started
-at 13:09 and had not ended when these records were written, so the rows for ``equiv``, ``rtl``
-and ``record`` stand in signoff/pending.
+The database with the fix was patched, routed, swapped and judged again in run ``abort_eco_2``
+(below).
 
 Own checks and views of this database
 -------------------------------------
@@ -178,3 +178,63 @@ pins, 195 setup, 193 hold and 107 clock-to-output arcs at each corner, 123,842 c
 244,451 placements in the GDS, no loaded net unannotated, one SDC a mode and corner. The slowest
 clock-to-output of the cleaned stream is 583.3, 431.5 and 346.5 ps at SS, TT and FF, within
 0.2 ps of the successor's.
+
+Second database: the reset in the stop term (abort_eco_2)
+---------------------------------------------------------
+
+Run ``abort_eco_2`` rebuilt the patched database with the NOR3 of commit 5984183, in clone
+``main`` on the same copies of the successor, and judged it with ``signoff run
+signoff/thornback_abort.toml --record``. The stages, with ``/usr/bin/time`` figures:
+
+=========================== =========== ============ ==============================================
+Stage                       Time        Peak memory  Result
+=========================== =========== ============ ==============================================
+gate patch                  50 s        2.5 GB       7 cells, the NOR3 at 111.240, 113.940 um
+full reroute, 11 threads    89 min      27.5 GB      0 violations; the router's own peak 26.8 GB
+extraction and swap stage   6.5 min     2.5 GB       3 cells to SLVT, 20 to RVT; final SS session:
+                                                     setup met, no slew or capacitance violation
+fill and stream             48 s        1.6 GB
+``signoff run --record``    44 min      11.7 GB      see below; the machine held 28.2 GB at most
+                                                     with the views written beside it
+=========================== =========== ============ ==============================================
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 1096 s
+           fail fanout/func/SS: 1 pins over; worst place30760/Y 33 (at most 32)
+   FAIL  equiv        6 of 7 items passed, 491 s
+           fail pending/*: nothing fails under the pending row thornback_abort:equiv: remove the row
+   FAIL  rtl          6 of 7 items passed, 1689 s
+           fail pending/*: nothing fails under the pending row thornback_abort:rtl: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL thornback_abort (not signed off): 27 passed; failed: equiv, rtl, electrical, record;
+   not applicable: antenna, rebuilt, levels
+
+Equivalence with the patched copy's synthesis and the random runs against the patched RTL
+passed, so the reset term was the whole cause of the first database's failures, and their
+pending rows failed only because nothing failed under them. ``record`` failed only because the
+configuration had no row yet; the run wrote its 21 rows to runs/signoff.csv. Every other check
+passed: frozen (cells_added 7, cells_moved 0, cells_removed 0, cells_resized 23, nets_rerouted
+44,997 of 125,062), setup +10.2 ps at SS (+130.7 TT, +169.5 FF, shift +411.5 SS), hold +3.0 ps
+at FF (+7.8 TT, +16.2 SS), IR drop 2.62%, 128.6 mW at TT, 618,850 um of wire, port skew
+31.4 ps, the DRC deck clean beyond a stock block's markers, mutants 27 of 30 and 18 of 20 with
+the same five survivors, coverage 99.6% and 98.3%, and the goals (write spacing 18, abort idle
+21, depth 39.4 dB). The slowest bench run took 38.5 s against signoff's 40 s, with the views
+written beside it.
+
+The fanout failure is again the gate patch's. The NOR3 took the reset from the net on the B pin
+of the AOI21 that drives busy's data, which ``place30760`` (BUFx2) already drove to 32 loads,
+so the 33rd broke signoff's fanout limit of 32 in every mode and corner. The reset tree holds
+a buffer of the same polarity, ``place30765``, 0.3 um from the NOR3's first place, with 27
+loads. eco/abort/gates.tcl now takes the reset from its net (commit b4d9f2e), and the patch
+stage logs each touched net's loads: 28 on ``net30765`` in the patch of that commit, 21 at most
+on the others. That database is built and judged by the release run, not yet in this clone.
+
+Own checks and views of the second database: ``make abort-kit-check`` passed (no barred
+instance; outline, 12 macros, 320 pin shapes and 147,026 supply shapes unchanged), the function
+checks passed in the copy (47 model tests, 6 random starts, four-state, the mutant proofs),
+``make targets`` reported SLVT 4.3% (5,360 of 123,830 cells) and passed, the scan shift passed
+(8 chains, 10,622 scan flops), and ``make views-db`` wrote and read back its views (308 pins,
+195 setup, 193 hold and 107 clock-to-output arcs at each corner, 123,842 cells linked, 244,450
+placements in the GDS, slowest cleaned-stream clock-to-output 582.0, 430.4 and 345.5 ps at SS,
+TT and FF).

@@ -39,19 +39,22 @@ The figures below are that run's.
   the own checks passed (runs/release_1_0.rst). On the successor's layout (run `kit_eco_c5`'s database, the same
   DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; run `release_1_0`'s
   `--release` of its own rebuilt successor (the same DEF) ended "SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels".
-- Revision 1.1 (software abort, run `abort_eco`, runs/abort_eco.rst) is built from the released
-  successor by a gate-level patch and a full reroute. Its sign-off gave "SIGNOFF FAIL
-  thornback_abort: 28 passed; failed: equiv, rtl, record": the gate patch left the core reset out
-  of the abort register's new term. The patch is corrected, and the corrected database has not
-  yet been judged, so release 1.1 is not named. The failures stand in signoff/pending.
+- Revision 1.1 (software abort, runs `abort_eco` and `abort_eco_2`, runs/abort_eco.rst) is
+  built from the released successor by a gate-level patch and a full reroute. The first
+  database failed equiv and rtl, because the gate patch left the core reset out of the abort
+  register's new term. The second, with the reset in a NOR3, passed both and failed only
+  signoff's fanout limit (33 loads of 32 on the reset net that the NOR3 joined). Commit b4d9f2e
+  takes the reset from another buffer of the same tree beside the gate (28 loads). That
+  database is built and judged only by the clean-checkout release run of b4d9f2e (run
+  `release_1_1`), which had not ended when this was written, so release 1.1 is not named.
 - Open: the items under Open items below.
 
-| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco` at 5984183, not signed off: equiv and rtl fail) |
+| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco_2` at 5984183, not signed off: fanout 33 of 32 at one reset buffer) |
 |---|---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | +13.1 ps at SS (database with the missing reset term) |
-| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | +2.8 ps at FF |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | met (signoff electrical) |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | within signoff's limit; plan bounds as `make targets` (abort-checks) |
+| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | +10.2 ps at SS; +130.7 ps at TT, +169.5 ps at FF; shift mode +411.5 ps at SS |
+| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | +3.0 ps at FF |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | slew and capacitance met; fanout 33 of 32 at `place30760/Y` in every mode and corner (signoff electrical fails) |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | 31.4 ps at most (signoff clocks passes); plan bounds as `make targets` (abort-checks) |
 | update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 | same bench figures, 17,370 workload |
 | cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 | 2.00 |
 | transmit sample to estimate | at most 12 cycles | 12 | 12 | 12 |
@@ -118,7 +121,8 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
 - A second mutant draw (`--seed 2`) on the patched design left survivors 5, 10, 11, 92, 93,
   107 and 108 in the released RTL, untested by better runs yet; number 92 shows that no run
   changes SHIFT5 between updates (runs/abort_eco.rst).
-- The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, and its
+- The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, its
+  slowest took 38.5 s in run `abort_eco_2`'s sign-off with the views written beside it, and its
   `registers` run uses about 91% of its watchdog.
 
 ### RTL freeze
