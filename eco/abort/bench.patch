@@ -8,7 +8,25 @@
    int seed;
    real period_ns;
    real hclk_period_ns;
-@@ -1572,9 +1573,34 @@
+@@ -1031,6 +1032,17 @@
+     return set;
+   endfunction
+ 
++  // Thresholds and SHIFT5 of segment s + n move to segment s. The top segments take thresholds
++  // above the multitone's envelope and no shift.
++  function automatic void raise_segments(CoefSet set, int n);
++    int top[3];
++    top = '{8000, 12000, 18000};
++    for (int k = 0; k < 7; k++)
++      set.thr[k] = (k + n < 7) ? set.thr[k + n] : top[k + n - 7];
++    for (int s = 0; s < 8; s++)
++      set.s5[s] = (s + n < 8) ? set.s5[s + n] : 0;
++  endfunction
++
+   // The workload's PIM with every term scaled by 0.5 to 1.5 and turned by a random angle
+   function automatic void natural_random();
+     real gain;
+@@ -1572,9 +1584,34 @@
        fail($sformatf("%s: %0d of 192 coefficient parts differ from the model", what, mismatches));
    endtask
  
@@ -44,7 +62,7 @@
      int pairs;
      int warm;
      int before_swap;
-@@ -1593,30 +1619,12 @@
+@@ -1593,30 +1630,12 @@
      real depth;
      CoefSet read_set;
  
@@ -78,7 +96,24 @@
  
      // registers in file order; the snapshot follows the writes
      config_set = new();
-@@ -2536,6 +2544,7 @@
+@@ -2363,10 +2382,14 @@
+       inject_set = natural_in(snapshot);
+       start_update(0);
+ 
+-      // the update must keep the thresholds and shifts of its start
++      // The update must keep the thresholds and shifts of its start. Every other set moves the
++      // thresholds and SHIFT5 up by three segments, so each swap rebins most beats and loads
++      // both banks' shift registers with new values (segment 3 takes SHIFT5 8 and 15 in turn).
+       config_set = spread_config();
++      if (u % 2 == 0)
++        raise_segments(config_set, 3);
+       for (int k = 0; k < 7; k++)
+-        config_set.thr[k] = snapshot.thr[k] + (snapshot.thr[k] / 8) * ((u + k) % 3);
++        config_set.thr[k] += (config_set.thr[k] / 8) * ((u + k) % 3);
+       for (int s = 0; s < 8; s++)
+         config_set.s3[s] = (snapshot.s3[s] + u) % 3;
+       lambda_bits = (u % 2) ? 32'h447A0000 : 32'd0;
+@@ -2536,6 +2559,7 @@
            expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, (kind == 1) ? pivot : 32'h3F800000, {what, ", next read"});
          end
      stream_drain();
@@ -86,7 +121,7 @@
      check_stream();
    endtask
  
-@@ -2571,6 +2580,7 @@
+@@ -2571,6 +2595,7 @@
      stream_beats(300);
      stream_drain();
      check_counters("tone");
@@ -94,7 +129,7 @@
      check_stream();
    endtask
  
-@@ -2852,6 +2862,7 @@
+@@ -2852,6 +2877,7 @@
      check_counters("continuous model");
      check_stream();
      check_depth("continuous model");
@@ -102,7 +137,7 @@
    endtask
  
    // Write to LAMBDA with a one-cycle core reset in the fourth hclk cycle of its data phase.
-@@ -3077,6 +3088,7 @@
+@@ -3077,6 +3103,7 @@
    // burst, which all take the same time from F to the swap, are read once each at a chosen
    // edge after F. STARTs are then placed at the 15th and 16th edge after the swap edge.
    int read_delay = -1;
@@ -110,7 +145,7 @@
  
    // Aborts the update at the slot's cycle plus delay and reads STATUS at the slot
    task automatic read_delay_trial(int delay, int align, output bit aborted_seen);
-@@ -3208,6 +3220,7 @@
+@@ -3208,6 +3235,7 @@
        wait_update_done("zero update");
      end
      swap_after_f = low;
@@ -118,7 +153,7 @@
      $display("zero update: swap edge %0d edges after F", swap_after_f);
  
      // START at the 15th edge after the swap edge is ignored
-@@ -3354,6 +3367,7 @@
+@@ -3354,6 +3382,7 @@
      expect_read(LAMBDA, 32'hFFFFFFFF, 32'h13579BDF, "write after a core reset that a request outlasts");
      start_at_abort_edge(0);
      start_at_guard_end(0);
@@ -126,7 +161,7 @@
  
      // disabled stream passes unchanged
      stream_resync(0, 1, 12);
-@@ -3363,6 +3377,845 @@
+@@ -3363,6 +3392,845 @@
      check_stream();
    endtask
  
@@ -972,7 +1007,7 @@
    // Watchdog
    initial begin
      #(190000.0);
-@@ -3377,6 +4230,10 @@
+@@ -3377,6 +4245,10 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 0.943;
@@ -983,7 +1018,7 @@
      hclk_period_ns = 2.5;
      depth_limit_db = 25.0;
      void'($urandom(seed));
-@@ -3442,8 +4299,11 @@
+@@ -3442,8 +4314,11 @@
      hresetn_low_edges = 0;
      ahb_data_phase = 0;
      ahb_error_first = 0;
