@@ -26,7 +26,37 @@
    // The workload's PIM with every term scaled by 0.5 to 1.5 and turned by a random angle
    function automatic void natural_random();
      real gain;
-@@ -1572,9 +1584,34 @@
+@@ -1294,6 +1306,29 @@
+     return bits[31] ? -magnitude : magnitude;
+   endfunction
+ 
++  // Binary32 pattern of a positive sum, rounded to nearest even as the solver converts it
++  function automatic logic [31:0] binary32_bits(longint value);
++    int top;
++    longint mantissa;
++    longint rest;
++    longint half;
++    top = 62;
++    while (top > 0 && !value[top])
++      top--;
++    if (top <= 23)
++      return {1'b0, 8'(127 + top), 23'(value << (23 - top))};
++    mantissa = value >>> (top - 23);
++    rest = value & ((64'd1 << (top - 23)) - 1);
++    half = 64'd1 << (top - 24);
++    if (rest > half || (rest == half && mantissa[0]))
++      mantissa++;
++    if (mantissa[24]) begin
++      mantissa = mantissa >>> 1;
++      top++;
++    end
++    return {1'b0, 8'(127 + top), mantissa[22:0]};
++  endfunction
++
+   // Gram matrix of segment s of path p over the captured burst, in G-entry units; returns the
+   // number of samples in the segment
+   function automatic int burst_gram(int p, int s, CoefSet settings, output real gr[6][6], output real gi[6][6]);
+@@ -1572,9 +1607,34 @@
        fail($sformatf("%s: %0d of 192 coefficient parts differ from the model", what, mismatches));
    endtask
  
@@ -62,7 +92,7 @@
      int pairs;
      int warm;
      int before_swap;
-@@ -1593,30 +1630,12 @@
+@@ -1593,30 +1653,12 @@
      real depth;
      CoefSet read_set;
  
@@ -96,7 +126,7 @@
  
      // registers in file order; the snapshot follows the writes
      config_set = new();
-@@ -2363,10 +2382,14 @@
+@@ -2363,10 +2405,14 @@
        inject_set = natural_in(snapshot);
        start_update(0);
  
@@ -113,7 +143,7 @@
        for (int s = 0; s < 8; s++)
          config_set.s3[s] = (snapshot.s3[s] + u) % 3;
        lambda_bits = (u % 2) ? 32'h447A0000 : 32'd0;
-@@ -2536,6 +2559,7 @@
+@@ -2536,6 +2582,7 @@
            expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, (kind == 1) ? pivot : 32'h3F800000, {what, ", next read"});
          end
      stream_drain();
@@ -121,7 +151,7 @@
      check_stream();
    endtask
  
-@@ -2571,6 +2595,7 @@
+@@ -2571,6 +2618,7 @@
      stream_beats(300);
      stream_drain();
      check_counters("tone");
@@ -129,7 +159,83 @@
      check_stream();
    endtask
  
-@@ -2852,6 +2877,7 @@
+@@ -2636,7 +2684,8 @@
+   task automatic copy_edge_updates(int align);
+     int set_index;
+     int k0;
+-    int exponent;
++    longint g00[2][8];
++    logic [31:0] pivot;
+     longint f_edge;
+     longint copy_edge;
+     longint before_lo;
+@@ -2676,22 +2725,42 @@
+     f_edge++;
+     copy_edge = f_edge + COPY_AFTER_F;
+ 
+-    // The floor is the lowest power of two at which all four pairs of old and new values give
+-    // different SINGULAR words. A power of two is exact in binary32.
++    // The floor lies just under the first entry of a segment that it leaves first valid in its
++    // path, the lowest such entry at which all four pairs of old and new values give different
++    // SINGULAR words. Bit 19 of the entry is set and bits 19 to 0 of the floor are 0x7FFFF, so the
++    // pivot compare has to resolve that bit to keep the segment.
+     plain_16 = expected_singular(k0, config_set, 16.0);
+     penalised_16 = penalised_singular(plain_16);
+-    exponent = 5;
+-    do begin
+-      plain_mid = expected_singular(k0, config_set, 2.0 ** exponent);
+-      penalised_mid = penalised_singular(plain_mid);
+-      exponent++;
+-    end while (exponent < 40 &&
+-               (penalised_mid == plain_16 || penalised_mid == plain_mid || penalised_mid == penalised_16));
+-    exponent--;
+-    floor_mid = 32'(127 + exponent) << 23;
+-    $display("copy edge: F at edge %0d, copy due at %0d, floor 2^%0d, SINGULAR %h (old pair), %h (new floor), %h (new LAMBDA), %h (both)",
+-             f_edge, copy_edge, exponent, plain_16, plain_mid, penalised_16, penalised_mid);
+-    if (penalised_mid == plain_16 || penalised_mid == plain_mid || penalised_mid == penalised_16)
++    first_entries(k0, config_set, g00);
++    floor_mid = '1;
++    for (int p = 0; p < 2; p++)
++      for (int t = 0; t < 8; t++) begin
++        logic [15:0] plain;
++        logic [15:0] penalised;
++        logic [31:0] candidate;
++        bit first_valid;
++        pivot = binary32_bits(g00[p][t]);
++        if (g00[p][t] == 0 || !pivot[19])
++          continue;
++        candidate = {pivot[31:20], 20'h7FFFF};
++        if (candidate >= floor_mid)
++          continue;
++        plain = expected_singular(k0, config_set, binary32_value(candidate));
++        penalised = penalised_singular(plain);
++        first_valid = !plain[8 * p + t];
++        for (int s = 0; s < t; s++)
++          first_valid &= plain[8 * p + s];
++        if (!first_valid)
++          continue;
++        if (penalised == plain_16 || penalised == plain || penalised == penalised_16)
++          continue;
++        floor_mid = candidate;
++        plain_mid = plain;
++        penalised_mid = penalised;
++      end
++    $display("copy edge: F at edge %0d, copy due at %0d, floor %h, SINGULAR %h (old pair), %h (new floor), %h (new LAMBDA), %h (both)",
++             f_edge, copy_edge, floor_mid, plain_16, plain_mid, penalised_16, penalised_mid);
++    if (floor_mid == '1)
+       fail("copy edge: the stimulus does not tell the four LAMBDA and floor pairs apart");
+ 
+     // writes that complete by F + 6,930
+@@ -2738,7 +2807,7 @@
+     finish_update(config_set, set_index);
+     plain_16 = expected_singular(k0, config_set, 16.0);
+     penalised_16 = penalised_singular(plain_16);
+-    plain_mid = expected_singular(k0, config_set, 2.0 ** exponent);
++    plain_mid = expected_singular(k0, config_set, binary32_value(floor_mid));
+     penalised_mid = penalised_singular(plain_mid);
+     ahb_read(SINGULAR, singular_bits);
+     $display("copy edge: second update SINGULAR %h, expected %h", singular_bits, plain_16);
+@@ -2852,6 +2921,7 @@
      check_counters("continuous model");
      check_stream();
      check_depth("continuous model");
@@ -137,7 +243,7 @@
    endtask
  
    // Write to LAMBDA with a one-cycle core reset in the fourth hclk cycle of its data phase.
-@@ -3077,6 +3103,7 @@
+@@ -3077,6 +3147,7 @@
    // burst, which all take the same time from F to the swap, are read once each at a chosen
    // edge after F. STARTs are then placed at the 15th and 16th edge after the swap edge.
    int read_delay = -1;
@@ -145,7 +251,7 @@
  
    // Aborts the update at the slot's cycle plus delay and reads STATUS at the slot
    task automatic read_delay_trial(int delay, int align, output bit aborted_seen);
-@@ -3208,6 +3235,7 @@
+@@ -3208,6 +3279,7 @@
        wait_update_done("zero update");
      end
      swap_after_f = low;
@@ -153,7 +259,7 @@
      $display("zero update: swap edge %0d edges after F", swap_after_f);
  
      // START at the 15th edge after the swap edge is ignored
-@@ -3354,6 +3382,7 @@
+@@ -3354,6 +3426,7 @@
      expect_read(LAMBDA, 32'hFFFFFFFF, 32'h13579BDF, "write after a core reset that a request outlasts");
      start_at_abort_edge(0);
      start_at_guard_end(0);
@@ -161,7 +267,7 @@
  
      // disabled stream passes unchanged
      stream_resync(0, 1, 12);
-@@ -3363,6 +3392,845 @@
+@@ -3363,6 +3436,845 @@
      check_stream();
    endtask
  
@@ -1007,7 +1113,7 @@
    // Watchdog
    initial begin
      #(190000.0);
-@@ -3377,6 +4245,10 @@
+@@ -3377,6 +4289,10 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 0.943;
@@ -1018,7 +1124,7 @@
      hclk_period_ns = 2.5;
      depth_limit_db = 25.0;
      void'($urandom(seed));
-@@ -3442,8 +4314,11 @@
+@@ -3442,8 +4358,11 @@
      hresetn_low_edges = 0;
      ahb_data_phase = 0;
      ahb_error_first = 0;
