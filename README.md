@@ -85,7 +85,8 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 
 `eco/abort/` holds revision 1.1, the software abort (CTRL.ABORT), as an ECO on the successor:
 the RTL patch (`rtl.patch`), the model change and its test (`model.patch`), the bench's new
-cases (`bench.patch`), and the gate-level patch of the successor's routed database
+cases and a mutant proof of the patched copy (`bench.patch`), and the gate-level patch of the
+successor's routed database
 (`gates.tcl`). make applies the patches to a copy in `build/thornback_abort/src/` and never
 edits `rtl/`, `tb/`, `model/` or `tests/`, so revision 1.0, the base and the successor still
 build from the unpatched tree. The kit update itself changes no RTL and no test.
@@ -119,8 +120,9 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
 - Revision 1.1's stop register is not on a scan chain, and the revision cannot be read at the
   ports (doc/interface.rst).
 - A second mutant draw (`--seed 2`) on the patched design left survivors 5, 10, 11, 92, 93,
-  107 and 108 in the released RTL, untested by better runs yet; number 92 shows that no run
-  changes SHIFT5 between updates (runs/abort_eco.rst).
+  107 and 108 in the released RTL. The patched bench now catches 10 and 92, 11 is proved,
+  93, 107 and 108 are equivalent by written reasons, and 5 (a rounding carry in one solver
+  adder) stays alive, so the draw catches 28 of 30 and 17 of 20 (run record mutants_seed2).
 - The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, its
   slowest took 38.5 s in run `abort_eco_2`'s sign-off with the views written beside it, and its
   `registers` run uses about 91% of its watchdog.
