@@ -84,7 +84,8 @@ and 18 of 20 control mutants caught. The five survivors are the released design'
 and 109). A second draw (``--seed 2``) gave 27 of 30 and 16 of 20, and one of its survivors, a
 SINGULAR register loaded in every cycle, led to SINGULAR reads during the solve; the draw's
 other survivors lie in the released RTL (number 92 shows that no run changes SHIFT5 between
-updates). Run record mutants_seed2 answers them. The figures that the patched configuration holds as goals:
+updates), and run record mutants_seed2 answers them. The figures that the patched configuration
+holds as goals:
 
 =============================== ======= ==========================================================
 Figure                          Value   Goal

@@ -86,8 +86,7 @@ and their power on the kit's placeholder Liberty, so they are estimates.
 `eco/abort/` holds revision 1.1, the software abort (CTRL.ABORT), as an ECO on the successor:
 the RTL patch (`rtl.patch`), the model change and its test (`model.patch`), the bench's new
 cases and a mutant proof of the patched copy (`bench.patch`), and the gate-level patch of the
-successor's routed database
-(`gates.tcl`). make applies the patches to a copy in `build/thornback_abort/src/` and never
+successor's routed database (`gates.tcl`). make applies the patches to a copy in `build/thornback_abort/src/` and never
 edits `rtl/`, `tb/`, `model/` or `tests/`, so revision 1.0, the base and the successor still
 build from the unpatched tree. The kit update itself changes no RTL and no test.
 
