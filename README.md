@@ -104,8 +104,9 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   met.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
-- The last `.ci/run` timed in the run records (run ci_check, runs/ci_side_by_side.rst) took
-  20 min 19 s on the whole machine, 19 s over the 20-minute aim.
+- `.ci/run` is over its 20-minute aim: 20 min 19 s on the whole machine in run ci_check
+  (runs/ci_side_by_side.rst), and 1,556 s (26 min) for the landing that added revision 1.1's
+  model test and bench to the function checks, with other runs on the machine.
 - Paths through the SRAMs and their power are estimates (above).
 - Revision 1.1 is not released. No clean-checkout `make signoff` of its commit has run: it
   rebuilds the base and the successor (7.8 hours in run `release_1_0` on this machine, most of
