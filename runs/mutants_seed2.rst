@@ -37,8 +37,8 @@ Survivor     Cause                                          Outcome
              which a reset clears
 108          lane 0's basis history is read only by the     equivalent by the reasoning below
              sample right after a valid one
-5            a rounding carry in adder 0 at an exponent     survives: no run forms such a sum
-             with bit 4 clear
+5            no addition of adder 0 rounded up with a      caught by ``swap``: update 2 rounds the
+             carry at an exponent with bit 4 clear          first pivot of segment 7 up to the floor
 ============ ============================================= ==============================================
 
 Mutant 101 in the earlier record
@@ -143,70 +143,120 @@ same in both copies. The terms that an invalid cycle forms enter no accumulation
 writes and forwards are issued only for samples tagged with ``tag_use``. At most they reach the
 bank's write data pins while the write enable is low.
 
-Mutant 5, left alive
---------------------
+Mutant 5 and the rounded first pivot
+------------------------------------
 
 The mutant sets bit 4 of ``exp_n`` in ``exp_n + 1``, which is used only when rounding carries
 out of the 24-bit significand. The result is then 2^16 times too large when the exponent of the
-unrounded sum has bit 4 clear (biased 128 to 143 or 160 to 175, for example sums from 2 to
-2^17). It would change the coefficients, so a test can catch it. It needs a sum in adder 0
-whose 25 leading bits are all ones (for example G(0,0) = 65,535 plus a penalty term of
-1 - 2^-9). Random data gives such a carry about once in 2^24 additions, and no run forms one.
-We have not built a case that steers a chosen addition of adder 0 onto it, so mutant 5 stays a
-survivor.
+unrounded sum has bit 4 clear (biased 128 to 143 or 160 to 175). Adder 0 forms the real part of
+every solver operation, and the one sum that a port shows directly is the penalised first
+pivot G(0,0) + (LAMBDA w0) w0, which SINGULAR compares with PIVOT_FLOOR. With a negative
+LAMBDA that pivot can be rounded up to a power of two with a carry, and with the floor at that
+power of two the segment is singular by the rounding alone. The mutant's pivot is 2^16 times
+larger and passes.
+
+The case needs a segment after the first valid one with G(0,0) in (2^E, 1.5 x 2^E), E from 2
+to 17, so that a binary32 LAMBDA can put the exact sum within half a unit under 2^E. We listed
+G(0,0) of all 22 updates of the bench. Only the last update of ``swap`` had such a segment, by
+chance, and that update sets the depth that the run measures. The ``singular`` run cannot hold
+the case: in its main update every G(0,0) that is not 0 lies above 2^22, and in the copy-edge
+updates G(0,0) grows with the segment, so no later segment lies just above a power of two that
+an earlier valid segment exceeds. Its floors are also fixed by the checks of the copy edge and
+of mutant 10.
+
+Update 2 of ``swap`` has segments 6 and 7 above the multitone's envelope and writes LAMBDA during
+its capture, so it can take the case without adding an update. THR6 of the raised sets is now
+16,384 in place of 18,000, which with SHIFT3 1 for segment 7 makes w0 = 1. One beat of path 0,
+128 beats into the capture (I = 24,000, Q = 0, envelope 17,578), is the only sample of segment
+7, with G(0,0) = 161,880. When the capture is in, the bench writes LAMBDA = -(161,880 - 2^17 +
+2^-8) = -30,808.00390625 (c6f0b002) and PIVOT_FLOOR = 2^17 (48000000), in the accumulation and
+far ahead of the solver's copy. The exact pivot is 2^17 - 2^-8, half a unit in the last place
+under 2^17, so round to nearest even gives 2^17 with a carry at biased exponent 143.
+
+The bench predicts SINGULAR for any LAMBDA and floor (``pivot_singular``), rounding each product
+and the sum as the solver does, and it checks the carried coefficients of every singular
+segment. Before the RTL run the case was tried on the bit-exact model, with random data in
+segments 3 to 5 and the same beat in segment 7: SINGULAR of that path is e7 from the model and
+67 when the model's adder forms the mutant's result. In the bench the update reads::
+
+    swap: segment 7 of path 0 has G(0,0) 161880, w0 1.000000, LAMBDA c6f0b002
+    swap: update 2 SINGULAR 0000c7c7, expected c7c7
+
+A scratch copy of the RTL with the mutant in ``g_adder[0]`` alone fails::
+
+    BENCH FAIL swap: swap: update 2 SINGULAR reads 0000c747, expected c7c7 with the first pivot of path 0 segment 7 rounded up to the floor
+    BENCH FAIL swap: swap, update 2: path 0 segment 7 term 0 re reads 0, segment 6 carried gives -14144.0
+
+Update 2 used LAMBDA 1000 and a floor of 16 before. With segments 1, 2, 6 and 7 of both paths
+singular it solves faster (16,237 cycles against 17,000), so the run ends at cycle 96,016
+(96,760 before) and the beats after it move. The PIM of update 4 is drawn from the random
+sequence at a different point, and the depth after the last update reads 35.3 dB (43.0 dB
+before), above the 25 dB that the run requires.
 
 Results
 -------
 
-Run ``so_s2b`` repeats the seed-2 command with the changes, and ``so_s1`` is
-``signoff run signoff/thornback_abort.toml --only design,bench,coverage,mutants``.
+Run ``so_s2b`` repeats the seed-2 command with the changes for 10 and 92, and ``so_s1`` is
+``signoff run signoff/thornback_abort.toml --only design,bench,coverage,mutants``. Runs
+``so_s2c`` and ``so_s1c`` repeat both with the case for mutant 5.
 
-===================================== ===================== ===================== =====================
-Figure                                ``so_s2`` (before)    ``so_s2b`` (after)    ``so_s1`` (after)
-===================================== ===================== ===================== =====================
-draw                                  ``--seed 2``          ``--seed 2``          default
-mutants caught                        27 of 30 (90%)        28 of 30 (93.3%)      27 of 30 (90%)
-control draw caught                   16 of 20              17 of 20              18 of 20
-survivors                             5, 10, 11, 92, 93,    5, 11, 93, 107, 108   0, 7, 19, 98, 109
-                                      107, 108
-mutants check, wall time              1,442 s               1,261 s               1,415 s
-bench                                 16 of 16 items        16 of 16 items        16 of 16 items
-coverage                              not run               not run               99.6% of lines,
-                                                                                  98.3% of branches
-===================================== ===================== ===================== =====================
+=========================== ================ ================ ================ ================ ================
+Figure                      ``so_s2``        ``so_s2b``       ``so_s1``        ``so_s2c``       ``so_s1c``
+=========================== ================ ================ ================ ================ ================
+draw                        ``--seed 2``     ``--seed 2``     default          ``--seed 2``     default
+mutants caught              27 of 30 (90%)   28 of 30 (93.3%) 27 of 30 (90%)   29 of 30 (96.7%) 27 of 30 (90%)
+control draw caught         16 of 20         17 of 20         18 of 20         17 of 20         18 of 20
+survivors                   5, 10, 11, 92,   5, 11, 93, 107,  0, 7, 19, 98,    11, 93, 107,     0, 7, 19, 98,
+                            93, 107, 108     108              109              108              109
+mutants check, wall time    1,442 s          1,261 s          1,415 s          1,242 s          1,466 s
+bench                       16 of 16 items   16 of 16 items   16 of 16 items   16 of 16 items   16 of 16 items
+coverage, lines             not run          not run          99.6%            not run          99.6%
+coverage, branches          not run          not run          98.3%            not run          98.6%
+=========================== ================ ================ ================ ================ ================
 
 The default draw keeps the five survivors of the released design, each with its proof or reason
-in run record mutant_survivors. ``make abort-function`` passed in the patched copy: 47 model
-tests, random starts (6 of 6), lane order of ``workload``, ``worstcase`` and ``singular`` (27.00
-lane cycles per path and sample), the four-state run, and the mutant proofs with ``s2-11``
-proved and its control failing.
+in run record mutant_survivors. In ``so_s2c`` mutant 5 is caught by ``swap``, and 10, 92 and
+101 are still caught by ``singular``, ``swap`` and ``tone``. The case adds one branch to the
+coverage (687 of 697 branches, 2,312 of 2,321 lines). ``make abort-function`` passed in the
+patched copy for the changes to 10 and 92: 47 model tests, random starts (6 of 6), lane order
+of ``workload``, ``worstcase`` and ``singular`` (27.00 lane cycles per path and sample), the
+four-state run, and the mutant proofs with ``s2-11`` proved and its control failing.
 
-Bench run times from signoff's bench logs, on four cores beside other work, so the wall times
-move by about a second from load alone. The simulated cycles are the better measure.
+Bench run times from signoff's bench logs, on four cores beside other work, so the CPU times
+move by a second or more from load alone. The simulated cycles are the better measure.
 
-============== ============== ============== ============== ==================================
-Run            ``so_s2`` CPU  ``so_s2b`` CPU ``so_s1`` CPU  cycles, before and after
-============== ============== ============== ============== ==================================
-continuity     4.5 s          5.6 s          4.5 s          unchanged
-core_reset     1.2 s          0.9 s          1.3 s          unchanged
-grid           0.5 s          0.6 s          0.7 s          unchanged
-recapture      1.9 s          1.5 s          2.5 s          unchanged
-registers      4.7 s          3.7 s          4.0 s          182,388 both
-reset_ahb      2.6 s          2.4 s          1.9 s          unchanged
-singular       2.4 s          3.2 s          2.1 s          70,854 and 70,783
-stream         3.3 s          3.3 s          3.5 s          unchanged
-swap           4.2 s          4.0 s          4.4 s          95,897 and 96,760
-tone           3.8 s          4.0 s          2.2 s          unchanged
-workload       0.9 s          0.9 s          1.1 s          unchanged
-worstcase      5.7 s          3.7 s          3.8 s          unchanged
-total          35.8 s         33.7 s         32.0 s
-============== ============== ============== ============== ==================================
+============== ========= ========== ========= ========== ========== ===============================
+Run            ``so_s2`` ``so_s2b`` ``so_s1`` ``so_s2c`` ``so_s1c`` cycles
+============== ========= ========== ========= ========== ========== ===============================
+continuity     4.5 s     5.6 s      4.5 s     6.3 s      5.4 s      unchanged
+core_reset     1.2 s     0.9 s      1.3 s     1.3 s      1.1 s      unchanged
+grid           0.5 s     0.6 s      0.7 s     1.0 s      0.7 s      unchanged
+recapture      1.9 s     1.5 s      2.5 s     2.3 s      2.4 s      unchanged
+registers      4.7 s     3.7 s      4.0 s     6.7 s      6.1 s      182,388 in each
+reset_ahb      2.6 s     2.4 s      1.9 s     2.2 s      2.5 s      unchanged
+singular       2.4 s     3.2 s      2.1 s     3.2 s      2.8 s      70,854, then 70,783
+stream         3.3 s     3.3 s      3.5 s     3.4 s      4.1 s      unchanged
+swap           4.2 s     4.0 s      4.4 s     5.0 s      3.9 s      95,897, 96,760, then 96,016
+tone           3.8 s     4.0 s      2.2 s     3.4 s      3.1 s      unchanged
+workload       0.9 s     0.9 s      1.1 s     1.0 s      0.8 s      unchanged
+worstcase      5.7 s     3.7 s      3.8 s     5.3 s      5.4 s      unchanged
+total          35.8 s    33.7 s     32.0 s    41.3 s     38.3 s
+============== ========= ========== ========= ========== ========== ===============================
 
 In ``so_s1`` the runs' wall times added up to 40.6 s (``swap`` 8.1 s against 4.4 s of CPU),
 because the model tests and the Verilator builds of ``make abort-function`` shared the same four
 cores at the time. The bench check passed there too.
 
+In ``so_s2c`` the bench check passed with a note::
+
+    note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+
+Every run was slower there, ``registers`` by 2 s with the same cycles, so the machine's load
+moved the total and not the case. Two benches built with the same options from the sources
+before and after the case, run in turn on one core, took 3.77 s and 3.47 s before and 3.72 s
+and 3.66 s after for ``swap``.
+
 Not run: gate simulation, equivalence and the flow, since neither the RTL nor the gate patch
 changed, and the released configuration's checks, since no released file changed. The solver
-proof of mutant 93 was tried and left out of the proofs after it stayed undecided. No case was
-built for mutant 5.
+proof of mutant 93 was tried and left out of the proofs after it stayed undecided. After the
+case for mutant 5, ``make abort-function`` was not run again. None of its steps runs ``swap``.

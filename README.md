@@ -120,12 +120,13 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
 - Revision 1.1's stop register is not on a scan chain, and the revision cannot be read at the
   ports (doc/interface.rst).
 - A second mutant draw (`--seed 2`) on the patched design left survivors 5, 10, 11, 92, 93,
-  107 and 108 in the released RTL. The patched bench now catches 10 and 92, 11 is proved,
-  93, 107 and 108 are equivalent by written reasons, and 5 (a rounding carry in one solver
-  adder) stays alive, so the draw catches 28 of 30 and 17 of 20 (run record mutants_seed2).
+  107 and 108 in the released RTL. The patched bench now catches 5, 10 and 92, 11 is proved,
+  and 93, 107 and 108 are equivalent by written reasons, so the draw catches 29 of 30 and 17
+  of 20 (run record mutants_seed2).
 - The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, its
-  slowest took 38.5 s in run `abort_eco_2`'s sign-off with the views written beside it, and its
-  `registers` run uses about 91% of its watchdog.
+  slowest took 38.5 s in run `abort_eco_2`'s sign-off with the views written beside it and
+  41 s in run `so_s2c` (run record mutants_seed2), where signoff noted that over 40 s slows
+  gatesim and mutants, and its `registers` run uses about 91% of its watchdog.
 
 ### RTL freeze
 
