@@ -46,7 +46,8 @@ The figures below are that run's.
   signoff's fanout limit (33 loads of 32 on the reset net that the NOR3 joined). Commit b4d9f2e
   takes the reset from another buffer of the same tree beside the gate (28 loads). That
   database is built and judged only by the clean-checkout release run of b4d9f2e (run
-  `release_1_1`), which had not ended when this was written, so release 1.1 is not named.
+  `release_1_1`, runs/release_1_1.rst), which had not ended when this was written, so release
+  1.1 is not named.
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco_2` at 5984183, not signed off: fanout 33 of 32 at one reset buffer) |
@@ -108,12 +109,14 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   (runs/ci_side_by_side.rst), and 1,556 s (26 min) for the landing that added revision 1.1's
   model test and bench to the function checks, with other runs on the machine.
 - Paths through the SRAMs and their power are estimates (above).
-- Revision 1.1 is not released. No clean-checkout `make signoff` of its commit has run: it
-  rebuilds the base and the successor (7.8 hours in run `release_1_0` on this machine, most of
-  it the three full detailed routes) and then revision 1.1, whose own full detailed route and
-  sign-off add about two hours, so the run is expected to exceed six hours. The base's route
-  stage and 6_eco's reroute of every net dominate; a working incremental route for 6_eco and
-  for revision 1.1 is the first candidate to cut it (runs/abort_eco.rst).
+- Revision 1.1 is not released. Its clean-checkout `make signoff` (run `release_1_1`, commit
+  b4d9f2e, runs/release_1_1.rst) has not ended: it rebuilds the base and the successor (7.8
+  hours in run `release_1_0` on this machine, most of it the three full detailed routes) and
+  then revision 1.1, whose own full detailed route and sign-off add about two and a half
+  hours, so the whole run takes more than one six-hour working stretch and resumes from its
+  stage stamps. The base's route stage (2 h 28 min in `release_1_1`) and 6_eco's reroute of
+  every net dominate; a working incremental route for 6_eco and for revision 1.1 is the first
+  candidate to cut it (runs/abort_eco.rst).
 - Revision 1.1's route keeps no wire of the successor. Two routes of the touched nets alone
   stopped on a pin without an access point (DRT-1231) on nets that the patch had not touched,
   so the stage routes every signal net again on the kept guides (runs/abort_eco.rst).
@@ -123,10 +126,13 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   107 and 108 in the released RTL. The patched bench now catches 5, 10 and 92, 11 is proved,
   and 93, 107 and 108 are equivalent by written reasons, so the draw catches 29 of 30 and 17
   of 20 (run record mutants_seed2).
-- The patched bench's twelve runs took 26 to 35 s under load against signoff's 40 s, its
-  slowest took 38.5 s in run `abort_eco_2`'s sign-off with the views written beside it and
-  41 s in run `so_s2c` (run record mutants_seed2), where signoff noted that over 40 s slows
-  gatesim and mutants, and its `registers` run uses about 91% of its watchdog.
+- The patched bench's twelve runs together took 38.5 s in run `abort_eco_2`'s sign-off with
+  the views written beside it and 41 s in run `so_s2c` (run record mutants_seed2), where
+  signoff noted that over 40 s slows gatesim and mutants. Its `registers` run uses about 91%
+  of its watchdog.
+- The bench cases and the proof for the second mutant draw (commits 672d9ff to add8adf) came
+  after b4d9f2e, the commit of the release run `release_1_1`, so that run judges revision 1.1
+  without them.
 
 ### RTL freeze
 
