@@ -56,8 +56,8 @@ What would cut it
 -----------------
 
 The three full detailed routes of the base and successor (route, 6_eco, the successor's own)
-took 5.4 of release_1_0's 7.8 hours, and revision 1.1 adds a fourth. The released layouts must
-not move, so the first three keep their scripts. Revision 1.1's route is the one that can
+took about 5.5 of release_1_0's 7.8 hours as stages, and revision 1.1 adds a fourth. The
+released layouts must not move, so the first three keep their scripts. Revision 1.1's route is the one that can
 shrink: the routes of the touched nets alone stopped on DRT-1231 at pins of untouched nets
 (runs/abort_eco.rst), and a route that only rebuilds a window around the seven new cells has
 not been tried. After release, the first candidate for the base is an incremental route in
