@@ -32,33 +32,35 @@ route                16:43 - 19:11  147.7 min   26.2 GB      detailed route on 8
 6_eco repair, SS     19:11 - 19:16  5.1 min     2.1 GB
 6_eco repair, FF     19:16 - 19:22  6.5 min     2.7 GB
 6_eco repair, TT     19:22 - 19:26  4.1 min     2.0 GB
-6_eco reroute        from 19:26                              global route and pin access to 20:04, then the
-                                                             detailed route on 8 threads: 27,101
-                                                             violations after iteration 0 (29.7
-                                                             min), the count of release_1_0
+6_eco reroute        19:26 - 21:27  120.3 min   25.1 GB      detailed route on 8 threads: 27,101 /
+                                                             4,813 / 3,851 / 154 / 2 / 1 / 1 / 0
+                                                             violations, the counts of release_1_0
+finish and stream    21:27 - 21:28  1.2 min     1.5 GB       final DEF md5 7a817a6c, the base of
+                                                             release 1.0
 ==================== ============== =========== ============ =====================================
 
-The 6_eco reroute was still running when this record was written (20:40). Nothing after it had
-started: the base's ``--release``, its own checks, the successor (remap, repair, its detailed
-route, which waits for the route lock until the base's sign-off ends, and its swap stage), its
-``--release`` and kit-eco-check, and revision 1.1's patch, full reroute, swap stage,
-``--release`` and own checks.
+The base's ``--release`` started at 21:28, and the successor's remap ran from 21:28 to 21:32.
+The sign-off and the successor's repair were running when this record was written (21:40).
+Nothing after them had started: the base's own checks, the successor's detailed route (which
+waits for the route lock until the base's sign-off ends) and swap stage, its ``--release`` and
+kit-eco-check, and revision 1.1's patch, full reroute, swap stage, ``--release`` and own
+checks.
 
 A stop of the session ends the run. ``make signoff`` in the same clone and build folder then
 takes up every stage whose stamp and output are in place, since the stamps hold the inputs'
-content, and redoes the stage that was cut off. On this machine the rest needs about six hours
-as make signoff orders it: 6_eco's reroute (about 100 min from its start), the base's sign-off
-(about 40 min) beside the successor's repair, the successor's route (about 85 min), its sign-off
-(about 40 min), revision 1.1's full reroute (about 90 min, after that sign-off, since the two do
-not fit in memory together), its swap stage and sign-off (about 55 min) and the checks.
+content, and redoes the stage that was cut off. On this machine the rest needs about five hours
+as make signoff orders it: the base's sign-off (about 40 min) beside the successor's repair, the
+successor's route (about 85 min), its sign-off (about 40 min), revision 1.1's full reroute
+(about 90 min, after that sign-off, since the two do not fit in memory together), its swap stage
+and sign-off (about 55 min) and the checks.
 
 What would cut it
 -----------------
 
 The three full detailed routes of the base and successor (route, 6_eco, the successor's own)
 took about 5.5 of release_1_0's 7.8 hours as stages, and revision 1.1 adds a fourth. The
-released layouts must not move, so the first three keep their scripts. Revision 1.1's route is the one that can
-shrink: the routes of the touched nets alone stopped on DRT-1231 at pins of untouched nets
-(runs/abort_eco.rst), and a route that only rebuilds a window around the seven new cells has
-not been tried. After release, the first candidate for the base is an incremental route in
-6_eco, whose earlier failure in run closure_3 was never diagnosed.
+released layouts must not move, so the first three keep their scripts. Revision 1.1's route is
+the one that can shrink: the routes of the touched nets alone stopped on DRT-1231 at pins of
+untouched nets (runs/abort_eco.rst), and a route that only rebuilds a window around the seven
+new cells has not been tried. After release, the first candidate for the base is an incremental
+route in 6_eco, whose earlier failure in run closure_3 was never diagnosed.

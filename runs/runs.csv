@@ -56,4 +56,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-25,abort_eco_touched,eco,,,,,,,,,"revision 1.1 gate patch (7 cells, 17 touched nets) on release_1_0's successor 3_swap.odb, detailed route of the touched nets with every other wire kept: 4 threads, 1 h 12 min, 25.0 GB, stopped on DRT-1231 (no access point on _180382_/B, an untouched net); again with that net rerouted on 11 threads: DRT-1231 on u_solver.g_adder[0].adder.padded[28]_reg/D in the 2nd iteration, stopped; runs/abort_eco.rst"
 2026-12-25,abort_eco,signoff,13.1,0,2.8,0,0,16700.5,66.0,123830,"full reroute of every signal net on kept guides (11 threads, 1 h 35 min, 27.5 GB, 0 violations after 8 iterations), successor's swap stage (1 SLVT setup, 1 SLVT slew, 11 RVT hold); SIGNOFF FAIL thornback_abort: 28 passed, equiv and rtl fail at capture_abort_reg (gate patch without the reset term), record has no row; frozen cells_added 7, moved 0, removed 0, resized 13, nets_rerouted 44,824; views read back; runs/abort_eco.rst"
 2026-12-25,abort_eco_2,signoff,10.2,0,3.0,0,0,16700.6,66.0,123830,"gate patch with the NOR3 reset term (5984183), full reroute on kept guides (11 threads, 89 min, 27.5 GB, 0 violations), swap stage (3 SLVT, 20 RVT); signoff --record: SIGNOFF FAIL thornback_abort, 27 passed; equiv and rtl pass but their pending rows fail as stale, electrical fails fanout 33 of 32 at place30760/Y (the reset net that the NOR3 joined), record had no row and the run wrote 21 rows; frozen cells_added 7, resized 23, nets_rerouted 44,997; own checks and views passed; runs/abort_eco.rst"
-2026-12-25,release_1_1,route,,,,0,0,,,,"make signoff SIGNOFF_ARGS=--release at b4d9f2e in clone r7 from an empty folder: base synthesis to tree 37 min, route stage 147.7 min (DR 107.6 min on 8 threads, 25.6 GB, violation counts of closure_6 at every iteration), 6_eco repair 15.7 min, 6_eco reroute running at the time of the record; runs/release_1_1.rst"
+2026-12-25,release_1_1,route,,,,0,0,,,,"make signoff SIGNOFF_ARGS=--release at b4d9f2e in clone r7 from an empty folder: base synthesis to tree 37 min, route stage 147.7 min (DR 107.6 min on 8 threads, 25.6 GB, violation counts of closure_6 at every iteration), 6_eco repair 15.7 min, 6_eco reroute 120.3 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0; the base's --release and the successor were running at the time of the record; runs/release_1_1.rst"
