@@ -40,7 +40,7 @@ finish and stream    21:27 - 21:28  1.2 min     1.5 GB       final DEF md5 7a817
 ==================== ============== =========== ============ =====================================
 
 The base's ``--release`` started at 21:28, and the successor's remap ran from 21:28 to 21:32.
-The sign-off and the successor's repair were running when this record was written (21:40).
+The sign-off and the successor's repair were running when this record was written (21:35).
 Nothing after them had started: the base's own checks, the successor's detailed route (which
 waits for the route lock until the base's sign-off ends) and swap stage, its ``--release`` and
 kit-eco-check, and revision 1.1's patch, full reroute, swap stage, ``--release`` and own
