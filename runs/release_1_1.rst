@@ -2,20 +2,23 @@ Release run of revision 1.1 (release_1_1)
 =========================================
 
 Run release_1_1 is ``make signoff SIGNOFF_ARGS=--release ROUTE_LOCK=/var/cache/thornback/dr.lock``
-in a fresh clone (r7) of commit b4d9f2e, from an empty build folder (a link to /var/cache), with
-the thread counts that make pins (THREADS=4, ROUTE_THREADS=8, KIT_ROUTE_THREADS=11,
+in a fresh clone (r7) of one commit, from an empty build folder (a link to /var/cache), with the
+thread counts that make pins (THREADS=4, ROUTE_THREADS=8, KIT_ROUTE_THREADS=11,
 ABORT_ROUTE_THREADS=11). It builds the base, the kit-update successor from the base's
 ``6_eco.odb`` and revision 1.1 from the successor's ``3_swap.odb``, and judges each with
-``signoff run --release`` and the own checks. b4d9f2e carries the gate patch whose NOR3 takes
-the core reset from ``place30765`` (run abort_eco_2 failed fanout with the other reset net) and
-the thornback_abort rows of runs/signoff.csv from run abort_eco_2.
+``signoff run --release`` and the own checks. Every stage writes its time and peak memory to
+``build/run/stage_times.txt``. A stop of the session or of the machine ends the run, and a
+replaced machine starts with an empty /var/cache, so the run has been started three times. The
+times below are UTC.
 
-The run shared the machine with two function-only jobs (the mutant runs of run record
-mutants_seed2, four threads on cores 11 to 14) until 20:05, so its stage times are longer than
-on a quiet machine. Every stage writes its time and peak memory to ``build/run/stage_times.txt``.
+Attempt 1: commit b4d9f2e, first machine
+----------------------------------------
 
-The base so far
----------------
+b4d9f2e carries the gate patch whose NOR3 takes the core reset from ``place30765`` (run
+abort_eco_2 failed fanout with the other reset net) and the thornback_abort rows of
+runs/signoff.csv from run abort_eco_2. The run shared the machine with two function-only jobs
+(the mutant runs of run record mutants_seed2, four threads on cores 11 to 14) until 20:05 on
+2026-12-25, so its stage times are longer than on a quiet machine.
 
 ==================== ============== =========== ============ =====================================
 Stage                Time           Length      Peak memory  What the log says
@@ -39,20 +42,67 @@ finish and stream    21:27 - 21:28  1.2 min     1.5 GB       final DEF md5 7a817
                                                              release 1.0
 ==================== ============== =========== ============ =====================================
 
-The base's ``--release`` started at 21:28, and the successor's remap ran from 21:28 to 21:32.
-The sign-off and the successor's repair were running when this record was written (21:35).
-Nothing after them had started: the base's own checks, the successor's detailed route (which
-waits for the route lock until the base's sign-off ends) and swap stage, its ``--release`` and
-kit-eco-check, and revision 1.1's patch, full reroute, swap stage, ``--release`` and own
-checks.
+The base's ``--release`` started at 21:28, beside the successor's remap and repair. The session
+ended before either finished, and the machine was replaced before the next, so nothing of this
+attempt's build folder remained. In one of the successor's repair sessions of this attempt the
+incremental global route of ``eco_kit_repair.tcl`` (``legalise_and_route``) stopped with
+GRT-0228 (a usage underflow); run again on the same inputs it went through. The cause was not
+found.
 
-A stop of the session ends the run. ``make signoff`` in the same clone and build folder then
-takes up every stage whose stamp and output are in place, since the stamps hold the inputs'
-content, and redoes the stage that was cut off. On this machine the rest needs about five hours
-as make signoff orders it: the base's sign-off (about 40 min) beside the successor's repair, the
-successor's route (about 85 min), its sign-off (about 40 min), revision 1.1's full reroute
-(about 90 min, after that sign-off, since the two do not fit in memory together), its swap stage
-and sign-off (about 55 min) and the checks.
+Attempt 2: commit 7929daa, second machine
+-----------------------------------------
+
+7929daa is main at the start of the attempt: b4d9f2e with the bench cases and the proof of the
+second mutant draw (commits 672d9ff to add8adf, of which only ``eco/abort/bench.patch`` changes
+what the run builds or judges) and these records. The machine was a replaced one (AMD EPYC,
+15 cores, 47 GB) that ran stages about twice as fast as the first. Only the clean-checkout CI
+run of 7929daa (below) shared it.
+
+==================== =========== ============ =====================================
+Stage                Length      Peak memory  What the log says
+==================== =========== ============ =====================================
+synthesis            1.6 min     0.7 GB       started 23:22 on 2026-12-25
+floorplan            0.4 min
+grid                 0.3 min
+placement            9.1 min     1.5 GB
+tree                 8.0 min     2.6 GB
+route                68.1 min    25.2 GB      detailed route on 8 threads in 48 min
+                                              15 s, 25.9 GB by the router's line:
+                                              26,909 / 4,730 / 3,700 / 168 / 8 / 3 /
+                                              1 / 1 / 0 violations, the counts of
+                                              closure_6
+6_eco repair, SS     2.7 min
+6_eco repair, FF     2.7 min
+6_eco repair, TT     1.7 min
+6_eco reroute        53.6 min    24.0 GB      detailed route in 49 min 08 s, 24.6 GB
+                                              by the router's line: 27,101 / 4,813 /
+                                              3,851 / 154 / 2 / 1 / 1 / 0 violations,
+                                              the counts of release_1_0
+finish and stream    0.5 min                  ended 01:51; final DEF md5 7a817a6c,
+                                              the base of release 1.0
+successor remap      1.7 min     3.3 GB       01:51 - 01:53
+successor repair, SS 13.3 min    3.4 GB       01:53 - 02:06
+==================== =========== ============ =====================================
+
+The base took 2 h 29 min from an empty folder to its final DEF. Its ``--release`` started at
+01:51 and had passed every check up to and including ``ir`` (900 s on its own) at 02:09, when
+the base's views were started beside it. A restart of the working environment at about 02:25
+ended every run, and the machine was replaced again before the next session.
+
+The clean-checkout CI run of 7929daa (``.ci/run`` in a fresh clone with an empty HOME, pinned
+with ``taskset -c 8-14`` beside this attempt) passed: the flow part ended with exit 0 after
+927 s on three threads, the function part with exit 0 after 1,692 s, and the whole run took
+28 min 20 s, over the 20-minute aim.
+
+Attempt 3: commit 7929daa, third machine
+----------------------------------------
+
+The same commit, on a third machine (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), from an empty
+folder, started at 02:39 on 2026-12-26 with nothing else on the machine. Synthesis took
+2.0 min, between the two machines above.
+
+The attempt was running when this was written; the stages that had ended are in
+``build/run/stage_times.txt`` of the run and are copied here when the run ends.
 
 What would cut it
 -----------------

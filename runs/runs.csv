@@ -57,3 +57,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-25,abort_eco,signoff,13.1,0,2.8,0,0,16700.5,66.0,123830,"full reroute of every signal net on kept guides (11 threads, 1 h 35 min, 27.5 GB, 0 violations after 8 iterations), successor's swap stage (1 SLVT setup, 1 SLVT slew, 11 RVT hold); SIGNOFF FAIL thornback_abort: 28 passed, equiv and rtl fail at capture_abort_reg (gate patch without the reset term), record has no row; frozen cells_added 7, moved 0, removed 0, resized 13, nets_rerouted 44,824; views read back; runs/abort_eco.rst"
 2026-12-25,abort_eco_2,signoff,10.2,0,3.0,0,0,16700.6,66.0,123830,"gate patch with the NOR3 reset term (5984183), full reroute on kept guides (11 threads, 89 min, 27.5 GB, 0 violations), swap stage (3 SLVT, 20 RVT); signoff --record: SIGNOFF FAIL thornback_abort, 27 passed; equiv and rtl pass but their pending rows fail as stale, electrical fails fanout 33 of 32 at place30760/Y (the reset net that the NOR3 joined), record had no row and the run wrote 21 rows; frozen cells_added 7, resized 23, nets_rerouted 44,997; own checks and views passed; runs/abort_eco.rst"
 2026-12-25,release_1_1,route,,,,0,0,,,,"make signoff SIGNOFF_ARGS=--release at b4d9f2e in clone r7 from an empty folder: base synthesis to tree 37 min, route stage 147.7 min (DR 107.6 min on 8 threads, 25.6 GB, violation counts of closure_6 at every iteration), 6_eco repair 15.7 min, 6_eco reroute 120.3 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0; the base's --release and the successor were running at the time of the record; runs/release_1_1.rst"
+2026-12-25,release_1_1,route,,,,0,0,,,,"attempt 2, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a replaced machine (AMD EPYC): base synthesis to tree 19.4 min, route stage 68.1 min (DR 48 min on 8 threads, 25.9 GB, violation counts of closure_6), 6_eco repair 7.1 min, 6_eco reroute 53.6 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0 after 2 h 29 min; base --release passed every check through ir, then an environment restart ended the run during the successor's repair; CI of 7929daa beside it passed in 28 min 20 s; runs/release_1_1.rst"

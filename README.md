@@ -45,9 +45,10 @@ The figures below are that run's.
   register's new term. The second, with the reset in a NOR3, passed both and failed only
   signoff's fanout limit (33 loads of 32 on the reset net that the NOR3 joined). Commit b4d9f2e
   takes the reset from another buffer of the same tree beside the gate (28 loads). That
-  database is built and judged only by the clean-checkout release run of b4d9f2e (run
-  `release_1_1`, runs/release_1_1.rst), which had not ended when this was written, so release
-  1.1 is not named.
+  database is built and judged only by the clean-checkout release run (run `release_1_1`,
+  runs/release_1_1.rst). Its first attempt (b4d9f2e) and second (7929daa) were ended by
+  stops of the machine before the successor was routed; the third, of 7929daa from an empty
+  folder, had not ended when this was written, so release 1.1 is not named.
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco_2` at 5984183, not signed off: fanout 33 of 32 at one reset buffer) |
@@ -106,17 +107,24 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
 - `.ci/run` is over its 20-minute aim: 20 min 19 s on the whole machine in run ci_check
-  (runs/ci_side_by_side.rst), and 1,556 s (26 min) for the landing that added revision 1.1's
-  model test and bench to the function checks, with other runs on the machine.
+  (runs/ci_side_by_side.rst), 1,556 s (26 min) for the landing that added revision 1.1's
+  model test and bench to the function checks, with other runs on the machine, and 28 min 20 s
+  for a clean clone of 7929daa beside the release run's second attempt (function part
+  1,692 s, flow part 927 s; runs/release_1_1.rst).
 - Paths through the SRAMs and their power are estimates (above).
-- Revision 1.1 is not released. Its clean-checkout `make signoff` (run `release_1_1`, commit
-  b4d9f2e, runs/release_1_1.rst) has not ended: it rebuilds the base and the successor (7.8
-  hours in run `release_1_0` on this machine, most of it the three full detailed routes) and
-  then revision 1.1, whose own full detailed route and sign-off add about two and a half
-  hours, so the whole run takes more than one six-hour working stretch and resumes from its
-  stage stamps. The base's route stage (2 h 28 min in `release_1_1`) and 6_eco's reroute of
-  every net dominate; a working incremental route for 6_eco and for revision 1.1 is the first
-  candidate to cut it (runs/abort_eco.rst).
+- Revision 1.1 is not released. Its clean-checkout `make signoff` (run `release_1_1`,
+  runs/release_1_1.rst) rebuilds the base and the successor and then revision 1.1, whose own
+  full detailed route and sign-off come on top; a stop of the machine ends it, and a replaced
+  machine starts it again from an empty folder. The first attempt (b4d9f2e) ran 5 h 22 min
+  to the base's sign-off on a machine where release 1.0's run took 7.8 hours; the second
+  (7929daa) reached the base's final DEF, the same as release 1.0's, in 2 h 29 min on a faster
+  machine and was ended during the successor's repair; the third (7929daa) was running when
+  this was written. The base's route stage (147.7 and 68.1 min in the first two attempts) and
+  6_eco's reroute of every net (120.3 and 53.6 min) dominate; a working incremental route for
+  6_eco and for revision 1.1 is the first candidate to cut it (runs/abort_eco.rst).
+- The successor's repair stopped once, in the first attempt of run `release_1_1`, with GRT-0228
+  (a usage underflow in the incremental global route of `eco_kit_repair.tcl`) and went through
+  on the same inputs when run again. The cause was not found, and the stage has no retry.
 - Revision 1.1's route keeps no wire of the successor. Two routes of the touched nets alone
   stopped on a pin without an access point (DRT-1231) on nets that the patch had not touched,
   so the stage routes every signal net again on the kept guides (runs/abort_eco.rst).
@@ -130,9 +138,6 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   the views written beside it and 41 s in run `so_s2c` (run record mutants_seed2), where
   signoff noted that over 40 s slows gatesim and mutants. Its `registers` run uses about 91%
   of its watchdog.
-- The bench cases and the proof for the second mutant draw (commits 672d9ff to add8adf) came
-  after b4d9f2e, the commit of the release run `release_1_1`, so that run judges revision 1.1
-  without them.
 
 ### RTL freeze
 
