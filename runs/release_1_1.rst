@@ -101,8 +101,48 @@ The same commit, on a third machine (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), fr
 folder, started at 02:39 on 2026-12-26 with nothing else on the machine. Synthesis took
 2.0 min, between the two machines above.
 
-The attempt was running when this was written; the stages that had ended are in
-``build/run/stage_times.txt`` of the run and are copied here when the run ends.
+==================== ============== =========== ============ =====================================
+Stage                Time           Length      Peak memory  What the log says
+==================== ============== =========== ============ =====================================
+synthesis            02:39 - 02:41  2.0 min     0.7 GB
+floorplan            02:41 - 02:41  0.4 min     0.8 GB
+grid                 02:41 - 02:42  0.4 min     0.9 GB
+placement            02:42 - 02:56  14.0 min    1.5 GB
+tree                 02:56 - 03:08  12.2 min    2.6 GB
+route                03:08 - 05:04  116.0 min   25.2 GB      detailed route on 8 threads in 1 h 28
+                                                             min 08 s, 25.8 GB by the router's
+                                                             line: 26,909 / 4,730 / 3,700 / 168 /
+                                                             8 / 3 / 1 / 1 / 0 violations, the
+                                                             counts of closure_6
+6_eco repair, SS     05:04 - 05:07  3.2 min     2.0 GB
+6_eco repair, FF     05:07 - 05:11  4.1 min     2.6 GB
+6_eco repair, TT     05:11 - 05:14  2.5 min     1.9 GB
+6_eco reroute        05:14 - 06:53  98.9 min    25.0 GB      detailed route in 1 h 30 min 39 s,
+                                                             24.4 GB by the router's line: 27,101 /
+                                                             4,813 / 3,851 / 154 / 2 / 1 / 1 / 0
+                                                             violations, the counts of release_1_0
+finish and stream    06:53 - 06:54  0.7 min     1.5 GB       final DEF md5 7a817a6c, the base of
+                                                             release 1.0
+base ``--release``   06:54 - 07:35  41.0 min    10.5 GB      ``SIGNOFF PASS thornback: 29 passed;
+                                                             not applicable: frozen, antenna,
+                                                             rebuilt, levels, faults``
+base own checks      07:35 - 07:43                           targets PASS (SLVT 4.1%, utilisation
+                                                             54.2%, aspect 1.4993, port banks),
+                                                             scan shift PASS (8 chains, 10,622
+                                                             scan flops), four-state PASS
+successor remap      06:54 - 06:57  2.8 min     3.5 GB
+successor repair, SS 06:57 - 07:18  21.5 min    3.7 GB
+successor repair, FF 07:18 - 07:36  17.4 min    4.5 GB
+successor repair, TT 07:36 - 07:39  3.1 min     3.2 GB
+==================== ============== =========== ============ =====================================
+
+The peak memory column is that of each step's largest process. The machine's memory in use,
+sampled every 20 s, peaked at 26.2 GB (07:03) while the base's sign-off and the successor's
+repair ran side by side, and at 26.2 GB during the route stage. The base took 4 h 15 min from
+an empty folder to its final DEF, against 2 h 29 min in attempt 2.
+
+The successor's detailed route started when the base's sign-off gave up the route lock. The
+rest of the run was going on when this was written.
 
 What would cut it
 -----------------
