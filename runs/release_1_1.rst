@@ -141,11 +141,35 @@ sampled every 20 s, peaked at 26.2 GB (07:03) while the base's sign-off and the 
 repair ran side by side, and at 26.2 GB during the route stage. The base took 4 h 15 min from
 an empty folder to its final DEF, against 2 h 29 min in attempt 2.
 
-The successor's detailed route started when the base's sign-off gave up the route lock. The
-rest of the run was going on when this was written.
+The successor's route stage started at 07:39, after its repair, on 11 threads; its pin
+access took 12 min 24 s. The session was stopped at its sixth hour, during that route,
+which ended the run. Nothing after it had started: the successor's swap stage, ``--release``
+and kit-eco-check, and revision 1.1's patch, route, swap stage, ``--release`` and own checks.
+If the next session has the same machine, ``make signoff`` in the same clone and build folder
+takes up every stage whose stamp and output are in place and starts again at the successor's
+route stage, once the base's ``--release`` (41 min), which the target always runs, has given up
+the route lock.
+
+By the stage lengths of this attempt and of run release_1_0, the rest of a run from the
+successor's route on this machine needs about four and a half to five hours: the successor's route
+(about 85 min), its swap stage (about 10), its sign-off (about 41, with revision 1.1's patch
+beside it), revision 1.1's full reroute (about 85 min, after that sign-off under the route
+lock), its swap stage and sign-off (about 50) and the checks. A whole run from an empty folder
+therefore takes about nine and a half hours here (five to the successor's route), more than one
+session, and a resumed one about five and a half.
+
 
 What would cut it
 -----------------
+
+Memory decides what may overlap. In attempt 3 a sign-off run's largest process peaked at
+10.5 GB, and the machine at 26.2 GB while the base's sign-off and the successor's repair (3.7 GB
+at most) ran side by side, so a sign-off run takes about 22 GB; a detailed route takes 24 to
+27.5 GB. Two sign-off runs side by side (the successor's and revision 1.1's, after revision
+1.1's route) would come to about 44 GB of the machine's 47, too close to run unattended, and
+no sign-off fits beside a detailed route. The chain that memory forces is therefore the four
+detailed routes and three sign-off runs one after the other, about 8.5 of the nine and a half
+hours on this machine.
 
 The three full detailed routes of the base and successor (route, 6_eco, the successor's own)
 took about 5.5 of release_1_0's 7.8 hours as stages, and revision 1.1 adds a fourth. The

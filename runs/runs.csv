@@ -58,3 +58,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-25,abort_eco_2,signoff,10.2,0,3.0,0,0,16700.6,66.0,123830,"gate patch with the NOR3 reset term (5984183), full reroute on kept guides (11 threads, 89 min, 27.5 GB, 0 violations), swap stage (3 SLVT, 20 RVT); signoff --record: SIGNOFF FAIL thornback_abort, 27 passed; equiv and rtl pass but their pending rows fail as stale, electrical fails fanout 33 of 32 at place30760/Y (the reset net that the NOR3 joined), record had no row and the run wrote 21 rows; frozen cells_added 7, resized 23, nets_rerouted 44,997; own checks and views passed; runs/abort_eco.rst"
 2026-12-25,release_1_1,route,,,,0,0,,,,"make signoff SIGNOFF_ARGS=--release at b4d9f2e in clone r7 from an empty folder: base synthesis to tree 37 min, route stage 147.7 min (DR 107.6 min on 8 threads, 25.6 GB, violation counts of closure_6 at every iteration), 6_eco repair 15.7 min, 6_eco reroute 120.3 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0; the base's --release and the successor were running at the time of the record; runs/release_1_1.rst"
 2026-12-25,release_1_1,route,,,,0,0,,,,"attempt 2, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a replaced machine (AMD EPYC): base synthesis to tree 19.4 min, route stage 68.1 min (DR 48 min on 8 threads, 25.9 GB, violation counts of closure_6), 6_eco repair 7.1 min, 6_eco reroute 53.6 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0 after 2 h 29 min; base --release passed every check through ir, then an environment restart ended the run during the successor's repair; CI of 7929daa beside it passed in 28 min 20 s; runs/release_1_1.rst"
+2026-12-26,release_1_1,signoff,,,,0,0,,,,"attempt 3, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a third machine (Intel Xeon 2.0 GHz): synthesis to tree 29 min, route stage 116.0 min (DR 88 min on 8 threads, 25.8 GB, closure_6's violation counts), 6_eco repair 9.8 min, 6_eco reroute 98.9 min (release_1_0's counts), base final DEF md5 7a817a6c after 4 h 15 min; base --release SIGNOFF PASS thornback 29 passed in 41.0 min (largest process 10.5 GB, machine 26.2 GB with the successor's repair beside), targets, scan shift and four-state PASS; successor remap and repair 44.8 min; the session's stop ended the run during the successor's detailed route; runs/release_1_1.rst"

@@ -49,8 +49,8 @@ The figures below are that run's.
   runs/release_1_1.rst). Its first attempt (b4d9f2e) and second (7929daa) were ended by
   stops of the machine before the successor was routed. The third, of 7929daa from an empty
   folder, rebuilt the base with the final DEF of release 1.0 (7a817a6c) and gave "SIGNOFF PASS
-  thornback: 29 passed" and passing own checks; the successor and revision 1.1 had not been
-  judged when this was written, so release 1.1 is not named.
+  thornback: 29 passed" and passing own checks, and was ended during the successor's detailed
+  route; the successor and revision 1.1 are not judged, so release 1.1 is not named.
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco_2` at 5984183, not signed off: fanout 33 of 32 at one reset buffer) |
@@ -121,9 +121,11 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   to the base's sign-off on a machine where release 1.0's run took 7.8 hours; the second
   (7929daa) reached the base's final DEF, the same as release 1.0's, in 2 h 29 min on a faster
   machine and was ended during the successor's repair; the third (7929daa), on a machine
-  between the two in speed, took 4 h 15 min to the base's final DEF and was running when this
-  was written. On that machine the whole run needs more than six hours, and about eight by the
-  stage times so far. The base's route stage (147.7, 68.1 and 116.0 min in the three attempts)
+  between the two in speed, took 4 h 15 min to the base's final DEF, passed the base's sign-off
+  and was ended by the session's stop during the successor's detailed route. On that machine
+  the whole run needs about nine and a half hours by its stage times, more than six and more
+  than one session; memory keeps the four detailed routes and three sign-off runs one after the
+  other. The base's route stage (147.7, 68.1 and 116.0 min in the three attempts)
   and 6_eco's reroute of every net (120.3, 53.6 and 98.9 min) dominate; a working incremental
   route for 6_eco and for revision 1.1 is the first candidate to cut it (runs/abort_eco.rst,
   runs/release_1_1.rst).
