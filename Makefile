@@ -5,7 +5,8 @@ export
 TIMED    = flow/run/stage_time.sh
 OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean mutant-proofs FORCE
+.PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean mutant-proofs FORCE \
+        ci-function-tests ci-function-signoff ci-function-abort
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,18 +80,40 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 mutant-proofs:
 	tests/mutant_proofs.py $(BUILD_DIR)/mutant_proofs
 
-# Function checks of every landing: model tests, random starts, lane order, four states, mutant
-# proofs, the bench with its mutants, and the model tests and bench of revision 1.1's patched copy
+# Function checks of every landing, in three parts that share no file and run side by side:
+# the model tests, random starts, lane order, four states and mutant proofs (ci-function-tests);
+# signoff's function groups, the bench with its mutants (ci-function-signoff); and the model
+# tests and bench of revision 1.1's patched copy (ci-function-abort). -O prints each part's
+# output in one piece when it ends (a recursive make's lines print at once), and -k lets the
+# others finish when one fails.
+CI_FUNCTION_PARTS = ci-function-tests ci-function-signoff ci-function-abort
+
 ci-function:
+	$(MAKE) -k -j3 -Otarget $(CI_FUNCTION_PARTS)
+
+CI_PART_START = @mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/$@.start
+CI_PART_END   = @echo "$@: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/$@.start) )) s"
+
+ci-function-tests:
+	$(CI_PART_START)
 	python3 -m pytest -q tests
 	tests/random_start.sh $(BUILD_DIR)/random_start
 	tests/lane_order.sh $(BUILD_DIR)/lane_order
 	tests/four_state.sh $(BUILD_DIR)/four_state
-	$(MAKE) mutant-proofs
+	tests/mutant_proofs.py $(BUILD_DIR)/mutant_proofs
+	$(CI_PART_END)
+
+ci-function-signoff:
+	$(CI_PART_START)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
-	$(MAKE) abort-src $(KIT_RULES)
+	$(CI_PART_END)
+
+ci-function-abort:
+	$(CI_PART_START)
+	$(MAKE) --no-print-directory abort-src $(KIT_RULES)
 	cd $(ABORT_SRC) && python3 -m pytest -q tests/test_model_block.py
 	signoff run signoff/$(DESIGN)_abort.toml --only design,bench --out $(ABORT_DIR)/signoff_function
+	$(CI_PART_END)
 
 # The test command of every landing
 # The function checks and the flow check run side by side, each into its own log, and both logs

@@ -188,10 +188,13 @@ The test command is
 
 It runs two parts side by side, each into its own log under `build/thornback/ci/`, and prints
 both logs once both have ended. It fails when either part fails. The function checks
-(`make ci-function`) are the model tests, the random-start check of the clock gates, the
-lane-order assertion bound into the bench (`tests/lane_order.sh`), the four-state simulation,
-the equivalence proofs of the surviving mutants (`make mutant-proofs`) and
-`signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`. The flow check
+(`make ci-function`) run in three parts side by side, each printed when it ends
+(runs/ci_function_parts.rst): the model tests, the random-start check of the clock gates, the
+lane-order assertion bound into the bench (`tests/lane_order.sh`), the four-state simulation
+and the equivalence proofs of the surviving mutants (`make ci-function-tests`);
+`signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`
+(`make ci-function-signoff`); and revision 1.1's patched copy with its model tests and
+`signoff run signoff/thornback_abort.toml --only design,bench` (`make ci-function-abort`). The flow check
 (`make ci-flow`) runs the flow through global placement with the floorplan checker and
 `signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
 cores that it may use, with as many threads, and the function checks to the rest.
