@@ -58,10 +58,29 @@ Two probes in a scratch clone with the new Makefile, on the same five cores:
   other two parts ran to their ends and passed (``ci-function-tests: 577 s``,
   ``ci-function-signoff: 998 s``), and ``make ci-function`` ended with ``Error 2`` after 998 s.
 
+Whole CI run
+------------
+
+``.ci/run`` in a fresh clone of 65f9cf9 (this change) with an empty HOME, pinned with
+``taskset -c 8-14`` to seven cores as the CI run of 7929daa was, while release_1_1's fourth
+attempt ran the base's ``--release`` and the successor's repair beside it:
+
+::
+
+  flow on cores 8,9,10 with 3 threads, function checks on cores 11,12,13,14
+  ci-function-abort: 154 s
+  ci-function-tests: 803 s
+  ci-function-signoff: 1263 s
+  function: exit 0 after 1263 s
+  flow: exit 0 after 823 s
+  rc 0 after 1268 s
+
+It passed in 21 min 8 s, against 28 min 20 s for 7929daa. The two ran on different machines of
+the same kind with different loads beside them, so the difference is not all this change's.
+
 What was not measured
 ---------------------
 
-The whole of ``.ci/run`` on an idle machine, with its own split of six cores for the flow and
-nine for the function checks, was not timed. With the function part's three parts on nine
-cores, its length is bounded below by signoff's function groups (about 17 to 18 minutes in the
-runs above).
+``.ci/run`` on an idle machine, with its own split of six cores for the flow and nine for the
+function checks, was not timed here. Its function part cannot end before signoff's function
+groups, which took 17 to 21 minutes in the runs above.

@@ -59,3 +59,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-25,release_1_1,route,,,,0,0,,,,"make signoff SIGNOFF_ARGS=--release at b4d9f2e in clone r7 from an empty folder: base synthesis to tree 37 min, route stage 147.7 min (DR 107.6 min on 8 threads, 25.6 GB, violation counts of closure_6 at every iteration), 6_eco repair 15.7 min, 6_eco reroute 120.3 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0; the base's --release and the successor were running at the time of the record; runs/release_1_1.rst"
 2026-12-25,release_1_1,route,,,,0,0,,,,"attempt 2, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a replaced machine (AMD EPYC): base synthesis to tree 19.4 min, route stage 68.1 min (DR 48 min on 8 threads, 25.9 GB, violation counts of closure_6), 6_eco repair 7.1 min, 6_eco reroute 53.6 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0 after 2 h 29 min; base --release passed every check through ir, then an environment restart ended the run during the successor's repair; CI of 7929daa beside it passed in 28 min 20 s; runs/release_1_1.rst"
 2026-12-26,release_1_1,signoff,,,,0,0,,,,"attempt 3, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a third machine (Intel Xeon 2.0 GHz): synthesis to tree 29 min, route stage 116.0 min (DR 88 min on 8 threads, 25.8 GB, closure_6's violation counts), 6_eco repair 9.8 min, 6_eco reroute 98.9 min (release_1_0's counts), base final DEF md5 7a817a6c after 4 h 15 min; base --release SIGNOFF PASS thornback 29 passed in 41.0 min (largest process 10.5 GB, machine 26.2 GB with the successor's repair beside), targets, scan shift and four-state PASS; successor remap and repair 44.8 min; the session's stop ended the run during the successor's detailed route; runs/release_1_1.rst"
+2026-12-26,ci_function_parts,ci,,,,,,,,,"make ci-function in three parts side by side (own tests, signoff function groups, revision 1.1 copy): 1,846 s -> 1,108 s on five cores beside release_1_1 attempt 4; .ci/run of 65f9cf9 on a clean clone, seven cores, passed in 1,268 s; runs/ci_function_parts.rst"

@@ -112,7 +112,10 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   (runs/ci_side_by_side.rst), 1,556 s (26 min) for the landing that added revision 1.1's
   model test and bench to the function checks, with other runs on the machine, and 28 min 20 s
   for a clean clone of 7929daa beside the release run's second attempt (function part
-  1,692 s, flow part 927 s; runs/release_1_1.rst).
+  1,692 s, flow part 927 s; runs/release_1_1.rst). The function checks now run in three parts side by side,
+  and a clean clone of 65f9cf9 passed in 21 min 8 s on seven cores beside the release run's
+  fourth attempt; signoff's function groups, about 17 to 21 minutes of it, set the length
+  (runs/ci_function_parts.rst).
 - Paths through the SRAMs and their power are estimates (above).
 - Revision 1.1 is not released. Its clean-checkout `make signoff` (run `release_1_1`,
   runs/release_1_1.rst) rebuilds the base and the successor and then revision 1.1, whose own
