@@ -370,8 +370,27 @@ Software that must run on both revisions cannot read which one it has. A write o
 keeps the canceller enabled on both, and only revision 1.1 stops a waiting update with it.
 
 The patch was routed again in full on the successor's guides, so its timing differs from the
-successor's by a few picoseconds (runs/abort_eco.rst). Its views are in
-``build/views/thornback_abort/``.
+successor's by a few picoseconds (runs/abort_eco.rst). Revision 1.1 is released as release 1.1
+(commit 7929daa): its clean-checkout release run (run ``release_1_1``, runs/release_1_1.rst)
+gave SIGNOFF PASS for the base, the successor and revision 1.1, and these figures:
+
+================== ============================== ==============================
+Figure             Successor (``release_1_1``)    Revision 1.1 (``release_1_1``)
+================== ============================== ==============================
+setup, SS          +12.1 ps                       +14.9 ps
+hold, FF           +2.2 ps                        +3.0 ps
+port registers, SS 30.9 ps from the mean          30.5 ps from the mean
+IR drop            VDD 2.62%, VSS 2.36%           VDD 2.62%, VSS 2.36%
+power, TT          128.6 mW                       128.6 mW
+cells              123,823 (66.0% of the core)    123,830 (66.0% of the core)
+================== ============================== ==============================
+
+Its views are in ``build/views/thornback_abort/``. Those of the release run, written by ``make
+views-db`` from its final database with the SPEF extracted by the updated rules, read back with
+308 pins and the same arcs in the Liberty of each corner, 123,842 cells linked in the netlist,
+244,449 placements in the GDS and every loaded net annotated. The slowest clock-to-output of the
+cleaned stream is 583.5 ps at SS, 431.3 ps at TT and 345.9 ps at FF, within 0.4 ps of the
+successor's.
 
 Open items
 ==========
@@ -384,6 +403,11 @@ Open items
 - ``make views`` at 0189760 wrote and read back both configurations' views from the databases
   of run ``release_1_0``, the same layouts (run record "Release runs of release 1.0
   (release_1_0)"), with the successor's figures given above.
+- Release 1.1 (7929daa) gave SIGNOFF PASS with ``--release`` for the base (29 checks), the
+  successor (31) and revision 1.1 (31) from one clean-checkout ``make signoff``, whose base and
+  successor have release 1.0's final DEFs. Its views of all three were written by ``make
+  views-db`` in that run's build folder and read back (run record "Release run of revision 1.1
+  (release_1_1)", Views).
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

@@ -8,7 +8,7 @@ ABORT_ROUTE_THREADS=11). It builds the base, the kit-update successor from the b
 ``6_eco.odb`` and revision 1.1 from the successor's ``3_swap.odb``, and judges each with
 ``signoff run --release`` and the own checks. Every stage writes its time and peak memory to
 ``build/run/stage_times.txt``. A stop of the session or of the machine ends the run, and a
-replaced machine starts with an empty /var/cache, so the run has been started three times. The
+replaced machine starts with an empty /var/cache, so the run has been started four times. The
 times below are UTC.
 
 Attempt 1: commit b4d9f2e, first machine
@@ -158,6 +158,130 @@ lock), its swap stage and sign-off (about 50) and the checks. A whole run from a
 therefore takes about nine and a half hours here (five to the successor's route), more than one
 session, and a resumed one about five and a half.
 
+
+Attempt 4: commit 7929daa, fourth machine
+-----------------------------------------
+
+The same commit, on a fourth machine (AMD EPYC, 15 cores, 47 GB), from an empty folder,
+started at 08:46:56 on 2026-12-26. Beside it ran the timing runs of record ci_function_parts
+(five to seven cores, 09:00 to 11:15) and, from 11:15 to 11:24, the base's views
+(``make views-db`` for the base's final database, two threads, ``nice 10``).
+
+==================== ============== =========== ============ =====================================
+Stage                Time           Length      Peak memory  What the log says
+==================== ============== =========== ============ =====================================
+synthesis            08:46 - 08:49  2.5 min     0.7 GB
+floorplan            08:49 - 08:49  0.5 min     0.8 GB
+grid                 08:49 - 08:50  0.4 min     0.9 GB
+placement            08:50 - 09:02  12.2 min    1.5 GB
+tree                 09:02 - 09:13  10.8 min    2.6 GB
+route                09:13 - 10:07  54.4 min    24.9 GB      detailed route on 8 threads in 38 min
+                                                             01 s, 25.5 GB by the router's line:
+                                                             26,909 / 4,730 / 3,700 / 168 / 8 / 3 /
+                                                             1 / 1 / 0 violations, the counts of
+                                                             closure_6
+6_eco repair, SS     10:07 - 10:09  1.6 min     2.0 GB
+6_eco repair, FF     10:09 - 10:11  1.9 min     2.6 GB
+6_eco repair, TT     10:11 - 10:12  1.2 min     1.9 GB
+6_eco reroute        10:12 - 10:50  38.1 min    24.0 GB      detailed route in 35 min 17 s, 24.6 GB
+                                                             by the router's line: 27,101 / 4,813 /
+                                                             3,851 / 154 / 2 / 1 / 1 / 0
+                                                             violations, the counts of release_1_0
+finish and stream    10:50 - 10:51  0.5 min     1.5 GB       final DEF md5 7a817a6c, the base of
+                                                             release 1.0
+base ``--release``   10:51 - 11:09  18.7 min    10.1 GB      ``SIGNOFF PASS thornback: 29 passed;
+                                                             not applicable: frozen, antenna,
+                                                             rebuilt, levels, faults``
+successor remap      10:51 - 10:53  1.7 min     3.4 GB
+successor repair, SS 10:53 - 11:06  13.1 min    3.5 GB
+successor repair, FF 11:06 - 11:12  6.4 min     4.3 GB
+successor repair, TT 11:12 - 11:13  1.1 min     3.1 GB       no GRT-0228 in any repair session
+==================== ============== =========== ============ =====================================
+
+The base took 2 h 04 min from an empty folder to its final DEF, the shortest of the four
+attempts, though synthesis, placement and the tree took longer than on the second machine: the
+two detailed routes took 38 and 35 minutes, against 48 and 49 there. The base's own checks
+after its ``--release`` passed: targets (SLVT 4.1%, utilisation 54.2%, aspect 1.4993, port
+banks), scan shift (8 chains, 10,622 scan flops) and four-state.
+
+The rest of the run, with the successor's and revision 1.1's stages:
+
+==================== ============== =========== ============ =====================================
+Stage                Time           Length      Peak memory  What the log says
+==================== ============== =========== ============ =====================================
+successor route      11:13 - 11:47  33.4 min    26.8 GB      detailed route on 11 threads in 28 min
+                                                             37 s, 27.4 GB by the router's line:
+                                                             21,844 / 2,542 / 1,833 / 79 / 18 / 13
+                                                             / 13 / 0 violations
+successor swap       11:47 - 11:50  3.6 min     2.4 GB       extraction, the SS, FF and TT swap
+                                                             sessions and the final swap
+successor finish     11:50 - 11:51  0.4 min     1.5 GB       final DEF md5 e714a959, the successor of
+                                                             release 1.0
+successor            11:51 - 12:08  16.9 min    12.0 GB      ``SIGNOFF PASS thornback_eco: 31
+``--release``                                                passed; not applicable: antenna,
+                                                             rebuilt, levels``; kit-eco-check PASS
+                                                             (0 barred instances; outline, macros,
+                                                             320 pins and the supply as in the base)
+revision 1.1 patch   11:51 - 11:51  0.3 min     2.4 GB
+revision 1.1 route   12:08 - 12:40  32.9 min    26.3 GB      19 nets of the patch; every signal net
+                                                             routed again on 11 threads, 29 min 07 s
+                                                             and 27.0 GB by the router's line:
+                                                             21,523 / 2,627 / 1,937 / 63 / 11 / 10 /
+                                                             10 / 0 violations
+revision 1.1 swap    12:40 - 12:44  3.9 min     2.4 GB
+and finish                                                   final DEF md5 9c6ae271
+revision 1.1         12:44 - 12:45  1.1 min     0.7 GB       synthesis of the patched copy, for
+synthesis                                                    signoff's equivalence and size checks
+revision 1.1         12:45 - 13:03  17.7 min    12.2 GB      ``SIGNOFF PASS thornback_abort: 31
+``--release``                                                passed; not applicable: antenna,
+                                                             rebuilt, levels``
+revision 1.1 checks  13:03 - 13:12                           kit check PASS (0 barred instances;
+                                                             outline, macros, pins and supply as in
+                                                             the base); on the patched copy: model
+                                                             tests 47 passed, random start 6 passed,
+                                                             lane order 3 runs, four-state PASS,
+                                                             mutant proofs PASS; targets PASS (SLVT
+                                                             4.3%, utilisation 66.0% reported, aspect
+                                                             1.4993, port banks); scan shift PASS (8
+                                                             chains, 10,622 scan flops)
+==================== ============== =========== ============ =====================================
+
+``make signoff`` ended with exit 0 at 13:12:40, 4 h 26 min after it started; the run's own
+table (``build/run/stage_report.txt``) gives 4.28 hours from its first step to its last and a
+machine peak of 34.7 GB, during the base's route stage, when the function checks of record
+ci_function_parts ran beside it. Its last lines:
+
+::
+
+  signoff_thornback                      2:04     18.7      10.1        33.5      0
+  thornback_eco/3_route                  2:26     33.4      26.8        27.5      0
+  signoff_thornback_eco                  3:04     16.9      12.0        26.0      0
+  thornback_abort/2_route                3:21     32.9      26.3        28.7      0
+  signoff_thornback_abort                3:59     17.7      12.2        27.7      0
+  run: 4.28 hours from the first step to the last; machine peak 34.7 GB
+
+Revision 1.1's figures in the run's ``--release`` (``build/signoff/thornback_abort/report.json``):
+setup +14.9 ps at SS (``set_reg/QN`` to ``u_solver.word[30]_reg/D``), +132.8 ps at TT, +169.4 ps at
+FF, shift mode +411.8 ps at SS; hold +3.0 ps at FF (``u_solver.coefficients[226]_reg`` into
+coefficient bank 1's write data); worst slew 0.316 ns against 0.32; fanout 32 at most, against
+32 (run abort_eco_2 had failed it with 33 at one reset buffer); port registers 30.5 ps from
+their bank's mean at SS against signoff's 47.2 ps; IR drop 2.62% on VDD and 2.36% on VSS; power
+128.6 mW at TT (estimate); coverage 99.6% of lines and 98.6% of branches; mutants 27 of 30 and
+18 of 20 in control logic. Its record check found every figure within 2% of runs/signoff.csv
+(worst setup slack +14.9 ps against the recorded +10.2 ps, inside the 18.9 ps allowed).
+
+This attempt is the release run of revision 1.1: release 1.1 is 7929daa.
+
+Views
+-----
+
+After each database was final, ``make views-db`` wrote its views in the same build folder, with
+two threads and ``nice 10``, beside the next stage of the run: the base's from 11:15 to 11:24
+(beside the successor's detailed route), the successor's from 12:14 to 12:24 (beside revision
+1.1's detailed route) and revision 1.1's from 13:06 (beside its own checks). Each was read back
+by the recipe's checks (``checked.log``).
+
+VIEWS_REST
 
 What would cut it
 -----------------

@@ -60,3 +60,4 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-25,release_1_1,route,,,,0,0,,,,"attempt 2, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a replaced machine (AMD EPYC): base synthesis to tree 19.4 min, route stage 68.1 min (DR 48 min on 8 threads, 25.9 GB, violation counts of closure_6), 6_eco repair 7.1 min, 6_eco reroute 53.6 min (release_1_0's violation counts), base final DEF md5 7a817a6c as in release 1.0 after 2 h 29 min; base --release passed every check through ir, then an environment restart ended the run during the successor's repair; CI of 7929daa beside it passed in 28 min 20 s; runs/release_1_1.rst"
 2026-12-26,release_1_1,signoff,,,,0,0,,,,"attempt 3, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a third machine (Intel Xeon 2.0 GHz): synthesis to tree 29 min, route stage 116.0 min (DR 88 min on 8 threads, 25.8 GB, closure_6's violation counts), 6_eco repair 9.8 min, 6_eco reroute 98.9 min (release_1_0's counts), base final DEF md5 7a817a6c after 4 h 15 min; base --release SIGNOFF PASS thornback 29 passed in 41.0 min (largest process 10.5 GB, machine 26.2 GB with the successor's repair beside), targets, scan shift and four-state PASS; successor remap and repair 44.8 min; the session's stop ended the run during the successor's detailed route; runs/release_1_1.rst"
 2026-12-26,ci_function_parts,ci,,,,,,,,,"make ci-function in three parts side by side (own tests, signoff function groups, revision 1.1 copy): 1,846 s -> 1,108 s on five cores beside release_1_1 attempt 4; .ci/run of 65f9cf9 on a clean clone, seven cores, passed in 1,268 s; runs/ci_function_parts.rst"
+2026-12-26,release_1_1,signoff,14.9,0,3.0,0,0,16701,66.0,123830,"attempt 4, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder (AMD EPYC): exit 0 after 4 h 26 min; base final DEF 7a817a6c (route stage 54.4 min, 6_eco reroute 38.1 min), SIGNOFF PASS thornback 29 passed; successor final DEF e714a959 (route 33.4 min), SIGNOFF PASS thornback_eco 31 passed, kit-eco-check PASS; revision 1.1 final DEF 9c6ae271 (full reroute 32.9 min), SIGNOFF PASS thornback_abort 31 passed, abort-checks PASS; wns, hold, area, utilisation and cells are revision 1.1's; release 1.1 is 7929daa; runs/release_1_1.rst"

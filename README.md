@@ -16,7 +16,8 @@ solver green, capture and coefficient store purple, registers and control yellow
 synthesis named without a unit and the filler grey), the macros are labelled by role, and the
 signal pins show as red marks on the west (transmit), east (receive and cleaned output) and
 south (bus, clocks, resets, scan) edges. The supply mesh is left out. runs/kit_eco.png shows the
-kit-update successor in the same way.
+kit-update successor in the same way. runs/release_1_1.png shows the metals (M2 to M9) of revision 1.1's GDS from
+run `release_1_1`, the database of release 1.1, drawn by flow/scripts/gds_image.py.
 
 ## Status
 
@@ -44,38 +45,40 @@ The figures below are that run's.
   database failed equiv and rtl, because the gate patch left the core reset out of the abort
   register's new term. The second, with the reset in a NOR3, passed both and failed only
   signoff's fanout limit (33 loads of 32 on the reset net that the NOR3 joined). Commit b4d9f2e
-  takes the reset from another buffer of the same tree beside the gate (28 loads). That
-  database is built and judged only by the clean-checkout release run (run `release_1_1`,
-  runs/release_1_1.rst). Its first attempt (b4d9f2e) and second (7929daa) were ended by
-  stops of the machine before the successor was routed. The third, of 7929daa from an empty
-  folder, rebuilt the base with the final DEF of release 1.0 (7a817a6c) and gave "SIGNOFF PASS
-  thornback: 29 passed" and passing own checks, and was ended during the successor's detailed
-  route; the successor and revision 1.1 are not judged, so release 1.1 is not named.
+  takes the reset from another buffer of the same tree beside the gate.
+- Release 1.1 is commit 7929daa. Its clean-checkout `make signoff SIGNOFF_ARGS=--release`
+  (run `release_1_1`, fourth attempt, runs/release_1_1.rst) built every stage from an empty
+  folder in 4 h 26 min: the base with release 1.0's final DEF (md5 7a817a6c), the successor
+  with release 1.0's (e714a959), and revision 1.1 from the successor's routed database. It gave
+  "SIGNOFF PASS thornback: 29 passed", "SIGNOFF PASS thornback_eco: 31 passed" and "SIGNOFF
+  PASS thornback_abort: 31 passed", and the own checks of all three passed (targets, scan
+  shift, four-state, kit-eco-check, and revision 1.1's kit check, function checks on its
+  patched copy, targets and scan shift). The revision 1.1 column below is that run's.
 - Open: the items under Open items below.
 
-| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`abort_eco_2` at 5984183, not signed off: fanout 33 of 32 at one reset buffer) |
+| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`release_1_1` at 7929daa, release 1.1) |
 |---|---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | +10.2 ps at SS; +130.7 ps at TT, +169.5 ps at FF; shift mode +411.5 ps at SS |
-| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | +3.0 ps at FF |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | slew and capacitance met; fanout 33 of 32 at `place30760/Y` in every mode and corner (signoff electrical fails) |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | 31.4 ps at most (signoff clocks passes); plan bounds as `make targets` (abort-checks) |
+| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | met, worst +14.9 ps at SS (into a solver word register); +132.8 ps at TT, +169.4 ps at FF; shift mode +411.8 ps at SS |
+| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | met, worst +3.0 ps at FF |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | met, worst slew 0.316 ns against 0.32; fanout 32 of 32 at most |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | 30.5 ps at most at SS, 0.5 ps over the plan's figure; signoff clocks passes; `make targets` bounds pass (abort-checks) |
 | update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 | same bench figures, 17,370 workload |
 | cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 | 2.00 |
 | transmit sample to estimate | at most 12 cycles | 12 | 12 | 12 |
 | receive in to cleaned out | at most 4 cycles | 2 | 2 | 2 |
 | lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 | 27.00 |
 | cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`) | same RTL; the netlist is proved equal to the synthesised one | 39.4 dB across an abort (bench `continuity`) |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed | 106,205 synthesised (patched copy), 123,830 placed |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed | 106,193 synthesised (patched copy), 123,830 placed |
 | SLVT share | at most 35% | 4.1% (`make targets`) | 4.3% | 4.3% |
 | banned cells after the kit update | none | 76,749 of 106,080 barred | 0 (`make kit-eco-check`) | 0 (`make abort-kit-check`) |
 | die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) | unchanged (signoff frozen: outline, ports, pins, pin order, placement, M8 and M9) |
 | utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 (`make targets`) | 66.0% of the same core, the kit update's growth | 66.0%, reported |
-| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS | 2.62% |
+| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS | 2.62% VDD, 2.36% VSS |
 | power at TT, workload | reported | 121.3 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate) |
 | DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
 | routing | no router marker, no open or short | none | none | none |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst | 90%, 90% | 90% (27 of 30), 90% (18 of 20); the same five survivors |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% | 99.6% of lines, 98.3% of branches |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% | 99.6% of lines, 98.6% of branches |
 | scan | every chain shifts | 8 chains, 10,622 flops, no mismatch (`make scan-shift`) | 8 chains, 10,622 flops, no mismatch (`tests/scan_shift.sh` on its final database) | 8 chains, 10,622 flops, no mismatch; the stop register is not on a chain |
 | four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL | pass on the patched copy |
 
@@ -117,24 +120,19 @@ build from the unpatched tree. The kit update itself changes no RTL and no test.
   fourth attempt; signoff's function groups, about 17 to 21 minutes of it, set the length
   (runs/ci_function_parts.rst).
 - Paths through the SRAMs and their power are estimates (above).
-- Revision 1.1 is not released. Its clean-checkout `make signoff` (run `release_1_1`,
-  runs/release_1_1.rst) rebuilds the base and the successor and then revision 1.1, whose own
-  full detailed route and sign-off come on top; a stop of the machine ends it, and a replaced
-  machine starts it again from an empty folder. The first attempt (b4d9f2e) ran 5 h 22 min
-  to the base's sign-off on a machine where release 1.0's run took 7.8 hours; the second
-  (7929daa) reached the base's final DEF, the same as release 1.0's, in 2 h 29 min on a faster
-  machine and was ended during the successor's repair; the third (7929daa), on a machine
-  between the two in speed, took 4 h 15 min to the base's final DEF, passed the base's sign-off
-  and was ended by the session's stop during the successor's detailed route. On that machine
-  the whole run needs about nine and a half hours by its stage times, more than six and more
-  than one session; memory keeps the four detailed routes and three sign-off runs one after the
-  other. The base's route stage (147.7, 68.1 and 116.0 min in the three attempts)
-  and 6_eco's reroute of every net (120.3, 53.6 and 98.9 min) dominate; a working incremental
-  route for 6_eco and for revision 1.1 is the first candidate to cut it (runs/abort_eco.rst,
-  runs/release_1_1.rst).
+- A clean-checkout release run is long and machine-bound. Run `release_1_1` needed four
+  attempts (runs/release_1_1.rst): a stop of the machine or session ends a run, and a replaced
+  machine starts again from an empty folder. The fourth passed in 4 h 26 min; the third, on a
+  slower machine, took 4 h 15 min to the base's final DEF alone, and by its stage times a whole
+  run there needs about nine and a half hours, more than a session. Memory keeps the four
+  detailed routes and three sign-off runs one after the other. The base's route stage (147.7,
+  68.1, 116.0 and 54.4 min in the four attempts) and 6_eco's reroute of every net (120.3, 53.6,
+  98.9 and 38.1 min) dominate; a working incremental route for 6_eco and for revision 1.1 is the
+  first candidate to cut it (runs/abort_eco.rst, runs/release_1_1.rst).
 - The successor's repair stopped once, in the first attempt of run `release_1_1`, with GRT-0228
   (a usage underflow in the incremental global route of `eco_kit_repair.tcl`) and went through
-  on the same inputs when run again. The cause was not found, and the stage has no retry.
+  on the same inputs when run again; it did not recur in the third and fourth attempts. The
+  cause was not found, and the stage has no retry.
 - Revision 1.1's route keeps no wire of the successor. Two routes of the touched nets alone
   stopped on a pin without an access point (DRT-1231) on nets that the patch had not touched,
   so the stage routes every signal net again on the kept guides (runs/abort_eco.rst).
