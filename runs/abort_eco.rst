@@ -230,6 +230,9 @@ a buffer of the same polarity, ``place30765``, 0.3 um from the NOR3's first plac
 loads. eco/abort/gates.tcl now takes the reset from its net (commit b4d9f2e), and the patch
 stage logs each touched net's loads: 28 on ``net30765`` in the patch of that commit, 21 at most
 on the others. That database is built and judged by the release run, not yet in this clone.
+The release run's fourth attempt (run record "Release run of revision 1.1 (release_1_1)") built
+it and judged it with ``--release``: "SIGNOFF PASS thornback_abort: 31 passed", fanout 32 at
+most.
 
 Own checks and views of the second database: ``make abort-kit-check`` passed (no barred
 instance; outline, 12 macros, 320 pin shapes and 147,026 supply shapes unchanged), the function

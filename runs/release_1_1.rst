@@ -293,7 +293,9 @@ at most) ran side by side, so a sign-off run takes about 22 GB; a detailed route
 1.1's route) would come to about 44 GB of the machine's 47, too close to run unattended, and
 no sign-off fits beside a detailed route. The chain that memory forces is therefore the four
 detailed routes and three sign-off runs one after the other, about 8.5 of the nine and a half
-hours on this machine.
+hours on the third machine. On the fourth, whose detailed routes were two to three times as
+fast (29 to 38 minutes in the router), the four route stages and three sign-off runs made up
+about 3 h 32 min (159 and 53 min) of the 4 h 26 min.
 
 The three full detailed routes of the base and successor (route, 6_eco, the successor's own)
 took about 5.5 of release_1_0's 7.8 hours as stages, and revision 1.1 adds a fourth. The
