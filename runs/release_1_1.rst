@@ -267,8 +267,17 @@ coefficient bank 1's write data); worst slew 0.316 ns against 0.32; fanout 32 at
 32 (run abort_eco_2 had failed it with 33 at one reset buffer); port registers 30.5 ps from
 their bank's mean at SS against signoff's 47.2 ps; IR drop 2.62% on VDD and 2.36% on VSS; power
 128.6 mW at TT (estimate); coverage 99.6% of lines and 98.6% of branches; mutants 27 of 30 and
-18 of 20 in control logic. Its record check found every figure within 2% of runs/signoff.csv
+18 of 20 in control logic; frozen passed with no change to ports, pins, pin order, outline,
+placement or V7 to M9, and counted cells_added 7, cells_removed 0, cells_resized 12,
+cells_moved 0 and nets_rerouted 45,233. Its record check found every figure within 2% of runs/signoff.csv
 (worst setup slack +14.9 ps against the recorded +10.2 ps, inside the 18.9 ps allowed).
+
+After the run, ``signoff run signoff/thornback_abort.toml --record`` on the same build folder
+(13:14 to 13:30, its own output folder) renewed revision 1.1's rows of runs/signoff.csv from this
+database, which until then held run abort_eco_2's: "SIGNOFF PASS thornback_abort: 30 passed;
+not applicable: antenna, rebuilt, levels, record". Setup slack moved from 0.010247 to 0.014857
+ns, hold from 0.003015 to 0.00302 ns, power from 128.563 to 128.561 mW and wire length from
+618,850 to 618,828 um; the other rows are unchanged.
 
 This attempt is the release run of revision 1.1: release 1.1 is 7929daa.
 

@@ -30,14 +30,14 @@ thornback_abort,core_area_um2,35793.6
 thornback_abort,die_area_um2,37482
 thornback_abort,excepted_endpoints,344
 thornback_abort,exceptions,14
-thornback_abort,hold_slack_ns,0.003015
+thornback_abort,hold_slack_ns,0.00302
 thornback_abort,max_delays_ns,0.943
 thornback_abort,period_ns,0.943
-thornback_abort,power_mw,128.563
-thornback_abort,setup_slack_ns,0.010247
+thornback_abort,power_mw,128.561
+thornback_abort,setup_slack_ns,0.014857
 thornback_abort,synth_cells,106193
 thornback_abort,timed_endpoints,45270
-thornback_abort,wire_length_um,618850
+thornback_abort,wire_length_um,618828
 thornback_eco,bench_cycles_per_sample,2
 thornback_eco,bench_estimate_latency_cycles,12
 thornback_eco,bench_lane_cycles_per_sample,27
