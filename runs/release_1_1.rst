@@ -287,10 +287,27 @@ Views
 After each database was final, ``make views-db`` wrote its views in the same build folder, with
 two threads and ``nice 10``, beside the next stage of the run: the base's from 11:15 to 11:24
 (beside the successor's detailed route), the successor's from 12:14 to 12:24 (beside revision
-1.1's detailed route) and revision 1.1's from 13:06 (beside its own checks). Each was read back
-by the recipe's checks (``checked.log``).
+1.1's detailed route) and revision 1.1's from 13:06 to 13:14 (beside its own checks), each with
+the settings that ``make views`` gives it and make's ``-o`` on the database, so that no stage of
+the running ``make signoff`` was looked at again. Each read-back passed (``checked.log``): 308
+pins and 195 setup, 193 hold and 107 clock-to-output arcs in every corner's Liberty, every
+loaded net annotated in each SPEF, both modes' constraints at each corner.
 
-VIEWS_REST
+=============================== ================ ================ ================
+Read-back                       Base             Successor        Revision 1.1
+=============================== ================ ================ ================
+clock-to-output of the cleaned  571.6 / 422.9 /  583.4 / 431.4 /  583.5 / 431.3 /
+stream, SS / TT / FF (ps)       339.3            346.3            345.9
+netlist cells linked            106,094          123,835          123,842
+GDS cell placements             246,987          244,441          244,449
+=============================== ================ ================ ================
+
+After the run, ``make views`` in the same clone and folder at 7929daa found every stage and
+every view up to date (nothing was built again) and passed its three tests that each
+``checked.log`` is newer than its database.
+
+The base's and the successor's read-back figures are those of release 1.0's views (run record
+"Release runs of release 1.0 (release_1_0)", Views).
 
 What would cut it
 -----------------
