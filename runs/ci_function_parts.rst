@@ -1,5 +1,5 @@
 Function checks in three parts side by side (ci_function_parts)
-=============================================================
+===============================================================
 
 ``make ci-function`` ran its steps one after the other: the model tests, the random starts, the
 lane-order bench, the four-state run, the mutant proofs, signoff's function groups, and then
@@ -25,20 +25,21 @@ on the machine of release_1_1's fourth attempt (AMD EPYC, 15 cores) while that r
 its route stage (detailed route on eight threads). Both shared the machine in the same way, so
 the two are comparable with each other but not with an idle machine.
 
-========================================= ======================= =======================
-Step or part                              one after the other     three parts side by side
-========================================= ======================= =======================
-model tests                               4 s
-random starts (6 runs)                    280 s
-lane order (3 runs)                       363 s
-four-state run                            25 s
-mutant proofs                             68 s
-own tests in all (``ci-function-tests``)  740 s                   796 s
-signoff function groups                   1,029 s                 1,108 s
-  (``ci-function-signoff``)
+=========================================== ===================== =====================
+Step or part                                one after the other   three parts side by
+                                                                  side
+=========================================== ===================== =====================
+model tests                                 4 s
+random starts (6 runs)                      280 s
+lane order (3 runs)                         363 s
+four-state run                              25 s
+mutant proofs                               68 s
+own tests in all (``ci-function-tests``)    740 s                 796 s
+signoff function groups                     1,029 s               1,108 s
+(``ci-function-signoff``)
 revision 1.1's copy (``ci-function-abort``) 77 s                  227 s
-function part in all                      1,846 s                 1,108 s
-========================================= ======================= =======================
+function part in all                        1,846 s               1,108 s
+=========================================== ===================== =====================
 
 Each part took longer side by side, as the five cores were shared three ways, but the function
 part now ends with signoff's function groups, whose mutant check is most of it (1,105 s of

@@ -217,25 +217,25 @@ successor swap       11:47 - 11:50  3.6 min     2.4 GB       extraction, the SS,
                                                              sessions and the final swap
 successor finish     11:50 - 11:51  0.4 min     1.5 GB       final DEF md5 e714a959, the successor of
                                                              release 1.0
-successor            11:51 - 12:08  16.9 min    12.0 GB      ``SIGNOFF PASS thornback_eco: 31
-``--release``                                                passed; not applicable: antenna,
-                                                             rebuilt, levels``; kit-eco-check PASS
+successor sign-off   11:51 - 12:08  16.9 min    12.0 GB      --release: "SIGNOFF PASS thornback_eco:
+                                                             31 passed; not applicable: antenna,
+                                                             rebuilt, levels"; kit-eco-check PASS
                                                              (0 barred instances; outline, macros,
                                                              320 pins and the supply as in the base)
-revision 1.1 patch   11:51 - 11:51  0.3 min     2.4 GB
-revision 1.1 route   12:08 - 12:40  32.9 min    26.3 GB      19 nets of the patch; every signal net
+rev. 1.1 patch       11:51 - 11:51  0.3 min     2.4 GB
+rev. 1.1 route       12:08 - 12:40  32.9 min    26.3 GB      19 nets of the patch; every signal net
                                                              routed again on 11 threads, 29 min 07 s
                                                              and 27.0 GB by the router's line:
                                                              21,523 / 2,627 / 1,937 / 63 / 11 / 10 /
                                                              10 / 0 violations
-revision 1.1 swap    12:40 - 12:44  3.9 min     2.4 GB
-and finish                                                   final DEF md5 9c6ae271
-revision 1.1         12:44 - 12:45  1.1 min     0.7 GB       synthesis of the patched copy, for
-synthesis                                                    signoff's equivalence and size checks
-revision 1.1         12:45 - 13:03  17.7 min    12.2 GB      ``SIGNOFF PASS thornback_abort: 31
-``--release``                                                passed; not applicable: antenna,
-                                                             rebuilt, levels``
-revision 1.1 checks  13:03 - 13:12                           kit check PASS (0 barred instances;
+rev. 1.1 swap        12:40 - 12:44  3.9 min     2.4 GB       swap sessions and finish; final DEF md5
+                                                             9c6ae271
+rev. 1.1 synthesis   12:44 - 12:45  1.1 min     0.7 GB       synthesis of the patched copy, for
+                                                             signoff's equivalence and size checks
+rev. 1.1 sign-off    12:45 - 13:03  17.7 min    12.2 GB      --release: "SIGNOFF PASS
+                                                             thornback_abort: 31 passed; not
+                                                             applicable: antenna, rebuilt, levels"
+rev. 1.1 checks      13:03 - 13:12                           kit check PASS (0 barred instances;
                                                              outline, macros, pins and supply as in
                                                              the base); on the patched copy: model
                                                              tests 47 passed, random start 6 passed,
