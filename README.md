@@ -53,7 +53,9 @@ The figures below are that run's.
   "SIGNOFF PASS thornback: 29 passed", "SIGNOFF PASS thornback_eco: 31 passed" and "SIGNOFF
   PASS thornback_abort: 31 passed", and the own checks of all three passed (targets, scan
   shift, four-state, kit-eco-check, and revision 1.1's kit check, function checks on its
-  patched copy, targets and scan shift). The revision 1.1 column below is that run's.
+  patched copy, targets and scan shift). The revision 1.1 column below is that run's, and
+  `signoff run signoff/thornback_abort.toml --record` on its database renewed revision 1.1's
+  rows of runs/signoff.csv.
 - Open: the items under Open items below.
 
 | Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`release_1_1` at 7929daa, release 1.1) |
