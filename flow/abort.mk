@@ -148,5 +148,6 @@ abort-function: $(ABORT_DIR)/design.json
 # The own checks of the patched database: the kit update's targets, the targets that signoff
 # does not judge, and a shift through every scan chain with the patched copy's bench
 abort-checks: abort-kit-check abort-function
-	TARGETS_DIR=$(ABORT_DIR)/targets TARGETS_UTILISATION=report flow/checks/targets.sh $(ABORT_DIR)/7_final.odb
+	TARGETS_DIR=$(ABORT_DIR)/targets TARGETS_UTILISATION=report \
+	  TARGETS_SIGNOFF_DIR=build/signoff/$(DESIGN)_abort flow/checks/targets.sh $(ABORT_DIR)/7_final.odb
 	$(ABORT_SRC)/tests/scan_shift.sh $(abspath $(ABORT_DIR))/7_final.odb $(ABORT_CHECKS)/scan_shift

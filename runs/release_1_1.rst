@@ -272,6 +272,18 @@ placement or V7 to M9, and counted cells_added 7, cells_removed 0, cells_resized
 cells_moved 0 and nets_rerouted 45,233. Its record check found every figure within 2% of runs/signoff.csv
 (worst setup slack +14.9 ps against the recorded +10.2 ps, inside the 18.9 ps allowed).
 
+Revision 1.1's targets check in the run estimated its parasitics from the global routes
+(``parasitics: estimated from the global routes``, with over 1,000 EST-0026 warnings of pins
+without a route), because flow/checks/targets.sh looked for sign-off's extraction only in the
+base's sign-off folder. Its port-bank figures (south bank up to +29.3 ps at the slow corner)
+were therefore estimates. After the run the script takes TARGETS_SIGNOFF_DIR, which
+``abort-checks`` now sets to revision 1.1's sign-off folder, and ``make targets`` on the release
+run's database with it read ``parasitics: slow from
+build/signoff/thornback_abort/parasitics/SS.spef`` (and FF) and passed: the south bank's
+registers lie +11.2 to +30.5 ps from the mean at the slow corner and +5.7 to +21.0 ps at the
+fast, east within 10.2 ps, west within 30.3 ps (spread), and SLVT 4.3%. The worst, +30.5 ps,
+equals signoff's port skew (30.464 ps).
+
 After the run, ``signoff run signoff/thornback_abort.toml --record`` on the same build folder
 (13:14 to 13:30, its own output folder) renewed revision 1.1's rows of runs/signoff.csv from this
 database, which until then held run abort_eco_2's: "SIGNOFF PASS thornback_abort: 30 passed;

@@ -18,8 +18,9 @@ fi
 
 # Sign-off's extracted parasitics, when they are newer than the database
 # signoff writes one file a corner (parasitics/SS.spef and so on); the slow and fast ones are
-# taken. A single file serves both corners.
-signoff_dir=build/signoff/${DESIGN:-thornback}
+# taken. A single file serves both corners. TARGETS_SIGNOFF_DIR names the sign-off folder of a
+# configuration other than the base's.
+signoff_dir=${TARGETS_SIGNOFF_DIR:-build/signoff/${DESIGN:-thornback}}
 if [ -z "${TARGETS_SPEF:-}" ] && [ -d "$signoff_dir" ]; then
   extracted=$(find "$signoff_dir" -name '*.spef' -newer "$database" | sort)
   slow=$(echo "$extracted" | grep '/SS[./]' | head -n 1)
