@@ -281,7 +281,7 @@ were therefore estimates. After the run the script takes TARGETS_SIGNOFF_DIR, wh
 run's database with it read ``parasitics: slow from
 build/signoff/thornback_abort/parasitics/SS.spef`` (and FF) and passed: the south bank's
 registers lie +11.2 to +30.5 ps from the mean at the slow corner and +5.7 to +21.0 ps at the
-fast, east within 10.2 ps, west within 30.3 ps (spread), and SLVT 4.3%. The worst, +30.5 ps,
+fast, east -1.4 to +9.8 ps, west -1.4 to +28.9 ps, and SLVT 4.3%. The worst, +30.5 ps,
 equals signoff's port skew (30.464 ps).
 
 After the run, ``signoff run signoff/thornback_abort.toml --record`` on the same build folder
