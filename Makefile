@@ -6,7 +6,7 @@ TIMED    = flow/run/stage_time.sh
 OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn place check ci-flow ci-function ci clean mutant-proofs FORCE \
-        ci-function-tests ci-function-signoff ci-function-abort
+        ci-function-tests ci-function-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,16 +80,15 @@ ci-flow: $(BUILD_DIR)/4_place.odb
 mutant-proofs:
 	tests/mutant_proofs.py $(BUILD_DIR)/mutant_proofs
 
-# Function checks of every landing, in three parts that share no file and run side by side:
-# the model tests, random starts, lane order, four states and mutant proofs (ci-function-tests);
-# signoff's function groups, the bench with its mutants (ci-function-signoff); and the model
-# tests and bench of revision 1.1's patched copy (ci-function-abort). -O prints each part's
-# output in one piece when it ends (a recursive make's lines print at once), and -k lets the
-# others finish when one fails.
-CI_FUNCTION_PARTS = ci-function-tests ci-function-signoff ci-function-abort
+# Function checks of every landing, in two parts that share no file and run side by side:
+# the model tests, random starts, lane order, four states and mutant proofs (ci-function-tests),
+# and signoff's function groups, the bench with its mutants (ci-function-signoff). -O prints each
+# part's output in one piece when it ends (a recursive make's lines print at once), and -k lets
+# the other finish when one fails.
+CI_FUNCTION_PARTS = ci-function-tests ci-function-signoff
 
 ci-function:
-	$(MAKE) -k -j3 -Otarget $(CI_FUNCTION_PARTS)
+	$(MAKE) -k -j2 -Otarget $(CI_FUNCTION_PARTS)
 
 CI_PART_START = @mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/$@.start
 CI_PART_END   = @echo "$@: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/$@.start) )) s"
@@ -106,13 +105,6 @@ ci-function-tests:
 ci-function-signoff:
 	$(CI_PART_START)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
-	$(CI_PART_END)
-
-ci-function-abort:
-	$(CI_PART_START)
-	$(MAKE) --no-print-directory abort-src $(KIT_RULES)
-	cd $(ABORT_SRC) && python3 -m pytest -q tests/test_model_block.py
-	signoff run signoff/$(DESIGN)_abort.toml --only design,bench --out $(ABORT_DIR)/signoff_function
 	$(CI_PART_END)
 
 # The test command of every landing
@@ -150,8 +142,6 @@ include flow/backend.mk
 # Kit-update ECO
 include flow/eco.mk
 
-# Revision 1.1, the software abort, as a functional ECO on the successor
-include flow/abort.mk
 
 # Hand-off views of the base and of the successor
 include flow/views.mk

@@ -1,7 +1,9 @@
 # Revision 1.1: the software abort, as a functional ECO on the kit-update successor
-# Included after the kit update's rules. The released RTL, bench, model and tests stay as they
-# are: make copies them into the ECO's folder, applies the patches of eco/abort/ to the copy,
-# synthesises the copy, and patches the successor's routed database at gate level.
+# These rules run at commit 7929daa, whose Makefile includes them after the kit update's rules.
+# The tree now holds the abort in its RTL, bench and model, so the Makefile no longer includes
+# this file and the patches of eco/abort/ no longer apply to it.
+# At 7929daa make copies the tree into the ECO's folder, applies the patches of eco/abort/ to the
+# copy, synthesises the copy, and patches the successor's routed database at gate level.
 
 .PHONY: abort-src abort-synth abort-eco abort-report abort-kit-check abort-function abort-checks
 

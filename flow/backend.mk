@@ -131,17 +131,13 @@ timing-report: $(BUILD_DIR)/7_final.odb
 
 # Sign-off
 # Every check of signoff on the base's final database and GDS with the project's own checks, then
-# the same for the kit-update successor and for revision 1.1, the software abort patched into the
-# successor. The successor is built from the base's 6_eco.odb while the base is judged, and the
-# patch is built from the successor's routed database while the successor is judged. Each part
-# runs even when an earlier one fails, and the target fails if any of them did. A run of record
-# passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is committed.
+# the same for the kit-update successor, which is built from the base's 6_eco.odb while the base
+# is judged. Each part runs even when the other fails, and the target fails if either did. A run
+# of record passes SIGNOFF_ARGS=--record, and its runs/signoff.csv is committed.
 # A detailed route (about 25 GB) and a sign-off run do not fit in the machine's 48 GB together,
 # so the base's sign-off holds the route lock (taken before the successor's build starts, and
 # closed in every child), and the successor's detailed route, which takes the same lock, waits
-# until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder. The
-# patch's detailed route and the successor's sign-off take the same lock, one after the other,
-# while the rest of the patch's stages and checks run beside them.
+# until the sign-off has ended. Without ROUTE_LOCK the lock is a file in the build folder.
 # Every step's length and peak memory, and the machine's memory every 20 s, go to build/run/,
 # and the run ends with a table of them.
 .PHONY: signoff own-checks run-log
@@ -150,7 +146,7 @@ SIGNOFF_LOCK  = $(or $(ROUTE_LOCK),$(abspath $(BUILD_DIR))/signoff.lock)
 RUN_DIR       = build/run
 signoff: export STAGE_TIMES = $(abspath $(RUN_DIR))/stage_times.txt
 signoff: run-log $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
-	@mkdir -p $(KIT_ECO_DIR) $(ABORT_DIR)
+	@mkdir -p $(KIT_ECO_DIR)
 	status=0; \
 	exec 9>$(SIGNOFF_LOCK) && flock 9 || exit 1; \
 	$(MAKE) kit-eco -o $(KIT_ECO_BASE) KIT_ROUTE_LOCK=$(SIGNOFF_LOCK) 9>&- > $(KIT_ECO_DIR)/make.log 2>&1 & \
@@ -159,13 +155,8 @@ signoff: run-log $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 	exec 9>&-; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$successor || { tail -20 $(KIT_ECO_DIR)/make.log; status=1; }; \
-	$(MAKE) abort-eco -o $(ABORT_START) ABORT_ROUTE_LOCK=$(SIGNOFF_LOCK) > $(ABORT_DIR)/make.log 2>&1 & \
-	patched=$$!; \
-	flock $(SIGNOFF_LOCK) $(TIMED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(TIMED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) kit-eco-check || status=1; \
-	wait $$patched || { tail -20 $(ABORT_DIR)/make.log; status=1; }; \
-	$(TIMED) signoff run signoff/$(DESIGN)_abort.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k abort-checks || status=1; \
 	python3 flow/run/stage_report.py $(RUN_DIR)/stage_times.txt $(RUN_DIR)/memory.txt \
 	  | tee $(RUN_DIR)/stage_report.txt || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
-# Included after the ECOs' rules. make views writes the views of the base, of the kit-update
-# successor and of revision 1.1. VIEWS_DB names one finished database, whose GDS lies beside it, and the
+# Included after the kit update's rules. make views writes the views of the base and of the
+# kit-update successor. VIEWS_DB names one finished database, whose GDS lies beside it, and the
 # views go to a folder named after the database's own folder, so the two keep theirs apart:
 #   make views-db VIEWS_DB=build/thornback/7_final.odb
 
@@ -31,16 +31,13 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
 # them) and judge the successor's views up to date in the base's folder. Each sub-make is
 # therefore given all of them on its command line, which overrides the environment. They stay
 # exported, since the stage scripts read them from the environment.
-views: $(BUILD_DIR)/7_final.gds $(KIT_ECO_DIR)/7_final.gds $(ABORT_DIR)/7_final.gds $(KIT_RULES)
+views: $(BUILD_DIR)/7_final.gds $(KIT_ECO_DIR)/7_final.gds $(KIT_RULES)
 	$(MAKE) views-db VIEWS_DB=$(BUILD_DIR)/7_final.odb VIEWS_GDS=$(BUILD_DIR)/7_final.gds \
 	  VIEWS_DIR=build/views/$(notdir $(BUILD_DIR)) VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 	$(MAKE) views-db VIEWS_DB=$(KIT_ECO_DIR)/7_final.odb VIEWS_GDS=$(KIT_ECO_DIR)/7_final.gds \
 	  VIEWS_DIR=build/views/$(notdir $(KIT_ECO_DIR)) VIEWS_RULES=$(KIT_RULES)
-	$(MAKE) views-db VIEWS_DB=$(ABORT_DIR)/7_final.odb VIEWS_GDS=$(ABORT_DIR)/7_final.gds \
-	  VIEWS_DIR=build/views/$(notdir $(ABORT_DIR)) VIEWS_RULES=$(KIT_RULES)
 	test build/views/$(notdir $(BUILD_DIR))/checked.log -nt $(BUILD_DIR)/7_final.odb
 	test build/views/$(notdir $(KIT_ECO_DIR))/checked.log -nt $(KIT_ECO_DIR)/7_final.odb
-	test build/views/$(notdir $(ABORT_DIR))/checked.log -nt $(ABORT_DIR)/7_final.odb
 
 views-db: $(VIEWS_DIR)/checked.log
 

@@ -2,7 +2,8 @@
 // receive beats from k0 + ALIGN, one beat per buffer address. k0 is the second
 // transmit beat seen after the start pulse, so it is known one beat ahead. A
 // receive count already past k0 + ALIGN at that point means the window was
-// missed, and the capture aborts instead of filling the buffer in part. Writes
+// missed, and the capture aborts instead of filling the buffer in part. A stop
+// pulse from software ends a busy capture with the same abort. Writes
 // go through one register stage to the buffers, which run on the free clock and
 // serve the lanes' read port once the capture is done.
 module capture (
@@ -11,6 +12,7 @@ module capture (
   input  logic        rst,
 
   input  logic        start,
+  input  logic        stop,
   input  logic [4:0]  align,
   output logic        done,
   output logic        abort,
@@ -94,6 +96,13 @@ module capture (
         if (tx_complete && rx_complete) begin
           busy <= 1'b0;
           done <= 1'b1;
+        end
+        // A stop ends the capture without its done pulse, even at its last edge. It acts only
+        // while busy: an abort pulse at an idle edge would be held by the stopped clock.
+        if (stop) begin
+          busy <= 1'b0;
+          done <= 1'b0;
+          abort <= 1'b1;
         end
       end
     end

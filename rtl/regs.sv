@@ -18,6 +18,7 @@ module regs (
   // control and configuration
   output logic         enable,
   output logic         start,
+  output logic         stop,
   output logic [4:0]   align,
   output logic [31:0]  lambda,
   output logic [31:0]  floor,
@@ -156,6 +157,7 @@ module regs (
       ack <= 1'b0;
       rb_req <= 1'b0;
       start <= 1'b0;
+      stop <= 1'b0;
       enable <= 1'b0;
       align <= '0;
       lambda <= '0;
@@ -165,6 +167,7 @@ module regs (
       thr <= {7{16'hFFFF}};
     end else begin
       start <= 1'b0;
+      stop <= 1'b0;
 
       if (ack && !req_sync) begin
         ack <= 1'b0;
@@ -192,6 +195,7 @@ module regs (
                 3'd0: begin
                   enable <= wdata[0];
                   start <= wdata[1];
+                  stop <= wdata[2];
                 end
                 3'd2: begin
                   if (!enable) begin

@@ -101,6 +101,7 @@ module thornback #(
   // Registers
   logic         enable;
   logic         update_start;
+  logic         update_stop;
   logic [4:0]   align;
   logic [31:0]  lambda;
   logic [31:0]  floor;
@@ -135,6 +136,7 @@ module thornback #(
     .ack_error(ack_error),
     .enable(enable),
     .start(update_start),
+    .stop(update_stop),
     .align(align),
     .lambda(lambda),
     .floor(floor),
@@ -273,6 +275,7 @@ module thornback #(
     .clk_free(clk),
     .rst(rst),
     .start(capture_start),
+    .stop(update_stop),
     .align(align),
     .done(capture_done),
     .abort(capture_abort),

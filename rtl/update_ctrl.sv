@@ -4,7 +4,8 @@
 // written its last sum, and takes path 1 once every lane is done, so with one lane it solves
 // path 0 while path 1 accumulates. The swap toggles the set, and the sequencer stays busy for
 // 16 cycles after it so that beats already in the canceller keep their bank and thresholds. A
-// capture that missed its receive window aborts the update and sets the sticky aborted flag.
+// capture that missed its receive window, or that software stopped, aborts the update and sets
+// the sticky aborted flag.
 // Each gated unit gets its clock while it runs.
 module update_ctrl #(
   parameter int ACC_LANES = 2

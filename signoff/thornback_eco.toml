@@ -145,3 +145,19 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Targets of the software abort, from the bench. Two register writes take effect at least 17 clk
+# edges apart (interface, Software abort). A STATUS read that follows an ABORT write at once
+# shows BUSY clear within the read's own transfer, which ends within 10 hclk wait states, 27 clk
+# cycles. The canceller keeps the specification's depth of 25 dB across an abort.
+[[goal]]
+figure = "bench_write_spacing_cycles"
+min = 17
+
+[[goal]]
+figure = "bench_abort_idle_cycles"
+max = 27
+
+[[goal]]
+figure = "bench_abort_depth_db"
+min = 25

@@ -193,6 +193,64 @@ STALE_SHADOW = """
 """
 STALE_BAD = "coef_wr_en && !formed && !short_reset"
 
+# Mutant 11: bit 5 of the clearing address loaded as 0 in the states that leave the address alone.
+# The clearing ends only when the address wraps to 0, and an abort goes back to IDLE, so the
+# address is 0 in every state after CAPTURE.
+CLEAR_CASE = "        default: begin\n          state <= IDLE;\n        end\n      endcase\n"
+CLEAR_MUTANT = CLEAR_CASE + """      if (state != IDLE && %s) begin
+        clear_addr[%d] <= 1'b0;
+      end
+"""
+
+UPDATE_CTRL_MITER = """
+module proof_top (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic [111:0] thr,
+  input  logic [31:0]  s3,
+  input  logic [31:0]  s5,
+  input  logic         capture_done,
+  input  logic         capture_abort,
+  input  logic         lane_done,
+  input  logic         lane_path0_done,
+  input  logic         solver_done,
+  output logic         bad
+);
+  logic [210:0] original_out;
+  logic [210:0] mutant_out;
+  update_ctrl #(.ACC_LANES(1)) original (
+    .clk(clk), .rst(rst), .start(start), .thr(thr), .s3(s3), .s5(s5),
+    .snap_thr(original_out[111:0]), .snap_s3(original_out[143:112]), .snap_s5(original_out[175:144]),
+    .capture_start(original_out[176]), .capture_done(capture_done), .capture_abort(capture_abort),
+    .capture_enable(original_out[177]), .clear_wen(original_out[178]), .clear_addr(original_out[185:179]),
+    .set(original_out[186]), .lane_start(original_out[187]), .lane_done(lane_done),
+    .lane_path0_done(lane_path0_done), .lane_enable(original_out[188]), .solver_start(original_out[189]),
+    .path1_ready(original_out[190]), .solver_done(solver_done), .solver_enable(original_out[191]),
+    .swap(original_out[192]), .busy(original_out[193]), .aborted(original_out[194]),
+    .updates(original_out[210:195]));
+  update_ctrl_mutant #(.ACC_LANES(1)) mutant (
+    .clk(clk), .rst(rst), .start(start), .thr(thr), .s3(s3), .s5(s5),
+    .snap_thr(mutant_out[111:0]), .snap_s3(mutant_out[143:112]), .snap_s5(mutant_out[175:144]),
+    .capture_start(mutant_out[176]), .capture_done(capture_done), .capture_abort(capture_abort),
+    .capture_enable(mutant_out[177]), .clear_wen(mutant_out[178]), .clear_addr(mutant_out[185:179]),
+    .set(mutant_out[186]), .lane_start(mutant_out[187]), .lane_done(lane_done),
+    .lane_path0_done(lane_path0_done), .lane_enable(mutant_out[188]), .solver_start(mutant_out[189]),
+    .path1_ready(mutant_out[190]), .solver_done(solver_done), .solver_enable(mutant_out[191]),
+    .swap(mutant_out[192]), .busy(mutant_out[193]), .aborted(mutant_out[194]),
+    .updates(mutant_out[210:195]));
+  assign bad = original_out != mutant_out;
+endmodule
+"""
+
+
+def update_ctrl_pair(condition, bit):
+    source = (RTL / "update_ctrl.sv").read_text()
+    mutant = edit(source, "module update_ctrl #(", "module update_ctrl_mutant #(", "update_ctrl")
+    mutant = edit(mutant, CLEAR_CASE, CLEAR_MUTANT % (condition, bit), "update_ctrl")
+    return {"original.sv": source, "mutant.sv": mutant, "proof_top.sv": UPDATE_CTRL_MITER}
+
+
 CASES = [
     ("7", "proved", "fp_to_fixed imaginary part: zero test on exponent 2 (x[24] inverted)",
      lambda: module_pair("fp_to_fixed", FP_TO_FIXED_ZERO,
@@ -220,6 +278,10 @@ CASES = [
                                           "if (out_last[5]) begin"], STALE_SHADOW, STALE_BAD)),
     ("109-control", "fails", "same proof, the program length 186 loaded as 6",
      lambda: solver_product("limit", LIMIT_USES, LIMIT_SHADOW_LOW, LIMIT_BAD)),
+    ("s2-11", "proved", "update_ctrl: bit 5 of the clearing address loaded as 0 in every state after CAPTURE",
+     lambda: update_ctrl_pair("state != CAPTURE", 5)),
+    ("s2-11-control", "fails", "same proof, bit 0 loaded as 0 in every state but IDLE",
+     lambda: update_ctrl_pair("1'b1", 0)),
 ]
 
 

@@ -10,7 +10,7 @@ MODEL = Path(__file__).resolve().parents[1] / "model"
 sys.path.insert(0, str(MODEL))
 
 import make_cases  # noqa: E402
-from thornback_model import accumulate, canceller, signals, solver, workload  # noqa: E402
+from thornback_model import accumulate, canceller, regs, signals, solver, workload  # noqa: E402
 from thornback_model import floatfmt as ff  # noqa: E402
 from thornback_model.block import CancellerBeats, capture_window, run_update  # noqa: E402
 
@@ -336,3 +336,16 @@ def test_worst_case_solves_every_system_in_full(tmp_path):
         pivots = [ff.from_bits(bits) for label, bits in trace if label.split()[-1][:1] == "d"]
         assert len(pivots) == 8 * 6
         assert min(pivots) > 100 * floor
+
+
+def test_software_abort_acts_only_while_the_capture_runs():
+    start, capture_end = 100, 1300
+    stops = [edge for edge in range(start - 5, capture_end + 20)
+             if regs.abort_stops(edge, start, capture_end)]
+    assert stops[0] == start + 2
+    assert stops[-1] == capture_end
+    assert len(stops) == capture_end - start - 1
+    # the capture's own abort at E + 2 ends the window there
+    assert regs.abort_stops(start + 40, start, capture_end, capture_abort_edge=start + 40)
+    assert not regs.abort_stops(start + 41, start, capture_end, capture_abort_edge=start + 40)
+    assert regs.CTRL_ABORT == 0x4 and regs.CTRL_ABORT & (regs.CTRL_ENABLE | regs.CTRL_START) == 0

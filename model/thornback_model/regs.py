@@ -15,6 +15,8 @@ COEF = 0x1000
 
 CTRL_ENABLE = 0x1
 CTRL_START = 0x2
+# revision 1.1
+CTRL_ABORT = 0x4
 
 RESET_VALUES = {
     CTRL: 0,
@@ -41,3 +43,14 @@ def coef_readback(word_parts, term, part):
     if term >= 6:
         return 0
     return word_parts[term][part] & 0xFFFFFFFF
+
+
+def abort_stops(abort_edge, start_edge, capture_end_edge, capture_abort_edge=None):
+    """Whether an ABORT that takes effect at abort_edge stops the update started at start_edge.
+
+    The capture runs from the edge after the START edge until it ends, at F + 2 after its last
+    beat or at E + 2 when its own test aborts, and an ABORT stops it at any edge at which it was
+    running before. Edges count clk cycles; the abort edge, at which BUSY clears, is one later.
+    """
+    end = capture_end_edge if capture_abort_edge is None else capture_abort_edge
+    return start_edge + 2 <= abort_edge <= end
