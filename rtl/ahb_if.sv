@@ -3,6 +3,8 @@
 // offered to the core by a request level; the data phase stalls until the synchronized
 // acknowledge returns with read data and response. Byte and halfword accesses, unaligned
 // addresses and any access while the core is in reset end with the two-cycle ERROR response.
+// A write's data word is taken at the first data-phase edge and offered to the core only once
+// the bus reset synchronizer shows that hresetn was still high at that edge.
 module ahb_if (
   input  logic        hclk,
   input  logic        hrst,
@@ -45,6 +47,9 @@ module ahb_if (
   logic        load;
   logic [15:2] addr_phase;
   logic        write_phase;
+  logic [31:0] wdata_phase;
+  logic [1:0]  data_edges;
+  logic        data_settled;
 
   sync_bit u_sync_ack (
     .clk(hclk),
@@ -66,16 +71,29 @@ module ahb_if (
     end
   end
 
+  // Write data
+  // A master in reset may drive anything on hwdata from the fall of hresetn, and the fall
+  // reaches hrst two edges late. The word is therefore held from the first data-phase edge,
+  // and a write waits for two more edges, after which a clear hrst means that hresetn was high
+  // when the word was taken.
+  always_ff @(posedge hclk) begin
+    if (state == WAIT && data_edges == 2'b00) begin
+      wdata_phase <= hwdata;
+    end
+  end
+
+  assign data_settled = data_edges[1] || !write_phase;
+
   // Held request fields
   // They load only while request and acknowledge are both low and never reset, so the core
   // never sees them change under a request level it may still be acting on.
-  assign load = (state == WAIT) && !req && !ack_sync && !core_rst && !hrst;
+  assign load = (state == WAIT) && data_settled && !req && !ack_sync && !core_rst && !hrst;
 
   always_ff @(posedge hclk) begin
     if (load) begin
       req_addr <= addr_phase;
       req_write <= write_phase;
-      req_wdata <= hwdata;
+      req_wdata <= wdata_phase;
     end
   end
 
@@ -85,7 +103,9 @@ module ahb_if (
       state <= READY;
       req <= 1'b0;
       hrdata <= '0;
+      data_edges <= '0;
     end else begin
+      data_edges <= (state == WAIT) ? {data_edges[0], 1'b1} : 2'b00;
       case (state)
         WAIT: begin
           if (core_rst) begin

@@ -86,7 +86,7 @@ module canceller (
   logic [15:0] rx_count;
   logic        tx_seen;
   logic        rx_counted;
-  logic [5:0]  rx_look_next;
+  logic [15:0] rx_look_next;
 
   // The receive count's enable is registered with the beat, from the pins, so the
   // FIFO lookup that it steers starts from a flop and not from two flops and a gate.
@@ -98,7 +98,7 @@ module canceller (
     end
   end
 
-  assign rx_look_next = rx_count[5:0] + 6'(rx_counted) - {1'b0, align};
+  assign rx_look_next = rx_count + 16'(rx_counted) - 16'(align);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,7 +162,7 @@ module canceller (
   // FIFO push line, every enabled beat pushes eleven edges after edge 0
   logic [10:1] push_line;
   logic [10:1] push_line_valid;
-  logic [10:1][5:0] push_line_num;
+  logic [10:1][15:0] push_line_num;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +171,7 @@ module canceller (
       push_line <= {push_line[9:1], tx_valid & tx_enable};
     end
     push_line_valid <= {push_line_valid[9:1], processed};
-    push_line_num <= {push_line_num[9:1], tx_count[5:0]};
+    push_line_num <= {push_line_num[9:1], tx_count};
   end
 
   // threshold and shift sets, loaded at swap for the new active bank

@@ -1,9 +1,10 @@
-// Estimate FIFO of the canceller: 32 entries of {beat number mod 64, valid,
+// Estimate FIFO of the canceller: 32 entries of {16-bit beat number, valid,
 // estimate} in push order, with live bits and a write pointer. The lookup for
 // a receive beat runs in the cycle before that beat is sampled and is kept as a
 // pending discard mask, which is applied one cycle later only if the beat came.
 // Each entry's age and match flags against the look number and the number after
-// it are registered a cycle early, so the lookup starts from flops.
+// it are registered a cycle early, so the lookup starts from flops. An entry is
+// older than the look number when their distance modulo 2^16 is 1 to 32767.
 // An entry pushed at the edge that samples a receive beat is not seen by it,
 // a push into a full FIFO overwrites the oldest entry, and every cycle with the
 // canceller disabled empties the FIFO.
@@ -12,12 +13,12 @@ module est_fifo (
   input  logic        rst,
 
   input  logic        push,
-  input  logic [5:0]  push_num,
+  input  logic [15:0] push_num,
   input  logic        push_valid,
   input  logic [63:0] push_est,
 
   input  logic        beat_taken,
-  input  logic [5:0]  look_base_next,
+  input  logic [15:0] look_base_next,
   input  logic        look_step,
   input  logic        look_enable,
 
@@ -30,7 +31,7 @@ module est_fifo (
 
   logic [DEPTH-1:0]       live;
   logic [4:0]             write_slot;
-  logic [DEPTH-1:0][5:0]  entry_num;
+  logic [DEPTH-1:0][15:0] entry_num;
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][63:0] entry_est;
   logic [DEPTH-1:0]       pending_clear;
@@ -50,18 +51,18 @@ module est_fifo (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [5:0] number;
-      logic       number_valid;
-      logic [5:0] distance_base;
-      logic [5:0] distance_step;
+      logic [15:0] number;
+      logic        number_valid;
+      logic [15:0] distance_base;
+      logic [15:0] distance_step;
       number = (push && (write_slot == 5'(i))) ? push_num : entry_num[i];
       number_valid = (push && (write_slot == 5'(i))) ? push_valid : entry_valid[i];
       distance_base = look_base_next - number;
-      distance_step = look_base_next + 6'd1 - number;
-      older_base[i] <= (distance_base != 6'd0) & !distance_base[5];
-      older_step[i] <= (distance_step != 6'd0) & !distance_step[5];
-      same_base[i] <= (distance_base == 6'd0) & number_valid;
-      same_step[i] <= (distance_step == 6'd0) & number_valid;
+      distance_step = look_base_next + 16'd1 - number;
+      older_base[i] <= (distance_base != 16'd0) & !distance_base[15];
+      older_step[i] <= (distance_step != 16'd0) & !distance_step[15];
+      same_base[i] <= (distance_base == 16'd0) & number_valid;
+      same_step[i] <= (distance_step == 16'd0) & number_valid;
     end
   end
 

@@ -8,8 +8,8 @@ from .canceller import PATHS, beats_to_arrays, clean, estimate, join_beat, split
 from .solver import solve_sums, unpack_coefficients
 
 FIFO_DEPTH = 32
-BEAT_NUMBER_MOD = 64
 BEAT_COUNTER_MOD = 1 << 16
+OLDER_MAX = BEAT_COUNTER_MOD // 2 - 1
 MIN_SPACING = 4
 ESTIMATE_LATENCY = 12
 RX_LATENCY = 2
@@ -115,7 +115,7 @@ class CancellerBeats:
 
         # transmit side
         if tx is not None:
-            number = self.tx_count % BEAT_NUMBER_MOD
+            number = self.tx_count
             if enable:
                 if self.last_processed is None or cycle - self.last_processed >= MIN_SPACING:
                     self.last_processed = cycle
@@ -137,8 +137,8 @@ class CancellerBeats:
             landed = self._land(cycle)
             matched = None
             if self.rx_count is not None:
-                k = (self.rx_count - align) % BEAT_NUMBER_MOD
-                while landed and 1 <= (k - landed[0].number) % BEAT_NUMBER_MOD <= 31:
+                k = (self.rx_count - align) % BEAT_COUNTER_MOD
+                while landed and 1 <= (k - landed[0].number) % BEAT_COUNTER_MOD <= OLDER_MAX:
                     self.fifo.remove(landed.pop(0))
                 if landed and landed[0].number == k and landed[0].valid:
                     matched = landed[0]
