@@ -190,6 +190,69 @@ def test_full_fifo_drops_its_oldest_entry(trained):
     assert model.unmatched == ALIGN + 8
 
 
+def test_trailing_receive_stream_finds_no_partner(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    align = 8
+    schedule = [(4 * i, True, case.tx[i], case.rx[i]) for i in range(40)]
+    schedule += [(4 * i, True, case.tx[i], None) for i in range(40, 120)]
+    schedule += [(4 * (i + 80), True, case.tx[i + 80], case.rx[i]) for i in range(40, 100)]
+    clean = [c for c in run(model, schedule, align) if c is not None]
+    est = expected_estimates(case.tx[:40], result.words, case)
+
+    # after the pause every partner is 80 beats old and long dropped, and an entry 64 numbers
+    # newer than the partner is waiting
+    assert clean[align:40] == [subtract(case.rx[r], est[r - align]) for r in range(align, 40)]
+    assert clean[40:] == case.rx[40:100]
+    assert model.unmatched == align + 60
+
+
+def test_leading_receive_stream_finds_no_partner(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    align = 7
+    schedule = [(4 * i, True, case.tx[i], case.rx[i]) for i in range(40)]
+    schedule += [(4 * i, True, None, case.rx[i]) for i in range(40, 90)]
+    schedule += [(4 * i, True, case.tx[i - 50], case.rx[i]) for i in range(90, 150)]
+    clean = [c for c in run(model, schedule, align) if c is not None]
+    est = expected_estimates(case.tx[:40], result.words, case)
+
+    # receive beat r looks for transmit beat r - 7, which is 43 beats ahead of the newest one
+    assert clean[align:47] == [subtract(case.rx[r], est[r - align]) for r in range(align, 47)]
+    assert clean[47:] == case.rx[47:150]
+    assert model.unmatched == align + 103
+
+
+def test_enable_while_the_receive_stream_trails(trained):
+    case, result = trained
+    model = trained_model(case, result)
+    align = 31
+    schedule = [(4 * i, False, case.tx[i], case.rx[i - 10] if i >= 10 else None)
+                for i in range(50)]
+    schedule += [(4 * i, True, case.tx[i], None) for i in range(50, 200)]
+    cycle = 800
+    tx_next = 200
+    r = 40
+    while r - align < tx_next - 4:
+        tx = None
+        if cycle % 4 == 0:
+            tx = case.tx[tx_next]
+            tx_next += 1
+        schedule.append((cycle, True, tx, case.rx[r]))
+        cycle += 1
+        r += 1
+    last = r
+    clean = [c for c in run(model, schedule, align) if c is not None]
+    est = dict(zip(range(50, tx_next), expected_estimates(case.tx[50:tx_next], result.words, case)))
+
+    # once the receive stream reaches the newest 32 entries, every beat is corrected
+    corrected = [r for r in range(40, last) if clean[r] != case.rx[r]]
+    assert corrected == list(range(corrected[0], last))
+    assert len(corrected) >= 32
+    for r in corrected:
+        assert clean[r] == subtract(case.rx[r], est[r - align])
+
+
 def test_swap_applies_from_the_next_beat(trained):
     case, result = trained
     model = CancellerBeats()
