@@ -21,7 +21,7 @@ Port               Dir  Width Clock Edge  Function
 ================== ==== ===== ===== ===== ==================================================
 ``clk``            in   1           south core clock, 943 ps
 ``rst_n``          in   1           south core reset, active low, asynchronous at the pin
-``hclk``           in   1           south AHB clock, 2.5 ns, asynchronous to ``clk``
+``hclk``           in   1           south AHB clock, 2.5 ns only, asynchronous to ``clk``
 ``hresetn``        in   1           south AHB reset, active low, asynchronous at the pin
 ``tx_tdata``       in   64    clk   west  transmit beat
 ``tx_tvalid``      in   1     clk   west  transmit beat valid
@@ -79,7 +79,8 @@ Beat numbers count from 0 at the end of a core reset and run whether or not the 
 enabled. The receive count starts with the first receive beat in the same cycle as, or after,
 the first transmit beat. Transmit beat k pairs with receive beat k + ALIGN. ALIGN must be
 calibrated after every core reset, because the phase of the two streams at that time can move
-the start of the receive count by one beat.
+the start of the receive count by one beat. The rule holds for every lead or trail of the receive
+stream within the range that the specification gives under Beat counters and pairing.
 
 Receive and cleaned output
 --------------------------
@@ -88,14 +89,14 @@ The receive side takes a beat in any cycle. Each receive beat gives one cleaned 
 cycles later: a beat driven in the cycle before edge 0 is sampled at edge 0, and ``clean_tvalid``
 is high in the cycle after edge 1. ``clean_tdata`` has no meaning while ``clean_tvalid`` is low.
 
-================================================= ==================================================
-Receive beat r, canceller enabled                 ``clean_tdata``
-================================================= ==================================================
-entry of transmit beat r - ALIGN present, valid   sat16(rx - estimate), per part
-no such entry (late, overrun, not processed)      rx unchanged, UNMATCHED + 1
-before the receive count has started              rx unchanged, UNMATCHED + 1
-no coefficients yet (STATUS.COEF_VALID = 0)       rx unchanged (the estimate is zero), matched
-================================================= ==================================================
+====================================================== =============================================
+Receive beat r, canceller enabled                      ``clean_tdata``
+====================================================== =============================================
+entry of transmit beat r - ALIGN present, valid        sat16(rx - estimate), per part
+no such entry (late, overrun, dropped, not processed)  rx unchanged, UNMATCHED + 1
+before the receive count has started                   rx unchanged, UNMATCHED + 1
+no coefficients yet (STATUS.COEF_VALID = 0)            rx unchanged (the estimate is zero), matched
+====================================================== =============================================
 
 While the canceller is disabled every receive beat leaves unchanged and UNMATCHED holds.
 
@@ -109,8 +110,10 @@ Latency                                                      Value      Specific
 smallest distance from a transmit beat to its receive        12 cycles  12
 beat, in cycles between sampling edges, at which both
 paths are corrected
-AHB register access, wait states                             5
-AHB coefficient readback, wait states                        5 to 7
+AHB register read, isolated, wait states                     5
+AHB coefficient readback, isolated, wait states              5 to 7
+AHB read, not isolated, wait states added                    0 to 2
+AHB write, isolated or not, wait states                      7
 ============================================================ ========== =========================
 
 A receive beat is corrected when it is sampled 12 or more cycles after its transmit partner, for
@@ -144,9 +147,9 @@ Address         Name             Access Reset       Fields
 0x0014          SHIFT3           rw     0           shift of segment s at [4s+3:4s]
 0x0018          SHIFT5           rw     0           shift of segment s at [4s+3:4s]
 0x0020 + 4k     THR0 to THR6     rw     0x0000FFFF  [15:0] envelope threshold k, k = 0 to 6
-0x0040          UNMATCHED        ro     0           receive beats left uncorrected while
-                                                    enabled, wraps
-0x0044          OVERRUN          ro     0           transmit overruns, wraps
+0x0040          UNMATCHED        ro     0           [31:0] receive beats left uncorrected
+                                                    while enabled, wraps
+0x0044          OVERRUN          ro     0           [31:0] transmit overruns, wraps
 0x0048          SINGULAR         ro     0           [8p+s] segment s of path p singular or
                                                     empty in the last update
 0x1000 - 0x17FC COEF             ro     see below   coefficient readback window
@@ -154,9 +157,12 @@ Address         Name             Access Reset       Fields
 
 CTRL writes ENABLE, START and ABORT together, so software writes 3 to start an update and 5 to
 stop one while the canceller stays enabled. In revision 1.0 bit 2 of CTRL is reserved, so a write
-of 5 there only keeps the canceller enabled. SINGULAR is loaded when the solve of an update ends. Its bit is set when
-the segment's first pivot fails, before or after the penalty (an empty segment included). A weak
-later pivot drops its term without setting the bit.
+of 5 there only keeps the canceller enabled. SINGULAR is loaded one ``clk`` edge before the swap
+edge. Its bit is set when the segment's first pivot fails, before or after the penalty (an empty
+segment included). A weak later pivot drops its term without setting the bit.
+
+LAMBDA and PIVOT_FLOOR must be finite. LAMBDA must not be subnormal, and PIVOT_FLOOR must not be
+negative.
 
 START and STATUS timing
 -----------------------
@@ -372,10 +378,17 @@ AHB-Lite behaviour
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an
 ``hclk`` edge (NONSEQ and SEQ alike). IDLE and BUSY transfers get a zero-wait OKAY and do
 nothing. Every taken transfer crosses into the core and back, so ``ahb_hreadyout`` is low for
-five cycles of an isolated register access and five to seven of a readback (the readback waits
-up to two ``clk`` cycles for its bank). An access that follows the previous one at once waits up to
-two more cycles for the handshake to return to idle. While both clocks run and neither domain
-is in reset, every access completes within 10 wait states.
+five cycles of an isolated register read and five to seven of an isolated readback (the readback
+waits up to two ``clk`` cycles for its bank). An access is isolated when its address phase is
+sampled four or more ``hclk`` edges after the previous transfer completed. A read that follows the
+previous access sooner waits up to two more cycles for the handshake to return to idle. A write
+has seven wait states whether it is isolated or not. The block passes a write to the core no
+earlier than the third edge of its data phase (see Resets), and those two extra edges also cover
+the handshake's return to idle. While both clocks run and neither domain is in reset, every
+access completes within 10 wait states.
+
+``hclk`` may stop between transfers, after the cycle that completes one. The core and the streams
+carry on, and the next access waits as one that follows the previous at once.
 
 ERROR is the two-cycle response: one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
 then one with both high. ``ahb_hrdata`` is meaningful only in the completing cycle of an OKAY
@@ -387,8 +400,8 @@ Transfer                                            Response     Wait states bef
 ``ahb_hsize`` other than 2 (byte, halfword)         ERROR        none
 ``ahb_haddr[1:0]`` not 0                            ERROR        none
 any access while the core is in reset               ERROR        none
-address not in the register table                   ERROR        as a register access
-write to STATUS, UNMATCHED, OVERRUN, SINGULAR, COEF ERROR        as a register access
+address not in the register table                   ERROR        as an OKAY access
+write to STATUS, UNMATCHED, OVERRUN, SINGULAR, COEF ERROR        as an OKAY write
 write to ALIGN while ENABLE = 1                     OKAY,
                                                     ignored
 =================================================== ============ ===========================
@@ -404,12 +417,13 @@ Reset             Behaviour
 ================= ===============================================================================
 ``rst_n`` alone   Every ``clk`` register returns to its reset value, including ENABLE, the counters,
                   the beat counters, the FIFO, STATUS and the active-bank pointer (bank 0). An
-                  update in progress is abandoned. Memories keep their contents. Beats are ignored
-                  and ``clean_tvalid`` is low from the third ``clk`` edge after ``rst_n`` falls,
-                  and beats still inside the block are lost. Every AHB access ends with ERROR,
-                  including one that was outstanding when the reset started, unless the
-                  core had already executed it and its acknowledge reached ``hclk`` before the
-                  reset did. That access completes with OKAY.
+                  update in progress is abandoned. Memories keep their contents. Beats sampled at
+                  the third ``clk`` edge after ``rst_n`` falls may be taken or ignored. From the
+                  fourth edge on beats are ignored and ``clean_tvalid`` is low, and beats still
+                  inside the block are lost. Every AHB access ends with ERROR, including one
+                  that was outstanding when the reset started, unless the core had already
+                  executed it and its acknowledge reached ``hclk`` before the reset did. That
+                  access completes with OKAY.
 ``hresetn`` alone ``ahb_if`` returns to idle, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
                   ``ahb_hrdata`` 0, and no transfer is taken. The core, its registers, the streams
                   and any update carry on. A transfer cut short is executed in the core whole
@@ -417,22 +431,31 @@ Reset             Behaviour
 both              Both of the above.
 ================= ===============================================================================
 
-After ``rst_n`` rises, beats sampled at the first two ``clk`` edges are ignored and beats from the
-third edge on are taken. The core reset reaches ``hclk`` through two more flops, so an address
-phase at the first two ``hclk`` edges after ``rst_n`` rises gets ERROR, one at the third gets
-ERROR or is taken, and one from the fourth on is taken.
+The path from each reset pin to its synchronizer may take up to one core period (943 ps), so a
+synchronizer sees a change at its pin at the first edge after the change or at the second. After
+``rst_n`` rises, beats sampled at the first two ``clk`` edges are ignored, beats at the third may
+be ignored or taken, and beats from the fourth edge on are taken. The core reset reaches ``hclk``
+through two more flops. An address phase at the first two ``hclk`` edges after ``rst_n`` rises
+gets ERROR, one at the third or fourth gets ERROR or is taken, and one from the fifth on is
+taken. An address phase sampled more than four ``clk`` periods plus two ``hclk`` periods (8.8 ns)
+after ``rst_n`` falls gets ERROR without wait states. One sampled earlier may be taken, and then
+ends as an outstanding access does.
 
-The ``hclk`` reset ends at the second rising edge of ``hclk`` after ``hresetn`` rises (one edge
-later if ``hresetn`` rises within the setup time of an edge). The master must start no transfer
-before then, so the first address phase that the block can take is sampled at the third edge. An
-address phase offered earlier is ignored with ``ahb_hreadyout`` high and OKAY.
+The ``hclk`` reset ends at the second rising edge of ``hclk`` after ``hresetn`` rises, or at the
+third when ``hresetn`` rises less than 943 ps before the first edge. The master must start no
+transfer before then, so the first address phase that the block can take is sampled at the third
+edge, or at the fourth in the late case. An address phase offered earlier is ignored with
+``ahb_hreadyout`` high and OKAY.
 
 A transfer whose data phase is cut by ``hresetn`` may or may not execute in the core, and
-verification must accept both. A write that executes stores the HWDATA of its data phase as one
-whole word, never a mix of two values. The block samples HWDATA at the first ``hclk`` edge of
-the data phase at which the crossing is idle (the end of the first data-phase cycle for an
-isolated transfer), and AHB-Lite holds HWDATA stable through the data phase, so that word is the
-transfer's write data.
+verification must accept both. The block samples a write's HWDATA at the first ``hclk`` edge of
+its data phase. It passes the write to the core no earlier than the third data-phase edge, and
+only while its synchronized bus reset is still clear, which shows that ``hresetn`` was high at the
+first data-phase edge. A write cut by ``hresetn`` therefore either does not execute or stores, as
+one whole word, the HWDATA that the master drove before ``hresetn`` fell. The one exception is a
+fall of ``hresetn`` less than 943 ps before the first data-phase edge, which the synchronizer can
+still sample high while the data flops already take some or all bits of a new value that the
+master drives after the fall. That write executes with the word so sampled.
 
 After a core reset the canceller is disabled and has no coefficients, ALIGN must be written
 and calibrated, and an update must run before it cancels anything.
@@ -459,6 +482,9 @@ in the same or the previous cycles      equals the sequential sum. Not visible a
 transmit beats less than 4 cycles apart Overrun: see Transmit.
 estimate later than its receive beat    The receive beat leaves uncorrected and counts as
                                         unmatched. Later pairings are unaffected.
+receive stream leading or trailing its  Beats still pair by number, as under Transmit. A receive
+partners (a pause of one stream alone)  beat whose partner is not yet processed, or was dropped,
+                                        leaves uncorrected and counts as unmatched.
 more than 32 estimates waiting          The oldest entry is dropped.
 ALIGN write while ENABLE = 1            Ignored with OKAY.
 ALIGN write while disabled              Used from the next enable, and by every capture that
@@ -509,11 +535,9 @@ reset starts                            when the core had executed it and its ac
                                         reached ``hclk`` before the reset did (see Resets).
                                         Either way the reset abandons the update and leaves
                                         BUSY and ABORTED clear.
-ABORT in the first access after a core  The response follows Resets: ERROR for an address phase
-reset ends                              at the first two ``hclk`` edges after ``rst_n`` rises,
-                                        ERROR or OKAY at the third, OKAY from the fourth. The
-                                        ABORT changes nothing in any of them, since a core
-                                        reset leaves no update running.
+ABORT in the first access after a core  The response follows the ``hclk`` edges given under
+reset ends                              Resets. The ABORT changes nothing in any of them, since
+                                        a core reset leaves no update running.
 ABORT write cut by an ``hclk`` reset    Executed whole or not at all, so the update is either
                                         stopped or carries on. Verification accepts both.
 ABORT in the first access after an      Executed as usual. An ``hclk`` reset does not touch the

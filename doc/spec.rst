@@ -211,20 +211,29 @@ between core resets, however often the canceller is enabled. The phase of the tw
 a core reset ends can move the start of the receive count by one beat, so ALIGN is calibrated
 again after each core reset.
 
-The FIFO has 32 entries of {beat number mod 64, valid, estimate of both paths}, kept in push
-order. A processed beat pushes a valid entry and an overrun beat pushes an invalid one, both 12
-cycles after the beat is sampled. When receive beat r arrives while the canceller is enabled,
-k = (r - ALIGN) mod 64. Entries are discarded from the head while the head is older than k
-(mod-64 distance k - number of 1 to 31). If the head then has number k and is valid, its
-estimate is subtracted and the entry is popped. Otherwise the beat leaves uncorrected and the
-UNMATCHED counter increments. An invalid head with number k stays in the FIFO, and the next
-receive beat discards it. One late estimate or one overrun therefore costs one beat and never
-shifts later pairings. A receive beat that arrives while enabled before the receive counter
-has started also leaves uncorrected and counts as unmatched.
+The FIFO has 32 entries of {transmit beat number, valid, estimate of both paths}, kept in push
+order. The number is the transmit beat count, 16 bits wide. A processed beat pushes a valid
+entry and an overrun beat pushes an invalid one, both 12 cycles after the beat is sampled. When
+receive beat r arrives while the canceller is enabled, k = (r - ALIGN) mod 65,536. Entries are
+discarded from the head while the head is older than k, which means that (k - number) mod 65,536
+is 1 to 32,767. If the head then has number k and is valid, its estimate is subtracted and the
+entry is popped. Otherwise the beat leaves uncorrected and the UNMATCHED counter increments. An
+invalid head with number k stays in the FIFO, and the next receive beat discards it. One late
+estimate or one overrun therefore costs one beat and never shifts later pairings. A receive beat
+that arrives while enabled before the receive counter has started also leaves uncorrected and
+counts as unmatched.
 
-Two more rules bound the FIFO. A push into a full FIFO overwrites the oldest entry, and every
-cycle with CTRL.ENABLE clear empties the entries that have landed. An entry still in the
-pipeline when ENABLE is set again lands normally.
+Pairing follows the rule that transmit beat k pairs with receive beat k + ALIGN exactly while
+every waiting entry's number lies within 32,767 below or 32,768 above k. That covers a receive
+stream that leads or trails its partners by up to 32,767 beats, for example after a pause of one
+stream alone. A receive beat whose partner has not been processed yet, or has been dropped, then
+finds no entry and leaves uncorrected. Beyond that range the 16-bit numbers wrap, so an entry can
+look older or newer than it is.
+
+Two more rules bound the FIFO. A push into a full FIFO overwrites the oldest entry, but a push
+and a pop at one edge leave the number of entries unchanged, so nothing is dropped. Every cycle
+with CTRL.ENABLE clear empties the entries that have landed, and an entry still in the pipeline
+when ENABLE is set again lands normally.
 
 FIFO depth example: with ALIGN = 31 receive beat r pairs with transmit beat r-31, and the
 entries of transmit beats r-31 to r can all be waiting. Receive beat r arrives no earlier than
@@ -789,8 +798,8 @@ The streams average one beat every 4.315 cycles, which leaves 7% of headroom. Th
 of the testbench feeds beats exactly four cycles apart and measures 2.0 cycles per cleaned
 sample. The single lane spends 54 cycles per captured beat, 27 for each path. The next update
 can take effect 16 edges after the swap edge, and software must first see BUSY clear and write
-START, two AHB transfers of about 16 cycles each. Updates can therefore follow each other about
-once per 18,350 cycles (17 us) in the worst case of the update cycle budget.
+START, a read of about 16 cycles and a write of about 21. Updates can therefore follow each other
+about once per 18,350 cycles (17 us) in the worst case of the update cycle budget.
 
 Cancellation depth
 ==================
@@ -798,7 +807,39 @@ Cancellation depth
 The cancellation depth is the PIM power in the receive input over the PIM power left in the
 cleaned output, with the receive noise taken out, after one update on the workload signal with
 PIM injected from known coefficients. The specification requires at least 25 dB on each path
-after one update.
+after one update. The figure holds for the workload signal below, which the model generates
+from a seed, and is not claimed for other signals or settings.
+
+=================== ===========================================================================
+Item                Workload signal
+=================== ===========================================================================
+transmit            per path, nine equal tones with random phases on distinct random bins from
+                    -40 to 40 of a 256-point grid over the sample rate (up to 38.4 MHz from the
+                    carrier), so the stream repeats every 256 beats. Envelope peak -4 dBFS, mean
+                    power -10 to -12.5 dBFS.
+PIM                 x|x|^2 and x|x|^4 at taps n, n-1 and n-2, with x in full-scale units and
+                    the coefficients below in every segment, 31 to 35 dB below the transmit
+                    power
+receive             PIM of transmit beat r - ALIGN plus complex Gaussian noise at -85 dBFS,
+                    rounded to 16 bits
+THR0 to THR6        envelope powers of -40, -35, -30, -25, -17, -12 and -8 dBFS (3, 10, 33,
+                    104, 654, 2068 and 5193)
+SHIFT3, SHIFT5      the largest shifts that never saturate a tap-n term, 0x157AEFFF and
+                    0x08BFFFFF
+LAMBDA, PIVOT_FLOOR 4.0 and 16.0
+ALIGN               5
+=================== ===========================================================================
+
+======= ============== ============== ============== ============== ============== ======
+Path    x|x|^2, n      x|x|^2, n-1    x|x|^2, n-2    x|x|^4, n      x|x|^4, n-1    x|x|^4,
+                                                                                   n-2
+======= ============== ============== ============== ============== ============== ======
+0       0.12+0.06j     -0.018+0.012j  0.006-0.003j   -0.048+0.024j  0.003j         0
+1       -0.09+0.12j    0.018+0.012j   -0.006j        0.036-0.018j   -0.003+0.0018j 0
+======= ============== ============== ============== ============== ============== ======
+
+The model test below draws the tones, phases and noise from seeds 1 to 8, and the testbench's
+``workload`` case uses seed 1 with its capture starting at transmit beat 17.
 
 =================================================== =================================
 Measurement                                         Depth
@@ -829,6 +870,8 @@ Clock      Period   Domain                           Notes
 ``hclk``   2.5 ns   ``ahb_if``                       asynchronous to ``clk``
 both       10 ns    scan shift mode ``shift``        ``scan_en`` high
 ========== ======== ================================ ====================================
+
+``hclk`` runs at 2.5 ns. Other periods are outside this specification.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Every path between the two
 clocks is limited to one core period (943 ps) of delay and carries no other exception.
@@ -888,10 +931,10 @@ a transfer that a reset cuts.
 
 Both resets have a minimum length of 16 ``hclk`` cycles (40 ns, 42 ``clk`` cycles) with both
 clocks running. The longest chain that a core reset must clear is its crossing into ``hclk`` (up
-to three ``hclk`` cycles), the two-cycle ERROR of an outstanding access, and the fall of ``req``
-back through the core's synchronizer (up to three ``clk`` cycles, about one ``hclk`` cycle).
-That is about seven ``hclk`` cycles, and 16 leaves more than twice that. The ``clk`` side of 42 cycles
-also covers the 12-cycle canceller pipeline.
+to four ``clk`` and two ``hclk`` periods, 8.8 ns, with the pin path), the two-cycle ERROR of an
+outstanding access, and the fall of ``req`` back through the core's synchronizer (up to three
+``clk`` cycles, about one ``hclk`` cycle). That is about seven ``hclk`` cycles, and 16 leaves more
+than twice that. The ``clk`` side of 42 cycles also covers the 12-cycle canceller pipeline.
 
 No legal stimulus can therefore leave ``req`` high when the core leaves reset. After that chain
 ``req`` stays low for the rest of the reset, and the release reaches ``ahb_if`` two ``hclk`` flops
@@ -1095,11 +1138,21 @@ Scan
 ====
 
 Every flop is mapped to a type with a scan twin (DFFHQx4 is not used), then replaced by an SDFH
-flop and stitched by location into eight chains. Chains 0 to 6 are in the ``clk`` domain
-and chain 7 holds the ``hclk`` flops of ``ahb_if``, about 110 of them. The roughly 6,900 ``clk``
-flops give about 990 per chain, about 10 us of shift at 100 MHz. No chain ends on the first
-stage of a synchronizer. In shift mode both clocks run at 10 ns, ``scan_en`` is the test enable
-of every clock gate, and ``scan_out`` is tied low in the RTL and connected by the flow.
+flop and stitched by location into eight chains. Chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``hclk`` flops of ``ahb_if`` and its two reset synchronizers. The placed design has
+these lengths:
+
+======== ======== ================
+Chain    Clock    Flops
+======== ======== ================
+0 to 5   ``clk``  1,563 each
+6        ``clk``  1,562
+7        ``hclk`` 137
+======== ======== ================
+
+One load of the longest chain takes 1,563 shift cycles, 15.6 us at 100 MHz. No chain ends on
+the first stage of a synchronizer. In shift mode both clocks run at 10 ns, ``scan_en`` is the test
+enable of every clock gate, and ``scan_out`` is tied low in the RTL and connected by the flow.
 
 Kit update and ECO readiness
 ============================
