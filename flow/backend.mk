@@ -18,6 +18,7 @@ PORT_SKEW_LIMIT      = 30
 # Useful skew for the solver's word registers (flow/lib/backend.tcl, delay_capture)
 SKEW_LATE_PINS       = u_solver.word[*]_reg/CLK
 SKEW_BUFFER          = BUFx4_ASAP7_75t_L
+SKEW_STAGES          = 3
 CTS_REPAIR_TNS      ?= 20
 HOLD_MARGIN          = 10
 
@@ -59,7 +60,7 @@ LEF_FILES       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CTS_INPUTS    = $(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl flow/lib/kit.tcl flow/lib/backend.tcl \
                 $(SDC_FUNC)
 CTS_VARS      = MACROS VT_LIST CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                CTS_CLUSTER_DIAMETER PORT_SKEW_LIMIT SKEW_LATE_PINS SKEW_BUFFER CTS_REPAIR_TNS SETUP_MARGIN \
+                CTS_CLUSTER_DIAMETER PORT_SKEW_LIMIT SKEW_LATE_PINS SKEW_BUFFER SKEW_STAGES CTS_REPAIR_TNS SETUP_MARGIN \
                 HOLD_MARGIN \
                 PLACE_MAX_UTIL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_INPUTS  = $(BUILD_DIR)/5_cts.odb flow/scripts/route.tcl flow/lib/kit.tcl flow/lib/backend.tcl \

@@ -1,3 +1,5 @@
+# Revision 1.1 as an ECO on the successor. It runs at commit 7929daa, where the Makefile builds
+# build/thornback_abort/; the tree now holds the abort in its RTL and this file is not run.
 include = "signoff/thornback.limits.toml"
 design = "build/thornback_abort/design.json"
 patience = 4

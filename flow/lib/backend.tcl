@@ -226,7 +226,7 @@ proc upsize_late_port_branches {outside limit levels buffer_master} {
 }
 
 # One buffer ahead of a group of register clock pins on each leaf net that feeds them
-proc delay_capture {pattern buffer_master} {
+proc delay_capture {pattern buffer_master {stage 0}} {
   set pins [get_pins $pattern]
   if {[llength $pins] == 0} {
     error "delay_capture: no pin matches $pattern"
@@ -238,7 +238,7 @@ proc delay_capture {pattern buffer_master} {
   set count 0
   dict for {net loads} $leaves {
     insert_buffer -buffer_cell $buffer_master -net [get_nets $net] -load_pins [get_pins $loads] \
-      -buffer_name skew_buffer_$count -net_name skew_net_$count
+      -buffer_name skew_buffer_${stage}_$count -net_name skew_net_${stage}_$count
     incr count
   }
   puts "useful skew: $count buffers ahead of [llength $pins] clock pins"

@@ -171,8 +171,8 @@ in the specification's core size section.
 | `tools/solver_program/` | generator of the solver's program table in `rtl/solver.sv` |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys script, OpenROAD Tcl library and stage scripts, settings, floorplan checker |
-| `eco/` | revision 1.1's patches to the RTL, model, bench and the successor's netlist |
-| `signoff/` | sign-off configurations of the base, the successor and revision 1.1, the specification's limits and the open items |
+| `eco/` | revision 1.1's ECO (patches to the RTL, model and bench and to the successor's netlist), which runs at commit 7929daa |
+| `signoff/` | sign-off configurations of the base and the successor, revision 1.1's (run at 7929daa), the specification's limits and the open items |
 | `doc/` | specification, interface, design review and chip integration notes |
 | `runs/` | run table, run records and layout pictures |
 
@@ -191,13 +191,12 @@ The test command is
 
 It runs two parts side by side, each into its own log under `build/thornback/ci/`, and prints
 both logs once both have ended. It fails when either part fails. The function checks
-(`make ci-function`) run in three parts side by side, each printed when it ends
-(runs/ci_function_parts.rst): the model tests, the random-start check of the clock gates, the
-lane-order assertion bound into the bench (`tests/lane_order.sh`), the four-state simulation
-and the equivalence proofs of the surviving mutants (`make ci-function-tests`);
+(`make ci-function`) run in two parts side by side, each printed when it ends: the model tests,
+the random-start check of the clock gates, the lane-order assertion bound into the bench
+(`tests/lane_order.sh`), the four-state simulation and the equivalence proofs of the surviving
+mutants (`make ci-function-tests`), and
 `signoff run signoff/thornback.toml --only lock,design,bench,coverage,mutants`
-(`make ci-function-signoff`); and revision 1.1's patched copy with its model tests and
-`signoff run signoff/thornback_abort.toml --only design,bench` (`make ci-function-abort`). The flow check
+(`make ci-function-signoff`). The flow check
 (`make ci-flow`) runs the flow through global placement with the floorplan checker and
 `signoff run --early` on the placed database. `.ci/run` pins the flow to two fifths of the
 cores that it may use, with as many threads, and the function checks to the rest.
@@ -221,10 +220,7 @@ builds everything to the GDS and runs every check of `signoff run signoff/thornb
 modes and at every corner, and then the project's own checks. While the base is judged, the
 kit-update successor is built from the base's `6_eco.odb` (`make kit-eco`, log in
 `build/thornback_eco/make.log`), and then `signoff run signoff/thornback_eco.toml` and
-`make kit-eco-check` judge it. Revision 1.1 is built from the successor's routed database while
-the successor is judged (`make abort-eco`, log in `build/thornback_abort/make.log`), and then
-`signoff run signoff/thornback_abort.toml` and `make abort-checks` judge it. The target fails if
-any part fails. Each step's length and peak memory, and the machine's memory every 20 s, go to
+`make kit-eco-check` judge it. The target fails if any part fails. Each step's length and peak memory, and the machine's memory every 20 s, go to
 `build/run/`, and the run ends with a table of them (`build/run/stage_report.txt`). The own
 checks cover what `signoff` does not judge:
 
@@ -240,9 +236,8 @@ runs/targets_check.rst). Detailed routing runs on ROUTE_THREADS threads (eight b
 every other stage on THREADS (four by default). A detailed route needs about 25 GB, so two of
 them, or one beside a sign-off run, do not fit in 48 GB: `make signoff` holds a lock file
 (ROUTE_LOCK, or `build/thornback/signoff.lock` without it) for the base's sign-off run, and the
-successor's detailed route waits for that lock. Revision 1.1's detailed route (ABORT_ROUTE_THREADS,
-eleven) and the successor's sign-off take the same lock one after the other. Other jobs that
-share the machine can take ROUTE_LOCK too.
+successor's detailed route waits for that lock. Other jobs that share the machine can take
+ROUTE_LOCK too.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, as a run of record must.
 
     make kit-eco
@@ -256,17 +251,6 @@ when a hold miss is left at FF or TT, or when SS setup, slew or capacitance fail
 swaps. `make kit-eco-check`
 holds it to the kit update's own targets (no barred instance, macros, pins and supply wires as
 in the base), and `signoff/thornback_eco.toml` signs it off.
-
-    make abort-eco
-
-builds revision 1.1 in `build/thornback_abort/` from the successor's routed database before
-fill: the patched copy and its synthesis, then the gate-level patch with its new cells placed
-beside their pins and every other cell locked, a detailed route, the successor's threshold
-swaps, fill and the stream (runs/abort_eco.rst). `make abort-function` runs the model tests,
-random starts, lane order, four-state run and mutant proofs inside the patched copy, and
-`make abort-checks` adds the kit update's checks, `make targets`'s checks and the scan shift on
-the patched database. `signoff/thornback_abort.toml` signs it off with the same limits and its
-own goals.
 
     make views
 
