@@ -16,7 +16,7 @@ CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 40
 PORT_SKEW_LIMIT      = 30
 # Useful skew for the solver's word registers (flow/lib/backend.tcl, delay_capture)
-SKEW_LATE_PINS       = u_solver.word[*]_reg/CLK
+SKEW_LATE_PINS       = u_solver.word[*]_reg/CLK u_solver.issuing_reg/CLK
 SKEW_BUFFER          = BUFx4_ASAP7_75t_L
 SKEW_STAGES          = 3
 CTS_REPAIR_TNS      ?= 20

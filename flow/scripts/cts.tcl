@@ -36,12 +36,13 @@ for {set levels 3} {$levels <= 7 && [llength $late] > 0} {incr levels 2} {
 }
 
 # Useful skew
-# The solver's word registers capture the accumulator banks' read data, which starts with the
-# macro's 240 ps clock-to-output on the macro branch, about 60 ps after the solver's own leaves.
-# Every path that they launch has more than 100 ps to spare, so SKEW_STAGES buffers in series
-# ahead of their clock pins move about 22 ps each from those paths to the read paths. On the
-# tree of run release_1_2 one buffer left the read paths at -35.4 ps and three gave +10.1 ps,
-# with 85 ps left on the paths that the registers launch.
+# The solver's word registers and its issue flag capture the accumulator banks' read data, which
+# starts with the macro's 240 ps clock-to-output on the macro branch, about 60 ps after the
+# solver's own leaves. Every path that they launch has more than 100 ps to spare, so SKEW_STAGES
+# buffers in series ahead of their clock pins move about 22 ps each from those paths to the read
+# paths. On the tree of run release_1_2 one buffer left the read paths at -35.4 ps and three gave
+# +10.1 ps, with 85 ps left on the paths that the word registers launch. The issue flag's read
+# path was then the worst at -14.2 ps, with 611 ps to spare on the paths that it launches.
 for {set stage 0} {$stage < $::env(SKEW_STAGES)} {incr stage} {
   delay_capture $::env(SKEW_LATE_PINS) $::env(SKEW_BUFFER) $stage
   detailed_placement
