@@ -48,6 +48,12 @@ module thornback_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+  // A master in reset drives IDLE and its reset value of HWDATA from the moment hresetn falls
+  logic [1:0] bus_htrans;
+  logic [31:0] bus_hwdata;
+  assign bus_htrans = (hresetn !== 1'b1) ? 2'b00 : ahb_htrans;
+  assign bus_hwdata = (hresetn !== 1'b1) ? 32'd0 : ahb_hwdata;
+
   thornback dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -61,10 +67,10 @@ module thornback_tb;
     .clean_tvalid(clean_tvalid),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
+    .ahb_htrans(bus_htrans),
     .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
+    .ahb_hwdata(bus_hwdata),
     .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
@@ -555,6 +561,33 @@ module thornback_tb;
       @(posedge clk);
   endtask
 
+  // The receive stream stops at once for the given cycles while transmit runs on, then resumes
+  // at its pace that much further behind
+  task automatic receive_stall(int cycles);
+    foreach (rx_pending[k])
+      rx_pending[k].at += cycles;
+    last_rx_edge += cycles;
+    gen_lead += cycles;
+  endtask
+
+  // Receive beats held back leave one per cycle from now on, until the stream is back at lead
+  task automatic receive_catch_up(int lead);
+    foreach (rx_pending[k])
+      rx_pending[k].at = cycle + 1 + k;
+    last_rx_edge = cycle + rx_pending.size();
+    gen_lead = lead;
+  endtask
+
+  // The transmit stream stops alone for the given beat periods while receive beats without a
+  // partner keep arriving every four cycles
+  task automatic transmit_stall(int beats);
+    gen_hold = 1;
+    for (int k = 0; k < beats; k++)
+      schedule_rx(last_rx_edge + 4, '0, new_noise(), 1'b0);
+    wait_cycles(4 * beats);
+    gen_hold = 0;
+  endtask
+
   // ---------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------
@@ -585,6 +618,11 @@ module thornback_tb;
   longint result_lo;
   longint result_hi;
   bit result_aborted;
+  int result_waits;
+  bit request_behind;
+  logic [31:0] ahead_rdata;
+  bit ahead_error;
+  event address_phase_edge;
 
   task automatic ahb_request(input bit now, input bit write, input logic [15:0] address, input logic [2:0] size,
                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
@@ -610,6 +648,15 @@ module thornback_tb;
     ahb_request(0, write, address, size, wdata, rdata, error, lo, hi, aborted);
   endtask
 
+  // Address phase offered in the data phase of a STATUS read that goes just before it. The read's
+  // word and response are left in ahead_rdata and ahead_error.
+  task automatic ahb_transfer_behind_read(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                          output logic [31:0] rdata, output bit error,
+                                          output longint lo, output longint hi, output bit aborted);
+    request_behind = 1;
+    ahb_request(0, write, address, 3'd2, wdata, rdata, error, lo, hi, aborted);
+  endtask
+
   // Address phase sampled by the next rising edge, for the first cycle after a reset
   task automatic ahb_transfer_now(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                                   output logic [31:0] rdata, output bit error,
@@ -620,16 +667,35 @@ module thornback_tb;
   initial begin
     request_pending = 0;
     request_done = 0;
+    request_behind = 0;
     forever begin
       wait (request_pending);
       request_pending = 0;
       if (!request_now)
         @(negedge hclk);
+      if (request_behind) begin
+        request_behind = 0;
+        ahb_read_ahead();
+      end
       ahb_transfer_body(request_write, request_address, request_size, request_wdata,
                         result_rdata, result_error, result_lo, result_hi, result_aborted);
       request_done = 1;
     end
   end
+
+  // STATUS read left in its data phase
+  task automatic ahb_read_ahead();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = $urandom;
+    while (ahb_hreadyout !== 1'b1)
+      @(negedge hclk);
+    @(posedge hclk);
+    @(negedge hclk);
+  endtask
 
   task automatic ahb_transfer_body(input bit write, input logic [15:0] address, input logic [2:0] size,
                                    input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
@@ -653,8 +719,11 @@ module thornback_tb;
       waits++;
       @(negedge hclk);
     end
+    ahead_rdata = ahb_hrdata;
+    ahead_error = (ahb_hresp === 1'b1);
     @(posedge hclk);
     lo = cycle;
+    -> address_phase_edge;
     if (hresetn !== 1'b1) begin
       aborted = 1;
       @(negedge hclk);
@@ -682,6 +751,7 @@ module thornback_tb;
       end
       @(negedge hclk);
     end
+    result_waits = waits;
     rdata = ahb_hrdata;
     error = (ahb_hresp === 1'b1);
     @(posedge hclk);
@@ -744,13 +814,6 @@ module thornback_tb;
       fail($sformatf("%s: %s of %h size %0d gave OKAY, expected ERROR", what, write ? "write" : "read", address, size));
   endtask
 
-  // HWDATA at every hclk edge while a cut write is watched
-  bit hwdata_logging;
-  logic [31:0] hwdata_seen[$];
-  always @(posedge hclk)
-    if (hwdata_logging)
-      hwdata_seen.push_back(ahb_hwdata);
-
   // Response shape per AHB-Lite: OKAY when idle, ERROR for exactly two cycles
   bit ahb_data_phase;
   bit ahb_error_first;
@@ -779,7 +842,7 @@ module thornback_tb;
       end
       ahb_error_first = ahb_data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
       if (ahb_hreadyout === 1'b1)
-        ahb_data_phase = (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+        ahb_data_phase = (ahb_hsel === 1'b1 && bus_htrans[1] === 1'b1);
     end
   end
 
@@ -1090,7 +1153,7 @@ module thornback_tb;
   // Replays the trace at the design's estimate latency and then at each one up to the limit,
   // and keeps the first that explains every cleaned beat
   task automatic judge_trace(longint from_edge, longint to_edge, output StreamJudge judge);
-    string first_failure;
+    string failures[$];
     for (int latency = ESTIMATE_LATENCY_DESIGN; latency <= ESTIMATE_LATENCY_LIMIT; latency++) begin
       estimate_latency = latency;
       judge = new(from_edge, to_edge);
@@ -1098,10 +1161,10 @@ module thornback_tb;
         $display("cleaned stream replayed with an estimate latency of %0d cycles", latency);
         return;
       end
-      if (latency == ESTIMATE_LATENCY_DESIGN)
-        first_failure = judge.failure;
+      failures.push_back($sformatf("at an estimate latency of %0d cycles: %s", latency, judge.failure));
     end
-    fail($sformatf("cleaned stream: %s", first_failure));
+    foreach (failures[k])
+      fail({"cleaned stream ", failures[k]});
     estimate_latency = ESTIMATE_LATENCY_DESIGN;
     judge = null;
   endtask
@@ -2342,7 +2405,8 @@ module thornback_tb;
     lag_depth_hi = cycle;
   endtask
 
-  // Enable phases, overruns, late estimates, ALIGN while enabled, hclk reset in traffic
+  // Enable phases, overruns, late estimates, ALIGN while enabled, hclk reset in traffic, and
+  // pauses of one stream alone
   task automatic run_stream();
     int set_index;
     logic [31:0] data;
@@ -2462,10 +2526,77 @@ module thornback_tb;
     stream_beats(40);
     stream_drain();
     check_counters("stream");
+    paused_streams();
 
     check_stream();
     check_depth("stream");
     check_window_depth(lag_depth_lo, lag_depth_hi, "update with a lagging receive stream");
+  endtask
+
+  // Both streams restarted in step with the canceller disabled: receive beat n comes in the
+  // cycle of transmit beat n, so each receive beat follows its partner by ALIGN beats
+  task automatic restart_in_step(int align);
+    stream_drain();
+    ahb_write(CTRL, 32'd0);
+    ahb_write(ALIGN, 32'(align));
+    set_receive_lead(align);
+    injector.clear();
+    stream_start(0, 4 * align);
+  endtask
+
+  // One stream paused alone, with coefficients in place. The replay judges every receive beat
+  // by its number, so a beat whose partner was dropped or is not yet processed must pass
+  // unchanged and count as unmatched, and one whose partner waits must take its estimate.
+  task automatic paused_streams();
+    int trail;
+    int lead;
+
+    // receive stream stopped until it trails by 64 to 100 beats, then caught up
+    restart_in_step(8);
+    ahb_write(CTRL, 32'd1);
+    stream_beats(40);
+    trail = 0;
+    for (int next = 64 + $urandom_range(8, 0); next <= 100; next += 9) begin
+      receive_stall(4 * (next - trail));
+      stream_beats(next - trail + 24);
+      trail = next;
+    end
+    $display("receive stream trailing by up to %0d beats at ALIGN 8", trail);
+    receive_catch_up(4 * 8);
+    stream_beats(80);
+    stream_drain();
+    check_counters("receive stream trailing");
+
+    // transmit stream stopped until the receive stream leads by 33 to 100 beats, then back in step
+    restart_in_step(7);
+    ahb_write(CTRL, 32'd1);
+    stream_beats(40);
+    lead = 0;
+    for (int next = 33 + $urandom_range(8, 0); next <= 100; next += 9) begin
+      transmit_stall(next - lead);
+      stream_beats(24);
+      lead = next;
+    end
+    $display("receive stream leading by up to %0d beats at ALIGN 7", lead);
+    receive_stall(4 * lead);
+    stream_beats(lead + 40);
+    stream_drain();
+    check_counters("receive stream leading");
+
+    // ENABLE set while the receive stream trails, which then stops for 600 cycles and catches up
+    for (int form = 0; form < 2; form++) begin
+      restart_in_step(form ? 26 : 31);
+      receive_stall(4 * (form ? 11 : 10));
+      stream_beats(40);
+      ahb_write(CTRL, 32'd1);
+      receive_stall(600);
+      wait_cycles(600);
+      receive_catch_up(4 * (form ? 26 : 31));
+      stream_beats(100);
+      stream_drain();
+      check_counters($sformatf("ENABLE with the receive stream %0d beats behind at ALIGN %0d",
+                               form ? 11 : 10, form ? 26 : 31));
+    end
   endtask
 
   // Segment 7 of path 0 holds one strong beat alone, and THR6 and SHIFT3 make its penalty weight
@@ -2516,7 +2647,11 @@ module thornback_tb;
       snapshot = config_set.copy();
       natural_random();
       inject_set = natural_in(snapshot);
-      start_update(0);
+
+      // Update 2 is judged on its exact burst, so the transmit stream holds while its START is
+      // in flight. A beat sampled between the START edge and the write's completion would move
+      // k0 without the bench knowing.
+      start_update(u == 1);
       if (u == 1) begin
         carry_k0 = capture_k0;
         spike_beat = carry_k0 + 128;
@@ -2653,8 +2788,6 @@ module thornback_tb;
           done = 0;
           error = 0;
           aborted = 0;
-          hwdata_seen.delete();
-          hwdata_logging = write;
           fork
             begin
               if (write)
@@ -2679,26 +2812,20 @@ module thornback_tb;
             end
           join
           wait_hclk(4);
-          hwdata_logging = 0;
 
           if (!write && done && !error && rdata !== pivot)
             fail($sformatf("%s: read returned %h with OKAY, register holds %h", what, rdata, pivot));
           if (kind == 1) begin
             // A write whose data phase the reset cuts may take effect or not. If it does, it
-            // stores the HWDATA of the end of its data phase, which is one of the values the
-            // bus held at an hclk edge in that window, never bits of two of them.
+            // stores the word sampled at the first data-phase edge with hresetn still high,
+            // which is the master's write data and never the zero it drives in reset.
             if (write && done && !error)
               expect_read(LAMBDA, 32'hFFFFFFFF, new_lambda, what);
             else begin
-              bit known;
               ahb_read(LAMBDA, rdata);
-              known = (rdata === old_lambda);
-              foreach (hwdata_seen[k])
-                if (rdata === hwdata_seen[k])
-                  known = 1;
-              if (!known)
-                fail($sformatf("%s: LAMBDA reads %h, neither old %h nor a whole HWDATA of the cut data phase",
-                               what, rdata, old_lambda));
+              if (rdata !== old_lambda && rdata !== new_lambda)
+                fail($sformatf("%s: LAMBDA reads %h, neither old %h nor written %h",
+                               what, rdata, old_lambda, new_lambda));
             end
             expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, pivot, what);
             expect_read(SHIFT3, 32'hFFFFFFFF, shift, what);
@@ -2714,9 +2841,75 @@ module thornback_tb;
           expect_read(SHIFT3, 32'hFFFFFFFF, ~shift, {what, ", next write"});
           expect_read(PIVOT_FLOOR, 32'hFFFFFFFF, (kind == 1) ? pivot : 32'h3F800000, {what, ", next read"});
         end
+    cut_writes();
     stream_drain();
     abort_resets();
     check_stream();
+  endtask
+
+  // Writes to THR1 cut by an hclk reset in each cycle of their data phase, isolated and with the
+  // address phase inside the data phase of a STATUS read. The master drives zero on HWDATA from
+  // the fall, so THR1 must read its old value or the written word, never zero.
+  localparam logic [15:0] THR1 = THR0 + 16'd4;
+  localparam logic [31:0] THR1_OLD = 32'h0000FFFF;
+  localparam logic [31:0] THR1_WRITTEN = 32'h000067FB;
+
+  task automatic cut_write(bit behind, int data_cycle, string what, output int waits);
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint lo;
+    longint hi;
+
+    ahb_write(THR1, THR1_OLD);
+    fork
+      begin
+        if (behind)
+          ahb_transfer_behind_read(1, THR1, THR1_WRITTEN, rdata, error, lo, hi, aborted);
+        else
+          ahb_transfer(1, THR1, 3'd2, THR1_WRITTEN, rdata, error, lo, hi, aborted);
+        waits = result_waits;
+      end
+      if (data_cycle > 0) begin
+        @(address_phase_edge);
+        wait_hclk(data_cycle - 1);
+        random_delay();
+        hresetn = 1'b0;
+        wait_hclk(16);
+        random_delay();
+        hresetn = 1'b1;
+      end
+    join
+    wait_hclk(4);
+
+    if (behind && ahead_error)
+      fail($sformatf("%s: STATUS read ahead of the write got ERROR", what));
+    else if (behind)
+      expect_status(ahead_rdata, 0, 0, {what, ", STATUS read ahead of the write"});
+    ahb_read(THR1, data);
+    if (!aborted && !error && data !== THR1_WRITTEN)
+      fail($sformatf("%s: write completed with OKAY, THR1 reads %h", what, data));
+    else if (data !== THR1_OLD && data !== THR1_WRITTEN)
+      fail($sformatf("%s: THR1 reads %h, neither its old value %h nor the written %h", what, data, THR1_OLD, THR1_WRITTEN));
+  endtask
+
+  task automatic cut_writes();
+    int waits;
+    int data_cycles;
+    int cut_waits;
+    string where;
+
+    for (int behind = 0; behind < 2; behind++) begin
+      where = behind ? "write behind a STATUS read" : "isolated write";
+      cut_write(behind, 0, where, waits);
+      $display("%s: %0d wait states", where, waits);
+      data_cycles = waits + 1;
+      for (int data_cycle = 1; data_cycle <= data_cycles; data_cycle++)
+        for (int trial = 0; trial < 2; trial++)
+          cut_write(behind, data_cycle, $sformatf("%s cut by hresetn in data-phase cycle %0d", where, data_cycle),
+                    cut_waits);
+    end
   endtask
 
   // Full-scale constant-envelope tone, all in segment 7
@@ -2900,7 +3093,10 @@ module thornback_tb;
     while (cycle < copy_edge - 71)
       @(posedge clk);
     ahb_write(LAMBDA, LAMBDA_NEGATIVE);
-    while (cycle < copy_edge - 24)
+
+    // An isolated write completes within 9.5 hclk cycles (26 clk cycles) of being issued: the
+    // wait for a falling edge, its address phase and a data phase of seven wait states.
+    while (cycle < copy_edge - 30)
       @(posedge clk);
     ahb_transfer(1, PIVOT_FLOOR, 3'd2, floor_mid, rdata, error, before_lo, before_hi, aborted);
     if (error || aborted || before_hi > copy_edge - 1)
@@ -3057,9 +3253,10 @@ module thornback_tb;
     abort_continuity();
   endtask
 
-  // Write to LAMBDA with a one-cycle core reset in the fourth hclk cycle of its data phase.
-  // The pulse runs in its own process beside the master. It is outside the specification,
-  // whose core reset lasts at least 16 hclk cycles.
+  // Write to LAMBDA with a one-cycle core reset in the sixth hclk cycle of its data phase. The
+  // write reaches the core from the third data-phase edge, so the pulse lands after the core
+  // has executed it and before the acknowledge is back. The pulse runs in its own process beside
+  // the master. It is outside the specification, whose core reset lasts at least 16 hclk cycles.
   bit outlast_armed;
 
   initial begin
@@ -3075,9 +3272,9 @@ module thornback_tb;
       @(posedge hclk);
       taken = $realtime;
 
-      // the core reset spans [E2, E3); keep it clear of the hclk edges at taken + 7.5 and + 10
-      window_lo = taken + 3.0 * hclk_period_ns + 0.15;
-      window_hi = taken + 4.0 * hclk_period_ns - period_ns - 0.15;
+      // the core reset spans [E2, E3); keep it clear of the hclk edges at taken + 12.5 and + 15
+      window_lo = taken + 5.0 * hclk_period_ns + 0.15;
+      window_hi = taken + 6.0 * hclk_period_ns - period_ns - 0.15;
       forever begin
         @(posedge clk);
         if ($realtime + 2.0 * period_ns > window_lo && $realtime + 2.0 * period_ns < window_hi)
@@ -4470,7 +4667,6 @@ module thornback_tb;
     next_case_edge = 0;
     case_gap_numerator = 4;
     case_gap_denominator = 1;
-    hwdata_logging = 0;
     capture_k0 = 0;
     tone_phase = 0.0;
     tone_step = 0.3;

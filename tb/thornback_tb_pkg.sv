@@ -8,6 +8,7 @@ package thornback_tb_pkg;
   localparam int ESTIMATE_LATENCY_LIMIT = 12;
   int estimate_latency = ESTIMATE_LATENCY_DESIGN;
   localparam int RX_LATENCY = 2;
+  localparam int BEAT_NUMBERS = 65536;
   localparam int LANE_CYCLES_PER_SAMPLE = 27;
   localparam int TRACE_CYCLES = 200000;
 
@@ -244,6 +245,7 @@ package thornback_tb_pkg;
     logic [63:0] fifo_est[$];
     logic [63:0] table_est[64];
     longint table_edge[64];
+    int table_number[64];
     bit table_valid[64];
     longint choices[$];
     int mismatches;
@@ -332,6 +334,7 @@ package thornback_tb_pkg;
       other.fifo_est = fifo_est;
       other.table_est = table_est;
       other.table_edge = table_edge;
+      other.table_number = table_number;
       other.table_valid = table_valid;
       other.choices = choices;
       return other;
@@ -402,14 +405,14 @@ package thornback_tb_pkg;
     function void transmit(longint at);
       int number;
       logic [63:0] est;
-      number = tx_count;
+      number = tx_count % BEAT_NUMBERS;
       tx_count++;
       tx_started = 1;
       if (!enable)
         return;
       if (have_processed && at - last_processed < 4) begin
         overrun++;
-        fifo_num.push_back(number % 64);
+        fifo_num.push_back(number);
         fifo_valid.push_back(0);
         fifo_visible.push_back(at + estimate_latency);
         fifo_est.push_back('0);
@@ -419,12 +422,13 @@ package thornback_tb_pkg;
       have_processed = 1;
       last_processed = at;
       est = arith.beat(trace_tx_data[at], swap_sets[bank_set[active]]);
-      fifo_num.push_back(number % 64);
+      fifo_num.push_back(number);
       fifo_valid.push_back(1);
       fifo_visible.push_back(at + estimate_latency);
       fifo_est.push_back(est);
       table_est[number % 64] = est;
       table_edge[number % 64] = at;
+      table_number[number % 64] = number;
       table_valid[number % 64] = 1;
     endfunction
 
@@ -442,7 +446,7 @@ package thornback_tb_pkg;
         rx_count = 0;
       end
       if (rx_started) begin
-        number = rx_count;
+        number = rx_count % BEAT_NUMBERS;
         rx_count++;
       end
       if (!enable) begin
@@ -453,7 +457,7 @@ package thornback_tb_pkg;
         unmatched++;
         return rx;
       end
-      k = (number - align + 64) % 64;
+      k = (number - align + BEAT_NUMBERS) % BEAT_NUMBERS;
 
       // A push into a full FIFO overwrites the oldest entry, so no more than 32 have landed
       landed = 0;
@@ -466,9 +470,10 @@ package thornback_tb_pkg;
         void'(fifo_est.pop_front());
       end
 
+      // The head is older than k when k is 1 to 32,767 numbers past it
       while (fifo_num.size() > 0 && fifo_visible[0] <= at) begin
-        distance = (k - fifo_num[0] + 64) % 64;
-        if (distance < 1 || distance > 31)
+        distance = (k - fifo_num[0] + BEAT_NUMBERS) % BEAT_NUMBERS;
+        if (distance < 1 || distance >= BEAT_NUMBERS / 2)
           break;
         void'(fifo_num.pop_front());
         void'(fifo_valid.pop_front());
@@ -540,16 +545,16 @@ package thornback_tb_pkg;
       end
       if (number < 0)
         return;
-      k = (number - align + 64) % 64;
-      if (!table_valid[k])
+      k = (number - align + BEAT_NUMBERS) % BEAT_NUMBERS;
+      if (!table_valid[k % 64] || table_number[k % 64] != k)
         return;
-      lead = at - table_edge[k];
+      lead = at - table_edge[k % 64];
       if (lead < 0 || lead > 63)
         return;
       // both paths must carry an estimate, so the later path 1 sets the latency
-      if (table_est[k][31:0] == '0 || table_est[k][63:32] == '0)
+      if (table_est[k % 64][31:0] == '0 || table_est[k % 64][63:32] == '0)
         return;
-      corrected = subtract(trace_rx_data[at], table_est[k]);
+      corrected = subtract(trace_rx_data[at], table_est[k % 64]);
       if (corrected[31:0] == trace_rx_data[at][31:0] || corrected[63:32] == trace_rx_data[at][63:32])
         return;
       if (trace_clean_data[at + RX_LATENCY] === corrected)
