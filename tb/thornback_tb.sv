@@ -2638,6 +2638,11 @@ module thornback_tb;
     config_set = spread_config();
     ahb_write(ALIGN, 32'd1);
     ahb_write(CTRL, 32'd1);
+
+    // The bus driver draws a filler word in every wait cycle, so the number of draws before
+    // this point follows the block's wait states. The stimulus draws start from the run's seed
+    // instead, so that the run judges the same signal whatever the bus timing.
+    void'($urandom(seed));
     workload_stimulus();
     inject_set = natural_in(config_set);
     write_config(config_set);
@@ -2645,6 +2650,7 @@ module thornback_tb;
     stream_beats(300);
     for (int u = 0; u < 4; u++) begin
       snapshot = config_set.copy();
+      void'($urandom(seed + 1 + u));
       natural_random();
       inject_set = natural_in(snapshot);
 
