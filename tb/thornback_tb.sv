@@ -3046,54 +3046,64 @@ module thornback_tb;
     ahb_write(SHIFT3, 32'd0);
     ahb_write(SHIFT5, 32'd0);
 
-    // first update: F from the trace once the window is in
-    start_update(1);
-    k0 = capture_k0;
-    while (tx_beat_cycle.size() < k0 + 256 || rx_beat_cycle.size() < k0 + align + 256)
-      @(posedge clk);
-    f_edge = tx_beat_cycle[k0 + 255];
-    if (rx_beat_cycle[k0 + align + 255] > f_edge)
-      f_edge = rx_beat_cycle[k0 + align + 255];
-    f_edge++;
-    copy_edge = f_edge + COPY_AFTER_F;
+    // first update: F from the trace once the window is in. A burst in which no floor tells the
+    // four pairs apart gives no measurement, so its update ends with the values as they are and
+    // the next capture is tried.
+    for (int attempt = 1; ; attempt++) begin
+      start_update(1);
+      k0 = capture_k0;
+      while (tx_beat_cycle.size() < k0 + 256 || rx_beat_cycle.size() < k0 + align + 256)
+        @(posedge clk);
+      f_edge = tx_beat_cycle[k0 + 255];
+      if (rx_beat_cycle[k0 + align + 255] > f_edge)
+        f_edge = rx_beat_cycle[k0 + align + 255];
+      f_edge++;
+      copy_edge = f_edge + COPY_AFTER_F;
 
-    // The floor lies just under the first entry of a segment that it leaves first valid in its
-    // path, the lowest such entry at which all four pairs of old and new values give different
-    // SINGULAR words. Bit 19 of the entry is set and bits 19 to 0 of the floor are 0x7FFFF, so the
-    // pivot compare has to resolve that bit to keep the segment.
-    plain_16 = expected_singular(k0, config_set, 16.0);
-    penalised_16 = penalised_singular(plain_16);
-    first_entries(k0, config_set, g00);
-    floor_mid = '1;
-    for (int p = 0; p < 2; p++)
-      for (int t = 0; t < 8; t++) begin
-        logic [15:0] plain;
-        logic [15:0] penalised;
-        logic [31:0] candidate;
-        bit first_valid;
-        pivot = binary32_bits(g00[p][t]);
-        if (g00[p][t] == 0 || !pivot[19])
-          continue;
-        candidate = {pivot[31:20], 20'h7FFFF};
-        if (candidate >= floor_mid)
-          continue;
-        plain = expected_singular(k0, config_set, binary32_value(candidate));
-        penalised = penalised_singular(plain);
-        first_valid = !plain[8 * p + t];
-        for (int s = 0; s < t; s++)
-          first_valid &= plain[8 * p + s];
-        if (!first_valid)
-          continue;
-        if (penalised == plain_16 || penalised == plain || penalised == penalised_16)
-          continue;
-        floor_mid = candidate;
-        plain_mid = plain;
-        penalised_mid = penalised;
+      // The floor lies just under the first entry of a segment that it leaves first valid in its
+      // path, the lowest such entry at which all four pairs of old and new values give different
+      // SINGULAR words. Bit 19 of the entry is set and bits 19 to 0 of the floor are 0x7FFFF, so the
+      // pivot compare has to resolve that bit to keep the segment.
+      plain_16 = expected_singular(k0, config_set, 16.0);
+      penalised_16 = penalised_singular(plain_16);
+      first_entries(k0, config_set, g00);
+      floor_mid = '1;
+      for (int p = 0; p < 2; p++)
+        for (int t = 0; t < 8; t++) begin
+          logic [15:0] plain;
+          logic [15:0] penalised;
+          logic [31:0] candidate;
+          bit first_valid;
+          pivot = binary32_bits(g00[p][t]);
+          if (g00[p][t] == 0 || !pivot[19])
+            continue;
+          candidate = {pivot[31:20], 20'h7FFFF};
+          if (candidate >= floor_mid)
+            continue;
+          plain = expected_singular(k0, config_set, binary32_value(candidate));
+          penalised = penalised_singular(plain);
+          first_valid = !plain[8 * p + t];
+          for (int s = 0; s < t; s++)
+            first_valid &= plain[8 * p + s];
+          if (!first_valid)
+            continue;
+          if (penalised == plain_16 || penalised == plain || penalised == penalised_16)
+            continue;
+          floor_mid = candidate;
+          plain_mid = plain;
+          penalised_mid = penalised;
+        end
+      $display("copy edge: F at edge %0d, copy due at %0d, floor %h, SINGULAR %h (old pair), %h (new floor), %h (new LAMBDA), %h (both)",
+               f_edge, copy_edge, floor_mid, plain_16, plain_mid, penalised_16, penalised_mid);
+      if (floor_mid != '1)
+        break;
+      if (attempt == 4) begin
+        fail("copy edge: four captures in a row do not tell the four LAMBDA and floor pairs apart");
+        return;
       end
-    $display("copy edge: F at edge %0d, copy due at %0d, floor %h, SINGULAR %h (old pair), %h (new floor), %h (new LAMBDA), %h (both)",
-             f_edge, copy_edge, floor_mid, plain_16, plain_mid, penalised_16, penalised_mid);
-    if (floor_mid == '1)
-      fail("copy edge: the stimulus does not tell the four LAMBDA and floor pairs apart");
+      $display("copy edge: the capture from transmit beat %0d does not tell the four pairs apart, next capture", k0);
+      finish_update(config_set, set_index);
+    end
 
     // writes that complete by F + 6,930
     while (cycle < copy_edge - 71)
@@ -3136,18 +3146,26 @@ module thornback_tb;
     end
     check_singular_fill(swap_sets[set_index], penalised_mid, "copy edge, first update");
 
-    // second update: the values written after the copy
-    start_update(1);
-    k0 = capture_k0;
-    finish_update(config_set, set_index);
-    plain_16 = expected_singular(k0, config_set, 16.0);
-    penalised_16 = penalised_singular(plain_16);
-    plain_mid = expected_singular(k0, config_set, binary32_value(floor_mid));
-    penalised_mid = penalised_singular(plain_mid);
-    ahb_read(SINGULAR, singular_bits);
-    $display("copy edge: second update SINGULAR %h, expected %h", singular_bits, plain_16);
-    if (plain_16 == penalised_16 || plain_16 == plain_mid || plain_16 == penalised_mid)
-      fail("copy edge: the second capture does not tell the LAMBDA and floor pairs apart");
+    // second update: the values written after the copy, from the first capture that tells the
+    // pairs apart
+    for (int attempt = 1; ; attempt++) begin
+      start_update(1);
+      k0 = capture_k0;
+      finish_update(config_set, set_index);
+      plain_16 = expected_singular(k0, config_set, 16.0);
+      penalised_16 = penalised_singular(plain_16);
+      plain_mid = expected_singular(k0, config_set, binary32_value(floor_mid));
+      penalised_mid = penalised_singular(plain_mid);
+      ahb_read(SINGULAR, singular_bits);
+      $display("copy edge: second update SINGULAR %h, expected %h", singular_bits, plain_16);
+      if (plain_16 != penalised_16 && plain_16 != plain_mid && plain_16 != penalised_mid)
+        break;
+      if (attempt == 4) begin
+        fail("copy edge: four captures in a row after the copy do not tell the LAMBDA and floor pairs apart");
+        return;
+      end
+      $display("copy edge: the capture from transmit beat %0d does not tell the pairs apart, next capture", k0);
+    end
     if (singular_bits !== {16'd0, plain_16})
       fail($sformatf("copy edge: second update SINGULAR reads %h, expected %h for the LAMBDA and floor written after the copy",
                      singular_bits, plain_16));
