@@ -1,22 +1,25 @@
 name,figure,value
+thornback,bench_abort_depth_db,39.4
+thornback,bench_abort_idle_cycles,22
 thornback,bench_cycles_per_sample,2
 thornback,bench_estimate_latency_cycles,12
 thornback,bench_lane_cycles_per_sample,27
 thornback,bench_rx_latency_cycles,2
-thornback,bench_update_cycles,17370
-thornback,cell_area_um2,12491.9
+thornback,bench_update_cycles,17376
+thornback,bench_write_spacing_cycles,23
+thornback,cell_area_um2,13190.3
 thornback,core_area_um2,35793.6
 thornback,die_area_um2,37482
 thornback,excepted_endpoints,344
 thornback,exceptions,14
-thornback,hold_slack_ns,0.00382
+thornback,hold_slack_ns,0.006681
 thornback,max_delays_ns,0.943
 thornback,period_ns,0.943
-thornback,power_mw,121.327
-thornback,setup_slack_ns,0.001711
-thornback,synth_cells,106190
-thornback,timed_endpoints,45268
-thornback,wire_length_um,590116
+thornback,power_mw,122.295
+thornback,setup_slack_ns,0.002373
+thornback,synth_cells,112299
+thornback,timed_endpoints,47088
+thornback,wire_length_um,595601
 thornback_abort,bench_abort_depth_db,39.4
 thornback_abort,bench_abort_idle_cycles,21
 thornback_abort,bench_cycles_per_sample,2
