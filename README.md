@@ -8,81 +8,68 @@ in SRAM, solves them in binary32 and swaps the new coefficients in. One block se
 paths at 245.76 MS/s on ASAP7, with the core clock at 943 ps at the SS corner and twelve SRAM
 macros.
 
-![placed and routed block, cells coloured by unit](runs/closure.png)
+![placed and routed block, cells coloured by unit](runs/release_1_2.png)
 
-The routed base of run `closure_5` (runs/closure_5.rst), 158.1 x 237.1 um, drawn by
-flow/scripts/place_image.py. Cells are coloured by unit (canceller red, accumulator lane blue,
-solver green, capture and coefficient store purple, registers and control yellow, logic that
-synthesis named without a unit and the filler grey), the macros are labelled by role, and the
+The routed base of run `release_1_2` (runs/release_1_2.rst), 158.1 x 237.1 um, before fill,
+drawn by flow/scripts/place_image.py. Cells are coloured by unit (canceller red, accumulator
+lane blue, solver green, capture and coefficient store purple, registers and control yellow,
+logic that synthesis named without a unit grey), the macros are labelled by role, and the
 signal pins show as red marks on the west (transmit), east (receive and cleaned output) and
-south (bus, clocks, resets, scan) edges. The supply mesh is left out. runs/kit_eco.png shows the
-kit-update successor in the same way. runs/release_1_1.png shows the metals (M2 to M9) of revision 1.1's GDS from
-run `release_1_1`, the database of release 1.1, drawn by flow/scripts/gds_image.py.
+south (bus, clocks, resets, scan) edges. The supply mesh is left out. runs/closure.png and
+runs/kit_eco.png show release 1.0's base and successor in the same way, and
+runs/release_1_1.png the metals of release 1.1's revision 1.1.
 
 ## Status
 
-Release 1.0 is commit bb48e0e. Its clean-checkout `make signoff SIGNOFF_ARGS=--record` (run
-`closure_6` for the base, `kit_eco_r6` for the kit-update successor, both in one clone built
-from an empty build folder) gave "SIGNOFF PASS thornback: 28 passed" for the base and "SIGNOFF
-PASS thornback_eco: 30 passed" for the successor on the updated kit, in both modes at every
-corner, and the project's own checks (targets, scan shift, four-state, kit-eco-check) passed.
-The figures below are that run's.
+Release 1.2 carries the two RTL repairs of the estimate FIFO's pairing and of a write cut by
+the bus reset, with the software abort of release 1.1 in the RTL itself, through a new
+implementation: the base is synthesised, placed and routed again inside the outline fixed at
+RTL freeze, and the kit-update successor is built from it as before. Run `release_1_2`
+(runs/release_1_2.rst) built both in one clone from an empty build folder.
 
-- Base: run `closure_6` built every stage from an empty folder in clone r6 (resumed at stage
-  boundaries after its first two route stages were killed by the memory limit, with no stage
-  stamp changed between 05e3106 and bb48e0e). Its final DEF is the same file as that of run
-  `closure_5`, so runs/signoff.csv was rewritten unchanged (runs/closure_6.rst).
-- Successor: run `kit_eco_r6`, built by the same `make signoff` from `closure_6`'s `6_eco.odb`.
-  Its final DEF is the same file as that of run `kit_eco_c5` (runs/eco.rst).
-- `signoff run --release`: run `release_1_0`, a second clean-checkout `make signoff` of
-  bb48e0e with `SIGNOFF_ARGS=--release` on a replaced machine, built every stage again and
-  judged the same base layout (the same final DEF): "SIGNOFF PASS thornback: 29 passed", and
-  the own checks passed (runs/release_1_0.rst). On the successor's layout (run `kit_eco_c5`'s database, the same
-  DEF, at commit 77c94bc) `--release` gave "SIGNOFF PASS thornback_eco: 31 passed"; run `release_1_0`'s
-  `--release` of its own rebuilt successor (the same DEF) ended "SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels".
-- Revision 1.1 (software abort, runs `abort_eco` and `abort_eco_2`, runs/abort_eco.rst) is
-  built from the released successor by a gate-level patch and a full reroute. The first
-  database failed equiv and rtl, because the gate patch left the core reset out of the abort
-  register's new term. The second, with the reset in a NOR3, passed both and failed only
-  signoff's fanout limit (33 loads of 32 on the reset net that the NOR3 joined). Commit b4d9f2e
-  takes the reset from another buffer of the same tree beside the gate.
-- Release 1.1 is commit 7929daa. Its clean-checkout `make signoff SIGNOFF_ARGS=--release`
-  (run `release_1_1`, fourth attempt, runs/release_1_1.rst) built every stage from an empty
-  folder in 4 h 26 min: the base with release 1.0's final DEF (md5 7a817a6c), the successor
-  with release 1.0's (e714a959), and revision 1.1 from the successor's routed database. It gave
-  "SIGNOFF PASS thornback: 29 passed", "SIGNOFF PASS thornback_eco: 31 passed" and "SIGNOFF
-  PASS thornback_abort: 31 passed", and the own checks of all three passed (targets, scan
-  shift, four-state, kit-eco-check, and revision 1.1's kit check, function checks on its
-  patched copy, targets and scan shift). The revision 1.1 column below is that run's, and
-  `signoff run signoff/thornback_abort.toml --record` on its database renewed revision 1.1's
-  rows of runs/signoff.csv.
-- Open: the items under Open items below.
+- Base: `signoff run signoff/thornback.toml --release` on run `release_1_2`'s final database
+  at cc287b1 gave "SIGNOFF PASS thornback: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults". Of the own checks, scan shift (8 chains, 11,077 flops) and four-state passed,
+  and `make targets` failed its utilisation band (56.2% of the core against 54% +-2 points,
+  Open items). The base column below is that database's.
+- Successor: its first detailed route, beside the base's second sign-off, was ended by the
+  machine's memory limit (run record, Sign-off of the successor). Its route is being run again alone; this commit has no sign-off of the successor of release 1.2, and its column below is empty until then.
+- Release 1.2 is therefore not signed off at this commit: the successor has not been judged, and the base's own check of utilisation fails.
 
-| Target | Specification | Base (`closure_6` at bb48e0e, same layout as `closure_5`) | Successor (`kit_eco_r6` at bb48e0e, same layout as `kit_eco_c5`) | Revision 1.1 (`release_1_1` at 7929daa, release 1.1) |
-|---|---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +1.7 ps at SS (rx_tdata[59] into its port register); +97.7 ps at TT, +143.2 ps at FF; shift mode +414.1 ps at SS | met, worst +12.1 ps at SS (solver phase register into accumulator bank write data); +133.5 ps at TT, +170.0 ps at FF; shift mode +411.4 ps at SS | met, worst +14.9 ps at SS (into a solver word register); +132.8 ps at TT, +169.4 ps at FF; shift mode +411.8 ps at SS |
-| hold, every corner and mode | at least 0 | met, worst +3.8 ps at FF | met, worst +2.2 ps at FF | met, worst +3.0 ps at FF |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3133 ns against 0.32 | met, worst slew 0.3195 ns against 0.32 | met, worst slew 0.316 ns against 0.32; fanout 32 of 32 at most |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.4 ps at most, one south-bank clk register at SS, 0.4 ps over the plan's figure; east within 8.5 ps, west within 28.1 ps; spread inside each bank 29.1 ps at most (`make targets`) | 30.9 ps at most at SS, 0.9 ps over the plan's figure; signoff clocks passes | 30.5 ps at most at SS, 0.5 ps over the plan's figure; signoff clocks passes; `make targets` bounds pass (abort-checks) |
-| update, START to swap | at most 21,167 cycles with one lane | 18,329 worst case (bench `worstcase`), 17,370 workload | same RTL and bench: 18,329 and 17,370 | same bench figures, 17,370 workload |
-| cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 | 2.00 |
-| transmit sample to estimate | at most 12 cycles | 12 | 12 | 12 |
-| receive in to cleaned out | at most 4 cycles | 2 | 2 | 2 |
-| lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 | 27.00 |
-| cancellation depth after one update | at least 25 dB | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`) | same RTL; the netlist is proved equal to the synthesised one | 39.4 dB across an abort (bench `continuity`) |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 106,190 synthesised, 106,082 placed | 123,823 placed | 106,193 synthesised (patched copy), 123,830 placed |
-| SLVT share | at most 35% | 4.1% (`make targets`) | 4.3% | 4.3% |
-| banned cells after the kit update | none | 76,749 of 106,080 barred | 0 (`make kit-eco-check`) | 0 (`make abort-kit-check`) |
-| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) | unchanged (signoff frozen: outline, ports, pins, pin order, placement, M8 and M9) |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 54.2% of the core, die 1.4993:1 (`make targets`) | 66.0% of the same core, the kit update's growth | 66.0%, reported |
-| static IR drop | 3% per rail | 2.62% VDD, 2.35% VSS | 2.62% VDD, 2.36% VSS | 2.62% VDD, 2.36% VSS |
-| power at TT, workload | reported | 121.3 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate; macros 91.6 mW) | 128.6 mW (estimate) |
-| DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
-| routing | no router marker, no open or short | none | none | none |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 7, 19 and, in control, 98, 109, each with a proof or reason in runs/mutant_survivors.rst | 90%, 90% | 90% (27 of 30), 90% (18 of 20); the same five survivors |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches, no exclusion | 99.6%, 98.3% | 99.6% of lines, 98.6% of branches |
-| scan | every chain shifts | 8 chains, 10,622 flops, no mismatch (`make scan-shift`) | 8 chains, 10,622 flops, no mismatch (`tests/scan_shift.sh` on its final database) | 8 chains, 10,622 flops, no mismatch; the stop register is not on a chain |
-| four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL | pass on the patched copy |
+Earlier releases, from the records named:
+
+- Release 1.0 is commit bb48e0e: SIGNOFF PASS for the base (run `closure_6`, the layout of
+  `closure_5`) and the successor (run `kit_eco_r6`, the layout of `kit_eco_c5`), and with
+  `--release` in run `release_1_0` (runs/closure_6.rst, runs/eco.rst, runs/release_1_0.rst).
+- Release 1.1 is commit 7929daa: the software abort as a gate-level ECO on release 1.0's
+  successor (revision 1.1, runs/abort_eco.rst), with SIGNOFF PASS with `--release` for the base,
+  the successor and revision 1.1 in run `release_1_1` (runs/release_1_1.rst).
+
+| Target | Specification | Base (`release_1_2`) | Successor (`release_1_2`, release 1.2) |
+|---|---|---|---|
+| core clock at SS, setup after routing | 943 ps | met, worst +2.4 ps at SS (coefficient read enable into a coefficient bank's address); +114.0 ps at TT, +156.5 ps at FF; shift mode +442.5 ps at SS | not yet judged |
+| hold, every corner and mode | at least 0 | met, worst +6.7 ps at FF | not yet judged |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3179 ns against 0.32; fanout 32 of 32 at most | not yet judged |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.0 ps at most at SS, 31.5 ps at FF (a west-bank transmit register); signoff clocks passes | not yet judged |
+| update, START to swap | at most 21,167 cycles with one lane | 18,334 worst case (bench `worstcase`), 17,376 workload | same RTL and bench |
+| cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 |
+| transmit sample to estimate | at most 12 cycles | 12 | 12 |
+| receive in to cleaned out | at most 4 cycles | 2 | 2 |
+| lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 |
+| cancellation depth after one update | at least 25 dB on the workload signal | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`); 39.4 dB across an abort (bench `continuity`) | same RTL; the netlist is proved equal to the synthesised one |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 112,299 synthesised, 112,834 placed | not yet judged |
+| SLVT share | at most 35% | 4.5% (`make targets`) | not yet judged |
+| banned cells after the kit update | none | barred cells in use (the base is on the old kit) | not yet judged |
+| die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um, the outline fixed at RTL freeze | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 56.2% of the core; `make targets` fails its band of 54% +-2 points (Open items) | not yet judged |
+| static IR drop | 3% per rail | 2.09% VDD, 2.35% VSS | not yet judged |
+| power at TT, workload | reported | 122.3 mW (estimate; macros 91.6 mW) | not yet judged |
+| DRC | no marker beyond a stock block's | none beyond a stock block's | not yet judged |
+| routing | no router marker, no open or short | none | not yet judged |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 8, 19 and, in control, 98, 109, the five of runs/mutant_survivors.rst (there the fp_to_fixed survivor is number 7) | same RTL |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches, no exclusion | same RTL |
+| scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | not yet judged |
+| four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
 
 The successor's column comes from `signoff run signoff/thornback_eco.toml` and the ECO's own
 stage lines. Its behaviour figures are those of the bench on the same RTL, which signoff ran
@@ -92,62 +79,55 @@ check proved the successor equal with scan_en at 0.
 Figures on paths through the SRAMs rest on their typical-only timing views under a 10% derate,
 and their power on the kit's placeholder Liberty, so they are estimates.
 
-`eco/abort/` holds revision 1.1, the software abort (CTRL.ABORT), as an ECO on the successor:
-the RTL patch (`rtl.patch`), the model change and its test (`model.patch`), the bench's new
-cases and a mutant proof of the patched copy (`bench.patch`), and the gate-level patch of the
-successor's routed database (`gates.tcl`). make applies the patches to a copy in `build/thornback_abort/src/` and never
-edits `rtl/`, `tb/`, `model/` or `tests/`, so revision 1.0, the base and the successor still
-build from the unpatched tree. The kit update itself changes no RTL and no test.
+`eco/abort/` holds revision 1.1's ECO on release 1.0's successor: the RTL patch (`rtl.patch`),
+the model change and its test (`model.patch`), the bench's cases and a mutant proof
+(`bench.patch`), and the gate-level patch of the successor's routed database (`gates.tcl`),
+with its rules in `flow/abort.mk`, its scripts `flow/scripts/eco_abort_*.tcl` and
+`flow/scripts/patched_design.py`, and its sign-off configuration `signoff/thornback_abort.toml`.
+They run at commit 7929daa. The tree now holds the abort in `rtl/`, `tb/`, `model/` and `tests/`,
+so the patches no longer apply, and neither the build nor CI uses these files. The kit update
+itself changes no RTL and no test.
 
 ### Open items
 
+- `make targets` fails on the base's utilisation: 56.2% of the core against its band of 54%
+  +-2 points. The outline was fixed at RTL freeze from the measured area at 54%, and the
+  repairs of release 1.2 added about 6,100 cells inside it. The design review's row on the kit
+  update ECO treats a layout on the frozen outline in the same way (its utilisation is reported
+  and not bound), but the check was left as it is and its miss stands in signoff/pending.
+- The successor of release 1.2 has not been signed off at this commit (Status).
+- The bench's `swap` run checks the specification's 25 dB after its fourth update, on a random
+  multitone and a random PIM set with its thresholds moved at every update, which is not the
+  workload signal that the specification's figure covers. With the stimulus drawn from the
+  run's seed, +seed=5 and +seed=24 gave 24.4 and 19.1 dB of 24 seeds tried. For one such burst
+  the model solved the captured beats to the coefficient words that the block read back.
+- The `singular` run's copy-edge test needs a burst that tells four LAMBDA and floor pairs
+  apart, and takes up to four captures for each of its two updates. From 2 of 60 random starts
+  (+verilator+seed 10 and 46 with +verilator+rand+reset+2) no capture after the copy did, and
+  the run fails there.
+- The interface's five and seven wait states are those of the RTL with ideal crossings. With
+  the full 943 ps that the constraints allow on each crossing leg, an isolated read or write can
+  wait one cycle more; every access stays within 10.
 - The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
   with its layout; `make views` reads each view back and checks that it is complete and
   consistent (doc/integration.rst), not that the model's figures are right.
-- Hold at FF in the successor is thin, +2.2 ps. The swap stage now fails when a hold session
-  leaves an endpoint under 0 ps at its corner, or when SS setup, slew or capacitance fail with
-  every swap in place, and it writes the released successor unchanged. A TT swap is not timed
-  at FF again (runs/eco.rst).
-- The worst port register sits 30.4 ps from its bank's mean arrival in the base, 0.4 ps over
-  the architecture plan's 30 ps, and 30.9 ps in the successor; signoff's limit of 47.2 ps is
-  met.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
-- `.ci/run` is over its 20-minute aim: 20 min 19 s on the whole machine in run ci_check
-  (runs/ci_side_by_side.rst), 1,556 s (26 min) for the landing that added revision 1.1's
-  model test and bench to the function checks, with other runs on the machine, and 28 min 20 s
-  for a clean clone of 7929daa beside the release run's second attempt (function part
-  1,692 s, flow part 927 s; runs/release_1_1.rst). The function checks now run in three parts side by side,
-  and a clean clone of 65f9cf9 passed in 21 min 8 s on seven cores beside the release run's
-  fourth attempt; signoff's function groups, about 17 to 21 minutes of it, set the length
-  (runs/ci_function_parts.rst).
+- `.ci/run` was not timed again for this change. Its function tests passed in a clean clone at 3245c15 (1,779 s, with the machine loaded by the release run), and two parts now run side by side instead of three.
 - Paths through the SRAMs and their power are estimates (above).
-- A clean-checkout release run is long and machine-bound. Run `release_1_1` needed four
-  attempts (runs/release_1_1.rst): a stop of the machine or session ends a run, and a replaced
-  machine starts again from an empty folder. The fourth passed in 4 h 26 min; the third, on a
-  slower machine, took 4 h 15 min to the base's final DEF alone, and by its stage times a whole
-  run there needs about nine and a half hours, more than a session. Memory keeps the four
-  detailed routes and three sign-off runs one after the other. The base's route stage (147.7,
-  68.1, 116.0 and 54.4 min in the four attempts) and 6_eco's reroute of every net (120.3, 53.6,
-  98.9 and 38.1 min) dominate; a working incremental route for 6_eco and for revision 1.1 is the
-  first candidate to cut it (runs/abort_eco.rst, runs/release_1_1.rst).
+- A clean-checkout release run is long and machine-bound (runs/release_1_1.rst,
+  runs/release_1_2.rst): a stop of the machine or session ends a run, and a replaced machine
+  starts again from an empty folder. The base's route stage and 6_eco's reroute of every net
+  dominate; a working incremental route for 6_eco is the first candidate to cut it.
 - The successor's repair stopped once, in the first attempt of run `release_1_1`, with GRT-0228
   (a usage underflow in the incremental global route of `eco_kit_repair.tcl`) and went through
-  on the same inputs when run again; it did not recur in the third and fourth attempts. The
-  cause was not found, and the stage has no retry.
-- Revision 1.1's route keeps no wire of the successor. Two routes of the touched nets alone
-  stopped on a pin without an access point (DRT-1231) on nets that the patch had not touched,
-  so the stage routes every signal net again on the kept guides (runs/abort_eco.rst).
-- Revision 1.1's stop register is not on a scan chain, and the revision cannot be read at the
-  ports (doc/interface.rst).
-- A second mutant draw (`--seed 2`) on the patched design left survivors 5, 10, 11, 92, 93,
-  107 and 108 in the released RTL. The patched bench now catches 5, 10 and 92, 11 is proved,
-  and 93, 107 and 108 are equivalent by written reasons, so the draw catches 29 of 30 and 17
-  of 20 (run record mutants_seed2).
-- The patched bench's twelve runs together took 38.5 s in run `abort_eco_2`'s sign-off with
-  the views written beside it and 41 s in run `so_s2c` (run record mutants_seed2), where
-  signoff noted that over 40 s slows gatesim and mutants. Its `registers` run uses about 91%
-  of its watchdog.
+  on the same inputs when run again; it has not recurred since. The cause was not found, and
+  the stage has no retry.
+- A second mutant draw (`--seed 2`) on release 1.1's RTL left survivors 5, 10, 11, 92, 93,
+  107 and 108; the bench catches 5, 10 and 92, 11 is proved, and 93, 107 and 108 are
+  equivalent by written reasons (run record mutants_seed2). It was not drawn again on the
+  repaired RTL.
+- The bench's `registers` run uses about 91% of its watchdog.
 
 ### RTL freeze
 
@@ -159,6 +139,11 @@ cells and 5.6 um2 (0.05%, 106,156 to 106,202 cells). After routing the block hol
 of cells, taps and macros against the 19,331 um2 measured at the first freeze, which set the
 outline: a die of 158.112 x 237.060 um (37,482 um2) with a core of 153.792 x 232.740 um, derived
 in the specification's core size section.
+
+The RTL changed after that freeze for the repairs of release 1.2, on the same outline: the
+software abort of revision 1.1, the estimate FIFO's 16-bit beat numbers and the write data held
+until the bus reset is known. Synthesis grew from 106,193 to 112,299 cells, and the placed
+base fills 56.2% of the core with cells, taps and macros (`make targets`).
 
 ## Layout of the repository
 
