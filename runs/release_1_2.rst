@@ -150,3 +150,30 @@ measure. The same had happened on 8dd8a92's RTL at seeds 14, 25 and 27. 3245c15 
 the test's two updates end such a capture unmeasured and try the next, four at most. From 60
 random starts 58 passed; seeds 10 and 46 found no separating capture after the copy in four
 tries and fail. The start of all ones passes.
+
+Successor
+---------
+
+The make target built the successor from the base's ``6_eco.odb`` beside the base's first
+sign-off, as before: 7,811 replacements chosen by slack and no barred cell left (00:25 - 00:27),
+then repair one corner a session at the updated RC. At SS it started from -234.8 ps (TNS -61 ns,
+1,094 slew pins), with the worst paths in the estimate FIFO's new compares, and ended met after
+20.2 min; the word registers' launched paths had 18.3 ps, under the 60 ps that an extra skew
+buffer needs, so none was added. FF started at -37.3 ps of hold and TT met. The repaired block
+holds 132,227 cells, 68.79% of the core (release 1.1's successor: 123,823, 66.0%).
+
+Sign-off of the successor
+-------------------------
+
+Its detailed route on 11 threads started at 01:04, when the base's first sign-off released the
+route lock. From 01:38 the base's ``--release`` ran beside it (its first run had peaked at 8.7
+GB) with the CI function tests of a clean clone at low priority. At about 02:00, in the router's
+third iteration (26,156 and 3,269 violations after the first two), the kernel ended the router
+at 28.3 GB of its own::
+
+    Out of memory: Killed process 4843 (openroad.bin) total-vm:29688864kB, anon-rss:28981564kB
+    run: 5.41 hours from the first step to the last; machine peak 46.4 GB
+
+A detailed route needs the machine to itself apart from light jobs, as the README says; the
+base's sign-off, its routing check's tiles and the tests together took the rest. The route was
+started again alone at 02:04 (``make kit-eco`` with the same stamps).
