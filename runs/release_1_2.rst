@@ -165,9 +165,10 @@ holds 132,227 cells, 68.79% of the core (release 1.1's successor: 123,823, 66.0%
 Sign-off of the successor
 -------------------------
 
-Its detailed route on 11 threads started at 01:04, when the base's first sign-off released the
-route lock. From 01:38 the base's ``--release`` ran beside it (its first run had peaked at 8.7
-GB) with the CI function tests of a clean clone at low priority. At about 02:00, in the router's
+Its detailed route on 11 threads started at 00:58, when the base's first sign-off released the
+route lock. The partial ``--record`` runs of the base ran beside it from 00:58 to 01:38 without
+trouble. From 01:38 the base's second ``--release`` ran beside it too (the first had peaked at
+8.7 GB), with the CI function tests of a clean clone at low priority. At 01:42, in the router's
 third iteration (26,156 and 3,269 violations after the first two), the kernel ended the router
 at 28.3 GB of its own::
 
