@@ -189,9 +189,9 @@ cores that it may use, with as many threads, and the function checks to the rest
 `make place`, `make cts`, `make route`, `make eco` and `make finish` run the flow stage by
 stage into `build/thornback/`, saving a database after each stage (`4_place.odb`, `5_cts.odb`,
 `6_route.odb`, `6_eco.odb`, `7_final.odb` with its DEF and GDS). A stage is redone only when the
-content of its inputs or settings changes. The tree stage puts one buffer ahead of the solver
-word registers' clock pins, so that they capture the accumulator banks' read data later (useful
-skew, runs/closure_5.rst). Stage 6_eco repairs on the flow's own extraction of the routed wires,
+content of its inputs or settings changes. The tree stage puts three buffers in series ahead of the clock
+pins of the solver's word registers and issue flag, so that they capture the accumulator banks'
+read data later (useful skew, runs/closure_5.rst, runs/release_1_2.rst). Stage 6_eco repairs on the flow's own extraction of the routed wires,
 one session a corner (SS for slew, setup and hold, FF and TT for hold), then legalises what
 changed, routes the nets of the changed cells globally by increments, and routes every signal
 net again on the route stage's guides with these new ones. A detailed route on top of the old
