@@ -8,20 +8,25 @@ the west, east and south edges, two supply nets on M9 straps, and the views that
 writes from the routed database. The function of every port is in the interface
 specification, and the clocking, floorplan and power grid are in the specification.
 
-Every figure below belongs to the base of release 1.0, commit bb48e0e, whose clean-checkout
-``make signoff`` (run ``closure_6``, run record "Clean-checkout run of the base (closure_6)")
-gave SIGNOFF PASS. Its final DEF is the same file as that of run ``closure_5`` (run record
-"Useful skew at the solver's word registers and a reroute on kept guides (closure_5)"), in
-which the figures were first read, so the text names ``closure_5`` where a figure was read
-there. The views come from ``make views`` on these databases. The kit-update successor of the
-same release, which the chip receives after the kit update, is described in its own section.
+Release 1.2 is a new layout of the block. Its RTL includes the software abort, and run
+``release_1_2`` (runs/release_1_2.rst) synthesised, placed and routed it from an empty build
+folder inside the outline fixed at RTL freeze. Every figure below belongs to the base of that
+run, except those that the section on the kit-update successor gives. Timing, clock, power and
+IR figures come from the run's sign-off of the base (``signoff run signoff/thornback.toml
+--release``, report in ``build/signoff/thornback/report.json``), the view figures from ``make
+views-db`` on its final database, and the scan and port bank figures from the run's own
+checks. A second sign-off of the same database with ``--release``, at commit cc287b1, read the
+same figures and gave SIGNOFF PASS (29 checks). The kit-update
+successor, which the run builds from the base and which the chip receives after the kit
+update, is described in its own section.
 
 Outline and pins
 ================
 
 The die is 158.112 x 237.060 um, the outline fixed at RTL freeze, with the core 2.16 um inside
 it (153.792 x 232.740 um). Signal pins are 24 by 84 nm shapes on the die edge, and the stream
-pins keep their bit order. Positions below are along the edge, from the south-west corner.
+pins keep their bit order. Positions below are along the edge, from the south-west corner. The
+outline, the pins and the supply straps are the same as in releases 1.0 and 1.1.
 
 ================================================ ===== ===== ==================
 Ports                                            Edge  Layer Span (um)
@@ -55,36 +60,40 @@ router ignores.
 Clocks and resets
 =================
 
-============ ======== ================================================ ===============================
-Port         Period   Domain                                           Insertion, min to max (ps)
-============ ======== ================================================ ===============================
-``clk``      943 ps   everything except the AHB slave                  SS 353 to 461, TT 263 to 350,
-                                                                       FF 214 to 293
-``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``               SS 50 to 56, TT 38 to 43,
-                                                                       FF 32 to 36
-both         10 ns    scan shift, ``scan_en`` high                     as above
-============ ======== ================================================ ===============================
+============ ======== ====================================== ================== ========================
+Port         Period   Domain                                 Mean arrival at    Clock tree path of the
+                                                             the registers (ps) timing views (ps)
+============ ======== ====================================== ================== ========================
+``clk``      943 ps   everything except the AHB slave        SS 409, TT 308,    SS 347 to 475, TT 260 to
+                                                             FF 251             354, FF 211 to 286
+``hclk``     2.5 ns   AHB slave, asynchronous to ``clk``     SS 87, TT 64,      SS 54 to 71, TT 41 to
+                                                             FF 52              56, FF 33 to 49
+both         10 ns    scan shift, ``scan_en`` high           as above           as above
+============ ======== ====================================== ================== ========================
 
-The insertion delays are the rising clock tree paths of the timing views, measured from the
-port without a driving cell. The port budgets below count from each clock's mean arrival at
-the block's registers, so the block's insertion is part of every interface path, and the timing
-views carry it. The port registers lie around that mean as follows.
+The mean arrival is the one that sign-off measured over each clock's registers. The clock tree
+path is the rising minimum and maximum that each corner's timing view gives, measured from the
+port without a driving cell. The port budgets below count from the mean arrival, so the
+block's insertion is part of every interface path, and the timing views carry it. At SS the
+insertion of the 10,940 ``clk`` registers runs from 369.2 to 472.9 ps on sign-off's extraction
+(``make targets``), a skew of 103.7 ps, which sign-off reads as well. The port registers lie
+around the mean as follows.
 
 =========== ========== =============================== ===============================
 Clock       Port       Furthest from the clock's mean  Spread of each edge's bank, SS
             registers  (``signoff``)                   and FF (``make targets``)
 =========== ========== =============================== ===============================
-``clk``     210        30.4 ps (SS), 26.4 ps (TT),     west 24.6 and 29.1 ps, east 8.2
-                       28.1 ps (FF)                    and 8.9 ps, south 17.0 and
-                                                       14.0 ps
-``hclk``    81         1.1 ps (SS), 1.2 ps (TT),       south 2.1 and 2.4 ps
-                       1.3 ps (FF)
+``clk``     210        30.0 ps (SS), 30.6 ps (TT),     west 20.0 and 26.2 ps, east 4.6
+                       31.5 ps (FF)                    and 3.1 ps, south 20.0 and
+                                                       12.5 ps
+``hclk``    82         5.9 ps (SS), 6.0 ps (TT),       south 10.4 and 11.0 ps
+                       6.3 ps (FF)
 =========== ========== =============================== ===============================
 
-The ``clk`` register furthest from the mean is ``u_canceller.fifo.entry_est[579]_reg``, the
-last flop of scan chain 6, which drives ``scan_out[6]`` and sits 30.4 ps late at SS. That is
-0.4 ps over the specification's 30 ps for the port flop banks and inside sign-off's limit of
-47.2 ps.
+The ``clk`` register furthest from the mean is ``tx_beat_data[60]_reg`` in the west bank at
+every corner, 30.0 ps late at SS and 31.5 ps late at FF. At FF that is 1.5 ps over the
+specification's 30 ps for the port flop banks, and it is inside sign-off's limit of 47.2 ps.
+The ``hclk`` register furthest from its mean is ``u_ahb_if.addr_phase[13]_reg``, which is early.
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer in its own domain and then acts as a synchronous reset. Both must be held low for
@@ -99,8 +108,8 @@ I/O budgets
 The functional SDC leaves the chip the external delays below. They count from the mean clock
 arrival at the block's registers, so the SDC of each corner names the register clock pin
 nearest that corner's mean as the ``-reference_pin`` of every budget (Constraints, under
-Views). Every input is driven by ``BUFx2_ASAP7_75t_R``, every
-output sees 5 fF, and both clocks carry 30 ps of setup and 8 ps of hold uncertainty.
+Views). Every input is driven by ``BUFx2_ASAP7_75t_R``, every output sees 5 fF, and both
+clocks carry 30 ps of setup and 8 ps of hold uncertainty.
 
 =========================================== ======= ================== ================= ==========================
 Ports                                       Clock   External delay     Inside the block  Notes
@@ -121,23 +130,26 @@ four-phase handshake. Each port belongs to one clock.
 Timing at sign-off
 ==================
 
-``signoff`` timed the final database of ``closure_5`` with its own extraction and 5% OCV over
-45,268 endpoints. Setup and hold are met in both modes at every corner.
+The sign-off of run ``release_1_2`` timed the base's final database with its own extraction and
+5% OCV over 47,088 endpoints. Setup and hold are met in both modes at every corner.
 
 ====== ================ ============ ============ ============
 Corner Functional setup Functional   Shift setup  Shift hold
                         hold
 ====== ================ ============ ============ ============
-SS     +1.7 ps          +18.3 ps     +414.1 ps    +18.3 ps
-TT     +97.7 ps         +12.1 ps     +551.7 ps    +12.1 ps
-FF     +143.2 ps        +3.8 ps      +623.9 ps    +3.8 ps
+SS     +2.4 ps          +25.4 ps     +442.5 ps    +25.4 ps
+TT     +114.0 ps        +17.1 ps     +570.5 ps    +17.1 ps
+FF     +156.5 ps        +6.7 ps      +640.8 ps    +6.7 ps
 ====== ================ ============ ============ ============
 
-In the functional mode the worst setup path at every corner runs from ``rx_tdata[59]`` to
-``rx_beat_data[59]_reg/D``, inside the 298 ps that the receive budget leaves, with 1.7 ps to
-spare at SS. The worst hold path is ``rx_tvalid`` into ``rx_beat_valid_reg/D`` at FF. Slew,
-capacitance and fanout are within their limits at every corner (worst slew 0.313 ns at SS
-against 0.32 ns).
+In the functional mode the worst setup path at SS runs from ``coef_rd_en_reg`` to the address
+pin ``addr_in[0]`` of coefficient bank 0 (``u_coef_store.u_coef_bank0``). It ends on an SRAM
+pin, so its 2.4 ps rest on the macro's typical-only timing view and are an estimate. At TT and
+FF the worst setup path runs from ``rx_tdata[25]`` to ``rx_beat_data[25]_reg/D``, inside the
+298 ps that the receive budget leaves. The cleaned stream's outputs keep at least 136.6 ps
+at SS (``clean_tdata[4]``). The worst hold path is ``coef_rd_bank_reg`` into ``addr_in[2]`` of
+the same bank at FF. Slew, capacitance and fanout are within their limits at every corner
+(worst slew 0.318 ns at SS against 0.32 ns, fanout 32 against 32).
 
 Scan
 ====
@@ -145,27 +157,35 @@ Scan
 Every flop is an SDFH scan flop, stitched by location into eight chains. ``scan_en`` high
 selects shift and opens every clock gate. Both clocks run at 10 ns in shift, and the functional
 ports should be held quiet. SDFH has only an inverting output, so a chain of odd length
-inverts its data. In ``closure_5`` every chain has an odd length.
+inverts its data and a chain of even length does not. The lengths are those that placement
+stitched in run ``release_1_2`` (``build/thornback/4_place.log``), and the polarities those
+that ``make scan-shift`` traced on the final database.
 
-====== ======= ======== ==========
-Chain  Clock   Flops    Polarity
-====== ======= ======== ==========
-0 to 5 clk     1,503    inverted
-6      clk     1,501    inverted
-7      hclk    103      inverted
-====== ======= ======== ==========
+====== ======= ======== ============ ======================================================
+Chain  Clock   Flops    Polarity     Last flop, which drives the chain's ``scan_out`` pin
+====== ======= ======== ============ ======================================================
+0      clk     1,563    inverted     ``u_canceller.basis_unit.m2_high_carry[7]_reg``
+1      clk     1,563    inverted     ``u_canceller.basis_unit.t5_history_second[50]_reg``
+2      clk     1,563    inverted     ``ack_rdata[3]_reg``
+3      clk     1,563    inverted     ``u_canceller.im_carry_q[115]_reg``
+4      clk     1,563    inverted     ``u_canceller.fifo.entry_est[237]_reg``
+5      clk     1,563    inverted     ``u_canceller.fifo.entry_est[384]_reg``
+6      clk     1,562    not inverted ``u_canceller.fifo.entry_est[1356]_reg``
+7      hclk    137      inverted     ``ahb_hrdata[12]_reg``
+====== ======= ======== ============ ======================================================
 
-Shifting a chain of 1,503 flops takes 15 us at 10 ns. ``make scan-shift`` shifted a
-pseudo-random stream through all eight chains of the final database of ``closure_5`` (10,622
-flops) with no mismatch.
+Shifting a chain of 1,563 flops takes 15.6 us at 10 ns. ``make scan-shift`` shifted a
+pseudo-random stream through all eight chains of the final database of run ``release_1_2``
+(11,077 flops) with no mismatch.
 
 Power and IR drop
 =================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS (0.70 V at TT, 0.77 V at
-FF). Run ``closure_5`` reported 121.3 mW at TT with the activity of the testbench's workload
-run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM Liberty (58.6 mW)
-plus the specification's 33 mW, which sign-off adds on top, so the macro share is overstated.
+FF). The sign-off of run ``release_1_2`` reported 122.3 mW at TT with the activity of the
+testbench's workload run, of which 91.6 mW is macro power. That is the kit's placeholder SRAM
+Liberty (58.6 mW) plus the specification's 33 mW, which sign-off adds on top, so the macro share
+is overstated.
 
 The specification gives the block the whole static drop limit of 3% per rail, from its M9
 pins to the cells. Sign-off judges it with each supply net fed along all seven of its M9
@@ -175,15 +195,15 @@ chip's own drop down to those straps comes on top of the block's, since the two 
 ====== ============= ==================================== ================
 Rail   Worst drop    Where                                99.9th percentile
 ====== ============= ==================================== ================
-VDD    2.62% (18.3   ``clkbuf_leaf_1_clk`` at (89.5,      1.2%
-       mV)           199.5) um
+VDD    2.09% (14.6   ``clkbuf_leaf_0_clk`` at (60.3,      1.2%
+       mV)           233.0) um
 VSS    2.35% (16.5   ``clkbuf_leaf_0_clk`` at (60.3,      1.3%
        mV)           233.3) um
 ====== ============= ==================================== ================
 
-These are ``closure_5``'s figures at TT (0.70 V) over the 246,987 supply pins of each net, so
-the block meets its 3% share on both rails. Because they rest on the macros' placeholder power,
-they are estimates.
+These are the sign-off's figures at TT (0.70 V) over the 252,855 supply pins of each net, with
+the percentiles taken from its voltage files, so the block meets its 3% share on both rails.
+Because they rest on the macros' placeholder power, they are estimates.
 
 Views
 =====
@@ -192,24 +212,17 @@ Views
 ``build/views/thornback/`` and ``build/views/thornback_eco/``, building either database first
 if it is missing. The successor's SPEF is extracted with the kit update's scaled rules. One
 finished database alone takes ``make views-db VIEWS_DB=<database>`` (with ``VIEWS_RULES`` for
-other extraction rules). The base's views below were written by that recipe from the final
-database of run ``closure_5``, before the target took its present name. ``make views`` at
-bb48e0e on the final database of run ``closure_6`` wrote them again, and the read-back gave the
-same counts (308 pins, 195 setup, 193 hold and 107 clock-to-output arcs in each Liberty;
-106,094 cells in the logical netlist, 246,987 in the physical one and in the GDS; no loaded net
-without parasitics; two clocks in each SDC). At that commit the target wrote only the base's
-views, because the successor's part inherited the base's view settings. 6c98c02 unexported
-them, which hid the output folder from the view scripts as well; 0189760 gives each part its
-database, stream, folder and rules on its command line instead.
+other extraction rules). The base's views of release 1.2 were written by ``make views-db`` from
+the final database of run ``release_1_2`` with ``THREADS=2`` in about 20 minutes.
 
 Nothing under ``build/`` is committed. Each view is read back in a fresh session, and the
 target fails on any mismatch. Each read-back check was seen to fail once on a damaged copy of
-its view.
+its view. The sizes below are those of the base's files.
 
 ========================== ======== ================================================ ====================================================
 File                       Size     Made by                                          Read back and checked
 ========================== ======== ================================================ ====================================================
-``thornback.gds``          140 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
+``thornback.gds``          147 MB   copy of the stage's own stream                   byte compare with the stage's file; KLayout finds one
                                                                                      top cell, one placement per database instance, and no
                                                                                      shape outside the die
 ``thornback.lef``          49 kB    ``write_abstract_lef -bloat_occupied_layers``    OpenROAD with the kit's technology LEF: size equals
@@ -221,40 +234,26 @@ File                       Size     Made by                                     
                                                                                      arc on every output, the estimate note; linked into a
                                                                                      wrapper on the abstract, the slowest clock-to-output
                                                                                      falls from SS to TT to FF
-``thornback.v``            12.6 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
+``thornback.v``            13.4 MB  ``write_verilog`` without fill, decap, taps and  OpenSTA links it on the kit's Liberty, with as many
                                     supply pins                                      cells as the database less the physical ones
-``thornback_physical.v``   25.0 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
+``thornback_physical.v``   25.9 MB  ``write_verilog -include_pwr_gnd``, every cell   OpenROAD links it on the kit's LEF, with every cell
                                                                                      of the database, and every supply pin on ``VDD`` or
                                                                                      ``VSS``
-``thornback_SS.spef``,     188 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
-``_TT.spef``, ``_FF``      each     and the kit's via resistances, one corner a      with a load is annotated (101 drivers without loads
+``thornback_SS.spef``,     198 MB   ``extract_parasitics`` with the kit's rules      OpenSTA reads each on the logical netlist: every net
+``_TT.spef``, ``_FF``      each     and the kit's via resistances, one corner a      with a load is annotated (110 drivers without loads
                                     session                                          have no wire)
-``thornback_func_*.sdc``,  127 to   ``write_sdc`` of each mode's SDC as read at one  OpenSTA reads all six, as modes, on the logical
-``thornback_shift_*.sdc``  133 kB   corner, one session each on the corner's         netlist with no name unmatched; at each corner both
+``thornback_func_*.sdc``,  122 to   ``write_sdc`` of each mode's SDC as read at one  OpenSTA reads all six, as modes, on the logical
+``thornback_shift_*.sdc``  128 kB   corner, one session each on the corner's         netlist with no name unmatched; at each corner both
 (``*`` is SS, TT or FF)    each     extracted layout (Constraints, below)            modes name the same reference pin for each clock; no
                                                                                      path to an installed file
 ========================== ======== ================================================ ====================================================
 
-On the final database of ``closure_5`` the target passed in 13.9 minutes with ``THREADS=2``
-and one step at a time, on a machine shared with two other flow runs. The stream copy,
-abstract and netlists took 20 s, each corner 2.8 to 3.0 minutes, each SDC 1.3 to 1.5 minutes
-and the read-back 2.0 minutes. The read-back found 106,094 cells in the logical netlist,
-246,987 in the physical one (140,893 of them fill, decap and taps) and 246,987 cell placements
-in the GDS. The SS SPEF equals sign-off's own SS extraction of that run byte for byte, apart
-from the date. At that time the target wrote one SDC a mode at SS.
-
-With one SDC a mode and corner, ``make views-db`` wrote the views of both final databases of
-release 1.0 again (``THREADS=4``, 22.4 and 22.6 minutes, each SDC 1.3 to 2.0 minutes). The
-read-back gave the counts above for the base and those under Kit-update successor for the
-successor, with the reference pins in the table under Constraints. Each of the twelve SDC
-files holds the same 947 commands as the constraints that sign-off wrote out for the same
-mode and corner in its release run, with the same values and pins, apart from the time unit
-(ns there), the digits and the order of the derate lines. The base's stream is the stage's
-file byte for byte. The successor's was streamed again from its rebuilt final DEF and differs
-from the released one only in its date fields. The check that both modes name the same pins
-failed, as it must, on a copy of the successor's views whose shift SDC at SS was the one of
-release 1.0 (``u_canceller.fifo.entry_est[133]_reg/CLK`` against
-``u_canceller.re_carry_q[21]_reg/CLK``).
+The read-back of the base's views found 308 pins and 195 setup, 193 hold and 107
+clock-to-output arcs in each Liberty, 112,846 cells in the logical netlist, 252,855 in the
+physical one (140,009 of them fill, decap and taps) and 252,855 cell placements in the GDS, no
+loaded net without parasitics, and two clocks in each SDC. Each of the six SDC files holds 947
+commands, as many as the constraints that sign-off applied in the same mode and corner, and
+names the same reference pins.
 
 Timing views
 ------------
@@ -266,11 +265,9 @@ driver into every arc. The model takes the block's clock insertion into its arcs
 as the clock tree path of ``clk`` and ``hclk``, so the chip should time the block with
 propagated clocks.
 
-Note that ``write_timing_model`` leaves the SDC's derates out of its arcs. At SS the view
-gives 558 ps from ``clk`` to ``clean_tdata[0]`` at 5 fF, where flat timing of the logical
-netlist of ``closure_5`` on the view's SPEF and SDC gives 589 ps with the 5% derate and 561 ps
-without it. The chip must therefore apply its own OCV derate to the block's arcs. The slowest
-arc of the cleaned stream at 5 fF is 572 ps at SS, 423 ps at TT and 339 ps at FF.
+Note that ``write_timing_model`` leaves the SDC's derates out of its arcs, so the chip must
+apply its own OCV derate to the block's arcs. The slowest arc of the cleaned stream at 5 fF is
+567.1 ps at SS, 417.6 ps at TT and 333.4 ps at FF.
 
 The SRAM macros have only a typical Liberty, which every corner reads, so every arc through
 them (the coefficient reads and the accumulator loop among them) is an estimate. Each Liberty
@@ -291,12 +288,12 @@ Both modes of one corner name the same registers, since they share the tree.
 ============= ====== ================================================ ====================================
 Configuration Corner ``clk``                                          ``hclk``
 ============= ====== ================================================ ====================================
-base          SS     ``u_solver.stage[3][9]_reg/CLK``                 ``ahb_hrdata[11]_reg/CLK``
-              TT     ``u_update_ctrl.state[1]_reg/CLK``               ``ahb_hrdata[1]_reg/CLK``
-              FF     ``u_solver.g_lane[1].multiplier.y[30]_reg/CLK``  ``req_wdata[17]_reg/CLK``
-successor     SS     ``u_canceller.re_carry_q[21]_reg/CLK``           ``u_ahb_if.addr_phase[9]_reg/CLK``
-              TT     ``u_canceller.coef_path1[96]_reg/CLK``           ``ahb_hrdata[30]_reg/CLK``
-              FF     ``u_solver.converter.magnitude_q[18]_reg/CLK``   ``ahb_hrdata[21]_reg/CLK``
+base          SS     ``u_regs.req_last_reg/CLK``                      ``ahb_hrdata[16]_reg/CLK``
+              TT     ``clear_wen_reg/CLK``                            ``ahb_hrdata[6]_reg/CLK``
+              FF     ``u_canceller.push_line[3]_reg/CLK``             ``ahb_hrdata[5]_reg/CLK``
+successor     SS     not yet given                                    not yet given
+              TT     not yet given                                    not yet given
+              FF     not yet given                                    not yet given
 ============= ====== ================================================ ====================================
 
 The shift mode needs one change to the kit's Liberty. Each clock gate (``ICGx*``) has two
@@ -304,10 +301,10 @@ falling arcs from ``CLK`` to ``GCLK``, one under the condition ``(ENA) + (!ENA *
 under ``(!ENA * !SE)``, and a rising arc without a condition. In shift, ``scan_en`` is held at
 1, the first condition is then always true, and OpenSTA disables a cell's unconditional arc
 whenever a conditional one is known to be active. The rising edge no longer passes the gate,
-so every register behind the block's three clock gates (4,269 of the successor's 10,519 ``clk``
+so every register behind the block's three clock gates (4,269 of the base's 10,940 ``clk``
 registers) is left without its clock. Its paths are not timed, and it drops out of the mean
 arrival. Sign-off times a copy of the Liberty without the first condition. The views and the
-flow's own timing reports now read the sequential Liberty of each corner the same way
+flow's own timing reports read the sequential Liberty of each corner the same way
 (flow/lib/liberty.tcl), and the functional mode, in which neither condition is constant, is
 unchanged by it.
 
@@ -316,102 +313,50 @@ SE)";`` from the ``combinational_fall`` arc of every ``ICG`` cell in the sequent
 each corner. With the Liberty as installed, the block's shift timing covers only the registers
 outside the clock gates.
 
-This is why the shift SDC of release 1.0 named another ``clk`` register than sign-off at SS
-(``u_canceller.coef_operand_q[52]_reg/CLK`` in the base and
-``u_canceller.fifo.entry_est[133]_reg/CLK`` in the successor, the registers nearest the mean of
-the ungated registers alone). Both sessions read the same parasitics (the SS extraction, read
-before the SDC) with the clocks propagated and the tree marked as built. The Liberty was the
-only difference, and a session on the installed Liberty with the shift SDC names the old pin
-again. The functional SDC of that release named sign-off's SS pins and gave the other corners
-the SS ones.
-
 Kit-update successor
 ====================
 
-After the kit's late update the block is delivered as its successor (run ``kit_eco_r6`` of
-release 1.0, whose final DEF is the same file as that of run ``kit_eco_c5``, runs/eco.rst), which has no cell below x1 and no SLVT flip-flop and is timed with the updated
-wire capacitance. For chip integration it is a drop-in replacement for the base. The outline,
-the ports, their pin shapes, layers and order, the macros and the supply grid are those of
-the base, and signoff's ``[frozen]`` check and the project's own ECO check confirmed it. The
-RTL, the registers, the clocks and resets, the scan chains and the I/O budgets are unchanged.
+After the kit's late update the block is delivered as its successor, which run
+``release_1_2`` builds from the base's routed database (``make kit-eco``). It is built without
+any cell below x1 or SLVT flip-flop and is timed with the updated wire capacitance. For chip
+integration it is a drop-in replacement for the base. The ECO keeps the outline, the ports,
+their pin shapes, layers and order, the macros and the supply grid of the base, and signoff's
+``[frozen]`` check and ``make kit-eco-check`` compare them with the base. The RTL, the
+registers, the clocks and resets, the scan chains and the I/O budgets are unchanged.
 
-What does change is its timing and power. Signoff on the updated kit read these figures:
-
-================== ============================== ==============================
-Figure             Base (``closure_6``)            Successor (``kit_eco_r6``)
-================== ============================== ==============================
-setup, SS          +1.7 ps                        +12.1 ps
-hold, FF           +3.8 ps                        +2.2 ps
-port registers, SS 30.4 ps from the mean          30.9 ps from the mean
-IR drop            VDD 2.62%, VSS 2.35%           VDD 2.62%, VSS 2.36%
-power, TT          121.3 mW                       128.6 mW
-cells              106,082                        123,823 (66.0% of the core)
-================== ============================== ==============================
-
-Its views are in ``build/views/thornback_eco/``. Those described here were written by ``make
-views-db`` from the final database of run ``kit_eco_c5``, with the SPEF extracted by the updated
-rules. The read-back passed: 308 pins and the same arcs in the Liberty of each corner, 123,835
-cells linked in the netlist, 244,441 placements in the GDS, every loaded net annotated. The
-slowest clock-to-output of the cleaned stream is 583.4 ps at SS, 431.4 ps at TT and 346.3 ps at
-FF, about 12, 9 and 7 ps slower than the base's.
+What changes is its timing and power. The ECO replaced or resized the barred cells and
+repaired timing at the new RC, which left 132,227 cells (68.8% of the core) before its route
+(``build/thornback_eco/make.log`` of run ``release_1_2``). The successor's part of that run had
+not finished when these notes were written. Its routed final database had not been written
+and signed off, so its sign-off figures (setup, hold, port registers, IR drop, power and cells
+after routing), the results of ``make kit-eco-check`` and of signoff's ``[frozen]`` check, its
+views and its reference pins under Constraints are not yet given.
 
 Revision 1.1
 ============
 
-Revision 1.1 is the successor with one new command, CTRL.ABORT, which stops an update while its
-capture runs (interface specification, Software abort). For chip integration it is a drop-in
-replacement for the successor: the outline, the ports, their pin shapes, layers and order, the
-macros and the supply grid are the successor's, which signoff's ``[frozen]`` check of the
-patched configuration and the project's own ECO check compare. Every cell of the successor keeps
-its place. The change adds seven cells and one register, ``u_capture.stop_reg``, which is not on a
-scan chain, so the chains, their lengths and the scan ports are those of revision 1.0.
-
-Software that must run on both revisions cannot read which one it has. A write of 5 to CTRL
-keeps the canceller enabled on both, and only revision 1.1 stops a waiting update with it.
-
-The patch was routed again in full on the successor's guides, so its timing differs from the
-successor's by a few picoseconds (runs/abort_eco.rst). Revision 1.1 is released as release 1.1
-(commit 7929daa): its clean-checkout release run (run ``release_1_1``, runs/release_1_1.rst)
-gave SIGNOFF PASS for the base, the successor and revision 1.1, and these figures:
-
-================== ============================== ==============================
-Figure             Successor (``release_1_1``)    Revision 1.1 (``release_1_1``)
-================== ============================== ==============================
-setup, SS          +12.1 ps                       +14.9 ps
-hold, FF           +2.2 ps                        +3.0 ps
-port registers, SS 30.9 ps from the mean          30.5 ps from the mean
-IR drop            VDD 2.62%, VSS 2.36%           VDD 2.62%, VSS 2.36%
-power, TT          128.6 mW                       128.6 mW
-cells              123,823 (66.0% of the core)    123,830 (66.0% of the core)
-================== ============================== ==============================
-
-Its views are in ``build/views/thornback_abort/``. Those of the release run, written by ``make
-views-db`` from its final database with the SPEF extracted by the updated rules, read back with
-308 pins and the same arcs in the Liberty of each corner, 123,842 cells linked in the netlist,
-244,449 placements in the GDS and every loaded net annotated. The slowest clock-to-output of the
-cleaned stream is 583.5 ps at SS, 431.3 ps at TT and 345.9 ps at FF, within 0.4 ps of the
-successor's.
+Revision 1.1 was the software abort (CTRL.ABORT) as a gate-level ECO on release 1.0's
+successor. In release 1.2 the abort is part of the RTL of the base and so of the successor,
+and the interface specification (section Software abort) gives the register behaviour. No
+separate configuration or view set exists for it. What these notes said of revision 1.1 alone
+no longer applies. Its stop register, ``u_capture.stop_reg``, is an SDFH on a scan chain like
+every other flop and is counted in the chain lengths under Scan, and the shift check traced all
+11,077 flops. Release 1.1's views, those of revision 1.1 among them, are described in
+runs/release_1_1.rst.
 
 Open items
 ==========
 
-- Release 1.0 (bb48e0e) gave SIGNOFF PASS for the base and, on the updated kit, for the
-  successor, from one clean-checkout ``make signoff``. ``signoff run --release`` passed on the
-  successor's layout (run ``kit_eco_c5``'s database, 31 checks) and on the base (run
-  ``release_1_0``, 29 checks, the same base layout); the same run's ``--release`` of its own
-  successor had not ended at this commit (README, Status).
-- ``make views`` at 0189760 wrote and read back both configurations' views from the databases
-  of run ``release_1_0``, the same layouts (run record "Release runs of release 1.0
-  (release_1_0)"), with the successor's figures given above.
-- Release 1.1 (7929daa) gave SIGNOFF PASS with ``--release`` for the base (29 checks), the
-  successor (31) and revision 1.1 (31) from one clean-checkout ``make signoff``, whose base and
-  successor have release 1.0's final DEFs. Its views of all three were written by ``make
-  views-db`` in that run's build folder and read back (run record "Release run of revision 1.1
-  (release_1_1)", Views).
+- The base of release 1.2 gave SIGNOFF PASS with ``--release`` (29 checks). Of the project's
+  own checks on its final database ``make scan-shift`` and ``make four-state`` passed, and
+  ``make targets`` failed on utilisation (56.2% of the core against its band of 54% +-2
+  points), which stands in signoff/pending.
+- The successor of release 1.2 has no sign-off, own-check results or views yet, because its
+  part of run ``release_1_2`` had not finished (Kit-update successor).
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
   remains the check of the block at the chip.
-- The SDC files were compared with sign-off's constraints by hand, on the release's own
-  sign-off run. ``make views`` checks only that both modes agree at each corner, so the files of
-  a later layout are not compared with sign-off's.
+- The base's SDC files were compared with sign-off's constraints of the same run only by their
+  reference pins and command counts. ``make views`` checks only that both modes agree at each
+  corner, so nothing compares the files of a layout with sign-off's automatically.

@@ -5,9 +5,13 @@ Thornback-PIMC interface
 The block has three streams on the core clock ``clk`` and an AHB-Lite slave on ``hclk``, which
 carries the configuration, the status counters and the coefficient readback.
 
-This specification covers revisions 1.0 and 1.1 of the block. Revision 1.1 adds one command,
-CTRL.ABORT, which stops an update that is still in its capture (see Software abort). Revision 1.0
-lacks it. Everything else, the ports, the other registers and all timing, is the same in both.
+This specification describes release 1.2 of the block. It has the command CTRL.ABORT of
+revision 1.1, which stops an update that is still in its capture (see Software abort), so every
+rule given here for revision 1.1 holds for release 1.2, and revision 1.0 lacks the command. Release
+1.2 also pairs estimates by 16-bit beat numbers and passes a write to the core no earlier than the
+third edge of its data phase (see Resets). Revisions 1.0 and 1.1 paired by beat numbers modulo
+64 and passed a write at its first data-phase edge with the crossing idle, so their writes wait
+two cycles less. The ports and the other registers are the same in all three.
 
 Ports
 =====
