@@ -178,3 +178,42 @@ at 28.3 GB of its own::
 A detailed route needs the machine to itself apart from light jobs, as the README says; the
 base's sign-off, its routing check's tiles and the tests together took the rest. The route was
 started again alone at 02:04 (``make kit-eco`` with the same stamps).
+
+The second route ran alone from 02:04 to 03:04 (59.5 min, 28.3 GB) and ended clean::
+
+    26,156 / 3,269 / 2,414 / 103 / 7 / 4 / 4 / 0 violations
+
+On the routed wires at the updated rules the swap stage found -13.4 ps at SS (TNS -94.6 ps) and
+mended it with 45 threshold swaps to +10.1 ps, and -4.2 ps of hold at FF, mended with 101 swaps
+to +3.0 ps; TT had +5.7 ps of hold. The final database and stream were written at 03:12, and
+``make kit-eco-check`` passed on them (no barred instance; outline, macros, 320 pin lines and
+147,026 supply lines as in the base).
+
+The run's own table (``build/run/stage_report.txt``, times from the first step)::
+
+    thornback/6_route                      1:17     79.2      26.3        30.2      0
+    thornback/6_eco                        2:45     73.7      24.7        34.5      0
+    signoff_thornback                      4:06     26.7       8.7        26.9      1
+    thornback_eco/2_repair_SS              4:08     20.2       3.7        26.9      0
+    thornback_eco/3_route                  4:39     44.7      27.8        46.4    137
+    thornback_eco/3_route                  5:45     59.5      28.3        none      0
+    thornback_eco/7_stream                 6:52      0.3       0.9        none      0
+    run: 6.89 hours from the first step to the last; machine peak 46.4 GB
+
+The columns are start, minutes, peak GB of the step and of the machine, and exit status. The
+memory log ended with the first ``make signoff``, so later steps have no machine figure.
+
+``signoff run signoff/thornback_eco.toml --record`` on the successor's final database (03:13 -
+03:40, beside its views) ended::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PASS thornback_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup +10.1 ps at SS (``set_reg`` into ``u_acc_bank_p0_s1_a``'s write data), +135.9 ps at TT
+and +172.7 ps at FF, hold +3.0 ps at FF, slew 0.3184 ns against 0.32, port skew 28.7 ps at SS
+and 30.3 ps at FF, IR drop 2.09% VDD and 2.36% VSS, 129.7 mW at TT, 132,229 placed cells (68.8%
+of the core). It wrote the successor's rows of runs/signoff.csv. A ``--release`` run of the
+successor, which would compare with them, did not fit in the session and was not run, and its
+scan shift was not run either.

@@ -41,21 +41,24 @@ thornback_abort,setup_slack_ns,0.014857
 thornback_abort,synth_cells,106193
 thornback_abort,timed_endpoints,45270
 thornback_abort,wire_length_um,618828
+thornback_eco,bench_abort_depth_db,39.4
+thornback_eco,bench_abort_idle_cycles,22
 thornback_eco,bench_cycles_per_sample,2
 thornback_eco,bench_estimate_latency_cycles,12
 thornback_eco,bench_lane_cycles_per_sample,27
 thornback_eco,bench_rx_latency_cycles,2
-thornback_eco,bench_update_cycles,17370
-thornback_eco,cell_area_um2,16699.7
+thornback_eco,bench_update_cycles,17376
+thornback_eco,bench_write_spacing_cycles,23
+thornback_eco,cell_area_um2,17698.1
 thornback_eco,core_area_um2,35793.6
 thornback_eco,die_area_um2,37482
 thornback_eco,excepted_endpoints,344
 thornback_eco,exceptions,14
-thornback_eco,hold_slack_ns,0.002226
+thornback_eco,hold_slack_ns,0.003023
 thornback_eco,max_delays_ns,0.943
 thornback_eco,period_ns,0.943
-thornback_eco,power_mw,128.559
-thornback_eco,setup_slack_ns,0.012058
-thornback_eco,synth_cells,106190
-thornback_eco,timed_endpoints,45268
-thornback_eco,wire_length_um,618594
+thornback_eco,power_mw,129.711
+thornback_eco,setup_slack_ns,0.010055
+thornback_eco,synth_cells,112299
+thornback_eco,timed_endpoints,47088
+thornback_eco,wire_length_um,642246

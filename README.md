@@ -33,8 +33,8 @@ RTL freeze, and the kit-update successor is built from it as before. Run `releas
   and `make targets` failed its utilisation band (56.2% of the core against 54% +-2 points,
   Open items). The base column below is that database's.
 - Successor: its first detailed route, beside the base's second sign-off, was ended by the
-  machine's memory limit (run record, Sign-off of the successor). Its route is being run again alone; this commit has no sign-off of the successor of release 1.2, and its column below is empty until then.
-- Release 1.2 is therefore not signed off at this commit: the successor has not been judged, and the base's own check of utilisation fails.
+  machine's memory limit (run record, Sign-off of the successor). It was routed again alone, and `signoff run signoff/thornback_eco.toml --record` on its final database at cc287b1 gave "SIGNOFF PASS thornback_eco: 30 passed; not applicable: antenna, rebuilt, levels, record", with every `[frozen]` item unchanged against the base; `make kit-eco-check` passed. That run wrote the successor's rows of runs/signoff.csv, so a `--release` run of the successor, which compares with them, was not run in this session.
+- Release 1.2 is therefore not signed off at this commit: the successor has full sign-off but no `--release` run, and the base's own check of utilisation fails.
 
 Earlier releases, from the records named:
 
@@ -47,28 +47,28 @@ Earlier releases, from the records named:
 
 | Target | Specification | Base (`release_1_2`) | Successor (`release_1_2`, release 1.2) |
 |---|---|---|---|
-| core clock at SS, setup after routing | 943 ps | met, worst +2.4 ps at SS (coefficient read enable into a coefficient bank's address); +114.0 ps at TT, +156.5 ps at FF; shift mode +442.5 ps at SS | not yet judged |
-| hold, every corner and mode | at least 0 | met, worst +6.7 ps at FF | not yet judged |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3179 ns against 0.32; fanout 32 of 32 at most | not yet judged |
-| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.0 ps at most at SS, 31.5 ps at FF (a west-bank transmit register); signoff clocks passes | not yet judged |
+| core clock at SS, setup after routing | 943 ps | met, worst +2.4 ps at SS (coefficient read enable into a coefficient bank's address); +114.0 ps at TT, +156.5 ps at FF; shift mode +442.5 ps at SS | met, worst +10.1 ps at SS (a set register into an accumulator bank's write data); +135.9 ps at TT, +172.7 ps at FF; shift mode +403.5 ps at SS |
+| hold, every corner and mode | at least 0 | met, worst +6.7 ps at FF | met, worst +3.0 ps at FF |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | met, worst slew 0.3179 ns against 0.32; fanout 32 of 32 at most | met, worst slew 0.3184 ns against 0.32; fanout 32 of 32 at most |
+| port registers | edge banks within 30 ps of the mean arrival (plan); signoff's limit 47.2 ps | 30.0 ps at most at SS, 31.5 ps at FF (a west-bank transmit register); signoff clocks passes | 28.7 ps at most at SS, 30.3 ps at FF; signoff clocks passes |
 | update, START to swap | at most 21,167 cycles with one lane | 18,334 worst case (bench `worstcase`), 17,376 workload | same RTL and bench |
 | cycles per cleaned sample | at most 2.0 | 2.00 (bench `workload`) | 2.00 |
 | transmit sample to estimate | at most 12 cycles | 12 | 12 |
 | receive in to cleaned out | at most 4 cycles | 2 | 2 |
 | lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 |
 | cancellation depth after one update | at least 25 dB on the workload signal | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`); 39.4 dB across an abort (bench `continuity`) | same RTL; the netlist is proved equal to the synthesised one |
-| size | about 50,000 cells planned, synthesis at most 150,000 | 112,299 synthesised, 112,834 placed | not yet judged |
-| SLVT share | at most 35% | 4.5% (`make targets`) | not yet judged |
-| banned cells after the kit update | none | barred cells in use (the base is on the old kit) | not yet judged |
+| size | about 50,000 cells planned, synthesis at most 150,000 | 112,299 synthesised, 112,834 placed | 132,229 placed |
+| SLVT share | at most 35% | 4.5% (`make targets`) | 5.35% after the repair stage (kit ECO log); not measured on the final database |
+| banned cells after the kit update | none | barred cells in use (the base is on the old kit) | 0 (`make kit-eco-check`) |
 | die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um, the outline fixed at RTL freeze | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) |
-| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 56.2% of the core; `make targets` fails its band of 54% +-2 points (Open items) | not yet judged |
-| static IR drop | 3% per rail | 2.09% VDD, 2.35% VSS | not yet judged |
-| power at TT, workload | reported | 122.3 mW (estimate; macros 91.6 mW) | not yet judged |
-| DRC | no marker beyond a stock block's | none beyond a stock block's | not yet judged |
-| routing | no router marker, no open or short | none | not yet judged |
+| utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 56.2% of the core; `make targets` fails its band of 54% +-2 points (Open items) | 68.8% of the same core, the kit update's growth, reported |
+| static IR drop | 3% per rail | 2.09% VDD, 2.35% VSS | 2.09% VDD, 2.36% VSS |
+| power at TT, workload | reported | 122.3 mW (estimate; macros 91.6 mW) | 129.7 mW (estimate; macros 91.6 mW) |
+| DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
+| routing | no router marker, no open or short | none | none |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 8, 19 and, in control, 98, 109, the five of runs/mutant_survivors.rst (there the fp_to_fixed survivor is number 7) | same RTL |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches, no exclusion | same RTL |
-| scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | not yet judged |
+| scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | not run on the successor of release 1.2 |
 | four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
 
 The successor's column comes from `signoff run signoff/thornback_eco.toml` and the ECO's own
@@ -95,7 +95,8 @@ itself changes no RTL and no test.
   repairs of release 1.2 added about 6,100 cells inside it. The design review's row on the kit
   update ECO treats a layout on the frozen outline in the same way (its utilisation is reported
   and not bound), but the check was left as it is and its miss stands in signoff/pending.
-- The successor of release 1.2 has not been signed off at this commit (Status).
+- The successor of release 1.2 has full sign-off from a `--record` run but no `--release` run (Status); its scan shift was not run, and its SLVT share was read before routing.
+- The worst port register sits 31.5 ps from its bank's mean at FF in the base, 1.5 ps over the architecture plan's 30 ps; signoff's limit of 47.2 ps is met.
 - The bench's `swap` run checks the specification's 25 dB after its fourth update, on a random
   multitone and a random PIM set with its thresholds moved at every update, which is not the
   workload signal that the specification's figure covers. With the stimulus drawn from the
@@ -113,7 +114,7 @@ itself changes no RTL and no test.
   consistent (doc/integration.rst), not that the model's figures are right.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
-- `.ci/run` was not timed again for this change. Its function tests passed in a clean clone at 3245c15 (1,779 s, with the machine loaded by the release run), and two parts now run side by side instead of three.
+- `.ci/run` was not timed again for this change. Its function tests passed in a clean clone at 3245c15 (1,779 s, with the machine loaded by the release run), and its function checks now run in two parts side by side instead of three.
 - Paths through the SRAMs and their power are estimates (above).
 - A clean-checkout release run is long and machine-bound (runs/release_1_1.rst,
   runs/release_1_2.rst): a stop of the machine or session ends a run, and a replaced machine
