@@ -291,9 +291,9 @@ Configuration Corner ``clk``                                          ``hclk``
 base          SS     ``u_regs.req_last_reg/CLK``                      ``ahb_hrdata[16]_reg/CLK``
               TT     ``clear_wen_reg/CLK``                            ``ahb_hrdata[6]_reg/CLK``
               FF     ``u_canceller.push_line[3]_reg/CLK``             ``ahb_hrdata[5]_reg/CLK``
-successor     SS     not yet given                                    not yet given
-              TT     not yet given                                    not yet given
-              FF     not yet given                                    not yet given
+successor     SS     (see below)                                      ``ahb_hrdata[5]_reg/CLK``
+              TT     ``u_canceller.coef_path0[210]_reg/CLK``          ``ahb_hrdata[5]_reg/CLK``
+              FF     ``u_canceller.coef_path0[210]_reg/CLK``          ``ahb_hrdata[5]_reg/CLK``
 ============= ====== ================================================ ====================================
 
 The shift mode needs one change to the kit's Liberty. Each clock gate (``ICGx*``) has two
@@ -325,12 +325,29 @@ their pin shapes, layers and order, the macros and the supply grid of the base, 
 registers, the clocks and resets, the scan chains and the I/O budgets are unchanged.
 
 What changes is its timing and power. The ECO replaced or resized the barred cells and
-repaired timing at the new RC, which left 132,227 cells (68.8% of the core) before its route
-(``build/thornback_eco/make.log`` of run ``release_1_2``). The successor's part of that run had
-not finished when these notes were written. Its routed final database had not been written
-and signed off, so its sign-off figures (setup, hold, port registers, IR drop, power and cells
-after routing), the results of ``make kit-eco-check`` and of signoff's ``[frozen]`` check, its
-views and its reference pins under Constraints are not yet given.
+repaired timing at the new RC, and the successor holds 132,229 placed cells, 68.8% of the core.
+``signoff run signoff/thornback_eco.toml --record`` on its final database in run
+``release_1_2`` gave SIGNOFF PASS (30 checks), with every ``[frozen]`` item unchanged, and
+``make kit-eco-check`` passed. That run read these figures:
+
+================== ============================== ==============================
+Figure             Base (``release_1_2``)         Successor (``release_1_2``)
+================== ============================== ==============================
+setup, SS          +2.4 ps                        +10.1 ps
+hold, FF           +6.7 ps                        +3.0 ps
+port registers     30.0 ps (SS), 31.5 ps (FF)     28.7 ps (SS), 30.3 ps (FF)
+IR drop            VDD 2.09%, VSS 2.35%           VDD 2.09%, VSS 2.36%
+power, TT          122.3 mW                       129.7 mW
+cells              112,834                        132,229 (68.8% of the core)
+================== ============================== ==============================
+
+Its views are in ``build/views/thornback_eco/``. Those of run ``release_1_2``, written by
+``make views-db`` with the SPEF extracted by the updated rules, read back with 308 pins and the
+same arcs as the base in the Liberty of each corner, 132,241 cells linked in the netlist,
+246,731 placements in the GDS and every loaded net annotated. The slowest clock-to-output of the
+cleaned stream is 587.2 ps at SS, 431.9 ps at TT and 343.9 ps at FF. The ``clk`` reference pin
+of its SS constraints is ``u_canceller.re_total.g_level[1].g_compress.g_group[1].b[19]_reg/CLK``.
+Its scan shift was not run.
 
 Revision 1.1
 ============
@@ -351,8 +368,8 @@ Open items
   own checks on its final database ``make scan-shift`` and ``make four-state`` passed, and
   ``make targets`` failed on utilisation (56.2% of the core against its band of 54% +-2
   points), which stands in signoff/pending.
-- The successor of release 1.2 has no sign-off, own-check results or views yet, because its
-  part of run ``release_1_2`` had not finished (Kit-update successor).
+- The successor of release 1.2 has SIGNOFF PASS from a ``--record`` run but no ``--release``
+  run, and its scan shift was not run.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)
