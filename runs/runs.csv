@@ -61,3 +61,8 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-26,release_1_1,signoff,,,,0,0,,,,"attempt 3, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder on a third machine (Intel Xeon 2.0 GHz): synthesis to tree 29 min, route stage 116.0 min (DR 88 min on 8 threads, 25.8 GB, closure_6's violation counts), 6_eco repair 9.8 min, 6_eco reroute 98.9 min (release_1_0's counts), base final DEF md5 7a817a6c after 4 h 15 min; base --release SIGNOFF PASS thornback 29 passed in 41.0 min (largest process 10.5 GB, machine 26.2 GB with the successor's repair beside), targets, scan shift and four-state PASS; successor remap and repair 44.8 min; the session's stop ended the run during the successor's detailed route; runs/release_1_1.rst"
 2026-12-26,ci_function_parts,ci,,,,,,,,,"make ci-function in three parts side by side (own tests, signoff function groups, revision 1.1 copy): 1,846 s -> 1,108 s on five cores beside release_1_1 attempt 4; .ci/run of 65f9cf9 on a clean clone, seven cores, passed in 1,268 s; runs/ci_function_parts.rst"
 2026-12-26,release_1_1,signoff,14.9,0,3.0,0,0,16701,66.0,123830,"attempt 4, make signoff SIGNOFF_ARGS=--release at 7929daa in clone r7 from an empty folder (AMD EPYC): exit 0 after 4 h 26 min; base final DEF 7a817a6c (route stage 54.4 min, 6_eco reroute 38.1 min), SIGNOFF PASS thornback 29 passed; successor final DEF e714a959 (route 33.4 min), SIGNOFF PASS thornback_eco 31 passed, kit-eco-check PASS; revision 1.1 final DEF 9c6ae271 (full reroute 32.9 min), SIGNOFF PASS thornback_abort 31 passed, abort-checks PASS; wns, hold, area, utilisation and cells are revision 1.1's; release 1.1 is 7929daa; runs/release_1_1.rst"
+2026-12-26,release_1_2 (cts 1),cts,-35.4,-732.1,0.0,,,20028,56,,"clone r8 of 61c4fda (issue 26 repairs, abort in the RTL) from an empty folder; one skew BUFx4 ahead of the word registers; worst acc bank read into u_solver.word[21]; route stage's GRT repair -21.9 ps on 35 endpoints, stopped before detailed route; runs/release_1_2.rst"
+2026-12-26,release_1_2 (cts 2),cts,-14.2,-65.2,0.0,,,,56,,"three skew buffers in series (ca1ae89); worst read path into u_solver.issuing_reg without a skew buffer; stopped in the route stage's global route"
+2026-12-26,release_1_2 (route),route,,,,0,0,,56,,"issuing_reg behind the skew buffers (bda7a4d); tree -7.1 ps; GRT repair met; detailed route clean in 7 iterations (79.2 min on 8 threads, 26.2 GB); 6_eco SS from -12.9 ps on the flow's extraction, 330 FF hold buffers, reroute clean (73.7 min)"
+2026-12-27,release_1_2,signoff,2.4,0,6.7,0,0,13190.3,56.2,112834,"signoff run thornback.toml --release at cc287b1: SIGNOFF PASS thornback, 29 passed (the first run at 456f18b failed gatesim singular seed3 and record); scan shift and four-state pass; make targets fails utilisation 56.2% against 54 +-2 (signoff/pending)"
+2026-12-27,release_1_2 (successor),signoff,10.1,0,3.0,0,0,17698.1,68.8,132229,"successor of release_1_2: first detailed route killed by the memory limit beside the base's second sign-off; rerouted alone (59.5 min, 28.3 GB); 45 SS and 101 FF threshold swaps; signoff run thornback_eco.toml --record: SIGNOFF PASS thornback_eco, 30 passed; kit-eco-check PASS; no --release run, no scan shift"
