@@ -34,7 +34,7 @@ RTL freeze, and the kit-update successor is built from it as before. Run `releas
   Open items). The base column below is that database's.
 - Successor: its first detailed route, beside the base's second sign-off, was ended by the
   machine's memory limit (run record, Sign-off of the successor). It was routed again alone, and `signoff run signoff/thornback_eco.toml --record` on its final database at cc287b1 gave "SIGNOFF PASS thornback_eco: 30 passed; not applicable: antenna, rebuilt, levels, record", with every `[frozen]` item unchanged against the base; `make kit-eco-check` passed. That run wrote the successor's rows of runs/signoff.csv, so a `--release` run of the successor, which compares with them, was not run in this session.
-- Release 1.2 is therefore not signed off at this commit: the successor has full sign-off but no `--release` run, and the base's own check of utilisation fails.
+- Release 1.2 is therefore not signed off at this commit: the successor has full sign-off but no `--release` run, and the base's own check of utilisation fails. Both sign-off runs judged the tree of commit cc287b1, and the RTL, bench, constraints, flow and sign-off configurations have not changed since.
 
 Earlier releases, from the records named:
 
