@@ -347,7 +347,8 @@ same arcs as the base in the Liberty of each corner, 132,241 cells linked in the
 246,731 placements in the GDS and every loaded net annotated. The slowest clock-to-output of the
 cleaned stream is 587.2 ps at SS, 431.9 ps at TT and 343.9 ps at FF. The ``clk`` reference pin
 of its SS constraints is ``u_canceller.re_total.g_level[1].g_compress.g_group[1].b[19]_reg/CLK``.
-Its scan shift was not run.
+``tests/scan_shift.sh`` on its final database shifted all eight chains (11,077 flops) with no
+mismatch.
 
 Revision 1.1
 ============
@@ -369,7 +370,7 @@ Open items
   ``make targets`` failed on utilisation (56.2% of the core against its band of 54% +-2
   points), which stands in signoff/pending.
 - The successor of release 1.2 has SIGNOFF PASS from a ``--record`` run but no ``--release``
-  run, and its scan shift was not run.
+  run.
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

@@ -215,5 +215,5 @@ Setup +10.1 ps at SS (``set_reg`` into ``u_acc_bank_p0_s1_a``'s write data), +13
 and +172.7 ps at FF, hold +3.0 ps at FF, slew 0.3184 ns against 0.32, port skew 28.7 ps at SS
 and 30.3 ps at FF, IR drop 2.09% VDD and 2.36% VSS, 129.7 mW at TT, 132,229 placed cells (68.8%
 of the core). It wrote the successor's rows of runs/signoff.csv. A ``--release`` run of the
-successor, which would compare with them, did not fit in the session and was not run, and its
-scan shift was not run either.
+successor, which would compare with them, did not fit in the session and was not run. ``tests/scan_shift.sh`` on
+its final database then passed: "scan shift: PASS (8 chains, 11077 scan flops)".

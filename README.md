@@ -68,7 +68,7 @@ Earlier releases, from the records named:
 | routing | no router marker, no open or short | none | none |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 8, 19 and, in control, 98, 109, the five of runs/mutant_survivors.rst (there the fp_to_fixed survivor is number 7) | same RTL |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches, no exclusion | same RTL |
-| scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | not run on the successor of release 1.2 |
+| scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | 8 chains, 11,077 flops, no mismatch (`tests/scan_shift.sh` on its final database) |
 | four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
 
 The successor's column comes from `signoff run signoff/thornback_eco.toml` and the ECO's own
@@ -95,7 +95,7 @@ itself changes no RTL and no test.
   repairs of release 1.2 added about 6,100 cells inside it. The design review's row on the kit
   update ECO treats a layout on the frozen outline in the same way (its utilisation is reported
   and not bound), but the check was left as it is and its miss stands in signoff/pending.
-- The successor of release 1.2 has full sign-off from a `--record` run but no `--release` run (Status); its scan shift was not run, and its SLVT share was read before routing.
+- The successor of release 1.2 has full sign-off from a `--record` run but no `--release` run (Status), and its SLVT share was read before routing.
 - The worst port register sits 31.5 ps from its bank's mean at FF in the base, 1.5 ps over the architecture plan's 30 ps; signoff's limit of 47.2 ps is met.
 - The bench's `swap` run checks the specification's 25 dB after its fourth update, on a random
   multitone and a random PIM set with its thresholds moved at every update, which is not the
