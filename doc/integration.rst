@@ -328,7 +328,8 @@ What changes is its timing and power. The ECO replaced or resized the barred cel
 repaired timing at the new RC, and the successor holds 132,229 placed cells, 68.8% of the core.
 ``signoff run signoff/thornback_eco.toml --record`` on its final database in run
 ``release_1_2`` gave SIGNOFF PASS (30 checks), with every ``[frozen]`` item unchanged, and
-``make kit-eco-check`` passed. That run read these figures:
+``make kit-eco-check`` passed. A ``--release`` run at commit 2259270 read the same figures and
+gave SIGNOFF PASS (31 checks). Both runs read these figures:
 
 ================== ============================== ==============================
 Figure             Base (``release_1_2``)         Successor (``release_1_2``)
@@ -369,8 +370,8 @@ Open items
   own checks on its final database ``make scan-shift`` and ``make four-state`` passed, and
   ``make targets`` failed on utilisation (56.2% of the core against its band of 54% +-2
   points), which stands in signoff/pending.
-- The successor of release 1.2 has SIGNOFF PASS from a ``--record`` run but no ``--release``
-  run.
+- The successor of release 1.2 gave SIGNOFF PASS with ``--release`` (31 checks, its fault case
+  among them) at commit 2259270, as did the base (29 checks).
 - The views are not judged by sign-off, which does not compare a block's Liberty with its
   layout. The read-back above checks that the views are complete and consistent, not that the
   model's figures are right. The chip's own flat timing (both netlists with each level's SPEF)

@@ -260,3 +260,27 @@ Not run: gate simulation, equivalence and the flow, since neither the RTL nor th
 changed, and the released configuration's checks, since no released file changed. The solver
 proof of mutant 93 was tried and left out of the proofs after it stayed undecided. After the
 case for mutant 5, ``make abort-function`` was not run again. None of its steps runs ``swap``.
+
+Second draw on release 1.2's RTL (mut_seed2)
+--------------------------------------------
+
+Run ``mut_seed2`` is ``signoff run signoff/thornback.toml --only mutants --seed 2`` at commit
+2259270, whose RTL and bench hold revision 1.1's abort and the two repairs of release 1.2,
+pinned to three cores (``-j 3``) beside the successor's ``--release`` run. It took 1,149 s and
+ended::
+
+   PASS  mutants      2 of 2 items passed, 1149 s
+           note: survivor 11 (all): rtl/update_ctrl.sv:142: u_update_ctrl.clear_addr[5] stuck at 0 in 'CAPTURE: begin', in the logic of u_update_ctrl.clear_addr (Yosys's $pmux, pin A, bit 5 of 7)
+           note: survivor 93 (control): rtl/solver.sv:1195: 'state == PREPARE && prepare_count == 3'd0' inverted as the condition of 'if (state == PREPARE && prepare_count == 3'd0) begin', in the logic of u_solver.const_k
+           note: survivor 107 (control): rtl/solver.sv:1570: u_solver.out_dest[1] stuck at 0 in 'if (rst) begin', in the logic of u_solver.out_dest (Yosys's $mux, pin A, bit 1 of 3)
+           note: survivor 108 (control): rtl/basis.sv:451: g_lane[0].u_lane.basis_unit.t5_valid stuck at 1 as the condition of 'if (t5_valid) begin', in the logic of g_lane[0].u_lane.basis_unit.t5_history_first
+
+Its items read "29 of 30 caught (2 others proved equivalent)" (96.7%) and, in the control draw,
+"17 of 20 caught" (85%). Mutants 5, 10 and 92 are the same changes as on revision 1.1, and the run's
+mutants.csv lists them caught by ``swap``, ``singular`` and ``swap``, the runs that the table
+above names, which the tree now holds. The four survivors are the same changes as the table's. ``tests/mutant_proofs.py`` run for ``s2-11`` and
+``s2-11-control`` on the same tree gave ``proved`` for the survivor and a counterexample in
+frame 2 for its control. The reasons for 93, 107 and 108 above were read against the same lines
+of the present RTL (rtl/solver.sv lines 1195 and 1570, rtl/basis.sv line 451); both files are
+unchanged since 7929daa (``git diff 7929daa 2259270 -- rtl/`` lists neither). No proof of the
+three was run.

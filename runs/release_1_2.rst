@@ -214,6 +214,37 @@ memory log ended with the first ``make signoff``, so later steps have no machine
 Setup +10.1 ps at SS (``set_reg`` into ``u_acc_bank_p0_s1_a``'s write data), +135.9 ps at TT
 and +172.7 ps at FF, hold +3.0 ps at FF, slew 0.3184 ns against 0.32, port skew 28.7 ps at SS
 and 30.3 ps at FF, IR drop 2.09% VDD and 2.36% VSS, 129.7 mW at TT, 132,229 placed cells (68.8%
-of the core). It wrote the successor's rows of runs/signoff.csv. A ``--release`` run of the
-successor, which would compare with them, did not fit in the session and was not run. ``tests/scan_shift.sh`` on
+of the core). It wrote the successor's rows of runs/signoff.csv. ``tests/scan_shift.sh`` on
 its final database then passed: "scan shift: PASS (8 chains, 11077 scan flops)".
+
+Release runs at 2259270
+-----------------------
+
+In the next session the same clone and build folder were still on the machine, at commit
+2259270, whose tree differs from cc287b1 only in documents and run records (runs/signoff.csv
+gained the successor's rows). ``signoff run signoff/thornback_eco.toml --release -j 12`` (04:25 -
+04:58) ended::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  faults       1 of 1 items passed, 43 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the figures of the ``--record`` run above (setup +10.1 ps at SS, hold +3.0 ps at FF,
+129.71 mW). Its fault case, the successor's database damaged by
+``tests/faults/eco_kit_damage.tcl``, made ``make kit-eco-check`` say FAIL. Then ``signoff run
+signoff/thornback.toml --release -j 12`` (04:59 - 05:31) on the base gave "SIGNOFF PASS
+thornback: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the
+figures of its first ``--release`` run. Both drew the mutants 0, 8, 19, 98 and 109 as survivors.
+
+``flow/checks/targets.sh`` on the successor's final database, with ``TARGETS_UTILISATION=report``
+and the release run's SPEF, as ``make abort-checks`` runs it on revision 1.1, ended::
+
+    slvt_share             5.4% (7118 of 132229 cells)        at most 35%                    PASS
+    utilisation            68.8% of 35793.6 um2               reported, ECO outline          REPORTED
+    die_aspect             1.4993 (height over width)         1.5 +-2%                       PASS
+    port_banks             292 registers, figures above       measured at slow and fast      PASS
+    targets PASS
+
+The successor's west bank reads 30.3 ps at FF there, 0.3 ps over the plan's 30 ps, as in the
+sign-off figures above.

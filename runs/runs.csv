@@ -66,3 +66,6 @@ date,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,cells,n
 2026-12-26,release_1_2 (route),route,,,,0,0,,56,,"issuing_reg behind the skew buffers (bda7a4d); tree -7.1 ps; GRT repair met; detailed route clean in 7 iterations (79.2 min on 8 threads, 26.2 GB); 6_eco SS from -12.9 ps on the flow's extraction, 330 FF hold buffers, reroute clean (73.7 min)"
 2026-12-27,release_1_2,signoff,2.4,0,6.7,0,0,13190.3,56.2,112834,"signoff run thornback.toml --release at cc287b1: SIGNOFF PASS thornback, 29 passed (the first run at 456f18b failed gatesim singular seed3 and record); scan shift and four-state pass; make targets fails utilisation 56.2% against 54 +-2 (signoff/pending)"
 2026-12-27,release_1_2 (successor),signoff,10.1,0,3.0,0,0,17698.1,68.8,132229,"successor of release_1_2: first detailed route killed by the memory limit beside the base's second sign-off; rerouted alone (59.5 min, 28.3 GB); 45 SS and 101 FF threshold swaps; signoff run thornback_eco.toml --record: SIGNOFF PASS thornback_eco, 30 passed; kit-eco-check PASS; no --release run, no scan shift"
+2026-12-27,release_1_2 (release),signoff,2.4,0,6.7,0,0,13190.3,56.2,112834,"signoff run thornback.toml --release at 2259270 on the same database: SIGNOFF PASS thornback, 29 passed; make targets still fails utilisation 56.2%; runs/release_1_2.rst"
+2026-12-27,release_1_2 (successor release),signoff,10.1,0,3.0,0,0,17698.1,68.8,132229,"signoff run thornback_eco.toml --release at 2259270: SIGNOFF PASS thornback_eco, 31 passed (fault case included); scan shift PASS; targets.sh on its final database PASS, SLVT 5.4%, utilisation reported; runs/release_1_2.rst"
+2026-12-27,mut_seed2,signoff,,,,,,,,,"signoff run thornback.toml --only mutants --seed 2 at 2259270: 29 of 30 (96.7%), control 17 of 20 (85%); survivors 11 (proved), 93, 107, 108 (reasons); runs/mutants_seed2.rst"

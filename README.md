@@ -28,13 +28,24 @@ RTL freeze, and the kit-update successor is built from it as before. Run `releas
 (runs/release_1_2.rst) built both in one clone from an empty build folder.
 
 - Base: `signoff run signoff/thornback.toml --release` on run `release_1_2`'s final database
-  at cc287b1 gave "SIGNOFF PASS thornback: 29 passed; not applicable: frozen, antenna, rebuilt,
-  levels, faults". Of the own checks, scan shift (8 chains, 11,077 flops) and four-state passed,
+  gave "SIGNOFF PASS thornback: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults" at cc287b1 and again at 2259270. Of the own checks, scan shift (8 chains, 11,077 flops) and four-state passed,
   and `make targets` failed its utilisation band (56.2% of the core against 54% +-2 points,
   Open items). The base column below is that database's.
 - Successor: its first detailed route, beside the base's second sign-off, was ended by the
-  machine's memory limit (run record, Sign-off of the successor). It was routed again alone, and `signoff run signoff/thornback_eco.toml --record` on its final database at cc287b1 gave "SIGNOFF PASS thornback_eco: 30 passed; not applicable: antenna, rebuilt, levels, record", with every `[frozen]` item unchanged against the base; `make kit-eco-check` passed. That run wrote the successor's rows of runs/signoff.csv, so a `--release` run of the successor, which compares with them, was not run in this session.
-- Release 1.2 is therefore not signed off at this commit: the successor has full sign-off but no `--release` run, and the base's own check of utilisation fails. Both sign-off runs judged the tree of commit cc287b1, and the RTL, bench, constraints, flow and sign-off configurations have not changed since.
+  machine's memory limit (run record, Sign-off of the successor). It was routed again alone, and `signoff run signoff/thornback_eco.toml --record` on its
+  final database at cc287b1 gave "SIGNOFF PASS thornback_eco: 30 passed; not applicable:
+  antenna, rebuilt, levels, record" and wrote the successor's rows of runs/signoff.csv. Then
+  `signoff run signoff/thornback_eco.toml --release` at 2259270 gave "SIGNOFF PASS
+  thornback_eco: 31 passed; not applicable: antenna, rebuilt, levels", with every `[frozen]`
+  item unchanged against the base and its fault case failing `make kit-eco-check` as it
+  should. Of the own checks, `make kit-eco-check` and scan shift passed, and
+  `flow/checks/targets.sh` on its final database passed with the utilisation reported (SLVT
+  share 5.4%, 68.8% of the core).
+- Release 1.2 is commit 2259270: both configurations have SIGNOFF PASS with `--release` at that
+  commit, on the final databases of run `release_1_2`. One target of the project's own checks
+  is unmet: the base's utilisation (Open items). The commits after 2259270 change only
+  documents and run records.
 
 Earlier releases, from the records named:
 
@@ -58,7 +69,7 @@ Earlier releases, from the records named:
 | lane cycles per path and sample | 27 in the specification's update budget | 27.00 (bench, `tests/lane_order.sh`) | 27.00 |
 | cancellation depth after one update | at least 25 dB on the workload signal | 39.4 / 41.2 dB (bench, lower bound); 37.3 dB worst of 16 model realisations (model test `test_update_depth_on_the_workload`); 39.4 dB across an abort (bench `continuity`) | same RTL; the netlist is proved equal to the synthesised one |
 | size | about 50,000 cells planned, synthesis at most 150,000 | 112,299 synthesised, 112,834 placed | 132,229 placed |
-| SLVT share | at most 35% | 4.5% (`make targets`) | 5.35% after the repair stage (kit ECO log); not measured on the final database |
+| SLVT share | at most 35% | 4.5% (`make targets`) | 5.4%, 7,118 of 132,229 cells (`flow/checks/targets.sh` on its final database) |
 | banned cells after the kit update | none | barred cells in use (the base is on the old kit) | 0 (`make kit-eco-check`) |
 | die area | 37,130 to 37,830 um2 (54% of the freeze area at 1.5:1) | 37,482 um2, 158.112 x 237.060 um, the outline fixed at RTL freeze | unchanged (signoff frozen: outline, ports, pins, pin order, M8 and M9) |
 | utilisation | 54% on a 1.5:1 outline, fixed at RTL freeze | 56.2% of the core; `make targets` fails its band of 54% +-2 points (Open items) | 68.8% of the same core, the kit update's growth, reported |
@@ -66,7 +77,7 @@ Earlier releases, from the records named:
 | power at TT, workload | reported | 122.3 mW (estimate; macros 91.6 mW) | 129.7 mW (estimate; macros 91.6 mW) |
 | DRC | no marker beyond a stock block's | none beyond a stock block's | none beyond a stock block's |
 | routing | no router marker, no open or short | none | none |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 8, 19 and, in control, 98, 109, the five of runs/mutant_survivors.rst (there the fp_to_fixed survivor is number 7) | same RTL |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20); survivors 0, 8, 19 and, in control, 98, 109, the five of runs/mutant_survivors.rst (there the fp_to_fixed survivor is number 7); a second draw (`--seed 2`, run `mut_seed2`) 96.7% (29 of 30), 85% (17 of 20), survivors 11 (proved) and 93, 107, 108 (runs/mutants_seed2.rst) | same RTL; its `--release` run drew the same five survivors |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches, no exclusion | same RTL |
 | scan | every chain shifts | 8 chains, 11,077 flops, no mismatch (`make scan-shift`) | 8 chains, 11,077 flops, no mismatch (`tests/scan_shift.sh` on its final database) |
 | four-state after reset | no control output unknown | pass (`make four-state`, RTL) | same RTL |
@@ -94,9 +105,12 @@ itself changes no RTL and no test.
   +-2 points. The outline was fixed at RTL freeze from the measured area at 54%, and the
   repairs of release 1.2 added about 6,100 cells inside it. The design review's row on the kit
   update ECO treats a layout on the frozen outline in the same way (its utilisation is reported
-  and not bound), but the check was left as it is and its miss stands in signoff/pending.
-- The successor of release 1.2 has full sign-off from a `--record` run but no `--release` run (Status), and its SLVT share was read before routing.
-- The worst port register sits 31.5 ps from its bank's mean at FF in the base, 1.5 ps over the architecture plan's 30 ps; signoff's limit of 47.2 ps is met.
+  and not bound), but the check was left as it is and its miss stands in signoff/pending. The
+  target can be met only by a new outline, which would change the block's footprint at the chip,
+  or by taking back area that the repairs need; neither was done.
+- The worst port register sits 31.5 ps from its bank's mean at FF in the base and 30.3 ps in
+  the successor, 1.5 and 0.3 ps over the architecture plan's 30 ps; signoff's limit of 47.2 ps
+  is met in both.
 - The bench's `swap` run checks the specification's 25 dB after its fourth update, on a random
   multitone and a random PIM set with its thresholds moved at every update, which is not the
   workload signal that the specification's figure covers. With the stimulus drawn from the
@@ -114,7 +128,8 @@ itself changes no RTL and no test.
   consistent (doc/integration.rst), not that the model's figures are right.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
-- `.ci/run` was not timed again for this change. Its function tests passed in a clean clone at 3245c15 (1,779 s, with the machine loaded by the release run), and its function checks now run in two parts side by side instead of three.
+- `.ci/run` on commit 2259270 passed in 1,176 s in the CI run of that commit's landing; no
+  other timing of it was taken for release 1.2.
 - Paths through the SRAMs and their power are estimates (above).
 - A clean-checkout release run is long and machine-bound (runs/release_1_1.rst,
   runs/release_1_2.rst): a stop of the machine or session ends a run, and a replaced machine
@@ -124,10 +139,9 @@ itself changes no RTL and no test.
   (a usage underflow in the incremental global route of `eco_kit_repair.tcl`) and went through
   on the same inputs when run again; it has not recurred since. The cause was not found, and
   the stage has no retry.
-- A second mutant draw (`--seed 2`) on release 1.1's RTL left survivors 5, 10, 11, 92, 93,
-  107 and 108; the bench catches 5, 10 and 92, 11 is proved, and 93, 107 and 108 are
-  equivalent by written reasons (run record mutants_seed2). It was not drawn again on the
-  repaired RTL.
+- The second mutant draw (`--seed 2`), run on release 1.2's RTL in run `mut_seed2`, leaves
+  survivors 11, 93, 107 and 108: 11 is proved equivalent (`tests/mutant_proofs.py`), and 93,
+  107 and 108 rest on written reasons only, with no proof (run record mutants_seed2).
 - The bench's `registers` run uses about 91% of its watchdog.
 
 ### RTL freeze
