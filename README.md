@@ -128,8 +128,10 @@ itself changes no RTL and no test.
   consistent (doc/integration.rst), not that the model's figures are right.
 - Detailed placement is not repeatable bit for bit: with the same inputs it mirrored one cell
   fewer in run `closure_6` than in run `c5` (runs/closure_6.rst); the tree stage evened it out.
-- `.ci/run` on commit 2259270 passed in 1,176 s in the CI run of that commit's landing; no
-  other timing of it was taken for release 1.2.
+- `.ci/run` on commit 2259270 passed in 1,176 s in the CI run of that commit's landing, and
+  in 863 s (14 min 23 s) in a clean clone of fd838e3, whose tree differs from 2259270 only in
+  documents and run records, with an empty HOME and the machine otherwise idle on 2026-12-27.
+  Both are under the 20-minute aim; neither was taken on a loaded machine.
 - Paths through the SRAMs and their power are estimates (above).
 - A clean-checkout release run is long and machine-bound (runs/release_1_1.rst,
   runs/release_1_2.rst): a stop of the machine or session ends a run, and a replaced machine
