@@ -114,11 +114,13 @@ Latency                                                      Value      Specific
 smallest distance from a transmit beat to its receive        12 cycles  12
 beat, in cycles between sampling edges, at which both
 paths are corrected
-AHB register read, isolated, wait states                     5
+AHB register read, isolated, wait states                     5 or 6
 AHB coefficient readback, isolated, wait states              5 to 7
 AHB read, not isolated, wait states added                    0 to 2
-AHB write, isolated or not, wait states                      7
+AHB write, isolated or not, wait states                      7 or 8
 ============================================================ ========== =========================
+
+The AHB figures hold for any crossing delays that the constraints allow (see AHB-Lite behaviour).
 
 A receive beat is corrected when it is sampled 12 or more cycles after its transmit partner, for
 example a transmit beat sampled at edge 0 and its receive beat at edge 12. A receive beat
@@ -381,15 +383,19 @@ AHB-Lite behaviour
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an
 ``hclk`` edge (NONSEQ and SEQ alike). IDLE and BUSY transfers get a zero-wait OKAY and do
-nothing. Every taken transfer crosses into the core and back, so ``ahb_hreadyout`` is low for
-five cycles of an isolated register read and five to seven of an isolated readback (the readback
-waits up to two ``clk`` cycles for its bank). An access is isolated when its address phase is
-sampled four or more ``hclk`` edges after the previous transfer completed. A read that follows the
-previous access sooner waits up to two more cycles for the handshake to return to idle. A write
-has seven wait states whether it is isolated or not. The block passes a write to the core no
-earlier than the third edge of its data phase (see Resets), and those two extra edges also cover
-the handshake's return to idle. While both clocks run and neither domain is in reset, every
-access completes within 10 wait states.
+nothing. Every taken transfer crosses into the core and back. The constraints allow each leg of
+that crossing, the request into the core's synchronizer and the acknowledge into ``ahb_if``'s, up
+to one core period (943 ps), and the figures here hold for any delays within that.
+``ahb_hreadyout`` is low for five or six cycles of an isolated register read and five to seven of
+an isolated readback (the readback waits up to two ``clk`` cycles for its bank). An access is
+isolated when its address phase is sampled four or more ``hclk`` edges after the previous
+transfer completed. A read that follows the previous access sooner waits up to two more cycles
+for the handshake to return to idle. A write has seven or eight wait states whether it is
+isolated or not. The block passes a write to the core no earlier than the third edge of its data
+phase (see Resets), and those two extra edges also cover the handshake's return to idle. The
+sixth cycle of a register read and the eighth of a write come only from crossing delays: with
+ideal crossings a register read has five wait states and a write seven. While both clocks run
+and neither domain is in reset, every access completes within 10 wait states.
 
 ``hclk`` may stop between transfers, after the cycle that completes one. The core and the streams
 carry on, and the next access waits as one that follows the previous at once.

@@ -120,9 +120,6 @@ itself changes no RTL and no test.
   apart, and takes up to four captures for each of its two updates. From 2 of 60 random starts
   (+verilator+seed 10 and 46 with +verilator+rand+reset+2) no capture after the copy did, and
   the run fails there.
-- The interface's five and seven wait states are those of the RTL with ideal crossings. With
-  the full 943 ps that the constraints allow on each crossing leg, an isolated read or write can
-  wait one cycle more; every access stays within 10.
 - The hand-off views are not judged by `signoff`, which does not compare a block's Liberty
   with its layout; `make views` reads each view back and checks that it is complete and
   consistent (doc/integration.rst), not that the model's figures are right.
